@@ -1,0 +1,181 @@
+Design review
+=============
+
+Before design work, the plan of the slice was reviewed against the
+requirements by working concrete cases through it. A second review then took
+the repair, reset and parking rules that came out of the first. Each row below
+is a failing case that was shown, with its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+
+Severity is high where the slice would give a wrong result, lose or duplicate
+a key, or miss a target, and medium where a margin or a limit is at risk.
+Nothing in the last column has run yet, so every entry there is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With the input and output registers at the pins, a key captured at E0
+       at the end of cycle *n* gives a result loaded at E11, on the pins in
+       cycle *n* + 12, one cycle past the limit.
+     - high
+     - The key is captured in the hub and the result driven from the hub,
+       within the port budgets. E9 is the one spare stage, and the latency is
+       11 cycles.
+     - bench run ``workload``, latency of every result (planned). Sign-off
+       clocks and port budgets (planned).
+   * - 2
+     - After five commands both FIFO pointers are at 5. A core reset alone
+       zeroes the read pointer and the five commands run again. A register
+       reset alone zeroes the write pointer and 123 stale words run as
+       commands. A read pending at a core reset never completes.
+     - high
+     - Each reset is synchronized into the other domain and clears both ends
+       of the FIFO and the read return. Nothing is acknowledged while either
+       domain is in reset. A pending read completes after the reset with
+       ``0xFFFFFFFF``. The 32 ns minimum covers the far synchronizer.
+     - bench run ``resets`` (planned)
+   * - 3
+     - After power-up about half of all random words are uncorrectable, so
+       about 94% of bucket reads would fence their bucket and interrupt.
+       Four-state simulation gives an unknown ``res_hit``. A gated register
+       with a synchronous reset keeps its value while its gate is off.
+     - high
+     - Table initialization writes every entry in 256 cycles, all memories at
+       once. Lookups before it ends are misses without a read, and updates
+       wait. Clock gates are on during reset.
+     - bench run ``init`` (planned). Four-state reset simulation (planned).
+   * - 4
+     - An insert of K chooses slot 0 of bucket 20 in way 2. The bucket is then
+       fenced and K parks holding that slot. Repair moves key K1 into it, and
+       K's replay overwrites K1. If repair moves had to obey parking instead,
+       the engine and K would wait on each other.
+     - high
+     - A parked insert or delete keeps no slot and reads its buckets again on
+       replay. Repair moves are never parked.
+     - Murphi message model (planned). bench run ``parking``, repair filling
+       the bucket of a parked insert (planned).
+   * - 5
+     - Only lookups raised a fence. An insert reading a bucket with a 2-bit
+       error trusts a wrong valid bit and overwrites key M, or the sweeper
+       clears M's slot unseen. Since lookups skip a fenced bucket, its hit
+       bits stay clear and every sweep parks four age-outs there until the
+       queue fills.
+     - high
+     - Every read (lookup, update, sweep visit, repair) fences on an
+       uncorrectable entry, and its operation parks or goes elsewhere. The
+       sweeper passes over fenced buckets.
+     - bench run ``fence_repair``, 2-bit errors met first by each kind of
+       read (planned). Murphi pipeline model (planned).
+   * - 6
+     - Under high load, a fenced bucket's four keys find no free slot in
+       another way and stay in the bank, while the scrub frees four slots
+       that they never get back. Three such repairs fill 12 bank entries.
+     - medium
+     - Keys with no slot elsewhere are written back into the scrubbed bucket.
+       The fence clears and the bank entries retire at one edge.
+     - bench run ``fence_repair``, every other candidate bucket full
+       (planned)
+   * - 7
+     - The first floorplan drawing put the pin corners of A and C at the top
+       and those of D and E at the bottom. With R0 and MY only, one master
+       cannot have both, so two copies would route around a partition.
+     - high
+     - The master's pin corner is bottom-left. C and E are placed R0, A and D
+       MY, and every corner faces the hub.
+     - floorplan check in CI, orientations and pin sides (planned)
+   * - 8
+     - At the fast corner a memory input must hold about 72 ps, and the
+       launching flop gives 33 to 42 ps. A memory clock 30 ps early leaves
+       hold short, and one 50 ps early on 40 ps of flop spread makes 90 ps
+       of skew against the 80 ps limit.
+     - medium
+     - Memory clock pins arrive 35 to 45 ps before their driving flops, the
+       flops stay within 35 ps, and both count in the 80 ps. Memory inputs
+       pass through their select and injection logic after the last flop.
+     - clock latency table and skew script on the routed partition
+       (planned). Sign-off hold at the fast corner (planned).
+   * - 9
+     - A 105 um partition less four memories leaves 5,407 um2, but rows stop
+       at the halos and leave about 4,436 um2, which 2,875 um2 of cells fill
+       to 65% before the tree and repair.
+     - medium
+     - Utilization is cell area over row area. The partition is about 108 um,
+       the die about 362 x 241 um.
+     - utilization check in CI after global placement (planned)
+   * - 10
+     - The cell target counts placed cells, but the sizing parameter was to be
+       tuned at synthesis. Taps, end caps, tree and repair buffers add about
+       11%, so a netlist tuned to 98,000 cells would place near 110,000.
+     - medium
+     - The target counts placed cells without fill, decap and taps, summed
+       over levels. ``OVERFLOW_ENTRIES`` is set from the first synthesis and
+       placement.
+     - placed cell count of the first placement, in the run table (planned)
+   * - 11
+     - With the port registers at about 450 ps of insertion delay, a budget
+       counted from the clock pin misses output setup by 65 to 140 ps and
+       input hold by 155 ps.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       port registers, which the clock latency table publishes for the
+       chip's tree, and the port registers stay within 5% of the period of
+       their mean.
+     - sign-off clocks and port budgets (planned)
+   * - 12
+     - Software cannot read a fenced bucket, so it cannot know which keys the
+       bucket held. Key K hashes to the fenced bucket 5 of way 0 but is
+       stored in bucket 9 of way 1. Loaded from the shadow store, K is moved
+       into a free slot of another way and is then held twice. A key that
+       software leaves out is lost.
+     - high
+     - Software runs ``LOCATE`` and loads only keys found in no unfenced way,
+       and the engine drops a bank key that another unfenced way already
+       holds. Still open: a key aged out earlier is still in the shadow
+       store, is not found by ``LOCATE``, and is loaded and restored by
+       repair. ``AGE_LAST`` and ``AGE_COUNT`` give age-outs by location, not
+       by key, so software must refresh its shadow store from the age-out
+       reports before it loads keys.
+     - bench run ``fence_repair`` and bench run ``review_cases`` (planned).
+       The aged-out key stays open and is listed in the specification,
+       section Repair.
+   * - 13
+     - A register reset alone reaches live core logic asynchronously. The
+       core's end of the FIFO sees the write pointer jump in mid-cycle and
+       runs a stale command.
+     - high
+     - Each reset enters the other domain through a two-flop level
+       synchronizer, with assertion and release synchronous to the far clock.
+       The far side stops its transfers as soon as its copy asserts, and the
+       near pointer clears only after the far side can have seen the reset.
+     - bench run ``resets``, in each cycle of a FIFO transfer (planned).
+       Four-state reset simulation (planned).
+   * - 14
+     - An insert of K and then a delete of K park in that order. After a
+       repair the insert replays, meets a new fence and parks again at the
+       tail, so the delete runs first and K stays in the table.
+     - high
+     - The replaying update stays at the head of the queue until it
+       completes. Only new updates enter at the tail.
+     - Murphi message model (planned). bench run ``parking`` and bench run
+       ``review_cases`` (planned).
+   * - 15
+     - An age-out of an entry parks. The entry is then hit and its hit bit
+       set, a later sweep visit clears the bit, and the age-out replays and
+       removes an entry that is in use.
+     - high
+     - The sweeper passes over every bucket index that a parked update can
+       touch (the park map), so a hit bit set after the age-out was made
+       stays set until it replays.
+     - Murphi pipeline model (planned). bench run ``aging`` and bench run
+       ``review_cases`` (planned).
+
+Rows 1 to 11 come from the review of the plan and rows 12 to 15 from the
+second review. Each counterexample of the Murphi models is added to bench run
+``review_cases`` as a test.

@@ -1,0 +1,597 @@
+Interface of the exact-match slice
+==================================
+
+The slice answers one lookup of an 80-bit key in every cycle of ``core_clk``
+and returns the 32-bit result stored with the key. Software fills and repairs
+the table through the register port, which runs on ``reg_clk``. This page gives
+what you see at the ports and registers. The structure behind it is in the
+specification.
+
+Ports of ``emt_slice``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 833 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 4.0 ns, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``lkp_valid``
+     - in
+     - 1
+     - core_clk
+     - A key is presented in this cycle
+   * - ``lkp_key``
+     - in
+     - 80
+     - core_clk
+     - Key to look up
+   * - ``res_valid``
+     - out
+     - 1
+     - core_clk
+     - A result is presented in this cycle
+   * - ``res_hit``
+     - out
+     - 1
+     - core_clk
+     - The key was found
+   * - ``res_fence_hit``
+     - out
+     - 1
+     - core_clk
+     - The key was not found and one of its buckets is fenced
+   * - ``res_data``
+     - out
+     - 32
+     - core_clk
+     - Result stored with the key, zero on a miss
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Register request
+   * - ``reg_write``
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg_clk
+     - Byte address of the register
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - The request completes in this cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid with ``reg_ack`` of a read, zero otherwise
+   * - ``reg_irq``
+     - out
+     - 1
+     - reg_clk
+     - Interrupt, high while an enabled status bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 21
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     -
+     - Scan chain outputs
+
+Scan chains 0 to 15 run through the four way partitions (way ``w`` has chains
+``4w`` to ``4w+3``), chains 16 to 19 through the top's ``core_clk`` registers
+and chain 20 through its ``reg_clk`` registers. In the RTL the scan outputs are
+driven low, and the chains are stitched after placement.
+
+Lookups
+-------
+
+Present a key by driving ``lkp_valid`` high with ``lkp_key`` for one cycle.
+The slice takes a key in every cycle, with no backpressure. The key presented
+in cycle *n* gets its result in cycle *n* + 11, so ``res_valid`` is high in
+exactly the cycles that follow the cycles with ``lkp_valid`` by eleven cycles,
+in the same order. The latency is the same for every lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - ``res_hit``
+     - ``res_fence_hit``
+     - ``res_data``
+   * - Found in a way or in the overflow bank
+     - 1
+     - 0
+     - stored result
+   * - Not found, no bucket of the key fenced
+     - 0
+     - 0
+     - 0
+   * - Not found, at least one bucket of the key fenced
+     - 0
+     - 1
+     - 0
+   * - Presented before table initialization has ended
+     - 0
+     - 0
+     - 0
+
+When ``res_valid`` is low, ``res_hit``, ``res_fence_hit`` and ``res_data`` are
+zero. A lookup never reads a fenced bucket, so a key stored there is not found
+unless a copy is in the overflow bank or in another way. A hit in a lookup sets
+the entry's hit bit (see Aging).
+
+The table seen by a lookup is the table after every operation issued in an
+earlier cycle: a lookup in the cycle after an update's write slot finds the
+change. The overflow bank and the fence maps change together with the ways, so
+a key that repair moves from the bank into a way is found by every lookup.
+
+Keys, buckets and entries
+-------------------------
+
+The table has four ways of 256 buckets of four slots, 4,096 entries in all.
+A key ``K`` can be stored only in bucket ``h_w(K)`` of way ``w``, in any of its
+four slots. The bucket of way ``w`` is the CRC-8 of the key with the way's
+polynomial, computed from key bit 79 down to bit 0 with the register starting
+at zero::
+
+    r = 0
+    for i = 79 down to 0:
+        feedback = r[7] xor K[i]
+        r = (r << 1) mod 256
+        if feedback: r = r xor P[w]
+    h_w(K) = r
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - ``P[w]``
+     - Polynomial
+   * - 0
+     - ``0x07``
+     - x^8 + x^2 + x + 1
+   * - 1
+     - ``0x1D``
+     - x^8 + x^4 + x^3 + x^2 + 1
+   * - 2
+     - ``0x2F``
+     - x^8 + x^5 + x^3 + x^2 + x + 1
+   * - 3
+     - ``0x9B``
+     - x^8 + x^7 + x^4 + x^3 + x + 1
+
+An entry holds the key, the result and a valid bit. It is stored as a 128-bit
+word: data bits ``d[112:0]`` = {valid, result[31:0], key[79:0]} (key bit 0 is
+``d[0]``, valid is ``d[112]``), check bits ``c[7:0]`` in word bits 120 to 113,
+and zero in bits 127 to 121. The code is an extended Hamming code. Number the
+codeword positions 1 to 120 and place ``d[0]`` to ``d[112]`` in order on the
+positions that are not powers of two (``d[0]`` on position 3, ``d[1]`` on 5,
+``d[112]`` on 120). Check bit ``c[i]``, for ``i`` from 0 to 6, is the XOR of
+the data bits whose position has bit ``i`` set. ``c[7]`` is the XOR of all data
+bits and ``c[6:0]``. An all-zero word is therefore an invalid entry with a
+correct code.
+
+On a read, the syndrome ``s`` (7 bits) is the stored ``c[6:0]`` XOR those
+recomputed, and ``p`` is the XOR of word bits 120 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p``
+     - ``s``
+     - Meaning
+   * - 0
+     - 0
+     - No error
+   * - 1
+     - any, 0 or a position up to 120
+     - One bit in error, corrected (in ``c[7]`` when ``s`` is 0)
+   * - 1
+     - above 120
+     - Uncorrectable
+   * - 0
+     - not 0
+     - Uncorrectable, two bits in error
+
+Bits 127 to 121 are not read. A read of a bucket decodes all four entries. If
+any entry is uncorrectable, the bucket is fenced (see Fencing and repair). A
+corrected entry is used as corrected and counted in ``CORRECTED_COUNT``; the
+memory is not written back.
+
+Register port
+-------------
+
+A transfer takes place at a rising edge of ``reg_clk`` at which ``reg_req``
+and ``reg_ack`` are both high. Hold ``reg_req``, ``reg_write``, ``reg_addr``
+and ``reg_wdata`` steady from the cycle in which you raise ``reg_req`` until
+the cycle of ``reg_ack``. ``reg_ack`` is high for one cycle for each transfer.
+In the cycle after it, present the next request or drop ``reg_req``.
+
+A write to a staging register (``KEY0`` to ``KEY2``) is acknowledged in the
+second cycle after ``reg_req`` rises. Every other write is a command: it is
+acknowledged once it is in the 64-entry command FIFO, which holds the address,
+the write data and the staged key. While the FIFO is full, the write waits
+for space. A read also enters the FIFO, and is acknowledged, with its data,
+once every earlier command has executed. Commands execute in order, one at a
+time, in the core domain.
+
+The port acknowledges nothing while either domain is in reset (see Resets).
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. A read of an address not
+listed returns zero, and a write to it, or to a read-only register, is
+acknowledged and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x000``
+     - ``KEY0``
+     - RW
+     - 0
+     - Staged key bits 31 to 0
+   * - ``0x004``
+     - ``KEY1``
+     - RW
+     - 0
+     - Staged key bits 63 to 32
+   * - ``0x008``
+     - ``KEY2``
+     - RW
+     - 0
+     - Staged key bits 79 to 64 in bits 15 to 0
+   * - ``0x010``
+     - ``ID``
+     - RO
+     - ``0x454D5401``
+     - Identification
+   * - ``0x014``
+     - ``RESULT``
+     - RW
+     - 0
+     - Result value for ``INSERT`` and ``BANK_WRITE``
+   * - ``0x018``
+     - ``COMMAND``
+     - WO
+     -
+     - Starts an operation (see Commands); reads return 0
+   * - ``0x01C``
+     - ``STATUS``
+     - RO
+     -
+     - Bit 0 initialization done, bit 1 repair busy, bits 15 to 8 parked
+       updates (0 to 128)
+   * - ``0x020``
+     - ``LAST``
+     - RO
+     - 0
+     - Outcome of the last ``INSERT``, ``DELETE``, ``LOCATE``,
+       ``BANK_WRITE``, ``BANK_CLEAR``, ``REPAIR`` or ``INJECT`` in bits 3 to 0
+   * - ``0x024``
+     - ``LOCATE_RESULT``
+     - RO
+     - 0
+     - Bit 0 found in a way, bits 2 to 1 way, bits 4 to 3 slot, bit 5 found
+       in the overflow bank, bit 6 a bucket of the key fenced, bits 15 to 8
+       bucket in the way found
+   * - ``0x028``
+     - ``LOCATE_DATA``
+     - RO
+     - 0
+     - Result stored with the located key, zero if not found
+   * - ``0x02C``
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - Bit 0 fence, bit 1 reject, bit 2 table full, bit 3 repair done, bit 4
+       corrected error
+   * - ``0x030``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Enables for the bits of ``IRQ_STATUS``
+   * - ``0x034``
+     - ``SWEEP_INTERVAL``
+     - RW
+     - 0
+     - Core cycles between sweep visits; 0 stops the sweeper
+   * - ``0x038``
+     - ``CORRECTED_COUNT``
+     - RO
+     - 0
+     - Corrected entries read, 16 bits, saturating
+   * - ``0x03C``
+     - ``AGE_COUNT``
+     - RO
+     - 0
+     - Entries aged out, 16 bits, saturating
+   * - ``0x040``
+     - ``AGE_LAST``
+     - RO
+     - 0
+     - Last age-out: bits 3 to 0 slot mask, bits 5 to 4 way, bits 13 to 6
+       bucket
+   * - ``0x044``
+     - ``REJECT_COUNT``
+     - RO
+     - 0
+     - Updates rejected with the park queue full, 16 bits, saturating
+   * - ``0x048``
+     - ``REPAIR_RESULT``
+     - RO
+     - 0
+     - Last repair: bits 3 to 0 keys moved, bits 7 to 4 keys dropped as held
+       elsewhere, bits 11 to 8 keys written back, bits 15 to 12 keys left in
+       the bank, bit 16 not fenced (nothing done)
+   * - ``0x050`` + 4w
+     - ``FENCE_EVENT0`` to ``3``
+     - RO, read clears
+     - 0
+     - Fence event of way ``w``: bit 31 valid, bit 30 overflow, bits 7 to 0
+       bucket
+   * - ``0x060``
+     - ``BANK_VALID``
+     - RO
+     - 0
+     - Valid bit of each overflow bank entry
+
+``LAST`` codes: 0 done, 1 parked, 2 rejected (park queue full), 3 table full
+(no free slot), 4 not found, 5 bad command.
+
+Commands
+--------
+
+Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
+``RESULT`` are those in force when the command was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3 to 0
+     - Opcode
+   * - 5 to 4
+     - Way (``REPAIR``, ``BANK_WRITE``)
+   * - 13 to 6
+     - Bucket (``REPAIR``, ``BANK_WRITE``)
+   * - 17 to 14
+     - Bank entry (``BANK_WRITE``, ``BANK_CLEAR``)
+   * - 19 to 18
+     - Number of bits to flip (``INJECT``): 1 or 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Action
+   * - 1
+     - ``INSERT``
+     - Stores the key with ``RESULT``. If the key is in an unfenced way, its
+       result is replaced in place. Otherwise it goes into the first free
+       slot, in the lowest way whose bucket has one, lowest slot first.
+       ``LAST`` = 3 if no bucket has a free slot.
+   * - 2
+     - ``DELETE``
+     - Removes the key. ``LAST`` = 4 if it is in no way.
+   * - 3
+     - ``LOCATE``
+     - Looks the key up and fills ``LOCATE_RESULT`` and ``LOCATE_DATA``.
+       It sets no hit bit and is never parked.
+   * - 4
+     - ``BANK_WRITE``
+     - Writes overflow bank entry *index* with the key, ``RESULT`` and the
+       tag (way, bucket) of the fenced bucket that the key belongs to, and
+       marks it valid. ``LAST`` = 5 if *index* is not below the number of
+       entries.
+   * - 5
+     - ``BANK_CLEAR``
+     - Marks bank entry *index* invalid.
+   * - 6
+     - ``REPAIR``
+     - Repairs bucket (way, bucket) (see Fencing and repair). ``LAST`` = 0
+       once it has started; ``STATUS`` bit 1 is high until it ends.
+   * - 7
+     - ``INJECT``
+     - Arms an error: the next entry write of an ``INSERT`` stores its word
+       with 1 bit (word bit 0) or 2 bits (word bits 0 and 1) inverted.
+       ``LAST`` = 5 for another bit count.
+   * - other
+     -
+     - ``LAST`` = 5, nothing else.
+
+Updates (``INSERT``, ``DELETE`` and the sweeper's age-outs) use only idle
+slots, cycles with ``lkp_valid`` low. A read of the key's four buckets takes
+one idle slot and a write takes another. One update is in flight at a time,
+and a command completes (done, parked, rejected, table full or not found)
+before the next one starts. Upstream guarantees one idle slot in every 128
+cycles, so an insert completes within about 300 cycles.
+
+Aging
+-----
+
+Each entry has a hit bit. A lookup that finds the entry sets it, and so does
+every write of a valid entry. With ``SWEEP_INTERVAL`` non-zero, the sweeper
+visits bucket index 0, 1, ... 255, 0, ... one every ``SWEEP_INTERVAL``
+cycles, in all four ways at once. In each way, an entry that is valid with its
+hit bit clear is aged out (removed), and every other hit bit of the bucket is
+cleared. An entry therefore lives for one full sweep without a hit. The
+sweeper passes over a fenced bucket, and over every bucket index that a parked
+update can touch. An age-out removes an entry only if its hit bit is still
+clear when it is written, so an entry written or hit after the visit stays.
+A hit within 8 cycles of the age-out write may or may not save the entry.
+
+Fencing and repair
+------------------
+
+Any read of a bucket that finds an uncorrectable entry (a lookup, an update's
+read, a sweep visit or a repair read) fences the bucket. The fence bit is set
+within 4 cycles of the read. From then on, lookups skip the bucket and report
+``res_fence_hit`` for a key that they do not find elsewhere. The event is
+stored in ``FENCE_EVENT`` of the way, ``IRQ_STATUS`` bit 0 is set, and
+``reg_irq`` rises if enabled. If the way's event register is still valid, a
+new event for another bucket sets its overflow bit and is otherwise lost; an
+event for the bucket already held is merged.
+
+To repair bucket (w, b):
+
+1. Read ``FENCE_EVENT``.
+2. For each key of your shadow store whose bucket in way ``w`` is ``b``, run
+   ``LOCATE``. A key that is found in a way is stored elsewhere and needs
+   nothing. Write each other key into the overflow bank with ``BANK_WRITE``
+   and tag (w, b). At most four keys can be in a bucket.
+3. Write ``COMMAND`` with ``REPAIR`` (w, b), and wait for ``IRQ_STATUS`` bit
+   3 or ``STATUS`` bit 1 low.
+
+The repair engine first reads (w, b). If it is not fenced, it ends with
+``REPAIR_RESULT`` bit 16 set and changes nothing. Otherwise, for each valid
+bank entry tagged (w, b), in index order, it reads the key's buckets. If
+another way already holds the key, the entry is dropped. Otherwise the key is
+written into the first free slot of the lowest other unfenced way. The engine
+then scrubs (w, b), writing all four entries invalid with a correct code, and
+writes each key that found no slot elsewhere back into (w, b), slot 0 first.
+Last, the fence bit clears and every bank entry that was moved, dropped or
+written back is invalidated at one edge. A key beyond four that found no
+slot stays in the bank. Repair moves never park. While a repair runs, other
+updates wait, and a second ``REPAIR`` waits at the head of the command FIFO.
+
+Parking and replay
+------------------
+
+An ``INSERT``, ``DELETE`` or age-out parks in the 128-entry park queue when
+any bucket that it can touch is fenced, or when a parked update can touch a
+bucket of the same index. A parked update keeps no slot. The queue replays
+from its head, in arrival order, each time a repair ends: the head update
+reads its buckets again and chooses afresh. If it meets a fence again, it
+stays at the head and waits for the next repair. A write that finds its bucket
+fenced after the update's read is refused, and the update parks instead.
+Every other update proceeds while updates are parked. With the queue full, a
+new update that would park is rejected: ``LAST`` = 2, ``REJECT_COUNT``
+counts, and ``IRQ_STATUS`` bit 1 is set. A rejected update never blocks the
+command FIFO.
+
+Table initialization
+--------------------
+
+After a core reset, the slice writes every entry of the four ways invalid, one
+bucket index a cycle, for 256 cycles. Until then ``STATUS`` bit 0 is low,
+lookups are answered as misses without reading the table, and updates wait in
+the FIFO. Register reads and writes are served.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain. Keep both clocks running during a reset. Hold each reset
+low for at least 32 ns, which covers eight cycles of ``reg_clk`` and more than
+eight of ``core_clk``, so that the other domain's synchronizer sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears every core register, the fence and hit maps, the overflow bank,
+       the park queue and the command FIFO, and starts table initialization.
+       Lookups in flight give no result. The register port acknowledges
+       nothing until the core has left reset. A read pending at the reset is
+       acknowledged after it with data ``0xFFFFFFFF``. Commands in the FIFO
+       are lost.
+   * - ``reg_rst_n``
+     - Clears the staging registers, both ends of the command FIFO, the read
+       return and ``reg_irq``. The core is not reset: the table, the bank,
+       the park queue and the registers keep their contents, and an update
+       in flight completes.
+
+The core domain leaves reset at the second rising edge of ``core_clk`` after
+the one at which it first samples ``core_rst_n`` high. A lookup presented in
+the cycle that ends at that edge, or later, gets a result, and earlier ones
+get none. Avoid releasing a reset within 50 ps of a clock edge in a test, so
+that the synchronizer's edge is known. The register port acknowledges its
+first request no earlier than four cycles of ``reg_clk`` after both domains
+have left reset.
+
+Each reset also reaches the other domain through a two-stage synchronizer
+that holds both its assertion and its release to the receiving clock, so a
+reset of one domain alone clears the far end of the FIFO at one edge of the
+far clock.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Lookup and update write to one bucket
+     - A lookup presented in the update's write slot or earlier sees the
+       table before the write, and one presented later sees it after.
+   * - Hit and age-out on one hit bit
+     - Order is free when the hit lands within 8 cycles of the age-out write.
+       Otherwise the hit saves the entry if it is earlier.
+   * - Fence raised during an update
+     - The write is refused and the update parks.
+   * - Repair move and lookup of the moved key
+     - The key is found in every cycle, in the bank, the new way or both.
+   * - Bank write and lookup
+     - A lookup presented after the command has executed sees the new entry.
+   * - Command FIFO full
+     - The write waits for space; ``reg_ack`` is withheld.
+   * - Command FIFO empty
+     - The core idles; a read is answered as soon as it arrives.
+   * - Park queue full
+     - The update is rejected; the FIFO keeps flowing.
+   * - Two fences at once
+     - Each way records its own event; two events in one way overflow.

@@ -1,0 +1,66 @@
+# Exact-match slice limits, from the specification
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 1.0, fakeregfile_64x64 = 1.0 }
+
+[timing]
+max_delay_ns = 0.833
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.port]]
+name = ["lkp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*", "reg_irq"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_lookup_mpps"
+min = 1190.0
