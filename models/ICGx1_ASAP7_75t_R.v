@@ -1,0 +1,19 @@
+// Clock gate cell simulation model
+
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  // Open the latch while the clock is low
+  always @*
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

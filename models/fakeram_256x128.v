@@ -1,0 +1,27 @@
+// Table memory simulation model
+
+// Read data changes only after an enabled read. It holds through idle
+// cycles (ce_in low) and through writes, so the stage after it sees a
+// stable value whenever the memory is not read.
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // Write or read one word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
