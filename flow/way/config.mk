@@ -1,0 +1,56 @@
+# Way partition flow settings
+
+WAY_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(WAY_FLOW_DIR)/../..)
+WAY_BUILD ?= $(PROJECT_DIR)/build/emt_way
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = emt_way
+export DESIGN_NICKNAME = emt_way
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(WAY_BUILD)/synth/emt_way.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/emt_way.func.sdc
+
+# Libraries and corners
+# The first threshold gives taps, ties and fill. Synthesis mixes all three.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The flow starts from a 108 um square, which floorplan.tcl sizes again from
+# the netlist. The memories, pins and taps are set by the scripts below, and
+# the halo keeps four rows and 20 sites clear around each memory.
+export DIE_AREA = 0 0 108 108
+export CORE_AREA = 1.08 1.08 106.92 106.92
+export FOOTPRINT_TCL = $(WAY_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(WAY_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(WAY_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(WAY_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(WAY_FLOW_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(WAY_FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(WAY_FLOW_DIR)/scan_swap.tcl
+export POST_PDN_TCL = $(WAY_FLOW_DIR)/save_floorplan.tcl
+
+# Routing layers
+# M1 carries the cell pins and rails, so signals route from M2. Nothing of
+# the partition lies above M6.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/save_place.tcl

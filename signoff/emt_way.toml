@@ -1,0 +1,51 @@
+include = "signoff/emt_way.limits.toml"
+design = "designs/emt_way.json"
+
+[files]
+synth = "build/emt_way/synth/emt_way.v"
+def = "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"
+gds = "build/emt_way/flow/results/asap7/emt_way/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emt_way.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emt_way.shift.sdc"]
+
+# Port budgets of the partition, one set for all four placements. Every port
+# is registered on both sides; the derivation is in the specification,
+# section Port budgets of the partition.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.020, 0.333]
+output_ns = [-0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [-0.020, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+against = "mean"
+
+[[crossing]]
+scheme = "static"
+from = ["way_id"]
+reason = "tied at the top to a different constant in each copy"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
