@@ -31,7 +31,8 @@ foreach lib $setting(extra_libs) {
 
 # Bar cells the layout can not use
 # DFFHQNx* is kept because the scan swap maps it onto SDFH, which has no twin for DFFHQx4.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# DFFASR* stays free for the reset synchronizers, which are not scanned.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # Keep registers as written
 set_register_policy keep
