@@ -1,0 +1,17 @@
+# Setup repair after placement
+
+# Bar the platform's cells again, since this step does not load the list
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Record setup as global placement left it
+set report $::env(REPORTS_DIR)/3_place_repair_slice.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+
+# Repair setup on the placed wires before legalization
+# The stock flow repairs timing only after the clock tree, and the port paths
+# from the west pins need buffering along the margin under A before then.
+# Threshold swaps are left out to hold the fast-cell share.
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
