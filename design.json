@@ -71,7 +71,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke"
+   "+test=workload",
+   "+test=registers",
+   "+test=fence",
+   "+test=repair",
+   "+test=park",
+   "+test=aging",
+   "+test=fifo",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=reset_both",
+   "+test=mixed",
+   "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,0 +1,1928 @@
+// Exact-match slice test environment
+`timescale 1ns / 1ps
+
+import emt_model_pkg::*;
+
+class emt_env;
+  localparam real REG_PERIOD = 4.0;
+  localparam real REG_PHASE = 1.337;
+  localparam int LATENCY = 11;
+  localparam real FAR = 1.0e9;
+
+  virtual emt_if vif;
+  emt_model model;
+  int errors = 0;
+  int checked = 0;
+  int hits_seen = 0;
+  int fences_seen = 0;
+  bit monitor_on = 0;
+
+  // reset bookkeeping
+  bit core_in_reset = 1;
+  bit reg_in_reset = 1;
+  longint core_first_ok = 64'h3fff_ffff_ffff_ffff;
+  longint init_start = 0;
+  real core_leave_time = FAR;
+  real reg_leave_time = FAR;
+  real ack_ok_time = FAR;
+  real ack_grace_until = 0.0;
+  real core_kill_time = -1.0;
+  bit reg_abort = 0;
+  real last_ack_time = 0.0;
+  longint res_count = 0;
+
+  function new(virtual emt_if bus);
+    vif = bus;
+    model = new();
+  endfunction
+
+  function void fail(string message);
+    errors++;
+    $display("%t ERROR %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL (too many errors)");
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lookup source
+
+  typedef struct {
+    longint cyc;
+    bit [79:0] key;
+  } lookup_t;
+
+  typedef struct {
+    longint cyc;
+    bit [79:0] key;
+    bit hit;
+    bit fence_hit;
+    bit [31:0] data;
+  } seen_t;
+
+  // modes: 0 off, 1 sustained with one idle slot in 128, 2 random, 3 every cycle
+  int lkp_mode = 0;
+  int lkp_idle_pct = 50;
+  int hot_pct = 0;
+  int live_pct = 40;
+  int bank_pct = 10;
+  bit [79:0] hot[$];
+  bit [79:0] forced[$];
+  bit [79:0] bank_keys[$];
+  lookup_t pending[$];
+  bit watch[bit [79:0]];
+  seen_t watched[$];
+  longint presented = 0;
+  longint results = 0;
+
+  // software shadow store
+  bit [31:0] shadow[bit [79:0]];
+  bit [79:0] live[$];
+
+  function bit [79:0] random_key();
+    return {16'($urandom), $urandom, $urandom};
+  endfunction
+
+  function bit [79:0] pick_key();
+    int r = $urandom_range(99);
+    if (r < hot_pct && hot.size() > 0) return hot[$urandom_range(hot.size() - 1)];
+    r -= hot_pct;
+    if (r < live_pct && live.size() > 0) return live[$urandom_range(live.size() - 1)];
+    r -= live_pct;
+    if (r < bank_pct && bank_keys.size() > 0) return bank_keys[$urandom_range(bank_keys.size() - 1)];
+    return random_key();
+  endfunction
+
+  function bit lookup_slot();
+    case (lkp_mode)
+      1: return (vif.cyc % 128) != 127;
+      2: return $urandom_range(99) >= lkp_idle_pct;
+      3: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  
+
+  // ---------------------------------------------------------------------------
+  // Register port driver
+
+  
+
+  // One transfer; returns with acked low when a register reset aborts it.
+  task reg_access(input bit write, input bit [11:0] addr, input bit [31:0] data,
+                            output bit [31:0] rdata, output int cycles, output bit acked,
+                            input int limit = 4000);
+    real step;
+    @(negedge vif.reg_clk);
+    vif.reg_req = 1;
+    vif.reg_write = write;
+    vif.reg_addr = addr;
+    vif.reg_wdata = data;
+    cycles = 0;
+    acked = 0;
+    rdata = 0;
+    step = REG_PERIOD / 2.0 - 0.1;
+    while (1) begin
+      #(step);
+      step = REG_PERIOD;
+      cycles++;
+      if (vif.reg_ack === 1'b1) begin
+        acked = 1;
+        rdata = vif.reg_rdata;
+        last_ack_time = $realtime;
+        break;
+      end
+      if (reg_abort) break;
+      if (cycles >= limit) begin
+        fail($sformatf("no reg_ack for %s of %03h after %0d cycles", write ? "write" : "read", addr, cycles));
+        break;
+      end
+    end
+    @(negedge vif.reg_clk);
+    vif.reg_req = 0;
+    vif.reg_write = 0;
+    vif.reg_addr = 0;
+    vif.reg_wdata = 0;
+  endtask
+
+  function bit staging(bit [11:0] addr);
+    return addr == A_KEY0 || addr == A_KEY1 || addr == A_KEY2;
+  endfunction
+
+  // Write a register and apply it to the model.
+  task wr(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    int cycles;
+    bit acked;
+    longint issue = vif.cyc;
+    reg_access(1, addr, data, rdata, cycles, acked);
+    if (!acked) return;
+    if (staging(addr) && cycles != 3) fail($sformatf("staging write acknowledged after %0d cycles", cycles));
+    if (model.write(addr, data, issue)) begin
+      bit [31:0] last;
+      rd(A_LAST, last);
+    end
+  endtask
+
+  bit init_loose_force = 0;
+
+  // Read a register and check it against the model.
+  task rd(bit [11:0] addr, output bit [31:0] value);
+    bit [31:0] expected;
+    bit [31:0] care;
+    int cycles;
+    bit acked;
+    bit done;
+    bit loose;
+    longint issue = vif.cyc;
+    reg_access(0, addr, 0, value, cycles, acked);
+    if (!acked) return;
+    model.settle_commands(issue, vif.cyc - 1);
+    if (addr == A_LAST && model.pending_valid) model.resolve(int'(value[3:0]));
+    done = vif.cyc >= init_start + 256;
+    loose = init_loose_force || !(vif.cyc < init_start + 256 || issue > init_start + 320);
+    model.expect_read(addr, done, loose, expected, care);
+    if (addr == A_LAST) begin
+      if (!model.last_allowed(value))
+        fail($sformatf("LAST %0d, allowed mask %04h", value, model.last_ok));
+    end else if (((value ^ expected) & care) != 0)
+      fail($sformatf("read %03h: %08h, expected %08h (mask %08h)", addr, value, expected, care));
+    model.after_read(addr, value);
+  endtask
+
+  task rd_quiet(bit [11:0] addr);
+    bit [31:0] value;
+    rd(addr, value);
+  endtask
+
+  task wait_core(int n);
+    repeat (n) @(negedge vif.core_clk);
+  endtask
+
+  task wait_reg(int n);
+    repeat (n) @(negedge vif.reg_clk);
+  endtask
+
+  // Wait until the lookups presented so far have been checked.
+  task drain();
+    wait_core(LATENCY + 3);
+    while (forced.size() > 0) wait_core(1);
+    wait_core(LATENCY + 3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  function bit safe_time(real t);
+    real core_phase = t - vif.core_rise_time;
+    real reg_from = t - REG_PHASE;
+    real reg_phase = reg_from - $floor(reg_from / (REG_PERIOD / 2.0)) * (REG_PERIOD / 2.0);
+    while (core_phase >= vif.period_ns) core_phase -= vif.period_ns;
+    return core_phase > 0.08 && core_phase < vif.period_ns - 0.08 && reg_phase > 0.15
+           && reg_phase < REG_PERIOD / 2.0 - 0.15;
+  endfunction
+
+  task wait_safe();
+    do @(negedge vif.core_clk); while (!safe_time($realtime));
+    #0.02;
+  endtask
+
+  function void core_assert_books();
+    core_in_reset = 1;
+    core_kill_time = $realtime;
+    ack_ok_time = FAR;
+    if (ack_grace_until < $realtime + 3.0 * REG_PERIOD) ack_grace_until = $realtime + 3.0 * REG_PERIOD;
+    model.reset_core(vif.cyc);
+    shadow.delete();
+    live.delete();
+    bank_keys.delete();
+  endfunction
+
+  function void reg_assert_books();
+    reg_in_reset = 1;
+    reg_abort = 1;
+    ack_ok_time = FAR;
+    if (ack_grace_until < $realtime + REG_PERIOD) ack_grace_until = $realtime + REG_PERIOD;
+    model.reset_reg();
+  endfunction
+
+  function void core_release_books();
+    core_in_reset = 0;
+    core_first_ok = vif.cyc + 2;
+    init_start = vif.cyc + 3;
+    core_leave_time = vif.core_rise_time + 3.0 * vif.period_ns;
+    model.reset_core(vif.cyc + 2);
+  endfunction
+
+  function void reg_release_books();
+    reg_in_reset = 0;
+    reg_abort = 0;
+    reg_leave_time = vif.reg_rise_time + 3.0 * REG_PERIOD;
+  endfunction
+
+  function void ack_books();
+    if (!core_in_reset && !reg_in_reset) begin
+      ack_ok_time = (core_leave_time > reg_leave_time ? core_leave_time : reg_leave_time)
+                    + 4.0 * REG_PERIOD - 0.2;
+    end
+  endfunction
+
+  // Pulse either or both resets; both edges are kept away from clock edges.
+  task pulse_reset(bit core, bit regs, real hold = 40.0);
+    real delay = -1.0;
+    while (delay < 0.0) begin
+      @(negedge vif.core_clk);
+      for (int i = 0; i < 8; i++)
+        if (delay < 0.0 && safe_time($realtime + 0.02 + 0.05 * i)
+            && safe_time($realtime + 0.02 + 0.05 * i + hold)) delay = 0.02 + 0.05 * i;
+    end
+    #(delay);
+    if (core) begin
+      vif.core_rst_n = 0;
+      core_assert_books();
+    end
+    if (regs) begin
+      vif.reg_rst_n = 0;
+      reg_assert_books();
+    end
+    hold_reset(hold);
+    if (core) begin
+      vif.core_rst_n = 1;
+      core_release_books();
+    end
+    if (regs) begin
+      vif.reg_rst_n = 1;
+      reg_release_books();
+    end
+    ack_books();
+  endtask
+
+  // Start checking once the first reset has acted, because the slice starts from any state.
+  task hold_reset(real hold);
+    if (monitor_on) #(hold);
+    else begin
+      #12.0;
+      monitor_on = 1;
+      #(hold - 12.0);
+    end
+  endtask
+
+  // Assert now and release after hold at the next safe point.
+  task reset_now(bit core, bit regs, real hold = 34.0);
+    if (core) begin
+      vif.core_rst_n = 0;
+      core_assert_books();
+    end
+    if (regs) begin
+      vif.reg_rst_n = 0;
+      reg_assert_books();
+    end
+    hold_reset(hold);
+    wait_safe();
+    if (core) begin
+      vif.core_rst_n = 1;
+      core_release_books();
+    end
+    if (regs) begin
+      vif.reg_rst_n = 1;
+      reg_release_books();
+    end
+    ack_books();
+  endtask
+
+  task wait_init();
+    bit [31:0] status;
+    int tries = 0;
+    wait_core(260);
+    do begin
+      rd(A_STATUS, status);
+      tries++;
+      if (tries > 50) begin
+        fail("table initialization never ends");
+        break;
+      end
+    end while (!status[0]);
+  endtask
+
+  task start_up();
+    pulse_reset(1, 1, 40.0);
+    wait_init();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Software operations
+
+  task stage(bit [79:0] key);
+    if (model.staged[31:0] != key[31:0]) wr(A_KEY0, key[31:0]);
+    if (model.staged[63:32] != key[63:32]) wr(A_KEY1, key[63:32]);
+    if (model.staged[79:64] != key[79:64]) wr(A_KEY2, {16'b0, key[79:64]});
+  endtask
+
+  task set_result(bit [31:0] result);
+    if (model.result_reg != result) wr(A_RESULT, result);
+  endtask
+
+  function void shadow_put(bit [79:0] key, bit [31:0] result);
+    if (!shadow.exists(key)) live.push_back(key);
+    shadow[key] = result;
+  endfunction
+
+  function void shadow_drop(bit [79:0] key);
+    if (!shadow.exists(key)) return;
+    shadow.delete(key);
+    foreach (live[i])
+      if (live[i] == key) begin
+        live.delete(i);
+        break;
+      end
+  endfunction
+
+  // Insert and return LAST; check says whether to read it.
+  task insert(bit [79:0] key, bit [31:0] result, output int last, input bit check = 1);
+    bit [31:0] value;
+    stage(key);
+    set_result(result);
+    wr(A_COMMAND, OP_INSERT);
+    last = -1;
+    if (check) begin
+      rd(A_LAST, value);
+      last = int'(value[3:0]);
+    end
+    if (last == L_DONE || last == L_PARKED || last < 0) shadow_put(key, result);
+  endtask
+
+  task ins(bit [79:0] key, bit [31:0] result);
+    int last;
+    insert(key, result, last);
+  endtask
+
+  task del(bit [79:0] key, input bit check = 1);
+    bit [31:0] value;
+    stage(key);
+    wr(A_COMMAND, OP_DELETE);
+    if (check) rd(A_LAST, value);
+    shadow_drop(key);
+  endtask
+
+  task locate(bit [79:0] key, output bit [31:0] where);
+    bit [31:0] value;
+    stage(key);
+    wr(A_COMMAND, OP_LOCATE);
+    rd(A_LAST, value);
+    rd(A_LOCATE_RESULT, where);
+    rd(A_LOCATE_DATA, value);
+  endtask
+
+  task loc(bit [79:0] key);
+    bit [31:0] where;
+    locate(key, where);
+  endtask
+
+  task command(bit [31:0] data);
+    bit [31:0] value;
+    wr(A_COMMAND, data);
+    rd(A_LAST, value);
+  endtask
+
+  task bank_write(int index, bit [79:0] key, bit [31:0] result, int way, int bucket);
+    stage(key);
+    set_result(result);
+    command({14'(index), 8'(bucket), 2'(way), 4'(OP_BANK_WRITE)});
+  endtask
+
+  task bank_clear(int index);
+    command({14'(index), 10'b0, 4'(OP_BANK_CLEAR)});
+  endtask
+
+  task inject(int bits);
+    command({12'b0, 2'(bits), 14'b0, 4'(OP_INJECT)});
+  endtask
+
+  task present(bit [79:0] key, int times = 1);
+    repeat (times) forced.push_back(key);
+    drain();
+  endtask
+
+  // Find the number of bank entries from the BANK_WRITE answers.
+  task probe_bank();
+    bit [31:0] last;
+    int cycles;
+    bit acked;
+    int index = BANK_MAX - 1;
+    model.bank_entries = 0;
+    while (index >= 0 && model.bank_entries == 0) begin
+      raw_write(A_COMMAND, {14'(index), 10'b0, 4'(OP_BANK_WRITE)}, acked);
+      reg_access(0, A_LAST, 0, last, cycles, acked);
+      if (last[3:0] == L_DONE) model.bank_entries = index + 1;
+      else if (last[3:0] != L_BAD) fail($sformatf("BANK_WRITE %0d gave LAST %0d", index, last));
+      index--;
+    end
+    model.last_ok = 16'(1) << L_DONE;
+    if (model.bank_entries < 8 || model.bank_entries > 16)
+      fail($sformatf("%0d bank entries", model.bank_entries));
+    $display("%t bank has %0d entries", $realtime, model.bank_entries);
+    bank_clear(model.bank_entries - 1);
+    rd_quiet(A_BANK_VALID);
+  endtask
+
+  function bit [79:0] key_at(bit [3:0] mask, int b0, int b1 = 0, int b2 = 0, int b3 = 0);
+    bit [7:0] target[4];
+    bit [79:0] key;
+    target[0] = 8'(b0);
+    target[1] = 8'(b1);
+    target[2] = 8'(b2);
+    target[3] = 8'(b3);
+    for (int tries = 0; tries < 8; tries++)
+      if (solve_key(random_key(), mask, target, key)) return key;
+    fail($sformatf("no key for buckets %02h %02h %02h %02h", b0, b1, b2, b3));
+    return random_key();
+  endfunction
+
+  function int parity(int b);
+    return ^(8'(b));
+  endfunction
+
+  function int bucket_with_parity(int p, int avoid = -1);
+    int b;
+    do b = $urandom_range(255); while (parity(b) != p || b == avoid);
+    return b;
+  endfunction
+
+  // Repair by the documented procedure; extra keys go into the bank as well.
+  bit [79:0] extra[$];
+  bit [79:0] plan[$];
+  bit plan_only = 0;
+
+  task repair_bucket(int way, int bucket);
+    bit [79:0] keys[$];
+    bit [31:0] where;
+    bit [31:0] valid;
+    int index = 0;
+    rd_quiet(A_FENCE_EVENT0 + 12'(4 * way));
+    if (plan_only) keys = plan;
+    else foreach (shadow[k]) if (bucket_of(way, k) == 8'(bucket)) keys.push_back(k);
+    foreach (keys[i]) begin
+      locate(keys[i], where);
+      if (where[0]) keys[i] = '1;
+    end
+    foreach (extra[i]) keys.push_back(extra[i]);
+    extra.delete();
+    plan_only = 0;
+    rd(A_BANK_VALID, valid);
+    foreach (keys[i]) begin
+      if (keys[i] == '1) continue;
+      while (index < model.bank_entries && valid[index]) index++;
+      if (index >= model.bank_entries) begin
+        fail("bank full during repair");
+        break;
+      end
+      bank_write(index, keys[i], shadow.exists(keys[i]) ? shadow[keys[i]] : 32'hB000_0000 | 32'(i), way,
+                 bucket);
+      index++;
+    end
+    command({18'b0, 8'(bucket), 2'(way), 4'(OP_REPAIR)});
+    wait_repair();
+  endtask
+
+  // Wait for the repair and the replays behind it, then settle the versions.
+  task wait_repair();
+    bit [31:0] status;
+    int tries = 0;
+    init_loose_force = 0;
+    do begin
+      wait_reg(4);
+      rd(A_STATUS, status);
+      tries++;
+    end while ((status[1] || status[15:8] != 8'(model.park.size())) && tries < 400);
+    if (tries >= 400) fail($sformatf("repair or replay never ends, STATUS %08h", status));
+    wait_core(700);
+    model.settle_all(vif.cyc);
+    model.busy_loose = 0;
+    model.park_loose = 0;
+    rd_quiet(A_STATUS);
+    rd_quiet(A_REPAIR_RESULT);
+    rd_quiet(A_BANK_VALID);
+    rd_quiet(A_IRQ_STATUS);
+  endtask
+
+  task check_irq();
+    wait_reg(6);
+    if (vif.reg_irq !== model.irq_expected())
+      fail($sformatf("reg_irq %b, expected %b (status %05b enable %05b)", vif.reg_irq, model.irq_expected(),
+                     model.irq_status, model.irq_enable));
+  endtask
+
+  // Check LOCATE of every shadow key and of the given absent keys.
+  bit [79:0] gone[$];
+
+  task audit();
+    foreach (shadow[k]) loc(k);
+    foreach (gone[i]) loc(gone[i]);
+    gone.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+
+
+  task test_workload();
+    int frames = 160;
+    longint first;
+    longint count;
+    real mpps;
+    bit [79:0] key;
+    int bank_next = 4;
+    void'($value$plusargs("frames=%d", frames));
+    start_up();
+    probe_bank();
+
+    // preload keys and bank entries
+    $display("%t preload", $realtime);
+    for (int i = 0; i < 64; i++) ins(random_key(), $urandom);
+    for (int i = 0; i < 4; i++) begin
+      key = random_key();
+      bank_write(i, key, $urandom, 0, bucket_of(0, key));
+      bank_keys.push_back(key);
+    end
+
+    // sustained lookups with updates in the idle slots
+    live_pct = 45;
+    bank_pct = 10;
+    lkp_mode = 1;
+    while (vif.cyc % 128 != 0) @(negedge vif.core_clk);
+    wait_core(128);
+    first = res_count;
+    $display("%t sustained phase, %0d frames of 128 cycles", $realtime, frames);
+    fork
+      begin
+        wait_core(frames * 128);
+        count = res_count - first;
+      end
+      begin
+        int r;
+        while (vif.cyc < first + frames * 128 - 1200) begin
+          r = $urandom_range(99);
+          if (r < 50 || live.size() < 16) ins(random_key(), $urandom);
+          else if (r < 78) del(live[$urandom_range(live.size() - 1)]);
+          else if (r < 88) ins(live[$urandom_range(live.size() - 1)], $urandom);
+          else if (r < 94) loc($urandom_range(1) ? live[$urandom_range(live.size() - 1)] : random_key());
+          else if (bank_next < model.bank_entries) begin
+            key = random_key();
+            bank_write(bank_next, key, $urandom, 1, bucket_of(1, key));
+            bank_keys.push_back(key);
+            bank_next++;
+          end else begin
+            bank_clear($urandom_range(model.bank_entries - 1));
+          end
+        end
+        $display("%t updates done, %0d keys live", $realtime, live.size());
+      end
+    join
+    mpps = real'(count) / (real'(frames * 128) * vif.period_ns / 1000.0);
+    $display("%t %0d results in %0d cycles", $realtime, count, frames * 128);
+    $display("FIGURE lookup_mpps %0.1f", mpps);
+    if (count != longint'(frames) * 127) fail($sformatf("%0d results, expected %0d", count, frames * 127));
+    lkp_mode = 0;
+    drain();
+    for (int i = 0; i < 8; i++) loc(live[$urandom_range(live.size() - 1)]);
+    rd_quiet(A_CORRECTED_COUNT);
+    rd_quiet(A_BANK_VALID);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register map, commands and initialization
+
+  task test_registers();
+    bit [31:0] value;
+    int cycles;
+    bit acked;
+    bit [79:0] key;
+    bit [79:0] keys[$];
+    int last;
+    bit [11:0] unused[6] = '{12'h04C, 12'h064, 12'h070, 12'h100, 12'h800, 12'hFFC};
+    bit [11:0] readonly[10] = '{A_ID, A_STATUS, A_LAST, A_LOCATE_RESULT, A_LOCATE_DATA, A_CORRECTED_COUNT,
+                                A_AGE_COUNT, A_REPAIR_RESULT, A_FENCE_EVENT0, A_BANK_VALID};
+
+    // lookups while the table initializes
+    pulse_reset(1, 1, 40.0);
+    lkp_mode = 3;
+    live_pct = 0;
+    bank_pct = 0;
+    while ($realtime < ack_ok_time) @(negedge vif.reg_clk);
+    rd(A_STATUS, value);
+    if (value[0]) fail("STATUS bit 0 set at once after reset");
+    rd_quiet(A_ID);
+    lkp_mode = 2;
+    wait_init();
+    $display("%t initialization done", $realtime);
+
+    // identification and unused addresses
+    foreach (unused[i]) rd_quiet(unused[i]);
+    foreach (unused[i]) wr(unused[i], 32'hFFFF_FFFF);
+    foreach (unused[i]) rd_quiet(unused[i]);
+
+    // read-write registers
+    wr(A_RESULT, 32'hA5A5_5A5A);
+    rd_quiet(A_RESULT);
+    wr(A_IRQ_ENABLE, 32'h15);
+    rd_quiet(A_IRQ_ENABLE);
+    wr(A_IRQ_ENABLE, 32'h0A);
+    rd_quiet(A_IRQ_ENABLE);
+    wr(A_SWEEP_INTERVAL, 32'h0001_2345);
+    rd_quiet(A_SWEEP_INTERVAL);
+    wr(A_SWEEP_INTERVAL, 0);
+    rd_quiet(A_SWEEP_INTERVAL);
+    wr(A_KEY0, 32'h1234_5678);
+    wr(A_KEY1, 32'h9ABC_DEF0);
+    wr(A_KEY2, 32'hFFFF_4321);
+    rd_quiet(A_KEY0);
+    rd_quiet(A_KEY1);
+    rd_quiet(A_KEY2);
+    rd_quiet(A_COMMAND);
+
+    // writes to read-only registers
+    foreach (readonly[i]) wr(readonly[i], 32'hFFFF_FFFF);
+    foreach (readonly[i]) rd_quiet(readonly[i]);
+
+    // bad commands and counts
+    command(0);
+    for (int op = 8; op < 16; op++) command(op);
+    inject(0);
+    inject(3);
+    probe_bank();
+    for (int i = 0; i < model.bank_entries; i++) begin
+      key = random_key();
+      bank_write(i, key, $urandom, i % 4, $urandom_range(255));
+      bank_keys.push_back(key);
+    end
+    rd_quiet(A_BANK_VALID);
+    bank_write(model.bank_entries, random_key(), 1, 0, 0);
+    bank_pct = 30;
+    present(bank_keys[0], 2);
+    for (int i = 0; i < model.bank_entries; i += 2) bank_clear(i);
+    rd_quiet(A_BANK_VALID);
+    present(bank_keys[0], 2);
+
+    // insert, replace, delete and locate
+    live_pct = 40;
+    for (int i = 0; i < 12; i++) begin
+      key = random_key();
+      keys.push_back(key);
+      ins(key, $urandom);
+    end
+    ins(keys[3], 32'h0BAD_CAFE);
+    del(keys[5]);
+    del(keys[5]);
+    loc(keys[5]);
+    loc(keys[3]);
+    loc(random_key());
+    foreach (keys[i]) present(keys[i]);
+
+    // fill one bucket of each way, then table full
+    begin
+      int b0 = $urandom_range(255);
+      int b1 = $urandom_range(255);
+      int b2 = bucket_with_parity(parity(b0));
+      int b3 = bucket_with_parity(parity(b0));
+      wr(A_IRQ_ENABLE, 32'h04);
+      for (int i = 0; i < 16; i++) ins(key_at(4'hF, b0, b1, b2, b3), 32'h100 + i);
+      check_irq();
+      insert(key_at(4'hF, b0, b1, b2, b3), 32'h200, last);
+      if (last != L_FULL) fail("insert into four full buckets not refused");
+      check_irq();
+      rd_quiet(A_IRQ_STATUS);
+      wr(A_IRQ_STATUS, 32'h04);
+      check_irq();
+      audit();
+    end
+
+    // read with the FIFO empty
+    wait_reg(20);
+    reg_access(0, A_ID, 0, value, cycles, acked);
+    $display("%t read with the FIFO empty acknowledged after %0d cycles", $realtime, cycles);
+    if (cycles > 12) fail("read with the FIFO empty is slow");
+    if (value != ID_VALUE) fail("ID wrong");
+    lkp_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fencing through INJECT
+
+  task poll_event(int way, int bucket, int tries = 400);
+    bit [31:0] value = 0;
+    int cycles;
+    bit acked;
+    int n = 0;
+    while (n < tries && !value[31]) begin
+      reg_access(0, A_FENCE_EVENT0 + 12'(4 * way), 0, value, cycles, acked);
+      if (!value[31]) wait_reg(8);
+      n++;
+    end
+    if (!value[31]) fail($sformatf("no fence event in way %0d after %0d reads", way, n));
+    else if (value[7:0] != 8'(bucket)) fail($sformatf("fence event %08h, expected bucket %02h", value, bucket));
+    $display("%t fence event in way %0d after %0d reads", $realtime, way, n);
+    model.raise_fence(way, bucket);
+    model.fence_event[way] = 0;
+  endtask
+
+  function bit [79:0] corrupt_key(int bucket);
+    return key_at(4'b0001, bucket);
+  endfunction
+
+  // Insert keys with the given buckets to fill the first bucket with room
+  task fill_bucket(int mask, int b0, int b1 = 0, int b2 = 0, int b3 = 0, int n = 4);
+    for (int i = 0; i < n; i++) ins(key_at(4'(mask), b0, b1, b2, b3), $urandom);
+  endtask
+
+  task test_fence();
+    bit [79:0] key;
+    bit [79:0] other;
+    bit [31:0] value;
+    int b;
+    int full0;
+    int full1;
+    bit [79:0] x1;
+    bit [79:0] x2;
+    bit [79:0] x3;
+    int c1;
+    int c2;
+    int d;
+    start_up();
+    probe_bank();
+    wr(A_IRQ_ENABLE, 32'h1F);
+
+    // met first by a sweep visit
+    $display("%t fence met by the sweeper", $realtime);
+    b = $urandom_range(255);
+    key = corrupt_key(b);
+    inject(2);
+    ins(key, 32'h5000_0001);
+    wr(A_SWEEP_INTERVAL, 2);
+    poll_event(0, b);
+    wr(A_SWEEP_INTERVAL, 0);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+    present(key, 2);
+    present(key_at(4'b0001, b), 2);
+    loc(key);
+    repair_bucket(0, b);
+    present(key, 2);
+    wr(A_IRQ_STATUS, 32'h1F);
+    check_irq();
+
+    // met first by a lookup
+    $display("%t fence met by a lookup", $realtime);
+    b = $urandom_range(255);
+    key = corrupt_key(b);
+    other = corrupt_key(b);
+    ins(other, 32'h5000_0002);
+    inject(2);
+    ins(key, 32'h5000_0003);
+    present(key);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+    rd_quiet(A_FENCE_EVENT0);
+    rd_quiet(A_FENCE_EVENT0);
+    present(other, 2);
+    loc(other);
+    repair_bucket(0, b);
+    present(key);
+    present(other);
+    audit();
+
+    // met first by an insert and by a delete
+    for (int op = 0; op < 2; op++) begin
+      $display("%t fence met by %s", $realtime, op == 0 ? "an insert" : "a delete");
+      b = $urandom_range(255);
+      key = corrupt_key(b);
+      inject(2);
+      ins(key, 32'h5000_0010 + op);
+      other = corrupt_key(b);
+      if (op == 0) ins(other, 32'h5000_0020);
+      else del(other);
+      rd_quiet(A_STATUS);
+      rd_quiet(A_FENCE_EVENT0);
+      repair_bucket(0, b);
+      present(other);
+      loc(other);
+    end
+
+    // met first by the repair read
+    $display("%t fence met by a repair read", $realtime);
+    b = $urandom_range(255);
+    key = corrupt_key(b);
+    inject(2);
+    ins(key, 32'h5000_0030);
+    bank_write(0, key, 32'h5000_0030, 0, b);
+    command({18'b0, 8'(b), 2'b0, 4'(OP_REPAIR)});
+    wait_repair();
+    rd_quiet(A_FENCE_EVENT0);
+    present(key, 2);
+    loc(key);
+
+    // repair of a bucket that is not fenced
+    command({18'b0, 8'($urandom_range(255)), 2'(3), 4'(OP_REPAIR)});
+    wait_repair();
+
+    // two fences at once and an overflow in way 1
+    $display("%t fence events: two ways at once, overflow", $realtime);
+    full0 = $urandom_range(255);
+    full1 = $urandom_range(255);
+    fill_bucket(4'b0001, full0);
+    fill_bucket(4'b0011, full0, full1);
+    c1 = (full1 + 1 + $urandom_range(100)) % 256;
+    c2 = (c1 + 1 + $urandom_range(100)) % 256;
+    if (c2 == full1) c2 = (c2 + 1) % 256;
+    x1 = key_at(4'b0011, full0, c1);
+    x2 = key_at(4'b0011, full0, c2);
+    x3 = key_at(4'b0011, full0, full1);
+    d = bucket_of(2, x3);
+    inject(2);
+    ins(x1, 32'h5100_0001);
+    inject(2);
+    ins(x2, 32'h5100_0002);
+    inject(2);
+    ins(x3, 32'h5100_0003);
+    rd_quiet(A_FENCE_EVENT0 + 4);
+    rd_quiet(A_FENCE_EVENT0 + 8);
+    present(key_at(4'b0110, 0, c1, d));
+    present(key_at(4'b0010, 0, c2));
+    present(key_at(4'b0010, 0, c1));
+    rd_quiet(A_FENCE_EVENT0 + 4);
+    rd_quiet(A_FENCE_EVENT0 + 8);
+    rd_quiet(A_FENCE_EVENT0 + 4);
+    repair_bucket(1, c1);
+    repair_bucket(1, c2);
+    repair_bucket(2, d);
+    present(x1);
+    present(x2);
+    present(x3);
+
+    // single-bit error corrected and counted
+    $display("%t corrected error", $realtime);
+    wr(A_IRQ_STATUS, 32'h1F);
+    key = random_key();
+    inject(1);
+    ins(key, 32'h5200_0001);
+    present(key, 3);
+    present(key_at(4'b0001, bucket_of(0, key)), 2);
+    rd_quiet(A_CORRECTED_COUNT);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+    wr(A_IRQ_STATUS, 32'h10);
+    check_irq();
+    loc(key);
+    rd_quiet(A_CORRECTED_COUNT);
+    ins(key, 32'h5200_0002);
+    present(key, 2);
+    rd_quiet(A_CORRECTED_COUNT);
+    audit();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Repair with the overflow bank
+
+  task test_repair();
+    bit [79:0] keys[$];
+    bit [79:0] key;
+    bit [79:0] held;
+    bit [79:0] wide[$];
+    bit [79:0] parked;
+    bit [79:0] mover;
+    int last;
+    int b;
+    int p;
+    int f0;
+    int c1;
+    int d2;
+    int e3;
+    int g;
+    int h;
+    start_up();
+    probe_bank();
+    wr(A_IRQ_ENABLE, 32'h1F);
+    hot_pct = 60;
+    live_pct = 20;
+    lkp_mode = 2;
+    lkp_idle_pct = 60;
+
+    // four keys move to other ways while lookups run
+    $display("%t repair moves four keys", $realtime);
+    b = $urandom_range(255);
+    for (int i = 0; i < 3; i++) begin
+      keys.push_back(key_at(4'b0001, b));
+      ins(keys[i], 32'h6000_0000 + i);
+    end
+    keys.push_back(key_at(4'b0001, b));
+    inject(2);
+    ins(keys[3], 32'h6000_0003);
+    foreach (keys[i]) hot.push_back(keys[i]);
+    present(keys[0]);
+    repair_bucket(0, b);
+    audit();
+
+    // a key held in way 2 is loaded into the bank as well and must be dropped
+    $display("%t repair drops a key held in another way", $realtime);
+    f0 = $urandom_range(255);
+    c1 = $urandom_range(255);
+    fill_bucket(4'b0001, f0);
+    fill_bucket(4'b0011, f0, c1);
+    held = key_at(4'b0011, f0, c1);
+    ins(held, 32'h6100_0000);
+    hot.push_back(held);
+    loc(held);
+    foreach (shadow[k])
+      if (bucket_of(0, k) == 8'(f0) && bucket_of(1, k) != 8'(c1) && k != held) begin
+        key = k;
+        break;
+      end
+    del(key);
+    inject(2);
+    ins(key_at(4'b0001, f0), 32'h6100_0001);
+    present(key_at(4'b0001, f0));
+    extra.push_back(held);
+    repair_bucket(0, f0);
+    loc(held);
+    del(held);
+    present(held, 3);
+    loc(held);
+    audit();
+
+    // every other bucket full: write back, one key left in the bank, table full
+    $display("%t repair writes keys back", $realtime);
+    b = $urandom_range(255);
+    p = parity(b);
+    f0 = bucket_with_parity(p, b);
+    c1 = $urandom_range(255);
+    d2 = bucket_with_parity(p);
+    e3 = bucket_with_parity(p);
+    fill_bucket(4'b0001, f0);
+    fill_bucket(4'b0011, f0, c1);
+    fill_bucket(4'b0111, f0, c1, d2);
+    fill_bucket(4'b1111, f0, c1, d2, e3);
+    keys.delete();
+    for (int i = 0; i < 5; i++) keys.push_back(key_at(4'hF, b, c1, d2, e3));
+    for (int i = 0; i < 4; i++) ins(keys[i], 32'h6200_0000 + i);
+    insert(keys[4], 32'h6200_0004, last);
+    if (last != L_FULL) fail("insert into four full buckets not refused");
+    del(keys[3]);
+    inject(2);
+    ins(keys[3], 32'h6200_0003);
+    present(keys[0]);
+    foreach (keys[i]) hot.push_back(keys[i]);
+    extra.push_back(keys[4]);
+    repair_bucket(0, b);
+    bank_keys.push_back(keys[4]);
+    present(keys[4], 2);
+    audit();
+
+    // a parked insert replays after the repair fills its buckets
+    $display("%t parked insert meets buckets filled by the repair", $realtime);
+    do g = bucket_with_parity(p, b); while (g == f0);
+    h = (c1 + 1 + $urandom_range(200)) % 256;
+    fill_bucket(4'b0011, f0, h, 0, 0, 3);
+    wide.delete();
+    for (int i = 0; i < 4; i++) wide.push_back(key_at(4'hF, g, c1, d2, e3));
+    for (int i = 0; i < 3; i++) ins(wide[i], 32'h6300_0000 + i);
+    mover = key_at(4'b0011, g, h);
+    inject(2);
+    ins(mover, 32'h6300_0010);
+    present(wide[0]);
+    parked = key_at(4'b0011, g, h);
+    insert(parked, 32'h6300_0020, last);
+    if (last != L_PARKED) fail("insert into a fenced bucket not parked");
+    rd_quiet(A_STATUS);
+    plan = '{mover, wide[0], wide[1], wide[2]};
+    plan_only = 1;
+    extra.push_back(wide[3]);
+    repair_bucket(0, g);
+    loc(parked);
+    loc(mover);
+    hot.push_back(parked);
+    audit();
+
+    // insert and delete of one key parked behind a fence, a second fence met on replay
+    $display("%t parked insert and delete meet a second fence", $realtime);
+    begin
+      int x = $urandom_range(255);
+      int y = $urandom_range(255);
+      bit [79:0] j = key_at(4'b0011, f0, y);
+      bit [79:0] l = key_at(4'b0001, x);
+      bit [79:0] k = key_at(4'b0011, x, y);
+      inject(2);
+      ins(j, 32'h6400_0001);
+      inject(2);
+      ins(l, 32'h6400_0002);
+      present(l);
+      ins(k, 32'h6400_0003);
+      del(k);
+      rd_quiet(A_STATUS);
+      for (int i = 0; i < 4; i++) hot.push_back(key_at(4'b0010, 0, y));
+      hot.push_back(k);
+      repair_bucket(0, x);
+      rd_quiet(A_STATUS);
+      repair_bucket(1, y);
+      loc(k);
+      present(k, 2);
+      gone.push_back(k);
+      audit();
+    end
+    lkp_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Parking, replay order and rejection
+
+  task test_park();
+    int q;
+    int r1;
+    int r2;
+    int r3;
+    bit [79:0] fenced_key;
+    bit [79:0] keys[$];
+    bit [79:0] key;
+    bit [7:0] bucket[4];
+    int last;
+    int parked = 0;
+    start_up();
+    probe_bank();
+    wr(A_IRQ_ENABLE, 32'h03);
+    q = $urandom_range(255);
+    r1 = $urandom_range(255);
+    r2 = bucket_with_parity(parity(q));
+    r3 = bucket_with_parity(parity(q));
+
+    // fence the bucket
+    fenced_key = key_at(4'b0001, q);
+    inject(2);
+    ins(fenced_key, 32'h7000_0000);
+    present(fenced_key);
+    check_irq();
+
+    // park 128 updates, deletes among them
+    $display("%t parking 128 updates", $realtime);
+    for (int i = 0; parked < 128; i++) begin
+      if (i % 9 == 8) begin
+        del(keys[i - 4], i % 4 == 0);
+      end else begin
+        key = key_at(4'hF, q, r1, r2, r3);
+        keys.push_back(key);
+        insert(key, 32'h7100_0000 + i, last, i % 8 == 0);
+        if (last >= 0 && last != L_PARKED) fail($sformatf("update %0d not parked", i));
+      end
+      if (i % 9 == 8) keys.push_back(keys[i - 4]);
+      parked++;
+    end
+    rd_quiet(A_STATUS);
+    rd_quiet(A_LAST);
+
+    // a full queue rejects, other updates go on
+    $display("%t park queue full", $realtime);
+    key = key_at(4'hF, q, r1, r2, r3);
+    insert(key, 32'h7200_0000, last);
+    if (last != L_REJECTED) fail("update not rejected with the park queue full");
+    del(keys[0]);
+    rd_quiet(A_REJECT_COUNT);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+    shadow_drop(key);
+    do begin
+      key = random_key();
+      model.buckets(key, bucket);
+    end while (bucket[0] inside {q, r1, r2, r3} || bucket[1] inside {q, r1, r2, r3}
+               || bucket[2] inside {q, r1, r2, r3} || bucket[3] inside {q, r1, r2, r3});
+    ins(key, 32'h7300_0000);
+    present(key, 2);
+    loc(key);
+    rd_quiet(A_STATUS);
+
+    // replay in arrival order after the repair
+    $display("%t repair and replay", $realtime);
+    plan = '{fenced_key};
+    plan_only = 1;
+    repair_bucket(0, q);
+    rd_quiet(A_STATUS);
+    rd_quiet(A_REJECT_COUNT);
+    for (int i = 0; i < 40; i++) loc(keys[i]);
+    for (int i = 120; i < keys.size(); i++) loc(keys[i]);
+    loc(fenced_key);
+    wr(A_IRQ_STATUS, 32'h1F);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Aging
+
+  function bit touches(bit [79:0] key, int indices[$]);
+    for (int w = 0; w < WAYS; w++)
+      foreach (indices[i]) if (bucket_of(w, key) == 8'(indices[i])) return 1;
+    return 0;
+  endfunction
+
+  task test_aging();
+    bit [79:0] young[$];
+    bit [79:0] old[$];
+    bit [79:0] guarded;
+    bit [79:0] fenced_key;
+    bit [79:0] parked;
+    bit [79:0] key;
+    bit [31:0] value;
+    int indices[$];
+    int f;
+    int g;
+    int last;
+    int cycles;
+    bit acked;
+    start_up();
+    probe_bank();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 100;
+
+    // a parked insert guards the index of its buckets
+    f = $urandom_range(255);
+    g = bucket_with_parity(parity(f), f);
+    guarded = key_at(4'b0001, g);
+    ins(guarded, 32'h8000_0001);
+    fenced_key = key_at(4'b0001, f);
+    inject(2);
+    ins(fenced_key, 32'h8000_0002);
+    present(fenced_key);
+    parked = key_at(4'b0101, f, 0, g);
+    insert(parked, 32'h8000_0003, last);
+    if (last != L_PARKED) fail("insert into a fenced bucket not parked");
+    for (int w = 0; w < WAYS; w++) indices.push_back(bucket_of(w, parked));
+
+    // hot keys stay, cold keys age out
+    for (int i = 0; i < 16; i++) begin
+      do key = random_key(); while (touches(key, indices));
+      ins(key, 32'h8100_0000 + i);
+      if (i < 8) young.push_back(key);
+      else old.push_back(key);
+    end
+    hot = young;
+    lkp_mode = 2;
+    lkp_idle_pct = 50;
+    $display("%t sweeping", $realtime);
+    wr(A_SWEEP_INTERVAL, 2);
+    model.open_version(vif.cyc, "aging", 1);
+    foreach (old[i]) begin
+      bit [7:0] bucket[4];
+      model.buckets(old[i], bucket);
+      for (int w = 0; w < WAYS; w++) begin
+        int s = model.now_view().find(w, bucket[w], old[i]);
+        if (s >= 0) model.clear_entry(w, bucket[w], s);
+      end
+      shadow_drop(old[i]);
+      gone.push_back(old[i]);
+    end
+    begin
+      int age_cycles = 16000;
+      void'($value$plusargs("age_cycles=%d", age_cycles));
+      wait_core(age_cycles);
+    end
+    wr(A_SWEEP_INTERVAL, 0);
+    wait_core(400);
+    rd_quiet(A_STATUS);
+    model.settle_all(vif.cyc);
+    model.age_count = old.size();
+    rd_quiet(A_AGE_COUNT);
+    model.age_loose = 1;
+    rd(A_AGE_LAST, value);
+    model.age_loose = 0;
+    begin
+      bit match = 0;
+      foreach (old[i]) begin
+        for (int w = 0; w < WAYS; w++)
+          if (value[5:4] == 2'(w) && value[13:6] == bucket_of(w, old[i]) && value[3:0] != 0) match = 1;
+      end
+      if (!match || value[31:14] != 0) fail($sformatf("AGE_LAST %08h names no aged key", value));
+    end
+    audit();
+
+    // the fenced bucket's parked insert replays, then its index ages again
+    plan = '{fenced_key};
+    plan_only = 1;
+    repair_bucket(0, f);
+    loc(parked);
+    loc(guarded);
+
+    // a parked age-out spares an entry hit after it was issued
+    $display("%t age-out behind a fence", $realtime);
+    begin
+      int b = $urandom_range(255);
+      int f0 = $urandom_range(255);
+      bit [79:0] candidate;
+      bit [79:0] bad;
+      bit saw_hit = 0;
+      bit parked_age = 0;
+      int slot = -1;
+      foreach (shadow[k]) hot.push_back(k);
+      fill_bucket(4'b0001, f0);
+      foreach (shadow[k]) hot.push_back(k);
+      candidate = key_at(4'b0001, b);
+      ins(candidate, 32'h8200_0001);
+      bad = key_at(4'b0011, f0, b);
+      inject(2);
+      ins(bad, 32'h8200_0002);
+      watch[candidate] = 1;
+      shadow_drop(candidate);
+      model.open_version(vif.cyc, "age-out candidate", 1);
+      slot = model.now_view().find(0, b, candidate);
+      if (slot < 0) fail("age-out candidate not in way 0");
+      else model.clear_entry(0, b, slot);
+      wr(A_SWEEP_INTERVAL, 2);
+      poll_event(1, b);
+      for (int i = 0; i < 600; i++) begin
+        reg_access(0, A_STATUS, 0, value, cycles, acked);
+        if (value[15:8] != 0) begin
+          parked_age = 1;
+          break;
+        end
+        reg_access(0, A_AGE_COUNT, 0, value, cycles, acked);
+        if (value[15:0] != 16'(model.age_count)) break;
+      end
+      wr(A_SWEEP_INTERVAL, 0);
+      if (parked_age) begin
+        $display("%t age-out parked, candidate hit now", $realtime);
+        begin
+          park_t age;
+          age.op = OP_AGE;
+          age.key = 0;
+          age.result = 0;
+          for (int w = 0; w < WAYS; w++) age.bucket[w] = 8'(b);
+          age.ways = 4'hF;
+          age.seq = 0;
+          model.park.push_back(age);
+        end
+        model.park_loose = 1;
+        watched.delete();
+        present(candidate, 4);
+        wait_core(40);
+        present(candidate, 4);
+        foreach (watched[i]) if (watched[i].hit) saw_hit = 1;
+        if (!saw_hit) fail("age-out candidate gone before its parked age-out replayed");
+        plan = '{bad};
+        plan_only = 1;
+        repair_bucket(1, b);
+        watched.delete();
+        present(candidate, 2);
+        foreach (watched[i])
+          if (!watched[i].hit) fail("parked age-out removed an entry hit after it was issued");
+        watch.delete(candidate);
+        if (slot >= 0) model.now_view().put(0, b, slot, make_entry(candidate, 32'h8200_0001), ST_CLEAN);
+        shadow_put(candidate, 32'h8200_0001);
+        model.settle_all(vif.cyc);
+      end else begin
+        $display("%t age-out was not parked", $realtime);
+        model.note = "the age-out beside a fenced bucket of the same index was not parked";
+        model.age_loose = 1;
+        plan = '{bad};
+        plan_only = 1;
+        repair_bucket(1, b);
+        watch.delete(candidate);
+        gone.push_back(candidate);
+        model.settle_all(vif.cyc);
+      end
+      model.age_loose = 1;
+      rd_quiet(A_AGE_COUNT);
+      model.age_loose = 0;
+      loc(candidate);
+    end
+    lkp_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Command FIFO full and empty, register reset while commands execute
+
+  typedef struct {
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [79:0] key;
+  } command_t;
+
+  // Write without the model, keeping the acknowledge time.
+  task raw_write(bit [11:0] addr, bit [31:0] data, output bit acked, input int limit = 4000);
+    bit [31:0] rdata;
+    int cycles;
+    reg_access(1, addr, data, rdata, cycles, acked, limit);
+    if (acked) last_ack_time = $realtime;
+  endtask
+
+  task raw_stage(bit [79:0] key);
+    bit acked;
+    raw_write(A_KEY0, key[31:0], acked);
+    raw_write(A_KEY1, key[63:32], acked);
+    raw_write(A_KEY2, {16'b0, key[79:64]}, acked);
+    model.staged = key;
+  endtask
+
+  // Raw LOCATE; returns the found bit and the data.
+  task raw_locate(bit [79:0] key, output bit found, output bit [31:0] data);
+    bit [31:0] where;
+    int cycles;
+    bit acked;
+    raw_stage(key);
+    raw_write(A_COMMAND, OP_LOCATE, acked);
+    reg_access(0, A_LOCATE_RESULT, 0, where, cycles, acked);
+    reg_access(0, A_LOCATE_DATA, 0, data, cycles, acked);
+    found = where[0];
+  endtask
+
+  task test_fifo();
+    bit [31:0] value;
+    int cycles;
+    bit acked;
+    bit [79:0] key;
+    int accepted;
+    command_t ops[$];
+    bit [79:0] keys[$];
+    int executed;
+    start_up();
+    lkp_mode = 2;
+    lkp_idle_pct = 30;
+
+    // read with the FIFO empty
+    for (int i = 0; i < 4; i++) begin
+      wait_reg($urandom_range(12));
+      reg_access(0, A_ID, 0, value, cycles, acked);
+      if (cycles > 12) fail($sformatf("read with the FIFO empty took %0d cycles", cycles));
+    end
+    $display("%t read with the FIFO empty acknowledged after %0d cycles", $realtime, cycles);
+
+    // stall the sequencer without idle slots and fill the FIFO
+    $display("%t filling the command FIFO", $realtime);
+    for (int i = 0; i < 4; i++) ins(random_key(), $urandom);
+    lkp_mode = 3;
+    key = random_key();
+    stage(key);
+    set_result(32'h9000_0000);
+    wr(A_COMMAND, OP_INSERT);
+    shadow_put(key, 32'h9000_0000);
+    accepted = 1;
+    for (int i = 1; i < 80; i++) begin
+      bit done = 0;
+      longint issue = vif.cyc;
+      fork
+        begin
+          raw_write(A_RESULT, 32'h9000_0000 + i, acked);
+          done = 1;
+        end
+        begin
+          for (int k = 0; k < 60 && !done; k++) wait_reg(1);
+          if (!done) begin
+            $display("%t FIFO full after %0d commands", $realtime, accepted);
+            if (accepted < 64 || accepted > 65) fail($sformatf("FIFO took %0d commands", accepted));
+            lkp_mode = 1;
+          end
+        end
+      join
+      void'(model.write(A_RESULT, 32'h9000_0000 + i, issue));
+      if (lkp_mode == 1) break;
+      accepted++;
+    end
+    if (lkp_mode == 3) fail("command FIFO never fills");
+    rd_quiet(A_RESULT);
+    rd_quiet(A_LAST);
+    lkp_mode = 2;
+    present(key, 2);
+    loc(key);
+
+    // reset the register port while the core takes commands
+    $display("%t register reset while commands execute", $realtime);
+    lkp_mode = 1;
+    live_pct = 50;
+    for (int i = 0; i < 24; i++) begin
+      if (i % 6 == 5) ops.push_back('{A_COMMAND, OP_DELETE, keys[i - 3]});
+      else if (i % 4 == 3) begin
+        ops.push_back('{A_RESULT, 32'h9100_0000 + i, keys[i - 2]});
+        ops.push_back('{A_COMMAND, OP_INSERT, keys[i - 2]});
+      end else begin
+        keys.push_back(random_key());
+        ops.push_back('{A_RESULT, 32'h9100_0000 + i, keys[keys.size() - 1]});
+        ops.push_back('{A_COMMAND, OP_INSERT, keys[keys.size() - 1]});
+      end
+      if (i % 6 == 5 || i % 4 == 3) keys.push_back(keys[keys.size() - 1]);
+    end
+    begin
+      bit [79:0] staged = '1;
+      foreach (ops[i]) begin
+        if (ops[i].key != staged) begin
+          raw_stage(ops[i].key);
+          staged = ops[i].key;
+        end
+        raw_write(ops[i].addr, ops[i].data, acked);
+      end
+    end
+    wait_core(1500);
+    pulse_reset(0, 1, 40.0);
+    lkp_mode = 0;
+    wait_core(4000);
+
+    // find the prefix of commands that executed
+    begin
+      bit found[bit [79:0]];
+      bit [31:0] data[bit [79:0]];
+      int prefix = -1;
+      foreach (keys[i]) begin
+        bit f;
+        bit [31:0] d;
+        raw_locate(keys[i], f, d);
+        found[keys[i]] = f;
+        data[keys[i]] = d;
+      end
+      for (int n = ops.size(); n >= 0 && prefix < 0; n--) begin
+        bit present_at[bit [79:0]];
+        bit [31:0] result_at[bit [79:0]];
+        bit [31:0] result = 0;
+        bit ok = 1;
+        foreach (keys[i]) present_at[keys[i]] = 0;
+        for (int i = 0; i < n; i++) begin
+          if (ops[i].addr == A_RESULT) result = ops[i].data;
+          else if (ops[i].data == OP_INSERT) begin
+            present_at[ops[i].key] = 1;
+            result_at[ops[i].key] = result;
+          end else present_at[ops[i].key] = 0;
+        end
+        foreach (keys[i]) begin
+          if (found[keys[i]] != present_at[keys[i]]) ok = 0;
+          else if (found[keys[i]] && data[keys[i]] != result_at[keys[i]]) ok = 0;
+        end
+        if (ok) prefix = n;
+      end
+      if (prefix < 0) fail("table after the register reset matches no prefix of the commands");
+      else $display("%t %0d of %0d commands executed before the reset", $realtime, prefix, ops.size());
+
+      // feed the executed prefix to the model
+      if (prefix < 0) prefix = 0;
+      model.result_reg = 0;
+      for (int i = 0; i < prefix; i++) begin
+        model.staged = ops[i].key;
+        void'(model.write(ops[i].addr, ops[i].data, vif.cyc));
+        if (ops[i].addr == A_COMMAND && ops[i].data == OP_INSERT) shadow_put(ops[i].key, model.result_reg);
+        if (ops[i].addr == A_COMMAND && ops[i].data == OP_DELETE) shadow_drop(ops[i].key);
+      end
+      model.reset_reg();
+      model.settle_all(vif.cyc);
+    end
+    reg_access(0, A_RESULT, 0, value, cycles, acked);
+    model.result_reg = value;
+    audit();
+
+    // new commands after the reset execute once
+    lkp_mode = 2;
+    for (int i = 0; i < 6; i++) ins(random_key(), 32'h9200_0000 + i);
+    foreach (keys[i]) if ($urandom_range(1)) ins(keys[i], 32'h9300_0000 + i);
+    audit();
+    lkp_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  // Sweep a reset over the cycles of a command write and of a read return.
+  task reset_sweep(bit core);
+    bit [79:0] key;
+    bit [31:0] value;
+    int cycles;
+    bit acked;
+    real asserted;
+    real acked_at;
+    for (int d = 0; d < 8; d++) begin
+      key = random_key();
+      stage(key);
+      set_result(32'hA000_0000 + d);
+      acked = 0;
+      fork
+        begin
+          raw_write(A_COMMAND, OP_INSERT, acked);
+          acked_at = last_ack_time;
+        end
+        begin
+          @(negedge vif.reg_clk);
+          #(REG_PERIOD * d + 0.9);
+          asserted = $realtime;
+          reset_now(core, !core, 34.0);
+        end
+      join
+      if (core) begin
+        wait_init();
+        // an acknowledge after the reset means the write entered the FIFO then
+        if (acked && acked_at > core_leave_time) begin
+          model.staged = key;
+          void'(model.write(A_COMMAND, OP_INSERT, vif.cyc));
+          shadow_put(key, 0);
+          rd_quiet(A_LAST);
+        end else gone.push_back(key);
+      end else begin
+        bit found;
+        bit [31:0] data;
+        wait_core(300);
+        raw_locate(key, found, data);
+        model.reset_reg();
+        if (found) begin
+          if (!acked) fail($sformatf("insert executed without its acknowledge (step %0d)", d));
+          if (data != 32'hA000_0000 + d) fail("insert after a register reset stored a wrong result");
+          model.staged = key;
+          void'(model.write(A_COMMAND, OP_INSERT, vif.cyc));
+          shadow_put(key, data);
+        end else gone.push_back(key);
+        model.reset_reg();
+      end
+      model.settle_all(vif.cyc);
+      rd_quiet(A_STATUS);
+      audit();
+    end
+
+    for (int d = 0; d < 8; d++) begin
+      value = 0;
+      acked = 0;
+      fork
+        begin
+          reg_access(0, A_ID, 0, value, cycles, acked);
+          acked_at = last_ack_time;
+        end
+        begin
+          @(negedge vif.reg_clk);
+          #(REG_PERIOD * d + 0.9);
+          asserted = $realtime;
+          reset_now(core, !core, 34.0);
+        end
+      join
+      if (acked && core) begin
+        if (acked_at < asserted && value != ID_VALUE) fail($sformatf("read returned %08h", value));
+        if (acked_at > asserted + 3.0 * REG_PERIOD && value != 32'hFFFF_FFFF)
+          fail($sformatf("read pending at a core reset returned %08h", value));
+        if (value != ID_VALUE && value != 32'hFFFF_FFFF) fail($sformatf("read returned %08h", value));
+      end
+      if (acked && !core && value != ID_VALUE) fail($sformatf("read returned %08h", value));
+      if (core) wait_init();
+      rd_quiet(A_ID);
+      rd_quiet(A_RESULT);
+    end
+  endtask
+
+  task test_reset_core();
+    bit [79:0] old[$];
+    bit [79:0] key;
+    bit [31:0] value;
+    int cycles;
+    bit acked;
+    start_up();
+    for (int i = 0; i < 24; i++) ins(random_key(), $urandom);
+    foreach (shadow[k]) old.push_back(k);
+
+    // core reset at its minimum length in mid-traffic
+    $display("%t core reset in mid-traffic", $realtime);
+    live_pct = 60;
+    lkp_mode = 3;
+    wait_core(300);
+    pulse_reset(1, 0, 32.0);
+    lkp_mode = 1;
+    hot = old;
+    hot_pct = 50;
+    while ($realtime < ack_ok_time) @(negedge vif.reg_clk);
+    rd(A_STATUS, value);
+    key = random_key();
+    ins(key, 32'hB000_0001);
+    wait_init();
+    lkp_mode = 1;
+    present(key, 3);
+    audit();
+
+    // a read pending at the reset returns all ones
+    $display("%t read pending at a core reset", $realtime);
+    lkp_mode = 3;
+    key = random_key();
+    stage(key);
+    wr(A_COMMAND, OP_INSERT);
+    fork
+      reg_access(0, A_LAST, 0, value, cycles, acked);
+      begin
+        wait_reg(12);
+        pulse_reset(1, 0, 36.0);
+      end
+    join
+    if (!acked || value != 32'hFFFF_FFFF) fail($sformatf("pending read gave %08h after the core reset", value));
+    lkp_mode = 2;
+    wait_init();
+
+    // sweep the reset over transfers
+    $display("%t core reset over a command write and a read return", $realtime);
+    reset_sweep(1);
+    lkp_mode = 0;
+  endtask
+
+  task test_reset_reg();
+    bit [79:0] key;
+    bit [31:0] value;
+    start_up();
+    for (int i = 0; i < 24; i++) ins(random_key(), $urandom);
+    wr(A_RESULT, 32'h1357_9BDF);
+    wr(A_SWEEP_INTERVAL, 0);
+    wr(A_IRQ_ENABLE, 32'h01);
+
+    // raise an interrupt to be cleared by the register reset
+    key = key_at(4'b0001, $urandom_range(255));
+    inject(2);
+    ins(key, 32'hC000_0001);
+    present(key);
+    check_irq();
+
+    // register reset at its minimum length with lookups running
+    $display("%t register reset in mid-traffic", $realtime);
+    live_pct = 60;
+    lkp_mode = 1;
+    wr(A_KEY0, 32'hFFFF_0000);
+    fork
+      pulse_reset(0, 1, 32.0);
+      begin
+        wait (vif.reg_rst_n === 1'b0);
+        wait_reg(3);
+        if (vif.reg_irq !== 1'b0) fail("reg_irq high during the register reset");
+      end
+    join
+    while ($realtime < ack_ok_time) @(negedge vif.reg_clk);
+    rd_quiet(A_KEY0);
+    rd_quiet(A_KEY1);
+    rd_quiet(A_RESULT);
+    rd_quiet(A_IRQ_ENABLE);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+    rd_quiet(A_FENCE_EVENT0);
+    repair_bucket(0, bucket_of(0, key));
+    audit();
+
+    // sweep the reset over transfers
+    $display("%t register reset over a command write and a read return", $realtime);
+    lkp_mode = 2;
+    reset_sweep(0);
+    lkp_mode = 0;
+  endtask
+
+  task test_reset_both();
+    bit [79:0] key;
+    bit [31:0] value;
+    int cycles;
+    bit acked;
+
+    // random inputs before the first reset
+    $display("%t random start", $realtime);
+    lkp_mode = 2;
+    repeat (40) begin
+      @(negedge vif.reg_clk);
+      vif.reg_req = $urandom_range(1);
+      vif.reg_write = $urandom_range(1);
+      vif.reg_addr = 12'($urandom) & 12'h07C;
+      vif.reg_wdata = $urandom;
+      vif.lkp_valid = $urandom_range(1);
+      vif.lkp_key = random_key();
+    end
+    vif.reg_req = 0;
+
+    // both resets together at their minimum length
+    wait_safe();
+    vif.core_rst_n = 0;
+    vif.reg_rst_n = 0;
+    core_assert_books();
+    reg_assert_books();
+    hold_reset(32.0);
+    vif.core_rst_n = 1;
+    vif.reg_rst_n = 1;
+    core_release_books();
+    reg_release_books();
+    ack_books();
+    lkp_mode = 3;
+    fork
+      begin
+        while ($realtime < ack_ok_time - 4.0 * REG_PERIOD) @(negedge vif.reg_clk);
+        reg_access(0, A_ID, 0, value, cycles, acked);
+        if (value != ID_VALUE) fail("ID wrong after reset");
+      end
+    join
+    wait_init();
+    lkp_mode = 2;
+    for (int i = 0; i < 16; i++) ins(random_key(), $urandom);
+    live_pct = 60;
+
+    // both in mid-traffic, overlapping
+    $display("%t both resets overlapping in mid-traffic", $realtime);
+    wait_safe();
+    vif.core_rst_n = 0;
+    core_assert_books();
+    #13.0;
+    vif.reg_rst_n = 0;
+    reg_assert_books();
+    #30.0;
+    wait_safe();
+    vif.core_rst_n = 1;
+    core_release_books();
+    #21.0;
+    wait_safe();
+    vif.reg_rst_n = 1;
+    reg_release_books();
+    ack_books();
+    wait_init();
+    for (int i = 0; i < 8; i++) ins(random_key(), $urandom);
+    present(live[0], 2);
+
+    // register reset inside a core reset, then the reverse
+    pulse_reset(1, 1, 50.0);
+    wait_init();
+    wait_safe();
+    vif.reg_rst_n = 0;
+    reg_assert_books();
+    #11.0;
+    vif.core_rst_n = 0;
+    core_assert_books();
+    #40.0;
+    wait_safe();
+    vif.reg_rst_n = 1;
+    reg_release_books();
+    #7.0;
+    wait_safe();
+    vif.core_rst_n = 1;
+    core_release_books();
+    ack_books();
+    wait_init();
+    for (int i = 0; i < 8; i++) ins(random_key(), $urandom);
+    audit();
+    lkp_mode = 0;
+  endtask
+
+  // Random mix of updates, bank writes, fences and repairs under lookups
+  task test_mixed();
+    bit [79:0] key;
+    int b;
+    start_up();
+    probe_bank();
+    wr(A_IRQ_ENABLE, 32'h1F);
+    live_pct = 50;
+    bank_pct = 5;
+    lkp_mode = 2;
+    lkp_idle_pct = 20;
+    for (int i = 0; i < 48; i++) ins(random_key(), $urandom);
+    for (int round = 0; round < 4; round++) begin
+      $display("%t round %0d", $realtime, round);
+      for (int i = 0; i < 24; i++) begin
+        int r = $urandom_range(99);
+        if (r < 45) ins(random_key(), $urandom);
+        else if (r < 70) del(live[$urandom_range(live.size() - 1)]);
+        else if (r < 85) ins(live[$urandom_range(live.size() - 1)], $urandom);
+        else loc(live[$urandom_range(live.size() - 1)]);
+      end
+      b = $urandom_range(255);
+      key = key_at(4'b0001, b);
+      inject(2);
+      ins(key, 32'hD000_0000 + round);
+      for (int i = 0; i < 3; i++) ins(key_at(4'b0001, b), $urandom);
+      present(key);
+      for (int i = 0; i < 6; i++) ins(random_key(), $urandom);
+      repair_bucket(0, b);
+    end
+    audit();
+    lkp_mode = 0;
+  endtask
+
+  // Check the result of this cycle and present the next key.
+  function void core_cycle();
+    bit expect_result;
+    lookup_t l;
+    string why;
+
+    // drop results of lookups that a core reset killed
+    if (core_kill_time >= 0.0 && vif.core_rise_time > core_kill_time) begin
+      pending.delete();
+      core_kill_time = -1.0;
+    end
+
+    if (!monitor_on) pending.delete();
+    expect_result = pending.size() > 0 && pending[0].cyc == vif.cyc - LATENCY;
+    if (pending.size() > 0 && pending[0].cyc < vif.cyc - LATENCY) begin
+      fail($sformatf("lookup of cycle %0d lost", pending[0].cyc));
+      void'(pending.pop_front());
+    end
+    if (core_kill_time >= 0.0) begin
+      // the reset came after this cycle's edge, so the result is free
+      if (expect_result) void'(pending.pop_front());
+    end else if (!monitor_on) begin
+    end else if (vif.res_valid !== expect_result) begin
+      fail($sformatf("res_valid %b, expected %b", vif.res_valid, expect_result));
+      if (expect_result) void'(pending.pop_front());
+    end else if (expect_result) begin
+      l = pending.pop_front();
+      results++;
+      if (watch.exists(l.key)) begin
+        watched.push_back('{l.cyc, l.key, vif.res_hit, vif.res_fence_hit, vif.res_data});
+      end else if (!model.check_lookup(l.key, l.cyc, vif.res_hit, vif.res_fence_hit, vif.res_data, why)) begin
+        fail($sformatf("lookup %020h of cycle %0d: hit %b fence %b data %08h, model%s", l.key, l.cyc,
+                       vif.res_hit, vif.res_fence_hit, vif.res_data, why));
+      end
+      checked++;
+      if (vif.res_hit) hits_seen++;
+      if (vif.res_fence_hit) fences_seen++;
+    end
+    if (monitor_on && vif.res_valid !== 1'b1 && {vif.res_hit, vif.res_fence_hit, vif.res_data} !== '0)
+      fail($sformatf("result outputs not zero without res_valid: %b %b %08h", vif.res_hit, vif.res_fence_hit,
+                     vif.res_data));
+    if (vif.cyc % 64 == 0) model.prune(vif.cyc);
+
+    // present the next key
+    if (forced.size() > 0 && (lkp_mode == 0 || lookup_slot())) begin
+      vif.lkp_valid = 1;
+      vif.lkp_key = forced.pop_front();
+    end else if (lookup_slot()) begin
+      vif.lkp_valid = 1;
+      vif.lkp_key = pick_key();
+    end else begin
+      vif.lkp_valid = 0;
+      vif.lkp_key = random_key();
+    end
+    if (vif.res_valid === 1'b1) res_count++;
+    if (vif.lkp_valid) begin
+      presented++;
+      if (!core_in_reset && vif.cyc >= core_first_ok) pending.push_back('{vif.cyc, vif.lkp_key});
+    end
+  endfunction
+
+  // Check the register port outputs before each rising edge.
+  function void reg_cycle();
+    if (!monitor_on) return;
+    if (vif.reg_ack === 1'b1 && vif.reg_req !== 1'b1) fail("reg_ack without reg_req");
+    if (vif.reg_ack !== 1'b1 || vif.reg_write !== 1'b0)
+      if (vif.reg_rdata !== 32'b0) fail($sformatf("reg_rdata %08h outside a read acknowledge", vif.reg_rdata));
+    if (vif.reg_ack === 1'b1 && $realtime > ack_grace_until && $realtime < ack_ok_time)
+      fail("reg_ack during or right after a reset");
+    if ($isunknown({vif.reg_ack, vif.reg_irq}) && !core_in_reset && !reg_in_reset && $realtime > ack_ok_time)
+      fail("register port outputs unknown");
+  endfunction
+
+  // Run one test and report
+  task run(string test);
+    $display("%t test %s, core period %0.3f ns", $realtime, test, vif.period_ns);
+    case (test)
+      "workload": test_workload();
+      "registers": test_registers();
+      "fence": test_fence();
+      "repair": test_repair();
+      "park": test_park();
+      "aging": test_aging();
+      "fifo": test_fifo();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "mixed": test_mixed();
+      default: fail({"unknown test ", test});
+    endcase
+    lkp_mode = 0;
+    drain();
+    if (model.note != "") $display("%t note: %s", $realtime, model.note);
+    $display("%t %0d results checked, %0d hits, %0d fence hits", $realtime, checked, hits_seen, fences_seen);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+endclass
