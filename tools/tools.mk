@@ -25,3 +25,15 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 # Equivalence of a netlist with the RTL
 # Arguments: top module, file list, netlist, work folder, synthesis stages.
 equivalence = bash tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
+
+# Layout tool for the project's own scripts
+# Arguments: script, log, environment settings. The log's tail is shown when
+# the script fails.
+LAYOUT_THREADS ?= 8
+layout_script = env $(3) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) >$(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# Simulator for netlist benches
+# The command takes a file list and a top module after it. Cell models run
+# without their specify blocks, from a random start state.
+SIMULATE ?= $(POPPY) sim -nospecify --threads 4 --seed 1 -f
