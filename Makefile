@@ -9,7 +9,8 @@ BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: all synth-way place-way check-way equiv-way picture-way clean-way FORCE
+.PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
+	picture-way route-picture-way signoff-way clean-way FORCE
 all: place-way
 
 # Record the content of a stage's inputs
@@ -31,14 +32,36 @@ WAY_CONFIG := flow/way/config.mk
 WAY_SDC := constraints/emt_way.func.sdc
 WAY_RTL := $(sort $(wildcard rtl/way/*.sv)) $(sort $(wildcard rtl/common/*.sv)) rtl/mem/emt_table_ram.sv
 WAY_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-WAY_SCRIPTS := $(filter-out flow/way/picture.tcl,$(sort $(wildcard flow/way/*.tcl)))
+WAY_LATE_SCRIPTS := flow/way/picture.tcl flow/way/clock_detach.tcl flow/way/clock_attach.tcl \
+	flow/way/route_check.tcl flow/way/save_route.tcl flow/way/final_timing.tcl flow/way/views.tcl
+WAY_SCRIPTS := $(filter-out $(WAY_LATE_SCRIPTS),$(sort $(wildcard flow/way/*.tcl)))
+WAY_HANDOFF := $(BUILD)/handoff/emt_way
+WAY_FLOW_SDC := $(WAY_BUILD)/constraints/emt_way.flow.sdc
+WAY_VIEWS_SDC := $(WAY_BUILD)/constraints/emt_way.views.sdc
+WAY_THREADS := 8
 
 # The platform sets the barred cells itself, so the flop without a scan twin
 # is added on the command line.
 WAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 WAY_FLOW_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(WAY_CONFIG)) \
 	WORK_HOME=$(abspath $(WAY_FLOW)) WAY_BUILD=$(abspath $(WAY_BUILD)) \
-	DONT_USE_CELLS='$(WAY_DONT_USE)' $(FLOW_TOOL_VARS)
+	WAY_FLOW_SDC=$(abspath $(WAY_FLOW_SDC)) \
+	DONT_USE_CELLS='$(WAY_DONT_USE)' $(FLOW_TOOL_VARS) NUM_CORES=$(WAY_THREADS) \
+	-o $(abspath $(WAY_RESULTS))/1_2_yosys.v -o $(abspath $(WAY_RESULTS))/1_2_yosys.sdc
+
+# Layout constraints
+# The layout times the functional constraints with scan_en left free, so
+# that the shift paths get hold repair too. The timing views leave out the
+# drivers of the inputs as well, because the model would otherwise count the
+# clock driver into every arc.
+$(WAY_FLOW_SDC): $(WAY_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< >$@
+	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 1 || { echo "$@: scan_en case analysis not found"; rm $@; exit 1; }
+
+$(WAY_VIEWS_SDC): $(WAY_FLOW_SDC)
+	sed '/^set_driving_cell /d' $< >$@
+	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 1 || { echo "$@: one set_driving_cell line expected"; rm $@; exit 1; }
 
 # Synthesis
 synth-way: $(WAY_SYNTH)/emt_way.v
@@ -61,12 +84,106 @@ $(WAY_FLOW)/inputs.sha256: FORCE
 
 $(WAY_FLOW)/inputs.sha256: | $(WAY_SYNTH)/emt_way.v
 
-$(WAY_RESULTS)/3_place.odb: $(WAY_FLOW)/inputs.sha256
+$(WAY_RESULTS)/3_place.odb: $(WAY_FLOW)/inputs.sha256 $(WAY_FLOW_SDC)
 	@echo "placing emt_way"
 	@mkdir -p $(WAY_RESULTS)
 	cp $(WAY_SYNTH)/emt_way.v $(WAY_RESULTS)/1_2_yosys.v
-	cp $(WAY_SDC) $(WAY_RESULTS)/1_2_yosys.sdc
+	cp $(WAY_FLOW_SDC) $(WAY_RESULTS)/1_2_yosys.sdc
 	$(MAKE) $(WAY_FLOW_ARGS) do-1_synth do-floorplan do-place
+
+# Clock tree
+WAY_CLOCK_SCRIPTS := flow/way/clock_detach.tcl flow/way/clock_attach.tcl
+
+$(WAY_RESULTS)/4_cts.odb: $(WAY_RESULTS)/3_place.odb $(WAY_CLOCK_SCRIPTS)
+	@echo "building the clock tree of emt_way"
+	$(MAKE) $(WAY_FLOW_ARGS) do-cts
+
+# Global routing
+# The check at its end stops the flow before detailed routing if the route
+# overflows or setup is far from met.
+$(WAY_RESULTS)/5_1_grt.odb: $(WAY_RESULTS)/4_cts.odb flow/way/route_check.tcl
+	@echo "routing emt_way globally"
+	$(MAKE) $(WAY_FLOW_ARGS) do-5_1_grt
+
+# Detailed routing and fill
+$(WAY_RESULTS)/5_route.odb: $(WAY_RESULTS)/5_1_grt.odb flow/way/save_route.tcl
+	@echo "routing emt_way in detail"
+	$(MAKE) $(WAY_FLOW_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final timing, netlist, DEF and GDS
+$(WAY_RESULTS)/6_final.def: $(WAY_RESULTS)/5_route.odb flow/way/final_timing.tcl
+	@echo "finishing emt_way"
+	$(MAKE) $(WAY_FLOW_ARGS) do-finish
+
+$(WAY_RESULTS)/6_final.gds: $(WAY_RESULTS)/6_final.def
+	$(MAKE) $(WAY_FLOW_ARGS) do-gds
+
+route-way: $(WAY_RESULTS)/6_final.gds
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, because
+# with both corners loaded the fast view takes the slow delays.
+WAY_VIEWS := $(WAY_HANDOFF)/emt_way.lef $(WAY_HANDOFF)/emt_way.v $(WAY_HANDOFF)/emt_way.gds \
+	$(WAY_HANDOFF)/emt_way.sdc $(foreach corner,slow fast,$(WAY_HANDOFF)/emt_way_$(corner).lib \
+	$(WAY_HANDOFF)/emt_way_$(corner).spef)
+
+views-way: $(WAY_VIEWS)
+
+$(WAY_HANDOFF)/emt_way_%.lib $(WAY_HANDOFF)/emt_way_%.spef: $(WAY_RESULTS)/6_final.def $(WAY_VIEWS_SDC) flow/way/views.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/way/views.tcl,$(WAY_HANDOFF)/emt_way_$*.log, \
+		VIEW_CORNER=$* RESULTS_DIR=$(abspath $(WAY_RESULTS)) VIEWS_DIR=$(abspath $(WAY_HANDOFF)) \
+		VIEWS_SDC=$(abspath $(WAY_VIEWS_SDC)) FLOW_HOME=$(FLOW_HOME))
+
+$(WAY_HANDOFF)/emt_way.lef: $(WAY_HANDOFF)/emt_way_slow.lib
+	test -s $@
+
+$(WAY_HANDOFF)/emt_way.v: $(WAY_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(WAY_RESULTS)/6_final.v $@
+
+$(WAY_HANDOFF)/emt_way.gds: $(WAY_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(WAY_HANDOFF)/emt_way.sdc: $(WAY_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Partition targets
+# The latency table is taken from the routed layout with extracted wires at
+# both corners. The others read the final DEF and the slow-corner Liberty.
+WAY_LATENCY := $(WAY_BUILD)/clock_latency.csv
+
+$(WAY_LATENCY): $(WAY_HANDOFF)/emt_way_slow.spef $(WAY_HANDOFF)/emt_way_fast.spef scripts/clock_latency.tcl
+	$(call layout_script,scripts/clock_latency.tcl,$(WAY_BUILD)/clock_latency.log, \
+		LAYOUT_DB=$(abspath $(WAY_RESULTS))/6_final.odb SDC=$(abspath $(WAY_FLOW_SDC)) \
+		SPEF_DIR=$(abspath $(WAY_HANDOFF)) LATENCY_TABLE=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
+	@tail -1 $(WAY_BUILD)/clock_latency.log
+
+targets-way: $(WAY_LATENCY)
+	$(PYTHON) scripts/check_way_targets.py --latency $(WAY_LATENCY) \
+		--def $(WAY_RESULTS)/6_final.def --placed $(WAY_RESULTS)/3_3_place_gp.def \
+		--lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# Scan shift through every chain of the final netlist
+WAY_SCAN_BUILD := $(WAY_BUILD)/scan
+
+scan-way: $(WAY_RESULTS)/6_final.def
+	$(PYTHON) scripts/scan_flush.py --netlist $(WAY_RESULTS)/6_final.v --top emt_way \
+		--chains 4 --work $(WAY_SCAN_BUILD) --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+		--memory-model models/fakeram_256x128.v --simulate '$(SIMULATE)'
+
+# Routed layout picture
+route-picture-way: $(WAY_BUILD)/routed.png
+
+$(WAY_BUILD)/routed.png: $(WAY_RESULTS)/6_final.def flow/way/picture.tcl
+	LAYOUT_DEF=$(abspath $(WAY_RESULTS)/6_final.def) PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.2 \
+		QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -exit flow/way/picture.tcl
+
+# Sign-off of the partition
+signoff-way: route-way
+	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way
 
 # Floorplan and scan check
 check-way: $(WAY_RESULTS)/3_place.odb

@@ -54,3 +54,39 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/save_place.tcl
+
+# Wire estimates
+# The clock tree is estimated on M5, where it is routed, in place of the
+# platform's clock value.
+export LAYER_PARASITICS_FILE = $(WAY_FLOW_DIR)/wire_rc.tcl
+
+# Clock tree
+# One buffer size keeps the levels alike, so that skew stays small without
+# padding. The memories' clock pins are taken off before the tree and hung on
+# it afterwards, ahead of the flops that drive them.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
+	-sink_clustering_size 24 -max_skew 25 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(WAY_FLOW_DIR)/clock_detach.tcl
+export POST_CTS_TCL = $(WAY_FLOW_DIR)/clock_attach.tcl
+export MEMORY_CLOCK_LEAD = 40
+export WAY_FLOW_SDC ?= $(WAY_BUILD)/constraints/emt_way.flow.sdc
+
+# Timing repair after the tree
+# Hold is repaired with a margin for the flat timing at the top, which read
+# a few picoseconds worse than the partition alone.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+# The clock runs on M4 to M6, away from the crowded lower layers. The layer
+# settings are read with the floorplan and kept in the database.
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(WAY_FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WAY_FLOW_DIR)/route_check.tcl
+export ROUTE_SETUP_FLOOR = -15
+export POST_DETAIL_ROUTE_TCL = $(WAY_FLOW_DIR)/save_route.tcl
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(WAY_FLOW_DIR)/final_timing.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -14,9 +14,16 @@ proc draw_layout {} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.08 $::env(PICTURE)
+    set resolution 0.08
+    if {[info exists ::env(PICTURE_RESOLUTION)]} {
+        set resolution $::env(PICTURE_RESOLUTION)
+    }
+    save_image -resolution $resolution $::env(PICTURE)
 }
 gui::show draw_layout false

@@ -126,6 +126,12 @@ for {set c 0} {$c < $chain_count} {incr c} {
             odb::dbInst_destroy [$tie getInst]
         }
         odb::dbNet_destroy $tie_net
+    } elseif {$tie_net eq $port_net} {
+        # Rename a tie net that keeps the port's name
+        # Written out, a net named after the port stands for the port itself,
+        # so the tie cell would drive the scan output and its loads would read
+        # the chain.
+        $tie_net rename "scan_tie_$c"
     }
 
     utl::info FLW 921 "Scan chain $c: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]."

@@ -1,0 +1,158 @@
+# Memory clock pins on the tree
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lead $::env(MEMORY_CLOCK_LEAD)
+set lead_tolerance 5.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the rising clock's arrival at a pin in one corner
+# The middle of the early and late arrival is taken, as for the port budgets.
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc mean_rise_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Walk the ungated part of the tree from the clock port
+# Only nets behind buffers qualify, since a memory behind a clock gate would
+# stop with its bank.
+set tree_nets {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        lappend tree_nets [list [$output getNet] [rise_arrival [sta_pin $output] slow] $output]
+        lappend pending [$output getNet]
+    }
+}
+
+# Hang each memory on the tree net that gives it the lead
+# A buffer isolates the memory from the tree net. It is tried on the nearest
+# nets that arrive early enough, in several sizes and at several places on
+# the way from the net's driver to the clock pin. The lead is set at the slow
+# corner, where the skew limit binds, and among the tries that meet it the
+# one with the most lead at the fast corner is kept. The memory's wire scales
+# less with the corner than the flops' buffers, so its fast-corner lead comes
+# out smaller.
+set sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set fractions {0.0 0.2 0.4 0.6 0.8}
+set index 0
+foreach name $::detached_memories {
+    set memory [$block findInst $name]
+    set clock_pin [$memory findITerm clk]
+    set memory_clock [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
+    set launch [lmap pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![get_property $pin is_register_clock]} continue
+        set pin
+    }]
+    set slow_aim [expr {[mean_rise_arrival $launch slow] - $lead}]
+    set fast_aim [expr {[mean_rise_arrival $launch fast] - $lead}]
+
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set side [expr {[$memory getOrient] eq "MY" ? 1 : -1}]
+    set start_x [expr {$pin_x + $side * round(1.5 * $dbu)}]
+
+    set candidates {}
+    foreach entry $tree_nets {
+        lassign $entry net driver_arrival driver
+        if {$driver_arrival < $slow_aim - 160.0 || $driver_arrival > $slow_aim - 5.0} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $x $y]
+    }
+    if {[llength $candidates] == 0} {
+        utl::error FLW 931 "No ungated tree net arrives early enough for $name."
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 9]
+
+    $clock_pin connect [lindex $candidates 0 1]
+    set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $memory_clock \
+        -location [list [expr {double($start_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name memory_clock_buffer_$index -net_name memory_clock_$index]
+    incr index
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set buffer_input [$buffer_inst findITerm A]
+
+    set best {}
+    foreach entry $candidates {
+        lassign $entry distance net driver_x driver_y
+        $buffer_input disconnect
+        $buffer_input connect $net
+        foreach size $sizes {
+            $buffer_inst swapMaster [[ord::get_db] findMaster $size]
+            foreach fraction $fractions {
+                set x [expr {round($start_x + $fraction * ($driver_x - $start_x))}]
+                set y [expr {round($pin_y + $fraction * ($driver_y - $pin_y))}]
+                $buffer_inst setLocation $x $y
+                estimate_parasitics -placement
+                set slow [rise_arrival $memory_clock slow]
+                set fast [rise_arrival $memory_clock fast]
+                set miss [expr {max(abs($slow - $slow_aim) - $lead_tolerance, 0.0)}]
+                if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $fast < [lindex $best 1])} {
+                    set best [list $miss $fast $net $size $x $y \
+                        [expr {$slow_aim + $lead - $slow}] [expr {$fast_aim + $lead - $fast}]]
+                }
+            }
+        }
+    }
+    lassign $best miss fast net size x y slow_lead fast_lead
+    $buffer_input disconnect
+    $buffer_input connect $net
+    $buffer_inst swapMaster [[ord::get_db] findMaster $size]
+    $buffer_inst setLocation $x $y
+    set_dont_touch $buffer
+    utl::info FLW 932 [format "%s on %s through %s: %.1f ps ahead of its %d launching flops at the slow corner, %.1f ps at the fast one" \
+        $name [$net getName] $size $slow_lead [llength $launch] $fast_lead]
+}
+
+# Time the port budgets against the tree
+# The constraints are read again now that the tree is built, so that the
+# port delays count from the mean clock arrival at the registers.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(WAY_FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the timing after repair
+set report $::env(REPORTS_DIR)/4_way_clock.rpt
+report_clock_latency -digits 1 > $report
+report_clock_skew -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+foreach name $::detached_memories {
+    set memory_clock [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+    set out [open $report a]
+    puts $out "Memory clock [get_full_name $memory_clock]"
+    close $out
+    report_arrival -scene slow $memory_clock >> $report
+    report_arrival -scene fast $memory_clock >> $report
+}
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report

@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit_or_note
+emt_way-route-1a,emt_way,final,44.3,0,11.8,1,0,2464.3,15918,platform layer derating; one gcell edge over derated capacity let through; sign-off failed on parasitics (memory clock net names) and on scan_out[0] with two drivers
+emt_way-route-1b,emt_way,final,46.8,0,10.1,1,0,2464.3,15918,memory clock nets renamed and scan tie net renamed; sign-off figures; only bench-dependent checks failed
+emt_way-route-1c,emt_way,global_route,27.1,0,12.2,3,,,,new synthesis netlist; stopped by the global route check on three gcell edges over derated capacity
+emt_way-route-1d,emt_way,final,55.1,0,12.0,0,0,2464.1,15931,M3 and M5 derated by 0.10; sign-off figures (flow 47.3 and 12.0); only bench-dependent checks failed

@@ -1,0 +1,13 @@
+name,figure,value
+emt_way,cell_area_um2,2464.06
+emt_way,core_area_um2,10637.9
+emt_way,die_area_um2,11088.1
+emt_way,excepted_endpoints,8
+emt_way,exceptions,5
+emt_way,hold_slack_ns,0.011984
+emt_way,max_delays_ns,10.833
+emt_way,period_ns,0.833
+emt_way,setup_slack_ns,0.055149
+emt_way,synth_cells,13751
+emt_way,timed_endpoints,15708
+emt_way,wire_length_um,144540

@@ -1,0 +1,87 @@
+include = "signoff/emt_slice.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/emt_slice/synth/emt_slice.v"
+def = "build/emt_slice/results/asap7/emt_slice/base/6_final.def"
+gds = "build/emt_slice/results/asap7/emt_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "emt_way"
+lef = "build/handoff/emt_way/emt_way.lef"
+gds = "build/handoff/emt_way/emt_way.gds"
+lib = { slow = "build/handoff/emt_way/emt_way_slow.lib", typical = "build/handoff/emt_way/emt_way_typ.lib", fast = "build/handoff/emt_way/emt_way_fast.lib" }
+report = "build/signoff-way/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emt_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emt_slice.shift.sdc"]
+
+# Scan ports in the functional mode
+# The chains through the partitions and the core run on core_clk and take the
+# lookup budgets; chain 20 runs on reg_clk and takes the register port's.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]", "scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["scan_in[20]", "scan_out[20]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings between core_clk and reg_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into a reset synchronizer in its own domain and a level synchronizer in the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_cmd_fifo.write_gray", "u_reg_port.u_cmd_fifo.pop_gray"]
+reason = "Gray-coded pointers of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_read_return.toggle", "u_reg_port.u_irq_sync.irq_core"]
+reason = "read-return toggle and interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_read_return.held_data"]
+reason = "read data held stable until the synchronized toggle has been seen"
+
+[power]
+mode = "func"
+sources.VDD = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0]]
+sources.VSS = [["M9", 37.5, 25.0], ["M9", 37.5, 75.0], ["M9", 37.5, 125.0], ["M9", 37.5, 175.0], ["M9", 37.5, 225.0], ["M9", 87.5, 25.0], ["M9", 87.5, 75.0], ["M9", 87.5, 125.0], ["M9", 87.5, 175.0], ["M9", 87.5, 225.0], ["M9", 137.5, 25.0], ["M9", 137.5, 75.0], ["M9", 137.5, 125.0], ["M9", 137.5, 175.0], ["M9", 137.5, 225.0], ["M9", 187.5, 25.0], ["M9", 187.5, 75.0], ["M9", 187.5, 125.0], ["M9", 187.5, 175.0], ["M9", 187.5, 225.0], ["M9", 237.5, 25.0], ["M9", 237.5, 75.0], ["M9", 287.5, 25.0], ["M9", 287.5, 75.0], ["M9", 337.5, 25.0], ["M9", 337.5, 75.0]]
