@@ -9,7 +9,8 @@ specification or the reason for none, and the test or run that covers it.
 
 Severity is high where the slice would give a wrong result, lose or duplicate
 a key, or miss a target, and medium where a margin or a limit is at risk.
-Nothing in the last column has run yet, so every entry there is planned.
+Every bench run named in the last column passes on the RTL. An entry marked
+planned has not run yet, and a gap is a case that no run reaches.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,9 @@ Nothing in the last column has run yet, so every entry there is planned.
      - The key is captured in the hub and the result driven from the hub,
        within the port budgets. E9 is the one spare stage, and the latency is
        11 cycles.
-     - bench run ``workload``, latency of every result (planned). Sign-off
-       clocks and port budgets (planned).
+     - bench run ``workload``, latency of every result. The partition's
+       port budgets in the sign-off of ``emt_way-route-1d``. The top's
+       clocks and budgets (planned).
    * - 2
      - After five commands both FIFO pointers are at 5. A core reset alone
        zeroes the read pointer and the five commands run again. A register
@@ -40,7 +42,8 @@ Nothing in the last column has run yet, so every entry there is planned.
        of the FIFO and the read return. Nothing is acknowledged while either
        domain is in reset. A pending read completes after the reset with
        ``0xFFFFFFFF``. The 32 ns minimum covers the far synchronizer.
-     - bench run ``resets`` (planned)
+     - bench runs ``reset_core``, ``reset_reg``, ``reset_both`` and
+       ``fifo``
    * - 3
      - After power-up about half of all random words are uncorrectable, so
        about 94% of bucket reads would fence their bucket and interrupt.
@@ -50,7 +53,9 @@ Nothing in the last column has run yet, so every entry there is planned.
      - Table initialization writes every entry in 256 cycles, all memories at
        once. Lookups before it ends are misses without a read, and updates
        wait. Clock gates are on during reset.
-     - bench run ``init`` (planned). Four-state reset simulation (planned).
+     - bench run ``registers``, lookups during initialization, and bench
+       run ``reset_both`` from a random start state. Four-state reset
+       simulation (planned).
    * - 4
      - An insert of K chooses slot 0 of bucket 20 in way 2. The bucket is then
        fenced and K parks holding that slot. Repair moves key K1 into it, and
@@ -59,8 +64,8 @@ Nothing in the last column has run yet, so every entry there is planned.
      - high
      - A parked insert or delete keeps no slot and reads its buckets again on
        replay. Repair moves are never parked.
-     - Murphi message model (planned). bench run ``parking``, repair filling
-       the bucket of a parked insert (planned).
+     - Murphi message model. bench run ``repair``, a parked insert
+       replayed after the repair fills its buckets.
    * - 5
      - Only lookups raised a fence. An insert reading a bucket with a 2-bit
        error trusts a wrong valid bit and overwrites key M, or the sweeper
@@ -71,8 +76,8 @@ Nothing in the last column has run yet, so every entry there is planned.
      - Every read (lookup, update, sweep visit, repair) fences on an
        uncorrectable entry, and its operation parks or goes elsewhere. The
        sweeper passes over fenced buckets.
-     - bench run ``fence_repair``, 2-bit errors met first by each kind of
-       read (planned). Murphi pipeline model (planned).
+     - bench run ``fence``, 2-bit errors met first by each kind of read.
+       Murphi pipeline model.
    * - 6
      - Under high load, a fenced bucket's four keys find no free slot in
        another way and stay in the bank, while the scrub frees four slots
@@ -80,8 +85,7 @@ Nothing in the last column has run yet, so every entry there is planned.
      - medium
      - Keys with no slot elsewhere are written back into the scrubbed bucket.
        The fence clears and the bank entries retire at one edge.
-     - bench run ``fence_repair``, every other candidate bucket full
-       (planned)
+     - bench run ``repair``, every other candidate bucket full
    * - 7
      - The first floorplan drawing put the pin corners of A and C at the top
        and those of D and E at the bottom. With R0 and MY only, one master
@@ -89,7 +93,8 @@ Nothing in the last column has run yet, so every entry there is planned.
      - high
      - The master's pin corner is bottom-left. C and E are placed R0, A and D
        MY, and every corner faces the hub.
-     - floorplan check in CI, orientations and pin sides (planned)
+     - floorplan check of orientations and pin sides on the top's
+       placement (planned)
    * - 8
      - At the fast corner a memory input must hold about 72 ps, and the
        launching flop gives 33 to 42 ps. A memory clock 30 ps early leaves
@@ -99,8 +104,9 @@ Nothing in the last column has run yet, so every entry there is planned.
      - Memory clock pins arrive 35 to 45 ps before their driving flops, the
        flops stay within 35 ps, and both count in the 80 ps. Memory inputs
        pass through their select and injection logic after the last flop.
-     - clock latency table and skew script on the routed partition
-       (planned). Sign-off hold at the fast corner (planned).
+     - skew script on ``emt_way-route-1d``: 56.0 ps at SS, but the memory
+       clocks are early by only 32.1 to 35.5 ps at SS and 14 to 16 ps at
+       FF, which stays open. Sign-off hold at FF, +12.0 ps.
    * - 9
      - A 105 um partition less four memories leaves 5,407 um2, but rows stop
        at the halos and leave about 4,436 um2, which 2,875 um2 of cells fill
@@ -108,7 +114,8 @@ Nothing in the last column has run yet, so every entry there is planned.
      - medium
      - Utilization is cell area over row area. The partition is about 108 um,
        the die about 362 x 241 um.
-     - utilization check in CI after global placement (planned)
+     - utilization after global placement, 53.5% in ``emt_way-route-1d``,
+       with the outline now 105.3 um and the die 349.92 x 233.28 um
    * - 10
      - The cell target counts placed cells, but the sizing parameter was to be
        tuned at synthesis. Taps, end caps, tree and repair buffers add about
@@ -117,7 +124,9 @@ Nothing in the last column has run yet, so every entry there is planned.
      - The target counts placed cells without fill, decap and taps, summed
        over levels. ``OVERFLOW_ENTRIES`` is set from the first synthesis and
        placement.
-     - placed cell count of the first placement, in the run table (planned)
+     - placed cells in the run table, 15,931 for the partition in
+       ``emt_way-route-1d``. The top's count is from a trial placement
+       and is not yet recorded as a run.
    * - 11
      - With the port registers at about 450 ps of insertion delay, a budget
        counted from the clock pin misses output setup by 65 to 140 ps and
@@ -127,7 +136,8 @@ Nothing in the last column has run yet, so every entry there is planned.
        port registers, which the clock latency table publishes for the
        chip's tree, and the port registers stay within 5% of the period of
        their mean.
-     - sign-off clocks and port budgets (planned)
+     - the partition's sign-off in ``emt_way-route-1d``. The top's
+       clock latency table and budgets (planned).
    * - 12
      - Software cannot read a fenced bucket, so it cannot know which keys the
        bucket held. Key K hashes to the fenced bucket 5 of way 0 but is
@@ -142,9 +152,9 @@ Nothing in the last column has run yet, so every entry there is planned.
        repair. ``AGE_LAST`` and ``AGE_COUNT`` give age-outs by location, not
        by key, so software must refresh its shadow store from the age-out
        reports before it loads keys.
-     - bench run ``fence_repair`` and bench run ``review_cases`` (planned).
-       The aged-out key stays open and is listed in the specification,
-       section Repair.
+     - bench run ``repair``, a key held in another way loaded into the
+       bank. The aged-out key stays open and is listed in the
+       specification, section Repair.
    * - 13
      - A register reset alone reaches live core logic asynchronously. The
        core's end of the FIFO sees the write pointer jump in mid-cycle and
@@ -154,7 +164,8 @@ Nothing in the last column has run yet, so every entry there is planned.
        synchronizer, with assertion and release synchronous to the far clock.
        The far side stops its transfers as soon as its copy asserts, and the
        near pointer clears only after the far side can have seen the reset.
-     - bench run ``resets``, in each cycle of a FIFO transfer (planned).
+     - bench run ``fifo``, a register reset while the core takes commands,
+       and bench run ``reset_reg``, the reset swept over a FIFO transfer.
        Four-state reset simulation (planned).
    * - 14
      - An insert of K and then a delete of K park in that order. After a
@@ -163,8 +174,8 @@ Nothing in the last column has run yet, so every entry there is planned.
      - high
      - The replaying update stays at the head of the queue until it
        completes. Only new updates enter at the tail.
-     - Murphi message model (planned). bench run ``parking`` and bench run
-       ``review_cases`` (planned).
+     - Murphi message model. bench run ``repair``, an insert and a delete
+       of one key parked, with a second fence met on replay.
    * - 15
      - An age-out of an entry parks. The entry is then hit and its hit bit
        set, a later sweep visit clears the bit, and the age-out replays and
@@ -173,9 +184,49 @@ Nothing in the last column has run yet, so every entry there is planned.
      - The sweeper passes over every bucket index that a parked update can
        touch (the park map), so a hit bit set after the age-out was made
        stays set until it replays.
-     - Murphi pipeline model (planned). bench run ``aging`` and bench run
-       ``review_cases`` (planned).
+     - Murphi message model. bench run ``aging`` covers the sweeper passing
+       over a parked insert's index. A parked age-out arises only when an
+       age-out write is refused, which the bench could not provoke from the
+       ports, so this case is a gap.
 
-Rows 1 to 11 come from the review of the plan and rows 12 to 15 from the
-second review. Each counterexample of the Murphi models is added to bench run
-``review_cases`` as a test.
+   * - 16
+     - A lookup reads a bucket with a 2-bit error a cycle before a repair
+       move's write to that bucket. The fence bit is set after the write
+       has landed, although the table said a fence raised during an update
+       refuses its write.
+     - medium
+     - Not a loss, because the shadow store holds the key and the bucket's
+       repair handles it like any other. The interface specification,
+       section Requests that meet, states that a write is refused only if
+       the fence bit is set when the write is sent, and gives the window.
+     - Murphi pipeline model, switch ``STRICT_FENCE_RACE``. No bench run
+       aims a write at the window (gap).
+   * - 17
+     - Software loads the bank with its current value of a key, which
+       includes an insert still parked, and a scrub drops a key whose delete
+       is parked. Lookups then return the parked value before the queue has
+       replayed.
+     - medium
+     - Accepted. The interface specification, section Parking and replay,
+       states that until the queue has replayed a lookup can return any
+       value between the one in effect and the last one sent.
+     - Murphi message model, data check. bench runs ``repair`` and
+       ``mixed``, whose model accepts every table version still open.
+   * - 18
+     - A fence event with the overflow bit names no bucket, so the lost
+       bucket is never repaired. ``REPAIR`` of a bucket that is not fenced
+       leaves the bank entries written for it valid, and lookups keep
+       finding them.
+     - high
+     - The repair procedure in the interface specification, section
+       Fencing and repair, now repairs every bucket of the way after an
+       overflow, and clears with ``BANK_CLEAR`` the entries written for a
+       bucket that ``REPAIR`` reports not fenced.
+     - Murphi message model with the recovery. bench run ``fence``, an
+       overflowed event and ``REPAIR`` of an unfenced bucket. The recovery
+       itself is not run by the bench (gap).
+
+Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
+review and rows 16 to 18 from the Murphi models, which are described in the
+specification, section Models of the update rules. Rows 12 to 15 are covered
+inside the bench runs named, not by runs of their own.

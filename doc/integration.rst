@@ -13,8 +13,8 @@ block.
 Outline
 -------
 
-The block is an L of about 362 x 241 um, a 3:2 rectangle with its top-right
-corner (about 121 x 120 um) notched out for the traffic manager's buffer
+The block is an L of 349.92 x 233.28 um, a 3:2 rectangle with its top-right
+corner (116.64 um square) notched out for the traffic manager's buffer
 controller. The block uses nothing in the notch, in any layer, and no pin sits
 on the notch edges. Its LEF gives the bounding rectangle, with no obstruction
 over the notch. Signals use M1 to M7, and M8 and M9 carry the block's power
@@ -37,12 +37,12 @@ Ports
      - Budget
    * - Lookup
      - ``lkp_valid``, ``lkp_key[79:0]``
-     - west, within 12 um of the south-west corner
+     - west, within 10.8 um of the south-west corner
      - ``core_clk``
      - 375 ps input delay
    * - Result
      - ``res_valid``, ``res_hit``, ``res_fence_hit``, ``res_data[31:0]``
-     - west, within 12 um of the south-west corner
+     - west, within 10.8 um of the south-west corner
      - ``core_clk``
      - 333 ps output delay
    * - Register port
@@ -127,9 +127,10 @@ block's flops take a synchronous reset.
 
 1. Assert ``core_rst_n`` and ``reg_rst_n`` low, in either order, and hold each
    low for at least 32 ns.
-2. Release them, in either order. The times at which the core takes its first
-   lookup and the register port its first request are given in the interface
-   specification, section Resets.
+2. Release them, in either order. The time at which the core takes its first
+   lookup is given in the interface specification, section Resets, and the
+   time at which the register port takes its first request in the
+   specification, section Clock-domain crossings and resets.
 3. Table initialization then takes 256 core cycles (about 213 ns). Lookups
    in that time are answered as misses, and updates wait until it ends.
    ``STATUS`` bit 0 shows that it has ended.
@@ -144,7 +145,7 @@ Power and bumps
 
 The block has one supply and one ground. It is fed only from bumps above it,
 through points on its M9 straps, with each rail assumed on a 50 um grid, about
-29 bumps for each rail over the L. Give the block bumps on that grid or a
+27 bumps for each rail over the L. Give the block bumps on that grid or a
 finer one. The static drop from the bumps to any cell is held within 3% of the
 supply, 2% in the top and 1% inside a partition, and the package and the
 chip's own grid come on top of that.
@@ -198,8 +199,11 @@ Known limits
   age-outs by location, and ``AGE_LAST`` only the last one, so software must
   keep its shadow store current before it loads keys for a repair.
 - Each way holds one fence event. A second event in the same way sets the
-  overflow bit and is otherwise lost, and software must then find the other
-  fenced bucket through ``LOCATE`` or ``res_fence_hit``.
+  overflow bit and is otherwise lost, so software must then repair every
+  bucket of that way, as the interface specification gives in section
+  Fencing and repair.
+- Until the park queue has replayed, a lookup can return a parked update's
+  value early (interface specification, section Parking and replay).
 - Updates use only idle slots. With the guaranteed one idle slot in 128, an
   insert takes up to about 300 cycles, and a register read waits behind
   every earlier command. A full FIFO of 64 inserts can hold a read back for

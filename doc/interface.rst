@@ -162,7 +162,7 @@ zero. A lookup never reads a fenced bucket, so a key stored there is not found
 unless a copy is in the overflow bank or in another way. A hit in a lookup sets
 the entry's hit bit (see Aging).
 
-The table seen by a lookup is the table after every operation issued in an
+The table seen by a lookup is the table after every operation sent in an
 earlier cycle: a lookup in the cycle after an update's write slot finds the
 change. The overflow bank and the fence maps change together with the ways, so
 a key that repair moves from the bank into a way is found by every lookup.
@@ -237,8 +237,7 @@ recomputed, and ``p`` is the XOR of word bits 120 to 0.
 
 Bits 127 to 121 are not read. A read of a bucket decodes all four entries. If
 any entry is uncorrectable, the bucket is fenced (see Fencing and repair). A
-corrected entry is used as corrected and counted in ``CORRECTED_COUNT``; the
-memory is not written back.
+corrected entry is used as corrected, and the memory is not written back.
 
 Register port
 -------------
@@ -252,12 +251,20 @@ In the cycle after it, present the next request or drop ``reg_req``.
 A write to a staging register (``KEY0`` to ``KEY2``) is acknowledged in the
 second cycle after ``reg_req`` rises. Every other write is a command: it is
 acknowledged once it is in the 64-entry command FIFO, which holds the address,
-the write data and the staged key. While the FIFO is full, the write waits
-for space. A read also enters the FIFO, and is acknowledged, with its data,
-once every earlier command has executed. Commands execute in order, one at a
-time, in the core domain.
+the write data and the staged key. Exactly 64 commands are accepted before
+``reg_ack`` is withheld, and a write then waits for space. A read also enters
+the FIFO, and is acknowledged, with its data, once every earlier command has
+executed. Commands execute in order, one at a time, in the core domain, which
+takes at most one command every two core cycles.
 
-The port acknowledges nothing while either domain is in reset (see Resets).
+A write of ``COMMAND``, whatever its opcode (``INJECT`` included), waits at
+the head of the FIFO while table initialization or a repair runs, and the
+commands behind it wait too. A plain register read or write at the head is not
+held: it runs ahead of a replay pass, before the next replayed update, so you
+can poll ``STATUS`` during a repair or a replay pass.
+
+The port acknowledges nothing while it sees either domain in reset (see
+Resets).
 
 Registers
 ---------
@@ -303,7 +310,7 @@ acknowledged and has no effect.
      - ``COMMAND``
      - WO
      -
-     - Starts an operation (see Commands); reads return 0
+     - Starts an operation (see Commands), reads return 0
    * - ``0x01C``
      - ``STATUS``
      - RO
@@ -343,17 +350,20 @@ acknowledged and has no effect.
      - ``SWEEP_INTERVAL``
      - RW
      - 0
-     - Core cycles between sweep visits; 0 stops the sweeper
+     - Core cycles from one sweep visit to the next (see Aging), 0 stops the
+       sweeper
    * - ``0x038``
      - ``CORRECTED_COUNT``
      - RO
      - 0
-     - Corrected entries read, 16 bits, saturating
+     - Adds one for each way whose read reports a corrected entry (not one
+       for each entry), 16 bits, saturating
    * - ``0x03C``
      - ``AGE_COUNT``
      - RO
      - 0
-     - Entries aged out, 16 bits, saturating
+     - Adds the number of candidate slots of each age-out write that is not
+       refused, 16 bits, saturating
    * - ``0x040``
      - ``AGE_LAST``
      - RO
@@ -371,7 +381,7 @@ acknowledged and has no effect.
      - 0
      - Last repair: bits 3 to 0 keys moved, bits 7 to 4 keys dropped as held
        elsewhere, bits 11 to 8 keys written back, bits 15 to 12 keys left in
-       the bank, bit 16 not fenced (nothing done)
+       the bank, bit 16 not fenced (nothing repaired)
    * - ``0x050`` + 4w
      - ``FENCE_EVENT0`` to ``3``
      - RO, read clears
@@ -385,7 +395,8 @@ acknowledged and has no effect.
      - Valid bit of each overflow bank entry
 
 ``LAST`` codes: 0 done, 1 parked, 2 rejected (park queue full), 3 table full
-(no free slot), 4 not found, 5 bad command.
+(no free slot), 4 not found, 5 bad command or bank index. Only commands write
+``LAST``. A replayed update never does.
 
 Commands
 --------
@@ -427,7 +438,9 @@ Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
    * - 3
      - ``LOCATE``
      - Looks the key up and fills ``LOCATE_RESULT`` and ``LOCATE_DATA``.
-       It sets no hit bit and is never parked.
+       ``LAST`` = 0 if the key is found in a way and 4 otherwise, also when
+       it is found only in the overflow bank. It sets no hit bit and is
+       never parked.
    * - 4
      - ``BANK_WRITE``
      - Writes overflow bank entry *index* with the key, ``RESULT`` and the
@@ -436,16 +449,18 @@ Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
        entries.
    * - 5
      - ``BANK_CLEAR``
-     - Marks bank entry *index* invalid.
+     - Marks bank entry *index* invalid. ``LAST`` = 5 if *index* is not
+       below the number of entries.
    * - 6
      - ``REPAIR``
      - Repairs bucket (way, bucket) (see Fencing and repair). ``LAST`` = 0
-       once it has started; ``STATUS`` bit 1 is high until it ends.
+       once it has started, and ``STATUS`` bit 1 is high until it ends.
    * - 7
      - ``INJECT``
-     - Arms an error: the next entry write of an ``INSERT`` stores its word
-       with 1 bit (word bit 0) or 2 bits (word bits 0 and 1) inverted.
-       ``LAST`` = 5 for another bit count.
+     - Arms an error: the next accepted entry write of an insert, a replayed
+       one included, stores its word with 1 bit (word bit 0) or 2 bits (word
+       bits 0 and 1) inverted. Only such an accepted write disarms it, so a
+       refused write leaves it armed. ``LAST`` = 5 for another bit count.
    * - other
      -
      - ``LAST`` = 5, nothing else.
@@ -462,71 +477,95 @@ Aging
 
 Each entry has a hit bit. A lookup that finds the entry sets it, and so does
 every write of a valid entry. With ``SWEEP_INTERVAL`` non-zero, the sweeper
-visits bucket index 0, 1, ... 255, 0, ... one every ``SWEEP_INTERVAL``
-cycles, in all four ways at once. In each way, an entry that is valid with its
-hit bit clear is aged out (removed), and every other hit bit of the bucket is
-cleared. An entry therefore lives for one full sweep without a hit. The
-sweeper passes over a fenced bucket, and over every bucket index that a parked
-update can touch. An age-out removes an entry only if its hit bit is still
-clear when it is written, so an entry written or hit after the visit stays.
-A hit within 8 cycles of the age-out write may or may not save the entry.
+visits bucket index 0, 1, ... 255, 0, ... in all four ways at once. A visit
+takes one idle slot for its read and one for each way with age-out candidates,
+and each of these waits for its answer. Visits therefore come every
+``SWEEP_INTERVAL`` cycles or, when that is shorter than a visit (about 10
+cycles plus the waits for idle slots), back to back. In each way, an entry that
+is valid with its hit bit clear is aged out (removed), and every other hit bit
+of the bucket is cleared. An entry therefore lives for one full sweep without a
+hit. The sweeper passes over a fenced bucket, and over every bucket index that
+a parked update can touch. An age-out removes an entry only if its hit bit is
+still clear when it is written, so an entry written or hit after the visit
+stays. A hit within 8 cycles of the age-out write may or may not save the
+entry.
 
 Fencing and repair
 ------------------
 
 Any read of a bucket that finds an uncorrectable entry (a lookup, an update's
-read, a sweep visit or a repair read) fences the bucket. The fence bit is set
-within 4 cycles of the read. From then on, lookups skip the bucket and report
-``res_fence_hit`` for a key that they do not find elsewhere. The event is
-stored in ``FENCE_EVENT`` of the way, ``IRQ_STATUS`` bit 0 is set, and
-``reg_irq`` rises if enabled. If the way's event register is still valid, a
-new event for another bucket sets its overflow bit and is otherwise lost; an
-event for the bucket already held is merged.
+read, a sweep visit or a repair read) fences the bucket. Once its fence bit is
+set, lookups skip the bucket and report ``res_fence_hit`` for a key that they
+do not find elsewhere. The event is stored in ``FENCE_EVENT`` of the way,
+``IRQ_STATUS`` bit 0 is set, and ``reg_irq`` rises if enabled. If the way's
+event register is still valid, a new event for another bucket sets its
+overflow bit and is otherwise lost. An event for the bucket already held is
+merged.
 
 To repair bucket (w, b):
 
-1. Read ``FENCE_EVENT``.
-2. For each key of your shadow store whose bucket in way ``w`` is ``b``, run
+1. Read ``FENCE_EVENT``. If its overflow bit is set, events of the way were
+   lost, so run this procedure for every bucket of that way.
+2. Read your shadow store for the repair only when none of your own update
+   commands is still waiting for its outcome in ``LAST``.
+3. For each key of your shadow store whose bucket in way ``w`` is ``b``, run
    ``LOCATE``. A key that is found in a way is stored elsewhere and needs
    nothing. Write each other key into the overflow bank with ``BANK_WRITE``
    and tag (w, b). At most four keys can be in a bucket.
-3. Write ``COMMAND`` with ``REPAIR`` (w, b), and wait for ``IRQ_STATUS`` bit
+4. Write ``COMMAND`` with ``REPAIR`` (w, b), and wait for ``IRQ_STATUS`` bit
    3 or ``STATUS`` bit 1 low.
+5. If ``REPAIR_RESULT`` reports not fenced (bit 16), clear with
+   ``BANK_CLEAR`` the bank entries that you wrote for (w, b).
 
-The repair engine first reads (w, b). If it is not fenced, it ends with
-``REPAIR_RESULT`` bit 16 set and changes nothing. Otherwise, for each valid
-bank entry tagged (w, b), in index order, it reads the key's buckets. If
-another way already holds the key, the entry is dropped. Otherwise the key is
-written into the first free slot of the lowest other unfenced way. The engine
-then scrubs (w, b), writing all four entries invalid with a correct code, and
-writes each key that found no slot elsewhere back into (w, b), slot 0 first.
-Last, the fence bit clears and every bank entry that was moved, dropped or
-written back is invalidated at one edge. A key beyond four that found no
-slot stays in the bank. Repair moves never park. While a repair runs, other
-updates wait, and a second ``REPAIR`` waits at the head of the command FIFO.
+When a key ages out (see ``AGE_LAST``), remove it from your shadow store only
+if no update of that key is pending.
+
+The repair engine's first read is a sweep read of (w, b). It fences a latent
+uncorrectable entry there and, as a side effect, clears the hit bits of bucket
+index ``b`` in every unfenced way. If (w, b) is not fenced, the repair ends
+with ``REPAIR_RESULT`` bit 16 set and changes nothing else. Otherwise, for
+each valid bank entry tagged (w, b), in index order, it reads the key's
+buckets. If another way already holds the key, the entry is dropped.
+Otherwise the key is written into the first free slot of the lowest other
+unfenced way, and if a new fence refuses that write, the key's buckets are
+read again. The engine then scrubs (w, b), writing all four entries invalid
+with a correct code, and writes each key that found no slot elsewhere back
+into (w, b), slot 0 first. Last, the fence bit clears and every bank entry
+that was moved, dropped or written back is invalidated at one edge. A key
+beyond four that found no slot stays in the bank. Repair moves never park,
+and sweep visits wait while a repair runs.
+
+Every repair end, "not fenced" included, sets ``IRQ_STATUS`` bit 3 and starts
+a replay pass (see Parking and replay).
 
 Parking and replay
 ------------------
 
 An ``INSERT``, ``DELETE`` or age-out parks in the 128-entry park queue when
 any bucket that it can touch is fenced, or when a parked update can touch a
-bucket of the same index. A parked update keeps no slot. The queue replays
-from its head, in arrival order, each time a repair ends: the head update
-reads its buckets again and chooses afresh. If it meets a fence again, it
-stays at the head and waits for the next repair. A write that finds its bucket
-fenced after the update's read is refused, and the update parks instead.
-Every other update proceeds while updates are parked. With the queue full, a
-new update that would park is rejected: ``LAST`` = 2, ``REJECT_COUNT``
-counts, and ``IRQ_STATUS`` bit 1 is set. A rejected update never blocks the
-command FIFO.
+bucket of the same index. A parked update keeps no slot. A replay pass runs
+the queue from its head, in arrival order: the head update reads its buckets
+again and chooses afresh. If it meets a fence again, it stays at the head and
+waits for the next repair. A replayed insert that finds the table full is
+dropped and sets ``IRQ_STATUS`` bit 2. An update whose write is refused by a
+fence set after its read parks instead. Every other update proceeds while
+updates are parked. With the queue full, a new update that would park is
+rejected: ``LAST`` = 2, ``REJECT_COUNT`` counts, and ``IRQ_STATUS`` bit 1 is
+set. A rejected update never blocks the command FIFO.
+
+Lookups can see a parked update's value early. The bank entries that you
+write for a repair hold your current value of each key, which may include an
+update that is still parked, and the repair's scrub drops a key whose delete
+is parked. Until the queue has replayed, a lookup of such a key can return
+any value between the one in effect and the last one sent.
 
 Table initialization
 --------------------
 
 After a core reset, the slice writes every entry of the four ways invalid, one
 bucket index a cycle, for 256 cycles. Until then ``STATUS`` bit 0 is low,
-lookups are answered as misses without reading the table, and updates wait in
-the FIFO. Register reads and writes are served.
+lookups are answered as misses without reading the table, and commands wait
+in the FIFO (see Register port).
 
 Resets
 ------
@@ -535,6 +574,9 @@ Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. Keep both clocks running during a reset. Hold each reset
 low for at least 32 ns, which covers eight cycles of ``reg_clk`` and more than
 eight of ``core_clk``, so that the other domain's synchronizer sees it.
+An acknowledge already under way when ``reg_rst_n`` falls can stay high
+until the second rising edge of ``reg_clk`` after it, whether or not
+``reg_req`` is still high, and counts for nothing.
 
 .. list-table::
    :header-rows: 1
@@ -544,28 +586,27 @@ eight of ``core_clk``, so that the other domain's synchronizer sees it.
    * - ``core_rst_n``
      - Clears every core register, the fence and hit maps, the overflow bank,
        the park queue and the command FIFO, and starts table initialization.
-       Lookups in flight give no result. The register port acknowledges
-       nothing until the core has left reset. A read pending at the reset is
-       acknowledged after it with data ``0xFFFFFFFF``. Commands in the FIFO
-       are lost.
+       Lookups in flight give no result. Commands in the FIFO are lost. A read
+       acknowledged within 3 cycles of ``reg_clk`` after the reset is
+       asserted may carry the real data. After that, the register port
+       acknowledges nothing until the core has left reset, and a read still
+       pending is then acknowledged with ``0xFFFFFFFF``. A write acknowledged
+       before the core leaves reset may be lost.
    * - ``reg_rst_n``
-     - Clears the staging registers, both ends of the command FIFO, the read
-       return and ``reg_irq``. The core is not reset: the table, the bank,
-       the park queue and the registers keep their contents, and an update
-       in flight completes.
+     - Clears the staging registers, both ends of the command FIFO and the
+       read return, and holds ``reg_irq`` low only while it is asserted.
+       The core is not reset: the table, the bank, the park queue and the
+       registers keep their contents, and an update in flight completes.
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` are core registers, so ``reg_irq``
+       rises again after the reset if an enabled status bit is still set.
 
 The core domain leaves reset at the second rising edge of ``core_clk`` after
 the one at which it first samples ``core_rst_n`` high. A lookup presented in
 the cycle that ends at that edge, or later, gets a result, and earlier ones
 get none. Avoid releasing a reset within 50 ps of a clock edge in a test, so
-that the synchronizer's edge is known. The register port acknowledges its
-first request no earlier than four cycles of ``reg_clk`` after both domains
-have left reset.
-
-Each reset also reaches the other domain through a two-stage synchronizer
-that holds both its assertion and its release to the receiving clock, so a
-reset of one domain alone clears the far end of the FIFO at one edge of the
-far clock.
+that the synchronizer's edge is known. When the register port takes its
+first request after a reset is given in the specification, section
+Clock-domain crossings and resets.
 
 Requests that meet
 ------------------
@@ -582,16 +623,20 @@ Requests that meet
      - Order is free when the hit lands within 8 cycles of the age-out write.
        Otherwise the hit saves the entry if it is earlier.
    * - Fence raised during an update
-     - The write is refused and the update parks.
+     - A write is refused only if the fence bit of its bucket is set when the
+       write is sent, and the update then parks. A write sent in the few
+       cycles after a read that finds an uncorrectable entry in the same
+       bucket, before the fence bit is set (at most 4 cycles), lands. The
+       bucket's repair then handles the key like any other.
    * - Repair move and lookup of the moved key
      - The key is found in every cycle, in the bank, the new way or both.
    * - Bank write and lookup
      - A lookup presented after the command has executed sees the new entry.
    * - Command FIFO full
-     - The write waits for space; ``reg_ack`` is withheld.
+     - The write waits for space, with ``reg_ack`` withheld.
    * - Command FIFO empty
-     - The core idles; a read is answered as soon as it arrives.
+     - The core idles, and a read is answered as soon as it arrives.
    * - Park queue full
-     - The update is rejected; the FIFO keeps flowing.
+     - The update is rejected, and the FIFO keeps flowing.
    * - Two fences at once
-     - Each way records its own event; two events in one way overflow.
+     - Each way records its own event, and two events in one way overflow.

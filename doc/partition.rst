@@ -5,10 +5,9 @@ Each of the four copies of ``emt_way`` holds one way of the table: four
 256x128 memories, one a slot, addressed by bucket, with the fence map (256
 bits) and the hit map (1,024 bits) in flops. The top drives all four copies
 with the same inputs, apart from ``upd_way``, and each copy answers for its
-own way, set by ``way_id``. Each copy has its own ``upd_way`` register at the
-top, so that initialization can scrub one bucket in all four ways at once. Every input is captured at edge E1 and every output is driven
-from a register loaded at edge E6, so a request captured at E1 is answered
-five cycles later.
+own way, set by ``way_id``. Every input is captured at edge E1 and every
+output is driven from a register loaded at edge E6, so a request captured at
+E1 is answered five cycles later.
 
 Ports
 -----
@@ -129,7 +128,7 @@ Operations
 ----------
 
 A lookup (``lkp_valid``) and an operation never come in the same cycle: the
-top issues operations only in idle slots and during initialization holds
+top sends operations only in idle slots and during initialization holds
 ``lkp_valid`` low to the partitions. Key operations hash ``upd_key`` (a lookup
 hashes ``lkp_key``) with the way's polynomial. Write operations act only in
 the way that ``upd_way`` names, and other ways answer with zeros.

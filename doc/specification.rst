@@ -14,8 +14,8 @@ lookups and never slow them down.
 
 The slice is built in ASAP7 as two levels. The top, ``emt_slice``, holds the
 common logic and four hardened copies of the way partition, ``emt_way``, one
-for each way of the table. Together they come to about 98,000 placed cells and
-20 memories on an L-shaped die of about 362 x 241 um.
+for each way of the table, with 20 memories in all, on an L-shaped die of
+349.92 x 233.28 um.
 
 What you see at the ports and registers is specified in *Interface of the
 exact-match slice*, and the partition's ports and operations in *Way partition
@@ -159,16 +159,19 @@ wire inside the port budgets.
      - hub, west side
      - Output path to the west pins follows (333 ps output delay)
 
-The top compares the key register with every bank entry in the cycle that ends
-at E1, against the bank as it stands after E0. The bank hit and result then
-travel down the top's own pipeline to the merge, which only selects among the
-five sources. A bank change made at an edge is therefore seen from one lookup
-later than a memory write made at that edge. Repair writes each key into its
-new way before the bank entry retires, and it clears the fence and retires the
-entries at one edge. Around that edge a lookup can find a key both in the bank
-and in its bucket, with the same result in both, and never in neither. The
-merge sets ``res_hit`` when any way or the bank hits, and ``res_fence_hit``
-when nothing hits and any way reports its bucket fenced.
+The key register at E0 takes ``lkp_key`` alone, and a separate operation key
+register drives ``upd_key``. The ``lkp_valid`` pin reaches only five flops. The
+top compares whichever of the two keys the registered send flag selects with
+every bank entry in the cycle from E0 to E1, against the bank as it stands
+after E0. The bank hit and result then travel down the top's own pipeline to
+the merge, which only selects among the five sources. A bank change made at an
+edge is therefore seen from one lookup later than a memory write made at that
+edge. Repair writes each key into its new way before the bank entry retires,
+and it clears the fence and retires the entries at one edge. Around that edge a
+lookup can find a key both in the bank and in its bucket, with the same result
+in both, and never in neither. The merge sets ``res_hit`` when any way or the
+bank hits, and ``res_fence_hit`` when nothing hits and any way reports its
+bucket fenced.
 
 E9 is a plain register stage that carries the merged result. It is the one
 spare stage of the pipeline, and it is moved to another boundary only where a
@@ -176,7 +179,13 @@ timing report shows the need. The latency stays at 11 cycles either way.
 
 The four partitions run in lockstep, so every way delivers its answer to the
 merge at E7. Operations of the update sequencer pass through the same
-partition stages in an idle slot and come back at E7.
+partition stages in an idle slot and come back at E7. The partition writes
+the hit bits of ``WRITE``, ``WRITEBACK``, ``SCRUB`` and ``SWEEP`` at E3, not
+at E2 with the memory, because the slots they touch depend on the fence bit
+of the hashed bucket, which is known too late for E2. A bypass keeps an
+``AGE`` or ``SWEEP`` right behind such a write consistent with it. Each
+partition copy has its own ``upd_way`` register in the top, so that
+initialization scrubs all four ways at once.
 
 Units
 -----
@@ -278,17 +287,17 @@ A parked update is one 128-bit word of the park queue.
    * - 111 to 80
      - Result (insert)
    * - 115 to 112
-     - Slot mask (age-out)
+     - Slot mask (age-out, zero otherwise)
    * - 123 to 116
-     - Bucket (age-out)
+     - Bucket (age-out, zero otherwise)
    * - 125 to 124
-     - Way (age-out)
+     - Way (age-out, zero otherwise)
    * - 127 to 126
      - Operation: 1 insert, 2 delete, 3 age-out
 
-A parked insert or delete keeps no way, bucket or slot, and a replay does not
-use those fields. An age-out parks as one word for each way, with the mask of
-the slots that it removes.
+A parked insert or delete keeps no slot, so its way, bucket and mask are zero.
+An age-out parks as one word for each way, with the mask of the slots that it
+removes.
 
 A command is one 128-bit word of the command FIFO, of which 125 bits are used.
 
@@ -331,7 +340,7 @@ writes all sixteen memories in parallel, one bucket index a cycle in all four
 ways, for 256 cycles, leaving every entry invalid with a correct code. Until
 it ends, ``STATUS`` bit 0 is low, the top holds ``lkp_valid`` low to the
 partitions and answers every lookup itself as a valid miss 11 cycles later, and
-updates wait in the FIFO. The fence map, hit map, bank and park queue are
+commands wait in the FIFO. The fence map, hit map, bank and park queue are
 cleared by the reset itself. Clock gates are enabled while the core is in
 reset, so every gated register takes its synchronous reset.
 
@@ -342,27 +351,29 @@ The update sequencer runs one job at a time: a command that reads or writes
 the table or the bank, a repair, the replay of the park queue's head, or a
 sweep visit. A job runs to its end before the next one starts. A command that
 needs the sequencer waits at the head of the FIFO while another job runs, and
-because commands execute in order, every command behind it waits too. Other
-commands, such as register reads and writes, execute at once, so you can poll
-``STATUS`` during a repair. When the sequencer is free, a replay pass goes
-first, then the next command, then a due sweep visit. A due visit therefore
-waits while commands keep arriving.
+because commands execute in order, every command behind it waits too. When
+the sequencer is free, it takes, in this order, a register read or write at
+the FIFO head, the next update of a replay pass, the command at the FIFO head
+and a due sweep visit. A due visit therefore waits while commands keep
+arriving.
 
 An insert reads the key's four buckets in one idle slot. From the answer the
 sequencer picks the entry to replace in place, or the first free slot in the
 lowest way, and writes it in a later idle slot. A delete reads in the same way
 and writes the entry invalid. The partition forms the write enable from its
-fence map in the write's own slot, so a write never lands in a bucket fenced
-after the read. A refused write makes the update park. Every write of a valid
-entry sets its hit bit. An age-out writes only slots whose hit bit is still
-clear, so an entry hit after the sweep visit read it is kept, apart from the
-window given in the interface specification, section Aging.
+fence map in the write's own slot, so a write is refused in a bucket whose
+fence bit is set by then, and the update parks. The window before the bit is
+set is given in the interface specification, section Requests that meet.
+Every write of a valid entry sets its hit bit. An age-out writes only slots
+whose hit bit is still clear, so an entry hit after the sweep visit read it is
+kept, apart from the window given in the interface specification, section
+Aging.
 
-The sweeper visits bucket index 0, 1, ... 255 and wraps, one visit every
-``SWEEP_INTERVAL`` cycles, in all four ways at once. A visit reads the bucket,
-clears its hit bits and ages out every entry that was valid with its hit bit
-clear. It passes over a fenced bucket, and over every bucket index in the park
-map (see Parking and replay).
+The sweeper visits bucket index 0, 1, ... 255 and wraps, in all four ways at
+once, at the rate given in the interface specification, section Aging. A visit
+reads the bucket, clears its hit bits and ages out every entry that was valid
+with its hit bit clear. It passes over a fenced bucket, and over every bucket
+index in the park map (see Parking and replay).
 
 Repair
 ------
@@ -389,8 +400,8 @@ never parked and never wait for a parked update.
 A key that aged out earlier can still be in the shadow store. ``LOCATE`` does
 not find it, so software loads it and repair restores it. ``AGE_LAST`` and
 ``AGE_COUNT`` report age-outs by location and count, not by key, so software
-must bring its shadow store up to date with the age-outs before it loads keys
-for a repair. This limit is open.
+cannot always bring its shadow store up to date before it loads keys for a
+repair. This weakness is open.
 
 Parking and replay
 ------------------
@@ -403,11 +414,13 @@ bucket indices, and parking an age-out sets the bit of its bucket. The map
 clears only when the queue becomes empty. With the queue full, an update that
 would park is rejected, counted and reported, and the FIFO moves on.
 
-Each time a repair ends, the sequencer replays the queue from its head. The
-head update reads its buckets again and chooses afresh. If it completes, the
-next update becomes the head. If it meets a fence again, at its read or at its
-write, it stays at the head and the pass ends until the next repair. Only new
-updates enter the queue, at its tail.
+Each time a repair ends, the sequencer replays the queue from its head, as
+far as the updates parked before that end. The head update reads its buckets
+again and chooses afresh, apart from an age-out, which sends its write with
+the slots chosen at its visit. If it completes, the next update becomes the
+head. If it meets a fence again, at its read or at its write, it stays at the
+head and the pass ends until the next repair. Only new updates enter the
+queue, at its tail.
 
 These rules were settled as follows.
 
@@ -424,22 +437,151 @@ These rules were settled as follows.
 - The sequencer runs one job at a time, so a repair and an update never
   interleave their slots.
 
-These rules are model-checked in Murphi before the sequencer's RTL is written,
-with one model of the messages between software, the sequencer, the repair
-engine and the sweeper, and one model of the update pipeline, cycle by cycle,
-with its fence map, hit map, park map and queue. ``make model`` runs both,
-outside CI. The size of each model, its run time and what it leaves
-out are to be recorded from its first run.
+Models of the update rules
+--------------------------
+
+The rules above were checked in two Murphi models before the sequencer's RTL
+was written. ``make model`` builds and runs both, outside CI, and fails on an
+error, a deadlock or a liveness failure. Every deliberately broken rule is a
+switch near the top of its model, off by default.
+
+The message model treats software, the sequencer, the repair engine, the
+sweeper and the ways as state machines that exchange messages. Software is an
+updater that sends ``INSERT`` and ``DELETE`` and a repairer that follows the
+procedure of the interface specification, section Fencing and repair. A
+handler that receives an answer its state does not expect stops the check. The
+model checks ownership (at most one unfenced slot holds a key, and the bank
+agrees with it), data (a hit returns the applied value or one of a pending
+update), order, age-outs, the quiet state and progress.
+
+The pipeline model steps one clock edge per rule, with lookups at most every
+other cycle and the sequencer in the idle slots between. It holds the ways
+with their fence and hit bits, the bank, the park queue and map, and the
+sequencer's operation in flight. It checks that a held key with no pending
+update is found in every cycle of a repair, that a write is refused when its
+fence bit is set at its slot, and that no two unfenced slots hold one key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Check time
+     - Result
+   * - Messages
+     - 2 keys sharing one bucket in each of 2 ways, 2 slots, 2 results, park
+       queue of 2, bank of 2, at most 3 updates and 2 soft errors
+     - 2,498,816
+     - 11,103,442
+     - 97 s, and about 15 s to compile
+     - No error
+   * - Pipeline
+     - 2 keys, 2 ways of one bucket, 2 slots, one bank entry, park queue of
+       one, stages E0 to E6, at most 2 updates and 2 soft errors
+     - 355,656
+     - 829,410
+     - 5 s
+     - No error
+
+With 2 buckets in way 1 and no bound on updates, the message model passed 4
+million states in 200 s without finishing, so it was cut to the size above.
+
+The models leave out a full table (so a replayed insert that finds no slot is
+not exercised), keys left in the bank beyond a bucket's slots, ``INJECT``,
+resets, the register port, a FIFO deeper than one command, two buckets per
+way and two repair procedures at once. The pipeline model also leaves out the
+sweeper and age-outs, so the 8-cycle hit window is unchecked, as well as
+result values and more than one bank entry or parked update, and it replays a
+parked update as soon as no way is fenced.
+
+Where the documents were silent, the models assume these rules:
+
+- The sequencer runs one job at a time, so ``LOCATE``, ``BANK_WRITE`` and
+  ``REPAIR`` wait until no update is in flight, replays included.
+- Every repair end starts a replay pass, and a replayed age-out sends its
+  write without reading again.
+- A repair move whose write is refused by a new fence is written back into
+  the repaired bucket. The RTL differs here: it reads the key's buckets again
+  and chooses afresh, which neither model checks.
+- Software skips a key that was deleted between its ``LOCATE`` and its
+  ``BANK_WRITE``, and follows the recovery and shadow store rules given in
+  the interface specification, section Fencing and repair.
+- ``BANK_WRITE`` and the retire at the fence clear take effect at the memory
+  edge of an idle slot. In the RTL the retire comes with the fence clear's
+  slot, and ``BANK_WRITE`` takes effect when the command executes.
+
+Every broken rule but one was seen to fail. The state counts are those explored
+up to the error and vary a little between runs, because two threads search at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Check that fails
+     - States
+     - Counterexample
+     - Bench run
+   * - ``REPLAY_AT_TAIL``
+     - Order
+     - 50,899
+     - Two deletes of one key park, and the first meets a new fence on
+       replay and goes to the tail, so the second takes effect first.
+     - ``repair`` (an insert and a delete of one key parked, a second fence
+       met on replay) and ``park`` (replay order)
+   * - ``SWEEP_PARKED_INDEX``
+     - Age-out
+     - 631,213
+     - A parked age-out replays after a visit has cleared the hit bit of
+       the entry written back by the repair, and removes it.
+     - ``aging`` covers the sweeper passing over a parked insert's index. A
+       parked age-out arises only when an age-out write is refused, which
+       the bench could not provoke from the ports, so this is a gap.
+   * - ``SKIP_LOCATE``
+     - Ownership
+     - 65,974
+     - A key loaded into the bank without ``LOCATE`` while an update of it
+       is parked is found twice, with two results.
+     - ``repair``, ``fence`` and ``mixed`` follow the procedure, and
+       ``repair`` loads a key held in another way, which the engine drops.
+   * - ``KEEP_BANK_DUPLICATE``
+     - None
+     - 2,498,816
+     - With ``LOCATE`` first and one repair at a time, the engine's drop of
+       a duplicate never fires at this size. It only guards repairs of two
+       overlapping buckets.
+     - ``repair``, as above
+   * - ``RETIRE_AT_START``
+     - Key not found during repair
+     - 150,786
+     - A bank entry retired when the fence clear is sent, not when it lands,
+       leaves one lookup that misses the key.
+     - ``repair``, lookups of the moving keys in every cycle of the repair
+   * - ``STRICT_FENCE_RACE``
+     - Write lands after a read found its bucket bad
+     - 15,346
+     - A lookup in the cycle before a repair move's write finds the target
+       bucket uncorrectable, and the fence bit is set after the write has
+       landed.
+     - None aims a write at the window, which the interface specification
+       states in section Requests that meet.
+
+The models also found that a lookup can see a parked update's value early,
+that a fence event with the overflow bit names no bucket, and that ``REPAIR``
+of an unfenced bucket leaves its bank entries valid. The interface
+specification states the first and gives the recovery for the other two.
 
 Clock-domain crossings and resets
 ---------------------------------
 
 Every crossing between ``reg_clk`` and ``core_clk`` is one of these:
 
-- the Gray-coded write and read pointers of the command FIFO
-- the read return, a synchronized handshake whose data is held stable
+- the Gray-coded write and pop pointers of the command FIFO
+- the read-return toggle, with its data held stable while the toggle crosses
 - the interrupt level into ``reg_clk``
-- the reset synchronizers
+- the two raw reset pins, each into the other domain
 
 Each crossing is bounded with ``set_max_delay`` of one core period (833 ps).
 
@@ -448,45 +590,39 @@ synchronizer in its own domain. These synchronizers use the kit's flop with an
 asynchronous reset, and they are the only such flops. Every other flop takes a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one, so both
 clocks must run during a reset. What each reset does alone, and when the
-slice takes its first lookup and register request afterwards, is given in the
-interface specification, section Resets.
+slice takes its first lookup afterwards, is given in the interface
+specification, section Resets.
 
 No port accepts a transfer while the logic behind it is in reset. A lookup
-presented during a core reset gives no result. The register port acknowledges
-nothing while either domain is in reset. The top holds ``lkp_valid`` low and
-``upd_op`` at zero to the partitions from reset until initialization ends.
+presented during a core reset gives no result. The top holds ``lkp_valid`` low
+and ``upd_op`` at zero to the partitions from reset until initialization ends.
+The pipeline's eleven stages clear at the first core edge in reset.
 
-Each reset also enters the other domain through a second two-flop synchronizer
-whose assertion and release are both synchronous to the far clock. For a reset
-of one domain alone:
+Each raw reset pin also enters the other domain through a two-flop level
+synchronizer, so each side of the register port sees a reset of either
+domain. The port then behaves as follows.
 
-1. The near side stops at once. It acknowledges nothing and moves no pointer.
-2. The far side stops its transfers as soon as its copy asserts, within two
-   cycles of the far clock, and clears its end of the FIFO and of the read
-   return at the next edge of the far clock.
-3. The near side clears its own pointer only after the far copy can have
-   asserted, at the third ``reg_clk`` edge or the sixteenth ``core_clk`` edge
-   in reset (at least 8 ns or 12.5 ns). Cleared sooner, the pointer would
-   jump while the far side still runs and misreads the FIFO's fill, and the
-   core could run stale words as commands.
-
-A read that is pending when the core is reset is acknowledged, once both
-domains are out of reset, with ``0xFFFFFFFF``.
-
-The minimum length of either reset is 32 ns, eight cycles of ``reg_clk``. The
-longest chain is that of a core reset alone. The core clears its read pointer
-after 16 core cycles (13.3 ns), and the register side's pointer synchronizer
-holds the cleared value three ``reg_clk`` cycles (12 ns) later, about 25 ns
-after the reset began. The register side's copy of the reset clears its end
-within 12 ns and stays asserted until two ``reg_clk`` cycles after the release,
-so 32 ns covers the chain with about 7 ns to spare. The pipeline's eleven
-stages clear at the first core edge in reset.
+1. A side that sees a reset, its own or the far one, stops its transfers and
+   ignores the far side's pointer. The core side sees a register reset within
+   two core cycles (1.7 ns), and the register side sees a core reset within
+   three ``reg_clk`` cycles.
+2. The register side clears its write pointer at the third ``reg_clk`` edge
+   of the reset, no earlier than 8 ns. The core side clears its pop pointer,
+   the return toggle and the held read data at the sixteenth ``core_clk``
+   edge, no earlier than 12.5 ns. By then the far side ignores them. Cleared
+   sooner, a pointer would jump while the far side still runs and misreads
+   the FIFO's fill, and the core could run stale words as commands.
+3. The cleared pointers reach the far side within about 28 ns, so with the
+   32 ns minimum both sides see an empty FIFO when the reset ends.
+4. The register side takes requests from the fourth ``reg_clk`` edge after it
+   sees both domains out of reset. The first ``reg_ack`` therefore comes at
+   the eighth ``reg_clk`` edge after the later release.
 
 Scan and clock gating
 ---------------------
 
 Scan is full, and a chain never leaves its clock domain. Each partition has
-four chains of about 800 flops on ``scan_in[3:0]`` and ``scan_out[3:0]``. The
+four chains of about 725 flops on ``scan_in[3:0]`` and ``scan_out[3:0]``. The
 top passes them to ``scan_in[15:0]`` and ``scan_out[15:0]`` and adds four
 ``core_clk`` chains (16 to 19) and one ``reg_clk`` chain (20). The chain
 numbering is given in the interface specification, section Ports of
@@ -542,15 +678,21 @@ port registers and the write side of the command FIFO.
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
-     - to be measured
+     - 275.9 ps (``emt_way-route-1d``)
    * - Root to any flop or memory clock pin
      - about 450 ps
      - 595 ps
      - to be measured
-   * - Skew inside a partition
+   * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
-     - to be measured
+     - 56.0 ps at SS and 29.3 ps at FF, of which the flops 32.0 and
+       22.2 ps (``emt_way-route-1d``)
+   * - Memory clock early against its flops
+     - 35 to 45 ps
+     -
+     - 32.1 to 35.5 ps at SS and 14 to 16 ps at FF (``emt_way-route-1d``),
+       open
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
@@ -558,11 +700,18 @@ port registers and the write side of the command FIFO.
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - to be measured
+     - partition 0.8% (``emt_way-route-1d``), top to be measured
    * - SLVT cells
      -
      - 28% of cells at each level
-     - to be measured
+     - partition 12.3% (``emt_way-route-1d``), top to be measured
+
+The memory clocks fall short of their aim after extraction, because the buffers
+that set them are chosen on placement estimates, and more so at FF, because the
+memory's clock wire scales less with the corner than the flops' buffers. The
+shortfall stays open. Hold at the memory inputs is met by repair, and the
+partition closes with +55.1 ps of setup slack at SS and +12.0 ps of hold slack
+at FF after extraction (``emt_way-route-1d``).
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -621,11 +770,11 @@ the rows.
      - bottom left, at the hub's top-left corner
 
 The ways are alike, so the assignment of instances to squares is free. Channels
-between partitions are 12 um wide at most. A margin of the same 12 um runs
-along the south edge under the bottom row. The lookup and result pins sit low
-on the west edge, beside that margin, and their wires run along it under A to
-the hub. The register port, clock, reset and scan pins sit on the south edge
-under the hub.
+between partitions are 10.8 um wide, and a margin of the same width runs along
+the south edge under the bottom row (see Sizes and margins). The lookup and
+result pins sit low on the west edge, beside that margin, and their wires run
+along it under A to the hub. The register port, clock, reset and scan pins sit
+on the south edge under the hub.
 
 Inside the partition, three logic columns separate the memories, whose pins
 face them. From left to right there is a logic column, two memories back to
@@ -660,7 +809,7 @@ reach their M4 supply pins, and M6 straps that are the partition's supply
 pins. The top adds M7 straps down to the partitions' M6 pins, and M8 and M9
 for power alone. The top is fed only at assumed bump positions, each rail on
 a 50 um grid, as points on the M9 straps under each bump pad. Over the L's
-area of about 72,700 um2 that gives about 29 bumps for each rail.
+area of about 68,000 um2 that gives about 27 bumps for each rail.
 
 The static IR drop limit of 3% of the supply is split between the levels,
 because their drops add. A partition may drop 1% from its M6 pins to its cells
@@ -673,19 +822,24 @@ takes decoupling capacitance.
 Sizes and margins
 -----------------
 
-The partition edge follows from its area. Its cells are estimated at
-2,800 um2, taps included. Utilization is the standard-cell area over the area
-of the placement rows, which leaves out the memories and their halos, and it
-must be 54% after global placement. The rows must then hold about 5,190 um2.
-The four memories take 5,618 um2, and the halos around the two memory pairs
-and the ends of the rows they cut take about 1,000 um2 more. That makes about
-11,800 um2, a square of about 108 um. The outline is set from the first
-synthesis so that it meets 54%.
+The partition edge follows from its area. Utilization is the standard-cell
+area over the area of the placement rows, which leaves out the memories and
+their halos, and it must be 54% (within 2 points) after global placement. The
+plan estimated 2,800 um2 of cells, which at 54% need rows of about
+5,190 um2. With the 5,618 um2 of the four memories and about 1,000 um2 of
+halos and row ends cut by them, that made about 11,800 um2, a square of about
+108 um. The outline was then set from the first synthesis (2,034 um2 of cells
+and 211 um2 more for the scan flops) at 105.3 um square. The partition's first
+routed run, ``emt_way-route-1d``, has 53.5% utilization after global
+placement.
 
-A partition of 108 um and one 12 um channel give *s* of about 120 um. The die
-is then about 362 x 241 um, 3:2, and the notch about 121 x 120 um. The hub's
-14,400 um2 holds 1,800 um2 of top cells and 1,030 um2 of memories, which
-leaves room for the clock root, the port registers and decoupling.
+The channels and the margin along the south edge are 10.8 um wide, the
+largest multiple of the 2.16 um row and M4 track pitch under 12 um. The side
+of a square is the partition plus 10.8 um plus 0.54 um, rounded to a multiple
+of 0.54 um, so *s* is 116.64 um. The die is then 349.92 x 233.28 um, 3:2,
+and the notch 116.64 um square. The hub's 13,600 um2 holds 1,800 um2 of top
+cells (planned) and 1,030 um2 of memories, which leaves room for the clock
+root, the port registers and decoupling.
 
 .. list-table::
    :header-rows: 1
@@ -696,67 +850,92 @@ leaves room for the clock root, the port registers and decoupling.
      - Mean pitch
    * - Partition, signal
      - 222 in, 55 out
-     - about 108 um (54 um on each of two edges)
-     - about 0.39 um, eight M4 or M5 tracks
+     - about 105 um (about 53 um on each of two edges)
+     - about 0.38 um, eight M4 or M5 tracks
    * - Top, west (lookup and result)
      - 116
-     - 12 um beside the margin
-     - about 0.1 um, so spread over M4 and M6
+     - 10.8 um beside the margin
+     - about 0.09 um, so spread over M4 and M6
    * - Top, south (register port, clocks, resets, scan)
      - 127
-     - about 120 um under the hub
-     - about 0.95 um
+     - 116.64 um under the hub
+     - about 0.92 um
 
 The partition's port budgets are derived from its boundary. Every input is
 captured at E1 and every output is driven from a register loaded at E6, both
-at the pin corner, so each path across the boundary is one flop, wire and
-buffers, and one flop. The partition takes a small fixed share of the period
-for its pin-to-flop and flop-to-pin paths, and the top takes the rest for the
-wire to the hub. Because the four arms are matched and every pin corner faces
-the hub, one set of budgets is valid for all four placements. The figures are
-given in the partition's constraints.
+at the pin corner, so each path across the boundary is a flop at each end
+with about 120 um of buffered wire between them. The budgets
+count from the mean clock arrival. A path takes 55 ps of clock to output,
+150 ps of buffered wire and 40 ps of skew across levels, and 30 ps of setup at
+its end. An input therefore arrives 245 ps after the edge, inside its 333 ps,
+and an output leaves the top 220 ps for wire, setup and skew, inside its
+500 ps. Because the four arms are matched and every pin corner faces the hub,
+one set of budgets is valid for all four placements.
 
-The cell estimates below count placed cells, summed over levels, without fill,
-decap and tap cells. Synthesis will show fewer, because the tree and the
-repair buffers come later, so the count that matters is taken after
-placement.
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Max delay outside
+     - Min delay outside
+   * - Inputs
+     - 40% of the period (333 ps)
+     - 20 ps
+   * - Outputs
+     - 60% of the period (500 ps)
+     - -20 ps
+
+In the shift mode the same shares apply to the 10 ns period.
+
+The cell counts below are placed cells without fill, decap and tap cells.
+Synthesis shows fewer, because the tree and the repair buffers come later. The
+partition's figures come from ``emt_way-route-1d`` and the synthesis that it
+placed. The top's come from trial syntheses and a trial placement of the top,
+which are not yet recorded as runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Copies
-     - Cells each
-     - Flops each
+     - Cells each, plan
+     - Cells each, measured
+     - Flops each, plan
+     - Flops each, measured
      - Cell area each
-     - Memories each
    * - ``emt_way``
      - 4
      - 21,000
+     - 15,931 placed (13,730 synthesized)
      - 3,200
-     - 2,800 um2
-     - 4 x 1,404 um2
+     - 2,898
+     - 2,800 um2 planned, 2,464 um2 placed
    * - ``emt_slice``, own logic
      - 1
      - 14,000
+     - 14,226 placed (12,675 to 12,845 synthesized)
      - 2,500
-     - 1,800 um2
-     - 2 x 281 um2 and 2 x 234 um2
+     - 3,646, of which the bank 1,509
+     - 1,800 um2 planned, to be measured
    * - All levels
      -
      - 98,000
+     - about 78,000
      - 15,300
-     - 13,000 um2
-     - 20
+     - about 15,200
+     - 13,000 um2 planned, to be measured
 
-``OVERFLOW_ENTRIES`` is the sizing parameter. Each entry adds about 123 flops
-(key, result, tag and valid bit) and, with its compare and select, about 300
-cells. The accepted range of 8 to 16 entries therefore moves the total by about
-1,200 cells either way of the 12 planned. It is set within that range at the
-first synthesis and placement to bring the design nearest to 98,000 placed
-cells. The lookup rate does not depend on it. Measured counts are to be
-recorded with the first placement, and where they differ from this table, the
-table is corrected with the reason.
+The partition places about 16,000 cells rather than 21,000, because the hash,
+the decode and the compare map to fewer cells than planned. The top has more
+flops than the 2,500 planned, mostly in the overflow bank. The memories are
+4 x 1,404 um2 in each partition and 2 x 281 um2 and 2 x 234 um2 in the top.
+
+``OVERFLOW_ENTRIES`` is the sizing parameter, accepted from 8 to 16 entries.
+Each entry adds about 123 flops (key, result, tag and valid bit) and, with its
+compare and select, about 300 cells. The sum over levels is about 78,000
+placed cells with ``OVERFLOW_ENTRIES`` at 12. At 16 entries it grows by about
+4 x 300 cells and is still short of 98,000. No logic is added to reach a
+size. The lookup rate does not depend on the parameter.
 
 Verification
 ------------
@@ -768,7 +947,7 @@ and predicts every result and register read from the interface specification.
 The top-level testbench is written from the specification by an engineer other
 than the RTL's author, and checks every result and register read against the
 model. The partitions are tested where they stand, all four copies, through the
-top. The testbench has these runs.
+top. Every run below passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -779,35 +958,47 @@ top. The testbench has these runs.
      - One lookup a cycle with one idle slot in 128 and a stream of updates.
        Checks the 11-cycle latency of every result and prints
        ``FIGURE lookup_mpps`` (results per microsecond at the bench's clock
-       period), which must reach 1,190. Gives the activity for power.
-   * - ``fence_repair``
-     - Injected 1- and 2-bit errors met first by a lookup, an insert, a
-       delete, a sweep visit and a repair read. ``LOCATE``, bank loads,
-       repair with every other candidate bucket full, the drop of a key held
-       elsewhere, write-back.
-   * - ``parking``
-     - Parking on a fence and on the park map, replay in order, a replaying
-       head that meets a new fence, a full queue and rejection.
+       period), which must reach 1,190. It gives 1,191.1 at 833 ps, and the
+       activity for power.
+   * - ``registers``
+     - Lookups during initialization, the register map, read-only and
+       unused addresses, bad commands, insert, replace, delete and
+       ``LOCATE``, a full table, a read with the FIFO empty.
+   * - ``fence``
+     - Injected 2-bit errors met first by a sweep visit, a lookup, an
+       insert, a delete and a repair read, ``REPAIR`` of an unfenced bucket,
+       fences in two ways at once and an overflowed event, a corrected 1-bit
+       error and its count.
+   * - ``repair``
+     - Keys moved to other ways while lookups run, the drop of a key held
+       elsewhere, write-back with every other candidate bucket full, a key
+       left in the bank, a parked insert replayed after the repair fills its
+       buckets, an insert and a delete of one key parked with a second fence
+       met on replay.
+   * - ``park``
+     - A full queue of 128, rejection while other updates go on, replay in
+       arrival order.
    * - ``aging``
-     - Sweeps at several intervals, hits near an age-out's write, parked
-       age-outs, bucket indices passed over.
-   * - ``init``
-     - Lookups, updates and register accesses in the first cycles after a
-       core reset and during initialization.
-   * - ``regfifo``
-     - Command FIFO full and empty, reads behind commands, staging registers,
-       interrupts.
-   * - ``resets``
-     - Each reset alone and both together, at the 32 ns minimum, from a random
-       start state, in mid-traffic, in each cycle of a FIFO transfer and of a
-       read return, and an access in the first cycle after each reset ends.
-   * - ``review_cases``
-     - Every failing case of the design review and every counterexample of
-       the Murphi models, kept in ``tests/cases``.
+     - Hot and cold keys under the sweeper, bucket indices passed over for a
+       parked insert, an age-out beside a fenced bucket.
+   * - ``fifo``
+     - Command FIFO full and empty, a register reset while the core takes
+       commands, and the commands after it run once.
+   * - ``reset_core``, ``reset_reg``
+     - Each reset alone at its minimum length in mid-traffic, a read pending
+       at a core reset, an interrupt cleared by a register reset, and the
+       reset swept over the cycles of a command write and a read return.
+   * - ``reset_both``
+     - Both resets from random inputs, together, overlapping and one inside
+       the other. It runs a second time with another seed and random initial
+       register values.
+   * - ``mixed``
+     - Random updates, bank writes, fences and repairs under random lookups,
+       then a ``LOCATE`` of every key.
 
-The two Murphi models run with ``make model`` outside CI and check ownership,
-data, order and deadlock. A message that a state does not expect is an error
-in the message model.
+The failing cases of the design review and the counterexamples of the models
+are covered inside these runs, as listed in *Design review* and in Models of
+the update rules above.
 
 Mutants are run from the first landing whose testbench passes, and coverage
 from RTL freeze on. Beside the sign-off command, the project's own scripts

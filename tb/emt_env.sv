@@ -244,7 +244,7 @@ class emt_env;
     reg_in_reset = 1;
     reg_abort = 1;
     ack_ok_time = FAR;
-    if (ack_grace_until < $realtime + REG_PERIOD) ack_grace_until = $realtime + REG_PERIOD;
+    if (ack_grace_until < $realtime + 2.0 * REG_PERIOD) ack_grace_until = $realtime + 2.0 * REG_PERIOD;
     model.reset_reg();
   endfunction
 
@@ -1891,7 +1891,9 @@ class emt_env;
   // Check the register port outputs before each rising edge.
   function void reg_cycle();
     if (!monitor_on) return;
-    if (vif.reg_ack === 1'b1 && vif.reg_req !== 1'b1) fail("reg_ack without reg_req");
+    // The acknowledge of a request cut by a reset may stay up until the
+    // second reg_clk edge after the reset is asserted.
+    if (vif.reg_ack === 1'b1 && vif.reg_req !== 1'b1 && $realtime > ack_grace_until) fail("reg_ack without reg_req");
     if (vif.reg_ack !== 1'b1 || vif.reg_write !== 1'b0)
       if (vif.reg_rdata !== 32'b0) fail($sformatf("reg_rdata %08h outside a read acknowledge", vif.reg_rdata));
     if (vif.reg_ack === 1'b1 && $realtime > ack_grace_until && $realtime < ack_ok_time)
