@@ -10,7 +10,7 @@ BUILD ?= build
 include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
-	picture-way route-picture-way signoff-way clean-way FORCE
+	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci
 all: place-way
 
 # Record the content of a stage's inputs
@@ -190,6 +190,17 @@ check-way: $(WAY_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(WAY_RESULTS)/3_3_place_gp.def \
 		--config $(WAY_CONFIG) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
+# Placed design checks
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# supply pins off their nets, on the globally placed partition.
+PLACED_SDC ?= $(WAY_SDC)
+
+placed-check-way: $(WAY_RESULTS)/3_place.odb
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PLACED_DEF=$(abspath $(WAY_RESULTS)/3_3_place_gp.def) \
+		SDC_FILE=$(PLACED_SDC) REPORT_DIR=$(abspath $(WAY_BUILD)/placed_check) \
+		MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef MACRO_LIBS="$(WAY_MACRO_LIBS)" \
+		bash scripts/check_placed.sh
+
 # Equivalence of the placed netlist with the RTL
 equiv-way: $(WAY_RESULTS)/3_place.odb
 	$(call equivalence,emt_way,$(WAY_SYNTH)/files.f,$(WAY_RESULTS)/3_place.v,$(WAY_BUILD)/eqcheck,$(WAY_SYNTH)/stages)
@@ -206,3 +217,11 @@ clean-way:
 
 # Top level
 -include flow/slice/slice.mk
+
+# Murphi models, run outside CI
+-include murphi/murphi.mk
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+

@@ -57,7 +57,18 @@
   ],
   "instance": "dut.u_way0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=registers",
+   "+test=fence",
+   "+test=repair",
+   "+test=park",
+   "+test=aging",
+   "+test=fifo",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=reset_both",
+   "+test=mixed",
+   "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
   ]
  },
  "spec": "doc/partition.rst",

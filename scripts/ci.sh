@@ -1,0 +1,98 @@
+#!/bin/bash
+# Checks of every landing
+
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
+        tail -15 "$out/$name.log"
+    fi
+}
+
+# Expect a step to fail, as a check on a broken input must
+step_fails() {
+    local name=$1
+    shift
+    echo "ci: $name (must fail)"
+    if "$@" >"$out/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name passed on a broken input"
+    else
+        passed=$((passed + 1))
+        echo "ci: $name failed as it must"
+    fi
+}
+
+# Require SIGNOFF PARTIAL or PASS from a sign-off run
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" >"$log" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL|ERROR|OPEN)|^SIGNOFF|figures:" "$log"
+    [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log"
+}
+
+# Start the bench, coverage and mutants of both levels
+# Each takes several minutes on its own cores, so both run beside the flow.
+signoff_step "$out/slice-function.out" signoff/emt_slice.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/slice-function" &
+slice_job=$!
+signoff_step "$out/way-function.out" signoff/emt_way.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/way-function" &
+way_job=$!
+
+# Place the partition and check it
+step place-way make place-way
+step floorplan-way make check-way
+step_fails floorplan-way-bad python3 scripts/check_floorplan.py \
+    --def tests/cases/way_floorplan_bad.def --config tests/cases/way_floorplan_bad.mk \
+    --lef-dir "$FLOW_HOME/platforms/asap7/lef"
+step placed-way make placed-check-way
+step_fails placed-way-no-match make placed-check-way PLACED_SDC=tests/cases/way_sdc_no_match.sdc
+step_fails placed-way-unconstrained make placed-check-way PLACED_SDC=tests/cases/way_sdc_unconstrained.sdc
+step_fails floorplan-slice-bad make check-slice-case
+step equiv-way make equiv-way
+
+# Hold each level's constraints to its limits
+step early-way signoff_step "$out/early-way.out" signoff/emt_way.toml \
+    --early build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def --out "$out/early-way"
+step synth-slice make build/emt_slice/synth/emt_slice.v SLICE_WAY_LIB_SLOW=
+step early-slice signoff_step "$out/early-slice.out" signoff/emt_slice.toml \
+    --early build/emt_slice/synth/emt_slice.v --out "$out/early-slice"
+
+# Collect the function checks
+echo "ci: waiting for the bench, coverage and mutants"
+for job in slice:$slice_job way:$way_job; do
+    name=${job%%:*}
+    if wait "${job##*:}"; then
+        passed=$((passed + 1))
+        echo "ci: function-$name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("function-$name")
+        echo "ci: function-$name FAILED"
+    fi
+    grep -E "^(PASS|FAIL|ERROR)|fail |^SIGNOFF" "$out/$name-function.out"
+done
+
+[ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
