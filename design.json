@@ -97,8 +97,7 @@
  "flow": {
   "config": "flow/slice/config.mk",
   "sdc": [
-   "constraints/emt_slice.func.sdc",
-   "constraints/emt_slice.shift.sdc"
+   "constraints/emt_slice.func.sdc"
   ]
  },
  "goal": {

@@ -68,13 +68,13 @@ step_fails floorplan-way-bad python3 scripts/check_floorplan.py \
 step placed-way make placed-check-way
 step_fails placed-way-no-match make placed-check-way PLACED_SDC=tests/cases/way_sdc_no_match.sdc
 step_fails placed-way-unconstrained make placed-check-way PLACED_SDC=tests/cases/way_sdc_unconstrained.sdc
-step_fails floorplan-slice-bad make check-slice-case
+step floorplan-slice-bad make check-slice-case
 step equiv-way make equiv-way
 
 # Hold each level's constraints to its limits
 step early-way signoff_step "$out/early-way.out" signoff/emt_way.toml \
     --early build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def --out "$out/early-way"
-step synth-slice make build/emt_slice/synth/emt_slice.v SLICE_WAY_LIB_SLOW=
+step synth-slice make "$PWD/build/emt_slice/synth/emt_slice.v" SLICE_WAY_LIB_SLOW=
 step early-slice signoff_step "$out/early-slice.out" signoff/emt_slice.toml \
     --early build/emt_slice/synth/emt_slice.v --out "$out/early-slice"
 

@@ -10,6 +10,15 @@ gds = "build/emt_way/flow/results/asap7/emt_way/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# The bench tests the partition where it stands, inside the top
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/emt_way.func.sdc"]
