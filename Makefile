@@ -10,7 +10,8 @@ BUILD ?= build
 include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
-	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci
+	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
+	reset-check reset-check-bad
 all: place-way
 
 # Record the content of a stage's inputs
@@ -217,6 +218,13 @@ clean-way:
 
 # Top level
 -include flow/slice/slice.mk
+
+# Four-state reset check of the RTL
+reset-check:
+	SIMULATE='$(SIMULATE)' bash scripts/reset_xcheck.sh $(BUILD)/reset_check
+
+reset-check-bad:
+	SIMULATE='$(SIMULATE)' bash scripts/reset_xcheck.sh $(BUILD)/reset_check_bad tests/cases/reset_xcheck_no_reset.patch
 
 # Murphi models, run outside CI
 -include murphi/murphi.mk

@@ -59,6 +59,10 @@ signoff_step "$out/way-function.out" signoff/emt_way.toml \
     --only lock,design,bench,coverage,mutants --out "$out/way-function" &
 way_job=$!
 
+# Check that no control output is unknown after reset
+step reset-check make reset-check
+step_fails reset-check-bad make reset-check-bad
+
 # Place the partition and check it
 step place-way make place-way
 step floorplan-way make check-way
