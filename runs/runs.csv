@@ -1,4 +1,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit_or_note
+trial-1-way,emt_way,detailed_place,46.1,0,,,,,15286,placement repair before detailed placement; -39.0 ps without it
+trial-1-slice,emt_slice,detailed_place,35.6,0,-35,0,,2163.7,14226,OVERFLOW_ENTRIES 12; -44.5 ps before repair; hold at ideal clocks
 emt_way-route-1a,emt_way,final,44.3,0,11.8,1,0,2464.3,15918,platform layer derating; one gcell edge over derated capacity let through; sign-off failed on parasitics (memory clock net names) and on scan_out[0] with two drivers
 emt_way-route-1b,emt_way,final,46.8,0,10.1,1,0,2464.3,15918,memory clock nets renamed and scan tie net renamed; sign-off figures; only bench-dependent checks failed
 emt_way-route-1c,emt_way,global_route,27.1,0,12.2,3,,,,new synthesis netlist; stopped by the global route check on three gcell edges over derated capacity

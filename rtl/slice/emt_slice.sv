@@ -1,7 +1,7 @@
 // Exact-match slice
 
 module emt_slice #(
-    parameter int OVERFLOW_ENTRIES = 12
+    parameter int OVERFLOW_ENTRIES = 16
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
