@@ -576,7 +576,8 @@ low for at least 32 ns, which covers eight cycles of ``reg_clk`` and more than
 eight of ``core_clk``, so that the other domain's synchronizer sees it.
 An acknowledge already under way when ``reg_rst_n`` falls can stay high
 until the second rising edge of ``reg_clk`` after it, whether or not
-``reg_req`` is still high, and counts for nothing.
+``reg_req`` is still high, and counts for nothing. ``reg_irq`` is low from
+the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -23,6 +23,7 @@ class emt_env;
   longint core_first_ok = 64'h3fff_ffff_ffff_ffff;
   longint init_start = 0;
   real core_leave_time = FAR;
+  real reg_fall_time = FAR;
   real reg_leave_time = FAR;
   real ack_ok_time = FAR;
   real ack_grace_until = 0.0;
@@ -241,6 +242,7 @@ class emt_env;
   endfunction
 
   function void reg_assert_books();
+    reg_fall_time = $realtime;
     reg_in_reset = 1;
     reg_abort = 1;
     ack_ok_time = FAR;
@@ -771,6 +773,28 @@ class emt_env;
     return key_at(4'b0001, bucket);
   endfunction
 
+  // Key for bucket b of way w, behind the full buckets f0 to f2 of the ways below
+  function bit [79:0] key_below(int w, int b, int f0, int f1 = 0, int f2 = 0);
+    int target[4] = '{f0, f1, f2, 0};
+    target[w] = b;
+    return key_at(4'((1 << (w + 1)) - 1), target[0], target[1], target[2], target[3]);
+  endfunction
+
+  function bit empty_bucket(int w, int b);
+    emt_view v = model.now_view();
+    if (v.fenced(w, b)) return 0;
+    for (int s = 0; s < SLOTS; s++) if (v.used(w, b, s) || v.status(w, b, s) != ST_CLEAN) return 0;
+    return 1;
+  endfunction
+
+  // Pick an empty bucket of way w, of the given parity when p is 0 or 1.
+  function int pick_empty(int w, int p = -1, int avoid = -1);
+    int b;
+    do b = p < 0 ? $urandom_range(255) : bucket_with_parity(p);
+    while (!empty_bucket(w, b) || b == avoid);
+    return b;
+  endfunction
+
   // Insert keys with the given buckets to fill the first bucket with room
   task fill_bucket(int mask, int b0, int b1 = 0, int b2 = 0, int b3 = 0, int n = 4);
     for (int i = 0; i < n; i++) ins(key_at(4'(mask), b0, b1, b2, b3), $urandom);
@@ -900,6 +924,50 @@ class emt_env;
     present(x2);
     present(x3);
 
+    // an event overflow in every way, fences kept through other traffic
+    $display("%t fence event overflow in every way", $realtime);
+    begin
+      int full2 = pick_empty(2, parity(full0));
+      int spot[4][2];
+      bit [79:0] bad[4][2];
+      fill_bucket(4'b0111, full0, full1, full2);
+      for (int w = 0; w < WAYS; w++) begin
+        spot[w][0] = pick_empty(w, w >= 2 ? parity(full0) : -1);
+        spot[w][1] = pick_empty(w, w >= 2 ? parity(full0) : -1, spot[w][0]);
+      end
+
+      // Give one key of way 0 a fenced bucket in way 1, so that its repair skips that way.
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < 2; i++) begin
+          if (w == 0 && i == 0) bad[w][i] = key_at(4'b0011, spot[0][0], spot[1][0]);
+          else bad[w][i] = key_below(w, spot[w][i], full0, full1, full2);
+          inject(2);
+          ins(bad[w][i], 32'h5400_0000 + 32'(2 * w + i));
+        end
+      for (int w = 0; w < WAYS; w++) rd_quiet(A_FENCE_EVENT0 + 12'(4 * w));
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < 2; i++) forced.push_back(bad[w][i]);
+      drain();
+      for (int w = 0; w < WAYS; w++) rd_quiet(A_FENCE_EVENT0 + 12'(4 * w));
+
+      // run a repair read over each fenced index from the next way
+      for (int w = 0; w < WAYS; w++) begin
+        int u = (w + 1) % WAYS;
+        if (model.now_view().fenced(u, spot[w][0])) continue;
+        command({18'b0, 8'(spot[w][0]), 2'(u), 4'(OP_REPAIR)});
+        wait_repair();
+      end
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < 2; i++) forced.push_back(bad[w][i]);
+      drain();
+      for (int w = 0; w < WAYS; w++) rd_quiet(A_FENCE_EVENT0 + 12'(4 * w));
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < 2; i++) repair_bucket(w, spot[w][i]);
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < 2; i++) forced.push_back(bad[w][i]);
+      drain();
+    end
+
     // single-bit error corrected and counted
     $display("%t corrected error", $realtime);
     wr(A_IRQ_STATUS, 32'h1F);
@@ -918,6 +986,29 @@ class emt_env;
     ins(key, 32'h5200_0002);
     present(key, 2);
     rd_quiet(A_CORRECTED_COUNT);
+
+    // single-bit errors in every slot of every way
+    $display("%t corrected errors in every slot of every way", $realtime);
+    begin
+      int target[4];
+      bit [79:0] fixed[$];
+      target[0] = pick_empty(0);
+      target[1] = pick_empty(1);
+      target[2] = pick_empty(2, parity(target[0]));
+      target[3] = pick_empty(3, parity(target[0]));
+      for (int w = 0; w < WAYS; w++)
+        for (int i = 0; i < SLOTS; i++) begin
+          key = key_below(w, target[w], target[0], target[1], target[2]);
+          inject(1);
+          ins(key, 32'h5500_0000 + 32'(4 * w + i));
+          fixed.push_back(key);
+        end
+      foreach (fixed[i]) forced.push_back(fixed[i]);
+      drain();
+      foreach (fixed[i]) loc(fixed[i]);
+      rd_quiet(A_CORRECTED_COUNT);
+      rd_quiet(A_IRQ_STATUS);
+    end
     audit();
   endtask
 
@@ -1162,6 +1253,22 @@ class emt_env;
     return 0;
   endfunction
 
+  // Key in way w at a bucket of the given bank, clear of the guarded indices
+  function bit [79:0] key_in_bank(int w, int bank, int lower[3], int indices[$]);
+    bit [79:0] key;
+    int b;
+    for (int tries = 0; tries < 200; tries++) begin
+      b = 16 * bank + $urandom_range(15);
+      if (w >= 2 && parity(b) != parity(lower[0])) b = b ^ 1;
+      if (model.now_view().free_slot(w, b) >= 0 && !(w < 3 && b == lower[w])) begin
+        key = key_below(w, b, lower[0], lower[1], lower[2]);
+        if (!touches(key, indices)) return key;
+      end
+    end
+    fail($sformatf("no key for bank %0d of way %0d", bank, w));
+    return random_key();
+  endfunction
+
   task test_aging();
     bit [79:0] young[$];
     bit [79:0] old[$];
@@ -1181,6 +1288,24 @@ class emt_env;
     live_pct = 0;
     bank_pct = 0;
     hot_pct = 100;
+
+    // cold entries outlive a sweep with a long interval
+    $display("%t sweep interval of 128 cycles", $realtime);
+    begin
+      bit [79:0] slow[$];
+      for (int i = 0; i < 8; i++) begin
+        key = random_key();
+        ins(key, 32'h8300_0000 + i);
+        slow.push_back(key);
+      end
+      wr(A_SWEEP_INTERVAL, 128);
+
+      // An entry goes only at the second visit of its index, 256 visits after the first.
+      wait_core(16000);
+      wr(A_SWEEP_INTERVAL, 0);
+      foreach (slow[i]) loc(slow[i]);
+      foreach (slow[i]) del(slow[i]);
+    end
 
     // a parked insert guards the index of its buckets
     f = $urandom_range(255);
@@ -1202,6 +1327,30 @@ class emt_env;
       ins(key, 32'h8100_0000 + i);
       if (i < 8) young.push_back(key);
       else old.push_back(key);
+    end
+
+    // add a hot and a cold key in every bank of 16 buckets of every way
+    begin
+      int lower[3];
+      lower[0] = -1;
+      for (int w = 0; w < 3; w++) begin
+        do lower[w] = pick_empty(w, w == 2 ? parity(lower[0]) : -1);
+        while (lower[w] inside {indices});
+        for (int i = 0; i < SLOTS; i++) begin
+          do key = key_below(w, lower[w], lower[0], lower[1], lower[2]); while (touches(key, indices));
+          ins(key, 32'h8400_0000 + 32'(4 * w + i));
+          young.push_back(key);
+        end
+      end
+      for (int w = 0; w < WAYS; w++)
+        for (int bank = 0; bank < 16; bank++) begin
+          key = key_in_bank(w, bank, lower, indices);
+          ins(key, 32'h8500_0000 + 32'(16 * w + bank));
+          young.push_back(key);
+          key = key_in_bank(w, bank, lower, indices);
+          ins(key, 32'h8600_0000 + 32'(16 * w + bank));
+          old.push_back(key);
+        end
     end
     hot = young;
     lkp_mode = 2;
@@ -1900,6 +2049,11 @@ class emt_env;
       fail("reg_ack during or right after a reset");
     if ($isunknown({vif.reg_ack, vif.reg_irq}) && !core_in_reset && !reg_in_reset && $realtime > ack_ok_time)
       fail("register port outputs unknown");
+
+    // Expect reg_irq low from the second reg_clk edge in a register reset. The netlist's reset synchronizer
+    // takes one edge more than the RTL's.
+    if (vif.reg_rst_n === 1'b0 && vif.reg_rise_time > reg_fall_time + REG_PERIOD && vif.reg_irq !== 1'b0)
+      fail($sformatf("reg_irq %b during the register reset", vif.reg_irq));
   endfunction
 
   // Run one test and report

@@ -476,11 +476,13 @@ package emt_model_pkg;
       end
     endfunction
 
+    // Count one for the way, however many of its entries were corrected.
     function void count_corrected(emt_view v, int w, int b);
       for (int s = 0; s < SLOTS; s++)
         if (v.status(w, b, s) == ST_CORRECTED) begin
           corrected_count++;
           irq_status[IRQ_CORRECTED] = 1;
+          return;
         end
     endfunction
 
