@@ -482,6 +482,22 @@ class emt_env;
     return random_key();
   endfunction
 
+  // Key near base whose buckets match b0 and b1 in the ways of mask
+  function bit [79:0] key_near(bit [79:0] base, bit [3:0] mask, int b0, int b1 = 0);
+    bit [7:0] target[4];
+    bit [79:0] key;
+    target[0] = 8'(b0);
+    target[1] = 8'(b1);
+    target[2] = 0;
+    target[3] = 0;
+    for (int tries = 0; tries < 8; tries++) begin
+      base[31:0] = $urandom;
+      if (solve_key(base, mask, target, key) && !shadow.exists(key)) return key;
+    end
+    fail($sformatf("no key for buckets %02h %02h", b0, b1));
+    return random_key();
+  endfunction
+
   function int parity(int b);
     return ^(8'(b));
   endfunction
@@ -1010,6 +1026,60 @@ class emt_env;
       rd_quiet(A_IRQ_STATUS);
     end
     audit();
+
+    // fences spread over the map
+    $display("%t fences spread over the map", $realtime);
+    fence_spread();
+  endtask
+
+  // Fence a spread of buckets over a way 0 that holds a key in every bucket, and check that exactly
+  // those buckets answer with fence hits and that no read meets them again.
+  task fence_spread();
+    bit [79:0] base = random_key();
+    bit [79:0] clean[BUCKETS];
+    bit [79:0] bad[$];
+    int spots[$] = '{4, 1, 60, 5, 176, 184, 168, 177, 0, 63, 64, 127, 128, 200, 255};
+    start_up();
+    wr(A_IRQ_ENABLE, 32'h01);
+
+    // one clean key in every bucket of way 0
+    $display("%t clean key in every bucket", $realtime);
+    for (int b = 0; b < BUCKETS; b++) begin
+      int last;
+      clean[b] = key_near(base, 4'b0001, b);
+      insert(clean[b], 32'h5600_0000 + 32'(b), last, 0);
+    end
+    rd_quiet(A_LAST);
+
+    // fence the spread one bucket at a time
+    $display("%t fencing %0d buckets", $realtime, spots.size());
+    foreach (spots[i]) begin
+      bad.push_back(key_near(base, 4'b0001, spots[i]));
+      inject(2);
+      ins(bad[i], 32'h5700_0000 + 32'(spots[i]));
+      present(bad[i]);
+      rd_quiet(A_FENCE_EVENT0);
+    end
+    rd_quiet(A_IRQ_STATUS);
+
+    // look every key up, no new event
+    for (int b = 0; b < BUCKETS; b++) forced.push_back(clean[b]);
+    foreach (bad[i]) forced.push_back(bad[i]);
+    drain();
+    rd_quiet(A_FENCE_EVENT0);
+    wr(A_IRQ_STATUS, 32'h01);
+    check_irq();
+
+    // repair a few, then look everything up again
+    $display("%t repairing part of the spread", $realtime);
+    repair_bucket(0, 60);
+    repair_bucket(0, 176);
+    for (int b = 0; b < BUCKETS; b++) forced.push_back(clean[b]);
+    foreach (bad[i]) forced.push_back(bad[i]);
+    drain();
+    rd_quiet(A_FENCE_EVENT0);
+    wr(A_IRQ_STATUS, 32'h1F);
+    check_irq();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1482,6 +1552,91 @@ class emt_env;
       loc(candidate);
     end
     lkp_mode = 0;
+
+    // one hot and one cold entry on every hit bit
+    $display("%t every hit bit", $realtime);
+    sweep_every_bit();
+  endtask
+
+  // Fill ways 0 and 1 so that every hit bit index holds one hot and one cold entry, touch every entry
+  // once, and sweep three times. A cold entry has then seen two visits after its last hit.
+  task sweep_every_bit();
+    bit [79:0] base = random_key();
+    bit [79:0] key;
+    bit [79:0] hot_keys[$];
+    bit [79:0] cold_keys[$];
+    bit [79:0] all_keys[$];
+    int interval = 32;
+    int next = 0;
+    int last;
+    longint sweep_cycles;
+    start_up();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    hot.delete();
+
+    // fill way 0, then way 1 behind it
+    $display("%t filling ways 0 and 1", $realtime);
+    for (int w = 0; w < 2; w++)
+      for (int b = 0; b < BUCKETS; b++)
+        for (int s = 0; s < SLOTS; s++) begin
+          key = key_near(base, w == 0 ? 4'b0001 : 4'b0010, b, b);
+          insert(key, 32'h8700_0000 | 32'(w << 16), last, 0);
+          all_keys.push_back(key);
+          if (((w + b + s) & 1) == 0) hot_keys.push_back(key);
+          else cold_keys.push_back(key);
+        end
+    rd_quiet(A_LAST);
+    foreach (all_keys[i]) begin
+      bit [7:0] bucket[4];
+      int w = i < BUCKETS * SLOTS ? 0 : 1;
+      model.buckets(all_keys[i], bucket);
+      if (model.now_view().find(w, bucket[w], all_keys[i]) != (i % SLOTS))
+        fail($sformatf("key %020h not in slot %0d of way %0d", all_keys[i], i % SLOTS, w));
+    end
+
+    // touch every entry
+    foreach (all_keys[i]) forced.push_back(all_keys[i]);
+    drain();
+
+    // sweep with every hot key looked up several times a pass
+    model.open_version(vif.cyc, "hit map sweep", 1);
+    foreach (cold_keys[i]) begin
+      bit [7:0] bucket[4];
+      model.buckets(cold_keys[i], bucket);
+      for (int w = 0; w < 2; w++) begin
+        int s = model.now_view().find(w, bucket[w], cold_keys[i]);
+        if (s >= 0) model.clear_entry(w, bucket[w], s);
+      end
+      shadow_drop(cold_keys[i]);
+    end
+    void'($value$plusargs("bit_interval=%d", interval));
+    sweep_cycles = 3 * BUCKETS * interval + 2 * interval;
+    $display("%t sweeping %0d hot and %0d cold entries, interval %0d", $realtime, hot_keys.size(),
+             cold_keys.size(), interval);
+    lkp_mode = 2;
+    lkp_idle_pct = 50;
+    wr(A_SWEEP_INTERVAL, interval);
+    for (longint t = 0; t < sweep_cycles; t++) begin
+      while (forced.size() < 16) begin
+        forced.push_back(hot_keys[next]);
+        next = (next + 1) % hot_keys.size();
+      end
+      wait_core(1);
+    end
+    wr(A_SWEEP_INTERVAL, 0);
+    lkp_mode = 0;
+    drain();
+    wait_core(400);
+    model.settle_all(vif.cyc);
+
+    // every cold entry gone, every hot entry kept
+    model.age_count = cold_keys.size();
+    rd_quiet(A_AGE_COUNT);
+    foreach (all_keys[i]) forced.push_back(all_keys[i]);
+    drain();
+    $display("%t hit map sweep checked", $realtime);
   endtask
 
   // ---------------------------------------------------------------------------
