@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
-	reset-check reset-check-bad
+	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad
 all: place-way
 
 # Record the content of a stage's inputs
@@ -125,7 +125,7 @@ route-way: $(WAY_RESULTS)/6_final.gds
 # Each corner's timing view is written in a session of its own, because
 # with both corners loaded the fast view takes the slow delays.
 WAY_VIEWS := $(WAY_HANDOFF)/emt_way.lef $(WAY_HANDOFF)/emt_way.v $(WAY_HANDOFF)/emt_way.gds \
-	$(WAY_HANDOFF)/emt_way.sdc $(foreach corner,slow fast,$(WAY_HANDOFF)/emt_way_$(corner).lib \
+	$(WAY_HANDOFF)/emt_way.sdc $(foreach corner,slow typical fast,$(WAY_HANDOFF)/emt_way_$(corner).lib \
 	$(WAY_HANDOFF)/emt_way_$(corner).spef)
 
 views-way: $(WAY_VIEWS)
@@ -228,6 +228,38 @@ reset-check-bad:
 
 # Murphi models, run outside CI
 -include murphi/murphi.mk
+
+# Scan shift through all 21 chains of the final top with its partitions
+SLICE_SCAN_ARGS = --netlist $(SLICE_RESULTS)/6_final.v --top emt_slice --chains 21 \
+	--cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --memory-model models/fakeram_256x128.v \
+	--memory-model models/fakeregfile_128x64.v --memory-model models/fakeregfile_64x64.v \
+	--extra-netlist $(WAY_RESULTS)/6_final.v --bench slice_scan_tb --simulate '$(SIMULATE)'
+
+scan-slice: finish-slice
+	$(PYTHON) scripts/scan_flush.py $(SLICE_SCAN_ARGS) --work $(BUILD)/scan_slice
+
+scan-slice-bad: finish-slice
+	! $(PYTHON) scripts/scan_flush.py $(SLICE_SCAN_ARGS) --work $(BUILD)/scan_slice_bad \
+		--edit tests/cases/way_scan_broken.sed
+
+# Hand-off views of both levels
+# The partition's abstract and timing views come from views-way; the top
+# hands off its merged GDS, netlist, extracted wires and constraints.
+SLICE_HANDOFF := $(BUILD)/handoff/emt_slice
+
+handoff: views-way finish-slice
+	@mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/emt_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/emt_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/emt_slice.spef
+	cp constraints/emt_slice.func.sdc constraints/emt_slice.shift.sdc $(SLICE_HANDOFF)/
+	@ls $(BUILD)/handoff/*
+
+# Every level to GDS, then the sign-off command and the project's checks
+# The partition's whole run comes first, because the top's run reads it.
+signoff: route-way views-way targets-way scan-way finish-slice targets-slice scan-slice reset-check
+	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way
+	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice
 
 # Checks of every landing
 ci:

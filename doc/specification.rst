@@ -213,7 +213,7 @@ Units
        the bank
    * - Overflow bank
      - top
-     - ``OVERFLOW_ENTRIES`` entries in flops (8 to 16, 12 planned), each
+     - ``OVERFLOW_ENTRIES`` entries in flops (8 to 16, set to 16), each
        compared on every lookup
    * - Update sequencer
      - top
@@ -888,10 +888,9 @@ one set of budgets is valid for all four placements.
 In the shift mode the same shares apply to the 10 ns period.
 
 The cell counts below are placed cells without fill, decap and tap cells.
-Synthesis shows fewer, because the tree and the repair buffers come later. The
-partition's figures come from ``emt_way-route-1d`` and the synthesis that it
-placed. The top's come from trial syntheses and a trial placement of the top,
-which are not yet recorded as runs.
+Synthesis shows fewer, because scan, the clock tree and the repair buffers
+come later. The partition's figures come from run ``emt_way-route-1d`` and
+the top's from run ``emt_slice-route-1d``, both routed.
 
 .. list-table::
    :header-rows: 1
@@ -906,36 +905,60 @@ which are not yet recorded as runs.
    * - ``emt_way``
      - 4
      - 21,000
-     - 15,931 placed (13,730 synthesized)
+     - 15,931 (13,730 synthesized)
      - 3,200
      - 2,898
-     - 2,800 um2 planned, 2,464 um2 placed
+     - 2,800 um2 planned, 2,464 um2 routed
    * - ``emt_slice``, own logic
      - 1
      - 14,000
-     - 14,226 placed (12,675 to 12,845 synthesized)
+     - 24,369 (14,287 synthesized)
      - 2,500
-     - 3,646, of which the bank 1,509
-     - 1,800 um2 planned, to be measured
+     - 3,642
+     - 1,800 um2 planned, 3,500 um2 routed
    * - All levels
      -
      - 98,000
-     - about 78,000
+     - 88,093
      - 15,300
-     - about 15,200
-     - 13,000 um2 planned, to be measured
+     - 15,234
+     - 13,000 um2 planned, 13,356 um2 routed
 
 The partition places about 16,000 cells rather than 21,000, because the hash,
 the decode and the compare map to fewer cells than planned. The top has more
-flops than the 2,500 planned, mostly in the overflow bank. The memories are
-4 x 1,404 um2 in each partition and 2 x 281 um2 and 2 x 234 um2 in the top.
+flops than the 2,500 planned, mostly in the overflow bank, and places many
+more cells than it synthesizes: the clock branch that holds its registers at
+the partitions' flop latency is a delay line, and hold repair at the fast
+corner adds 7.5% of its cell area. The memories are 4 x 1,404 um2 in each
+partition and 2 x 281 um2 and 2 x 234 um2 in the top.
 
 ``OVERFLOW_ENTRIES`` is the sizing parameter, accepted from 8 to 16 entries.
 Each entry adds about 123 flops (key, result, tag and valid bit) and, with its
-compare and select, about 300 cells. The sum over levels is about 78,000
-placed cells with ``OVERFLOW_ENTRIES`` at 12. At 16 entries it grows by about
-4 x 300 cells and is still short of 98,000. No logic is added to reach a
+compare and select, about 360 cells. The first placement of all levels came
+to about 78,000 cells with 12 entries (run ``trial-1``), so the parameter is
+set to 16, the value nearest the planned 98,000. No logic is added to reach a
 size. The lookup rate does not depend on the parameter.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that records the first whole sign-off of
+both levels. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded in ``runs/``. The outline
+of each level at freeze, from the 54% utilization of the partition's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Die area
+   * - ``emt_way``
+     - 105.30 x 105.30 um square
+     - 11,088 um2
+   * - ``emt_slice``
+     - L of 349.92 x 233.28 um less a 116.64 x 116.64 um notch
+     - 68,024 um2
 
 Verification
 ------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Way partition scan flush
+# Scan flush through every chain
 
 import argparse
 import glob
@@ -33,7 +33,10 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--memory-model", required=True)
+    parser.add_argument("--memory-model", required=True, action="append")
+    parser.add_argument("--extra-netlist", action="append", default=[],
+                        help="netlist of a hardened block that the top instantiates")
+    parser.add_argument("--bench", default="way_scan_tb", help="scan bench module, in scripts/BENCH.sv")
     parser.add_argument("--simulate", required=True, help="simulator command that takes a file list")
     parser.add_argument("--edit", help="sed script applied to a copy of the netlist first")
     args = parser.parse_args()
@@ -49,18 +52,27 @@ def main():
         copy.write(text)
     flops = len(re.findall(r"^\s*SDFH\w+\s+\S+\s*\(", text, re.M))
     print(f"scan: {flops} scan flops in {args.netlist}", flush=True)
+    # Count the block's flops once for each instance in the top
+    for block in args.extra_netlist:
+        block_text = open(block).read()
+        block_flops = len(re.findall(r"^\s*SDFH\w+\s+\S+\s*\(", block_text, re.M))
+        block_name = re.search(r"^module\s+(\w+)", block_text, re.M).group(1)
+        copies = len(re.findall(rf"^\s*{block_name}\s+\S+\s*\(", text, re.M))
+        print(f"scan: {block_flops} scan flops in each of {copies} copies of {block_name}", flush=True)
+        flops += copies * block_flops
     if flops == 0:
         print("scan: FAIL, the netlist has no scan flops")
         return 1
 
     files = write_cell_models(args.cells, args.work)
-    files += [os.path.abspath(args.memory_model), netlist,
-              os.path.join(os.path.dirname(os.path.abspath(__file__)), "way_scan_tb.sv")]
+    files += [os.path.abspath(model) for model in args.memory_model]
+    files += [os.path.abspath(block) for block in args.extra_netlist]
+    files += [netlist, os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{args.bench}.sv")]
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as listing:
         listing.write("\n".join(files) + "\n")
 
-    command = shlex.split(args.simulate) + [file_list, "--top", "way_scan_tb", f"+flops={flops}"]
+    command = shlex.split(args.simulate) + [file_list, "--top", args.bench, f"+flops={flops}"]
     print("scan: " + " ".join(command), flush=True)
     log_path = os.path.join(args.work, "scan.log")
     with open(log_path, "w") as log:

@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 
 # Read this corner's cells and the memory view alone
-set code [dict get {slow SS fast FF} $corner]
+set code [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
     foreach group [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
                        OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
