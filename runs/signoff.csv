@@ -1,4 +1,5 @@
 name,figure,value
+emt_way,bench_lookup_mpps,1191.1
 emt_way,cell_area_um2,2464.06
 emt_way,core_area_um2,10637.9
 emt_way,die_area_um2,11088.1
@@ -7,6 +8,7 @@ emt_way,exceptions,5
 emt_way,hold_slack_ns,0.011984
 emt_way,max_delays_ns,10.833
 emt_way,period_ns,0.833
+emt_way,power_mw,31.2738
 emt_way,setup_slack_ns,0.055149
 emt_way,synth_cells,13751
 emt_way,timed_endpoints,15708
