@@ -230,3 +230,32 @@ Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
 specification, section Models of the update rules. Rows 12 to 15 are covered
 inside the bench runs named, not by runs of their own.
+
+Weaknesses found by mutation
+----------------------------
+
+The sign-off mutation test draws 50 mutants a level. The bench catches 29 of
+30 over all modules and 15 of 20 in control logic at the partition, and 28
+of 30 and 17 of 20 at the top (runs ``emt_way-signoff-1`` and
+``emt_slice-signoff-1``). These survivors are the bench's known weaknesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why the bench misses it
+   * - One comparator of the single-bit correction, in one slot
+     - ``INJECT`` with one bit can invert only word bit 0, so only the
+       syndrome of that position is ever exercised through the ports.
+   * - The register reset synchronizer's second stage without its
+       asynchronous reset
+     - The port's outputs fall by the second ``reg_clk`` edge in both cases,
+       which is what the interface specification allows.
+   * - The hit-map bank clock gate clocked on the wrong edge
+     - In a simulation without delays the bank takes the same value half a
+       cycle early, which no port shows.
+   * - Resets of the partition's pipeline tags (refused, bucket)
+     - A stale tag after a reset would show only in the first answers, and
+       table initialization holds every operation off until they have
+       cleared.
