@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
-	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad
+	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad
 all: place-way
 
 # Record the content of a stage's inputs
@@ -242,6 +242,18 @@ scan-slice-bad: finish-slice
 	! $(PYTHON) scripts/scan_flush.py $(SLICE_SCAN_ARGS) --work $(BUILD)/scan_slice_bad \
 		--edit tests/cases/way_scan_broken.sed
 
+# Gate-level bench runs of the routed top, with the partitions as RTL and as
+# their routed netlist, and a broken netlist that must fail
+gatesim-slice: finish-slice route-way
+	FLOW_HOME=$(FLOW_HOME) SIMULATE='$(SIMULATE)' bash scripts/gate_sim.sh $(BUILD)/gate_sim/top \
+		$(SLICE_RESULTS)/6_final.v
+	FLOW_HOME=$(FLOW_HOME) SIMULATE='$(SIMULATE)' bash scripts/gate_sim.sh $(BUILD)/gate_sim/both \
+		$(SLICE_RESULTS)/6_final.v $(WAY_RESULTS)/6_final.v
+
+gatesim-slice-bad: finish-slice
+	! FLOW_HOME=$(FLOW_HOME) SIMULATE='$(SIMULATE)' EDIT=tests/cases/gate_sim_stuck_result.sed \
+		bash scripts/gate_sim.sh $(BUILD)/gate_sim/bad $(SLICE_RESULTS)/6_final.v
+
 # Hand-off views of both levels
 # The partition's abstract and timing views come from views-way; the top
 # hands off its merged GDS, netlist, extracted wires and constraints.
@@ -257,7 +269,7 @@ handoff: views-way finish-slice
 
 # Every level to GDS, then the sign-off command and the project's checks
 # The partition's whole run comes first, because the top's run reads it.
-signoff: route-way views-way targets-way scan-way finish-slice targets-slice scan-slice reset-check
+signoff: route-way views-way targets-way scan-way finish-slice targets-slice scan-slice gatesim-slice reset-check
 	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way
 	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice
 
