@@ -5,3 +5,7 @@ emt_way-route-1a,emt_way,final,44.3,0,11.8,1,0,2464.3,15918,platform layer derat
 emt_way-route-1b,emt_way,final,46.8,0,10.1,1,0,2464.3,15918,memory clock nets renamed and scan tie net renamed; sign-off figures; only bench-dependent checks failed
 emt_way-route-1c,emt_way,global_route,27.1,0,12.2,3,,,,new synthesis netlist; stopped by the global route check on three gcell edges over derated capacity
 emt_way-route-1d,emt_way,final,55.1,0,12.0,0,0,2464.1,15931,M3 and M5 derated by 0.10; sign-off figures (flow 47.3 and 12.0); only bench-dependent checks failed
+emt_slice-route-1a,emt_slice,detailed_route,39.7,0,9.7,0,722,,,kit register file views; 722 router markers at their pin edges and extraction refused the layout
+emt_slice-route-1b,emt_slice,final,31.5,0,11.7,0,11,,,register file views with the whole M4 area obstructed; 11 markers where the M9 straps end outside the die
+emt_slice-route-1c,emt_slice,final,25.0,0,10.3,0,0,3812.9,27600,M9 straps clipped to the die; flat slow setup -13.6 and hold -20.3 ps; cross-level skew 122.7 ps; hold buffers 14.6% of cell area
+emt_slice-route-1d,emt_slice,final,15.1,0,10.3,0,0,3508.4,24339,aims at the partition's port registers with the measured offset and delay cells for hold; flat slow setup 10.0 and hold 23.0 ps; cross-level skew 38.6 ps; hold buffers 7.4%

@@ -7,13 +7,17 @@ synth = "build/emt_slice/synth/emt_slice.v"
 def = "build/emt_slice/results/asap7/emt_slice/base/6_final.def"
 gds = "build/emt_slice/results/asap7/emt_slice/base/6_final.gds"
 
+# The register files are laid out with run-time copies of their views whose
+# M4 obstruction covers the whole macro (see the slice build).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lef = "build/emt_slice/lef/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lef = "build/emt_slice/lef/fakeregfile_64x64.lef"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -23,7 +27,7 @@ model = ["models/fakeram_256x128.v"]
 name = "emt_way"
 lef = "build/handoff/emt_way/emt_way.lef"
 gds = "build/handoff/emt_way/emt_way.gds"
-lib = { slow = "build/handoff/emt_way/emt_way_slow.lib", typical = "build/handoff/emt_way/emt_way_typ.lib", fast = "build/handoff/emt_way/emt_way_fast.lib" }
+lib = { slow = "build/handoff/emt_way/emt_way_slow.lib", typical = "build/handoff/emt_way/emt_way_typical.lib", fast = "build/handoff/emt_way/emt_way_fast.lib" }
 report = "build/signoff-way/report.json"
 
 [[mode]]

@@ -8,8 +8,11 @@ export DESIGN_NICKNAME = emt_slice
 export PLATFORM        = asap7
 
 # Netlist and constraints
+# The layout is timed on the functional constraints with scan_en left free,
+# so that the shift paths get hold repair as well.
 export SYNTH_NETLIST_FILES ?= $(SLICE_ROOT)/build/emt_slice/synth/emt_slice.v
-export SDC_FILE             = $(SLICE_ROOT)/constraints/emt_slice.func.sdc
+export SLICE_FLOW_SDC ?= $(SLICE_ROOT)/build/emt_slice/constraints/emt_slice.flow.sdc
+export SDC_FILE = $(SLICE_FLOW_SDC)
 
 # Libraries and corners
 export ASAP7_USE_VT  = RVT LVT SLVT
@@ -24,7 +27,8 @@ export SLICE_WAY_LIB_FAST ?= $(SLICE_WAY_VIEWS)/emt_way_fast.lib
 
 # Macro views
 REGFILES = fakeregfile_128x64 fakeregfile_64x64
-export ADDITIONAL_LEFS = $(SLICE_WAY_LEF) $(foreach m,$(REGFILES),$(PLATFORM_DIR)/lef/$(m).lef)
+SLICE_REGFILE_LEF_DIR ?= $(SLICE_ROOT)/build/emt_slice/lef
+export ADDITIONAL_LEFS = $(SLICE_WAY_LEF) $(foreach m,$(REGFILES),$(SLICE_REGFILE_LEF_DIR)/$(m).lef)
 REGFILE_LIBS = $(foreach m,$(REGFILES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_WAY_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_WAY_LIB_FAST)
@@ -66,6 +70,11 @@ export IO_PLACER_H        = M4 M6
 export IO_PLACER_V        = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl
 
+# Scan flops
+# Flops are swapped as in the partition, and chains are stitched after
+# global placement.
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
+
 # Power grid
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_FLOW)/finish_floorplan.tcl
@@ -75,6 +84,51 @@ export PLACE_DENSITY      = 0.55
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/save_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/save_place.tcl
+
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/wire_rc.tcl
+
+# Clock tree
+# The trunk, arms and the branch's delay line are built by script, and the
+# tree builder works only on the leaf nets below them. The delay line starts
+# at eight buffers and is sized again once the tree stands.
+export SLICE_WAY_LATENCY ?= $(SLICE_ROOT)/build/emt_way/clock_latency.csv
+# The partition captures its inputs in *_q registers and drives its outputs
+# from res_* and evt_* registers.
+export SLICE_WAY_PORT_REGISTERS = ^(\w+_q|res_\w+|evt_\w+)\W
+# The aims for the top's registers are moved by these offsets (ps, slow and
+# fast), measured by flat timing on the first routed top. The partition's
+# port registers arrived 64 and 40 ps earlier there than its pin arrival
+# and latency table foretold, while the top's own tree came within 8 ps of
+# its estimate.
+export SLICE_CLOCK_AIM_OFFSET = -63 -27
+export PRE_CTS_TCL = $(SLICE_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/clock_finish.tcl
+export SLICE_CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
+  -sink_clustering_size 24 -max_skew 25
+export CLOCK_DELAY_BUFFERS = 8
+export MEMORY_CLOCK_LEAD = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair after the tree
+# Most hold repair falls on the scan links, so the margin is kept small to
+# hold the buffers under a tenth of the cell area.
+export HOLD_SLACK_MARGIN = 4
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+# The clock runs on M4 to M7, away from the crowded lower layers.
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(SLICE_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route_check.tcl
+export ROUTE_SETUP_FLOOR = -15
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/hub_decap.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/save_route.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_timing.tcl
+export ADDITIONAL_GDS = $(SLICE_WAY_VIEWS)/emt_way.gds

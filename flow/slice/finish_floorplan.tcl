@@ -26,5 +26,26 @@ foreach name {VDD VSS} {
   $bpin setPlacementStatus FIRM
 }
 
+# Clip the M9 straps to the die
+# They stop a few nanometres outside the die edges, which the router's
+# checker counts as wires outside the die.
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      set direction [$box getDirection]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape $direction
+    }
+  }
+}
+
 # Save the floorplan with its grid
 write_def $::env(RESULTS_DIR)/2_floorplan.def

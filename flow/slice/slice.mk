@@ -7,6 +7,7 @@ SLICE_SYNTH   := $(SLICE_BUILD)/synth
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/emt_slice/base
 SLICE_REPORTS := $(SLICE_BUILD)/reports/asap7/emt_slice/base
 SLICE_SDC     := $(SLICE_ROOT)/constraints/emt_slice.func.sdc
+SLICE_FLOW_SDC := $(SLICE_BUILD)/constraints/emt_slice.flow.sdc
 SLICE_THREADS ?= 4
 FLOW_HOME     ?= /opt/orfs/flow
 OPENROAD      ?= openroad
@@ -18,6 +19,7 @@ SLICE_LIB_DIR  := $(SLICE_PLATFORM)/lib/NLDM
 SLICE_WAY_VIEWS    ?= $(SLICE_ROOT)/build/handoff/emt_way
 SLICE_WAY_LEF      ?= $(SLICE_WAY_VIEWS)/emt_way.lef
 SLICE_WAY_LIB_SLOW ?= $(SLICE_WAY_VIEWS)/emt_way_slow.lib
+SLICE_WAY_LATENCY  ?= $(SLICE_ROOT)/build/emt_way/clock_latency.csv
 
 # Sources
 # The partition's own file declares its ports, and it stays a black box.
@@ -37,13 +39,30 @@ SLICE_MACRO_LIBS = $(SLICE_LIB_DIR)/fakeregfile_128x64.lib \
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_BUILD) \
-  SLICE_WAY_VIEWS=$(SLICE_WAY_VIEWS) SLICE_WAY_LEF=$(SLICE_WAY_LEF) \
-  SYNTH_NETLIST_FILES=$(SLICE_SYNTH)/emt_slice.v \
+  SLICE_WAY_VIEWS=$(SLICE_WAY_VIEWS) SLICE_WAY_LEF=$(SLICE_WAY_LEF) SLICE_WAY_LATENCY=$(SLICE_WAY_LATENCY) \
+  SYNTH_NETLIST_FILES=$(SLICE_SYNTH)/emt_slice.v SLICE_FLOW_SDC=$(SLICE_FLOW_SDC) \
+  SLICE_REGFILE_LEF_DIR=$(SLICE_BUILD)/lef \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' $(FLOW_TOOL_VARS) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-slice floorplan-slice place-slice-global place-slice \
-        image-slice check-slice check-slice-case clean-slice
+        cts-slice global-route-slice route-slice finish-slice \
+        image-slice route-image-slice check-slice check-slice-case \
+        flat-timing flat-timing-case targets-slice targets-slice-case clean-slice
+
+# Register file views for the router
+# The kit's views leave a 0.1 um strip along each edge out of the M4
+# obstruction, where the supply stripes end, and the router then fits via
+# enclosures between the pins and the stripes. The run-time copies obstruct
+# the whole M4 area, as the table memories' views do.
+SLICE_REGFILE_LEFS = $(foreach m,fakeregfile_128x64 fakeregfile_64x64,$(SLICE_BUILD)/lef/$(m).lef)
+
+$(SLICE_BUILD)/lef/%.lef: $(SLICE_PLATFORM)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '/^ *SIZE / { width = $$2 } /^ *OBS/ { obs = 1 } \
+	  obs && /LAYER M4/ { m4 = 1 } \
+	  m4 && /RECT/ { sub(/RECT .*/, "RECT 0 0 " width " " $$5 " ;"); m4 = 0 } { print }' $< >$@
+	@grep -q "RECT 0 0 $$(awk '/^ *SIZE /{print $$2; exit}' $<) " $@ || { echo "$@: M4 obstruction not widened"; rm $@; exit 1; }
 
 # Synthesis with the partition as a black box
 synth-slice: $(SLICE_RESULTS)/1_synth.odb
@@ -56,17 +75,23 @@ $(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_WAY_LIB_SLOW)
 	$(call synthesize,emt_slice,$(SLICE_SYNTH)/files.f,$(SLICE_SDC),$(SLICE_SYNTH),emt_way,$(SLICE_MACRO_LIBS))
 	@grep -h 'FLOW-040' $(SLICE_SYNTH)/emt_slice.synth.log || true
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v
+# Layout constraints with scan_en free
+$(SLICE_FLOW_SDC): $(SLICE_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< >$@
+	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 1 || { echo "$@: scan_en case analysis not found"; rm $@; exit 1; }
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v $(SLICE_FLOW_SDC) $(SLICE_REGFILE_LEFS)
 	@mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_SYNTH)/emt_slice.v $(SLICE_RESULTS)/1_2_yosys.v
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_ORFS) do-1_synth
 
 # Outline, partitions, memories, taps and grid
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_LEF) $(SLICE_FLOW)/config.mk \
-    $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/finish_floorplan.tcl
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_LEF) $(SLICE_REGFILE_LEFS) $(SLICE_FLOW)/config.mk \
+    $(SLICE_ROOT)/flow/way/scan_swap.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/finish_floorplan.tcl
 	@echo "floorplanning emt_slice"
 	$(SLICE_ORFS) do-floorplan
 
@@ -74,7 +99,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_LEF) 
 place-slice-global: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW)/pins.tcl \
-    $(SLICE_FLOW)/save_global_place.tcl
+    $(SLICE_FLOW)/scan_stitch.tcl
 	@echo "placing emt_slice globally"
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -86,6 +111,94 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/re
 	@echo "placing emt_slice in detail"
 	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@head -4 $(SLICE_REPORTS)/3_place_slice.rpt
+
+# Clock tree, timing repair and hold
+SLICE_CLOCK_SCRIPTS = $(SLICE_FLOW)/clock_trunk.tcl $(SLICE_FLOW)/clock_finish.tcl $(SLICE_FLOW)/wire_rc.tcl
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CLOCK_SCRIPTS) $(SLICE_WAY_LATENCY)
+	@echo "building the clock tree of emt_slice"
+	$(SLICE_ORFS) do-cts
+	@head -8 $(SLICE_REPORTS)/4_slice_clock.rpt
+
+# Global routing
+# The check at its end stops before detailed routing on overflow or
+# far-missed setup.
+global-route-slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/fastroute.tcl $(SLICE_FLOW)/route_check.tcl
+	@echo "routing emt_slice globally"
+	$(SLICE_ORFS) do-5_1_grt
+
+# Hub decap, detailed routing and fill
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/hub_decap.tcl $(SLICE_FLOW)/save_route.tcl
+	@echo "routing emt_slice in detail"
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final timing, netlist, DEF and the GDS with the partitions
+finish-slice: $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW)/final_timing.tcl $(SLICE_FLOW)/final_layer_rc.tcl
+	@echo "finishing emt_slice"
+	$(SLICE_ORFS) do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_WAY_VIEWS)/emt_way.gds
+	$(SLICE_ORFS) do-gds
+
+# Flat timing across both levels
+# Each corner runs in a session of its own, with the final netlists of both
+# levels and the extracted wires of the top and of each partition copy.
+FLAT_DIR ?= $(SLICE_ROOT)/build/flat
+WAY_FINAL ?= $(SLICE_ROOT)/build/emt_way/flow/results/asap7/emt_way/base
+TOP_FINAL = $(SLICE_RESULTS)/6_final
+flat_settings = FLAT_CORNER=$(1) FLAT_DIR=$(2) PLATFORM_DIR=$(SLICE_PLATFORM) \
+  TOP_NETLIST=$(3) TOP_SPEF=$(4) TOP_SDC=$(SLICE_SDC) WAY_NETLIST=$(5) WAY_SPEF=$(6)
+flat_run = $(call layout_script,$(SLICE_ROOT)/scripts/flat_timing.tcl,$(2)/$(1).log,$(call flat_settings,$(1),$(2),$(3),$(4),$(5),$(6)))
+
+flat-timing: LAYOUT_THREADS = $(SLICE_THREADS)
+flat-timing: $(SLICE_RESULTS)/6_final.def $(WAY_FINAL)/6_final.v
+	@mkdir -p $(FLAT_DIR)
+	@for corner in slow fast; do \
+	  echo "flat timing at the $$corner corner"; \
+	  $(call flat_run,$$corner,$(FLAT_DIR),$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(SLICE_WAY_VIEWS)/emt_way_$$corner.spef) \
+	    && tail -1 $(FLAT_DIR)/$$corner.log || exit 1; \
+	done
+
+# Show that flat timing fails on a partition SPEF without wires
+FLAT_BAD_CASE = $(SLICE_ROOT)/tests/cases/flat_timing_bad
+flat-timing-case:
+	@mkdir -p $(SLICE_BUILD)/flat-case
+	@if env $(call flat_settings,slow,$(SLICE_BUILD)/flat-case,$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(FLAT_BAD_CASE)/emt_way_slow.spef) \
+	    $(LAYPNR) -no_splash -threads $(SLICE_THREADS) -exit $(SLICE_ROOT)/scripts/flat_timing.tcl >$(SLICE_BUILD)/flat-case/slow.log 2>&1; then \
+	  echo "flat timing passed a partition without wires"; exit 1; \
+	else \
+	  grep -h 'FAIL' $(SLICE_BUILD)/flat-case/slow.log; echo "flat timing failed the bad case, as it must"; \
+	fi
+
+# Targets of the slice
+targets_run = $(PYTHON) $(SLICE_ROOT)/scripts/check_slice_targets.py --top-def $(1) --way-def $(2) \
+  --way-lef $(SLICE_WAY_LEF) --flat-dir $(3) --lef-dir $(SLICE_PLATFORM)/lef
+
+targets-slice: flat-timing
+	$(call targets_run,$(SLICE_RESULTS)/6_final.def,$(WAY_FINAL)/6_final.def,$(FLAT_DIR))
+
+# Show that the target check fails on figures over their limits
+TARGETS_BAD_CASE = $(SLICE_ROOT)/tests/cases/slice_targets_bad
+targets-slice-case:
+	@if $(call targets_run,$(TARGETS_BAD_CASE)/emt_slice.def,$(WAY_FINAL)/6_final.def,$(TARGETS_BAD_CASE)); then \
+	  echo "target check passed figures over their limits"; exit 1; \
+	else \
+	  echo "target check failed the bad case, as it must"; \
+	fi
+
+# Picture of the routed top
+route-image-slice: $(SLICE_ROOT)/runs/emt_slice-route.png
+
+$(SLICE_ROOT)/runs/emt_slice-route.png: $(SLICE_RESULTS)/6_final.def $(SLICE_FLOW)/image.tcl
+	DEF=$(SLICE_RESULTS)/6_final.def IMAGE=$@ IMAGE_WIDTH=900 WAY_LEF=$(SLICE_WAY_LEF) PLATFORM_DIR=$(SLICE_PLATFORM) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(SLICE_FLOW)/image.tcl
 
 # Picture of the placed top
 image-slice: $(SLICE_BUILD)/placed.png

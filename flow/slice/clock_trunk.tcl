@@ -1,0 +1,217 @@
+# Top clock trunk
+
+global block db dbu
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_R]
+set root_buffer [$db findMaster BUFx16f_ASAP7_75t_R]
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+
+proc dbu {microns} {
+  expr {round($microns * $::dbu)}
+}
+
+# Return the rising clock's mean early and late arrival at a pin in one corner
+proc rise_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 970 "No rising clock arrival at [get_full_name $pin]."
+  }
+  expr {($early + $late) / 2}
+}
+
+# Make a placed clock buffer between two nets
+proc trunk_cell {name master input output x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Take the register files' clock pins off the clocks
+# They are hung on the top's register tree after it is built, ahead of the
+# flops that drive them.
+set ::detached_memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    lappend ::detached_memory_clocks [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 971 "Took [llength $::detached_memory_clocks] register file clock pins off their clocks."
+
+# Find the partitions and the hub between them
+set ways [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "emt_way"} continue
+  $inst getName
+}]]
+if {[llength $ways] != 4} {
+  utl::error FLW 972 "Expected four partitions, found [llength $ways]."
+}
+set hub_left [[[$block findInst [lindex $ways 0]] getBBox] xMax]
+set hub_right [[[$block findInst [lindex $ways 1]] getBBox] xMin]
+set hub_top [[[$block findInst [lindex $ways 3]] getBBox] yMin]
+set root_x [expr {($hub_left + $hub_right) / 2}]
+set root_y [expr {$hub_top / 2}]
+
+# Split the core_clk net into the port's net and the top's own sinks
+# Clock gates go to the branch head for now, where they arrive early, and
+# are hung at their own latency after the tree.
+set port_net [[$block findBTerm core_clk] getNet]
+set top_net [odb::dbNet_create $block clock_top]
+$top_net setSigType CLOCK
+set way_pins {}
+set gate_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "emt_way"} {
+    lappend way_pins $iterm
+  } elseif {[string match ICG* $master]} {
+    lappend gate_pins $iterm
+  } else {
+    $iterm disconnect
+    $iterm connect $top_net
+  }
+}
+foreach iterm [concat $way_pins $gate_pins] {
+  $iterm disconnect
+}
+set ::clock_gates [lmap iterm $gate_pins {[$iterm getInst] getName}]
+
+# Put the root buffer at the hub's centre
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+set root [trunk_cell clock_root_buffer $root_buffer $port_net $root_net $root_x $root_y]
+
+# Start each arm beside the root and end it next to its partition's pin
+# The end buffer sits 4 um outside the partition's clock pin, in the
+# channel or margin beneath it.
+set row_height [dbu 1.08]
+set arms {}
+set index 0
+foreach way_pin $way_pins {
+  set way [[$way_pin getInst] getName]
+  lassign [$way_pin getAvgXY] found pin_x pin_y
+  set end_y [expr {$pin_y - [dbu 4.0]}]
+  set head_x [expr {$root_x + ($index % 2 ? 1 : -1) * [dbu 3.0]}]
+  set head_y [expr {$root_y + ($index < 2 ? 1 : -1) * 2 * $row_height}]
+
+  set head_net [odb::dbNet_create $block clock_arm_${way}_head]
+  set middle_net [odb::dbNet_create $block clock_arm_${way}_middle]
+  set end_net [odb::dbNet_create $block clock_arm_${way}_end]
+  foreach net [list $head_net $middle_net $end_net] {
+    $net setSigType CLOCK
+  }
+  set head [trunk_cell clock_arm_${way}_head_buffer $trunk_buffer $root_net $head_net $head_x $head_y]
+  set middle [trunk_cell clock_arm_${way}_middle_buffer $trunk_buffer $head_net $middle_net \
+    [expr {($head_x + $pin_x) / 2}] [expr {($head_y + $end_y) / 2}]]
+  set end [trunk_cell clock_arm_${way}_end_buffer $trunk_buffer $middle_net $end_net $pin_x $end_y]
+  $way_pin connect $end_net
+  lappend arms [dict create way $way pin $way_pin head $head middle $middle end $end \
+    head_x $head_x head_y $head_y end_x $pin_x end_y $end_y extra 0]
+  incr index
+}
+
+# Start the top's branch beside the root
+# The delay line between the branch head and clock_top is sized after the
+# tree, once the latency of the top's registers is known.
+set branch_net [odb::dbNet_create $block clock_branch]
+$branch_net setSigType CLOCK
+set branch [trunk_cell clock_branch_buffer $trunk_buffer $root_net $branch_net $root_x \
+  [expr {$root_y - 4 * $row_height}]]
+set ::clock_branch_name [$branch getName]
+foreach iterm $gate_pins {
+  $iterm connect $branch_net
+}
+set net $branch_net
+set ::clock_delay_count [expr {max(1, $::env(CLOCK_DELAY_BUFFERS))}]
+for {set k 0} {$k < $::clock_delay_count} {incr k} {
+  set next [expr {$k + 1 == $::clock_delay_count ? $top_net : [odb::dbNet_create $block clock_delay_[expr {$k + 1}]]}]
+  trunk_cell clock_delay_buffer_$k $delay_buffer $net $next \
+    [expr {$root_x + [dbu 2.0] * ($k % 4 - 1.5)}] [expr {$root_y - (6 + $k / 4) * $row_height}]
+  set net $next
+}
+global_connect
+
+# Match the arms
+# Each arm's middle buffer moves off the straight path until the arms'
+# latencies agree at the slow corner. Every added micron lengthens both
+# wires of the arm, by about 0.3 ps a micron in all.
+set_propagated_clock [all_clocks]
+proc place_middle {arm} {
+  set head_x [dict get $arm head_x]
+  set head_y [dict get $arm head_y]
+  set end_x [dict get $arm end_x]
+  set end_y [dict get $arm end_y]
+  set extra [dict get $arm extra]
+  set x [expr {($head_x + $end_x) / 2}]
+  set y [expr {$end_y < $head_y ? max($head_y, $end_y) + $extra / 2 : min($head_y, $end_y) - $extra / 2}]
+  set inst [dict get $arm middle]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {round($y)}]
+}
+
+proc arm_arrivals {arms corner} {
+  lmap arm $arms {
+    set pin [dict get $arm pin]
+    rise_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner
+  }
+}
+
+set rate 0.3
+for {set round 0} {$round < 8} {incr round} {
+  foreach arm $arms {
+    place_middle $arm
+  }
+  estimate_parasitics -placement
+  set arrivals [arm_arrivals $arms slow]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  utl::info FLW 973 [format "Arms round %d: %s ps at the slow corner, spread %.1f ps." \
+    $round [join [lmap value $arrivals {format %.1f $value}] " "] $spread]
+  if {$spread < 2.0} {
+    break
+  }
+  set arms [lmap arm $arms arrival $arrivals {
+    dict set arm extra [expr {[dict get $arm extra] + round(($latest - $arrival) / $rate * $::dbu)}]
+  }]
+}
+
+# Keep the trunk as built
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Build trees below clock_top, the branch head, each clock gate and reg_clk
+set leaf_nets {}
+foreach name {clock_top clock_branch reg_clk} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  lappend leaf_nets $name
+}
+set pending $leaf_nets
+while {[llength $pending] > 0} {
+  set pending [lassign $pending name]
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend leaf_nets [$gated getName]
+        lappend pending [$gated getName]
+      }
+    }
+  }
+}
+utl::info FLW 974 "Trees on [llength $leaf_nets] clock nets."
+set ::env(CTS_ARGS) [concat [list -clk_nets $leaf_nets] $::env(SLICE_CTS_ARGS)]

@@ -1,0 +1,33 @@
+# Global route check
+
+# Save the globally routed design for the picture
+write_def $::env(RESULTS_DIR)/5_1_grt.def
+
+# Record setup, hold and layer usage after global routing
+estimate_parasitics -global_routing
+set report $::env(REPORTS_DIR)/5_slice_global_route.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
+
+# Copy the router's last usage table into the report
+set log [open $::env(LOG_DIR)/5_1_grt.tmp.log]
+set text [read $log]
+close $log
+set table [lindex [regexp -all -inline {Final congestion report:\n.*?\nTotal[^\n]*\n} $text] end]
+set out [open $report a]
+puts $out $table
+close $out
+
+# Stop before detailed routing on overflow or far-missed setup
+regexp {\nTotal\s.*/\s*(\d+)\s*$} $table -> overflow
+if {$overflow > 0} {
+  utl::error FLW 990 "Global route overflows on $overflow gcell edges."
+}
+set setup [worst_slack -max]
+if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
+  utl::error FLW 991 [format "Setup slack after global routing is %.1f ps, under %s ps." $setup $::env(ROUTE_SETUP_FLOOR)]
+}
+utl::info FLW 992 [format "Global route: no overflow, setup slack %.1f ps, hold slack %.1f ps." \
+  $setup [worst_slack -min]]

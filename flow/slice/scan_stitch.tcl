@@ -1,0 +1,187 @@
+# Top scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Return the single load of a net, or NULL
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [llength [$net getBTerms]] <= 1} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_buffer {inst} {
+  string match BUFx* [[$inst getMaster] getName]
+}
+
+# Return the clock port behind a clock pin
+# The walk goes back through clock gates, buffers and inverters.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage may start a chain but never end one
+proc is_first_stage {inst} {
+  regexp {\.stage1(\\?\[|\$|$)} [$inst getName]
+}
+
+# Order flops in a serpentine over bands of 5.4 um
+# Even bands run left to right and odd bands right to left, so that links
+# stay short and the chains start near the south pins.
+proc serpentine {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lindex $entry 3
+  }
+}
+
+# Stitch one chain from scan_in[index] to scan_out[index]
+proc stitch_chain {block index members} {
+  # Swap a synchronizer's first stage at the end with the nearest other flop
+  set last [expr {[llength $members] - 1}]
+  if {[is_first_stage [lindex $members $last]]} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      if {![is_first_stage [lindex $members $i]]} {
+        set other [lindex $members $i]
+        lset members $i [lindex $members $last]
+        lset members $last $other
+        break
+      }
+    }
+  }
+  if {[is_first_stage [lindex $members end]]} {
+    utl::error FLW 960 "Chain $index can only end on a synchronizer's first stage."
+  }
+
+  # Find the net behind the scan input and its port buffer
+  set input_port [$block findBTerm "scan_in\[$index\]"]
+  set source [$input_port getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in\[$index\]"]
+    $input_port connect $source
+  }
+  set load [single_load $source]
+  if {$load ne "NULL" && [is_buffer [$load getInst]]} {
+    set source [[[$load getInst] findITerm Y] getNet]
+  }
+
+  # Link each flop's SI to the output before it
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $source
+    set source [[$inst findITerm QN] getNet]
+  }
+
+  # Drive the scan output in place of its tie
+  set output_port [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$output_port getNet]
+  set driver [net_driver $port_net]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set sink_pin [[$driver getInst] findITerm A]
+    set tie_net [$sink_pin getNet]
+    $sink_pin disconnect
+    $sink_pin connect $source
+  } else {
+    set tie_net $port_net
+    $output_port disconnect
+    $output_port connect $source
+  }
+
+  # Remove the tie cell once it drives nothing
+  # The tie net also holds constant inputs of the partitions.
+  if {[load_count $tie_net] == 0} {
+    set tie [net_driver $tie_net]
+    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$tie getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  } elseif {$tie_net eq $port_net} {
+    # Rename a tie net that keeps the port's name, which would otherwise
+    # stand for the port when written out
+    $tie_net rename "scan_tie_$index"
+  }
+
+  utl::info FLW 961 "Scan chain $index: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]."
+}
+
+# Sort the scan flops by clock
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFHx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  switch -- $clock {
+    core_clk { lappend core_flops $inst }
+    reg_clk { lappend register_flops $inst }
+    default { utl::error FLW 962 "Scan flop [$inst getName] has no clock port behind it." }
+  }
+}
+utl::info FLW 963 "[llength $core_flops] core_clk and [llength $register_flops] reg_clk scan flops."
+
+# Cut the core flops into chains 16 to 19 of equal length
+set band [expr {round(5.4 * $dbu)}]
+set ordered [serpentine $core_flops $band]
+set count [llength $ordered]
+for {set c 0} {$c < 4} {incr c} {
+  set first [expr {($c * $count) / 4}]
+  set last [expr {(($c + 1) * $count) / 4 - 1}]
+  stitch_chain $block [expr {16 + $c}] [lrange $ordered $first $last]
+}
+
+# Stitch the reg_clk flops as chain 20
+stitch_chain $block 20 [serpentine $register_flops $band]
+
+# Save the placed and stitched design
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Slice targets against the routed layouts and the flat timing."""
+
+import argparse
+import gzip
+import re
+import sys
+from pathlib import Path
+
+EXCLUDED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HOLD_BUFFER = re.compile(r"^hold\d+$")
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as lef:
+            macro = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_components(def_path):
+    """Return (name, master, x, y, orientation) of every placed component."""
+    components = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    units = 1000.0
+    in_components = False
+    with open(def_path) as design:
+        statement = ""
+        for line in design:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            statement += " " + line.strip()
+            if statement.rstrip().endswith(";"):
+                match = pattern.match(statement)
+                if match:
+                    name, master, x, y, orientation = match.groups()
+                    components.append((name, master, int(x) / units, int(y) / units, orientation))
+                statement = ""
+    if not components:
+        raise SystemExit(f"no placed components in {def_path}")
+    return components
+
+
+def standard_cells(components, sizes):
+    cells = [c for c in components if c[1] in sizes and c[1] != "emt_way"
+             and not c[1].startswith("fake") and not EXCLUDED.match(c[1])]
+    return cells
+
+
+def read_summary(path):
+    values = {}
+    with open(path) as summary:
+        for line in summary:
+            words = line.split()
+            if len(words) >= 2:
+                values[words[0]] = float(words[1])
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--way-def", required=True)
+    parser.add_argument("--way-lef", required=True)
+    parser.add_argument("--flat-dir", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    args = parser.parse_args()
+
+    lefs = sorted(Path(args.lef_dir).glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [Path(args.way_lef)]
+    sizes = read_sizes(lefs)
+    results = []
+
+    def target(name, value, limit, passed):
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {value} (target {limit})")
+
+    # Flat timing figures
+    print("reading the flat timing summaries")
+    latency = []
+    skew = []
+    for corner in ("slow", "fast"):
+        path = Path(args.flat_dir) / f"{corner}.summary"
+        if not path.exists():
+            target(f"flat timing at {corner}", "no summary", "a flat run", False)
+            continue
+        summary = read_summary(path)
+        latency.append(summary["insertion_delay_ps"])
+        skew.append(summary["cross_skew_ps"])
+        target(f"flat setup slack at {corner}", f"{summary['setup_slack_ps']:.1f} ps", ">= 0 ps",
+               summary["setup_slack_ps"] >= 0)
+        target(f"flat hold slack at {corner}", f"{summary['hold_slack_ps']:.1f} ps", ">= 0 ps",
+               summary["hold_slack_ps"] >= 0)
+        target(f"partition clock pins at {corner}", f"within {summary['partition_pin_spread_ps']:.1f} ps",
+               "within 15 ps", summary["partition_pin_spread_ps"] <= 15.0)
+    if latency:
+        target("insertion delay, root to any flop or memory clock pin", f"{max(latency):.1f} ps", "<= 595 ps",
+               max(latency) <= 595.0)
+        target("skew between communicating flops across levels", f"{max(skew):.1f} ps", "<= 100 ps",
+               max(skew) <= 100.0)
+
+    # Channels between facing partitions
+    print(f"reading {args.top_def}")
+    top = read_components(args.top_def)
+    width, height = sizes["emt_way"]
+    boxes = [(c[2], c[3], c[2] + width, c[3] + height) for c in top if c[1] == "emt_way"]
+    if len(boxes) != 4:
+        target("partitions placed", len(boxes), "4", False)
+    channels = []
+    for i, first in enumerate(boxes):
+        for second in boxes[i + 1:]:
+            overlap_x = min(first[2], second[2]) - max(first[0], second[0])
+            overlap_y = min(first[3], second[3]) - max(first[1], second[1])
+            if overlap_x > 0:
+                channels.append(max(first[1], second[1]) - min(first[3], second[3]))
+            elif overlap_y > 0:
+                channels.append(max(first[0], second[0]) - min(first[2], second[2]))
+    facing = [gap for gap in channels if gap < 50.0]
+    target("channels between partitions", " ".join(f"{gap:.2f}" for gap in facing) + " um", "<= 12 um",
+           bool(facing) and max(facing) <= 12.0)
+
+    # Hold buffers and SLVT share of the top
+    cells = standard_cells(top, sizes)
+    area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in cells)
+    hold_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in cells if HOLD_BUFFER.match(c[0]))
+    share = 100.0 * hold_area / area if area else 100.0
+    target("hold buffers of the top", f"{hold_area:.1f} um2, {share:.1f}% of {area:.1f} um2", "< 10%", share < 10.0)
+    slvt = sum(1 for c in cells if c[1].endswith("_SL"))
+    slvt_share = 100.0 * slvt / len(cells) if cells else 100.0
+    target("SLVT cells of the top", f"{slvt} of {len(cells)}, {slvt_share:.1f}%", "<= 28%", slvt_share <= 28.0)
+
+    # Cells summed over levels
+    print(f"reading {args.way_def}")
+    way_cells = len(standard_cells(read_components(args.way_def), sizes))
+    total = 4 * way_cells + len(cells)
+    target("cells summed over levels", f"{total} (4 x {way_cells} + {len(cells)})",
+           "about 98,000, within 15%", abs(total - 98000) <= 0.15 * 98000)
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} of {len(results)} targets met")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
