@@ -204,7 +204,7 @@ placed-check-way: $(WAY_RESULTS)/3_place.odb
 
 # Equivalence of the placed netlist with the RTL
 equiv-way: $(WAY_RESULTS)/3_place.odb
-	$(call equivalence,emt_way,$(WAY_SYNTH)/files.f,$(WAY_RESULTS)/3_place.v,$(WAY_BUILD)/eqcheck,$(WAY_SYNTH)/stages)
+	$(call equivalence,emt_way,$(WAY_SYNTH)/files.f,$(WAY_RESULTS)/3_place.v,$(WAY_BUILD)/equivalence,$(WAY_SYNTH)/stages)
 
 # Layout picture
 picture-way: $(WAY_BUILD)/placed.png
