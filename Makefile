@@ -255,16 +255,28 @@ gatesim-slice-bad: finish-slice
 		bash scripts/gate_sim.sh $(BUILD)/gate_sim/bad $(SLICE_RESULTS)/6_final.v
 
 # Hand-off views of both levels
-# The partition's abstract and timing views come from views-way; the top
-# hands off its merged GDS, netlist, extracted wires and constraints.
+# The partition's views come from views-way. The top's abstract and timing
+# views are written like the partition's, one corner a session, from
+# constraints without the scan case analysis and the input drivers.
 SLICE_HANDOFF := $(BUILD)/handoff/emt_slice
+SLICE_VIEWS_SDC := $(BUILD)/emt_slice/constraints/emt_slice.views.sdc
 
-handoff: views-way finish-slice
-	@mkdir -p $(SLICE_HANDOFF)
+$(SLICE_VIEWS_SDC): constraints/emt_slice.func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' -e '/^set_driving_cell /d' $< >$@
+	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 2 || { echo "$@: two lines expected to go"; rm $@; exit 1; }
+
+$(SLICE_HANDOFF)/emt_slice_%.lib: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS_SDC) flow/slice/views.tcl $(WAY_VIEWS)
+	@mkdir -p $(@D)
+	$(call layout_script,flow/slice/views.tcl,$(SLICE_HANDOFF)/emt_slice_$*.log, \
+		VIEW_CORNER=$* RESULTS_DIR=$(abspath $(SLICE_RESULTS)) VIEWS_DIR=$(abspath $(SLICE_HANDOFF)) \
+		WAY_VIEWS=$(abspath $(WAY_HANDOFF)) VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) FLOW_HOME=$(FLOW_HOME))
+
+handoff: views-way finish-slice $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/emt_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/emt_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/emt_slice.spef
 	cp constraints/emt_slice.func.sdc constraints/emt_slice.shift.sdc $(SLICE_HANDOFF)/
+	test -s $(SLICE_HANDOFF)/emt_slice.lef
 	@ls $(BUILD)/handoff/*
 
 # Every level to GDS, then the sign-off command and the project's checks
