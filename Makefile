@@ -272,7 +272,7 @@ $(SLICE_HANDOFF)/emt_slice_%.lib: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS_SDC
 		VIEW_CORNER=$* RESULTS_DIR=$(abspath $(SLICE_RESULTS)) VIEWS_DIR=$(abspath $(SLICE_HANDOFF)) \
 		WAY_VIEWS=$(abspath $(WAY_HANDOFF)) VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) FLOW_HOME=$(FLOW_HOME))
 
-handoff: views-way targets-way flat-timing finish-slice $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib)
+handoff: views-way $(WAY_LATENCY) flat-timing finish-slice $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/emt_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/emt_slice.v
 	cp constraints/emt_slice.func.sdc constraints/emt_slice.shift.sdc $(SLICE_HANDOFF)/
