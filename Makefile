@@ -284,9 +284,15 @@ handoff: views-way $(WAY_LATENCY) flat-timing finish-slice $(foreach corner,slow
 
 # Every level to GDS, then the sign-off command and the project's checks
 # The partition's whole run comes first, because the top's run reads it.
-signoff: route-way views-way targets-way scan-way finish-slice targets-slice scan-slice gatesim-slice reset-check
-	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way
-	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice
+# Every check runs even after one fails, and the target fails at the end.
+signoff: route-way views-way finish-slice
+	@status=0; \
+	for check in targets-way scan-way targets-slice scan-slice gatesim-slice reset-check; do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
+	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice || status=1; \
+	exit $$status
 
 # Checks of every landing
 ci:
