@@ -160,7 +160,7 @@ Inside the top, the registers still spread from 382 to 466 ps at the slow
 corner after routing. The ungated registers sit at about 463 ps and the gated
 groups between 385 and 465 ps, because the gates hang on short paths that
 routing lengthens less than the branch. The register
-file clock pins lead their launching flops by 30 to 44 ps at the slow corner
+file clock pins run ahead of their launching flops by 30 to 44 ps at the slow corner
 in the placement estimate, and by 18 to 35 ps at the fast one. The pin of
 ``u_reg_port.u_cmd_fifo.u_ram.u_ram_high/wclk`` found no ``reg_clk`` net
 early enough for more than 30 ps.

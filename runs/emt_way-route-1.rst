@@ -13,7 +13,7 @@ What ran
 The flow times the functional constraints with ``scan_en`` left free, so
 the shift paths were repaired for hold too. The memories' clock pins were
 taken off the clock net before the tree was built, and hung on the register
-tree afterwards through one buffer each, chosen so that each memory leads its
+tree afterwards through one buffer each, chosen so that each memory clock advances its
 655 launching flops by 35 to 45 ps at the slow corner in the placement
 estimate. Timing and hold were then repaired against the constraints read
 again with the tree built. The stages took these times on 8 threads:
@@ -106,13 +106,13 @@ The partition's own targets, from ``make targets-way`` on extracted wires:
    * - Insertion delay
      - 350 ps
      - 275.9 ps
-   * - Skew with the memory lead, SS and FF
+   * - Skew with the memory clock advance, SS and FF
      - 80 ps
      - 56.0 and 29.3 ps
    * - Skew among flops, SS and FF
      - 35 ps
      - 32.0 and 22.2 ps
-   * - Memory clock lead, SS
+   * - Memory clock advance, SS
      - 35 to 45 ps
      - 32.1 to 35.5 ps (missed)
    * - Hold buffers
@@ -144,9 +144,9 @@ What is open
 
 The bench, gate simulation, coverage, mutants, power and IR drop need a
 bench for the partition, which does not exist yet. They stand in
-``signoff/pending``. The memory lead misses its 35 ps floor by up to 3 ps
+``signoff/pending``. The memory clock advance misses its 35 ps floor by up to 3 ps
 after extraction, because the search sets it on placement estimates. At the
-fast corner the lead is only 14 to 16 ps, because the memory's wire scales
+fast corner the advance is only 14 to 16 ps, because the memory's wire scales
 less with the corner than the flops' buffers. Hold at the memory inputs is
 met with repair there. The figures that touch the memories rest on their
 typical-only model and are estimates.

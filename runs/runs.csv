@@ -9,3 +9,5 @@ emt_slice-route-1a,emt_slice,detailed_route,39.7,0,9.7,0,722,,,kit register file
 emt_slice-route-1b,emt_slice,final,31.5,0,11.7,0,11,,,register file views with the whole M4 area obstructed; 11 markers where the M9 straps end outside the die
 emt_slice-route-1c,emt_slice,final,25.0,0,10.3,0,0,3812.9,27600,M9 straps clipped to the die; flat slow setup -13.6 and hold -20.3 ps; cross-level skew 122.7 ps; hold buffers 14.6% of cell area
 emt_slice-route-1d,emt_slice,final,15.1,0,10.3,0,0,3508.4,24339,aims at the partition's port registers with the measured offset and delay cells for hold; flat slow setup 10.0 and hold 23.0 ps; cross-level skew 38.6 ps; hold buffers 7.4%
+emt_way-signoff-1,emt_way,signoff,55.1,0,12.0,0,0,2464.1,15931,SIGNOFF PASS on route 1d with the finished bench; IR drop 0.49%
+emt_slice-signoff-1,emt_slice,signoff,32.1,0,9.9,0,0,3508.4,24339,SIGNOFF OPEN: netlist simulation, power and drop open as a fault of the command; repeated by make signoff with the same verdict

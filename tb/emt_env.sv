@@ -157,11 +157,11 @@ class emt_env;
     bit [31:0] rdata;
     int cycles;
     bit acked;
-    longint issue = vif.cyc;
+    longint issued = vif.cyc;
     reg_access(1, addr, data, rdata, cycles, acked);
     if (!acked) return;
     if (staging(addr) && cycles != 3) fail($sformatf("staging write acknowledged after %0d cycles", cycles));
-    if (model.write(addr, data, issue)) begin
+    if (model.write(addr, data, issued)) begin
       bit [31:0] last;
       rd(A_LAST, last);
     end
@@ -177,13 +177,13 @@ class emt_env;
     bit acked;
     bit done;
     bit loose;
-    longint issue = vif.cyc;
+    longint issued = vif.cyc;
     reg_access(0, addr, 0, value, cycles, acked);
     if (!acked) return;
-    model.settle_commands(issue, vif.cyc - 1);
+    model.settle_commands(issued, vif.cyc - 1);
     if (addr == A_LAST && model.pending_valid) model.resolve(int'(value[3:0]));
     done = vif.cyc >= init_start + 256;
-    loose = init_loose_force || !(vif.cyc < init_start + 256 || issue > init_start + 320);
+    loose = init_loose_force || !(vif.cyc < init_start + 256 || issued > init_start + 320);
     model.expect_read(addr, done, loose, expected, care);
     if (addr == A_LAST) begin
       if (!model.last_allowed(value))
@@ -1709,7 +1709,7 @@ class emt_env;
     accepted = 1;
     for (int i = 1; i < 80; i++) begin
       bit done = 0;
-      longint issue = vif.cyc;
+      longint issued = vif.cyc;
       fork
         begin
           raw_write(A_RESULT, 32'h9000_0000 + i, acked);
@@ -1724,7 +1724,7 @@ class emt_env;
           end
         end
       join
-      void'(model.write(A_RESULT, 32'h9000_0000 + i, issue));
+      void'(model.write(A_RESULT, 32'h9000_0000 + i, issued));
       if (lkp_mode == 1) break;
       accepted++;
     end

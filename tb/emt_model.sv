@@ -207,13 +207,13 @@ package emt_model_pkg;
     bit [31:0] bank_result[];
     bit [1:0] bank_way[];
     bit [7:0] bank_bucket[];
-    longint issue;
+    longint issued;
     longint settle;
     bit manual;
     string label;
 
     function new(bit empty = 1);
-      issue = 0;
+      issued = 0;
       settle = 0;
       manual = 0;
       if (!empty) return;
@@ -369,7 +369,7 @@ package emt_model_pkg;
 
     function void reset_core(longint now);
       emt_view v = new();
-      v.issue = now;
+      v.issued = now;
       v.settle = now;
       v.label = "core reset";
       views.delete();
@@ -407,10 +407,10 @@ package emt_model_pkg;
       return views[views.size() - 1];
     endfunction
 
-    // Open a new table version; lookups between issue and settle may see either.
-    function void open_version(longint issue, string label, bit manual = 0);
+    // Open a new table version; lookups between issued and settle may see either.
+    function void open_version(longint issued, string label, bit manual = 0);
       emt_view v = now_view().copy();
-      v.issue = issue;
+      v.issued = issued;
       v.settle = NEVER;
       v.manual = manual;
       v.label = label;
@@ -419,7 +419,7 @@ package emt_model_pkg;
 
     function void settle_commands(longint issue_limit, longint when);
       foreach (views[i])
-        if (views[i].settle == NEVER && !views[i].manual && views[i].issue <= issue_limit)
+        if (views[i].settle == NEVER && !views[i].manual && views[i].issued <= issue_limit)
           views[i].settle = when;
     endfunction
 
@@ -446,7 +446,7 @@ package emt_model_pkg;
       buckets(key, bucket);
       why = "";
       for (int i = views.size() - 1; i >= 0; i--) begin
-        if (views[i].issue > presented) continue;
+        if (views[i].issued > presented) continue;
         views[i].outcome(key, bucket, bank_entries, o, many);
         seen++;
         if (o.hit == hit && o.fence_hit == fence_hit && (o.data == data || (many && hit))) begin
@@ -593,11 +593,11 @@ package emt_model_pkg;
     endfunction
 
     // Returns 1 when the slice may either park or carry out the update.
-    function bit update(int op, bit [79:0] key, bit [31:0] result, longint issue);
+    function bit update(int op, bit [79:0] key, bit [31:0] result, longint issued);
       bit [7:0] bucket[4];
       bit fenced;
       buckets(key, bucket);
-      open_version(issue, op == OP_INSERT ? "insert" : "delete");
+      open_version(issued, op == OP_INSERT ? "insert" : "delete");
       fenced = read_buckets(key, bucket);
       if (fenced || conflict_strict(bucket)) begin
         last_ok = 16'(1) << park_or_reject(op, key, result);
@@ -629,12 +629,12 @@ package emt_model_pkg;
       end
     endfunction
 
-    function void locate(bit [79:0] key, longint issue);
+    function void locate(bit [79:0] key, longint issued);
       bit [7:0] bucket[4];
       emt_view v;
       bit fenced;
       int bank;
-      open_version(issue, "locate");
+      open_version(issued, "locate");
       buckets(key, bucket);
       fenced = read_buckets(key, bucket);
       v = now_view();
@@ -663,7 +663,7 @@ package emt_model_pkg;
       else last_ok = 16'(1) << L_NOT_FOUND;
     endfunction
 
-    function void repair(int w, int b, longint issue);
+    function void repair(int w, int b, longint issued);
       emt_view v;
       int moved = 0;
       int dropped = 0;
@@ -671,7 +671,7 @@ package emt_model_pkg;
       int left = 0;
       int back[$];
       bit retire[BANK_MAX];
-      open_version(issue, "repair", 1);
+      open_version(issued, "repair", 1);
       v = now_view();
       last_ok = 16'(1) << L_DONE;
       busy_loose = 1;
@@ -748,7 +748,7 @@ package emt_model_pkg;
         end
         fenced = read_buckets(p.key, p.bucket);
         if (fenced) break;
-        open_version(now_view().issue, "replay", 1);
+        open_version(now_view().issued, "replay", 1);
         void'(park.pop_front());
         code = execute(p.op, p.key, p.result, p.bucket);
         park_loose = 1;
@@ -763,7 +763,7 @@ package emt_model_pkg;
     endfunction
 
     // Apply a command or register write; returns 1 when resolve() must follow.
-    function bit write(bit [11:0] addr, bit [31:0] data, longint issue);
+    function bit write(bit [11:0] addr, bit [31:0] data, longint issued);
       case (addr)
         A_KEY0: staged[31:0] = data;
         A_KEY1: staged[63:32] = data;
@@ -772,23 +772,23 @@ package emt_model_pkg;
         A_IRQ_STATUS: irq_status = irq_status & ~data[4:0];
         A_IRQ_ENABLE: irq_enable = data[4:0];
         A_SWEEP_INTERVAL: sweep_interval = data;
-        A_COMMAND: return command(data, issue);
+        A_COMMAND: return command(data, issued);
         default: ;
       endcase
       return 0;
     endfunction
 
-    function bit command(bit [31:0] data, longint issue);
+    function bit command(bit [31:0] data, longint issued);
       int op = int'(data[3:0]);
       int index = int'(data[17:14]);
       emt_view v;
       case (op)
-        OP_INSERT, OP_DELETE: return update(op, staged, result_reg, issue);
-        OP_LOCATE: locate(staged, issue);
+        OP_INSERT, OP_DELETE: return update(op, staged, result_reg, issued);
+        OP_LOCATE: locate(staged, issued);
         OP_BANK_WRITE: begin
           if (index >= bank_entries) last_ok = 16'(1) << L_BAD;
           else begin
-            open_version(issue, "bank write");
+            open_version(issued, "bank write");
             v = now_view();
             v.bank_valid[index] = 1;
             v.bank_key[index] = staged;
@@ -802,13 +802,13 @@ package emt_model_pkg;
           // An index past the bank may report done or bad command
           if (index >= bank_entries) last_ok = (16'(1) << L_BAD) | (16'(1) << L_DONE);
           else begin
-            open_version(issue, "bank clear");
+            open_version(issued, "bank clear");
             v = now_view();
             v.bank_valid[index] = 0;
             last_ok = 16'(1) << L_DONE;
           end
         end
-        OP_REPAIR: repair(int'(data[5:4]), int'(data[13:6]), issue);
+        OP_REPAIR: repair(int'(data[5:4]), int'(data[13:6]), issued);
         OP_INJECT: begin
           if (data[19:18] == 1 || data[19:18] == 2) begin
             inject = int'(data[19:18]);
