@@ -12,7 +12,7 @@ from check_floorplan import read_def, read_lef_masters
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 FLOP_SKEW_LIMIT_PS = 35.0
-MEMORY_LEAD_PS = (35.0, 45.0)
+MEMORY_ADVANCE_PS = (35.0, 45.0)
 HOLD_SHARE_LIMIT = 10.0
 SLVT_SHARE_LIMIT = 28.0
 UTILIZATION = 54.0
@@ -63,22 +63,22 @@ def check_clock(targets, rows):
         skew = max(all_times) - min(all_times)
         flop_skew = max(flop_times) - min(flop_times)
         targets.report(f"skew at {corner}", skew <= SKEW_LIMIT_PS,
-                       f"{skew:.1f} ps over {len(all_times)} sinks with the memories' lead, limit {SKEW_LIMIT_PS:.0f}")
+                       f"{skew:.1f} ps over {len(all_times)} sinks with the memories' advance, limit {SKEW_LIMIT_PS:.0f}")
         targets.report(f"flop skew at {corner}", flop_skew <= FLOP_SKEW_LIMIT_PS,
                        f"{flop_skew:.1f} ps over {len(flop_times)} flops, limit {FLOP_SKEW_LIMIT_PS:.0f}")
 
     # Compare each memory with the mean flop at the slow corner
     # The flops that drive the memories are about a quarter of all and
     # spread over the whole tree, so the mean of all flops stands for theirs.
-    leads = []
+    advances = []
     for corner in ("slow", "fast"):
         mean = sum((row[f"{corner}_min_ps"] + row[f"{corner}_max_ps"]) / 2 for row in flops) / len(flops)
-        leads.append([mean - (row[f"{corner}_min_ps"] + row[f"{corner}_max_ps"]) / 2 for row in memories])
-    low, high = MEMORY_LEAD_PS
-    ok = all(low <= lead <= high for lead in leads[0])
-    targets.report("memory clock lead", ok,
-                   f"{', '.join(f'{lead:.1f}' for lead in leads[0])} ps at slow, aim {low:.0f} to {high:.0f}; "
-                   f"{', '.join(f'{lead:.1f}' for lead in leads[1])} ps at fast")
+        advances.append([mean - (row[f"{corner}_min_ps"] + row[f"{corner}_max_ps"]) / 2 for row in memories])
+    low, high = MEMORY_ADVANCE_PS
+    ok = all(low <= advance <= high for advance in advances[0])
+    targets.report("memory clock advance", ok,
+                   f"{', '.join(f'{advance:.1f}' for advance in advances[0])} ps at slow, aim {low:.0f} to {high:.0f}; "
+                   f"{', '.join(f'{advance:.1f}' for advance in advances[1])} ps at fast")
 
 
 def cell_figures(design, masters):

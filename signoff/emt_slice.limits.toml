@@ -64,3 +64,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookup_mpps"
 min = 1190.0
+
+# Outline at RTL freeze: the L's bounding box, 349.92 x 233.28 um (3:2);
+# the notch lies inside the box but outside the die
+[[goal]]
+figure = "die_area_um2"
+max = 81630.0

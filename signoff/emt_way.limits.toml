@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze: 105.30 um square, from the 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11090.0

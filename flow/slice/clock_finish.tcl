@@ -292,7 +292,7 @@ foreach name $::clock_gates {
 
 # Hang each register file clock pin ahead of its launching flops
 # core_clk pins hang below the branch and reg_clk pins below the port.
-set lead $::env(MEMORY_CLOCK_LEAD)
+set advance $::env(MEMORY_CLOCK_ADVANCE)
 set core_tree [tree_nets $branch_net slow]
 set trees [dict create core_clk $core_tree reg_clk [tree_nets [$block findNet reg_clk] slow]]
 set index 0
@@ -305,12 +305,12 @@ foreach entry $::detached_memory_clocks {
     if {![get_property $start is_register_clock]} continue
     set start
   }]
-  set aim [expr {[mean_rise_arrival $launch slow] - $lead}]
+  set aim [expr {[mean_rise_arrival $launch slow] - $advance}]
   lassign [hang_pin $clock_pin $aim [dict get $trees $clock] memory_clock_$index] net size
   incr index
   set memory_clock [sta_pin $clock_pin]
   utl::info FLW 983 [format "%s/%s on %s through %s: %.1f and %.1f ps ahead of its %d launching flops." \
-    $name $pin $net $size [expr {$aim + $lead - [rise_arrival $memory_clock slow]}] \
+    $name $pin $net $size [expr {$aim + $advance - [rise_arrival $memory_clock slow]}] \
     [expr {[mean_rise_arrival $launch fast] - [rise_arrival $memory_clock fast]}] [llength $launch]]
 }
 

@@ -110,7 +110,7 @@ export POST_CTS_TCL = $(SLICE_FLOW)/clock_finish.tcl
 export SLICE_CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_size 24 -max_skew 25
 export CLOCK_DELAY_BUFFERS = 8
-export MEMORY_CLOCK_LEAD = 40
+export MEMORY_CLOCK_ADVANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after the tree

@@ -2,8 +2,8 @@
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set lead $::env(MEMORY_CLOCK_LEAD)
-set lead_tolerance 5.0
+set advance $::env(MEMORY_CLOCK_ADVANCE)
+set advance_tolerance 5.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -45,13 +45,13 @@ while {[llength $pending] > 0} {
     }
 }
 
-# Hang each memory on the tree net that gives it the lead
+# Hang each memory on the tree net that gives it the advance
 # A buffer isolates the memory from the tree net. It is tried on the nearest
 # nets that arrive early enough, in several sizes and at several places on
-# the way from the net's driver to the clock pin. The lead is set at the slow
+# the way from the net's driver to the clock pin. The advance is set at the slow
 # corner, where the skew limit binds, and among the tries that meet it the
-# one with the most lead at the fast corner is kept. The memory's wire scales
-# less with the corner than the flops' buffers, so its fast-corner lead comes
+# one with the most advance at the fast corner is kept. The memory's wire scales
+# less with the corner than the flops' buffers, so its fast-corner advance comes
 # out smaller.
 set sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set fractions {0.0 0.2 0.4 0.6 0.8}
@@ -65,8 +65,8 @@ foreach name $::detached_memories {
         if {![get_property $pin is_register_clock]} continue
         set pin
     }]
-    set slow_aim [expr {[mean_rise_arrival $launch slow] - $lead}]
-    set fast_aim [expr {[mean_rise_arrival $launch fast] - $lead}]
+    set slow_aim [expr {[mean_rise_arrival $launch slow] - $advance}]
+    set fast_aim [expr {[mean_rise_arrival $launch fast] - $advance}]
 
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set side [expr {[$memory getOrient] eq "MY" ? 1 : -1}]
@@ -108,22 +108,22 @@ foreach name $::detached_memories {
                 estimate_parasitics -placement
                 set slow [rise_arrival $memory_clock slow]
                 set fast [rise_arrival $memory_clock fast]
-                set miss [expr {max(abs($slow - $slow_aim) - $lead_tolerance, 0.0)}]
+                set miss [expr {max(abs($slow - $slow_aim) - $advance_tolerance, 0.0)}]
                 if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $fast < [lindex $best 1])} {
                     set best [list $miss $fast $net $size $x $y \
-                        [expr {$slow_aim + $lead - $slow}] [expr {$fast_aim + $lead - $fast}]]
+                        [expr {$slow_aim + $advance - $slow}] [expr {$fast_aim + $advance - $fast}]]
                 }
             }
         }
     }
-    lassign $best miss fast net size x y slow_lead fast_lead
+    lassign $best miss fast net size x y slow_advance fast_advance
     $buffer_input disconnect
     $buffer_input connect $net
     $buffer_inst swapMaster [[ord::get_db] findMaster $size]
     $buffer_inst setLocation $x $y
     set_dont_touch $buffer
     utl::info FLW 932 [format "%s on %s through %s: %.1f ps ahead of its %d launching flops at the slow corner, %.1f ps at the fast one" \
-        $name [$net getName] $size $slow_lead [llength $launch] $fast_lead]
+        $name [$net getName] $size $slow_advance [llength $launch] $fast_advance]
 }
 
 # Time the port budgets against the tree

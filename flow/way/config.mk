@@ -69,7 +69,7 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(WAY_FLOW_DIR)/clock_detach.tcl
 export POST_CTS_TCL = $(WAY_FLOW_DIR)/clock_attach.tcl
-export MEMORY_CLOCK_LEAD = 40
+export MEMORY_CLOCK_ADVANCE = 40
 export WAY_FLOW_SDC ?= $(WAY_BUILD)/constraints/emt_way.flow.sdc
 
 # Timing repair after the tree
