@@ -30,7 +30,8 @@ equivalence = bash tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 # Arguments: script, log, environment settings. The log's tail is shown when
 # the script fails.
 LAYOUT_THREADS ?= 8
-layout_script = env $(3) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) >$(2) 2>&1 \
+LAYOUT = $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit
+layout_script = env $(3) $(LAYOUT) $(1) >$(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
 # Simulator for netlist benches
