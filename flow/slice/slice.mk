@@ -157,7 +157,7 @@ flat_settings = FLAT_CORNER=$(1) FLAT_DIR=$(2) PLATFORM_DIR=$(SLICE_PLATFORM) \
   TOP_NETLIST=$(3) TOP_SPEF=$(4) TOP_SDC=$(SLICE_SDC) WAY_NETLIST=$(5) WAY_SPEF=$(6)
 flat_run = $(call layout_script,$(SLICE_ROOT)/scripts/flat_timing.tcl,$(2)/$(1).log,$(call flat_settings,$(1),$(2),$(3),$(4),$(5),$(6)))
 
-flat-timing: LAYOUT_THREADS = $(SLICE_THREADS)
+flat-timing flat-timing-case: LAYOUT_THREADS = $(SLICE_THREADS)
 flat-timing: $(SLICE_RESULTS)/6_final.def $(WAY_FINAL)/6_final.v
 	@mkdir -p $(FLAT_DIR)
 	@for corner in slow fast; do \
@@ -171,7 +171,7 @@ FLAT_BAD_CASE = $(SLICE_ROOT)/tests/cases/flat_timing_bad
 flat-timing-case:
 	@mkdir -p $(SLICE_BUILD)/flat-case
 	@if env $(call flat_settings,slow,$(SLICE_BUILD)/flat-case,$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(FLAT_BAD_CASE)/emt_way_slow.spef) \
-	    $(LAYPNR) -no_splash -threads $(SLICE_THREADS) -exit $(SLICE_ROOT)/scripts/flat_timing.tcl >$(SLICE_BUILD)/flat-case/slow.log 2>&1; then \
+	    $(LAYOUT) $(SLICE_ROOT)/scripts/flat_timing.tcl >$(SLICE_BUILD)/flat-case/slow.log 2>&1; then \
 	  echo "flat timing passed a partition without wires"; exit 1; \
 	else \
 	  grep -h 'FAIL' $(SLICE_BUILD)/flat-case/slow.log; echo "flat timing failed the bad case, as it must"; \
