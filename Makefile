@@ -11,7 +11,8 @@ include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
-	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad
+	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
+	latency-check latency-check-bad
 all: place-way
 
 # Record the content of a stage's inputs
@@ -153,14 +154,40 @@ $(WAY_HANDOFF)/emt_way.sdc: $(WAY_SDC)
 
 # Partition targets
 # The latency table is taken from the routed layout with extracted wires at
-# both corners. The others read the final DEF and the slow-corner Liberty.
+# both corners, from the views' constraints, which drive the clock pin with
+# no cell, and with the transition that the top's arms deliver there at the
+# slow and the fast corner (ps). The others read the final DEF and the
+# slow-corner Liberty.
 WAY_LATENCY := $(WAY_BUILD)/clock_latency.csv
+WAY_CLOCK_PIN_TRANSITION := 22 12
 
-$(WAY_LATENCY): $(WAY_HANDOFF)/emt_way_slow.spef $(WAY_HANDOFF)/emt_way_fast.spef scripts/clock_latency.tcl
-	$(call layout_script,scripts/clock_latency.tcl,$(WAY_BUILD)/clock_latency.log, \
-		LAYOUT_DB=$(abspath $(WAY_RESULTS))/6_final.odb SDC=$(abspath $(WAY_FLOW_SDC)) \
-		SPEF_DIR=$(abspath $(WAY_HANDOFF)) LATENCY_TABLE=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
-	@tail -1 $(WAY_BUILD)/clock_latency.log
+latency_table = $(call layout_script,scripts/clock_latency.tcl,$(2).log, \
+	LAYOUT_DB=$(abspath $(WAY_RESULTS))/6_final.odb SDC=$(abspath $(1)) \
+	CLOCK_PIN_TRANSITION='$(WAY_CLOCK_PIN_TRANSITION)' \
+	SPEF_DIR=$(abspath $(WAY_HANDOFF)) LATENCY_TABLE=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME))
+
+$(WAY_LATENCY): $(WAY_HANDOFF)/emt_way_slow.spef $(WAY_HANDOFF)/emt_way_fast.spef $(WAY_VIEWS_SDC) scripts/clock_latency.tcl
+	$(call latency_table,$(WAY_VIEWS_SDC),$@)
+	@tail -1 $@.log
+
+# Latency table against flat timing
+# Every port register and memory clock pin of the four copies must arrive
+# in flat timing, after its copy's clock pin, within the bound of what the
+# table gives. The failing case builds the table as the first top used it,
+# with the clock pin driven by a cell.
+LATENCY_BOUND := 2.0
+
+latency-check: $(WAY_LATENCY) flat-timing
+	$(PYTHON) scripts/check_latency_table.py --table $(WAY_LATENCY) --flat-dir $(FLAT_DIR) --bound $(LATENCY_BOUND)
+
+latency-check-bad: $(WAY_LATENCY) flat-timing
+	$(call latency_table,$(WAY_FLOW_SDC),$(WAY_BUILD)/clock_latency_driven.csv)
+	@if $(PYTHON) scripts/check_latency_table.py --table $(WAY_BUILD)/clock_latency_driven.csv \
+	    --flat-dir $(FLAT_DIR) --bound $(LATENCY_BOUND); then \
+	  echo "latency check passed a table with a driven clock pin"; exit 1; \
+	else \
+	  echo "latency check failed the driven table, as it must"; \
+	fi
 
 targets-way: $(WAY_LATENCY)
 	$(PYTHON) scripts/check_way_targets.py --latency $(WAY_LATENCY) \

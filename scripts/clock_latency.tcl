@@ -52,15 +52,20 @@ if {[llength $sinks] == 0} {
     error "clock_latency: the layout has no clock sinks"
 }
 
+# Drive the clock pin with the transition that the top's arm gives it at
+# each corner, one corner at a time.
+set rows [lmap sink $sinks {list [get_full_name [lindex $sink 0]] [lindex $sink 1]}]
+foreach corner {slow fast} transition $::env(CLOCK_PIN_TRANSITION) {
+    set_input_transition $transition [get_ports core_clk]
+    set rows [lmap row $rows sink $sinks {
+        concat $row [rise_arrival [lindex $sink 0] $corner]
+    }]
+}
+
 # Write one row a sink, in picoseconds from the partition's clock pin
 set out [open $table w]
 puts $out "pin,kind,slow_min_ps,slow_max_ps,fast_min_ps,fast_max_ps"
-foreach sink $sinks {
-    lassign $sink pin kind
-    set row [list [get_full_name $pin] $kind]
-    foreach corner {slow fast} {
-        lappend row {*}[rise_arrival $pin $corner]
-    }
+foreach row $rows {
     puts $out [join $row ,]
 }
 close $out

@@ -51,14 +51,21 @@ set way_fast [expr {$way_fast / $count}]
 utl::info FLW 988 [format "%d port registers of the partition at %.1f and %.1f ps from its clock pin." \
   $count $way_slow $way_fast]
 
-# Aim the top's registers at the partitions' flops
+# Aim the top's registers at the partitions' port registers
+# The aim is the partition pins' arrival, with the trunk at its own wire
+# values, plus the table's mean latency of the port registers.
 set way_pins [get_pins -of_objects [get_cells [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "emt_way"} continue
   $inst getName
 }]] -filter "name == core_clk"]
-lassign $::env(SLICE_CLOCK_AIM_OFFSET) slow_offset fast_offset
-set slow_aim [expr {[mean_rise_arrival $way_pins slow] + $way_slow + $slow_offset}]
-set fast_aim [expr {[mean_rise_arrival $way_pins fast] + $way_fast + $fast_offset}]
+estimate_trunk
+set slow_pins [mean_rise_arrival $way_pins slow]
+set fast_pins [mean_rise_arrival $way_pins fast]
+estimate_leaves
+set slow_aim [expr {$slow_pins + $way_slow}]
+set fast_aim [expr {$fast_pins + $way_fast}]
+utl::info FLW 989 [format "Partition clock pins at %.1f and %.1f ps; aims %.1f and %.1f ps." \
+  $slow_pins $fast_pins $slow_aim $fast_aim]
 
 # Walk the ungated clock buffers below a net
 proc tree_nets {net corner} {
@@ -127,7 +134,7 @@ proc build_delay_line {length} {
   }
   set branch [$block findInst $::clock_branch_name]
   lassign [$branch getLocation] x y
-  set master [$::db findMaster BUFx4_ASAP7_75t_R]
+  set master [$::db findMaster BUFx12_ASAP7_75t_R]
   set row_height [expr {round(1.08 * $::dbu)}]
   set net [[$branch findITerm Y] getNet]
   set top_net [$block findNet clock_top]
@@ -146,6 +153,7 @@ proc build_delay_line {length} {
     set_dont_touch [get_cells clock_delay_buffer_$k]
     set net $next
   }
+  assign_trunk_rule
   global_connect
   estimate_parasitics -placement
 }
@@ -165,7 +173,7 @@ set ::slow_aim $slow_aim
 set ::fast_aim $fast_aim
 set length $::clock_delay_count
 set tried {}
-set per_buffer 40.0
+set per_buffer 25.0
 for {set round 0} {$round < 6} {incr round} {
   lassign [line_error] error slow fast
   dict set tried $length [list $error $slow]
@@ -189,23 +197,29 @@ if {$best != $length} {
   set length $best
   build_delay_line $length
 }
-set last [$block findInst clock_delay_buffer_[expr {$length - 1}]]
-unset_dont_touch [get_cells [$last getName]]
-set best_size {}
-foreach size {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
-  $last swapMaster [$db findMaster $size]
-  estimate_parasitics -placement
-  set error [lindex [line_error] 0]
-  if {$best_size eq "" || $error < [lindex $best_size 0]} {
-    set best_size [list $error $size]
+
+# Size the line's last buffer for the least error
+proc size_last_buffer {length sizes} {
+  set last [$::block findInst clock_delay_buffer_[expr {$length - 1}]]
+  unset_dont_touch [get_cells [$last getName]]
+  set best_size {}
+  foreach size $sizes {
+    $last swapMaster [$::db findMaster $size]
+    estimate_parasitics -placement
+    set error [lindex [line_error] 0]
+    if {$best_size eq "" || $error < [lindex $best_size 0]} {
+      set best_size [list $error $size]
+    }
   }
+  $last swapMaster [$::db findMaster [lindex $best_size 1]]
+  set_dont_touch [get_cells [$last getName]]
+  estimate_parasitics -placement
+  lassign [line_error] error slow fast
+  utl::info FLW 985 [format "Delay line of %d ending in %s: top registers at %.1f and %.1f ps." \
+    $length [lindex $best_size 1] $slow $fast]
 }
-$last swapMaster [$db findMaster [lindex $best_size 1]]
-set_dont_touch [get_cells [$last getName]]
-estimate_parasitics -placement
-lassign [line_error] error slow fast
-utl::info FLW 985 [format "Delay line of %d ending in %s: top registers at %.1f and %.1f ps." \
-  $length [lindex $best_size 1] $slow $fast]
+set line_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+size_last_buffer $length $line_sizes
 
 # Hang a clock pin on a tree through a buffer
 # The buffer is tried on tree nets early enough, in several sizes and at
@@ -313,6 +327,11 @@ foreach entry $::detached_memory_clocks {
     $name $pin $net $size [expr {$aim + $advance - [rise_arrival $memory_clock slow]}] \
     [expr {[mean_rise_arrival $launch fast] - [rise_arrival $memory_clock fast]}] [llength $launch]]
 }
+
+# Size the line's last buffer again under the loads hung on the tree
+# Each hung buffer and its wire load the line and clock_top, and the
+# ungated registers then arrive later than the line was sized for.
+size_last_buffer $length $line_sizes
 
 # Remove tree buffers left without loads
 # The clock gates hung on the branch head while the tree was built, and the

@@ -6,7 +6,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_R]
 set root_buffer [$db findMaster BUFx16f_ASAP7_75t_R]
-set delay_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set delay_buffer [$db findMaster BUFx12_ASAP7_75t_R]
 
 proc dbu {microns} {
   expr {round($microns * $::dbu)}
@@ -142,10 +142,41 @@ for {set k 0} {$k < $::clock_delay_count} {incr k} {
 }
 global_connect
 
+# Route the trunk on its own rule
+# Double spacing on M5 to M7 keeps the neighbours' coupling off the trunk.
+# The kit allows no double width on M4 to M7, whose width tables go from
+# the minimum to five times it, and the router gave such a rule the minimum
+# width along the whole trunk. M4 keeps the default rule, because double
+# spacing there overflowed a gcell edge in the hub. The delay line is
+# rebuilt after the tree, so the rule is given again there.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+proc assign_trunk_rule {} {
+  foreach net [$::block getNets] {
+    if {[regexp {^(core_clk|clock_root|clock_arm_\w+|clock_branch|clock_delay_\d+|clock_top)$} [$net getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+}
+assign_trunk_rule
+
+# Estimate the trunk's wires at their routed values
+# The clock estimate (M5) suits the leaf trees. The arms run on M6 and M7,
+# and timed at the leaf value they came out about 27 ps late against the
+# routed arms at the slow corner.
+proc estimate_trunk {} {
+  lassign $::env(SLICE_TRUNK_WIRE_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  estimate_parasitics -placement
+}
+proc estimate_leaves {} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
 # Match the arms
 # Each arm's middle buffer moves off the straight path until the arms'
 # latencies agree at the slow corner. Every added micron lengthens both
-# wires of the arm, by about 0.3 ps a micron in all.
+# wires of the arm, by about 0.25 ps a micron in all.
 set_propagated_clock [all_clocks]
 proc place_middle {arm} {
   set head_x [dict get $arm head_x]
@@ -166,12 +197,12 @@ proc arm_arrivals {arms corner} {
   }
 }
 
-set rate 0.3
+set rate 0.25
 for {set round 0} {$round < 8} {incr round} {
   foreach arm $arms {
     place_middle $arm
   }
-  estimate_parasitics -placement
+  estimate_trunk
   set arrivals [arm_arrivals $arms slow]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
@@ -184,6 +215,8 @@ for {set round 0} {$round < 8} {incr round} {
     dict set arm extra [expr {[dict get $arm extra] + round(($latest - $arrival) / $rate * $::dbu)}]
   }]
 }
+
+estimate_leaves
 
 # Keep the trunk as built
 foreach inst [$block getInsts] {

@@ -99,12 +99,10 @@ export SLICE_WAY_LATENCY ?= $(SLICE_ROOT)/build/emt_way/clock_latency.csv
 # The partition captures its inputs in *_q registers and drives its outputs
 # from res_* and evt_* registers.
 export SLICE_WAY_PORT_REGISTERS = ^(\w+_q|res_\w+|evt_\w+)\W
-# The aims for the top's registers are moved by these offsets (ps, slow and
-# fast), measured by flat timing on the first routed top. The partition's
-# port registers arrived 64 and 40 ps earlier there than its pin arrival
-# and latency table foretold, while the top's own tree came within 8 ps of
-# its estimate.
-export SLICE_CLOCK_AIM_OFFSET = -63 -27
+# Wire values of the trunk for the estimates (kohm and fF a micron), read
+# off the extracted arms of the routed top (112 um on M6 and M7 with their
+# vias, 1.56 kohm and 13.2 fF).
+export SLICE_TRUNK_WIRE_RC = 0.0139 0.118
 export PRE_CTS_TCL = $(SLICE_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/clock_finish.tcl
 export SLICE_CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
