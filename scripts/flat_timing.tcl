@@ -1,12 +1,13 @@
 # Flat timing across both levels
 
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set out_dir $::env(FLAT_DIR)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out_dir
 set corner_tag [dict get {slow SS fast FF} $corner]
 set failures {}
-puts "flat timing at the $corner corner"
+puts "flat timing in the $mode mode at the $corner corner"
 
 # Read the libraries of the corner
 foreach vt {RVT LVT SLVT} {
@@ -107,6 +108,13 @@ close $latency_file
 
 # Measure the arms at the partitions' clock pins
 set arm_arrivals [lmap way $ways {clock_arrival [get_pins $way/core_clk] late}]
+set pin_file [open $prefix.partition_pins.csv w]
+puts $pin_file "partition,early_ps,late_ps"
+foreach way $ways {
+  set pin [get_pins $way/core_clk]
+  puts $pin_file "$way,[clock_arrival $pin early],[clock_arrival $pin late]"
+}
+close $pin_file
 set arm_spread [expr {[tcl::mathfunc::max {*}$arm_arrivals] - [tcl::mathfunc::min {*}$arm_arrivals]}]
 puts "partition clock pins: [join [lmap value $arm_arrivals {format %.1f $value}] { }] ps"
 
@@ -151,6 +159,10 @@ foreach {from to} [list $top_registers $way_registers $way_registers $top_regist
 }
 close $skew_file
 
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] cross_boundary.tcl]
+}
+
 # Write the summary
 set summary [open $prefix.summary w]
 puts $summary [format "setup_slack_ps %.1f" $setup]
@@ -161,7 +173,7 @@ puts $summary "cross_paths $paths"
 puts $summary [format "partition_pin_spread_ps %.1f %s" $arm_spread [join [lmap value $arm_arrivals {format %.1f $value}] ,]]
 puts $summary "unannotated_nets $unannotated"
 close $summary
-puts [format "flat %s: setup %.1f ps, hold %.1f ps, insertion %.1f ps (%s), cross-boundary skew %.1f ps over %d paths" \
+puts [format "flat $mode %s: setup %.1f ps, hold %.1f ps, insertion %.1f ps (%s), cross-boundary skew %.1f ps over %d paths" \
   $corner $setup $hold $longest $longest_pin [expr {abs($widest)}] $paths]
 
 if {$paths == 0} {

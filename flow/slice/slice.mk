@@ -148,29 +148,35 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_WAY_VIEWS)/em
 	$(SLICE_ORFS) do-gds
 
 # Flat timing across both levels
-# Each corner runs in a session of its own, with the final netlists of both
-# levels and the extracted wires of the top and of each partition copy.
+# Each mode and corner runs in a session of its own, with the final netlists
+# of both levels and the extracted wires of the top and of each partition
+# copy. The functional mode writes to FLAT_DIR and the shift mode to
+# FLAT_DIR/shift.
 FLAT_DIR ?= $(SLICE_ROOT)/build/flat
 WAY_FINAL ?= $(SLICE_ROOT)/build/emt_way/flow/results/asap7/emt_way/base
 TOP_FINAL = $(SLICE_RESULTS)/6_final
 flat_settings = FLAT_CORNER=$(1) FLAT_DIR=$(2) PLATFORM_DIR=$(SLICE_PLATFORM) \
-  TOP_NETLIST=$(3) TOP_SPEF=$(4) TOP_SDC=$(SLICE_SDC) WAY_NETLIST=$(5) WAY_SPEF=$(6)
-flat_run = $(call layout_script,$(SLICE_ROOT)/scripts/flat_timing.tcl,$(2)/$(1).log,$(call flat_settings,$(1),$(2),$(3),$(4),$(5),$(6)))
+  TOP_NETLIST=$(3) TOP_SPEF=$(4) TOP_SDC=$(SLICE_ROOT)/constraints/emt_slice.$(7).sdc FLAT_MODE=$(7) \
+  WAY_NETLIST=$(5) WAY_SPEF=$(6)
+flat_run = $(call layout_script,$(SLICE_ROOT)/scripts/flat_timing.tcl,$(2)/$(1).log,$(call flat_settings,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))
 
 flat-timing flat-timing-case: LAYOUT_THREADS = $(SLICE_THREADS)
 flat-timing: $(SLICE_RESULTS)/6_final.def $(WAY_FINAL)/6_final.v
-	@mkdir -p $(FLAT_DIR)
-	@for corner in slow fast; do \
-	  echo "flat timing at the $$corner corner"; \
-	  $(call flat_run,$$corner,$(FLAT_DIR),$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(SLICE_WAY_VIEWS)/emt_way_$$corner.spef) \
-	    && tail -1 $(FLAT_DIR)/$$corner.log || exit 1; \
+	@mkdir -p $(FLAT_DIR)/shift
+	@for run in func:$(FLAT_DIR) shift:$(FLAT_DIR)/shift; do \
+	  mode=$${run%%:*}; dir=$${run#*:}; \
+	  for corner in slow fast; do \
+	    echo "flat timing in the $$mode mode at the $$corner corner"; \
+	    $(call flat_run,$$corner,$$dir,$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(SLICE_WAY_VIEWS)/emt_way_$$corner.spef,$$mode) \
+	      && tail -1 $$dir/$$corner.log || exit 1; \
+	  done; \
 	done
 
 # Show that flat timing fails on a partition SPEF without wires
 FLAT_BAD_CASE = $(SLICE_ROOT)/tests/cases/flat_timing_bad
 flat-timing-case:
 	@mkdir -p $(SLICE_BUILD)/flat-case
-	@if env $(call flat_settings,slow,$(SLICE_BUILD)/flat-case,$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(FLAT_BAD_CASE)/emt_way_slow.spef) \
+	@if env $(call flat_settings,slow,$(SLICE_BUILD)/flat-case,$(TOP_FINAL).v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(FLAT_BAD_CASE)/emt_way_slow.spef,func) \
 	    $(LAYOUT) $(SLICE_ROOT)/scripts/flat_timing.tcl >$(SLICE_BUILD)/flat-case/slow.log 2>&1; then \
 	  echo "flat timing passed a partition without wires"; exit 1; \
 	else \
