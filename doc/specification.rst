@@ -651,14 +651,33 @@ broadcast and merge registers and the partitions' boundary registers then see
 the clock within a few tens of picoseconds of one another at both corners,
 and the 80-bit buses across the boundary need few hold buffers.
 
-Inside the partition the memory clock pins arrive 35 to 45 ps before the flops
-that drive the memory inputs, and the flops stay within 35 ps of one another.
-At the fast corner a memory input must hold about 72 ps after its clock, which
-is the model's 50 ps hold derated by 10%, the 10 ps uncertainty and the OCV. A
-flop's clock to output gives 33 to 42 ps, so the early memory clock and the
-select and error-injection logic after the last flop make up the rest, without
-hold buffers on 128-bit buses. The early arrival counts inside the 80 ps skew
-limit together with the flops' spread. The top's register-file clock pins are
+Inside the partition the memory clock pins arrive ahead of the flops that
+drive the memory inputs, and the flops stay within 35 ps of one another. The
+advance is set from the memory's timing (typical view, 10% OCV each way):
+
+* The read path needs none. The memory's clock to output is 218 ps (240 ps
+  late), and its data pass one gate into the E3 flops, so the path from the
+  memory clock has 460 ps of setup slack at SS (``emt_way-route-1d``).
+* Setup into the memory bounds it from above. Address, enable and write data
+  must arrive 50 ps before the memory clock, and each picosecond of advance
+  takes one from that path, which has 47 ps of slack at SS with the advance
+  as built. The advance can therefore grow to about 80 ps, and is kept under
+  70 ps to leave 10 ps for flat timing.
+* Hold into the memory sets what it saves. At FF an input must hold 50 ps
+  and the 10 ps uncertainty after the memory clock, while a flop gives 30 ps
+  of clock to output and one gate about 10 ps more. An advance of 20 ps at FF
+  would cover the rest without delay cells. Below it, repair adds delay on
+  the shortest inputs.
+
+The window is therefore 0 to 70 ps at SS, and at least 0 ps at FF, so that
+a memory never clocks after its launching flops. The partition aims at 40 ps
+at SS, which gives 32 to 36 ps at SS and 14 to 16 ps at FF after
+extraction, because the buffers that set it are chosen on placement
+estimates and the memory's clock wire scales less with the corner than the
+flops' buffers. Repair then added a delay cell to 3 of the 552 memory
+inputs (0.2 um2), and the worst hold slack into a memory is +26 ps at FF
+(``emt_way-route-1d``). The early arrival counts inside the 80 ps skew limit
+together with the flops' spread. The top's register-file clock pins are
 treated the same way.
 
 ``reg_clk`` has its own small tree in the hub, which also clocks the register
@@ -689,10 +708,9 @@ port registers and the write side of the command FIFO.
      - 56.0 ps at SS and 29.3 ps at FF, of which the flops 32.0 and
        22.2 ps (``emt_way-route-1d``)
    * - Memory clock early against its flops
-     - 35 to 45 ps
-     -
-     - 32.1 to 35.5 ps at SS and 14 to 16 ps at FF (``emt_way-route-1d``),
-       open
+     - 40 ps at SS
+     - 0 to 70 ps at SS, 0 ps or more at FF
+     - 32.1 to 35.5 ps at SS and 14 to 16 ps at FF (``emt_way-route-1d``)
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
@@ -705,13 +723,6 @@ port registers and the write side of the command FIFO.
      -
      - 28% of cells at each level
      - partition 12.3% (``emt_way-route-1d``), top to be measured
-
-The memory clocks fall short of their aim after extraction, because the buffers
-that set them are chosen on placement estimates, and more so at FF, because the
-memory's clock wire scales less with the corner than the flops' buffers. The
-shortfall stays open. Hold at the memory inputs is met by repair, and the
-partition closes with +55.1 ps of setup slack at SS and +12.0 ps of hold slack
-at FF after extraction (``emt_way-route-1d``).
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
