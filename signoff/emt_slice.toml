@@ -87,5 +87,5 @@ reason = "read data held stable until the synchronized toggle has been seen"
 
 [power]
 mode = "func"
-sources.VDD = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0]]
-sources.VSS = [["M9", 37.5, 25.0], ["M9", 37.5, 75.0], ["M9", 37.5, 125.0], ["M9", 37.5, 175.0], ["M9", 37.5, 225.0], ["M9", 87.5, 25.0], ["M9", 87.5, 75.0], ["M9", 87.5, 125.0], ["M9", 87.5, 175.0], ["M9", 87.5, 225.0], ["M9", 137.5, 25.0], ["M9", 137.5, 75.0], ["M9", 137.5, 125.0], ["M9", 137.5, 175.0], ["M9", 137.5, 225.0], ["M9", 187.5, 25.0], ["M9", 187.5, 75.0], ["M9", 187.5, 125.0], ["M9", 187.5, 175.0], ["M9", 187.5, 225.0], ["M9", 237.5, 25.0], ["M9", 237.5, 75.0], ["M9", 287.5, 25.0], ["M9", 287.5, 75.0], ["M9", 337.5, 25.0], ["M9", 337.5, 75.0]]
+sources.VDD = [["M9", 37.5, 25.0], ["M9", 37.5, 75.0], ["M9", 37.5, 125.0], ["M9", 37.5, 175.0], ["M9", 37.5, 225.0], ["M9", 87.5, 25.0], ["M9", 87.5, 75.0], ["M9", 87.5, 125.0], ["M9", 87.5, 175.0], ["M9", 87.5, 225.0], ["M9", 137.5, 25.0], ["M9", 137.5, 75.0], ["M9", 137.5, 125.0], ["M9", 137.5, 175.0], ["M9", 137.5, 225.0], ["M9", 187.5, 25.0], ["M9", 187.5, 75.0], ["M9", 187.5, 125.0], ["M9", 187.5, 175.0], ["M9", 187.5, 225.0], ["M9", 237.5, 25.0], ["M9", 237.5, 75.0], ["M9", 287.5, 25.0], ["M9", 287.5, 75.0], ["M9", 337.5, 25.0], ["M9", 337.5, 75.0]]
+sources.VSS = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0]]
