@@ -246,6 +246,9 @@ clean-way:
 # Top level
 -include flow/slice/slice.mk
 
+# Top power and static drop, the project's own stand-in
+include scripts/top_ir.mk
+
 # Four-state reset check of the RTL
 reset-check:
 	SIMULATE='$(SIMULATE)' bash scripts/reset_xcheck.sh $(BUILD)/reset_check

@@ -2,6 +2,8 @@
 # Gate-level bench runs of the top
 # Usage: gate_sim.sh WORK_DIR TOP_NETLIST [PARTITION_NETLIST]
 # EDIT, if set, is a sed script applied to a copy of the top's netlist.
+# ACTIVITY, if set, is a VCD file to write: the workload run alone then runs,
+# under a bench that dumps a steady window of it.
 # Runs every bench run of design.json on the top's netlist, with the kit's
 # cell models and the partitions as RTL (or as their netlist when given),
 # from unknown registers in the four-state simulator. SIMULATE is the
@@ -10,6 +12,7 @@ set -u
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")
 partition=${3:+$(realpath "$3")}
+activity=${ACTIVITY:+$(realpath -m "$ACTIVITY")}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$work"
 cd "$root"
@@ -22,11 +25,11 @@ if [ -n "${EDIT:-}" ]; then
 fi
 
 # List the cell models, memory models, netlists, RTL and bench
-python3 - "$work" "$netlist" "$partition" <<'PY'
+python3 - "$work" "$netlist" "$partition" "$activity" <<'PY'
 import json, os, sys
 sys.path.insert(0, "scripts")
 from scan_flush import write_cell_models
-work, netlist, partition = sys.argv[1], sys.argv[2], sys.argv[3]
+work, netlist, partition, activity = sys.argv[1:5]
 files = write_cell_models(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell"), work)
 files += [os.path.abspath(m) for m in ("models/fakeram_256x128.v", "models/fakeregfile_128x64.v", "models/fakeregfile_64x64.v")]
 files.append(netlist)
@@ -37,20 +40,30 @@ else:
     files += [os.path.abspath(f) for f in design["files"]
               if f.startswith("rtl/way/") or f in ("rtl/common/emt_clock_gate.sv", "rtl/mem/emt_table_ram.sv")]
 files += [os.path.abspath(f) for f in design["bench"]["files"]]
+if activity:
+    files.append(os.path.abspath("scripts/workload_activity_tb.sv"))
 open(os.path.join(work, "files.f"), "w").write("\n".join(files) + "\n")
 with open(os.path.join(work, "runs.txt"), "w") as runs:
     for plusargs in design["bench"]["plusargs"]:
-        runs.write(plusargs + "\n")
+        if not activity or plusargs == "+test=workload":
+            runs.write(plusargs + "\n")
 PY
 
 # Run every bench run, four at a time
+top=emt_tb
+window=
+if [ -n "$activity" ]; then
+    top=workload_activity_tb
+    window="+activity_vcd=$activity"
+    echo "gate sim: dumping workload activity to $activity"
+fi
 echo "gate sim: $(wc -l <"$work/runs.txt") runs on $netlist"
 index=0
 while read -r plusargs; do
     index=$((index + 1))
     (
         log="$work/run$index.log"
-        ${SIMULATE:?} "$work/files.f" --top emt_tb $plusargs +period_ns=0.833 >"$log" 2>&1
+        ${SIMULATE:?} "$work/files.f" --top $top $plusargs $window +period_ns=0.833 >"$log" 2>&1
         if tail -1 "$log" | grep -q "^BENCH PASS"; then
             echo "gate sim: pass $plusargs"
         else
