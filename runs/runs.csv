@@ -11,3 +11,7 @@ emt_slice-route-1c,emt_slice,final,25.0,0,10.3,0,0,3812.9,27600,M9 straps clippe
 emt_slice-route-1d,emt_slice,final,15.1,0,10.3,0,0,3508.4,24339,aims at the partition's port registers with the measured offset and delay cells for hold; flat slow setup 10.0 and hold 23.0 ps; cross-level skew 38.6 ps; hold buffers 7.4%
 emt_way-signoff-1,emt_way,signoff,55.1,0,12.0,0,0,2464.1,15931,SIGNOFF PASS on route 1d with the finished bench; IR drop 0.49%
 emt_slice-signoff-1,emt_slice,signoff,32.1,0,9.9,0,0,3508.4,24339,SIGNOFF OPEN: netlist simulation, power and drop open as a fault of the command; repeated by make signoff with the same verdict
+emt_way-route-1e,emt_way,final,47.3,0,12.0,0,0,2464.1,15931,route 1d rebuilt from a clean build folder; same figures
+emt_slice-route-2a,emt_slice,final,33.7,0,7.8,0,0,,,aims from the corrected table with no offset; trunk rule of double width written at minimum width; top registers 60 to 90 ps late after the gates hung on the line
+emt_slice-route-2b,emt_slice,global_route,,,,1,,,,double spacing on M4 overflowed one hub gcell edge; stopped by the global route check
+emt_slice-route-2c,emt_slice,final,51.3,0,11.3,0,0,3500.6,24236,BUFx12 delay line sized again after hanging; double spacing on M5 to M7; flat setup 47.3 and hold 11.3 ps; skew across levels 26.6 ps
