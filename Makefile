@@ -302,14 +302,24 @@ $(SLICE_HANDOFF)/emt_slice_%.lib: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS_SDC
 		VIEW_CORNER=$* RESULTS_DIR=$(abspath $(SLICE_RESULTS)) VIEWS_DIR=$(abspath $(SLICE_HANDOFF)) \
 		WAY_VIEWS=$(abspath $(WAY_HANDOFF)) VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) FLOW_HOME=$(FLOW_HOME))
 
-handoff: views-way $(WAY_LATENCY) flat-timing finish-slice $(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib)
+# Write the partition's port budgets as plain delays
+$(WAY_HANDOFF)/emt_way.budgets.sdc: $(WAY_RESULTS)/6_final.def $(WAY_VIEWS_SDC) flow/way/budgets.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/way/budgets.tcl,$@.log, \
+		RESULTS_DIR=$(abspath $(WAY_RESULTS)) VIEWS_SDC=$(abspath $(WAY_VIEWS_SDC)) \
+		BUDGETS_SDC=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
+
+# The latency table is handed off only once it agrees with flat timing.
+handoff: views-way $(WAY_HANDOFF)/emt_way.budgets.sdc latency-check finish-slice \
+		$(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/emt_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/emt_slice.v
 	cp constraints/emt_slice.func.sdc constraints/emt_slice.shift.sdc $(SLICE_HANDOFF)/
 	test -s $(SLICE_HANDOFF)/emt_slice.lef
 	cp $(WAY_LATENCY) $(WAY_HANDOFF)/emt_way_clock_latency.csv
-	@mkdir -p $(BUILD)/handoff/flat
-	cp $(BUILD)/flat/*.rpt $(BUILD)/flat/*.summary $(BUILD)/handoff/flat/
+	@mkdir -p $(BUILD)/handoff/flat/shift
+	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.csv $(BUILD)/handoff/flat/
+	cp $(FLAT_DIR)/shift/*.rpt $(FLAT_DIR)/shift/*.summary $(BUILD)/handoff/flat/shift/
 	@ls $(BUILD)/handoff/*
 
 # Every level to GDS, then the sign-off command and the project's checks
@@ -317,7 +327,7 @@ handoff: views-way $(WAY_LATENCY) flat-timing finish-slice $(foreach corner,slow
 # Every check runs even after one fails, and the target fails at the end.
 signoff: route-way views-way finish-slice
 	@status=0; \
-	for check in targets-way scan-way targets-slice scan-slice gatesim-slice reset-check; do \
+	for check in targets-way scan-way targets-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
