@@ -148,7 +148,7 @@ def main():
     way_cells = len(standard_cells(read_components(args.way_def), sizes))
     total = 4 * way_cells + len(cells)
     target("cells summed over levels", f"{total} (4 x {way_cells} + {len(cells)})",
-           "about 98,000, within 15%", abs(total - 98000) <= 0.15 * 98000)
+           "88,000 as corrected, within 5%", abs(total - 88000) <= 0.05 * 88000)
 
     failed = results.count(False)
     print(f"{len(results) - failed} of {len(results)} targets met")
