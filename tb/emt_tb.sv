@@ -10,24 +10,32 @@ module emt_tb;
   emt_if bus ();
   event reg_sample;
   logic [20:0] scan_out;
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic lkp_valid;
+  logic [79:0] lkp_key;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
   emt_env env;
   string test = "workload";
 
   emt_slice dut (
     .core_clk(bus.core_clk),
-    .core_rst_n(bus.core_rst_n),
+    .core_rst_n(core_rst_n),
     .reg_clk(bus.reg_clk),
-    .reg_rst_n(bus.reg_rst_n),
-    .lkp_valid(bus.lkp_valid),
-    .lkp_key(bus.lkp_key),
+    .reg_rst_n(reg_rst_n),
+    .lkp_valid(lkp_valid),
+    .lkp_key(lkp_key),
     .res_valid(bus.res_valid),
     .res_hit(bus.res_hit),
     .res_fence_hit(bus.res_fence_hit),
     .res_data(bus.res_data),
-    .reg_req(bus.reg_req),
-    .reg_write(bus.reg_write),
-    .reg_addr(bus.reg_addr),
-    .reg_wdata(bus.reg_wdata),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
     .reg_ack(bus.reg_ack),
     .reg_rdata(bus.reg_rdata),
     .reg_irq(bus.reg_irq),
@@ -96,6 +104,24 @@ module emt_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     #0.01;
     env.run(test);
+  end
+
+  // Copy the stimulus to the inputs in the same time step
+  // The environment writes the inputs through a virtual interface, and logic
+  // fed only by such writes is not re-evaluated in Verilator. The inputs are
+  // driven from this process so that every write is seen as a change. Keep it
+  // last, because the processes take their random seeds in declaration order.
+  always begin
+    core_rst_n = bus.core_rst_n;
+    reg_rst_n = bus.reg_rst_n;
+    lkp_valid = bus.lkp_valid;
+    lkp_key = bus.lkp_key;
+    reg_req = bus.reg_req;
+    reg_write = bus.reg_write;
+    reg_addr = bus.reg_addr;
+    reg_wdata = bus.reg_wdata;
+    @(bus.core_rst_n, bus.reg_rst_n, bus.lkp_valid, bus.lkp_key, bus.reg_req, bus.reg_write, bus.reg_addr,
+      bus.reg_wdata);
   end
 
 endmodule
