@@ -9,8 +9,8 @@ specification or the reason for none, and the test or run that covers it.
 
 Severity is high where the slice would give a wrong result, lose or duplicate
 a key, or miss a target, and medium where a margin or a limit is at risk.
-Every bench run named in the last column passes on the RTL. An entry marked
-planned has not run yet, and a gap is a case that no run reaches.
+Every bench run named in the last column passes on the RTL, and a gap is a
+case that no run reaches.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ planned has not run yet, and a gap is a case that no run reaches.
        11 cycles.
      - bench run ``workload``, latency of every result. The partition's
        port budgets in the sign-off of ``emt_way-route-1d``. The top's
-       clocks and budgets (planned).
+       clocks and budgets in its sign-off (``emt_slice-signoff-1``) and in
+       flat timing of both levels (``emt_slice-route-2c``).
    * - 2
      - After five commands both FIFO pointers are at 5. A core reset alone
        zeroes the read pointer and the five commands run again. A register
@@ -55,7 +56,7 @@ planned has not run yet, and a gap is a case that no run reaches.
        wait. Clock gates are on during reset.
      - bench run ``registers``, lookups during initialization, and bench
        run ``reset_both`` from a random start state. Four-state reset
-       simulation (planned).
+       simulation (``make reset-check``, in every CI run).
    * - 4
      - An insert of K chooses slot 0 of bucket 20 in way 2. The bucket is then
        fenced and K parks holding that slot. Repair moves key K1 into it, and
@@ -94,19 +95,21 @@ planned has not run yet, and a gap is a case that no run reaches.
      - The master's pin corner is bottom-left. C and E are placed R0, A and D
        MY, and every corner faces the hub.
      - floorplan check of orientations and pin sides on the top's
-       placement (planned)
+       placement (``make check-slice``, in every CI run)
    * - 8
      - At the fast corner a memory input must hold about 72 ps, and the
        launching flop gives 33 to 42 ps. A memory clock 30 ps early leaves
        hold short, and one 50 ps early on 40 ps of flop spread makes 90 ps
        of skew against the 80 ps limit.
      - medium
-     - Memory clock pins arrive 35 to 45 ps before their driving flops, the
-       flops stay within 35 ps, and both count in the 80 ps. Memory inputs
-       pass through their select and injection logic after the last flop.
-     - skew script on ``emt_way-route-1d``: 56.0 ps at SS, but the memory
-       clocks are early by only 32.1 to 35.5 ps at SS and 14 to 16 ps at
-       FF, which stays open. Sign-off hold at FF, +12.0 ps.
+     - Memory clock pins arrive ahead of their driving flops, the flops stay
+       within 35 ps, and both count in the 80 ps. The advance is derived in
+       the specification, section Clocking: the read path needs none, setup
+       into the memory bounds it at 70 ps, and hold at FF decides how many
+       delay cells the memory inputs take.
+     - skew script on ``emt_way-route-1d``: 56.0 ps at SS, advance 32.1 to
+       35.5 ps at SS and 14 to 16 ps at FF inside the 0 to 70 ps window,
+       3 delay cells on 552 memory inputs. Sign-off hold at FF, +12.0 ps.
    * - 9
      - A 105 um partition less four memories leaves 5,407 um2, but rows stop
        at the halos and leave about 4,436 um2, which 2,875 um2 of cells fill
@@ -125,8 +128,8 @@ planned has not run yet, and a gap is a case that no run reaches.
        over levels. ``OVERFLOW_ENTRIES`` is set from the first synthesis and
        placement.
      - placed cells in the run table, 15,931 for the partition in
-       ``emt_way-route-1d``. The top's count is from a trial placement
-       and is not yet recorded as a run.
+       ``emt_way-route-1d`` and 24,236 for the top in
+       ``emt_slice-route-2c``.
    * - 11
      - With the port registers at about 450 ps of insertion delay, a budget
        counted from the clock pin misses output setup by 65 to 140 ps and
@@ -136,8 +139,9 @@ planned has not run yet, and a gap is a case that no run reaches.
        port registers, which the clock latency table publishes for the
        chip's tree, and the port registers stay within 5% of the period of
        their mean.
-     - the partition's sign-off in ``emt_way-route-1d``. The top's
-       clock latency table and budgets (planned).
+     - the partition's sign-off in ``emt_way-route-1d``. The latency
+       table against flat timing (``make latency-check``, within 0.8 ps in
+       ``emt_slice-route-2c``) and the top's sign-off.
    * - 12
      - Software cannot read a fenced bucket, so it cannot know which keys the
        bucket held. Key K hashes to the fenced bucket 5 of way 0 but is
@@ -166,7 +170,7 @@ planned has not run yet, and a gap is a case that no run reaches.
        near pointer clears only after the far side can have seen the reset.
      - bench run ``fifo``, a register reset while the core takes commands,
        and bench run ``reset_reg``, the reset swept over a FIFO transfer.
-       Four-state reset simulation (planned).
+       Four-state reset simulation (``make reset-check``).
    * - 14
      - An insert of K and then a delete of K park in that order. After a
        repair the insert replays, meets a new fence and parks again at the
@@ -226,10 +230,75 @@ planned has not run yet, and a gap is a case that no run reaches.
        overflowed event and ``REPAIR`` of an unfenced bucket. The recovery
        itself is not run by the bench (gap).
 
+   * - 19
+     - The sign-off command's netlist simulation of the top fails every run,
+       so the top has no netlist simulation, power or IR drop from the
+       command.
+     - high
+     - Two address decode cells fed only by inputs that the bench wrote
+       through a virtual interface were computed once, at time zero, in
+       Verilator. The bench module now drives the inputs from its own
+       process. The design is unchanged.
+     - ``emt_slice-gatesim-1``, 24 of 24 items, and the top's sign-off
+   * - 20
+     - The partition's latency table and the top's clock estimates put the
+       partition's port registers 64 ps (SS) and 40 ps (FF) later than flat
+       timing showed, and the top aimed its registers with an offset
+       measured in one flat run.
+     - high
+     - The table is taken without the constraints' driving cell on the
+       clock pin and with the arms' transition there, the trunk is
+       estimated at its routed wire values, and the delay line is sized
+       again after the clock gates hang on it. The aims come from the
+       table alone.
+     - ``make latency-check`` (bound 2 ps, within 0.8 ps) and
+       ``make latency-check-bad`` (a driven table, 20 ps off), run
+       ``emt_slice-route-2c``
+   * - 21
+     - Flat timing read only the functional constraints, so the scan chains
+       that cross the boundary, ``scan_en`` and the top's chains were timed
+       only level by level.
+     - medium
+     - Flat timing runs the shift mode too, at SS and FF, and make signoff
+       and the hand-off take both modes.
+     - ``make flat-timing``: shift setup +638.5 ps, hold +11.3 ps at FF in
+       ``emt_slice-route-2c``
+   * - 22
+     - The memory clock advance was short of the plan's 35 to 45 ps.
+     - medium
+     - The window is derived from the memory's timing (row 8). Nothing is
+       short of it.
+     - ``make targets-way``, run ``emt_way-route-1d``
+   * - 23
+     - Two open items claimed that the locked cell ceilings misstate the
+       specification, and the specification still planned 98,000 cells.
+     - low
+     - The ceilings are twice the estimates by intent, so the items went.
+       The planned size is corrected to the measured 88,000 and the size
+       check holds to it within 5%.
+     - ``make targets-slice``: 87,960 cells, run ``emt_slice-route-2c``
+   * - 24
+     - The trunk, the arms and the top's branch route on the default rule.
+     - low
+     - A rule of double spacing on M5 to M7. The kit's width tables have no
+       double width on M4 to M7, and the router wrote such a rule at the
+       minimum width.
+     - ``emt_slice-route-2``: rule kept on all but 24 um, arm capacitance
+       3% lower
+   * - 25
+     - The layout tool was named in the slice's make file, and the clock
+       scripts called the memory clock advance "lead".
+     - low
+     - A neutral layout command set in the tool setup, and one term
+       throughout.
+     - read through the make files and the clock scripts
+
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
-specification, section Models of the update rules. Rows 12 to 15 are covered
-inside the bench runs named, not by runs of their own.
+specification, section Models of the update rules. Rows 19 to 25 come from
+reading the first whole sign-off of both levels, its runs and its open
+items. Rows 12 to 15 are covered inside the bench runs named, not by runs of
+their own.
 
 Weaknesses found by mutation
 ----------------------------

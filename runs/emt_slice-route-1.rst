@@ -189,6 +189,7 @@ the top in runs/signoff.csv. These five checks are listed as pending with
 their figures, and the verdict was::
 
     SIGNOFF FAIL emt_slice (not signed off): 25 passed; failed: gatesim, power, ir, levels, record
+
 The first whole run, on the layout before the partition's typical view
 existed, could load no timing and is superseded.
 
