@@ -14,12 +14,16 @@ add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add straps over the whole die
-# M8 is drawn at its widest and densest that the kit allows, because it
-# spreads each bump's current over the partitions. Each rail's M9 straps
-# repeat at the 50 um bump pitch, so that every bump of the rail lands on one.
+# M8 and M9 carry power alone, so both are drawn at the kit's widest strap of
+# 2 um, and M8 close to its 1 um spacing for wide metal. The upper part of
+# square C lies above the last bump row and is fed through M9 and M7 from
+# below, and VSS has the longer way there, so its M8 rows run through the bump
+# rows. Each rail's M9 straps repeat at a third of the 50 um bump pitch, so that
+# every bump lands on one; at a fifth, a VSS strap would end 15 nm from the notch.
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid slice -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 3.125
-add_pdn_stripe -grid slice -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid slice -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 6.25
+add_pdn_stripe -grid slice -layer M9 -width 2.0 -spacing 6.333 -pitch 16.667 -offset 4.167 \
+  -starts_with POWER
 
 # Join the layers
 # The cut pitches keep the via arrays of the upper layers at the kit's cut
