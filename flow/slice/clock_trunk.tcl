@@ -147,12 +147,14 @@ global_connect
 # The kit allows no double width on M4 to M7, whose width tables go from
 # the minimum to five times it, and the router gave such a rule the minimum
 # width along the whole trunk. M4 keeps the default rule, because double
-# spacing there overflowed a gcell edge in the hub. The delay line is
-# rebuilt after the tree, so the rule is given again there.
+# spacing there overflowed a gcell edge in the hub, and so does the port's
+# net, which crosses the register port's pin field and overflowed an M6 edge
+# there. The delay line is rebuilt after the tree, so the rule is given
+# again there.
 create_ndr -name clock_trunk -spacing {M5:M7 *2}
 proc assign_trunk_rule {} {
   foreach net [$::block getNets] {
-    if {[regexp {^(core_clk|clock_root|clock_arm_\w+|clock_branch|clock_delay_\d+|clock_top)$} [$net getName]]} {
+    if {[regexp {^(clock_root|clock_arm_\w+|clock_branch|clock_delay_\d+|clock_top)$} [$net getName]]} {
       assign_ndr -ndr clock_trunk -net [$net getName]
     }
   }
