@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
 	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
-	latency-check latency-check-bad
+	latency-check latency-check-bad merged-picture
 all: place-way
 
 # Record the content of a stage's inputs
@@ -321,6 +321,17 @@ handoff: views-way $(WAY_HANDOFF)/emt_way.budgets.sdc latency-check finish-slice
 	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.csv $(BUILD)/handoff/flat/
 	cp $(FLAT_DIR)/shift/*.rpt $(FLAT_DIR)/shift/*.summary $(BUILD)/handoff/flat/shift/
 	@ls $(BUILD)/handoff/*
+
+# Picture of the merged top
+# The partitions' GDS is merged into the top's, and the memories, whose GDS
+# cells are empty, are drawn from their LEF outlines.
+merged-picture: runs/emt_slice-merged.png
+
+runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
+	$(PYTHON) scripts/gds_picture.py --gds $< --top emt_slice --out $@ \
+		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+		--macro-lef $(BUILD)/emt_slice/lef/fakeregfile_128x64.lef \
+		--macro-lef $(BUILD)/emt_slice/lef/fakeregfile_64x64.lef
 
 # Every level to GDS, then the sign-off command and the project's checks
 # The partition's whole run comes first, because the top's run reads it.
