@@ -819,16 +819,23 @@ The partition's grid has M1 and M2 rails, M5 straps over the memories to
 reach their M4 supply pins, and M6 straps that are the partition's supply
 pins. The top adds M7 straps down to the partitions' M6 pins, and M8 and M9
 for power alone. The top is fed only at assumed bump positions, each rail on
-a 50 um grid, as points on the M9 straps under each bump pad. Over the L's
-area of about 68,000 um2 that gives about 27 bumps for each rail.
+a 50 um grid, as points on the M9 straps under each bump. Over the L that
+gives 26 bumps for VDD and 29 for VSS.
 
 The static IR drop limit of 3% of the supply is split between the levels,
 because their drops add. A partition may drop 1% from its M6 pins to its cells
 and memories, and the top 2% from the bumps to the partition pins and its own
 cells. Power assumes 3 mW for each table memory and 1 mW for each top memory,
-52 mW for the 20 memories. The power of the standard cells comes from the
-sustained workload's activity and is to be measured. The hub's spare area
-takes decoupling capacitance.
+52 mW for the 20 memories. The standard cells' power comes from the workload's
+activity. The hub's spare area takes decoupling capacitance.
+
+The grid is sized by square C. Its upper part lies 41 um above the last bump
+row, because the row above falls in the notch, so its current comes up
+through M9 and M7 from the bumps below. VSS has two bump columns over C and
+VDD three. M8 therefore runs at 2 um every 6.25 um a rail, with VSS's rows
+on the bump rows, and M9 at the kit's widest 2 um strap three times in each
+50 um bump pitch, so that every bump lands on a strap. M7 stays at 0.544 um
+every 10.8 um, its widest, because it also carries signals.
 
 Sizes and margins
 -----------------
