@@ -15,3 +15,6 @@ emt_way-route-1e,emt_way,final,47.3,0,12.0,0,0,2464.1,15931,route 1d rebuilt fro
 emt_slice-route-2a,emt_slice,final,33.7,0,7.8,0,0,,,aims from the corrected table with no offset; trunk rule of double width written at minimum width; top registers 60 to 90 ps late after the gates hung on the line
 emt_slice-route-2b,emt_slice,global_route,,,,1,,,,double spacing on M4 overflowed one hub gcell edge; stopped by the global route check
 emt_slice-route-2c,emt_slice,final,51.3,0,11.3,0,0,3500.6,24236,BUFx12 delay line sized again after hanging; double spacing on M5 to M7; flat setup 47.3 and hold 11.3 ps; skew across levels 26.6 ps
+emt_way-signoff-2,emt_way,signoff,55.1,0,12.0,0,0,2464.1,15931,SIGNOFF PASS with the bench that drives the inputs from its own process; IR drop 0.49%
+emt_slice-route-3a,emt_slice,global_route,,,,1,,,,grid with denser M8 and wider M9; the clock port's net on double spacing overflowed one M6 gcell edge in the register pins' field
+emt_slice-route-3b,emt_slice,final,41.9,0,8.1,0,0,3512.9,24417,port net on the default rule; flat setup 37.4 and hold 7.9 ps in both modes; top drop 1.07% VDD and 1.32% VSS by the project's check
