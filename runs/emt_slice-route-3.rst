@@ -102,13 +102,13 @@ Results
      - 24,236, 87,960
      - 24,417, 88,141
    * - Top power at TT on the workload (mW)
-     - 136.1
+     - 136.1 (on route 2a)
      - 136.2
    * - Static drop of the top, VDD and VSS (project check)
-     - 1.91%, 2.85%
+     - 1.91%, 2.85% (on route 2a)
      - 1.07% (7.50 mV), 1.32% (9.27 mV)
    * - With the partition's 0.49%
-     - 2.40%, 3.34%
+     - 2.40%, 3.34% (on route 2a)
      - 1.56%, 1.81%
    * - Global route overflow, router markers
      - 0, 0
@@ -118,8 +118,9 @@ The drop figures are the project's check: the workload's activity over
 4,096 steady core cycles of the gate-level simulation of the routed top, each
 partition at its signed-off 31.3 mW and each register file at 1 mW, 2 um feed
 points at the bumps, and no package. The worst drop of both rails is still in
-``u_way1``. Column 2c was taken on that route with the grid rebuilt in a
-scratch copy, before the run.
+``u_way1``. The drop before the change was taken on route 2a, which has the
+old grid, and the same figures came back when that grid was rebuilt from
+the script in a scratch copy.
 
 What was not checked
 --------------------
