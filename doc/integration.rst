@@ -70,54 +70,63 @@ the top's ``core_clk`` registers and 20 through its ``reg_clk`` registers.
 Clocks and the clock latency table
 ----------------------------------
 
-``core_clk`` enters under the middle of the south edge and drives a root at
-the centre of the block. Inside, four matched arms feed the partitions and a
-separate branch feeds the top's own registers at the same latency as the
-partitions' flops. ``reg_clk`` has its own small tree. The two clocks are
-asynchronous, and every crossing between them is inside the block.
+``core_clk`` enters under the middle of the south edge and drives a root
+buffer at the centre of the hub. Four matched arms of BUFx12 cells feed the
+partitions' clock pins, and a separate branch with a delay line feeds the
+top's own registers at the latency of the partitions' port registers. The
+arms and the branch are routed with double spacing on M5 to M7. ``reg_clk``
+has its own small tree. The two clocks are asynchronous, and every crossing
+between them is inside the block.
 
-A script publishes the clock latency table from the routed block, as min and
-max at the slow and fast corners. Until then the figures below are the plan,
-and the table's own figures are to be measured.
+The figures below are from flat timing of both levels with extracted
+parasitics (run ``emt_slice-route-3b``), in ps from the block's clock pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Planned
      - Slow, min and max
      - Fast, min and max
    * - ``core_clk`` pin to the key and result registers
-     - about 450 ps
-     - to be measured
-     - to be measured
+     - 389.5, 453.7
+     - 206.3, 241.0
    * - ``core_clk`` pin to each partition clock pin
-     - 150 to 200 ps
-     - to be measured
-     - to be measured
+     - 188.3, 219.0
+     - 101.9, 119.4
+   * - ``core_clk`` pin to any flop or memory clock pin
+     - 100.8, 474.9
+     - 52.5, 259.5
    * - Partition clock pin to its flops
-     - about 250 ps
-     - to be measured
-     - to be measured
+     - 190.4, 255.3
+     - 99.9, 139.3
    * - Partition clock pin to its memory clock pins
-     - 35 to 45 ps less than to the flops
-     - to be measured
-     - to be measured
+     - 170.1, 197.2
+     - 93.2, 109.0
    * - ``reg_clk`` pin to the register port registers
-     - to be measured
-     - to be measured
-     - to be measured
+     - 100.8, 263.3
+     - 52.5, 137.9
+
+The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
+min and max arrival at every flop and memory clock pin of the partition,
+from its clock pin, at both corners. It is taken with the clock pin driven
+by the transition that the arms deliver there (22 ps at SS, 12 ps at FF) and
+no driving cell. The hand-off checks it against flat timing at every port
+register and memory clock pin of the four copies, and it agrees within 0.8
+ps against a stated bound of 2 ps. The top's own branch is aimed from this
+table: its ungated registers arrive with the partitions' port registers, so
+the 80-bit buses across the boundary need few hold cells (see the run record
+``cross-boundary-1``).
 
 The port budgets count from the mean clock arrival at the port registers, not
-from the clock pin. When you balance the chip's tree, take the table's mean
-arrival at the port registers as the insertion delay behind the block's
-``core_clk`` pin, and likewise for ``reg_clk``, as for any hard block with
-internal clock latency. The chip's registers that talk to the block then see
-their edge with the block's port registers, and the budgets apply as they
-stand. An input may then use 375 ps after that edge, and an output is valid
-333 ps before the next one. The minimum external delay is zero in both
-directions. The block keeps its port registers within 42 ps (5% of the period)
-of their mean.
+from the clock pin. When you balance the chip's tree, take the mean arrival at
+the block's key and result registers (423 ps at SS and 224 ps at FF from the
+``core_clk`` pin) as the insertion delay behind the pin, and likewise the
+register port registers for ``reg_clk`` (195 and 102 ps), as for any hard
+block with internal clock latency. The chip's registers that talk to the block
+then see their edge with the block's port registers, and the budgets apply as
+they stand. An input may then use 375 ps after that edge, and an output is
+valid 333 ps before the next one. The minimum external delay is zero in both
+directions.
 
 Reset sequence
 --------------
@@ -144,54 +153,69 @@ Power and bumps
 ---------------
 
 The block has one supply and one ground. It is fed only from bumps above it,
-through points on its M9 straps, with each rail assumed on a 50 um grid, about
-27 bumps for each rail over the L. Give the block bumps on that grid or a
-finer one. The static drop from the bumps to any cell is held within 3% of the
-supply, 2% in the top and 1% inside a partition, and the package and the
-chip's own grid come on top of that.
+through points on its M9 straps, each rail on a 50 um grid: VDD at x = 37.5,
+87.5 ... um and VSS at x = 12.5, 62.5 ... um, in rows at y = 25, 75 ... um,
+26 bumps for VDD and 29 for VSS over the L. Give the block bumps on that grid
+or a finer one. M9 straps of 2 um run three times in each 50 um pitch, so
+every bump lands on one. The static drop from the bumps to any cell is held
+within 3% of the supply, 2% in the top and 1% inside a partition, and the
+package and the chip's own grid come on top of that.
 
-The 16 table memories take 3 mW each and the four top memories 1 mW each,
-52 mW in all. The power of the standard cells at the sustained workload is to
-be measured.
+On the sustained workload the block takes 136 mW at the typical corner: 31.3
+mW in each partition (25.5 mW of it the table memories' assumed 3 mW each), 1
+mW in each top memory and 6.9 mW in the top's own cells. The drop is 0.49% in
+a partition (run ``emt_way-signoff-2``) and, by the project's own check of
+the top, 1.07% on VDD and 1.32% on VSS in the top (run ``emt_slice-route-3b``),
+1.81% in all at worst. Both rails' worst point is in ``u_way1``, the lower
+right arm of the L, whose upper part lies beyond the last bump row.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level from the checkout and collects the views in
-``build/handoff/``, one folder for each level (``emt_slice`` and ``emt_way``).
+``make handoff`` builds every level from the checkout and collects the views
+in ``build/handoff/``, one folder for each level (``emt_slice`` and
+``emt_way``) and one for flat timing (``flat``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - The top with the four partitions merged in
-   * - LEF
-     - Abstracts of the top and of the partition, pins and obstructions
-   * - Liberty
-     - Timing views of the top and of the partition at the slow and fast
-       corners, each written in a session with one corner
-   * - Netlist
-     - Final Verilog netlists of both levels
-   * - SPEF
-     - Extracted parasitics of both levels at both corners
-   * - SDC
-     - Constraints by mode (``func`` and ``shift``), with the partition's port
-       budgets in its own
-   * - Clock latency table
-     - Partition clock pin to each flop and memory clock pin, and the top's
-       arrivals, min and max at both corners
-
-The flat setup, hold and skew reports across both levels, with extracted
-parasitics, come from ``make signoff`` and are recorded under ``runs/``.
+     - Content and how it is made
+   * - ``emt_slice.gds``
+     - The top with the four partitions merged in, written by the flow's
+       KLayout step from the routed top and the partition's GDS
+   * - ``emt_slice.lef``, ``emt_way.lef``
+     - Abstracts with pins and obstructions, written from the routed
+       databases
+   * - ``emt_slice_{slow,typical,fast}.lib``, ``emt_way_{slow,typical,fast}.lib``
+     - Timing views at SS, TT and FF, each written in a session with one
+       corner loaded, from constraints without input driving cells, so that
+       the clock pin's driver is not counted into every arc
+   * - ``emt_slice.v``, ``emt_way.v``
+     - Final netlists of both levels
+   * - ``emt_slice_{corner}.spef``, ``emt_way_{corner}.spef``
+     - Extracted parasitics of both levels. The kit has one set of extraction
+       rules, so the corners' files hold the same wires.
+   * - ``emt_slice.func.sdc``, ``emt_slice.shift.sdc``, ``emt_way.sdc``
+     - Constraints by mode, with the partition's port budgets in its own
+   * - ``emt_way.budgets.sdc``
+     - The partition's constraints as the timer holds them once read, with
+       the budgets as plain delays against ``core_clk`` and the reference
+       register that stands for the mean clock arrival
+   * - ``emt_way_clock_latency.csv``
+     - The partition's clock latency table, checked against flat timing
+       before it is copied
+   * - ``flat/``
+     - Flat setup, hold and skew reports across both levels with extracted
+       parasitics, at SS and FF in the functional mode and in ``flat/shift``
+       in the shift mode, the partitions' clock pin arrivals and the
+       cross-boundary report by copy
 
 Known limits
 ------------
 
-- The block is not signed off yet. Every figure in these notes that is not
-  from a run is planned, and the repository's table of targets against
-  measured results gives the status.
+- The repository's table of targets against measured results gives the
+  sign-off status of each level and the run of each figure.
 - The memories have only a typical timing view, which sign-off derates by 10%.
   Every timing figure that rests on a memory is an estimate.
 - A key that aged out earlier can be restored by a repair if software still
