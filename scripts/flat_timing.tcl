@@ -10,9 +10,13 @@ set failures {}
 puts "flat timing in the $mode mode at the $corner corner"
 
 # Read the libraries of the corner
+# The kit holds a second, later FF file for the simple RVT cells, which the
+# flow does not use, so the files are named as the flow names them.
 foreach vt {RVT LVT SLVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*]] {
-    read_liberty $file
+  foreach group [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${corner_tag}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
   }
 }
 foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
