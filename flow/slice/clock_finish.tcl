@@ -222,10 +222,13 @@ set line_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_AS
 size_last_buffer $length $line_sizes
 
 # Hang a clock pin on a tree through a buffer
-# The buffer is tried on tree nets early enough, in several sizes and at
-# several places on the way from the net's driver to the pin, and the try
-# nearest the aim at the slow corner is kept. An aim earlier than every net
-# takes the earliest net without a buffer.
+# The buffer is tried on the six tree nets that arrive nearest to 30 ps
+# before the aim, which is about what a hung buffer and its wire add, in
+# several sizes and at several places on the way from the net's driver to
+# the pin, and the try nearest the aim at the slow corner is kept. The
+# nearest nets by distance were tried first, and a clock gate in the top's
+# register block then missed its aim by 76 ps (run emt_slice-route-3b). An
+# aim earlier than every net takes the earliest net without a buffer.
 proc hang_pin {iterm aim tree name} {
   set block $::block
   set dbu $::dbu
@@ -240,7 +243,7 @@ proc hang_pin {iterm aim tree name} {
     }
     if {$arrival < $aim - 160.0 || $arrival > $aim - 5.0} continue
     lassign [$driver getAvgXY] found x y
-    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $x $y]
+    lappend candidates [list [expr {abs($aim - 30.0 - $arrival)}] $net $x $y]
   }
   if {[llength $candidates] == 0} {
     $iterm connect [lindex $earliest 0]
@@ -257,7 +260,7 @@ proc hang_pin {iterm aim tree name} {
   set buffer_input [$buffer_inst findITerm A]
   set best {}
   foreach candidate $candidates {
-    lassign $candidate distance net driver_x driver_y
+    lassign $candidate error net driver_x driver_y
     $buffer_input disconnect
     $buffer_input connect $net
     foreach size {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} {

@@ -20,7 +20,9 @@ add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 # below, and VSS has the longer way there, so its M8 rows run through the bump
 # rows. Each rail's M9 straps repeat at a third of the 50 um bump pitch, so that
 # every bump lands on one; at a fifth, a VSS strap would end 15 nm from the notch.
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 runs each rail every 5.4 um, so that no point of a partition's M6 pin lies
+# more than 2.7 um from a via down to it; the layer's signals use 4% of it.
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid slice -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 6.25
 add_pdn_stripe -grid slice -layer M9 -width 2.0 -spacing 6.333 -pitch 16.667 -offset 4.167 \
   -starts_with POWER
