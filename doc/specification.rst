@@ -693,7 +693,8 @@ port registers and the write side of the command FIFO.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - to be measured
+     - 189 to 220 ps at SS, early to late, within 5.1 ps at SS
+       and 3.6 ps at FF (``emt_slice-route-4``, flat)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
@@ -701,7 +702,7 @@ port registers and the write side of the command FIFO.
    * - Root to any flop or memory clock pin
      - about 450 ps
      - 595 ps
-     - to be measured
+     - 489.3 ps at SS (``emt_slice-route-4``, flat)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
@@ -714,15 +715,17 @@ port registers and the write side of the command FIFO.
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - to be measured
+     - 30.7 ps at SS and 13.9 ps at FF (``emt_slice-route-4``, flat)
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 0.8% (``emt_way-route-1d``), top to be measured
+     - partition 0.8% (``emt_way-route-1d``), top 7.0%
+       (``emt_slice-route-4``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 12.3% (``emt_way-route-1d``), top to be measured
+     - partition 12.3% (``emt_way-route-1d``), top 5.1%
+       (``emt_slice-route-4``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
