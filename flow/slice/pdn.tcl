@@ -42,7 +42,12 @@ define_pdn_grid -name way -voltage_domains CORE -macro -cells emt_way \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid way -layers {M6 M7} -cut_pitch 0.078
 
-# Reach the memories' M4 supply pins from the hub's M5 straps
+# Reach the memories' M4 supply pins through their own M5 straps
+# A register file is 8.36 um wide, so the hub's M5 straps crossed it once or
+# twice a rail, and its whole current ran through them. Straps every 1.08 um
+# a rail cross its pins eight times.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeregfile_.*} \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
