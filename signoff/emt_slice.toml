@@ -87,5 +87,7 @@ reason = "read data held stable until the synchronized toggle has been seen"
 
 [power]
 mode = "func"
-sources.VDD = [["M9", 37.5, 25.0], ["M9", 37.5, 75.0], ["M9", 37.5, 125.0], ["M9", 37.5, 175.0], ["M9", 37.5, 225.0], ["M9", 87.5, 25.0], ["M9", 87.5, 75.0], ["M9", 87.5, 125.0], ["M9", 87.5, 175.0], ["M9", 87.5, 225.0], ["M9", 137.5, 25.0], ["M9", 137.5, 75.0], ["M9", 137.5, 125.0], ["M9", 137.5, 175.0], ["M9", 137.5, 225.0], ["M9", 187.5, 25.0], ["M9", 187.5, 75.0], ["M9", 187.5, 125.0], ["M9", 187.5, 175.0], ["M9", 187.5, 225.0], ["M9", 237.5, 25.0], ["M9", 237.5, 75.0], ["M9", 287.5, 25.0], ["M9", 287.5, 75.0], ["M9", 337.5, 25.0], ["M9", 337.5, 75.0]]
-sources.VSS = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0]]
+# Bumps on a 50 um grid for each rail, each a 16 um pad on its rail's M9
+# strap, fed at its centre and 7 um either side along the strap
+sources.VDD = [["M9", 37.5, 18.0], ["M9", 37.5, 25.0], ["M9", 37.5, 32.0], ["M9", 37.5, 68.0], ["M9", 37.5, 75.0], ["M9", 37.5, 82.0], ["M9", 37.5, 118.0], ["M9", 37.5, 125.0], ["M9", 37.5, 132.0], ["M9", 37.5, 168.0], ["M9", 37.5, 175.0], ["M9", 37.5, 182.0], ["M9", 37.5, 218.0], ["M9", 37.5, 225.0], ["M9", 37.5, 232.0], ["M9", 87.5, 18.0], ["M9", 87.5, 25.0], ["M9", 87.5, 32.0], ["M9", 87.5, 68.0], ["M9", 87.5, 75.0], ["M9", 87.5, 82.0], ["M9", 87.5, 118.0], ["M9", 87.5, 125.0], ["M9", 87.5, 132.0], ["M9", 87.5, 168.0], ["M9", 87.5, 175.0], ["M9", 87.5, 182.0], ["M9", 87.5, 218.0], ["M9", 87.5, 225.0], ["M9", 87.5, 232.0], ["M9", 137.5, 18.0], ["M9", 137.5, 25.0], ["M9", 137.5, 32.0], ["M9", 137.5, 68.0], ["M9", 137.5, 75.0], ["M9", 137.5, 82.0], ["M9", 137.5, 118.0], ["M9", 137.5, 125.0], ["M9", 137.5, 132.0], ["M9", 137.5, 168.0], ["M9", 137.5, 175.0], ["M9", 137.5, 182.0], ["M9", 137.5, 218.0], ["M9", 137.5, 225.0], ["M9", 137.5, 232.0], ["M9", 187.5, 18.0], ["M9", 187.5, 25.0], ["M9", 187.5, 32.0], ["M9", 187.5, 68.0], ["M9", 187.5, 75.0], ["M9", 187.5, 82.0], ["M9", 187.5, 118.0], ["M9", 187.5, 125.0], ["M9", 187.5, 132.0], ["M9", 187.5, 168.0], ["M9", 187.5, 175.0], ["M9", 187.5, 182.0], ["M9", 187.5, 218.0], ["M9", 187.5, 225.0], ["M9", 187.5, 232.0], ["M9", 237.5, 18.0], ["M9", 237.5, 25.0], ["M9", 237.5, 32.0], ["M9", 237.5, 68.0], ["M9", 237.5, 75.0], ["M9", 237.5, 82.0], ["M9", 287.5, 18.0], ["M9", 287.5, 25.0], ["M9", 287.5, 32.0], ["M9", 287.5, 68.0], ["M9", 287.5, 75.0], ["M9", 287.5, 82.0], ["M9", 337.5, 18.0], ["M9", 337.5, 25.0], ["M9", 337.5, 32.0], ["M9", 337.5, 68.0], ["M9", 337.5, 75.0], ["M9", 337.5, 82.0]]
+sources.VSS = [["M9", 12.5, 18.0], ["M9", 12.5, 25.0], ["M9", 12.5, 32.0], ["M9", 12.5, 68.0], ["M9", 12.5, 75.0], ["M9", 12.5, 82.0], ["M9", 12.5, 118.0], ["M9", 12.5, 125.0], ["M9", 12.5, 132.0], ["M9", 12.5, 168.0], ["M9", 12.5, 175.0], ["M9", 12.5, 182.0], ["M9", 12.5, 218.0], ["M9", 12.5, 225.0], ["M9", 12.5, 232.0], ["M9", 62.5, 18.0], ["M9", 62.5, 25.0], ["M9", 62.5, 32.0], ["M9", 62.5, 68.0], ["M9", 62.5, 75.0], ["M9", 62.5, 82.0], ["M9", 62.5, 118.0], ["M9", 62.5, 125.0], ["M9", 62.5, 132.0], ["M9", 62.5, 168.0], ["M9", 62.5, 175.0], ["M9", 62.5, 182.0], ["M9", 62.5, 218.0], ["M9", 62.5, 225.0], ["M9", 62.5, 232.0], ["M9", 112.5, 18.0], ["M9", 112.5, 25.0], ["M9", 112.5, 32.0], ["M9", 112.5, 68.0], ["M9", 112.5, 75.0], ["M9", 112.5, 82.0], ["M9", 112.5, 118.0], ["M9", 112.5, 125.0], ["M9", 112.5, 132.0], ["M9", 112.5, 168.0], ["M9", 112.5, 175.0], ["M9", 112.5, 182.0], ["M9", 112.5, 218.0], ["M9", 112.5, 225.0], ["M9", 112.5, 232.0], ["M9", 162.5, 18.0], ["M9", 162.5, 25.0], ["M9", 162.5, 32.0], ["M9", 162.5, 68.0], ["M9", 162.5, 75.0], ["M9", 162.5, 82.0], ["M9", 162.5, 118.0], ["M9", 162.5, 125.0], ["M9", 162.5, 132.0], ["M9", 162.5, 168.0], ["M9", 162.5, 175.0], ["M9", 162.5, 182.0], ["M9", 162.5, 218.0], ["M9", 162.5, 225.0], ["M9", 162.5, 232.0], ["M9", 212.5, 18.0], ["M9", 212.5, 25.0], ["M9", 212.5, 32.0], ["M9", 212.5, 68.0], ["M9", 212.5, 75.0], ["M9", 212.5, 82.0], ["M9", 212.5, 118.0], ["M9", 212.5, 125.0], ["M9", 212.5, 132.0], ["M9", 212.5, 168.0], ["M9", 212.5, 175.0], ["M9", 212.5, 182.0], ["M9", 212.5, 218.0], ["M9", 212.5, 225.0], ["M9", 212.5, 232.0], ["M9", 262.5, 18.0], ["M9", 262.5, 25.0], ["M9", 262.5, 32.0], ["M9", 262.5, 68.0], ["M9", 262.5, 75.0], ["M9", 262.5, 82.0], ["M9", 312.5, 18.0], ["M9", 312.5, 25.0], ["M9", 312.5, 32.0], ["M9", 312.5, 68.0], ["M9", 312.5, 75.0], ["M9", 312.5, 82.0]]
