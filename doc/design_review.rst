@@ -292,12 +292,35 @@ case that no run reaches.
      - A neutral layout command set in the tool setup, and one term
        throughout.
      - read through the make files and the clock scripts
+   * - 26
+     - The top had no figure for its static drop. The sign-off
+       configuration fed each rail on the other rail's M9 straps, and once
+       fed right, square C's upper part, beyond the last bump row, dropped
+       2.85% on VSS. The command's own analysis, which feeds each macro's
+       current at the middle of its pins and counts 7.59 mW a register file,
+       then found 2.88% at a register file and 2.66% at a partition.
+     - high
+     - Feed points on their own rails and modelled as 16 um pads, M8 and M9
+       at 2 um with M8 every 6.25 um a rail, M7 every 5.4 um a rail, and
+       each register file with its own M5 straps every 1.08 um.
+     - ``make ir-slice`` (0.65% and 0.78%) and ``make ir-slice-bad``, and
+       the top's sign-off drop check (1.51% and 1.49%), runs
+       ``emt_slice-route-3``, ``emt_slice-route-4`` and
+       ``emt_slice-signoff-2``
+   * - 27
+     - A scan chain ended on a register of a clock gate hung 76 ps before
+       its aim, so the top's port skew failed by 28 ps.
+     - medium
+     - The gates are hung from the tree nets that arrive nearest their aim,
+       not the nearest by distance; every gate lands within 12 ps.
+     - the top's sign-off clocks check, ``emt_slice-route-4`` and
+       ``emt_slice-signoff-2``
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
-specification, section Models of the update rules. Rows 19 to 25 come from
+specification, section Models of the update rules. Rows 19 to 27 come from
 reading the first whole sign-off of both levels, its runs and its open
-items. Rows 12 to 15 are covered inside the bench runs named, not by runs of
+items, and from the whole runs that followed. Rows 12 to 15 are covered inside the bench runs named, not by runs of
 their own.
 
 Weaknesses found by mutation
