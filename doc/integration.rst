@@ -153,21 +153,25 @@ Power and bumps
 ---------------
 
 The block has one supply and one ground. It is fed only from bumps above it,
-through points on its M9 straps, each rail on a 50 um grid: VDD at x = 37.5,
-87.5 ... um and VSS at x = 12.5, 62.5 ... um, in rows at y = 25, 75 ... um,
-26 bumps for VDD and 29 for VSS over the L. Give the block bumps on that grid
-or a finer one. M9 straps of 2 um run three times in each 50 um pitch, so
-every bump lands on one. The static drop from the bumps to any cell is held
-within 3% of the supply, 2% in the top and 1% inside a partition, and the
-package and the chip's own grid come on top of that.
+on its M9 straps, each rail on a 50 um grid: VDD at x = 37.5, 87.5 ... um and
+VSS at x = 12.5, 62.5 ... um, in rows at y = 25, 75 ... um, 26 bumps for VDD
+and 29 for VSS over the L. The analysis takes each bump as a 16 um pad on its
+rail's strap. Give the block bumps on that grid or a finer one, with pads of
+that size or larger. M9 straps of 2 um run three times in each 50 um pitch,
+so every bump lands on one. The static drop from the bumps to any cell is
+held within 3% of the supply, 2% in the top and 1% inside a partition, and
+the package and the chip's own grid come on top of that.
 
-On the sustained workload the block takes 136 mW at the typical corner: 31.3
-mW in each partition (25.5 mW of it the table memories' assumed 3 mW each), 1
-mW in each top memory and 6.9 mW in the top's own cells. The drop is 0.49% in
-a partition (run ``emt_way-signoff-2``) and, by the project's own check of
-the top, 1.07% on VDD and 1.32% on VSS in the top (run ``emt_slice-route-3b``),
-1.81% in all at worst. Both rails' worst point is in ``u_way1``, the lower
-right arm of the L, whose upper part lies beyond the last bump row.
+On the sustained workload the block takes about 136 mW at the typical corner
+by the project's own count: 31.3 mW in each partition (of which its four
+table memories take the kit model's power and the specification's 3 mW each),
+1 mW in each register file and 6.9 mW in the top's own cells. The sign-off
+command counts each register file at 7.59 mW, the kit model's clock pin
+energy with the specification's 1 mW added. The drop is 0.49% inside a
+partition (run ``emt_way-signoff-2``) and, by the sign-off command, 1.51% on
+VDD and 1.49% on VSS in the top (run ``emt_slice-signoff-2``), 2.0% in all at
+worst. The project's own check, which spreads each macro's current over its
+pins, gives 0.65% and 0.78% in the top.
 
 Hand-off views
 --------------
