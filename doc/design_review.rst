@@ -276,7 +276,7 @@ case that no run reaches.
      - The ceilings are twice the estimates by intent, so the items went.
        The planned size is corrected to the measured 88,000 and the size
        check holds to it within 5%.
-     - ``make targets-slice``: 87,960 cells, run ``emt_slice-route-2c``
+     - ``make targets-slice``: 87,902 cells, run ``emt_slice-route-5``
    * - 24
      - The trunk, the arms and the top's branch route on the default rule.
      - low

@@ -79,7 +79,7 @@ has its own small tree. The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 The figures below are from flat timing of both levels with extracted
-parasitics (run ``emt_slice-route-3b``), in ps from the block's clock pin.
+parasitics (run ``emt_slice-route-5``), in ps from the block's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +88,14 @@ parasitics (run ``emt_slice-route-3b``), in ps from the block's clock pin.
      - Slow, min and max
      - Fast, min and max
    * - ``core_clk`` pin to the key and result registers
-     - 389.5, 453.7
-     - 206.3, 241.0
+     - 393.2, 463.9
+     - 208.4, 244.7
    * - ``core_clk`` pin to each partition clock pin
-     - 188.3, 219.0
-     - 101.9, 119.4
+     - 189.8, 221.0
+     - 102.9, 120.7
    * - ``core_clk`` pin to any flop or memory clock pin
-     - 100.8, 474.9
-     - 52.5, 259.5
+     - 103.2, 477.0
+     - 53.9, 260.8
    * - Partition clock pin to its flops
      - 190.4, 255.3
      - 99.9, 139.3
@@ -103,8 +103,8 @@ parasitics (run ``emt_slice-route-3b``), in ps from the block's clock pin.
      - 170.1, 197.2
      - 93.2, 109.0
    * - ``reg_clk`` pin to the register port registers
-     - 100.8, 263.3
-     - 52.5, 137.9
+     - 103.2, 265.4
+     - 53.9, 139.5
 
 The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
@@ -119,9 +119,9 @@ the 80-bit buses across the boundary need few hold cells (see the run record
 
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
-the block's key and result registers (423 ps at SS and 224 ps at FF from the
+the block's key and result registers (426 ps at SS and 227 ps at FF from the
 ``core_clk`` pin) as the insertion delay behind the pin, and likewise the
-register port registers for ``reg_clk`` (195 and 102 ps), as for any hard
+register port registers for ``reg_clk`` (196 and 103 ps), as for any hard
 block with internal clock latency. The chip's registers that talk to the block
 then see their edge with the block's port registers, and the budgets apply as
 they stand. An input may then use 375 ps after that edge, and an output is

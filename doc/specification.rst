@@ -693,8 +693,8 @@ port registers and the write side of the command FIFO.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - 189 to 220 ps at SS, early to late, within 5.1 ps at SS
-       and 3.6 ps at FF (``emt_slice-route-4``, flat)
+     - 190 to 221 ps at SS, early to late, within 5.5 ps at SS
+       and 3.8 ps at FF (``emt_slice-route-5``, flat)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
@@ -702,7 +702,7 @@ port registers and the write side of the command FIFO.
    * - Root to any flop or memory clock pin
      - about 450 ps
      - 595 ps
-     - 489.3 ps at SS (``emt_slice-route-4``, flat)
+     - 477.0 ps at SS (``emt_slice-route-5``, flat)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
@@ -715,17 +715,17 @@ port registers and the write side of the command FIFO.
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - 30.7 ps at SS and 13.9 ps at FF (``emt_slice-route-4``, flat)
+     - 21.9 ps at SS and 19.1 ps at FF (``emt_slice-route-5``, flat)
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 0.8% (``emt_way-route-1d``), top 7.0%
-       (``emt_slice-route-4``)
+     - partition 0.8% (``emt_way-route-1d``), top 6.8%
+       (``emt_slice-route-5``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 12.3% (``emt_way-route-1d``), top 5.1%
-       (``emt_slice-route-4``)
+     - partition 12.3% (``emt_way-route-1d``), top 6.3%
+       (``emt_slice-route-5``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -911,7 +911,7 @@ In the shift mode the same shares apply to the 10 ns period.
 The cell counts below are placed cells without fill, decap and tap cells.
 Synthesis shows fewer, because scan, the clock tree and the repair buffers
 come later. The partition's figures come from run ``emt_way-route-1d`` and
-the top's from run ``emt_slice-route-2c``, both routed.
+the top's from run ``emt_slice-route-5``, both routed.
 
 .. list-table::
    :header-rows: 1
@@ -933,17 +933,17 @@ the top's from run ``emt_slice-route-2c``, both routed.
    * - ``emt_slice``, own logic
      - 1
      - 14,000
-     - 24,236 (14,287 synthesized)
+     - 24,178 (14,287 synthesized)
      - 2,500
      - 3,642
-     - 1,800 um2 planned, 3,501 um2 routed
+     - 1,800 um2 planned, 3,494 um2 routed
    * - All levels
      -
      - 98,000
-     - 87,960
+     - 87,902
      - 15,300
      - 15,234
-     - 13,000 um2 planned, 13,357 um2 routed
+     - 13,000 um2 planned, 13,351 um2 routed
 
 The planned size of the slice is therefore corrected to 88,000 placed
 cells, and the project's size check holds the sum to that figure within 5%.
@@ -952,7 +952,7 @@ It falls short of the first plan's 98,000 because the partition places about
 fewer cells than estimated. The top has more flops than the 2,500 planned,
 mostly in the overflow bank, and places many more cells than it synthesizes,
 because the clock branch that holds its registers at the partitions' latency
-is a delay line and hold repair at the fast corner adds 7.3% of its cell
+is a delay line and hold repair at the fast corner adds 6.8% of its cell
 area. The memories are 4 x 1,404 um2 in each partition and 2 x 281 um2 and
 2 x 234 um2 in the top.
 
