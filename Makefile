@@ -152,6 +152,10 @@ $(WAY_HANDOFF)/emt_way.sdc: $(WAY_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The top's make file names the partition's views and latency table by
+# their absolute paths, so they are tied to the rules here.
+$(foreach view,$(WAY_VIEWS),$(eval $(abspath $(view)): $(view)))
+
 # Partition targets
 # The latency table is taken from the routed layout with extracted wires at
 # both corners, from the views' constraints, which drive the clock pin with
@@ -188,6 +192,8 @@ latency-check-bad: $(WAY_LATENCY) flat-timing
 	else \
 	  echo "latency check failed the driven table, as it must"; \
 	fi
+
+$(abspath $(WAY_LATENCY)): $(WAY_LATENCY)
 
 targets-way: $(WAY_LATENCY)
 	$(PYTHON) scripts/check_way_targets.py --latency $(WAY_LATENCY) \
