@@ -31,7 +31,7 @@ case that no run reaches.
        11 cycles.
      - bench run ``workload``, latency of every result. The partition's
        port budgets in the sign-off of ``emt_way-route-1d``. The top's
-       clocks and budgets in its sign-off (``emt_slice-signoff-1``) and in
+       clocks and budgets in its sign-off (``emt_slice-signoff-2``) and in
        flat timing of both levels (``emt_slice-route-2c``).
    * - 2
      - After five commands both FIFO pointers are at 5. A core reset alone
@@ -328,8 +328,8 @@ Weaknesses found by mutation
 
 The sign-off mutation test draws 50 mutants a level. The bench catches 29 of
 30 over all modules and 15 of 20 in control logic at the partition, and 28
-of 30 and 17 of 20 at the top (runs ``emt_way-signoff-1`` and
-``emt_slice-signoff-1``). These survivors are the bench's known weaknesses:
+of 30 and 17 of 20 at the top (runs ``emt_way-signoff-2`` and
+``emt_slice-signoff-2``). These survivors are the bench's known weaknesses:
 
 .. list-table::
    :header-rows: 1

@@ -21,3 +21,4 @@ emt_slice-route-3b,emt_slice,final,41.9,0,8.1,0,0,3512.9,24417,port net on the d
 emt_slice-signoff-1b,emt_slice,signoff,,,,0,,,,route 3b: gatesim passes with the new bench; port skew failed at a chain end 70 ps early and the command's drop was 2.88% VDD at a register file; stopped after the drop
 emt_slice-route-4,emt_slice,final,55.2,0,10.2,0,0,3492.4,24176,clock gates hung from nets near their aim; M7 each rail every 5.4 um; command's drop 2.36% VDD at a register file and 2.01% at u_way3
 emt_slice-route-5,emt_slice,final,63.5,0,9.0,0,0,3494.0,24178,register files get their own M5 straps; bumps fed as 16 um pads; flat setup 47.3 and hold 9.0 ps in both modes; command's drop 1.51% VDD and 1.49% VSS
+emt_slice-signoff-2,emt_slice,signoff,67.3,0,8.6,0,0,3494.0,24178,SIGNOFF PASS on route 5; IR drop 1.51% (10.6 mV); power 156.7 mW

@@ -1,17 +1,18 @@
 name,figure,value
 emt_slice,bench_lookup_mpps,1191.1
-emt_slice,cell_area_um2,3508.4
+emt_slice,cell_area_um2,3493.98
 emt_slice,core_area_um2,81629.3
 emt_slice,die_area_um2,81629.3
 emt_slice,excepted_endpoints,216
 emt_slice,exceptions,26
-emt_slice,hold_slack_ns,0.009851
+emt_slice,hold_slack_ns,0.008649
 emt_slice,max_delays_ns,0.833
 emt_slice,period_ns,0.833
-emt_slice,setup_slack_ns,0.032076
+emt_slice,power_mw,156.71
+emt_slice,setup_slack_ns,0.067297
 emt_slice,synth_cells,14279
 emt_slice,timed_endpoints,19178
-emt_slice,wire_length_um,241688
+emt_slice,wire_length_um,241463
 emt_way,bench_lookup_mpps,1191.1
 emt_way,cell_area_um2,2464.06
 emt_way,core_area_um2,10637.9
