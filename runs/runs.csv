@@ -18,7 +18,10 @@ emt_slice-route-2c,emt_slice,final,51.3,0,11.3,0,0,3500.6,24236,BUFx12 delay lin
 emt_way-signoff-2,emt_way,signoff,55.1,0,12.0,0,0,2464.1,15931,SIGNOFF PASS with the bench that drives the inputs from its own process; IR drop 0.49%
 emt_slice-route-3a,emt_slice,global_route,,,,1,,,,grid with denser M8 and wider M9; the clock port's net on double spacing overflowed one M6 gcell edge in the register pins' field
 emt_slice-route-3b,emt_slice,final,41.9,0,8.1,0,0,3512.9,24417,port net on the default rule; flat setup 37.4 and hold 7.9 ps in both modes; top drop 1.07% VDD and 1.32% VSS by the project's check
+emt_slice-gatesim-1,emt_slice,signoff,,,,,,,,the command's netlist simulation alone: 0 of 24 with the old bench and 24 of 24 once the bench drives the inputs from its own process
 emt_slice-signoff-1b,emt_slice,signoff,,,,0,,,,route 3b: gatesim passes with the new bench; port skew failed at a chain end 70 ps early and the command's drop was 2.88% VDD at a register file; stopped after the drop
 emt_slice-route-4,emt_slice,final,55.2,0,10.2,0,0,3492.4,24176,clock gates hung from nets near their aim; M7 each rail every 5.4 um; command's drop 2.36% VDD at a register file and 2.01% at u_way3
+emt_slice-signoff-1c,emt_slice,signoff,,,,0,,,,route 4: port skew passes; the command's drop 2.36% VDD at a register file and 2.01% at u_way3; stopped after the drop
 emt_slice-route-5,emt_slice,final,63.5,0,9.0,0,0,3494.0,24178,register files get their own M5 straps; bumps fed as 16 um pads; flat setup 47.3 and hold 9.0 ps in both modes; command's drop 1.51% VDD and 1.49% VSS
 emt_slice-signoff-2,emt_slice,signoff,67.3,0,8.6,0,0,3494.0,24178,SIGNOFF PASS on route 5; IR drop 1.51% (10.6 mV); power 156.7 mW
+cross-boundary-1,emt_slice,flat_timing,47.3,0,9.0,,,,,flat timing by partition copy on route 4: no boundary path within 10 ps; no hold cells on the buses; 20 ps arm margin 20.1 ps
