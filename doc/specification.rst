@@ -935,14 +935,14 @@ the top's from run ``emt_slice-route-5``, both routed.
      - 14,000
      - 24,178 (14,287 synthesized)
      - 2,500
-     - 3,642
+     - 4,142
      - 1,800 um2 planned, 3,494 um2 routed
    * - All levels
      -
      - 98,000
      - 87,902
      - 15,300
-     - 15,234
+     - 15,734
      - 13,000 um2 planned, 13,351 um2 routed
 
 The planned size of the slice is therefore corrected to 88,000 placed
