@@ -48,7 +48,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-slice floorplan-slice place-slice-global place-slice \
         cts-slice global-route-slice route-slice finish-slice \
         image-slice route-image-slice check-slice check-slice-case \
-        flat-timing flat-timing-case targets-slice targets-slice-case clean-slice
+        flat-timing flat-timing-case cross-boundary-case targets-slice targets-slice-case clean-slice
 
 # Register file views for the router
 # The kit's views leave a 0.1 um strip along each edge out of the M4
@@ -181,6 +181,20 @@ flat-timing-case:
 	  echo "flat timing passed a partition without wires"; exit 1; \
 	else \
 	  grep -h 'FAIL' $(SLICE_BUILD)/flat-case/slow.log; echo "flat timing failed the bad case, as it must"; \
+	fi
+
+# Show that the cross-boundary report fails on a top whose copy u_way3 is
+# renamed
+cross-boundary-case: LAYOUT_THREADS = $(SLICE_THREADS)
+cross-boundary-case:
+	@mkdir -p $(SLICE_BUILD)/cross-case
+	sed 's/\bu_way3\b/u_way9/g' $(TOP_FINAL).v >$(SLICE_BUILD)/cross-case/emt_slice.v
+	sed 's/\bu_way3\b/u_way9/g' $(TOP_FINAL).spef >$(SLICE_BUILD)/cross-case/emt_slice.spef
+	@if env $(call flat_settings,slow,$(SLICE_BUILD)/cross-case,$(SLICE_BUILD)/cross-case/emt_slice.v,$(SLICE_BUILD)/cross-case/emt_slice.spef,$(WAY_FINAL)/6_final.v,$(SLICE_WAY_VIEWS)/emt_way_slow.spef,func) \
+	    $(LAYOUT) $(SLICE_ROOT)/scripts/flat_timing.tcl >$(SLICE_BUILD)/cross-case/slow.log 2>&1; then \
+	  echo "the cross-boundary report passed a top without u_way3"; exit 1; \
+	else \
+	  grep -h 'FAIL' $(SLICE_BUILD)/cross-case/slow.log; echo "the cross-boundary report failed the bad case, as it must"; \
 	fi
 
 # Targets of the slice
