@@ -393,8 +393,10 @@ Unchecked
   are estimates.
 - The failing cases (a copy renamed, one copy's inputs cut, one copy's
   outputs cut) were run by hand on edited copies of an earlier top's netlist,
-  and each ended with its FAIL line and exit 1. They were not run again on
-  this top, and no make target runs them yet.
+  and each ended with its FAIL line and exit 1. The first of them is now
+  ``make cross-boundary-case``, which fails as it must on the final top
+  (``FAIL: cross-boundary: partition copy u_way3 missing``); the other two
+  were not run again.
 - The shift mode is not analysed. Its boundary groups, arm margins and far
   leg were not measured in this run. Its flat summary gives 632.9 ps of setup
   at SS and 10.0 ps of hold at FF, with the same skew across levels as the
