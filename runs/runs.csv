@@ -24,4 +24,4 @@ emt_slice-route-4,emt_slice,final,55.2,0,10.2,0,0,3492.4,24176,clock gates hung 
 emt_slice-signoff-1c,emt_slice,signoff,,,,0,,,,route 4: port skew passes; the command's drop 2.36% VDD at a register file and 2.01% at u_way3; stopped after the drop
 emt_slice-route-5,emt_slice,final,63.5,0,9.0,0,0,3494.0,24178,register files get their own M5 straps; bumps fed as 16 um pads; flat setup 47.3 and hold 9.0 ps in both modes; command's drop 1.51% VDD and 1.49% VSS
 emt_slice-signoff-2,emt_slice,signoff,67.3,0,8.6,0,0,3494.0,24178,SIGNOFF PASS on route 5; IR drop 1.51% (10.6 mV); power 156.7 mW
-cross-boundary-1,emt_slice,flat_timing,47.3,0,9.0,,,,,flat timing by partition copy on route 4: no boundary path within 10 ps; no hold cells on the buses; 20 ps arm margin 20.1 ps
+cross-boundary-1,emt_slice,flat_timing,47.3,0,9.0,,,,,flat timing by partition copy on route 5: no boundary path within 10 ps; no hold cells on the buses; 20 ps arm margin 18.5 ps
