@@ -55,7 +55,9 @@ of the top's first sign-off; the figures of ``emt_slice-signoff-2`` were
 committed after it. Every check of the design itself passed. The clone was
 then brought to the commit that records them, with its build folder kept, as
 no build input had changed, and both levels were run with the release bars
-(``signoff run ... --release``), whose verdicts follow. The lock check had no
+(``signoff run ... --release``), in the clone and in the working tree,
+whose verdicts follow. The release runs took 12 minutes for the partition and
+about 40 for the top. The lock check had no
 lock folder beside the clone and was not applicable there; the same release
 runs in the working tree compared the lock and passed it.
 
@@ -66,11 +68,11 @@ runs in the working tree compared the lock and passed it.
      - Release run, working tree
      - Release run, clean clone
    * - ``emt_way``
-     - {WAY_WORK}
-     - {WAY_CLONE}
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 28 passed (lock not applicable)
    * - ``emt_slice``
-     - {SLICE_WORK}
-     - {SLICE_CLONE}
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 29 passed (lock not applicable)
 
 The README's figures, the hand-off views and these verdicts agree. Every
 view listed in the integration notes, section Hand-off views, was built under

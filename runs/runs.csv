@@ -25,3 +25,4 @@ emt_slice-signoff-1c,emt_slice,signoff,,,,0,,,,route 4: port skew passes; the co
 emt_slice-route-5,emt_slice,final,63.5,0,9.0,0,0,3494.0,24178,register files get their own M5 straps; bumps fed as 16 um pads; flat setup 47.3 and hold 9.0 ps in both modes; command's drop 1.51% VDD and 1.49% VSS
 emt_slice-signoff-2,emt_slice,signoff,67.3,0,8.6,0,0,3494.0,24178,SIGNOFF PASS on route 5; IR drop 1.51% (10.6 mV); power 156.7 mW
 cross-boundary-1,emt_slice,flat_timing,47.3,0,9.0,,,,,flat timing by partition copy on route 5: no boundary path within 10 ps; no hold cells on the buses; 20 ps arm margin 18.5 ps
+release-1.0,both,signoff,67.3,0,8.6,0,0,3494.0,24178,clean checkout: make signoff 42 min with every project check passing; emt_way PASS; emt_slice 28 passed with the figure record stale at that commit; release runs PASS on both levels in the clone and the working tree
