@@ -287,7 +287,7 @@ case that no run reaches.
        3% lower
    * - 25
      - The layout tool was named in the slice's make file, and the clock
-       scripts called the memory clock advance "lead".
+       scripts called the memory clock advance by a second name.
      - low
      - A neutral layout command set in the tool setup, and one term
        throughout.

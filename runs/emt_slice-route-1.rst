@@ -197,7 +197,7 @@ Not checked
 -----------
 
 The scan flush of the routed top is a separate target and was not run for
-this record. The register file clock leads were not measured after
+this record. The register file clock advances were not measured after
 extraction, and the picture of the global route was not looked at, only its
 usage table (10.2% of the tracks, no overflow). The aim offset is
 taken from one flat run, and it has to be measured again when the partition
