@@ -36,7 +36,7 @@ WAY_RTL := $(sort $(wildcard rtl/way/*.sv)) $(sort $(wildcard rtl/common/*.sv)) 
 WAY_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 WAY_LATE_SCRIPTS := flow/way/picture.tcl flow/way/clock_detach.tcl flow/way/clock_attach.tcl \
 	flow/way/route_check.tcl flow/way/save_route.tcl flow/way/final_timing.tcl flow/way/views.tcl
-WAY_SCRIPTS := $(filter-out $(WAY_LATE_SCRIPTS),$(sort $(wildcard flow/way/*.tcl)))
+WAY_SCRIPTS := $(filter-out $(WAY_LATE_SCRIPTS),$(sort $(wildcard flow/way/*.tcl))) flow/spares.tcl
 WAY_HANDOFF := $(BUILD)/handoff/emt_way
 WAY_FLOW_SDC := $(WAY_BUILD)/constraints/emt_way.flow.sdc
 WAY_VIEWS_SDC := $(WAY_BUILD)/constraints/emt_way.views.sdc

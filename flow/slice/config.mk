@@ -79,6 +79,13 @@ export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_FLOW)/finish_floorplan.tcl
 
+# Spare cells
+# Clusters go to fixed places in the hub before placement, clear of the
+# channels, the register files and the clock trunk's path.
+export SPARE_VT = R
+export SPARE_PITCH = 15
+export SPARE_TRUNK_CORRIDOR = 5
+
 # Placement
 export PLACE_DENSITY      = 0.55
 export GPL_TIMING_DRIVEN  = 1

@@ -47,5 +47,8 @@ foreach name {VDD VSS} {
   }
 }
 
+# Place the spare cells before the logic
+source [file join [file dirname [info script]] spares.tcl]
+
 # Save the floorplan with its grid
 write_def $::env(RESULTS_DIR)/2_floorplan.def

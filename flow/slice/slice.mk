@@ -91,7 +91,8 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v $(SLICE_FLOW_SDC) $(SLI
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_LEF) $(SLICE_REGFILE_LEFS) $(SLICE_FLOW)/config.mk \
-    $(SLICE_ROOT)/flow/way/scan_swap.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/finish_floorplan.tcl
+    $(SLICE_ROOT)/flow/way/scan_swap.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/finish_floorplan.tcl \
+    $(SLICE_FLOW)/spares.tcl $(SLICE_ROOT)/flow/spares.tcl
 	@echo "floorplanning emt_slice"
 	$(SLICE_ORFS) do-floorplan
 

@@ -41,6 +41,12 @@ export PRE_FLOORPLAN_TCL = $(WAY_FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(WAY_FLOW_DIR)/scan_swap.tcl
 export POST_PDN_TCL = $(WAY_FLOW_DIR)/save_floorplan.tcl
 
+# Spare cells
+# Clusters go to fixed places in the columns and the strip before placement,
+# in the threshold flavour that most of the logic uses.
+export SPARE_VT = R
+export SPARE_PITCH = 15
+
 # Routing layers
 # M1 carries the cell pins and rails, so signals route from M2. Nothing of
 # the partition lies above M6.
