@@ -10,7 +10,7 @@ BUILD ?= build
 include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
-	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
+	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci spares-way spares-way-case \
 	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
 	latency-check latency-check-bad merged-picture
 all: place-way
@@ -215,6 +215,25 @@ $(WAY_BUILD)/routed.png: $(WAY_RESULTS)/6_final.def flow/way/picture.tcl
 	LAYOUT_DEF=$(abspath $(WAY_RESULTS)/6_final.def) PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.2 \
 		QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -exit flow/way/picture.tcl
 
+# Spare cells and their reach
+# The failing case keeps one cluster of the routed partition and drops the
+# others from a copy of its DEF.
+SPARE_REACH_WAY := 20
+spare_report_way = $(PYTHON) scripts/spare_report.py --def $(1) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	--min-clusters 1 --max-reach $(SPARE_REACH_WAY)
+
+spares-way: $(WAY_RESULTS)/6_final.def
+	$(call spare_report_way,$<)
+
+spares-way-case: $(WAY_RESULTS)/6_final.def
+	@mkdir -p $(WAY_BUILD)/spares_case
+	grep -v -E '^ *- spare_c([1-9][0-9]|0[1-9])_' $< >$(WAY_BUILD)/spares_case/6_final.def
+	@if $(call spare_report_way,$(WAY_BUILD)/spares_case/6_final.def); then \
+	  echo "spare check passed a partition with one cluster"; exit 1; \
+	else \
+	  echo "spare check failed the partition with one cluster, as it must"; \
+	fi
+
 # Sign-off of the partition
 signoff-way: route-way
 	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way
@@ -344,7 +363,7 @@ runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
 # Every check runs even after one fails, and the target fails at the end.
 signoff: route-way views-way finish-slice
 	@status=0; \
-	for check in targets-way scan-way targets-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
+	for check in targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \

@@ -963,6 +963,130 @@ to about 78,000 cells with 12 entries (run ``trial-1``), so the parameter is
 set to 16, the top of its range. No logic is added to reach a size. The
 lookup rate does not depend on the parameter.
 
+Spare cells
+-----------
+
+The slice goes into the chip eight times and is taped out with it, so a
+fix after tape-out must be made in metal alone. Both levels therefore carry
+spare cells, placed before the logic and kept through every later step, and
+a metal-only change rewires them (see Metal-only changes).
+
+A cluster holds the gates that small logic fixes need, in one run of a row.
+Every cell is of the kit's regular threshold, which most of the logic of
+both levels uses (12,028 of the partition's 15,931 cells), and none is on
+the flow's dont-use list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Serves
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     - the ties of the cluster, and a constant for a fix
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - low
+     - inversion, and a buffer that splits a long new wire
+   * - ``NAND2x1``
+     - 2
+     - low
+     - AND and OR with inversions
+   * - ``NOR2x1``
+     - 2
+     - high
+     - the same, and a synchronous reset in front of a flop
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - low, high
+     - an AND-OR of two terms, or a two-input multiplexer with an inverter
+   * - ``XOR2x1``
+     - 1
+     - low
+     - a changed polarity under a select, or a parity term
+   * - ``DFFHQNx1``
+     - 2
+     - low, clock too
+     - a new register
+
+The flop is the plain flop that both levels' registers are mapped to before
+the scan swap. The registers reset synchronously through their data input,
+so a spare flop with a ``NOR2x1`` in front is a register of the same kind.
+A cluster is 6.48 um wide, 15 cells of 1.75 um2. Outputs stay open, and the
+inputs are tied to the cluster's own tie cells, so that a fix frees an input
+by cutting it from a tie net alone.
+
+The pitch follows from the reach that a fix needs. A fix takes a spare near
+the logic that it changes, so its new wire runs out to the cluster and back.
+With clusters on a grid of at most 15 um, no register or gate of the
+partition lies more than 8.5 um from its nearest cluster, and no cell of the
+hub more than 15 um (run ``emt_slice-spares-1``). Such a fix adds about
+30 um of wire on M2 and M3 (0.17 fF and 41 ohm a micron) and one gate. A
+``NAND2x1`` at SS then takes 52.7 ps at the 5.7 fF of that wire, and the
+wire 3.9 ps more, about 57 ps or 7% of the 833 ps period. A fix on a path
+with more slack than that closes without new base layers. A path with less
+needs its fix elsewhere on the cone, or a buffer spare to split the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Spare area
+     - Share of the level's own cell area
+     - Farthest cell from a cluster
+   * - ``emt_way``
+     - 38
+     - 570
+     - 66.5 um2
+     - 2.7%
+     - 8.5 um
+   * - ``emt_slice``, own logic
+     - 54
+     - 810
+     - 94.5 um2
+     - 2.7%
+     - 15 um in the hub
+
+A share of 2 to 5% of cell area is usual for a block that is reused
+unchanged. The slice sits at the low end of that range, because its RTL is
+proved against the Murphi models and the fixes that a metal change can make
+here are small ones in control logic: the fence and repair rules, the
+register port and the interrupt. The wide datapaths of hash, compare and
+merge are left to a new base. With the spares counted, the partition's
+utilization after global placement is 54.9% on the locked outline, inside
+the band of 54% within 2 points.
+
+In the partition the clusters sit on the grid over its three logic columns
+(one column of clusters in each outer column, two in the middle one, six
+high) and over the strip under the memories (two rows of seven). The four
+copies share one master, so each carries the same 38 clusters. In the top
+they sit on a grid over the hub inside its channels, beside the register
+port, the repair engine, the update sequencer, the overflow bank and the
+merge, and none lies in a channel, in the notch or in the pin margin. The
+register files and their halos are kept clear, and so is the clock trunk: a
+grid point within 5 um of a straight line from the root to a partition's
+clock pin moves sideways out of that corridor, and none lies within 10 um
+of the root and its delay line.
+
+Every spare is placed before global placement with its place fixed and is
+marked dont-touch, so placement, the clock tree, repair and routing go round
+it and never move, resize or remove it. The spare flops are plain flops, so
+the scan stitcher, which takes only scan flops, passes them by, and their
+clock pins are tied low, so they are no sink of the clock tree. A fix that
+uses one connects its clock pin to the nearest leaf net of the tree: a
+``clknet_leaf`` net in the partition, and at the top a leaf of the top's
+own branch, or the output net of the clock gate of the bank that it joins.
+A leaf drives at most 24 sinks, and one more flop adds about 1 fF and under
+1 ps at SS to that leaf's arrival, well inside the skew limit. A register
+added so stays off the scan chains. Its stuck-at faults are then not
+tested, which the fix's record must list. A register that must be scanned
+needs a new base.
+
 RTL freeze
 ----------
 

@@ -116,9 +116,10 @@ proc spare_place_cluster {index row x} {
     $inst setPlacementStatus FIRM
     incr x [$master getWidth]
     if {$role in {tie_high tie_low}} {
-      set net [odb::dbNet_create $block ${name}_$role]
-      [$inst findITerm [expr {$role eq "tie_high" ? "H" : "L"}]] connect $net
-      dict set nets [expr {$role eq "tie_high" ? "high" : "low"}] $net
+      set level [expr {$role eq "tie_high" ? "high" : "low"}]
+      set net [odb::dbNet_create $block ${name}_$level]
+      [$inst findITerm [expr {$level eq "high" ? "H" : "L"}]] connect $net
+      dict set nets $level $net
       continue
     }
     foreach {pin level} $ties {
@@ -130,9 +131,9 @@ proc spare_place_cluster {index row x} {
 # Place the clusters on a grid in each region
 # A region is split into equal cells no wider or taller than the pitch, and
 # a cluster goes to the free run of sites nearest each cell's centre. A
-# centre inside a keep-out, or one that the level's filter refuses, gets no
-# cluster.
-proc spare_insert {regions pitch keep_outs {refuse {}}} {
+# centre inside a keep-out gets no cluster. The level's own procedure may
+# move a centre first, or refuse it by returning nothing.
+proc spare_insert {regions pitch keep_outs {move {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set width [spare_cluster_width]
@@ -148,8 +149,12 @@ proc spare_insert {regions pitch keep_outs {refuse {}}} {
       for {set i 0} {$i < $columns} {incr i} {
         set x [expr {$x0 + ($x1 - $x0) * (2 * $i + 1) / (2 * $columns)}]
         set y [expr {$y0 + ($y1 - $y0) * (2 * $j + 1) / (2 * $tiers)}]
+        if {$move ne {}} {
+          set place [{*}$move $x $y]
+          if {$place eq {}} continue
+          lassign $place x y
+        }
         if {[spare_overlaps $keep_outs $x $y [expr {$x + 1}] [expr {$y + 1}]]} continue
-        if {$refuse ne {} && [{*}$refuse $x $y]} continue
         set slot [spare_slot $x $y $width [expr {$pitch / 4}] $obstacles]
         if {$slot eq {}} {
           utl::warn FLW 991 [format "No room for a spare cluster near (%.2f, %.2f)." \

@@ -56,9 +56,13 @@ def read_components(def_path):
     return components
 
 
-def standard_cells(components, sizes):
+SPARE_PREFIX = "spare_"
+
+
+def standard_cells(components, sizes, spares=False):
     cells = [c for c in components if c[1] in sizes and c[1] != "emt_way"
-             and not c[1].startswith("fake") and not EXCLUDED.match(c[1])]
+             and not c[1].startswith("fake") and not EXCLUDED.match(c[1])
+             and c[0].startswith(SPARE_PREFIX) == spares]
     return cells
 
 
@@ -143,12 +147,21 @@ def main():
     slvt_share = 100.0 * slvt / len(cells) if cells else 100.0
     target("SLVT cells of the top", f"{slvt} of {len(cells)}, {slvt_share:.1f}%", "<= 28%", slvt_share <= 28.0)
 
-    # Cells summed over levels
+    # Cells summed over levels, spares aside
     print(f"reading {args.way_def}")
-    way_cells = len(standard_cells(read_components(args.way_def), sizes))
+    way = read_components(args.way_def)
+    way_cells = len(standard_cells(way, sizes))
     total = 4 * way_cells + len(cells)
     target("cells summed over levels", f"{total} (4 x {way_cells} + {len(cells)})",
            "88,000 as corrected, within 5%", abs(total - 88000) <= 0.05 * 88000)
+
+    # Spare cells of each level
+    for level, components, own in (("emt_way", way, standard_cells(way, sizes)), ("emt_slice", top, cells)):
+        spares = standard_cells(components, sizes, spares=True)
+        spare_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in spares)
+        own_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in own)
+        print(f"spares of {level}: {len(spares)} cells, {spare_area:.1f} um2, "
+              f"{100.0 * spare_area / own_area:.1f}% of its own {own_area:.1f} um2 of cells")
 
     failed = results.count(False)
     print(f"{len(results) - failed} of {len(results)} targets met")

@@ -82,7 +82,8 @@ def check_clock(targets, rows):
 
 
 def cell_figures(design, masters):
-    figures = {"cells": 0, "slvt": 0, "area": 0.0, "hold_area": 0.0, "hold": 0, "row_cells_area": 0.0}
+    figures = {"cells": 0, "slvt": 0, "area": 0.0, "hold_area": 0.0, "hold": 0, "row_cells_area": 0.0,
+               "spares": 0, "spare_area": 0.0}
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -95,6 +96,10 @@ def cell_figures(design, masters):
         if not component["master"].startswith(("FILLER", "DECAP")) and not master["class"].startswith("CORE SPACER"):
             figures["row_cells_area"] += area
         if physical:
+            continue
+        if name.startswith("spare_"):
+            figures["spares"] += 1
+            figures["spare_area"] += area
             continue
         figures["cells"] += 1
         figures["area"] += area
@@ -123,6 +128,9 @@ def check_cells(targets, design, masters):
     share = 100.0 * figures["slvt"] / figures["cells"]
     targets.report("SLVT cells", share <= SLVT_SHARE_LIMIT,
                    f"{figures['slvt']} of {figures['cells']} ({share:.1f}%), limit {SLVT_SHARE_LIMIT:.0f}%")
+    print(f"spares: {figures['spares']} cells, {figures['spare_area']:.1f} um2, "
+          f"{100.0 * figures['spare_area'] / figures['area']:.1f}% of the {figures['cells']} own cells' "
+          f"{figures['area']:.1f} um2", flush=True)
 
 
 def check_utilization(targets, placed, final, masters, sites):

@@ -43,6 +43,11 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     if {[string match ICG* $cell] || [string match fakeram* $cell]} {
         continue
     }
+
+    # Spare flops have their clock pins tied off until a fix uses them
+    if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+        continue
+    }
     lappend sinks [list $pin flop]
 }
 foreach memory [get_cells -filter "ref_name == fakeram_256x128" *] {

@@ -48,7 +48,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-slice floorplan-slice place-slice-global place-slice \
         cts-slice global-route-slice route-slice finish-slice \
         image-slice route-image-slice check-slice check-slice-case \
-        flat-timing flat-timing-case cross-boundary-case targets-slice targets-slice-case clean-slice
+        flat-timing flat-timing-case cross-boundary-case targets-slice targets-slice-case spares-slice spares-slice-case clean-slice
 
 # Register file views for the router
 # The kit's views leave a 0.1 um strip along each edge out of the M4
@@ -212,6 +212,27 @@ targets-slice-case:
 	  echo "target check passed figures over their limits"; exit 1; \
 	else \
 	  echo "target check failed the bad case, as it must"; \
+	fi
+
+# Spare cells of the top and their reach inside the hub
+# The cells in the channels and the pin margin, mostly repeaters, are
+# listed but not judged. The failing case keeps one cluster.
+SPARE_REACH_SLICE := 20
+SLICE_CHANNEL := $(shell awk '$$1 == "export" && $$2 == "CHANNEL" { print $$4 }' $(SLICE_FLOW)/config.mk)
+spare_report_slice = $(PYTHON) $(SLICE_ROOT)/scripts/spare_report.py --def $(1) --lef-dir $(SLICE_PLATFORM)/lef \
+  --extra-lef $(SLICE_WAY_LEF) --hub-channel $(SLICE_CHANNEL) --units --min-clusters 1 \
+  --max-reach $(SPARE_REACH_SLICE) --trunk-clearance 1.0
+
+spares-slice: $(SLICE_RESULTS)/6_final.def
+	$(call spare_report_slice,$<)
+
+spares-slice-case: $(SLICE_RESULTS)/6_final.def
+	@mkdir -p $(SLICE_BUILD)/spares_case
+	grep -v -E '^ *- spare_c([1-9][0-9]|0[1-9])_' $< >$(SLICE_BUILD)/spares_case/6_final.def
+	@if $(call spare_report_slice,$(SLICE_BUILD)/spares_case/6_final.def); then \
+	  echo "spare check passed a top with one cluster"; exit 1; \
+	else \
+	  echo "spare check failed the top with one cluster, as it must"; \
 	fi
 
 # Picture of the routed top

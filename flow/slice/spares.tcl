@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
 
 # Keep the clock trunk's path clear
 # The root sits at the centre between the partitions and each arm runs to
-# its partition's clock pin. No cluster centre lies within the corridor of
-# a segment from the root to a pin, nor near the root and its delay line.
+# its partition's clock pin. A cluster centre that falls within the corridor
+# of a segment from the root to a pin moves sideways out of it, and none
+# lies near the root and its delay line.
 set root_x [expr {([[[lindex $ways 0] getBBox] xMax] + [[[lindex $ways 1] getBBox] xMin]) / 2}]
 set root_y [expr {[[[lindex $ways 3] getBBox] yMin] / 2}]
 set ::spare_trunk {}
@@ -43,19 +44,24 @@ set ::spare_corridor [expr {round($::env(SPARE_TRUNK_CORRIDOR) * $dbu)}]
 lappend keep_outs [list [expr {$root_x - 2 * $::spare_corridor}] [expr {$root_y - 2 * $::spare_corridor}] \
   [expr {$root_x + 2 * $::spare_corridor}] [expr {$root_y + 2 * $::spare_corridor}]]
 
-proc spare_on_trunk {x y} {
+proc spare_off_trunk {x y} {
   foreach segment $::spare_trunk {
     lassign $segment x0 y0 x1 y1
     set dx [expr {double($x1 - $x0)}]
     set dy [expr {double($y1 - $y0)}]
-    set t [expr {max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / ($dx * $dx + $dy * $dy)))}]
-    set distance [expr {hypot($x - $x0 - $t * $dx, $y - $y0 - $t * $dy)}]
+    set length [expr {hypot($dx, $dy)}]
+    set t [expr {max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / ($length * $length)))}]
+    set near_x [expr {$x0 + $t * $dx}]
+    set near_y [expr {$y0 + $t * $dy}]
+    set distance [expr {hypot($x - $near_x, $y - $near_y)}]
     if {$distance < $::spare_corridor} {
-      return 1
+      set side [expr {($x - $x0) * $dy - ($y - $y0) * $dx >= 0 ? 1.0 : -1.0}]
+      set x [expr {round($near_x + $side * $dy / $length * 1.5 * $::spare_corridor)}]
+      set y [expr {round($near_y - $side * $dx / $length * 1.5 * $::spare_corridor)}]
     }
   }
-  return 0
+  list $x $y
 }
 
 # Place the clusters
-spare_insert [list $hub] $::env(SPARE_PITCH) $keep_outs spare_on_trunk
+spare_insert [list $hub] $::env(SPARE_PITCH) $keep_outs spare_off_trunk
