@@ -315,12 +315,56 @@ $(WAY_HANDOFF)/emt_way.budgets.sdc: $(WAY_RESULTS)/6_final.def $(WAY_VIEWS_SDC) 
 		RESULTS_DIR=$(abspath $(WAY_RESULTS)) VIEWS_SDC=$(abspath $(WAY_VIEWS_SDC)) \
 		BUDGETS_SDC=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
 
+# Write the top's constraints of each mode with its budgets as plain delays
+# The session reads the slow corner's wires, which the slow view's session
+# writes.
+SLICE_HANDOFF_SDC := $(foreach mode,func shift,$(SLICE_HANDOFF)/emt_slice.$(mode).sdc)
+
+$(SLICE_HANDOFF)/emt_slice.%.sdc: constraints/emt_slice.%.sdc $(SLICE_HANDOFF)/emt_slice_slow.lib flow/slice/budgets.tcl
+	$(call layout_script,flow/slice/budgets.tcl,$@.log, \
+		RESULTS_DIR=$(abspath $(SLICE_RESULTS)) WAY_VIEWS=$(abspath $(WAY_HANDOFF)) \
+		SLICE_SPEF=$(abspath $(SLICE_HANDOFF))/emt_slice_slow.spef MODE_SDC=$(abspath $<) \
+		BUDGETS_SDC=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
+
+# Read the top's hand-off constraints back in the open static timer alone
+# Arguments: constraints, mode, log. A file passes only if the timer reads it
+# without a message, times both checks and the script ends with its PASS line.
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+STA ?= sta
+SLICE_SDC_CHECK := $(BUILD)/emt_slice/handoff_sdc
+
+handoff_sdc_check = env HANDOFF_SDC=$(1) SDC_MODE=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	WAY_LIB=$(abspath $(WAY_HANDOFF))/emt_way_slow.lib TOP_NETLIST=$(abspath $(SLICE_RESULTS))/6_final.v \
+	TOP_SPEF=$(abspath $(SLICE_HANDOFF))/emt_slice_slow.spef \
+	$(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl >$(3) 2>&1; \
+	status=$$?; grep -h '^handoff sdc' $(3); \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(3))" = "handoff sdc $(2): PASS" ]
+
+handoff-sdc-check: $(SLICE_HANDOFF_SDC) scripts/check_handoff_sdc.tcl
+	@mkdir -p $(SLICE_SDC_CHECK)
+	@for mode in func shift; do \
+	  $(call handoff_sdc_check,$(SLICE_HANDOFF)/emt_slice.$$mode.sdc,$$mode,$(SLICE_SDC_CHECK)/$$mode.log) || exit 1; \
+	done
+
+# Show that the check fails on the source constraints, which source the
+# sign-off helper, and on written ones whose first reference pin is renamed
+handoff-sdc-check-bad: $(SLICE_HANDOFF)/emt_slice.func.sdc scripts/check_handoff_sdc.tcl
+	@mkdir -p $(SLICE_SDC_CHECK)/bad
+	sed '0,/-reference_pin \[get_pins {/s//&no_such_/' $< >$(SLICE_SDC_CHECK)/bad/renamed_pin.sdc
+	@grep -q 'no_such_' $(SLICE_SDC_CHECK)/bad/renamed_pin.sdc || { echo "no reference pin to rename"; exit 1; }
+	@for case in constraints/emt_slice.func.sdc $(SLICE_SDC_CHECK)/bad/renamed_pin.sdc; do \
+	  if $(call handoff_sdc_check,$$case,func,$(SLICE_SDC_CHECK)/bad/$$(basename $$case .sdc).log); then \
+	    echo "the hand-off SDC check passed $$case"; exit 1; \
+	  else \
+	    echo "the hand-off SDC check failed $$case, as it must"; \
+	  fi; \
+	done
+
 # The latency table is handed off only once it agrees with flat timing.
 handoff: views-way $(WAY_HANDOFF)/emt_way.budgets.sdc latency-check finish-slice \
-		$(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib)
+		$(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib) handoff-sdc-check
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/emt_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/emt_slice.v
-	cp constraints/emt_slice.func.sdc constraints/emt_slice.shift.sdc $(SLICE_HANDOFF)/
 	test -s $(SLICE_HANDOFF)/emt_slice.lef
 	cp $(WAY_LATENCY) $(WAY_HANDOFF)/emt_way_clock_latency.csv
 	@mkdir -p $(BUILD)/handoff/flat/shift

@@ -117,6 +117,35 @@ table: its ungated registers arrive with the partitions' port registers, so
 the 80-bit buses across the boundary need few hold cells (see the run record
 ``cross-boundary-1``).
 
+The latency behind the partition's clock pin grows with the transition at
+that pin, because the first clock buffer switches later on a slower edge.
+Every sink moves by the same amount to within 0.005 ps per ps, so the spread
+of the flops and the advance of the memory clocks stay as the table gives
+them. Where the transition at a partition's clock pin differs from the
+assumption, shift the table by the difference times the figures below. They
+are the slope of the mean arrival from 10 ps below to 20 ps above the
+assumed transition (run ``handoff-latency-1``), and the slope varies by no
+more than 0.04 ps per ps over that range.
+
+.. list-table:: Change of latency per ps of transition at the partition's clock pin
+   :header-rows: 1
+
+   * - Corner
+     - Assumed transition (ps)
+     - Port registers, min and max (ps/ps)
+     - Memory clock pins, min and max (ps/ps)
+   * - SS
+     - 22
+     - 0.36, 0.39
+     - 0.36, 0.39
+   * - FF
+     - 12
+     - 0.27, 0.30
+     - 0.27, 0.29
+
+A difference of about 5 ps at SS or 7 ps at FF moves the table by the 2 ps
+that it is held to against flat timing.
+
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
 the block's key and result registers (426 ps at SS and 227 ps at FF from the
@@ -200,8 +229,14 @@ in ``build/handoff/``, one folder for each level (``emt_slice`` and
    * - ``emt_slice_{corner}.spef``, ``emt_way_{corner}.spef``
      - Extracted parasitics of both levels. The kit has one set of extraction
        rules, so the corners' files hold the same wires.
-   * - ``emt_slice.func.sdc``, ``emt_slice.shift.sdc``, ``emt_way.sdc``
-     - Constraints by mode, with the partition's port budgets in its own
+   * - ``emt_slice.func.sdc``, ``emt_slice.shift.sdc``
+     - The top's constraints of each mode as the timer holds them once read on
+       the routed top at SS, in ps. The port budgets are plain delays against
+       each clock and the register that stands for its mean clock arrival, so
+       the files source nothing. Before they are handed off, the open static
+       timer alone reads each of them on the top's netlist with no message.
+   * - ``emt_way.sdc``
+     - The partition's functional constraints, with its port budgets
    * - ``emt_way.budgets.sdc``
      - The partition's constraints as the timer holds them once read, with
        the budgets as plain delays against ``core_clk`` and the reference

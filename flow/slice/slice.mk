@@ -48,7 +48,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-slice floorplan-slice place-slice-global place-slice \
         cts-slice global-route-slice route-slice finish-slice \
         image-slice route-image-slice check-slice check-slice-case \
-        flat-timing flat-timing-case cross-boundary-case targets-slice targets-slice-case clean-slice
+        flat-timing flat-timing-case cross-boundary-case cross-boundary-inputs-case \
+        cross-boundary-outputs-case targets-slice targets-slice-case clean-slice
 
 # Register file views for the router
 # The kit's views leave a 0.1 um strip along each edge out of the M4
@@ -196,6 +197,45 @@ cross-boundary-case:
 	else \
 	  grep -h 'FAIL' $(SLICE_BUILD)/cross-case/slow.log; echo "the cross-boundary report failed the bad case, as it must"; \
 	fi
+
+# Show that the cross-boundary report fails on a top whose copy u_way3 has
+# its inputs, or its outputs, left open
+# Every input or output port of the copy that the partition's netlist
+# declares is cut, but for core_clk, so that flat timing still reaches the
+# report. Each case must end with its own FAIL line.
+cut_way3 = awk -v direction=$(1) ' \
+  FNR == NR { if ($$1 == direction && $$NF != "core_clk;") { name = $$NF; sub(/;$$/, "", name); cut[name] = 1 } next } \
+  /^ *emt_way u_way3 \(/ { inside = 1 } \
+  inside && !cutting && match($$0, /\.[A-Za-z0-9_]+\(/) && (substr($$0, RSTART + 1, RLENGTH - 2) in cut) { \
+    head = substr($$0, 1, RSTART + RLENGTH - 1); cutting = 1; cuts++ } \
+  cutting && /\)[,;][ \t]*$$/ { print head ($$0 ~ /\)\);[ \t]*$$/ ? "));" : "),"); cutting = 0; \
+    if ($$0 ~ /\);[ \t]*$$/) inside = 0; next } \
+  cutting { next } \
+  inside && /\);[ \t]*$$/ { inside = 0 } \
+  { print } \
+  END { printf "%d %s ports of u_way3 cut\n", cuts, direction > "/dev/stderr"; if (!cuts) exit 1 }' \
+  $(WAY_FINAL)/6_final.v $(TOP_FINAL).v >$(2)
+
+cross_cut_case = \
+  mkdir -p $(SLICE_BUILD)/cross-$(1); \
+  $(call cut_way3,$(2),$(SLICE_BUILD)/cross-$(1)/emt_slice.v) || exit 1; \
+  if env $(call flat_settings,slow,$(SLICE_BUILD)/cross-$(1),$(SLICE_BUILD)/cross-$(1)/emt_slice.v,$(TOP_FINAL).spef,$(WAY_FINAL)/6_final.v,$(SLICE_WAY_VIEWS)/emt_way_slow.spef,func) \
+      $(LAYOUT) $(SLICE_ROOT)/scripts/flat_timing.tcl >$(SLICE_BUILD)/cross-$(1)/slow.log 2>&1; then \
+    echo "the cross-boundary report passed a top with the $(1) of u_way3 cut"; exit 1; \
+  fi; \
+  grep -h 'FAIL' $(SLICE_BUILD)/cross-$(1)/slow.log; \
+  if grep -q 'FAIL: .*cross-boundary: $(3)' $(SLICE_BUILD)/cross-$(1)/slow.log; then \
+    echo "the cross-boundary report failed the top with the $(1) of u_way3 cut, as it must"; \
+  else \
+    echo "flat timing failed before the cross-boundary report"; exit 1; \
+  fi
+
+cross-boundary-inputs-case cross-boundary-outputs-case: LAYOUT_THREADS = $(SLICE_THREADS)
+cross-boundary-inputs-case:
+	@$(call cross_cut_case,inputs,input,no input of u_way3 comes from a top register)
+
+cross-boundary-outputs-case:
+	@$(call cross_cut_case,outputs,output,no output of u_way3 reaches a top register)
 
 # Targets of the slice
 targets_run = $(PYTHON) $(SLICE_ROOT)/scripts/check_slice_targets.py --top-def $(1) --way-def $(2) \
