@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci \
 	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
-	latency-check latency-check-bad merged-picture
+	latency-check latency-check-bad latency-sensitivity latency-sweep-table merged-picture
 all: place-way
 
 # Record the content of a stage's inputs
@@ -192,6 +192,26 @@ latency-check-bad: $(WAY_LATENCY) flat-timing
 	else \
 	  echo "latency check failed the driven table, as it must"; \
 	fi
+
+# Latency table's change with the transition at the clock pin
+# The table is built again from 10 ps below to 20 ps above the assumed
+# transition at each corner, and the slope of each group's arrival is fitted.
+LATENCY_SWEEP := -10 0 10 20
+LATENCY_SWEEP_DIR := $(WAY_BUILD)/latency_sweep
+
+latency-sensitivity: $(WAY_LATENCY)
+	@mkdir -p $(LATENCY_SWEEP_DIR)
+	@tables=; for step in $(LATENCY_SWEEP); do \
+	  set -- $(WAY_CLOCK_PIN_TRANSITION); slow=$$(($$1 + step)); fast=$$(($$2 + step)); \
+	  echo "latency table at $$slow ps (SS) and $$fast ps (FF)"; \
+	  $(MAKE) --no-print-directory latency-sweep-table WAY_CLOCK_PIN_TRANSITION="$$slow $$fast" \
+	    SWEEP_TABLE=$(LATENCY_SWEEP_DIR)/table_$${slow}_$${fast}.csv || exit 1; \
+	  tables="$$tables --table $$slow,$$fast=$(LATENCY_SWEEP_DIR)/table_$${slow}_$${fast}.csv"; \
+	done; \
+	$(PYTHON) scripts/latency_sensitivity.py $$tables | tee $(LATENCY_SWEEP_DIR)/sensitivity.txt
+
+latency-sweep-table:
+	$(call latency_table,$(WAY_VIEWS_SDC),$(SWEEP_TABLE))
 
 $(abspath $(WAY_LATENCY)): $(WAY_LATENCY)
 

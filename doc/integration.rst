@@ -119,7 +119,7 @@ the 80-bit buses across the boundary need few hold cells (see the run record
 
 The latency behind the partition's clock pin grows with the transition at
 that pin, because the first clock buffer switches later on a slower edge.
-Every sink moves by the same amount to within 0.005 ps per ps, so the spread
+Every sink moves by the same amount to within 0.003 ps per ps, so the spread
 of the flops and the advance of the memory clocks stay as the table gives
 them. Where the transition at a partition's clock pin differs from the
 assumption, shift the table by the difference times the figures below. They

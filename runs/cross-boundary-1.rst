@@ -410,12 +410,15 @@ Unchecked
   placed for hold is counted only with the buffers and inverters.
 - The memories have a typical view only, so the E1 to E2 and E2 to E3 figures
   are estimates.
-- The failing cases (a copy renamed, one copy's inputs cut, one copy's
-  outputs cut) were run by hand on edited copies of an earlier top's netlist,
-  and each ended with its FAIL line and exit 1. The first of them is now
-  ``make cross-boundary-case``, which fails as it must on the final top
-  (``FAIL: cross-boundary: partition copy u_way3 missing``); the other two
-  were not run again.
+- The failing cases each have a make target and fail as they must on the
+  final top: ``make cross-boundary-case`` renames one copy
+  (``FAIL: cross-boundary: partition copy u_way3 missing``),
+  ``make cross-boundary-inputs-case`` leaves the 14 input ports of
+  ``u_way3`` open but its clock (``FAIL: cross-boundary: no input of u_way3
+  comes from a top register``), and ``make cross-boundary-outputs-case``
+  leaves its 10 output ports open (``FAIL: cross-boundary: no output of
+  u_way3 reaches a top register``). The other copies keep 214 inputs and 51
+  outputs each in both cut cases.
 - The shift mode is not analysed. Its boundary groups, arm margins and far
   leg were not measured in this run. Its flat summary gives 638.8 ps of setup
   at SS and 9.0 ps of hold at FF, with the same skew across levels as the

@@ -26,3 +26,4 @@ emt_slice-route-5,emt_slice,final,63.5,0,9.0,0,0,3494.0,24178,register files get
 emt_slice-signoff-2,emt_slice,signoff,67.3,0,8.6,0,0,3494.0,24178,SIGNOFF PASS on route 5; IR drop 1.51% (10.6 mV); power 156.7 mW
 cross-boundary-1,emt_slice,flat_timing,47.3,0,9.0,,,,,flat timing by partition copy on route 5: no boundary path within 10 ps; no hold cells on the buses; 20 ps arm margin 18.5 ps
 release-1.0,both,signoff,67.3,0,8.6,0,0,3494.0,24178,clean checkout: make signoff 42 min with every project check passing; emt_way PASS; emt_slice 28 passed with the figure record stale at that commit; release runs PASS on both levels in the clone and the working tree
+handoff-latency-1,emt_way,latency_table,,,,,,,,table at clock pin transition -10 to +20 ps around 22/12 ps: 0.36-0.39 ps/ps at SS and 0.27-0.30 at FF; every sink within 0.003 ps/ps
