@@ -91,3 +91,56 @@ mode = "func"
 # strap, fed at its centre and 7 um either side along the strap
 sources.VDD = [["M9", 37.5, 18.0], ["M9", 37.5, 25.0], ["M9", 37.5, 32.0], ["M9", 37.5, 68.0], ["M9", 37.5, 75.0], ["M9", 37.5, 82.0], ["M9", 37.5, 118.0], ["M9", 37.5, 125.0], ["M9", 37.5, 132.0], ["M9", 37.5, 168.0], ["M9", 37.5, 175.0], ["M9", 37.5, 182.0], ["M9", 37.5, 218.0], ["M9", 37.5, 225.0], ["M9", 37.5, 232.0], ["M9", 87.5, 18.0], ["M9", 87.5, 25.0], ["M9", 87.5, 32.0], ["M9", 87.5, 68.0], ["M9", 87.5, 75.0], ["M9", 87.5, 82.0], ["M9", 87.5, 118.0], ["M9", 87.5, 125.0], ["M9", 87.5, 132.0], ["M9", 87.5, 168.0], ["M9", 87.5, 175.0], ["M9", 87.5, 182.0], ["M9", 87.5, 218.0], ["M9", 87.5, 225.0], ["M9", 87.5, 232.0], ["M9", 137.5, 18.0], ["M9", 137.5, 25.0], ["M9", 137.5, 32.0], ["M9", 137.5, 68.0], ["M9", 137.5, 75.0], ["M9", 137.5, 82.0], ["M9", 137.5, 118.0], ["M9", 137.5, 125.0], ["M9", 137.5, 132.0], ["M9", 137.5, 168.0], ["M9", 137.5, 175.0], ["M9", 137.5, 182.0], ["M9", 137.5, 218.0], ["M9", 137.5, 225.0], ["M9", 137.5, 232.0], ["M9", 187.5, 18.0], ["M9", 187.5, 25.0], ["M9", 187.5, 32.0], ["M9", 187.5, 68.0], ["M9", 187.5, 75.0], ["M9", 187.5, 82.0], ["M9", 187.5, 118.0], ["M9", 187.5, 125.0], ["M9", 187.5, 132.0], ["M9", 187.5, 168.0], ["M9", 187.5, 175.0], ["M9", 187.5, 182.0], ["M9", 187.5, 218.0], ["M9", 187.5, 225.0], ["M9", 187.5, 232.0], ["M9", 237.5, 18.0], ["M9", 237.5, 25.0], ["M9", 237.5, 32.0], ["M9", 237.5, 68.0], ["M9", 237.5, 75.0], ["M9", 237.5, 82.0], ["M9", 287.5, 18.0], ["M9", 287.5, 25.0], ["M9", 287.5, 32.0], ["M9", 287.5, 68.0], ["M9", 287.5, 75.0], ["M9", 287.5, 82.0], ["M9", 337.5, 18.0], ["M9", 337.5, 25.0], ["M9", 337.5, 32.0], ["M9", 337.5, 68.0], ["M9", 337.5, 75.0], ["M9", 337.5, 82.0]]
 sources.VSS = [["M9", 12.5, 18.0], ["M9", 12.5, 25.0], ["M9", 12.5, 32.0], ["M9", 12.5, 68.0], ["M9", 12.5, 75.0], ["M9", 12.5, 82.0], ["M9", 12.5, 118.0], ["M9", 12.5, 125.0], ["M9", 12.5, 132.0], ["M9", 12.5, 168.0], ["M9", 12.5, 175.0], ["M9", 12.5, 182.0], ["M9", 12.5, 218.0], ["M9", 12.5, 225.0], ["M9", 12.5, 232.0], ["M9", 62.5, 18.0], ["M9", 62.5, 25.0], ["M9", 62.5, 32.0], ["M9", 62.5, 68.0], ["M9", 62.5, 75.0], ["M9", 62.5, 82.0], ["M9", 62.5, 118.0], ["M9", 62.5, 125.0], ["M9", 62.5, 132.0], ["M9", 62.5, 168.0], ["M9", 62.5, 175.0], ["M9", 62.5, 182.0], ["M9", 62.5, 218.0], ["M9", 62.5, 225.0], ["M9", 62.5, 232.0], ["M9", 112.5, 18.0], ["M9", 112.5, 25.0], ["M9", 112.5, 32.0], ["M9", 112.5, 68.0], ["M9", 112.5, 75.0], ["M9", 112.5, 82.0], ["M9", 112.5, 118.0], ["M9", 112.5, 125.0], ["M9", 112.5, 132.0], ["M9", 112.5, 168.0], ["M9", 112.5, 175.0], ["M9", 112.5, 182.0], ["M9", 112.5, 218.0], ["M9", 112.5, 225.0], ["M9", 112.5, 232.0], ["M9", 162.5, 18.0], ["M9", 162.5, 25.0], ["M9", 162.5, 32.0], ["M9", 162.5, 68.0], ["M9", 162.5, 75.0], ["M9", 162.5, 82.0], ["M9", 162.5, 118.0], ["M9", 162.5, 125.0], ["M9", 162.5, 132.0], ["M9", 162.5, 168.0], ["M9", 162.5, 175.0], ["M9", 162.5, 182.0], ["M9", 162.5, 218.0], ["M9", 162.5, 225.0], ["M9", 162.5, 232.0], ["M9", 212.5, 18.0], ["M9", 212.5, 25.0], ["M9", 212.5, 32.0], ["M9", 212.5, 68.0], ["M9", 212.5, 75.0], ["M9", 212.5, 82.0], ["M9", 212.5, 118.0], ["M9", 212.5, 125.0], ["M9", 212.5, 132.0], ["M9", 212.5, 168.0], ["M9", 212.5, 175.0], ["M9", 212.5, 182.0], ["M9", 212.5, 218.0], ["M9", 212.5, 225.0], ["M9", 212.5, 232.0], ["M9", 262.5, 18.0], ["M9", 262.5, 25.0], ["M9", 262.5, 32.0], ["M9", 262.5, 68.0], ["M9", 262.5, 75.0], ["M9", 262.5, 82.0], ["M9", 312.5, 18.0], ["M9", 312.5, 25.0], ["M9", 312.5, 32.0], ["M9", 312.5, 68.0], ["M9", 312.5, 75.0], ["M9", 312.5, 82.0]]
+
+# Faults of the project's own top and flat checks
+# Make takes each target or file named with -o as built, so that the check
+# runs on the copy's files without remaking the layouts or flat timing. Flat
+# timing names the top's DEF by its full path, which $PWD gives in the copy.
+[[fault]]
+name = "arm_late"
+build = "python3 tests/faults/arm_late.py build/flat/slow.summary"
+command = "make targets-slice -o flat-timing"
+says = "FAIL partition clock pins at slow"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
+
+[[fault]]
+name = "latency_value_off"
+build = "python3 tests/faults/latency_value_off.py build/emt_way/clock_latency.csv"
+command = "make latency-check -o flat-timing -o build/emt_way/clock_latency.csv"
+says = "partition corners beyond the bound"
+needs = ["build/flat/slow.latency.csv", "build/flat/fast.latency.csv"]
+
+[[fault]]
+name = "way_outputs_open"
+build = "python3 tests/faults/way_outputs_open.py build/emt_slice/results/asap7/emt_slice/base/6_final.v build/emt_way/flow/results/asap7/emt_way/base/6_final.v u_way1"
+command = 'make flat-timing -o "$PWD/build/emt_slice/results/asap7/emt_slice/base/6_final.def"'
+says = "cross-boundary: no output of u_way1 reaches a top register"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.v", "build/emt_slice/results/asap7/emt_slice/base/6_final.spef", "build/emt_way/flow/results/asap7/emt_way/base/6_final.v", "build/handoff/emt_way/emt_way_slow.spef", "build/handoff/emt_way/emt_way_fast.spef"]
+
+[[fault]]
+name = "vcd_timescale"
+build = "python3 tests/faults/vcd_timescale.py build/top_ir/gate_sim/workload.vcd"
+command = "make ir-slice -o build/top_ir/gate_sim/workload.vcd -o build/handoff/emt_way/emt_way_typical.lib"
+says = "top ir: FAIL VDD drop"
+needs = ["build/top_ir/gate_sim/workload.vcd", "build/handoff/emt_way/emt_way_typical.lib", "build/emt_slice/results/asap7/emt_slice/base/6_final.odb", "build/emt_slice/results/asap7/emt_slice/base/6_final.spef"]
+
+# The core never leaves its unknown state, so the status read never returns
+# and the bench's watchdog ends the run.
+[[fault]]
+patch = "tests/faults/reset_sync_cut.patch"
+command = "make reset-check"
+says = "reset check: watchdog"
+
+[[fault]]
+name = "slice_scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/emt_slice/results/asap7/emt_slice/base/6_final.v"
+command = "make scan-slice -o finish-slice"
+says = "the pattern never reaches scan_out"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.v", "build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]
+
+[[fault]]
+name = "result_bits_swapped"
+build = "python3 tests/faults/result_bits_swapped.py build/emt_slice/results/asap7/emt_slice/base/6_final.v"
+command = "make gatesim-slice -o finish-slice -o route-way"
+says = "gate sim: FAIL"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.v", "build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]

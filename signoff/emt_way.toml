@@ -58,3 +58,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Faults of the project's own partition checks
+# Make takes each file named with -o as built, so that the check runs on the
+# copy's files without remaking the layout they come from.
+[[fault]]
+name = "memory_clock_late"
+build = "python3 tests/faults/memory_clock_late.py build/emt_way/clock_latency.csv"
+command = "make targets-way -o build/emt_way/clock_latency.csv"
+says = "FAIL memory clock advance"
+needs = ["build/emt_way/flow/results/asap7/emt_way/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "scan_enable_unbuffered"
+build = "python3 tests/faults/scan_enable_unbuffered.py build/emt_way/flow/results/asap7/emt_way/base/6_final.def"
+command = "make targets-way -o build/emt_way/clock_latency.csv"
+says = "FAIL scan_en tree"
+needs = ["build/emt_way/flow/results/asap7/emt_way/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "way_scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/emt_way/flow/results/asap7/emt_way/base/6_final.v"
+command = "make scan-way -o build/emt_way/flow/results/asap7/emt_way/base/6_final.def"
+says = "the pattern never reaches scan_out"
+needs = ["build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]
