@@ -163,14 +163,20 @@ $(foreach view,$(WAY_VIEWS),$(eval $(abspath $(view)): $(view)))
 # slow and the fast corner (ps). The others read the final DEF and the
 # slow-corner Liberty.
 WAY_LATENCY := $(WAY_BUILD)/clock_latency.csv
-WAY_CLOCK_PIN_TRANSITION := 22 12
+WAY_CLOCK_PIN_TRANSITION := 14 7
 
 latency_table = $(call layout_script,scripts/clock_latency.tcl,$(2).log, \
 	LAYOUT_DB=$(abspath $(WAY_RESULTS))/6_final.odb SDC=$(abspath $(1)) \
 	CLOCK_PIN_TRANSITION='$(WAY_CLOCK_PIN_TRANSITION)' \
 	SPEF_DIR=$(abspath $(WAY_HANDOFF)) LATENCY_TABLE=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME))
 
-$(WAY_LATENCY): $(WAY_HANDOFF)/emt_way_slow.spef $(WAY_HANDOFF)/emt_way_fast.spef $(WAY_VIEWS_SDC) scripts/clock_latency.tcl
+# The assumed transition is stamped, so that the table is built again when
+# it changes.
+$(WAY_BUILD)/clock_latency.inputs: FORCE
+	$(call content_stamp,scripts/clock_latency.tcl,$(WAY_CLOCK_PIN_TRANSITION))
+
+$(WAY_LATENCY): $(WAY_HANDOFF)/emt_way_slow.spef $(WAY_HANDOFF)/emt_way_fast.spef $(WAY_VIEWS_SDC) \
+		$(WAY_BUILD)/clock_latency.inputs
 	$(call latency_table,$(WAY_VIEWS_SDC),$@)
 	@tail -1 $@.log
 

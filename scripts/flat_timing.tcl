@@ -113,10 +113,11 @@ close $latency_file
 # Measure the arms at the partitions' clock pins
 set arm_arrivals [lmap way $ways {clock_arrival [get_pins $way/core_clk] late}]
 set pin_file [open $prefix.partition_pins.csv w]
-puts $pin_file "partition,early_ps,late_ps"
+puts $pin_file "partition,early_ps,late_ps,rise_transition_ps"
 foreach way $ways {
   set pin [get_pins $way/core_clk]
-  puts $pin_file "$way,[clock_arrival $pin early],[clock_arrival $pin late]"
+  set transition [format %.1f [get_property $pin slew_max_rise]]
+  puts $pin_file "$way,[clock_arrival $pin early],[clock_arrival $pin late],$transition"
 }
 close $pin_file
 set arm_spread [expr {[tcl::mathfunc::max {*}$arm_arrivals] - [tcl::mathfunc::min {*}$arm_arrivals]}]

@@ -46,8 +46,13 @@ add_pdn_connect -grid way -layers {M6 M7} -cut_pitch 0.078
 # A register file is 8.36 um wide, so the hub's M5 straps crossed it once or
 # twice a rail, and its whole current ran through them. Straps every 1.08 um
 # a rail cross its pins eight times.
+# The grid's halo ends a row short of the rows' edge above and below, so that
+# the hub's straps cross the last rail beside the memory and via onto it. With
+# the rows' own halo, the command FIFO, whose edge lies on a row boundary, cut
+# the straps on its VSS rail below and left that rail without a via for 27 um.
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeregfile_.*} \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo [list $::env(MACRO_ROWS_HALO_X) [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height}]]
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}

@@ -112,6 +112,18 @@ proc stitch_chain {block index members} {
   set load [single_load $source]
   if {$load ne "NULL" && [is_buffer [$load getInst]]} {
     set source [[[$load getInst] findITerm Y] getNet]
+  } else {
+    # Buffer a scan input that reaches no logic in the RTL
+    # Port buffering passes by an input without loads, and a chain whose first
+    # flop lies near its pin would then meet the port with no buffer.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_${index}_buffer"]
+    set pin_box [[lindex [$input_port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$buffer findITerm Y] connect $source
+    utl::info FLW 964 "Buffered scan_in\[$index\], which had no port buffer."
   }
 
   # Link each flop's SI to the output before it
@@ -170,9 +182,41 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 963 "[llength $core_flops] core_clk and [llength $register_flops] reg_clk scan flops."
 
-# Cut the core flops into chains 16 to 19 of equal length
+# Return the clock gate behind a flop's clock net, or none
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return none
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+# Order the core flops by clock gate, then by place
+# A link between flops of two gates is timed across two gated branches that
+# part at the top's branch buffer, so little of their early and late spread
+# is credited back, and hold repair padded about 2,000 such links in the
+# overflow bank. Each gate's flops therefore follow one another, in their
+# serpentine order, and a chain crosses from one gate to the next only once.
 set band [expr {round(5.4 * $dbu)}]
-set ordered [serpentine $core_flops $band]
+set groups [dict create]
+foreach inst [serpentine $core_flops $band] {
+  dict lappend groups [clock_gate_of [[$inst findITerm CLK] getNet]] $inst
+}
+set ordered [concat {*}[dict values $groups]]
+utl::info FLW 965 "[dict size $groups] clock groups in the core chains."
+
+# Cut the core flops into chains 16 to 19 of equal length
 set count [llength $ordered]
 for {set c 0} {$c < 4} {incr c} {
   set first [expr {($c * $count) / 4}]
@@ -182,6 +226,9 @@ for {set c 0} {$c < 4} {incr c} {
 
 # Stitch the reg_clk flops as chain 20
 stitch_chain $block 20 [serpentine $register_flops $band]
+
+# Join the new buffers to the grid
+global_connect
 
 # Save the placed and stitched design
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

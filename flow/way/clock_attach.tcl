@@ -4,6 +4,32 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set advance $::env(MEMORY_CLOCK_ADVANCE)
 set advance_tolerance 5.0
+
+# Move the tree's root buffer beside the clock pin
+# The tree builder puts the root where its branches balance, which left up
+# to 80 um of wire on the partition's clock pin. That wire is the pin's load
+# in the partition's views and slows the edge that the top's arm delivers,
+# against which the latency table is built.
+set clock_pin [$block findBTerm core_clk]
+set root_iterms [lmap iterm [[$clock_pin getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+}]
+if {[llength $root_iterms] != 1} {
+    utl::error FLW 935 "The clock pin drives [llength $root_iterms] cells, one root buffer expected."
+}
+set root [[lindex $root_iterms 0] getInst]
+set core [$block getCoreArea]
+set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
+set root_width [[$root getMaster] getWidth]
+set root_height [[$root getMaster] getHeight]
+set root_x [expr {max([$core xMin], min([$core xMax] - $root_width, [$pin_box xMin]))}]
+set root_y [expr {max([$core yMin], min([$core yMax] - $root_height, [$pin_box yMin]))}]
+$root setLocation $root_x $root_y
+utl::info FLW 936 [format "Root buffer %s moved beside the clock pin, to (%.2f, %.2f)." [$root getName] \
+    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
