@@ -1,5 +1,18 @@
 // Table memory simulation model
 
+// Read flips set by the bench
+// A read of flip_address returns the stored word XOR flip_mask, but only in
+// the memory that holds mark_word at mark_address. The bench names the memory
+// by a word that it stored there, because the model sees no instance name
+// that holds in both the RTL and the netlists. With flip_mask zero, every
+// read returns the stored word.
+package fakeram_fault_pkg;
+  bit [127:0] flip_mask = '0;
+  bit [7:0]   flip_address = '0;
+  bit [7:0]   mark_address = '0;
+  bit [127:0] mark_word = '0;
+endpackage
+
 // Read data changes only after an enabled read. It holds through idle
 // cycles (ce_in low) and through writes, so the stage after it sees a
 // stable value whenever the memory is not read.
@@ -19,6 +32,9 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
+      else if (fakeram_fault_pkg::flip_mask != 0 && addr_in == fakeram_fault_pkg::flip_address
+               && mem[fakeram_fault_pkg::mark_address] == fakeram_fault_pkg::mark_word)
+        rd_out <= mem[addr_in] ^ fakeram_fault_pkg::flip_mask;
       else
         rd_out <= mem[addr_in];
     end

@@ -144,3 +144,9 @@ build = "python3 tests/faults/result_bits_swapped.py build/emt_slice/results/asa
 command = "make gatesim-slice -o finish-slice -o route-way"
 says = "gate sim: FAIL"
 needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.v", "build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]
+
+# The bench's code sweep flips every word bit of each table memory's read
+# data, so a correction that mistakes one syndrome in one slot must fail it.
+[[fault]]
+patch = "tests/faults/correction_stuck.patch"
+fails = "bench"

@@ -1030,6 +1030,10 @@ class emt_env;
     // fences spread over the map
     $display("%t fences spread over the map", $realtime);
     fence_spread();
+
+    // every bit of the entry code, flipped where the memories are read
+    $display("%t entry code", $realtime);
+    code_sweep();
   endtask
 
   // Fence a spread of buckets over a way 0 that holds a key in every bucket, and check that exactly
@@ -1080,6 +1084,144 @@ class emt_env;
     rd_quiet(A_FENCE_EVENT0);
     wr(A_IRQ_STATUS, 32'h1F);
     check_irq();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Entry code through read flips in the table memories
+
+  // Marker bucket of each way, whose entries tell the memory models apart
+  int marker[WAYS];
+
+  // Word bit of a codeword position, with c[7] at position 0
+  function int word_bit(int position);
+    if (position == 0) return 120;
+    if ((position & (position - 1)) == 0) return 113 + $clog2(position);
+    return data_index(position);
+  endfunction
+
+  // Three flips with odd parity and a syndrome above 120
+  function bit [127:0] beyond_mask();
+    int p1;
+    int p2;
+    int p3;
+    do begin
+      p1 = $urandom_range(120, 1);
+      p2 = $urandom_range(120, 1);
+      p3 = p1 ^ p2 ^ $urandom_range(127, 121);
+    end while (p1 == p2 || p3 < 1 || p3 > 120);
+    return (128'(1) << word_bit(p1)) | (128'(1) << word_bit(p2)) | (128'(1) << word_bit(p3));
+  endfunction
+
+  // Look key up while reads of entry (w, b, s) are flipped by mask, then clear the flip.
+  // The model holds the entry as the slice must decode it until the result is checked.
+  task flip_lookup(bit [79:0] key, int w, int b, int s, bit [127:0] mask);
+    emt_view v = model.now_view();
+    bit [112:0] entry = v.entry(w, b, s);
+    bit [112:0] value;
+    byte state;
+    if (v.status(w, b, s) != ST_CLEAN || v.fence(w, b))
+      fail($sformatf("entry %0d/%02h/%0d not clean before its flip", w, b, s));
+
+    // select the memory by its marker entry
+    fakeram_fault_pkg::mark_address = 8'(marker[w]);
+    fakeram_fault_pkg::mark_word = encode(v.entry(w, marker[w], s));
+    fakeram_fault_pkg::flip_address = 8'(b);
+    fakeram_fault_pkg::flip_mask = mask;
+    decode(encode(entry) ^ mask, value, state);
+    v.put(w, b, s, value, state);
+
+    // wait for the result check, then restore
+    forced.push_back(key);
+    while (forced.size() > 0) wait_core(1);
+    wait_core(LATENCY + 1);
+    fakeram_fault_pkg::flip_mask = '0;
+    v.put(w, b, s, entry, ST_CLEAN);
+  endtask
+
+  // Flip each of the 128 word bits of the marker entry in every slot of way w
+  task code_single(int w);
+    emt_view v = model.now_view();
+    for (int s = 0; s < SLOTS; s++) begin
+      bit [79:0] key = v.entry(w, marker[w], s)[79:0];
+      if (!v.used(w, marker[w], s)) fail($sformatf("no marker entry in way %0d slot %0d", w, s));
+      $display("%t way %0d slot %0d: one-bit flips of word bits 0 to 127", $realtime, w, s);
+      for (int i = 0; i < 128; i++) flip_lookup(key, w, marker[w], s, 128'(1) << i);
+      rd_quiet(A_CORRECTED_COUNT);
+    end
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+    wr(A_IRQ_STATUS, 32'h10);
+    check_irq();
+  endtask
+
+  // Flip pairs that cover word bits 0 to 120, and one triple beyond the code, in empty entries of
+  // every slot of way w. Each fault fences a bucket of its own, which must then hold without a read.
+  task code_double(int w);
+    int fresh[$];
+    int target[4];
+    for (int b = 0; b < BUCKETS; b++) if (b != marker[w]) fresh.push_back(b);
+    fresh.shuffle();
+    for (int s = 0; s < SLOTS; s++) begin
+      int order[$];
+      bit [127:0] masks[$];
+
+      // pair the read bits in a random order, the odd one with any other
+      for (int i = 0; i <= 120; i++) order.push_back(i);
+      order.shuffle();
+      for (int i = 0; i + 1 < order.size(); i += 2)
+        masks.push_back((128'(1) << order[i]) | (128'(1) << order[i + 1]));
+      masks.push_back((128'(1) << order[120]) | (128'(1) << order[$urandom_range(119)]));
+      masks.push_back(beyond_mask());
+      $display("%t way %0d slot %0d: %0d two-bit flips and one three-bit flip", $realtime, w, s, masks.size() - 1);
+
+      foreach (masks[i]) begin
+        int b = fresh.pop_front();
+        bit [79:0] key;
+        target = '{0, 0, 0, 0};
+        target[w] = b;
+        key = key_at(4'(1 << w), target[0], target[1], target[2], target[3]);
+        flip_lookup(key, w, b, s, masks[i]);
+        forced.push_back(key);
+        if (i == 0) rd_quiet(A_FENCE_EVENT0 + 12'(4 * w));
+      end
+      drain();
+      rd_quiet(A_FENCE_EVENT0 + 12'(4 * w));
+    end
+    rd_quiet(A_CORRECTED_COUNT);
+    rd_quiet(A_IRQ_STATUS);
+    check_irq();
+  endtask
+
+  // Repair the marker bucket, which is not fenced, right after an insert has parked on a fence of
+  // way w. REPAIR_RESULT must report not fenced from the repair's own read, whatever answer came before.
+  task repair_unfenced(int w);
+    int target[4] = '{0, 0, 0, 0};
+    int last;
+    do target[w] = $urandom_range(255); while (!model.now_view().fence(w, target[w]));
+    insert(key_at(4'(1 << w), target[0], target[1], target[2], target[3]), 32'h5900_0000 + 32'(w), last);
+    command({18'b0, 8'(marker[w]), 2'(w), 4'(OP_REPAIR)});
+    wait_repair();
+  endtask
+
+  // Every bit of the entry code in every memory, one way at a time from a reset
+  task code_sweep();
+    for (int w = 0; w < WAYS; w++) begin
+      $display("%t entry code in way %0d", $realtime, w);
+      start_up();
+      wr(A_IRQ_ENABLE, 32'h11);
+
+      // fill the marker bucket of way w and of the ways below it
+      marker[0] = $urandom_range(255);
+      marker[1] = $urandom_range(255);
+      marker[2] = bucket_with_parity(parity(marker[0]));
+      marker[3] = bucket_with_parity(parity(marker[0]));
+      for (int i = 0; i < SLOTS * (w + 1); i++)
+        ins(key_at(4'hF, marker[0], marker[1], marker[2], marker[3]), 32'h5800_0000 + 32'(16 * w + i));
+
+      code_single(w);
+      code_double(w);
+      repair_unfenced(w);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2226,6 +2368,7 @@ class emt_env;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "mixed": test_mixed();
+      "code": code_sweep();
       default: fail({"unknown test ", test});
     endcase
     lkp_mode = 0;
