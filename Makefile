@@ -10,7 +10,7 @@ BUILD ?= build
 include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
-	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci spares-way spares-way-case \
+	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci spares-way spares-way-case spare-pictures \
 	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
 	latency-check latency-check-bad latency-sensitivity latency-sweep-table merged-picture
 all: place-way
@@ -126,7 +126,7 @@ route-way: $(WAY_RESULTS)/6_final.gds
 # Each corner's timing view is written in a session of its own, because
 # with both corners loaded the fast view takes the slow delays.
 WAY_VIEWS := $(WAY_HANDOFF)/emt_way.lef $(WAY_HANDOFF)/emt_way.v $(WAY_HANDOFF)/emt_way.gds \
-	$(WAY_HANDOFF)/emt_way.sdc $(foreach corner,slow typical fast,$(WAY_HANDOFF)/emt_way_$(corner).lib \
+	$(foreach corner,slow typical fast,$(WAY_HANDOFF)/emt_way_$(corner).lib \
 	$(WAY_HANDOFF)/emt_way_$(corner).spef)
 
 views-way: $(WAY_VIEWS)
@@ -145,10 +145,6 @@ $(WAY_HANDOFF)/emt_way.v: $(WAY_RESULTS)/6_final.def
 	cp $(WAY_RESULTS)/6_final.v $@
 
 $(WAY_HANDOFF)/emt_way.gds: $(WAY_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(WAY_HANDOFF)/emt_way.sdc: $(WAY_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -200,9 +196,9 @@ latency-check-bad: $(WAY_LATENCY) flat-timing
 	fi
 
 # Latency table's change with the transition at the clock pin
-# The table is built again from 10 ps below to 20 ps above the assumed
+# The table is built again from 5 ps below to 20 ps above the assumed
 # transition at each corner, and the slope of each group's arrival is fitted.
-LATENCY_SWEEP := -10 0 10 20
+LATENCY_SWEEP := -5 0 10 20
 LATENCY_SWEEP_DIR := $(WAY_BUILD)/latency_sweep
 
 latency-sensitivity: $(WAY_LATENCY)
@@ -259,6 +255,12 @@ spares-way-case: $(WAY_RESULTS)/6_final.def
 	else \
 	  echo "spare check failed the partition with one cluster, as it must"; \
 	fi
+
+# Pictures of the spare clusters among the placed cells
+spare-pictures: runs/emt_way-spares.png $(abspath runs/emt_slice-spares.png)
+
+runs/emt_way-spares.png: $(WAY_RESULTS)/6_final.def scripts/spare_picture.py
+	$(PYTHON) scripts/spare_picture.py --def $< --lef-dir $(FLOW_HOME)/platforms/asap7/lef --width 600 --out $@
 
 # Sign-off of the partition
 signoff-way: route-way
@@ -360,6 +362,16 @@ $(WAY_HANDOFF)/emt_way.budgets.sdc: $(WAY_RESULTS)/6_final.def $(WAY_VIEWS_SDC) 
 		RESULTS_DIR=$(abspath $(WAY_RESULTS)) VIEWS_SDC=$(abspath $(WAY_VIEWS_SDC)) \
 		BUDGETS_SDC=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
 
+# Write the partition's constraints of each mode with its budgets as plain
+# delays, as integration reads them
+WAY_HANDOFF_SDC := $(foreach mode,func shift,$(WAY_HANDOFF)/emt_way.$(mode).sdc)
+
+$(WAY_HANDOFF)/emt_way.%.sdc: constraints/emt_way.%.sdc $(WAY_RESULTS)/6_final.def flow/way/budgets.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/way/budgets.tcl,$@.log, \
+		RESULTS_DIR=$(abspath $(WAY_RESULTS)) VIEWS_SDC=$(abspath $<) \
+		BUDGETS_SDC=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
+
 # Write the top's constraints of each mode with its budgets as plain delays
 # The session reads the slow corner's wires, which the slow view's session
 # writes.
@@ -371,24 +383,31 @@ $(SLICE_HANDOFF)/emt_slice.%.sdc: constraints/emt_slice.%.sdc $(SLICE_HANDOFF)/e
 		SLICE_SPEF=$(abspath $(SLICE_HANDOFF))/emt_slice_slow.spef MODE_SDC=$(abspath $<) \
 		BUDGETS_SDC=$(abspath $@) FLOW_HOME=$(FLOW_HOME))
 
-# Read the top's hand-off constraints back in the open static timer alone
-# Arguments: constraints, mode, log. A file passes only if the timer reads it
-# without a message, times both checks and the script ends with its PASS line.
+# Read each level's hand-off constraints back in the open static timer alone
+# Arguments: constraints, mode, log, level. A file passes only if the timer
+# reads it without a message, times both checks and the script ends with its
+# PASS line.
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
 STA ?= sta
 SLICE_SDC_CHECK := $(BUILD)/emt_slice/handoff_sdc
+handoff_sdc_emt_slice = DESIGN=emt_slice NETLIST=$(abspath $(SLICE_RESULTS))/6_final.v \
+	SPEF=$(abspath $(SLICE_HANDOFF))/emt_slice_slow.spef \
+	MACRO_LIBS="$(foreach m,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib) \
+	$(abspath $(WAY_HANDOFF))/emt_way_slow.lib"
+handoff_sdc_emt_way = DESIGN=emt_way NETLIST=$(abspath $(WAY_RESULTS))/6_final.v \
+	SPEF=$(abspath $(WAY_HANDOFF))/emt_way_slow.spef MACRO_LIBS="$(WAY_MACRO_LIBS)"
 
 handoff_sdc_check = env HANDOFF_SDC=$(1) SDC_MODE=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	WAY_LIB=$(abspath $(WAY_HANDOFF))/emt_way_slow.lib TOP_NETLIST=$(abspath $(SLICE_RESULTS))/6_final.v \
-	TOP_SPEF=$(abspath $(SLICE_HANDOFF))/emt_slice_slow.spef \
+	$(handoff_sdc_$(or $(4),emt_slice)) \
 	$(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl >$(3) 2>&1; \
 	status=$$?; grep -h '^handoff sdc' $(3); \
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(3))" = "handoff sdc $(2): PASS" ]
 
-handoff-sdc-check: $(SLICE_HANDOFF_SDC) scripts/check_handoff_sdc.tcl
+handoff-sdc-check: $(SLICE_HANDOFF_SDC) $(WAY_HANDOFF_SDC) scripts/check_handoff_sdc.tcl
 	@mkdir -p $(SLICE_SDC_CHECK)
 	@for mode in func shift; do \
 	  $(call handoff_sdc_check,$(SLICE_HANDOFF)/emt_slice.$$mode.sdc,$$mode,$(SLICE_SDC_CHECK)/$$mode.log) || exit 1; \
+	  $(call handoff_sdc_check,$(WAY_HANDOFF)/emt_way.$$mode.sdc,$$mode,$(SLICE_SDC_CHECK)/way_$$mode.log,emt_way) || exit 1; \
 	done
 
 # Show that the check fails on the source constraints, which source the

@@ -315,21 +315,115 @@ case that no run reaches.
        not the nearest by distance; every gate lands within 12 ps.
      - the top's sign-off clocks check, ``emt_slice-route-4`` and
        ``emt_slice-signoff-2``
+   * - 28
+     - The README gave release 1.0 by a tag, and tags do not travel with the
+       landed commits, so no checkout named the release.
+     - medium
+     - Each release is given by its commit id, with the commit that its
+       design files come from, and the README says how to check it out and
+       build it.
+     - README, section Releases; run ``release-1.1``
+   * - 29
+     - The hand-off constraints of both levels sourced the sign-off
+       command's helper file from this machine's install, which chip
+       integration does not have.
+     - high
+     - Each level's constraints of each mode are written from its routed
+       layout with the budgets resolved to plain delays, and the open static
+       timer reads each file back alone, with no file of this machine's
+       tools, before the hand-off.
+     - ``make handoff-sdc-check`` and ``make handoff-sdc-check-bad``
+   * - 30
+     - The injection through the ports inverts only word bit 0, so the
+       correction of any other bit in any slot went untested and a mutant of
+       one comparator survived.
+     - medium
+     - The table memory's model flips chosen bits of one memory's read data
+       from a package of the bench. The fence run flips each of the 128 bits
+       in every slot of every way and checks the corrected answer and count,
+       and makes two- and three-bit errors in every slot and checks the
+       fence, its event and the interrupt.
+     - bench run ``fence``, the sign-off fault ``correction_stuck``, and the
+       mutants of ``emt_slice-signoff-3``
+   * - 31
+     - The top's grid left one VSS rail under the command FIFO without a via
+       for 27 um (PDN-0257), because the memory grid's halo ended on that
+       rail and cut the hub's straps there.
+     - low
+     - The memory grid's halo ends a row short of the rows' halo, so the
+       straps cross that rail and via onto it. The warning is gone.
+     - the floorplan log and the sign-off grid check of
+       ``emt_slice-route-6``
+   * - 32
+     - 6.8% of the top's cell area was hold repair, most of it on the
+       overflow bank, and two repair cells took 70.8 ps of the key stage to
+       bank result cycle. The key stage and the bank's result registers
+       arrive within 7 ps of each other, so that cycle needs no hold cells
+       of its own; the cells sat on scan links between the bank's 16
+       entries, which are clocked through separate gates and get little of
+       their early and late spread credited back.
+     - medium
+     - The top's core chains take one clock gate's flops after another. The
+       top's hold cells fall from 3,241 to 693 (1.6% of its cell area), the
+       bank's scan links keep 5, and the key stage to result path has none.
+     - ``make targets-slice``; runs ``hold-bank-1`` and
+       ``emt_slice-route-6``
+   * - 33
+     - The sign-off command reported faults as not applicable at both
+       levels, so no run showed the project's own checks still failing on
+       a bad input.
+     - medium
+     - Each project check has a ``[[fault]]`` entry in its level's
+       configuration that plants a fault in a copy of a built input, or in
+       a copy of the RTL, and expects the check's own message.
+     - the faults check of ``emt_way-signoff-3`` and
+       ``emt_slice-signoff-3``
+   * - 34
+     - Two failing cases of the cross-boundary report had been run by hand
+       and had no make target.
+     - low
+     - ``make cross-boundary-inputs-case`` and
+       ``make cross-boundary-outputs-case`` cut one copy's inputs or outputs
+       and must see the report fail.
+     - run ``cross-boundary-1``
+   * - 35
+     - The latency table assumed 22 ps at SS at the partition's clock pin,
+       but after the spare cells moved the partition's tree root 80 um of
+       wire from the pin, its load rose from 7.7 to 10.9 fF and the arms
+       delivered 27 ps, and the table missed flat timing by 2.2 ps.
+     - medium
+     - The partition's root buffer is moved beside its clock pin (1.2 fF),
+       the table assumes the 14 ps and 7 ps that the arms deliver, flat
+       timing writes the transition at each copy's pin, and the integration
+       notes give the table's change per ps of transition.
+     - ``make latency-check`` and ``make latency-sensitivity``; runs
+       ``handoff-latency-1`` and ``handoff-latency-2``
+   * - 36
+     - With the spare cells in the hub, the first flop of chain 20 fell
+       near its scan input, which no port buffering had reached, and the
+       sign-off electrical check found the port meeting logic unbuffered.
+     - low
+     - The stitcher buffers every scan input of chains 16 to 20 that has
+       no port buffer.
+     - the top's sign-off electrical check, ``emt_slice-signoff-3``
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
 specification, section Models of the update rules. Rows 19 to 27 come from
 reading the first whole sign-off of both levels, its runs and its open
-items, and from the whole runs that followed. Rows 12 to 15 are covered inside the bench runs named, not by runs of
-their own.
+items, and from the whole runs that followed. Rows 28 to 36 come from a
+reading of release 1.0 and from the runs of release 1.1. Rows 12 to 15 are
+covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation
 ----------------------------
 
 The sign-off mutation test draws 50 mutants a level. The bench catches 29 of
-30 over all modules and 15 of 20 in control logic at the partition, and 28
-of 30 and 17 of 20 at the top (runs ``emt_way-signoff-2`` and
-``emt_slice-signoff-2``). These survivors are the bench's known weaknesses:
+30 over all modules and 15 of 20 in control logic at the partition, and 29
+of 30 and 18 of 20 at the top (runs ``emt_way-signoff-3`` and
+``emt_slice-signoff-3``). The code sweep of the fence run (row 30) caught the
+top's survivor in the single-bit correction and one in the repair engine,
+which release 1.0 missed. These survivors are the bench's known weaknesses:
 
 .. list-table::
    :header-rows: 1
@@ -337,17 +431,24 @@ of 30 and 17 of 20 at the top (runs ``emt_way-signoff-2`` and
 
    * - Survivor
      - Why the bench misses it
-   * - One comparator of the single-bit correction, in one slot
-     - ``INJECT`` with one bit can invert only word bit 0, so only the
-       syndrome of that position is ever exercised through the ports.
    * - The register reset synchronizer's second stage without its
-       asynchronous reset
+       asynchronous reset (top)
      - The port's outputs fall by the second ``reg_clk`` edge in both cases,
        which is what the interface specification allows.
-   * - The hit-map bank clock gate clocked on the wrong edge
+   * - A partition copy's syndrome register or its fenced tag with the wrong
+       reset value (top, ``u_way3`` and ``u_way1``)
+     - Each reloads every cycle from a register that is reset, and every use
+       is gated by the reset read tags. The same mutants at the partition
+       are proved equivalent, and at the top the proof does not finish.
+   * - The hit-map bank clock gate clocked on the wrong edge (partition)
      - In a simulation without delays the bank takes the same value half a
        cycle early, which no port shows.
-   * - Resets of the partition's pipeline tags (refused, bucket)
+   * - Resets of the partition's pipeline tags and of its refused result
+       (partition)
      - A stale tag after a reset would show only in the first answers, and
        table initialization holds every operation off until they have
        cleared.
+   * - A hit-map bank's gate enable without its reset (partition)
+     - The bank keeps its old hit bits through a core reset, but table
+       initialization scrubs every bucket, hit bits included, before any
+       read.

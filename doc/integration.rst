@@ -79,7 +79,8 @@ has its own small tree. The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 The figures below are from flat timing of both levels with extracted
-parasitics (run ``emt_slice-route-5``), in ps from the block's clock pin.
+parasitics (run ``emt_slice-route-6``), in ps from the block's clock pin,
+as ``scripts/clock_summary.py`` reads them from the flat reports.
 
 .. list-table::
    :header-rows: 1
@@ -88,44 +89,47 @@ parasitics (run ``emt_slice-route-5``), in ps from the block's clock pin.
      - Slow, min and max
      - Fast, min and max
    * - ``core_clk`` pin to the key and result registers
-     - 393.2, 463.9
-     - 208.4, 244.7
+     - 431.3, 510.2
+     - 226.6, 270.7
    * - ``core_clk`` pin to each partition clock pin
-     - 189.8, 221.0
-     - 102.9, 120.7
+     - 185.9, 211.7
+     - 101.5, 115.9
    * - ``core_clk`` pin to any flop or memory clock pin
-     - 103.2, 477.0
-     - 53.9, 260.8
+     - 98.3, 528.9
+     - 51.3, 291.3
    * - Partition clock pin to its flops
-     - 190.4, 255.3
-     - 99.9, 139.3
+     - 237.3, 300.7
+     - 130.3, 175.1
    * - Partition clock pin to its memory clock pins
-     - 170.1, 197.2
-     - 93.2, 109.0
+     - 207.5, 251.2
+     - 116.8, 136.2
    * - ``reg_clk`` pin to the register port registers
-     - 103.2, 265.4
-     - 53.9, 139.5
+     - 98.3, 258.3
+     - 51.3, 135.3
+
+The partition's clock pin drives only its root buffer, which stands beside
+the pin, so the pin's load is 1.2 fF in its Liberty views.
 
 The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
-by the transition that the arms deliver there (22 ps at SS, 12 ps at FF) and
-no driving cell. The hand-off checks it against flat timing at every port
-register and memory clock pin of the four copies, and it agrees within 0.8
-ps against a stated bound of 2 ps. The top's own branch is aimed from this
-table: its ungated registers arrive with the partitions' port registers, so
-the 80-bit buses across the boundary need few hold cells (see the run record
+by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
+13.3 to 13.7 ps and 7.1 to 7.4 ps in flat timing) and no driving cell. The
+hand-off checks it against flat timing at every port register and memory
+clock pin of the four copies, and it agrees within 0.4 ps against a stated
+bound of 2 ps. The top's own branch is aimed from this table: its ungated
+registers arrive with the partitions' port registers, so the 80-bit buses
+across the boundary need few hold cells (see the run record
 ``cross-boundary-1``).
 
 The latency behind the partition's clock pin grows with the transition at
-that pin, because the first clock buffer switches later on a slower edge.
-Every sink moves by the same amount to within 0.003 ps per ps, so the spread
-of the flops and the advance of the memory clocks stay as the table gives
+that pin, because the root buffer switches later on a slower edge. Every
+sink moves by the same amount to within 0.002 ps per ps, so the spread of
+the flops and the advance of the memory clocks stay as the table gives
 them. Where the transition at a partition's clock pin differs from the
 assumption, shift the table by the difference times the figures below. They
-are the slope of the mean arrival from 10 ps below to 20 ps above the
-assumed transition (run ``handoff-latency-1``), and the slope varies by no
-more than 0.04 ps per ps over that range.
+are the slope of the mean arrival from 5 ps below to 20 ps above the assumed
+transition (``make latency-sensitivity``, run ``handoff-latency-2``).
 
 .. list-table:: Change of latency per ps of transition at the partition's clock pin
    :header-rows: 1
@@ -135,22 +139,22 @@ more than 0.04 ps per ps over that range.
      - Port registers, min and max (ps/ps)
      - Memory clock pins, min and max (ps/ps)
    * - SS
-     - 22
-     - 0.36, 0.39
-     - 0.36, 0.39
+     - 14
+     - 0.36, 0.40
+     - 0.36, 0.40
    * - FF
-     - 12
-     - 0.27, 0.30
-     - 0.27, 0.29
+     - 7
+     - 0.28, 0.31
+     - 0.28, 0.31
 
-A difference of about 5 ps at SS or 7 ps at FF moves the table by the 2 ps
+A difference of about 5 ps at SS or 6 ps at FF moves the table by the 2 ps
 that it is held to against flat timing.
 
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
-the block's key and result registers (426 ps at SS and 227 ps at FF from the
+the block's key and result registers (470 ps at SS and 249 ps at FF from the
 ``core_clk`` pin) as the insertion delay behind the pin, and likewise the
-register port registers for ``reg_clk`` (196 and 103 ps), as for any hard
+register port registers for ``reg_clk`` (191 and 98 ps), as for any hard
 block with internal clock latency. The chip's registers that talk to the block
 then see their edge with the block's port registers, and the budgets apply as
 they stand. An input may then use 375 ps after that edge, and an output is
@@ -229,14 +233,14 @@ in ``build/handoff/``, one folder for each level (``emt_slice`` and
    * - ``emt_slice_{corner}.spef``, ``emt_way_{corner}.spef``
      - Extracted parasitics of both levels. The kit has one set of extraction
        rules, so the corners' files hold the same wires.
-   * - ``emt_slice.func.sdc``, ``emt_slice.shift.sdc``
-     - The top's constraints of each mode as the timer holds them once read on
-       the routed top at SS, in ps. The port budgets are plain delays against
-       each clock and the register that stands for its mean clock arrival, so
-       the files source nothing. Before they are handed off, the open static
-       timer alone reads each of them on the top's netlist with no message.
-   * - ``emt_way.sdc``
-     - The partition's functional constraints, with its port budgets
+   * - ``emt_slice.func.sdc``, ``emt_slice.shift.sdc``,
+       ``emt_way.func.sdc``, ``emt_way.shift.sdc``
+     - Each level's constraints of each mode as the timer holds them once
+       read on its routed layout at SS, in ps. The port budgets are plain
+       delays against each clock and the register that stands for its mean
+       clock arrival, so the files source nothing. Before they are handed
+       off, the open static timer alone reads each of them on the level's
+       netlist with no message (``make handoff-sdc-check``).
    * - ``emt_way.budgets.sdc``
      - The partition's constraints as the timer holds them once read, with
        the budgets as plain delays against ``core_clk`` and the reference

@@ -22,7 +22,8 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - Core clock
+     - Core clock. It drives only the root buffer of the partition's tree,
+       beside the pin (1.2 fF in the Liberty views).
    * - ``core_rst_n``
      - in
      - 1

@@ -628,7 +628,11 @@ top passes them to ``scan_in[15:0]`` and ``scan_out[15:0]`` and adds four
 numbering is given in the interface specification, section Ports of
 ``emt_slice``. Scan flops are swapped in after the floorplan and the chains
 are stitched by location after the first global placement, so the RTL drives
-the scan outputs low.
+the scan outputs low. The top's core chains take the flops of one clock gate
+after another, each gate's in their order of place, because a link between
+two gates' flops is timed across two gated branches and needs hold repair.
+Each top chain's scan input gets a buffer at its pin, since it reaches no
+logic in the RTL and port buffering passes it by.
 
 Clock gates sit behind a wrapper module and gate the clocks of the hit map,
 the fence map, the overflow bank, the key staging registers and the other
@@ -671,14 +675,19 @@ advance is set from the memory's timing (typical view, 10% OCV each way):
 
 The window is therefore 0 to 70 ps at SS, and at least 0 ps at FF, so that
 a memory never clocks after its launching flops. The partition aims at 40 ps
-at SS, which gives 32 to 36 ps at SS and 14 to 16 ps at FF after
-extraction, because the buffers that set it are chosen on placement
-estimates and the memory's clock wire scales less with the corner than the
-flops' buffers. Repair then added a delay cell to 3 of the 552 memory
-inputs (0.2 um2), and the worst hold slack into a memory is +26 ps at FF
-(``emt_way-route-1d``). The early arrival counts inside the 80 ps skew limit
+at SS, which gives 27 to 46 ps at SS and 20 to 23 ps at FF after
+extraction (``emt_way-route-2``), because the buffers that set it are chosen
+on placement estimates and the memory's clock wire scales less with the
+corner than the flops' buffers. In the first routed run, at 32 to 36 ps,
+repair added a delay cell to 3 of the 552 memory inputs (0.2 um2), and the
+worst hold slack into a memory was +26 ps at FF (``emt_way-route-1d``). The early arrival counts inside the 80 ps skew limit
 together with the flops' spread. The top's register-file clock pins are
 treated the same way.
+
+The partition's clock pin drives only the root buffer of its tree, which
+stands beside the pin, so that the pin's load stays at 1.2 fF and the edge
+that the top's arm delivers there does not depend on where the tree builder
+balances the branches.
 
 ``reg_clk`` has its own small tree in the hub, which also clocks the register
 port registers and the write side of the command FIFO.
@@ -693,39 +702,40 @@ port registers and the write side of the command FIFO.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - 190 to 221 ps at SS, early to late, within 5.5 ps at SS
-       and 3.8 ps at FF (``emt_slice-route-5``, flat)
+     - 186 to 212 ps at SS, early to late, within 0.5 ps at SS
+       and 0.6 ps at FF (``emt_slice-route-6``, flat)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
-     - 275.9 ps (``emt_way-route-1d``)
+     - 300.7 ps (``emt_way-route-2``)
    * - Root to any flop or memory clock pin
      - about 450 ps
      - 595 ps
-     - 477.0 ps at SS (``emt_slice-route-5``, flat)
+     - 528.9 ps at SS (``emt_slice-route-6``, flat)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
-     - 56.0 ps at SS and 29.3 ps at FF, of which the flops 32.0 and
-       22.2 ps (``emt_way-route-1d``)
+     - 58.9 ps at SS and 40.0 ps at FF, of which the flops 22.2 and
+       23.4 ps (``emt_way-route-2``)
    * - Memory clock early against its flops
      - 40 ps at SS
      - 0 to 70 ps at SS, 0 ps or more at FF
-     - 32.1 to 35.5 ps at SS and 14 to 16 ps at FF (``emt_way-route-1d``)
+     - 27.5 to 45.5 ps at SS and 20.1 to 23.4 ps at FF
+       (``emt_way-route-2``)
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - 21.9 ps at SS and 19.1 ps at FF (``emt_slice-route-5``, flat)
+     - 29.6 ps at SS and 24.4 ps at FF (``emt_slice-route-6``, flat)
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 0.8% (``emt_way-route-1d``), top 6.8%
-       (``emt_slice-route-5``)
+     - partition 1.2% (``emt_way-route-2``), top 1.6%
+       (``emt_slice-route-6``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 12.3% (``emt_way-route-1d``), top 6.3%
-       (``emt_slice-route-5``)
+     - partition 12.0% (``emt_way-route-2``), top 4.1%
+       (``emt_slice-route-6``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -838,7 +848,10 @@ through M9 and M7 from the bumps below. VSS has two bump columns over C and
 VDD three. M8 therefore runs at 2 um every 6.25 um a rail, with VSS's rows
 on the bump rows, and M9 at the kit's widest 2 um strap three times in each
 50 um bump pitch, so that every bump lands on a strap. M7 stays at 0.544 um
-every 10.8 um, its widest, because it also carries signals.
+every 10.8 um, its widest, because it also carries signals. Each register
+file has M5 straps of its own, every 1.08 um a rail. Their grid's halo ends
+a row short of the rows' halo above and below the memory, so that the hub's
+straps still cross the last rail beside it and via onto it.
 
 Sizes and margins
 -----------------
@@ -851,8 +864,9 @@ plan estimated 2,800 um2 of cells, which at 54% need rows of about
 halos and row ends cut by them, that made about 11,800 um2, a square of about
 108 um. The outline was then set from the first synthesis (2,034 um2 of cells
 and 211 um2 more for the scan flops) at 105.3 um square. The partition's first
-routed run, ``emt_way-route-1d``, has 53.5% utilization after global
-placement.
+routed run, ``emt_way-route-1d``, had 53.5% utilization after global
+placement, and with the spare cells counted the partition has 54.9%
+(``emt_way-route-2``).
 
 The channels and the margin along the south edge are 10.8 um wide, the
 largest multiple of the 2.16 um row and M4 track pitch under 12 um. The side
@@ -908,10 +922,11 @@ one set of budgets is valid for all four placements.
 
 In the shift mode the same shares apply to the 10 ns period.
 
-The cell counts below are placed cells without fill, decap and tap cells.
-Synthesis shows fewer, because scan, the clock tree and the repair buffers
-come later. The partition's figures come from run ``emt_way-route-1d`` and
-the top's from run ``emt_slice-route-5``, both routed.
+The cell counts below are placed cells without fill, decap, tap and spare
+cells, which section Spare cells counts. Synthesis shows fewer, because
+scan, the clock tree and the repair buffers come later. The partition's
+figures come from run ``emt_way-route-2`` and the top's from run
+``emt_slice-route-6``, both routed.
 
 .. list-table::
    :header-rows: 1
@@ -926,24 +941,24 @@ the top's from run ``emt_slice-route-5``, both routed.
    * - ``emt_way``
      - 4
      - 21,000
-     - 15,931 (13,755 synthesized)
+     - 16,081 (13,751 synthesized)
      - 3,200
      - 2,898
-     - 2,800 um2 planned, 2,464 um2 routed
+     - 2,800 um2 planned, 2,477 um2 routed
    * - ``emt_slice``, own logic
      - 1
      - 14,000
-     - 24,178 (14,287 synthesized)
+     - 22,247 (14,243 synthesized)
      - 2,500
      - 4,142
-     - 1,800 um2 planned, 3,494 um2 routed
+     - 1,800 um2 planned, 3,372 um2 routed
    * - All levels
      -
      - 98,000
-     - 87,902
+     - 86,571
      - 15,300
      - 15,734
-     - 13,000 um2 planned, 13,351 um2 routed
+     - 13,000 um2 planned, 13,281 um2 routed
 
 The planned size of the slice is therefore corrected to 88,000 placed
 cells, and the project's size check holds the sum to that figure within 5%.
@@ -952,7 +967,7 @@ It falls short of the first plan's 98,000 because the partition places about
 fewer cells than estimated. The top has more flops than the 2,500 planned,
 mostly in the overflow bank, and places many more cells than it synthesizes,
 because the clock branch that holds its registers at the partitions' latency
-is a delay line and hold repair at the fast corner adds 6.8% of its cell
+is a delay line and hold repair at the fast corner adds 1.6% of its cell
 area. The memories are 4 x 1,404 um2 in each partition and 2 x 281 um2 and
 2 x 234 um2 in the top.
 
@@ -973,8 +988,8 @@ a metal-only change rewires them (see Metal-only changes).
 
 A cluster holds the gates that small logic fixes need, in one run of a row.
 Every cell is of the kit's regular threshold, which most of the logic of
-both levels uses (12,028 of the partition's 15,931 cells), and none is on
-the flow's dont-use list.
+both levels uses (12,362 of the partition's 16,081 cells and 19,442 of the
+top's 22,247), and none is on the flow's dont-use list.
 
 .. list-table::
    :header-rows: 1
@@ -1021,14 +1036,16 @@ by cutting it from a tie net alone.
 
 The pitch follows from the reach that a fix needs. A fix takes a spare near
 the logic that it changes, so its new wire runs out to the cluster and back.
-With clusters on a grid of at most 15 um, no register or gate of the
-partition lies more than 8.5 um from its nearest cluster, and no cell of the
-hub more than 15 um (run ``emt_slice-spares-1``). Such a fix adds about
-30 um of wire on M2 and M3 (0.17 fF and 41 ohm a micron) and one gate. A
-``NAND2x1`` at SS then takes 52.7 ps at the 5.7 fF of that wire, and the
-wire 3.9 ps more, about 57 ps or 7% of the 833 ps period. A fix on a path
-with more slack than that closes without new base layers. A path with less
-needs its fix elsewhere on the cone, or a buffer spare to split the wire.
+The clusters stand on a grid of at most 15 um, and the project's spare check
+(``make spares-way`` and ``make spares-slice``) holds every register and gate
+within 20 um of its nearest cluster. Such a fix adds at most 40 um of wire
+on M2 and M3 (0.17 fF and 41 ohm a micron) and one gate. A ``NAND2x1`` at
+SS takes 63.6 ps to rise into the 7.4 fF of that wire, and the wire 6.6 ps
+more, 70 ps or 8.4% of the 833 ps period. A fix on a path with more slack
+than that closes without new base layers, and a path with less needs its fix
+elsewhere on its cone, or a buffer spare to split the wire. At the reach
+measured (run ``spares-1``), 8.6 um in the partition and 16.9 um in the hub,
+the cost is about 40 ps and 62 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1044,13 +1061,13 @@ needs its fix elsewhere on the cone, or a buffer spare to split the wire.
      - 570
      - 66.5 um2
      - 2.7%
-     - 8.5 um
+     - 8.6 um
    * - ``emt_slice``, own logic
      - 54
      - 810
      - 94.5 um2
-     - 2.7%
-     - 15 um in the hub
+     - 2.8%
+     - 16.9 um in the hub
 
 A share of 2 to 5% of cell area is usual for a block that is reused
 unchanged. The slice sits at the low end of that range, because its RTL is

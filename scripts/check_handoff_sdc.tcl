@@ -34,7 +34,7 @@ if {$tied > 0} {
     lappend failures "$tied lines name a path, a sourced file or the environment"
 }
 
-# Read the kit's slow cells, the memories, the partition and the routed top
+# Read the kit's slow cells, the level's macros and its routed netlist
 foreach vt {RVT LVT SLVT} {
     foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
                        OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
@@ -42,11 +42,11 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
     }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $::env(WAY_LIB)
-read_verilog $::env(TOP_NETLIST)
-link_design emt_slice
+foreach library $::env(MACRO_LIBS) {
+    read_liberty $library
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
 
 # Read the file and keep every message the timer gives on it
 sta::redirect_string_begin
@@ -69,8 +69,8 @@ if {[llength [all_clocks]] == 0} {
     lappend failures "no clock defined"
 }
 
-# Time the top on its routed wires
-read_spef $::env(TOP_SPEF)
+# Time the level on its routed wires
+read_spef $::env(SPEF)
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 foreach {check slack} [list setup $setup hold $hold] {

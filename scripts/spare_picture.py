@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--extra-lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the level (um)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -76,8 +78,8 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("cell-box-visible", "false")
-    view.zoom_fit()
-    box = top.dbbox()
+    box = top.dbbox() if args.window is None else db.DBox(*args.window)
+    view.zoom_box(box)
     height = max(1, round(args.width * box.height() / box.width()))
     view.save_image(args.out, args.width, height)
     print(f"picture: {spares} spare cells drawn, wrote {args.out} ({args.width} x {height})", flush=True)

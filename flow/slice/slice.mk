@@ -275,6 +275,10 @@ spares-slice-case: $(SLICE_RESULTS)/6_final.def
 	  echo "spare check failed the top with one cluster, as it must"; \
 	fi
 
+$(SLICE_ROOT)/runs/emt_slice-spares.png: $(SLICE_RESULTS)/6_final.def $(SLICE_ROOT)/scripts/spare_picture.py
+	$(PYTHON) $(SLICE_ROOT)/scripts/spare_picture.py --def $< --lef-dir $(SLICE_PLATFORM)/lef \
+	  --extra-lef $(SLICE_WAY_LEF) --window 105 0 245 133 --width 800 --out $@
+
 # Picture of the routed top
 route-image-slice: $(SLICE_ROOT)/runs/emt_slice-route.png
 
