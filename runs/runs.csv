@@ -27,3 +27,10 @@ emt_slice-signoff-2,emt_slice,signoff,67.3,0,8.6,0,0,3494.0,24178,SIGNOFF PASS o
 cross-boundary-1,emt_slice,flat_timing,47.3,0,9.0,,,,,flat timing by partition copy on route 5: no boundary path within 10 ps; no hold cells on the buses; 20 ps arm margin 18.5 ps
 release-1.0,both,signoff,67.3,0,8.6,0,0,3494.0,24178,clean checkout: make signoff 42 min with every project check passing; emt_way PASS; emt_slice 28 passed with the figure record stale at that commit; release runs PASS on both levels in the clone and the working tree
 handoff-latency-1,emt_way,latency_table,,,,,,,,table at clock pin transition -10 to +20 ps around 22/12 ps: 0.36-0.39 ps/ps at SS and 0.27-0.30 at FF; every sink within 0.003 ps/ps
+emt_way-route-2,emt_way,final,43.2,0,12.0,0,0,2477.3,16081,38 spare clusters (570 cells 66.5 um2) placed at the floorplan; root buffer beside the clock pin (pin load 1.2 fF); utilization 54.9%
+emt_slice-route-6,emt_slice,final,35.6,0,8.6,0,0,3372.0,22247,54 spare clusters in the hub; core chains by clock gate (hold 6.8% to 1.6%); scan inputs buffered; memory grid halo a row short; flat 35.6/8.6 ps both modes
+spares-1,both,spares,,,,,,,,38 and 54 clusters; farthest cell 8.6 um (partition) and 16.9 um (hub); 2.7% and 2.8% of own cell area
+hold-bank-1,emt_slice,analysis,,,,,,,,hold cells on scan links between bank entries; 3241 to 693 hold cells with chains by clock gate; key stage to result 0 hold cells
+handoff-latency-2,emt_way,latency_table,,,,,,,,table at 14/7 ps assumption: 0.36-0.40 ps/ps at SS and 0.28-0.31 at FF
+emt_way-signoff-3,emt_way,signoff,54.3,0,11.9,0,0,2543.8,16081,SIGNOFF PASS with spares; drop 0.62%; mutants 96.7/75; faults 3 of 3
+emt_slice-signoff-3,emt_slice,signoff,49.2,0,7.3,0,0,3466.5,22247,SIGNOFF PASS with spares; drop 1.51%; power 156.7 mW; mutants 96.7/90; faults 8 of 8

@@ -1,29 +1,29 @@
 name,figure,value
 emt_slice,bench_lookup_mpps,1191.1
-emt_slice,cell_area_um2,3493.98
+emt_slice,cell_area_um2,3466.51
 emt_slice,core_area_um2,81629.3
 emt_slice,die_area_um2,81629.3
 emt_slice,excepted_endpoints,216
 emt_slice,exceptions,26
-emt_slice,hold_slack_ns,0.008649
+emt_slice,hold_slack_ns,0.00733
 emt_slice,max_delays_ns,0.833
 emt_slice,period_ns,0.833
-emt_slice,power_mw,156.71
-emt_slice,setup_slack_ns,0.067297
-emt_slice,synth_cells,14279
+emt_slice,power_mw,156.739
+emt_slice,setup_slack_ns,0.049219
+emt_slice,synth_cells,14316
 emt_slice,timed_endpoints,19178
-emt_slice,wire_length_um,241463
+emt_slice,wire_length_um,256997
 emt_way,bench_lookup_mpps,1191.1
-emt_way,cell_area_um2,2464.06
+emt_way,cell_area_um2,2543.76
 emt_way,core_area_um2,10637.9
 emt_way,die_area_um2,11088.1
 emt_way,excepted_endpoints,8
 emt_way,exceptions,5
-emt_way,hold_slack_ns,0.011984
+emt_way,hold_slack_ns,0.01194
 emt_way,max_delays_ns,10.833
 emt_way,period_ns,0.833
-emt_way,power_mw,31.2738
-emt_way,setup_slack_ns,0.055149
+emt_way,power_mw,31.2987
+emt_way,setup_slack_ns,0.054294
 emt_way,synth_cells,13751
 emt_way,timed_endpoints,15708
-emt_way,wire_length_um,144540
+emt_way,wire_length_um,144979
