@@ -299,6 +299,9 @@ clean-way:
 # Top level
 -include flow/slice/slice.mk
 
+# Metal-only ECOs of both levels
+include flow/eco.mk
+
 # Top power and static drop, the project's own stand-in
 include scripts/top_ir.mk
 
