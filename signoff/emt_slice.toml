@@ -2,10 +2,18 @@ include = "signoff/emt_slice.limits.toml"
 design = "design.json"
 patience = 3
 
+# Paths of the build and of the partition's views, which an ECO variant
+# gives on the command line (-D)
+[vars]
+slice_synth = "build/emt_slice/synth/emt_slice.v"
+slice_final = "build/emt_slice/results/asap7/emt_slice/base"
+way_views = "build/handoff/emt_way"
+way_report = "build/signoff-way/report.json"
+
 [files]
-synth = "build/emt_slice/synth/emt_slice.v"
-def = "build/emt_slice/results/asap7/emt_slice/base/6_final.def"
-gds = "build/emt_slice/results/asap7/emt_slice/base/6_final.gds"
+synth = "$slice_synth"
+def = "$slice_final/6_final.def"
+gds = "$slice_final/6_final.gds"
 
 # The register files are laid out with run-time copies of their views whose
 # M4 obstruction covers the whole macro (see the slice build).
@@ -25,10 +33,10 @@ model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "emt_way"
-lef = "build/handoff/emt_way/emt_way.lef"
-gds = "build/handoff/emt_way/emt_way.gds"
-lib = { slow = "build/handoff/emt_way/emt_way_slow.lib", typical = "build/handoff/emt_way/emt_way_typical.lib", fast = "build/handoff/emt_way/emt_way_fast.lib" }
-report = "build/signoff-way/report.json"
+lef = "$way_views/emt_way.lef"
+gds = "$way_views/emt_way.gds"
+lib = { slow = "$way_views/emt_way_slow.lib", typical = "$way_views/emt_way_typical.lib", fast = "$way_views/emt_way_fast.lib" }
+report = "$way_report"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,15 @@
 include = "signoff/emt_way.limits.toml"
 design = "designs/emt_way.json"
 
+# Paths of the build that an ECO variant gives on the command line (-D)
+[vars]
+way_synth = "build/emt_way/synth/emt_way.v"
+way_final = "build/emt_way/flow/results/asap7/emt_way/base"
+
 [files]
-synth = "build/emt_way/synth/emt_way.v"
-def = "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"
-gds = "build/emt_way/flow/results/asap7/emt_way/base/6_final.gds"
+synth = "$way_synth"
+def = "$way_final/6_final.def"
+gds = "$way_final/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
