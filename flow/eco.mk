@@ -29,7 +29,7 @@ define eco_base
 	cp $(1)/6_final.sdc $(2)/6_final.sdc
 endef
 
-eco_settings = ECO_FILE=$(abspath $(ECO)) ECO_REACH=$(ECO_REACH) ECO_CLOCK_NETS='$(1)' \
+eco_settings = ECO_FILE=$(abspath $(ECO)) ECO_REACH=$(ECO_REACH) ECO_CLOCK_NETS='$(1)' ECO_CLOCK_GATES='ICG*' \
 	RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 
 # Partition
@@ -77,9 +77,10 @@ ECO_SLICE_WAY_VIEWS = $(abspath $(if $(WAY_ECO),$(BUILD)/eco/$(WAY_ECO)/handoff/
 ECO_SLICE_ARGS = $(SLICE_ORFS) WORK_HOME=$(abspath $(ECO_SLICE_FLOW)) FLOW_VARIANT=$(NAME) \
 	SLICE_WAY_VIEWS=$(ECO_SLICE_WAY_VIEWS) SLICE_WAY_LEF=$(ECO_SLICE_WAY_VIEWS)/emt_way.lef NUM_CORES=$(ECO_THREADS)
 
-# The top's spare flops take leaf nets of its own branch or of the register
-# clock, never the trunk, the arms to the partitions or a gated clock.
-ECO_SLICE_CLOCK_NETS := clknet_leaf_*_clock_top clknet_leaf_*_reg_clk
+# The top's spare flops take leaf nets of its own branch, of the register
+# clock or of a clock gate's tree, never the trunk or the arms to the
+# partitions.
+ECO_SLICE_CLOCK_NETS := clknet_leaf_*
 
 eco-slice:
 	$(eco_check)

@@ -189,7 +189,8 @@ foreach edit $edits {
 
 # Check the nets that the edits leave
 # A joined net keeps one driver and gets a load, no cut pin is left open, and
-# a spare flop is clocked from a leaf net of the level's own tree.
+# a spare flop is clocked from a leaf net of the level's own tree or from a
+# clock gate.
 proc net_pins {net plan} {
   set pins {}
   if {[set found [$::block findNet $net]] ne "NULL"} {
@@ -248,8 +249,11 @@ dict for {iterm target} $plan {
   foreach pattern $::env(ECO_CLOCK_NETS) {
     set leaf [expr {$leaf || [string match $pattern $target]}]
   }
+  if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set leaf [expr {$leaf || [string match $::env(ECO_CLOCK_GATES) [[[$driver getInst] getMaster] getName]]}]
+  }
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || !$leaf} {
-    refuse 0 "[pin_name $iterm] must join a leaf net of the clock tree ([join $::env(ECO_CLOCK_NETS) {, }]), not $target"
+    refuse 0 "[pin_name $iterm] must join a leaf net of the clock tree or a clock gate's output, not $target"
   }
 }
 foreach name [dict keys $taken] {
