@@ -13,8 +13,8 @@ ECO_DIR = $(BUILD)/eco/$(NAME)
 ECO_THREADS ?= 4
 WAY_ECO ?=
 
-# A spare joins a net only within twice the cluster pitch of another of its
-# pins (um); the derivation is in the specification.
+# A spare pin joins a net only within this distance of another of its pins
+# (um), twice the cluster pitch
 ECO_REACH := 30
 
 eco_check = @test -n "$(ECO)" -a -f "$(ECO)" || { echo "ECO=file of edits is needed"; exit 1; }
@@ -126,7 +126,7 @@ eco-refuse-case:
 	done
 	@echo "the ECO stage refused $(ECO_REFUSE_CASE), as it must"
 
-# Show that the abstract check fails on a pin moved by one track
+# Show that the abstract check fails on a pin moved up by 0.144 um
 ECO_ABSTRACT_CASE := $(BUILD)/eco/abstract-case/emt_way.lef
 
 eco-abstract-case:
@@ -144,7 +144,9 @@ eco-abstract-case:
 # RELEASED the build folder of the release to compare with. The worktree
 # builds both levels with the thread counts pinned here, and the routed DEF,
 # netlist and GDS of each level must equal the release's. GDS files are
-# compared without the dates that each write stamps into them.
+# compared without the dates that each write stamps into them. The thread
+# counts do not change the result: a rebuild at four threads equalled a
+# release built at the Makefile's own counts.
 RELEASE ?=
 RELEASED ?=
 BASE_TREE = $(BUILD)/base/$(RELEASE)
