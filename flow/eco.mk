@@ -62,7 +62,6 @@ eco-way: $(WAY_VIEWS_SDC)
 	done
 	cp $(ECO_WAY_RESULTS)/6_final.v $(ECO_WAY_HANDOFF)/emt_way.v
 	cp $(ECO_WAY_RESULTS)/6_final.gds $(ECO_WAY_HANDOFF)/emt_way.gds
-	cp $(WAY_SDC) $(ECO_WAY_HANDOFF)/emt_way.sdc
 	@$(call same_abstract,$(ECO_WAY_BASE_VIEWS)/emt_way.lef,$(ECO_WAY_HANDOFF)/emt_way.lef)
 	@cat $(ECO_WAY_FLOW)/reports/asap7/emt_way/$(NAME)/6_eco.txt
 	@head -2 $(ECO_WAY_FLOW)/reports/asap7/emt_way/$(NAME)/6_way_final.rpt
