@@ -97,14 +97,12 @@ eco-synth-way:
 	@mkdir -p $(ECO_DIR)/synth
 	@printf '%s\n' $(WAY_RTL) >$(ECO_DIR)/synth/files.f
 	$(call synthesize,emt_way,$(ECO_DIR)/synth/files.f,$(WAY_SDC),$(ECO_DIR)/synth,,$(WAY_MACRO_LIBS))
-	@grep -h 'FLOW-040' $(ECO_DIR)/synth/emt_way.synth.log || true
 
 eco-synth-slice: SYNTH_THREADS = $(SLICE_THREADS)
 eco-synth-slice:
 	@mkdir -p $(ECO_DIR)/synth
 	@printf '%s\n' $(SLICE_RTL) >$(ECO_DIR)/synth/files.f
 	$(call synthesize,emt_slice,$(ECO_DIR)/synth/files.f,$(SLICE_SDC),$(ECO_DIR)/synth,emt_way,$(SLICE_MACRO_LIBS))
-	@grep -h 'FLOW-040' $(ECO_DIR)/synth/emt_slice.synth.log || true
 
 # Show the stage refusing a bad ECO
 # The file takes a cell that is no spare, one that does not exist, a spare
