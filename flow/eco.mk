@@ -93,12 +93,12 @@ eco-slice:
 # Synthesis of the changed RTL
 # The netlist that the equivalence check of an ECO compares with is the RTL
 # of the change, synthesized as the level is.
+eco-synth-way eco-synth-slice: SYNTH_THREADS = $(ECO_THREADS)
 eco-synth-way:
 	@mkdir -p $(ECO_DIR)/synth
 	@printf '%s\n' $(WAY_RTL) >$(ECO_DIR)/synth/files.f
 	$(call synthesize,emt_way,$(ECO_DIR)/synth/files.f,$(WAY_SDC),$(ECO_DIR)/synth,,$(WAY_MACRO_LIBS))
 
-eco-synth-slice: SYNTH_THREADS = $(SLICE_THREADS)
 eco-synth-slice:
 	@mkdir -p $(ECO_DIR)/synth
 	@printf '%s\n' $(SLICE_RTL) >$(ECO_DIR)/synth/files.f
