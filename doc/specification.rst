@@ -948,7 +948,7 @@ figures come from run ``emt_way-route-2`` and the top's from run
    * - ``emt_slice``, own logic
      - 1
      - 14,000
-     - 22,247 (14,243 synthesized)
+     - 22,247 (14,316 synthesized)
      - 2,500
      - 4,142
      - 1,800 um2 planned, 3,372 um2 routed
@@ -1103,6 +1103,125 @@ A leaf drives at most 24 sinks, and one more flop adds about 1 fF and under
 added so stays off the scan chains. Its stuck-at faults are then not
 tested, which the fix's record must list. A register that must be scanned
 needs a new base.
+
+Metal-only changes
+------------------
+
+A metal-only change rewires spare cells on the routed layout of a base
+release. The ECO stage of each level reads the base's routed database,
+connects spares that are already placed, routes again only the nets whose
+pins changed, and finishes the layout with the level's own final report and
+GDS on a flow variant of its own. No cell is added, moved, resized or
+removed, so only wires and vias differ from the base. The partition's
+abstract stays as it was, and the top takes the changed partition's GDS and
+timing views.
+
+You describe a change in an ECO file, a plain text file with one edit a
+line, in which ``#`` starts a comment. Cells and nets go by their names in
+the base's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Edit
+   * - ``take SPARE "reason"``
+     - Gives a free spare a function. The reason is required and goes into
+       the log and the ECO's summary.
+   * - ``net NAME``
+     - Makes a new net.
+   * - ``join CELL/PIN NET``
+     - Connects a pin to a net. An input of a taken spare leaves its tie net
+       by this line alone, and any other pin must be open or cut first.
+   * - ``cut CELL/PIN``
+     - Takes a pin off its net.
+
+For example, these lines put a spare inverter in front of the output buffer
+of ``reg_irq`` at the top (``tests/eco/trial-top.eco``)::
+
+    take spare_c02_inv0 "invert reg_irq"
+    net eco_irq_n
+    cut output148/A
+    join spare_c02_inv0/A net148
+    join spare_c02_inv0/Y eco_irq_n
+    join output148/A eco_irq_n
+
+A spare flop's clock pin joins a ``clknet_leaf`` net or the output of a
+clock gate (see Spare cells).
+
+Make the change in the RTL first, and see the bench fail before you update
+its expectation and pass after. Then run the stage on the base's routed
+results. Everything that it writes goes under ``build/eco/NAME/``: the
+level's final database, DEF, netlist, SPEF and GDS under the usual
+``results`` folder of the flow variant ``NAME``, and the spares taken and
+nets routed again in ``6_eco.txt`` beside the final timing report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-way ECO=FILE NAME=NAME``
+     - The partition's ECO, from the routed results in ``BASE`` (by default
+       those of ``build/``). It also writes the partition's LEF and its
+       Liberty and SPEF at SS, TT and FF under ``handoff/emt_way``, and
+       fails if the LEF differs from the base's.
+   * - ``make eco-slice ECO=FILE NAME=NAME``
+     - The top's ECO. With ``WAY_ECO=NAME`` the top takes that partition
+       ECO's views and GDS. ``tests/eco/merge-only.eco`` holds no edit and
+       only merges the top again.
+   * - ``make eco-synth-way NAME=NAME``, ``make eco-synth-slice NAME=NAME``
+     - Synthesis of the changed RTL, which the equivalence check compares
+       with.
+   * - ``make base-release RELEASE=COMMIT RELEASED=FOLDER``
+     - The base release rebuilt from its commit in ``build/base/COMMIT``,
+       with its routed DEF, netlist and GDS compared with a released build.
+   * - ``make eco-refuse-case``, ``make eco-abstract-case``,
+       ``make base-release-case``
+     - The stage refusing a bad ECO file, the abstract check failing on a
+       moved pin, and the comparison failing on a changed netlist.
+
+The stage checks the whole file against the base before it changes
+anything, and refuses it when:
+
+- a taken cell does not exist, is no spare or a cluster's tie cell, is
+  taken twice, or is already in use (an input off its cluster's tie nets or
+  an output connected)
+- a line names a spare that the file does not take, a net that does not
+  exist or already exists, or a supply net, or joins a pin that is in use
+  without cutting it
+- a net is left with two drivers or a load without a driver, a new net has
+  no load, a cut input is left open, or a taken spare drives nothing
+- a spare flop's clock pin joins any other net than those above
+- a spare pin lies beyond the reach from every other pin of a net that it
+  joins
+
+The reach is 30 um, measured along the axes between pin centres, and the
+log gives this distance for every pin that a spare joins. It is twice the
+cluster pitch. The nearest cluster lies within a pitch of nearly every cell
+(16.9 um at most, in the hub), and when it has no free spare of the kind
+that a fix needs, the next one lies a pitch further. At the reach a net
+carries up to 60 um of new wire out and back, which a ``NAND2x1`` at SS
+drives in about 95 ps, so a fix that goes that far needs a path with that
+much slack.
+
+Each level has an ECO variant of its sign-off configuration,
+``signoff/emt_way.eco.toml`` and ``signoff/emt_slice.eco.toml``. It adds a
+frozen check against the base's routed DEF that keeps every cell with its
+master and place, fill and taps too, and the ports, pin shapes and outline,
+so that only metal may change. Run it from the change's branch, so that the
+RTL check reads the changed RTL, and point it at the ECO's build::
+
+    signoff run signoff/emt_way.eco.toml -D eco=NAME \
+        -D way_final=build/eco/NAME/emt_way/results/asap7/emt_way/NAME \
+        -D way_synth=build/eco/NAME/synth/emt_way.v
+
+At the top, give ``slice_final`` and ``slice_synth`` in the same way, and
+``way_views`` and ``way_report`` for the views and sign-off report of the
+partition that the ECO's GDS holds. ``way_base`` and ``slice_base`` name
+the base's routed results where they are not those of ``build/``, such as
+a base rebuilt under ``build/base/``. The ECO's record gives the frozen
+check's figures ``cells_added``, ``cells_moved`` and ``nets_rerouted``.
 
 RTL freeze
 ----------
