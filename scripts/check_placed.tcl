@@ -31,6 +31,21 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report_dir/che
 set channel [open $report_dir/check_setup.rpt]
 set setup_lines [string trim [read $channel]]
 close $channel
+
+# Pass by the spare flops, whose clock pins are tied off until a fix uses
+# them, and drop a warning whose every pin was a spare's
+set kept {}
+foreach line [split $setup_lines "\n"] {
+    if {[regexp {^\s+spare_c\d+_flop\d+/CLK$} $line]} continue
+    if {[llength $kept] > 0 && [regexp {^Warning:} [lindex $kept end]] && ![regexp {^\s} $line]} {
+        set kept [lrange $kept 0 end-1]
+    }
+    lappend kept $line
+}
+if {[llength $kept] > 0 && [regexp {^Warning:} [lindex $kept end]]} {
+    set kept [lrange $kept 0 end-1]
+}
+set setup_lines [string trim [join $kept "\n"]]
 if {$setup_lines ne ""} {
     puts "FAIL constraints: see $report_dir/check_setup.rpt"
     puts [join [lrange [split $setup_lines "\n"] 0 9] "\n"]
