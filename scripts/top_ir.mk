@@ -1,16 +1,15 @@
 # Top power and static IR drop
 
-.PHONY: ir-slice ir-slice-bad
+.PHONY: ir-slice ir-slice-bad ir-slice-report-case
 
 TOP_IR := $(BUILD)/top_ir
 TOP_IR_CONFIG ?= signoff/emt_slice.toml
 TOP_IR_VCD := $(TOP_IR)/gate_sim/workload.vcd
 TOP_IR_REGFILES := $(foreach m,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
-# Signed-off figures of the partition (run emt_way-signoff-1) and the
-# specification's figure for a register file
-TOP_IR_WAY_MW := 31.3
-TOP_IR_WAY_DROP_PCT := 0.49
+# The partition's power and drop come from its own sign-off run, and the
+# register files take the specification's figure.
+TOP_IR_WAY_REPORT ?= $(BUILD)/signoff-way/report.json
 TOP_IR_REGFILE_MW := 1
 
 # Workload activity
@@ -24,7 +23,7 @@ $(TOP_IR_VCD): $(SLICE_RESULTS)/6_final.def scripts/workload_activity_tb.sv scri
 # Power views, feed points, analysis and judgement
 # Arguments: work folder, more options of the preparation.
 top_ir_prepare = $(PYTHON) scripts/top_ir.py prepare --work $(1) \
-	--way-lib $(WAY_HANDOFF)/emt_way_typical.lib --way-mw $(TOP_IR_WAY_MW) \
+	--way-lib $(WAY_HANDOFF)/emt_way_typical.lib --way-report $(TOP_IR_WAY_REPORT) \
 	$(foreach lib,$(TOP_IR_REGFILES),--regfile-lib $(lib)) --regfile-mw $(TOP_IR_REGFILE_MW) \
 	--activity $(TOP_IR_VCD) --run-log $(TOP_IR)/gate_sim/run1.log --config $(TOP_IR_CONFIG) $(2)
 top_ir_settings = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_DIR=$(abspath $(1)) SUPPLY_VOLTS=0.7 \
@@ -33,7 +32,7 @@ top_ir_settings = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_DIR=$(abspath
 	MACRO_LIBS="$(foreach m,emt_way fakeregfile_128x64 fakeregfile_64x64,$(abspath $(1))/$(m)_power.lib)" \
 	ACTIVITY_VCD=$(abspath $(1))/window.vcd ACTIVITY_SCOPE=workload_activity_tb/bench/dut \
 	SOURCES_DIR=$(abspath $(1))
-top_ir_judge = $(PYTHON) scripts/top_ir.py judge --work $(1) --partition-pct $(TOP_IR_WAY_DROP_PCT)
+top_ir_judge = $(PYTHON) scripts/top_ir.py judge --work $(1) --way-report $(TOP_IR_WAY_REPORT)
 
 TOP_IR_INPUTS = $(TOP_IR_VCD) $(WAY_HANDOFF)/emt_way_typical.lib $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef
 
@@ -54,4 +53,18 @@ ir-slice-bad: $(TOP_IR_INPUTS)
 	else \
 	  grep -h -e '^FAIL' -e '^feed point' $(TOP_IR)/bad/top_power.log || true; \
 	  echo "top ir failed the grid fed at one point a rail, as it must"; \
+	fi
+
+# Show that the check fails without the partition's drop
+# The case copies the partition's report without its drop figure.
+TOP_IR_REPORT_CASE := $(TOP_IR)/report-case/report.json
+
+ir-slice-report-case: $(TOP_IR_WAY_REPORT)
+	@mkdir -p $(dir $(TOP_IR_REPORT_CASE))
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["ir_drop_pct"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $< $(TOP_IR_REPORT_CASE)
+	@if $(PYTHON) scripts/top_ir.py judge --work $(TOP_IR)/run --way-report $(TOP_IR_REPORT_CASE); then \
+	  echo "top ir passed without the partition's drop"; exit 1; \
+	else \
+	  echo "top ir failed without the partition's drop, as it must"; \
 	fi

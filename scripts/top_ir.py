@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import json
+import math
 import re
 import sys
 import tomllib
@@ -80,6 +82,20 @@ def cut_window(dump, window):
     fail(f"{dump}: the activity window has no end")
 
 
+def partition_figure(path, figure):
+    """A figure of the partition's own sign-off run, which must be a number."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"the partition's sign-off report {path} cannot be read: {error}")
+    value = report.get("figures", {}).get(figure) if isinstance(report, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        fail(f"the partition's sign-off report {path} gives no {figure}")
+    print(f"top ir: partition's {figure} {value:.3f} from {path} ({report.get('name')}, {report.get('verdict')})")
+    return value
+
+
 def prepare(args):
     inputs = [args.way_lib, args.activity, args.run_log, args.config] + args.regfile_lib
     missing = [path for path in inputs if not Path(path).is_file()]
@@ -91,7 +107,8 @@ def prepare(args):
         (work / old).unlink(missing_ok=True)
 
     # Give the macros their power
-    power_view(args.way_lib, work / "emt_way_power.lib", "emt_way", args.way_mw)
+    way_mw = partition_figure(args.way_report, "power_mw")
+    power_view(args.way_lib, work / "emt_way_power.lib", "emt_way", way_mw)
     for path in args.regfile_lib:
         cell = Path(path).stem
         power_view(path, work / f"{cell}_power.lib", cell, args.regfile_mw)
@@ -120,6 +137,7 @@ def worst_drop(path, net):
 
 
 def judge(args):
+    partition_pct = partition_figure(args.way_report, "ir_drop_pct")
     work = Path(args.work)
     (work / "window.vcd").unlink(missing_ok=True)
     summary = {}
@@ -150,9 +168,9 @@ def judge(args):
             fail(f"no voltages for {net}")
         drop, instance, x, y = worst_drop(path, net)
         pct = drop / VOLTS * 100
-        total_pct = pct + args.partition_pct
+        total_pct = pct + partition_pct
         print(f"top ir: {net} worst drop {drop * 1e3:.2f} mV ({pct:.2f}%) at {instance} ({x:.1f}, {y:.1f}) um, "
-              f"{total_pct:.2f}% with the partition's {args.partition_pct:g}%")
+              f"{total_pct:.2f}% with the partition's {partition_pct:.2f}%")
         if pct > TOP_LIMIT_PCT:
             failures.append(f"{net} drop {pct:.2f}% over the top's {TOP_LIMIT_PCT:g}%")
         if total_pct > TOTAL_LIMIT_PCT:
@@ -170,7 +188,7 @@ def main():
 
     first = steps.add_parser("prepare", help="power views, feed points and activity window")
     first.add_argument("--way-lib", required=True, help="partition's typical Liberty view")
-    first.add_argument("--way-mw", type=float, required=True, help="partition's signed-off power")
+    first.add_argument("--way-report", required=True, help="partition's sign-off report, for its power")
     first.add_argument("--regfile-lib", action="append", required=True)
     first.add_argument("--regfile-mw", type=float, required=True)
     first.add_argument("--activity", required=True, help="VCD of the workload run")
@@ -180,7 +198,7 @@ def main():
     first.add_argument("--work", required=True)
 
     second = steps.add_parser("judge", help="figures of the analysis against the limits")
-    second.add_argument("--partition-pct", type=float, required=True, help="partition's signed-off drop")
+    second.add_argument("--way-report", required=True, help="partition's sign-off report, for its drop")
     second.add_argument("--work", required=True)
 
     args = parser.parse_args()

@@ -1,10 +1,11 @@
 include = "signoff/emt_slice.limits.toml"
-design = "design.json"
+design = "$slice_design"
 patience = 3
 
 # Paths of the build and of the partition's views, which an ECO variant
 # gives on the command line (-D)
 [vars]
+slice_design = "design.json"
 slice_synth = "build/emt_slice/synth/emt_slice.v"
 slice_final = "build/emt_slice/results/asap7/emt_slice/base"
 way_views = "build/handoff/emt_way"
@@ -131,6 +132,15 @@ build = "python3 tests/faults/vcd_timescale.py build/top_ir/gate_sim/workload.vc
 command = "make ir-slice -o build/top_ir/gate_sim/workload.vcd -o build/handoff/emt_way/emt_way_typical.lib"
 says = "top ir: FAIL VDD drop"
 needs = ["build/top_ir/gate_sim/workload.vcd", "build/handoff/emt_way/emt_way_typical.lib", "build/emt_slice/results/asap7/emt_slice/base/6_final.odb", "build/emt_slice/results/asap7/emt_slice/base/6_final.spef"]
+
+# The top's drop check reads the partition's drop from the partition's own
+# sign-off report, and fails when the figure is missing.
+[[fault]]
+name = "partition_drop_missing"
+build = "python3 tests/faults/partition_drop_missing.py build/signoff-way/report.json"
+command = "make ir-slice -o build/top_ir/gate_sim/workload.vcd -o build/handoff/emt_way/emt_way_typical.lib"
+says = "top ir: FAIL the partition's sign-off report build/signoff-way/report.json gives no ir_drop_pct"
+needs = ["build/signoff-way/report.json", "build/top_ir/gate_sim/workload.vcd", "build/handoff/emt_way/emt_way_typical.lib", "build/emt_slice/results/asap7/emt_slice/base/6_final.odb", "build/emt_slice/results/asap7/emt_slice/base/6_final.spef"]
 
 # The core never leaves its unknown state, so the status read never returns
 # and the bench's watchdog ends the run.
