@@ -466,3 +466,24 @@ signoff: route-way views-way finish-slice
 ci:
 	bash scripts/ci.sh
 
+
+# Release 1.2: the queue-drained interrupt as a metal-only ECO
+# The patches make the ECO's RTL and bench, its synthesis is the netlist
+# that equivalence compares with, and the ECO stage edits the base's routed
+# top. Its sign-off configuration takes the ECO's build by -D.
+RELEASE_ECO := irq-drained
+RELEASE_ECO_DIR := $(BUILD)/eco/$(RELEASE_ECO)
+RELEASE_ECO_FILE := eco/$(RELEASE_ECO)/$(RELEASE_ECO).eco
+RELEASE_ECO_RESULTS := $(RELEASE_ECO_DIR)/emt_slice/results/asap7/emt_slice/$(RELEASE_ECO)
+RELEASE_ECO_CONFIG := signoff/emt_slice.$(RELEASE_ECO).toml
+RELEASE_ECO_VARS := -D eco=$(RELEASE_ECO) -D slice_design=$(RELEASE_ECO_DIR)/design.json \
+	-D slice_synth=$(RELEASE_ECO_DIR)/synth/emt_slice.v -D slice_final=$(RELEASE_ECO_RESULTS)
+
+.PHONY: eco-release signoff-eco
+eco-release: finish-slice
+	$(MAKE) --no-print-directory eco-source ECO_NAME=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco-synth-slice NAME=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco-slice ECO=$(RELEASE_ECO_FILE)
+
+signoff-eco:
+	signoff run $(RELEASE_ECO_CONFIG) $(RELEASE_ECO_VARS) --out $(BUILD)/signoff-eco

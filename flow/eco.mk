@@ -92,16 +92,19 @@ eco-slice:
 
 # Synthesis of the changed RTL
 # The netlist that the equivalence check of an ECO compares with is the RTL
-# of the change, synthesized as the level is.
+# of the change, synthesized as the level is, from the patched copy.
+ECO_SLICE_RTL = $(patsubst $(SLICE_ROOT)/rtl/%,$(abspath $(ECO_SRC))/rtl/%,$(SLICE_RTL))
+ECO_WAY_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(WAY_RTL))
+
 eco-synth-way eco-synth-slice: SYNTH_THREADS = $(ECO_THREADS)
-eco-synth-way:
+eco-synth-way: $(ECO_DESIGN)
 	@mkdir -p $(ECO_DIR)/synth
-	@printf '%s\n' $(WAY_RTL) >$(ECO_DIR)/synth/files.f
+	@printf '%s\n' $(ECO_WAY_RTL) >$(ECO_DIR)/synth/files.f
 	$(call synthesize,emt_way,$(ECO_DIR)/synth/files.f,$(WAY_SDC),$(ECO_DIR)/synth,,$(WAY_MACRO_LIBS))
 
-eco-synth-slice:
+eco-synth-slice: $(ECO_DESIGN)
 	@mkdir -p $(ECO_DIR)/synth
-	@printf '%s\n' $(SLICE_RTL) >$(ECO_DIR)/synth/files.f
+	@printf '%s\n' $(ECO_SLICE_RTL) >$(ECO_DIR)/synth/files.f
 	$(call synthesize,emt_slice,$(ECO_DIR)/synth/files.f,$(SLICE_SDC),$(ECO_DIR)/synth,emt_way,$(SLICE_MACRO_LIBS))
 
 # Show the stage refusing a bad ECO
@@ -192,3 +195,31 @@ base-release-case:
 
 base-compare:
 	$(call release_compare,$(BUILT),$(RELEASED))
+
+# The patched copy of a functional ECO
+# The base's RTL and bench stay as the release left them. An ECO's folder
+# under eco/ holds its patches (rtl.patch, bench.patch), which are applied to
+# a copy under the build folder, with a design description that names the
+# copy. A patch may change the copy's design.json too, to add bench runs.
+# ECO_NAME names the folder.
+ECO_NAME ?= $(or $(NAME),irq-drained)
+ECO_SRC = $(BUILD)/eco/$(ECO_NAME)/src
+ECO_DESIGN = $(BUILD)/eco/$(ECO_NAME)/design.json
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_SRC_INPUTS = $(ECO_PATCHES) design.json scripts/eco_design.py $(sort $(wildcard rtl/*/*.sv tb/*.sv))
+
+.PHONY: eco-source
+eco-source: $(ECO_DESIGN)
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call content_stamp,$(ECO_SRC_INPUTS),$(ECO_NAME))
+
+$(ECO_DESIGN): $(ECO_SRC)/inputs.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco/$(ECO_NAME) holds no patch"; exit 1; }
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch <$$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --base $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $@

@@ -270,8 +270,9 @@ foreach name [dict keys $taken] {
 }
 
 # Check the reach of each spare
-# A spare pin must lie within the reach of some other pin of each net that
-# it joins, measured along the axes between pin centres.
+# A spare pin must lie within the reach of some other cell's pin on each net
+# that it joins, measured along the axes between pin centres. Two pins of one
+# spare on one net do not reach each other.
 proc pin_place {term} {
   if {[string match *dbBTerm $term]} {
     set box [$term getBBox]
@@ -289,7 +290,12 @@ dict for {iterm target} $plan {
   if {$target eq "NULL" || [spare_cluster [$iterm getInst]] eq {}} continue
   lassign [pin_place $iterm] x y
   set nearest {}
-  set others [lsearch -all -inline -not -exact [net_pins $target $plan] $iterm]
+  set others {}
+  foreach other [net_pins $target $plan] {
+    if {[$other getInst] ne [$iterm getInst]} {
+      lappend others $other
+    }
+  }
   set net [$block findNet $target]
   if {$net ne "NULL"} {
     lappend others {*}[$net getBTerms]
