@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci spares-way spares-way-case spare-pictures \
-	reset-check reset-check-bad handoff signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
+	reset-check reset-check-bad handoff handoff-base signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
 	latency-check latency-check-bad latency-sensitivity latency-sweep-table merged-picture
 all: place-way
 
@@ -321,8 +321,10 @@ SLICE_SCAN_ARGS = --netlist $(SLICE_RESULTS)/6_final.v --top emt_slice --chains 
 	--memory-model models/fakeregfile_128x64.v --memory-model models/fakeregfile_64x64.v \
 	--extra-netlist $(WAY_RESULTS)/6_final.v --bench slice_scan_tb --simulate '$(SIMULATE)'
 
+SLICE_SCAN_WORK ?= $(BUILD)/scan_slice
+
 scan-slice: finish-slice
-	$(PYTHON) scripts/scan_flush.py $(SLICE_SCAN_ARGS) --work $(BUILD)/scan_slice
+	$(PYTHON) scripts/scan_flush.py $(SLICE_SCAN_ARGS) --work $(SLICE_SCAN_WORK)
 
 scan-slice-bad: finish-slice
 	! $(PYTHON) scripts/scan_flush.py $(SLICE_SCAN_ARGS) --work $(BUILD)/scan_slice_bad \
@@ -428,7 +430,8 @@ handoff-sdc-check-bad: $(SLICE_HANDOFF)/emt_slice.func.sdc scripts/check_handoff
 	done
 
 # The latency table is handed off only once it agrees with flat timing.
-handoff: views-way $(WAY_HANDOFF)/emt_way.budgets.sdc latency-check finish-slice \
+# handoff-base writes the views of the top that SLICE_RESULTS names.
+handoff-base: views-way $(WAY_HANDOFF)/emt_way.budgets.sdc latency-check finish-slice \
 		$(foreach corner,slow typical fast,$(SLICE_HANDOFF)/emt_slice_$(corner).lib) handoff-sdc-check
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/emt_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/emt_slice.v
@@ -451,15 +454,20 @@ runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
 		--macro-lef $(BUILD)/emt_slice/lef/fakeregfile_64x64.lef
 
 # Every level to GDS, then the sign-off command and the project's checks
-# The partition's whole run comes first, because the top's run reads it.
-# Every check runs even after one fails, and the target fails at the end.
+# The partition's whole run comes first, because the top's run and the top's
+# drop check read it. Release 1.2's ECO is built on the base's routed top
+# and judged by its own configuration and the project's top checks. Every
+# check runs even after one fails, and the target fails at the end.
 signoff: route-way views-way finish-slice
 	@status=0; \
+	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
 	for check in targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
 	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice || status=1; \
+	$(MAKE) --no-print-directory eco-release || { echo "signoff: eco-release failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Checks of every landing
@@ -485,5 +493,37 @@ eco-release: finish-slice
 	$(MAKE) --no-print-directory eco-synth-slice NAME=$(RELEASE_ECO)
 	$(MAKE) --no-print-directory eco-slice ECO=$(RELEASE_ECO_FILE)
 
+# SIGNOFF_FLAGS=--release runs the release bars, into SIGNOFF_ECO_OUT.
+SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
+
 signoff-eco:
-	signoff run $(RELEASE_ECO_CONFIG) $(RELEASE_ECO_VARS) --out $(BUILD)/signoff-eco
+	signoff run $(RELEASE_ECO_CONFIG) $(RELEASE_ECO_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
+
+# The project's checks on the ECO's top
+# The top's checks run on the ECO's routed results in folders of their own,
+# without remaking the base's layout, and the reset check runs on the
+# patched RTL.
+RELEASE_ECO_CHECKS := targets-slice latency-check scan-slice ir-slice
+RELEASE_ECO_CHECK_ARGS = SLICE_RESULTS=$(abspath $(RELEASE_ECO_RESULTS)) FLAT_DIR=$(abspath $(RELEASE_ECO_DIR))/flat \
+	TOP_IR=$(RELEASE_ECO_DIR)/top_ir SLICE_SCAN_WORK=$(RELEASE_ECO_DIR)/scan_slice \
+	-o $(abspath $(RELEASE_ECO_RESULTS))/6_final.def -o $(abspath $(RELEASE_ECO_RESULTS))/6_final.gds \
+	-o finish-slice -o route-way
+
+.PHONY: eco-checks
+eco-checks:
+	@test -s $(RELEASE_ECO_RESULTS)/6_final.def || { echo "eco-checks: no ECO build, run make eco-release"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(RELEASE_ECO_CHECKS) $(RELEASE_ECO_CHECK_ARGS) || { echo "eco-checks: a check of the top failed"; status=1; }; \
+	SIMULATE='$(SIMULATE)' bash scripts/reset_xcheck.sh $(RELEASE_ECO_DIR)/reset_check eco/$(RELEASE_ECO)/rtl.patch \
+	  || { echo "eco-checks: reset-check failed"; status=1; }; \
+	exit $$status
+
+# Release 1.2's hand-off
+# The top's views come from the ECO's routed top, and the partition's stay
+# those of release 1.1. The top's hand-off folder is emptied first, so that
+# no view of the base is left in it.
+handoff: eco-release
+	rm -rf $(SLICE_HANDOFF) $(BUILD)/handoff/flat
+	$(MAKE) --no-print-directory handoff-base $(RELEASE_ECO_CHECK_ARGS)
+	@echo "handoff: release 1.2's top from $(RELEASE_ECO_RESULTS), the partition's views of release 1.1"

@@ -59,6 +59,18 @@ signoff_step "$out/way-function.out" signoff/emt_way.toml \
     --only lock,design,bench,coverage,mutants --out "$out/way-function" &
 way_job=$!
 
+# Start the lock, design and bench checks of release 1.2's ECO
+# The ECO's patches are applied to a copy first, and its configuration
+# takes the copy's design description.
+eco_job=
+step eco-source make eco-source
+if [ -s build/eco/irq-drained/design.json ]; then
+    signoff_step "$out/eco-function.out" signoff/emt_slice.irq-drained.toml \
+        -D eco=irq-drained -D slice_design=build/eco/irq-drained/design.json \
+        --only lock,design,bench --out "$out/eco-function" &
+    eco_job=$!
+fi
+
 # Check that no control output is unknown after reset
 step reset-check make reset-check
 step_fails reset-check-bad make reset-check-bad
@@ -84,7 +96,13 @@ step early-slice signoff_step "$out/early-slice.out" signoff/emt_slice.toml \
 
 # Collect the function checks
 echo "ci: waiting for the bench, coverage and mutants"
-for job in slice:$slice_job way:$way_job; do
+for job in slice:$slice_job way:$way_job eco:$eco_job; do
+    if [ -z "${job##*:}" ]; then
+        failed=$((failed + 1))
+        failures+=("function-${job%%:*}")
+        echo "ci: function-${job%%:*} did not start"
+        continue
+    fi
     name=${job%%:*}
     if wait "${job##*:}"; then
         passed=$((passed + 1))

@@ -168,6 +168,34 @@ if {$mode eq "func"} {
   source [file join [file dirname [info script]] cross_boundary.tcl]
 }
 
+# Report the worst setup and hold path into each named pin
+# FLAT_PATHS names a file of pins, one a line, such as the inputs that an
+# ECO changed. A pin that is missing fails the run.
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  set listing [open $::env(FLAT_PATHS)]
+  set path_pins [lsearch -all -inline -not -exact [split [read $listing] "\n"] {}]
+  close $listing
+  set paths_file [open $prefix.paths w]
+  foreach name $path_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      lappend failures "no pin $name"
+      continue
+    }
+    foreach delay {max min} {
+      set path [find_timing_paths -to $pin -path_delay $delay]
+      if {[llength $path] == 0} {
+        lappend failures "no $delay path to $name"
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      puts $paths_file [format "%s %8.1f %s <- %s" $delay [get_property $path slack] $name $start]
+    }
+  }
+  close $paths_file
+  puts "flat $mode $corner: paths into [llength $path_pins] pins in [file tail $prefix.paths]"
+}
+
 # Write the summary
 set summary [open $prefix.summary w]
 puts $summary [format "setup_slack_ps %.1f" $setup]

@@ -2,7 +2,7 @@
 
 .PHONY: ir-slice ir-slice-bad ir-slice-report-case
 
-TOP_IR := $(BUILD)/top_ir
+TOP_IR ?= $(BUILD)/top_ir
 TOP_IR_CONFIG ?= signoff/emt_slice.toml
 TOP_IR_VCD := $(TOP_IR)/gate_sim/workload.vcd
 TOP_IR_REGFILES := $(foreach m,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)

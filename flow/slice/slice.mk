@@ -159,7 +159,7 @@ WAY_FINAL ?= $(SLICE_ROOT)/build/emt_way/flow/results/asap7/emt_way/base
 TOP_FINAL = $(SLICE_RESULTS)/6_final
 flat_settings = FLAT_CORNER=$(1) FLAT_DIR=$(2) PLATFORM_DIR=$(SLICE_PLATFORM) \
   TOP_NETLIST=$(3) TOP_SPEF=$(4) TOP_SDC=$(SLICE_ROOT)/constraints/emt_slice.$(7).sdc FLAT_MODE=$(7) \
-  WAY_NETLIST=$(5) WAY_SPEF=$(6)
+  WAY_NETLIST=$(5) WAY_SPEF=$(6) FLAT_PATHS=$(FLAT_PATHS)
 flat_run = $(call layout_script,$(SLICE_ROOT)/scripts/flat_timing.tcl,$(2)/$(1).log,$(call flat_settings,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))
 
 flat-timing flat-timing-case: LAYOUT_THREADS = $(SLICE_THREADS)
