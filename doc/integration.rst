@@ -211,7 +211,10 @@ Hand-off views
 
 ``make handoff`` builds every level from the checkout and collects the views
 in ``build/handoff/``, one folder for each level (``emt_slice`` and
-``emt_way``) and one for flat timing (``flat``).
+``emt_way``) and one for flat timing (``flat``). Release 1.2's top views come
+from the metal-only ECO ``irq-drained`` on release 1.1's routed top, and the
+partition's views are release 1.1's, unchanged. ``make handoff-base`` writes
+the top's views of the base instead.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +273,22 @@ Known limits
   bucket of that way, as the interface specification gives in section
   Fencing and repair.
 - Until the park queue has replayed, a lookup can return a parked update's
-  value early (interface specification, section Parking and replay).
+  value early (interface specification, section Parking and replay). From
+  release 1.2, ``IRQ_STATUS`` bit 5 tells when the queue has drained.
+- The two registers of release 1.2 (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5)
+  are spare flops, added in metal alone, and are on no scan chain. Their
+  state is unknown in a scan test, so with one capture cycle scan does not
+  test these stuck-at faults, found by tracing each pin of the change (no
+  fault simulation was run): every fault of both flops and of the gates that
+  feed only their inputs (``spare_c25_nor0``, ``inv0``, ``aoi0``, ``nor1``,
+  ``spare_c31_inv1``, ``spare_c32_oai0``, ``inv0``, ``nor0``, 62 faults);
+  both faults of each input of ``spare_c25_oai0`` and ``spare_c31_oai0`` and
+  stuck-at-1 at the first's output and stuck-at-0 at the second's (18
+  faults); stuck-at-1 at the input and stuck-at-0 at the output of
+  ``spare_c32_inv1`` (2); stuck-at-0 at input B of ``spare_c31_nor0`` (1);
+  and stuck-at-0 at input C2 of ``_24856_``, which the base's scan tested
+  (1). That is 84 faults, 83 of the 100 on the change's own pins. The
+  functional bench covers both bits.
 - Updates use only idle slots. With the guaranteed one idle slot in 128, an
   insert takes up to about 300 cycles, and a register read waits behind
   every earlier command. A full FIFO of 64 inserts can hold a read back for

@@ -340,12 +340,12 @@ acknowledged and has no effect.
      - RW1C
      - 0
      - Bit 0 fence, bit 1 reject, bit 2 table full, bit 3 repair done, bit 4
-       corrected error
+       corrected error, bit 5 park queue drained (release 1.2)
    * - ``0x030``
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Enables for the bits of ``IRQ_STATUS``
+     - Enables for the bits of ``IRQ_STATUS``, bits 5 to 0
    * - ``0x034``
      - ``SWEEP_INTERVAL``
      - RW
@@ -553,6 +553,17 @@ updates are parked. With the queue full, a new update that would park is
 rejected: ``LAST`` = 2, ``REJECT_COUNT`` counts, and ``IRQ_STATUS`` bit 1 is
 set. A rejected update never blocks the command FIFO.
 
+``IRQ_STATUS`` bit 5 (release 1.2) is set at the clock edge at which the
+number of parked updates (``STATUS`` bits 15 to 8) falls from one to zero,
+whichever way the last update leaves the queue: it is replayed, or it is a
+replayed insert that finds the table full and is dropped. Enable it in
+``IRQ_ENABLE`` bit 5 to learn without polling that every parked update has
+taken effect. A core reset clears the bit and never sets it, also when the
+reset empties a queue that held updates. Like bits 0 to 4, the bit is
+cleared by writing one to it, and a set in the same cycle as the clear wins,
+so that the bit reads one afterwards. On release 1.1 parts, bit 5 of both
+registers reads zero and a write to it has no effect.
+
 Lookups can see a parked update's value early. The bank entries that you
 write for a repair hold your current value of each key, which may include an
 update that is still parked, and the repair's scrub drops a key whose delete
@@ -641,3 +652,8 @@ Requests that meet
      - The update is rejected, and the FIFO keeps flowing.
    * - Two fences at once
      - Each way records its own event, and two events in one way overflow.
+   * - Clear of an ``IRQ_STATUS`` bit in the cycle of its set
+     - The set wins, and the bit stays set. Read ``IRQ_STATUS`` after the
+       clear to see whether another event came.
+   * - Core reset with updates parked (release 1.2)
+     - The queue is emptied and ``IRQ_STATUS`` bit 5 stays clear.

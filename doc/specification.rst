@@ -330,7 +330,11 @@ FIFO, in order.
 crosses to ``reg_clk`` through a two-flop synchronizer as a level and drives
 ``reg_irq``, so ``reg_irq`` follows a change of status or enable within three
 cycles of ``reg_clk``. A status bit is set by its event (fence, reject, table
-full, repair done, corrected error) and cleared only by a write of 1 to it.
+full, repair done, corrected error and, from release 1.2, park queue
+drained) and cleared only by a write of 1 to it. The queue-drained event is
+the park queue's pop of its last entry, the edge at which the count falls
+from one to zero. A core reset empties the queue by clearing its pointers,
+which is no pop, so it never sets the bit.
 
 Table initialization
 --------------------
@@ -1193,8 +1197,8 @@ anything, and refuses it when:
 - a net is left with two drivers or a load without a driver, a new net has
   no load, a cut input is left open, or a taken spare drives nothing
 - a spare flop's clock pin joins any other net than those above
-- a spare pin lies beyond the reach from every other pin of a net that it
-  joins
+- a spare pin lies beyond the reach from every pin of another cell on a net
+  that it joins
 
 The reach is 30 um, measured along the axes between pin centres, and the
 log gives this distance for every pin that a spare joins. It is twice the
@@ -1205,23 +1209,63 @@ carries up to 60 um of new wire out and back, which a ``NAND2x1`` at SS
 drives in about 95 ps, so a fix that goes that far needs a path with that
 much slack.
 
+The RTL of the base release stays in ``rtl/`` as it was released, so that
+make rebuilds the base's layout from it. A functional ECO keeps its RTL,
+reference model and bench changes as patches in a folder ``eco/NAME/``
+(``rtl.patch``, ``bench.patch``), beside its ECO file ``NAME.eco``. ``make
+eco-source ECO_NAME=NAME`` applies them to a copy in
+``build/eco/NAME/src/`` and writes ``build/eco/NAME/design.json``, which
+names the copy's file where a patch changed it and the project's own file
+elsewhere. ``make eco-synth-slice NAME=NAME`` synthesizes the copy.
+
 Each level has an ECO variant of its sign-off configuration,
 ``signoff/emt_way.eco.toml`` and ``signoff/emt_slice.eco.toml``. It adds a
 frozen check against the base's routed DEF that keeps every cell with its
 master and place, fill and taps too, and the ports, pin shapes and outline,
-so that only metal may change. Run it from the change's branch, so that the
-RTL check reads the changed RTL, and point it at the ECO's build::
+so that only metal may change. A released ECO has a configuration of its
+own that includes the variant and bounds the frozen figures as goals. Point
+it at the ECO's build and design description::
 
     signoff run signoff/emt_way.eco.toml -D eco=NAME \
         -D way_final=build/eco/NAME/emt_way/results/asap7/emt_way/NAME \
         -D way_synth=build/eco/NAME/synth/emt_way.v
 
-At the top, give ``slice_final`` and ``slice_synth`` in the same way, and
+At the top, give ``slice_final``, ``slice_synth`` and ``slice_design`` in
+the same way, and
 ``way_views`` and ``way_report`` for the views and sign-off report of the
 partition that the ECO's GDS holds. ``way_base`` and ``slice_base`` name
 the base's routed results where they are not those of ``build/``, such as
 a base rebuilt under ``build/base/``. The ECO's record gives the frozen
 check's figures ``cells_added``, ``cells_moved`` and ``nets_rerouted``.
+
+Release 1.2 is such an ECO of the top, ``irq-drained``: the queue-drained
+interrupt, in metal alone on the routed top of release 1.1. ``make
+eco-release`` builds it (patched copy, synthesis, ECO stage), ``make
+signoff-eco`` runs ``signoff/emt_slice.irq-drained.toml`` on it with the
+settings above, and ``make eco-checks`` runs the project's own top checks
+on its routed top. Its logic, taken from the RTL patch and put on spares by
+hand, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares (cluster)
+   * - ``IRQ_STATUS`` bit 5: next value drained, or kept and not cleared by
+       a write of 1, and 0 in a core reset
+     - ``flop0``, ``nor0`` (c25), ``oai0``, ``inv0``, ``nor0`` (c32)
+   * - ``IRQ_ENABLE`` bit 5 on the settings registers' gated clock: write
+       data when addressed, else kept, and 0 in a core reset
+     - ``flop1``, ``inv0``, ``aoi0``, ``nor1`` (c25), ``inv1`` (c31)
+   * - Interrupt level: enabled bit 5 joins bits 2 to 4 ahead of the
+       level's gate, which the core reset masks
+     - ``oai0`` (c25), ``inv1`` (c32)
+   * - Read data bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, ahead of the
+       command's read data register
+     - ``oai0``, ``inv0``, ``nor0`` (c31)
+
+The two new registers are plain flops off the scan chains, so their
+stuck-at faults are not tested by scan (see the integration notes).
 
 RTL freeze
 ----------
