@@ -517,6 +517,7 @@ eco-checks:
 	$(MAKE) --no-print-directory -k $(RELEASE_ECO_CHECKS) $(RELEASE_ECO_CHECK_ARGS) || { echo "eco-checks: a check of the top failed"; status=1; }; \
 	SIMULATE='$(SIMULATE)' bash scripts/reset_xcheck.sh $(RELEASE_ECO_DIR)/reset_check eco/$(RELEASE_ECO)/rtl.patch \
 	  || { echo "eco-checks: reset-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-regs-check ECO_NAME=$(RELEASE_ECO) || { echo "eco-checks: eco-regs-check failed"; status=1; }; \
 	exit $$status
 
 # Release 1.2's hand-off

@@ -64,6 +64,8 @@ way_job=$!
 # takes the copy's design description.
 eco_job=
 step eco-source make eco-source
+step eco-regs make eco-regs-check
+step eco-regs-bad make eco-regs-check-bad
 if [ -s build/eco/irq-drained/design.json ]; then
     signoff_step "$out/eco-function.out" signoff/emt_slice.irq-drained.toml \
         -D eco=irq-drained -D slice_design=build/eco/irq-drained/design.json \
