@@ -528,3 +528,9 @@ handoff: eco-release
 	rm -rf $(SLICE_HANDOFF) $(BUILD)/handoff/flat
 	$(MAKE) --no-print-directory handoff-base $(RELEASE_ECO_CHECK_ARGS)
 	@echo "handoff: release 1.2's top from $(RELEASE_ECO_RESULTS), the partition's views of release 1.1"
+
+# Picture of release 1.2's ECO: the spares taken and the nets routed again
+runs/emt_slice-irq-drained.png: $(RELEASE_ECO_RESULTS)/6_final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $< \
+		--summary $(RELEASE_ECO_DIR)/emt_slice/reports/asap7/emt_slice/$(RELEASE_ECO)/6_eco.txt \
+		--lef-dir $(FLOW_HOME)/platforms/asap7/lef --window 180 30 215 85 --width 700 --out $@

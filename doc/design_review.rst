@@ -406,13 +406,71 @@ case that no run reaches.
      - The stitcher buffers every scan input of chains 16 to 20 that has
        no port buffer.
      - the top's sign-off electrical check, ``emt_slice-signoff-3``
+   * - 37
+     - A core reset empties a park queue that holds updates. If the
+       queue-drained bit were set when the count falls, whatever the cause,
+       a reset would raise an interrupt for updates that were dropped, not
+       replayed.
+     - high
+     - The bit is set only by the queue's pop of its last entry. A reset
+       clears the pointers, which is no pop, and the bit's next value is
+       0 in a reset cycle even with the pop in it.
+     - bench run ``park`` then ``drained`` (full and part-full queues),
+       ``make eco-regs-check``, the four-state reset check on the patched
+       RTL
+   * - 38
+     - A write of one to bit 5 in the cycle in which the queue drains could
+       lose the new event if the clear won.
+     - medium
+     - The set wins, as for bits 0 to 4. The ports cannot make the two meet,
+       because the sequencer runs register commands and replays one at a
+       time, so the rule is tested at the register block alone.
+     - ``make eco-regs-check`` (and ``-bad``); bench run ``drained`` with a
+       clear just before and just after the last replayed update
+   * - 39
+     - The last parked update can leave as a replayed insert that finds the
+       table full and is dropped, not only by a write.
+     - medium
+     - That pop drains the queue too and sets bit 5 with bit 2.
+     - bench run ``drained``
+   * - 40
+     - The ECO's new load on the enables' select nets beside ``_16319_``
+       made the router add a patch to a third net, ``_06173_``, so 34 nets
+       were routed again against the 32 that the ECO file touches.
+     - low
+     - The enable's select is taken from the read decode's ``_05721_``
+       through a spare inverter, which leaves the router nothing to patch:
+       32 nets.
+     - frozen check and goal ``nets_rerouted``, ``emt_slice-irq-drained-1``
+   * - 41
+     - The ECO stage measured a spare pin's reach to the nearest other pin
+       of the net, so two inputs of one spare on one net (an OAI22's B1 and
+       B2) reached each other at 0.06 um whatever the distance to the net.
+     - low
+     - The reach is measured to pins of other cells only.
+     - the stage's log, ``emt_slice-irq-drained-1``
+   * - 42
+     - The two new registers are spare flops on no scan chain.
+     - medium
+     - Stated as a known limit with the 84 stuck-at faults that scan leaves
+       untested (integration notes, section Known limits). The functional
+       bench covers both bits.
+     - bench run ``drained``, ``eco-checks`` scan flush
+   * - 43
+     - The project's drop check added release 1.0's 0.49% for the
+       partition, where the partition's own run gave 0.62%.
+     - low
+     - The check reads the partition's power and drop from its sign-off
+       report and fails when the figure is missing.
+     - ``make ir-slice-report-case``, fault ``partition_drop_missing``
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
 specification, section Models of the update rules. Rows 19 to 27 come from
 reading the first whole sign-off of both levels, its runs and its open
 items, and from the whole runs that followed. Rows 28 to 36 come from a
-reading of release 1.0 and from the runs of release 1.1. Rows 12 to 15 are
+reading of release 1.0 and from the runs of release 1.1, and rows 37 to 43
+from the change of release 1.2 and a reading of release 1.1. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation
