@@ -249,3 +249,19 @@ eco-regs-check-bad: $(ECO_DESIGN)
 	else \
 	  echo "the register check failed a clear that wins, as it must"; \
 	fi
+
+# The base release's bench on the ECO's RTL
+# The patched RTL with the project's own bench, runs and reference model,
+# which know no bit 5. The sign-off command's bench check is expected to
+# fail here, on every run that reads IRQ_STATUS or IRQ_ENABLE while bit 5 is
+# set; the target shows its failing lines and is run by hand, outside CI.
+.PHONY: eco-unpatched-bench
+ECO_UNPATCHED = $(BUILD)/eco/$(ECO_NAME)/unpatched
+
+eco-unpatched-bench: $(ECO_DESIGN)
+	mkdir -p $(ECO_UNPATCHED)
+	$(PYTHON) scripts/eco_design.py --base design.json --copy $(ECO_SRC) --own-bench \
+		--out $(ECO_UNPATCHED)/design.json
+	signoff run signoff/emt_slice.$(ECO_NAME).toml -D eco=$(ECO_NAME) \
+		-D slice_design=$(ECO_UNPATCHED)/design.json --only lock,design,bench -v \
+		--out $(ECO_UNPATCHED)/signoff

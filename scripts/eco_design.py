@@ -4,8 +4,10 @@
 The copy holds the RTL and bench folders with the ECO's patches applied.
 A source, bench file or reference model that the patches changed is named
 from the copy, and every other file stays the project's own, so that a fault
-planted in an unchanged file reaches the ECO's bench too. The description
-written is generated: do not edit it.
+planted in an unchanged file reaches the ECO's bench too. With --own-bench
+the bench files and the reference model stay the project's own, which
+gives the base release's bench on the ECO's RTL. The description written is
+generated: do not edit it.
 """
 import argparse
 import filecmp
@@ -18,6 +20,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="the base design description")
     parser.add_argument("--copy", required=True, help="the patched copy, relative to the project's root")
+    parser.add_argument("--own-bench", action="store_true",
+                        help="name the bench and the model from the project, not from the copy")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -34,8 +38,9 @@ def main():
         return copied
 
     design["files"] = [moved(path) for path in design["files"]]
-    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    design["model"] = moved(design["model"])
+    if not args.own_bench:
+        design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+        design["model"] = moved(design["model"])
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=1)
