@@ -13,6 +13,20 @@ emt_slice,setup_slack_ns,0.049219
 emt_slice,synth_cells,14316
 emt_slice,timed_endpoints,19178
 emt_slice,wire_length_um,256997
+emt_slice-irq-drained,bench_lookup_mpps,1191.1
+emt_slice-irq-drained,cell_area_um2,3466.51
+emt_slice-irq-drained,core_area_um2,81629.3
+emt_slice-irq-drained,die_area_um2,81629.3
+emt_slice-irq-drained,excepted_endpoints,216
+emt_slice-irq-drained,exceptions,26
+emt_slice-irq-drained,hold_slack_ns,0.00733
+emt_slice-irq-drained,max_delays_ns,0.833
+emt_slice-irq-drained,period_ns,0.833
+emt_slice-irq-drained,power_mw,156.742
+emt_slice-irq-drained,setup_slack_ns,0.049178
+emt_slice-irq-drained,synth_cells,14388
+emt_slice-irq-drained,timed_endpoints,19182
+emt_slice-irq-drained,wire_length_um,257242
 emt_way,bench_lookup_mpps,1191.1
 emt_way,cell_area_um2,2543.76
 emt_way,core_area_um2,10637.9
