@@ -520,6 +520,23 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-regs-check ECO_NAME=$(RELEASE_ECO) || { echo "eco-checks: eco-regs-check failed"; status=1; }; \
 	exit $$status
 
+# Flat timing of the paths that the ECO changed, on the base and on the ECO
+# The pins are listed in the ECO's folder; the new registers' inputs have
+# no path on the base, where the spares' inputs are tied.
+RELEASE_ECO_PATHS := $(RELEASE_ECO_DIR)/paths
+.PHONY: eco-paths
+eco-paths:
+	@test -s $(RELEASE_ECO_RESULTS)/6_final.def || { echo "eco-paths: no ECO build, run make eco-release"; exit 1; }
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(RELEASE_ECO_PATHS))/base \
+		FLAT_PATHS=$(abspath eco/$(RELEASE_ECO)/paths.base.txt) -o finish-slice -o route-way \
+		-o $(abspath $(SLICE_RESULTS))/6_final.def
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(RELEASE_ECO_PATHS))/eco \
+		FLAT_PATHS=$(abspath eco/$(RELEASE_ECO)/paths.txt) SLICE_RESULTS=$(abspath $(RELEASE_ECO_RESULTS)) \
+		-o $(abspath $(RELEASE_ECO_RESULTS))/6_final.def -o finish-slice -o route-way
+	@for build in base eco; do for dir in "" shift/; do for corner in slow fast; do \
+	  sed "s|^|$$build $${dir:-func/}$$corner |" $(RELEASE_ECO_PATHS)/$$build/$$dir$$corner.paths; \
+	done; done; done
+
 # Release 1.2's hand-off
 # The top's views come from the ECO's routed top, and the partition's stay
 # those of release 1.1. The top's hand-off folder is emptied first, so that
