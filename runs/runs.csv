@@ -37,3 +37,4 @@ emt_slice-signoff-3,emt_slice,signoff,49.2,0,7.3,0,0,3466.5,22247,SIGNOFF PASS w
 eco-trial-1,both,eco,,,,,0,,,trial ECOs on the 1.1 base (8a6682a): reg_irq inverted at the top (1 spare, 3 nets) and a corrected event held two cycles in the partition (2 spares, 6 nets); frozen 0 added 0 moved; base rebuild identical
 release-1.1,both,signoff,49.2,0,7.3,0,0,3466.5,22247,clean clone of 0790b23 beside the lock: make signoff 1772 s and handoff 86 s; both levels SIGNOFF PASS in make signoff and with --release; every project check passes with the README figures
 emt_slice-irq-drained-1,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,release 1.2 ECO irq-drained on the 1.1 base: SIGNOFF PASS; 15 spares; 0 added removed resized moved; 32 nets rerouted; flat 35.5/8.6 ps; unpatched bench fails 5 of 12 runs
+release-1.2,both,signoff,49.2,0,7.3,0,0,3466.5,22247,clean clone of 4087c77 beside the lock: make signoff 3106 s and handoff 114 s; emt_way emt_slice and emt_slice-irq-drained SIGNOFF PASS in make signoff and with --release; project checks pass on base and ECO top; figures match the README but the top fault count (9 of 9)
