@@ -1266,6 +1266,11 @@ hand, is:
 
 The two new registers are plain flops off the scan chains, so their
 stuck-at faults are not tested by scan (see the integration notes).
+``make eco-paths`` times the paths into the changed and new registers flat,
+on the base and on the ECO, from the pin lists in ``eco/irq-drained/``, and
+``make eco-unpatched-bench`` runs release 1.1's bench, runs and model on the
+patched RTL, where the bench fails at the reads of ``IRQ_STATUS`` with bit 5
+set; the ECO's run record gives both.
 
 RTL freeze
 ----------
