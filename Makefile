@@ -537,6 +537,20 @@ eco-paths:
 	  sed "s|^|$$build $${dir:-func/}$$corner |" $(RELEASE_ECO_PATHS)/$$build/$$dir$$corner.paths; \
 	done; done; done
 
+# Show that the path report fails on the ECO's pin list at the base, where
+# the new registers' inputs have no path, and on a pin that does not exist
+.PHONY: eco-paths-case
+eco-paths-case:
+	@mkdir -p $(RELEASE_ECO_PATHS)/case
+	@printf '%s\n' spare_c25_flop0/D no_such_cell/D >$(RELEASE_ECO_PATHS)/case/pins.txt
+	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(RELEASE_ECO_PATHS))/case \
+	    FLAT_PATHS=$(abspath $(RELEASE_ECO_PATHS))/case/pins.txt -o finish-slice -o route-way \
+	    -o $(abspath $(SLICE_RESULTS))/6_final.def >$(RELEASE_ECO_PATHS)/case/run.log 2>&1; then \
+	  echo "the path report passed pins without paths"; exit 1; \
+	else \
+	  grep -h 'FAIL' $(RELEASE_ECO_PATHS)/case/slow.log; echo "the path report failed the bad pins, as it must"; \
+	fi
+
 # Release 1.2's hand-off
 # The top's views come from the ECO's routed top, and the partition's stay
 # those of release 1.1. The top's hand-off folder is emptied first, so that

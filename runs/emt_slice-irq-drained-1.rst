@@ -176,7 +176,11 @@ Timing of the changed paths
 
 Flat timing of both levels with extracted parasitics (``make eco-paths``),
 functional mode, slack in ps, base and ECO. The new registers have no path
-on the base, where the spares' inputs are tied.
+on the base, where the spares' inputs are tied. A pin with no path, or no
+such pin, fails the report: ``make eco-paths-case`` gives the new status
+register's input and a missing pin at the base and fails, as it must
+(``FAIL: no max path to spare_c25_flop0/D; no min path to
+spare_c25_flop0/D; no pin no_such_cell/D``).
 
 .. list-table::
    :header-rows: 1
