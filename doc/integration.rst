@@ -108,19 +108,20 @@ as ``scripts/clock_summary.py`` reads them from the flat reports.
      - 51.3, 135.3
 
 The partition's clock pin drives only its root buffer, which stands beside
-the pin, so the pin's load is 1.2 fF in its Liberty views.
+the pin, so the pin's load is 1.2 fF in its Liberty views (run
+``emt_way-route-2``).
 
 The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
 by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
-13.3 to 13.7 ps and 7.1 to 7.4 ps in flat timing) and no driving cell. The
-hand-off checks it against flat timing at every port register and memory
-clock pin of the four copies, and it agrees within 0.4 ps against a stated
-bound of 2 ps. The top's own branch is aimed from this table: its ungated
-registers arrive with the partitions' port registers, so the 80-bit buses
-across the boundary need few hold cells (see the run record
-``cross-boundary-1``).
+13.3 to 13.7 ps and 7.1 to 7.4 ps in flat timing of run ``emt_slice-route-6``)
+and no driving cell. The hand-off checks it against flat timing at every port
+register and memory clock pin of the four copies, and it agrees within 0.4 ps
+against a stated bound of 2 ps (run ``emt_slice-route-6``). The top's own
+branch is aimed from this table: its ungated registers arrive with the
+partitions' port registers, so the 80-bit buses across the boundary need few
+hold cells (see the run record ``cross-boundary-1``).
 
 The latency behind the partition's clock pin grows with the transition at
 that pin, because the root buffer switches later on a slower edge. Every
@@ -153,13 +154,13 @@ that it is held to against flat timing.
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
 the block's key and result registers (470 ps at SS and 249 ps at FF from the
-``core_clk`` pin) as the insertion delay behind the pin, and likewise the
-register port registers for ``reg_clk`` (191 and 98 ps), as for any hard
-block with internal clock latency. The chip's registers that talk to the block
-then see their edge with the block's port registers, and the budgets apply as
-they stand. An input may then use 375 ps after that edge, and an output is
-valid 333 ps before the next one. The minimum external delay is zero in both
-directions.
+``core_clk`` pin, run ``emt_slice-route-6``) as the insertion delay behind the
+pin, and likewise the register port registers for ``reg_clk`` (191 and 98 ps),
+as for any hard block with internal clock latency. The chip's registers that
+talk to the block then see their edge with the block's port registers, and the
+budgets apply as they stand. An input may then use 375 ps after that edge, and
+an output is valid 333 ps before the next one. The minimum external delay is
+zero in both directions.
 
 Reset sequence
 --------------
@@ -196,15 +197,19 @@ held within 3% of the supply, 2% in the top and 1% inside a partition, and
 the package and the chip's own grid come on top of that.
 
 On the sustained workload the block takes about 136 mW at the typical corner
-by the project's own count: 31.3 mW in each partition (of which its four
-table memories take the kit model's power and the specification's 3 mW each),
-1 mW in each register file and 6.9 mW in the top's own cells. The sign-off
-command counts each register file at 7.59 mW, the kit model's clock pin
-energy with the specification's 1 mW added. The drop is 0.49% inside a
-partition (run ``emt_way-signoff-2``) and, by the sign-off command, 1.51% on
-VDD and 1.49% on VSS in the top (run ``emt_slice-signoff-2``), 2.0% in all at
-worst. The project's own check, which spreads each macro's current over its
-pins, gives 0.65% and 0.78% in the top.
+by the project's own count (run ``emt_slice-irq-drained-1``): 31.3 mW in each
+partition (of which its four table memories take the kit model's power and
+the specification's 3 mW each), 1 mW in each register file and 6.9 mW in the
+top's own cells. The sign-off command counts each register file at the kit
+model's clock pin energy with the specification's 1 mW added, 7.59 mW for
+each of the park queue's two files in run ``emt_slice-signoff-2`` on release
+1.0's layout, and 156.7 mW for the block (run ``emt_slice-signoff-3``). The
+drop is 0.62% inside a partition (run ``emt_way-signoff-3``) and, by the
+sign-off command, 1.51% on VDD and 1.49% on VSS in the top (run
+``emt_slice-signoff-3``, and 1.51% in release 1.2's top in run
+``emt_slice-irq-drained-1``), 2.13% in all at worst. The project's own check,
+which spreads each macro's current over its pins, gives 0.66% and 0.78% in
+the top (run ``emt_slice-irq-drained-1``).
 
 Hand-off views
 --------------
@@ -278,10 +283,11 @@ Known limits
 - The two registers of release 1.2 (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5)
   are spare flops, added in metal alone, and are on no scan chain. Their
   state is unknown in a scan test, so with one capture cycle scan does not
-  test these stuck-at faults, found by tracing each pin of the change (no
-  fault simulation was run): every fault of both flops and of the gates that
-  feed only their inputs (``spare_c25_nor0``, ``inv0``, ``aoi0``, ``nor1``,
-  ``spare_c31_inv1``, ``spare_c32_oai0``, ``inv0``, ``nor0``, 62 faults);
+  test these stuck-at faults, found by tracing each pin of the change in run
+  ``emt_slice-irq-drained-1`` (no fault simulation was run): every fault of
+  both flops and of the gates that feed only their inputs
+  (``spare_c25_nor0``, ``inv0``, ``aoi0``, ``nor1``, ``spare_c31_inv1``,
+  ``spare_c32_oai0``, ``inv0``, ``nor0``, 62 faults);
   both faults of each input of ``spare_c25_oai0`` and ``spare_c31_oai0`` and
   stuck-at-1 at the first's output and stuck-at-0 at the second's (18
   faults); stuck-at-1 at the input and stuck-at-0 at the output of

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - Core clock. It drives only the root buffer of the partition's tree,
-       beside the pin (1.2 fF in the Liberty views).
+       beside the pin (1.2 fF in the Liberty views, run ``emt_way-route-2``).
    * - ``core_rst_n``
      - in
      - 1

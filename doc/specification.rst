@@ -665,12 +665,13 @@ advance is set from the memory's timing (typical view, 10% OCV each way):
 
 * The read path needs none. The memory's clock to output is 218 ps (240 ps
   late), and its data pass one gate into the E3 flops, so the path from the
-  memory clock has 460 ps of setup slack at SS (``emt_way-route-1d``).
+  memory clock had 460 ps of setup slack at SS in the partition's first
+  routed run (``emt_way-route-1d``).
 * Setup into the memory bounds it from above. Address, enable and write data
   must arrive 50 ps before the memory clock, and each picosecond of advance
-  takes one from that path, which has 47 ps of slack at SS with the advance
-  as built. The advance can therefore grow to about 80 ps, and is kept under
-  70 ps to leave 10 ps for flat timing.
+  takes one from that path, which had 47 ps of slack at SS with the advance
+  of that run. The advance can therefore grow to about 80 ps, and is kept
+  under 70 ps to leave 10 ps for flat timing.
 * Hold into the memory sets what it saves. At FF an input must hold 50 ps
   and the 10 ps uncertainty after the memory clock, while a flop gives 30 ps
   of clock to output and one gate about 10 ps more. An advance of 20 ps at FF
@@ -689,9 +690,9 @@ together with the flops' spread. The top's register-file clock pins are
 treated the same way.
 
 The partition's clock pin drives only the root buffer of its tree, which
-stands beside the pin, so that the pin's load stays at 1.2 fF and the edge
-that the top's arm delivers there does not depend on where the tree builder
-balances the branches.
+stands beside the pin, so that the pin's load stays at 1.2 fF
+(``emt_way-route-2``) and the edge that the top's arm delivers there does not
+depend on where the tree builder balances the branches.
 
 ``reg_clk`` has its own small tree in the hub, which also clocks the register
 port registers and the write side of the command FIFO.
@@ -993,7 +994,8 @@ a metal-only change rewires them (see Metal-only changes).
 A cluster holds the gates that small logic fixes need, in one run of a row.
 Every cell is of the kit's regular threshold, which most of the logic of
 both levels uses (12,362 of the partition's 16,081 cells and 19,442 of the
-top's 22,247), and none is on the flow's dont-use list.
+top's 22,247, runs ``emt_way-route-2`` and ``emt_slice-route-6``), and none is
+on the flow's dont-use list.
 
 .. list-table::
    :header-rows: 1
@@ -1079,8 +1081,8 @@ proved against the Murphi models and the fixes that a metal change can make
 here are small ones in control logic: the fence and repair rules, the
 register port and the interrupt. The wide datapaths of hash, compare and
 merge are left to a new base. With the spares counted, the partition's
-utilization after global placement is 54.9% on the locked outline, inside
-the band of 54% within 2 points.
+utilization after global placement is 54.9% on the locked outline (run
+``emt_way-route-2``), inside the band of 54% within 2 points.
 
 In the partition the clusters sit on the grid over its three logic columns
 (one column of clusters in each outer column, two in the middle one, six
@@ -1203,10 +1205,10 @@ anything, and refuses it when:
 The reach is 30 um, measured along the axes between pin centres, and the
 log gives this distance for every pin that a spare joins. It is twice the
 cluster pitch. The nearest cluster lies within a pitch of nearly every cell
-(16.9 um at most, in the hub), and when it has no free spare of the kind
-that a fix needs, the next one lies a pitch further. At the reach a net
-carries up to 60 um of new wire out and back, which a ``NAND2x1`` at SS
-drives in about 95 ps, so a fix that goes that far needs a path with that
+(16.9 um at most, in the hub, run ``spares-1``), and when it has no free
+spare of the kind that a fix needs, the next one lies a pitch further. At the
+reach a net carries up to 60 um of new wire out and back, which a ``NAND2x1``
+at SS drives in about 95 ps, so a fix that goes that far needs a path with that
 much slack.
 
 The RTL of the base release stays in ``rtl/`` as it was released, so that
@@ -1314,8 +1316,9 @@ top. Every run below passes on the RTL.
      - One lookup a cycle with one idle slot in 128 and a stream of updates.
        Checks the 11-cycle latency of every result and prints
        ``FIGURE lookup_mpps`` (results per microsecond at the bench's clock
-       period), which must reach 1,190. It gives 1,191.1 at 833 ps, and the
-       activity for power.
+       period), which must reach 1,190. It gives 1,191.1 at 833 ps (runs
+       ``emt_way-signoff-3``, ``emt_slice-signoff-3`` and
+       ``emt_slice-irq-drained-1``), and the activity for power.
    * - ``registers``
      - Lookups during initialization, the register map, read-only and
        unused addresses, bad commands, insert, replace, delete and
