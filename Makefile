@@ -468,6 +468,7 @@ signoff: route-way views-way finish-slice
 	$(MAKE) --no-print-directory eco-release || { echo "signoff: eco-release failed"; status=1; }; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory pass-order || status=1; \
 	exit $$status
 
 # Checks of every landing
@@ -565,3 +566,28 @@ runs/emt_slice-irq-drained.png: $(RELEASE_ECO_RESULTS)/6_final.def scripts/eco_p
 	$(PYTHON) scripts/eco_picture.py --def $< \
 		--summary $(RELEASE_ECO_DIR)/emt_slice/reports/asap7/emt_slice/$(RELEASE_ECO)/6_eco.txt \
 		--lef-dir $(FLOW_HOME)/platforms/asap7/lef --window 180 30 215 85 --width 700 --out $@
+
+
+# The replay pass's order, outside the sign-off bench
+# The locked RTL starts an update that waited while a repair ran in the
+# cycle after the repair ends, ahead of the repair's replay pass, where the
+# specification (section Updates) puts the pass first. The run pass_order
+# shows it and fails, so it is judged in configurations of its own, on the
+# base's RTL and on release 1.2's, and listed open; the sign-off bench keeps
+# its twelve runs, which coverage and mutants need passing. The target
+# passes while the listed run fails, and fails once it passes or anything
+# else fails.
+PASS_ORDER := $(BUILD)/pass-order
+
+.PHONY: pass-order
+pass-order: eco-source
+	@mkdir -p $(PASS_ORDER)
+	$(PYTHON) scripts/bench_runs.py --base design.json --run +test=pass_order --out $(PASS_ORDER)/design.json
+	$(PYTHON) scripts/bench_runs.py --base $(RELEASE_ECO_DIR)/design.json --run +test=pass_order \
+	  --out $(PASS_ORDER)/$(RELEASE_ECO).design.json
+	@status=0; \
+	signoff run signoff/emt_slice.pass-order.toml -D slice_design=$(PASS_ORDER)/design.json \
+	  --only lock,design,bench --out $(PASS_ORDER)/slice || status=1; \
+	signoff run $(RELEASE_ECO_CONFIG) -D eco=$(RELEASE_ECO)-pass-order -D slice_design=$(PASS_ORDER)/$(RELEASE_ECO).design.json \
+	  --only lock,design,bench --out $(PASS_ORDER)/$(RELEASE_ECO) || status=1; \
+	exit $$status

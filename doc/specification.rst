@@ -516,7 +516,26 @@ Where the documents were silent, the models assume these rules:
   edge of an idle slot. In the RTL the retire comes with the fence clear's
   slot, and ``BANK_WRITE`` takes effect when the command executes.
 
-Every broken rule but one was seen to fail. The state counts are those explored
+The message model checks the rule that every repair end starts a replay pass
+for a repair that reports not fenced as well as for one that clears a fence.
+Its sequencer can take a command between two replays of a pass, and the pass
+runs until the queue is empty or its head meets a fence, so an update that
+parks during a pass is replayed by the same pass. With these rules an update
+stays parked only behind a head that meets a fence, and a pass after a repair
+that reports not fenced replays nothing at this size. The switch
+``NOT_FENCED_NO_PASS``, which starts no pass at such an end, therefore fails
+no check. The switch ``PASS_TO_MARK`` ends each pass at the updates parked
+before its repair ended, as section Parking and replay states, while commands
+still run between replays. It fails the progress check, because an update
+that parks during the pass can stay parked with no fence after the last
+repair. The RTL does the same: it takes a command waiting at the FIFO head in
+the cycle after a repair ends, ahead of the pass. The testbench's
+``pass_order`` run shows such an update parking, and a later repair of a
+bucket that is not fenced replaying it. The run fails on the locked RTL, so it
+is judged outside the sign-off bench, in configurations of its own, and listed
+open (see Testbench).
+
+Every broken rule but two was seen to fail. The state counts are those explored
 up to the error and vary a little between runs, because two threads search at
 once.
 
@@ -571,6 +590,22 @@ once.
        landed.
      - None aims a write at the window, which the interface specification
        states in section Requests that meet.
+   * - ``NOT_FENCED_NO_PASS``
+     - None
+     - 2,498,816
+     - A repair that reports not fenced never finds a parked update that
+       its pass could replay, because an idle queue has a head that meets
+       a fence.
+     - ``park`` (a repair of a bucket that is not fenced reads the fenced
+       head again, and one replays an update parked with no fence)
+   * - ``PASS_TO_MARK``
+     - Progress (parked updates replay)
+     - 2,724,668
+     - A parked age-out waits at a fence. Its repair ends, and an insert
+       taken from the FIFO ahead of the pass parks behind it. The pass
+       replays the age-out and ends, and with no soft error or update left
+       the insert is never replayed.
+     - ``pass_order`` (an update sent during a repair), which fails on the RTL
 
 The models also found that a lookup can see a parked update's value early,
 that a fence event with the overflow bit names no bucket, and that ``REPAIR``
@@ -1333,7 +1368,10 @@ top. Every run below passes on the RTL.
        met on replay.
    * - ``park``
      - A full queue of 128, rejection while other updates go on, replay in
-       arrival order.
+       arrival order. Then an insert and a delete parked by index behind a
+       head that waits at a fence, and a ``REPAIR`` of a bucket that is not
+       fenced, whose pass reads the head again and leaves both parked, with
+       ``IRQ_STATUS`` bit 3 set exactly.
    * - ``aging``
      - Hot and cold keys under the sweeper, bucket indices passed over for a
        parked insert, an age-out beside a fenced bucket.
@@ -1351,6 +1389,16 @@ top. Every run below passes on the RTL.
    * - ``mixed``
      - Random updates, bank writes, fences and repairs under random lookups,
        then a ``LOCATE`` of every key.
+
+One more run, ``pass_order``, fails on the locked RTL and stands outside
+the sign-off bench, because coverage and mutants are judged only on a bench
+whose every run passes. It sends an insert, and then a delete, while a
+repair runs, with updates parked on the repaired bucket. The repair's pass
+must replay them first, so that the update completes. The RTL starts the
+update ahead of the pass instead, and it parks behind the pass with no fence
+until a ``REPAIR`` of a bucket that is not fenced replays it, which the run
+checks too. ``make pass-order`` judges the run on the base's RTL and on
+release 1.2's, and the sign-off's list of open items holds both.
 
 The failing cases of the design review and the counterexamples of the models
 are covered inside these runs, as listed in *Design review* and in Models of

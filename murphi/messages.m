@@ -16,6 +16,11 @@ const
   SWEEP_PARKED_INDEX: false;
   KEEP_BANK_DUPLICATE: false;
   SKIP_LOCATE: false;
+  NOT_FENCED_NO_PASS: false;
+
+  -- A pass that ends at the updates parked before its repair ended, while
+  -- commands still run between its replays, as the RTL does at a repair end.
+  PASS_TO_MARK: false;
 
 type
   KeyId: 0..KEY_COUNT - 1;
@@ -150,6 +155,7 @@ var
   queue: array [QueueIndex] of Update;
   queued: QueueCount;
   replay: boolean;
+  pass_left: QueueCount;
 
   phase: SequencerPhase;
   current: Update;
@@ -327,6 +333,9 @@ begin
   end;
   queued := queued - 1;
   undefine queue[queued];
+  if PASS_TO_MARK & pass_left > 0 then
+    pass_left := pass_left - 1;
+  end;
   if queued = 0 then
     replay := false;
   end;
@@ -388,6 +397,9 @@ procedure park_current();
 begin
   if current_parked then
     replay := false;
+    if PASS_TO_MARK then
+      pass_left := 0;
+    end;
     if REPLAY_AT_TAIL then
       requeue_head();
     end;
@@ -493,7 +505,12 @@ begin
   undefine repair_index;
   undefine fate;
   undefine writeback_slot;
-  replay := queued > 0;
+  if !(NOT_FENCED_NO_PASS & outcome = NOT_FENCED) then
+    replay := queued > 0;
+    if PASS_TO_MARK then
+      pass_left := queued;
+    end;
+  end;
   send_reply(REPAIRER, outcome);
 end;
 
@@ -577,6 +594,7 @@ begin
   undefine queue;
   queued := 0;
   replay := false;
+  pass_left := 0;
   phase := S_IDLE;
   undefine current;
   current_parked := false;
@@ -937,7 +955,7 @@ end;
 -- Sequencer: replay of the queue head after a repair
 
 rule "sequencer replays head"
-  replay & queued > 0 & phase = S_IDLE & repair_phase = R_IDLE
+  replay & queued > 0 & (!PASS_TO_MARK | pass_left > 0) & phase = S_IDLE & repair_phase = R_IDLE
 ==>
 begin
   current := queue[0];

@@ -66,6 +66,11 @@ eco_job=
 step eco-source make eco-source
 step eco-regs make eco-regs-check
 step eco-regs-bad make eco-regs-check-bad
+
+# Judge the replay pass's order outside the sign-off bench
+# The run fails on the locked RTL and is listed open, which the target
+# accepts; it fails if the run passes or anything else fails.
+step pass-order make pass-order
 if [ -s build/eco/irq-drained/design.json ]; then
     signoff_step "$out/eco-function.out" signoff/emt_slice.irq-drained.toml \
         -D eco=irq-drained -D slice_design=build/eco/irq-drained/design.json \

@@ -513,7 +513,7 @@ class emt_env;
   bit [79:0] plan[$];
   bit plan_only = 0;
 
-  task repair_bucket(int way, int bucket);
+  task repair_bucket(int way, int bucket, bit settle = 1);
     bit [79:0] keys[$];
     bit [31:0] where;
     bit [31:0] valid;
@@ -541,7 +541,7 @@ class emt_env;
       index++;
     end
     command({18'b0, 8'(bucket), 2'(way), 4'(OP_REPAIR)});
-    wait_repair();
+    if (settle) wait_repair();
   endtask
 
   // Wait for the repair and the replays behind it, then settle the versions.
@@ -1389,6 +1389,7 @@ class emt_env;
     bit [7:0] bucket[4];
     int last;
     int parked = 0;
+    int full;
     start_up();
     probe_bank();
     wr(A_IRQ_ENABLE, 32'h03);
@@ -1454,6 +1455,183 @@ class emt_env;
     wr(A_IRQ_STATUS, 32'h1F);
     rd_quiet(A_IRQ_STATUS);
     check_irq();
+
+    // repairs that find no fence
+    full = pick_empty(0);
+    fill_bucket(4'b0001, full);
+    unfenced_replay(OP_INSERT, full);
+    unfenced_replay(OP_DELETE, full);
+  endtask
+
+  // An update sent while a repair runs, behind the repair's replay pass
+  task test_pass_order();
+    start_up();
+    probe_bank();
+    wr(A_IRQ_ENABLE, 32'h03);
+    update_behind_pass(OP_INSERT);
+    update_behind_pass(OP_DELETE);
+  endtask
+
+  // IRQ_STATUS bits that the repair checks compare
+  bit [31:0] repair_irq = 32'h08;
+
+  // Read a register and compare the bits of mask as well as the model's.
+  task check_field(bit [11:0] addr, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] value;
+    rd(addr, value);
+    $display("%t %s: %03h reads %08h", $realtime, what, addr, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: %03h reads %08h, expected %08h in %08h", what, addr, value, expected, mask));
+  endtask
+
+  // Fence bucket b of way 0 through a lookup of an entry stored with two bits flipped.
+  task fence_by_lookup(int b);
+    bit [79:0] key = key_at(4'b0001, b);
+    inject(2);
+    ins(key, 32'h7400_0000 | 32'(b));
+    present(key);
+    rd_quiet(A_FENCE_EVENT0);
+  endtask
+
+  task send_update(int op, bit [79:0] key, bit [31:0] result, output int last);
+    bit [31:0] value;
+    if (op == OP_INSERT) begin
+      insert(key, result, last);
+      return;
+    end
+    stage(key);
+    wr(A_COMMAND, OP_DELETE);
+    rd(A_LAST, value);
+    last = int'(value[3:0]);
+    shadow_drop(key);
+  endtask
+
+  // Send an update while a repair runs, with lookups leaving one idle slot in 128, then repair
+  // a bucket that is not fenced. The pass goes ahead of the command at the FIFO head and empties
+  // the queue, so the update must complete. One that starts ahead of the pass parks on the index
+  // behind the pass's mark instead, with no fence, and only the next repair's pass replays it.
+  task update_behind_pass(int op);
+    int b = pick_empty(0);
+    int a;
+    int m;
+    int last;
+    int cycles;
+    bit acked;
+    bit [31:0] status;
+    bit [79:0] key;
+    string name = op == OP_INSERT ? "insert" : "delete";
+    $display("%t %s sent during a repair and its replay pass", $realtime, name);
+    fence_by_lookup(b);
+    do a = pick_empty(0); while (a == b);
+    key = key_at(4'b0011, a, b);
+    if (op == OP_DELETE) ins(key, 32'h7500_0100);
+    for (int i = 0; i < 3; i++) begin
+      insert(key_at(4'b0001, b), 32'h7500_0000 + 32'(i), last);
+      if (last != L_PARKED) fail("insert into a fenced bucket not parked");
+    end
+    check_field(A_STATUS, 32'hFF00, 32'h0300, "three inserts parked");
+
+    // keep the lookups off the keys whose state the model may not follow
+    live_pct = 0;
+    bank_pct = 0;
+    wr(A_IRQ_STATUS, repair_irq);
+    lkp_mode = 1;
+    repair_bucket(0, b, 0);
+    send_update(op, key, 32'h7500_0200, last);
+    $display("%t %s touching index %02h in way 1 behind the pass: LAST %0d", $realtime, name, b, last);
+    if (last != L_DONE) fail($sformatf("%s sent during the repair gave LAST %0d, expected 0", name, last));
+    lkp_mode = 0;
+
+    // wait for the pass without the model, which has no update left parked
+    for (int tries = 0; tries < 400; tries++) begin
+      wait_reg(4);
+      reg_access(0, A_STATUS, 0, status, cycles, acked);
+      if (!status[1] && status[15:8] <= 1) break;
+    end
+    wait_core(700);
+    reg_access(0, A_STATUS, 0, status, cycles, acked);
+    $display("%t after the pass: STATUS %08h, %0d parked", $realtime, status, status[15:8]);
+    model.settle_all(vif.cyc);
+    model.busy_loose = 0;
+    model.park_loose = 0;
+    rd_quiet(A_REPAIR_RESULT);
+    rd_quiet(A_BANK_VALID);
+
+    // repair an index that holds no entry in any way
+    do m = $urandom_range(255);
+    while (m == b || !(empty_bucket(0, m) && empty_bucket(1, m) && empty_bucket(2, m) && empty_bucket(3, m)));
+    reg_access(0, A_IRQ_STATUS, 0, status, cycles, acked);
+    $display("%t before the repair of a bucket not fenced: IRQ_STATUS %08h", $realtime, status);
+    wr(A_IRQ_STATUS, 32'h08);
+    command({18'b0, 8'(m), 2'd2, 4'(OP_REPAIR)});
+    wait_repair();
+    check_field(A_REPAIR_RESULT, 32'hFFFF_FFFF, 32'h0001_0000, "repair of a bucket not fenced");
+    check_field(A_IRQ_STATUS, repair_irq, repair_irq, "repair of a bucket not fenced");
+    check_field(A_STATUS, 32'hFF00, 0, "pass after the repair of a bucket not fenced");
+    live_pct = 40;
+    bank_pct = 10;
+    present(key, 2);
+    loc(key);
+  endtask
+
+  // Park an update by index behind a head parked on a fence, then repair a bucket that is not
+  // fenced. The pass reads the head again, which counts the corrected entry stored in its way-1
+  // bucket and stays at the fence. The repair of the fence then replays both.
+  task unfenced_replay(int op, int full);
+    int b = pick_empty(0);
+    int c;
+    int a;
+    int m;
+    int last;
+    bit [31:0] count;
+    bit [79:0] head;
+    bit [79:0] key;
+    string name = op == OP_INSERT ? "insert" : "delete";
+    $display("%t %s parked behind a fenced head, repair of a bucket not fenced", $realtime, name);
+
+    // store a corrected entry in way 1, behind the full bucket of way 0
+    do c = pick_empty(1); while (c == b);
+    inject(1);
+    ins(key_at(4'b0011, full, c), 32'h7600_0000 | 32'(c));
+
+    // fence the head's bucket, store the key to delete, park the head and the update
+    fence_by_lookup(b);
+    do a = pick_empty(0); while (a == b);
+    key = key_at(4'b0011, a, b);
+    if (op == OP_DELETE) ins(key, 32'h7600_0100);
+    head = key_at(4'b0011, b, c);
+    insert(head, 32'h7600_0200, last);
+    if (last != L_PARKED) fail("insert into a fenced bucket not parked");
+    send_update(op, key, 32'h7600_0300, last);
+    $display("%t %s touching index %02h in way 1: LAST %0d", $realtime, name, b, last);
+    if (last != L_PARKED) fail($sformatf("%s on a parked index gave LAST %0d, expected 1", name, last));
+    check_field(A_STATUS, 32'hFF00, 32'h0200, "head and update parked");
+
+    // repair an index that holds no entry in any way
+    do m = $urandom_range(255);
+    while (m == b || !(empty_bucket(0, m) && empty_bucket(1, m) && empty_bucket(2, m) && empty_bucket(3, m)));
+    wr(A_IRQ_STATUS, repair_irq);
+    check_field(A_IRQ_STATUS, repair_irq, 0, "repair bits cleared");
+    rd(A_CORRECTED_COUNT, count);
+    command({18'b0, 8'(m), 2'd2, 4'(OP_REPAIR)});
+    wait_repair();
+    check_field(A_REPAIR_RESULT, 32'hFFFF_FFFF, 32'h0001_0000, "repair of a bucket not fenced");
+    check_field(A_IRQ_STATUS, repair_irq, 32'h08, "repair of a bucket not fenced");
+    check_field(A_STATUS, 32'hFF00, 32'h0200, "pass after the repair of a bucket not fenced");
+    check_field(A_CORRECTED_COUNT, 32'hFFFF, count + 1, "head read again by the pass");
+    present(head);
+    present(key, 2);
+    loc(key);
+
+    // repair the fence, which replays the head and the update
+    wr(A_IRQ_STATUS, repair_irq);
+    repair_bucket(0, b);
+    check_field(A_IRQ_STATUS, repair_irq, repair_irq, "repair of the fence");
+    check_field(A_STATUS, 32'hFF00, 0, "pass after the repair of the fence");
+    present(head, 2);
+    present(key, 2);
+    loc(head);
+    loc(key);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2362,6 +2540,7 @@ class emt_env;
       "fence": test_fence();
       "repair": test_repair();
       "park": test_park();
+      "pass_order": test_pass_order();
       "aging": test_aging();
       "fifo": test_fifo();
       "reset_core": test_reset_core();

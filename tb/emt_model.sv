@@ -677,7 +677,8 @@ package emt_model_pkg;
       busy_loose = 1;
       if (!v.fenced(w, b)) begin
         repair_result = 32'h0001_0000;
-        irq_maybe[IRQ_REPAIR] = 1;
+        irq_status[IRQ_REPAIR] = 1;
+        replay();
         return;
       end
       raise_fence(w, b);

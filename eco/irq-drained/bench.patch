@@ -1,23 +1,5 @@
 --- a/tb/emt_env.sv
 +++ b/tb/emt_env.sv
-@@ -513,7 +513,7 @@
-   bit [79:0] plan[$];
-   bit plan_only = 0;
- 
--  task repair_bucket(int way, int bucket);
-+  task repair_bucket(int way, int bucket, bit settle = 1);
-     bit [79:0] keys[$];
-     bit [31:0] where;
-     bit [31:0] valid;
-@@ -541,7 +541,7 @@
-       index++;
-     end
-     command({18'b0, 8'(bucket), 2'(way), 4'(OP_REPAIR)});
--    wait_repair();
-+    if (settle) wait_repair();
-   endtask
- 
-   // Wait for the repair and the replays behind it, then settle the versions.
 @@ -568,7 +568,7 @@
    task check_irq();
      wait_reg(6);
@@ -27,7 +9,16 @@
                       model.irq_status, model.irq_enable));
    endtask
  
-@@ -2273,6 +2273,296 @@
+@@ -1473,7 +1473,7 @@
+   endtask
+ 
+   // IRQ_STATUS bits that the repair checks compare
+-  bit [31:0] repair_irq = 32'h08;
++  bit [31:0] repair_irq = 32'h28;
+ 
+   // Read a register and compare the bits of mask as well as the model's.
+   task check_field(bit [11:0] addr, bit [31:0] mask, bit [31:0] expected, string what);
+@@ -2451,6 +2451,296 @@
      lkp_mode = 0;
    endtask
  
@@ -324,7 +315,7 @@
    // Check the result of this cycle and present the next key.
    function void core_cycle();
      bit expect_result;
-@@ -2353,9 +2643,7 @@
+@@ -2531,9 +2821,7 @@
        fail($sformatf("reg_irq %b during the register reset", vif.reg_irq));
    endfunction
  
@@ -335,7 +326,7 @@
      case (test)
        "workload": test_workload();
        "registers": test_registers();
-@@ -2369,8 +2657,22 @@
+@@ -2548,8 +2836,22 @@
        "reset_both": test_reset_both();
        "mixed": test_mixed();
        "code": code_sweep();
@@ -397,7 +388,7 @@
        busy_loose = 0;
        pending_valid = 0;
      endfunction
-@@ -737,6 +740,8 @@
+@@ -738,6 +741,8 @@
  
      // Replay the park queue from its head after a repair.
      function void replay();
@@ -406,7 +397,7 @@
        while (park.size() > 0) begin
          park_t p = park[0];
          bit fenced;
-@@ -760,6 +765,17 @@
+@@ -761,6 +766,17 @@
            irq_status[IRQ_FULL] = 0;
          end
        end
@@ -424,7 +415,7 @@
      endfunction
  
      // Apply a command or register write; returns 1 when resolve() must follow.
-@@ -769,8 +785,12 @@
+@@ -770,8 +786,12 @@
          A_KEY1: staged[63:32] = data;
          A_KEY2: staged[79:64] = data[15:0];
          A_RESULT: result_reg = data;
@@ -439,7 +430,7 @@
          A_SWEEP_INTERVAL: sweep_interval = data;
          A_COMMAND: return command(data, issued);
          default: ;
-@@ -855,12 +875,13 @@
+@@ -856,12 +876,13 @@
          end
          A_LOCATE_DATA: value = locate_data;
          A_IRQ_STATUS: begin
@@ -456,7 +447,7 @@
          A_SWEEP_INTERVAL: value = sweep_interval;
          A_CORRECTED_COUNT: begin
            value = saturate(corrected_count);
-@@ -889,8 +910,12 @@
+@@ -890,8 +911,12 @@
      function void after_read(bit [11:0] addr, bit [31:0] value);
        case (addr)
          A_IRQ_STATUS: begin
