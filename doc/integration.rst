@@ -295,6 +295,17 @@ Known limits
   and stuck-at-0 at input C2 of ``_24856_``, which the base's scan tested
   (1). That is 84 faults, 83 of the 100 on the change's own pins. The
   functional bench covers both bits.
+- An update that waits in the command FIFO while a repair runs starts in the
+  cycle after the repair ends, ahead of the repair's replay pass, where the
+  specification (section Updates) puts the pass first. If it can touch a
+  bucket index that a parked update holds, it parks behind the pass
+  (``LAST`` = 1) and stays parked with no fence until the next repair ends.
+  To avoid it, send no update while a repair runs: wait for ``IRQ_STATUS``
+  bit 3 or ``STATUS`` bit 1 low first. To release such an update, write
+  ``REPAIR`` for any bucket that is not fenced; its pass replays the queue.
+  The testbench's run ``pass_order`` shows the fault on the RTL of releases
+  1.1 and 1.2, which is locked, and the sign-off's list of open items holds
+  it until the next base fixes it.
 - Updates use only idle slots. With the guaranteed one idle slot in 128, an
   insert takes up to about 300 cycles, and a register read waits behind
   every earlier command. A full FIFO of 64 inserts can hold a read back for

@@ -548,7 +548,11 @@ the queue from its head, in arrival order: the head update reads its buckets
 again and chooses afresh. If it meets a fence again, it stays at the head and
 waits for the next repair. A replayed insert that finds the table full is
 dropped and sets ``IRQ_STATUS`` bit 2. An update whose write is refused by a
-fence set after its read parks instead. Every other update proceeds while
+fence set after its read parks instead. A command that waits while a repair runs
+starts after the pass that the repair's end starts, and an update among them
+therefore parks only if it meets a fence or an update that the pass left
+parked (releases 1.1 and 1.2 differ, see the integration notes, section Known
+limits). Every other update proceeds while
 updates are parked. With the queue full, a new update that would park is
 rejected: ``LAST`` = 2, ``REJECT_COUNT`` counts, and ``IRQ_STATUS`` bit 1 is
 set. A rejected update never blocks the command FIFO.
