@@ -202,8 +202,10 @@ partition (of which its four table memories take the kit model's power and
 the specification's 3 mW each), 1 mW in each register file and 6.9 mW in the
 top's own cells. The sign-off command counts each register file at the kit
 model's clock pin energy with the specification's 1 mW added, 7.59 mW for
-each of the park queue's two files in run ``emt_slice-signoff-2`` on release
-1.0's layout, and 156.7 mW for the block (run ``emt_slice-signoff-3``). The
+each of the park queue's two files and 5.03 mW for each of the command
+FIFO's, whose write clock is ``reg_clk``, and 156.7 mW for the block (runs
+``emt_slice-signoff-3`` and ``emt_slice-signoff-4``; the run record
+``power-1`` splits it by group). The
 drop is 0.62% inside a partition (run ``emt_way-signoff-3``) and, by the
 sign-off command, 1.51% on VDD and 1.49% on VSS in the top (run
 ``emt_slice-signoff-3``, and 1.51% in release 1.2's top in run

@@ -38,3 +38,7 @@ eco-trial-1,both,eco,,,,,0,,,trial ECOs on the 1.1 base (8a6682a): reg_irq inver
 release-1.1,both,signoff,49.2,0,7.3,0,0,3466.5,22247,clean clone of 0790b23 beside the lock: make signoff 1772 s and handoff 86 s; both levels SIGNOFF PASS in make signoff and with --release; every project check passes with the README figures
 emt_slice-irq-drained-1,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,release 1.2 ECO irq-drained on the 1.1 base: SIGNOFF PASS; 15 spares; 0 added removed resized moved; 32 nets rerouted; flat 35.5/8.6 ps; unpatched bench fails 5 of 12 runs
 release-1.2,both,signoff,49.2,0,7.3,0,0,3466.5,22247,clean clone of 4087c77 beside the lock: make signoff 3106 s and handoff 114 s; emt_way emt_slice and emt_slice-irq-drained SIGNOFF PASS in make signoff and with --release; project checks pass on base and ECO top; figures match the README but the top fault count (9 of 9)
+emt_way-signoff-4,emt_way,signoff,54.3,0,11.9,0,0,2543.8,16081,make signoff at 4cec2be from an empty build folder (layouts equal release 1.2's): SIGNOFF PASS; power 31.30 mW; the source of power-1
+emt_slice-signoff-4,emt_slice,signoff,49.2,0,7.3,0,0,3466.5,22247,make signoff at 4cec2be: SIGNOFF PASS; power 156.74 mW; faults 9 of 9; the source of power-1
+emt_slice-irq-drained-2,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,make signoff at 4cec2be: SIGNOFF PASS with 32 passed; power 156.74 mW; the source of power-1
+power-1,both,power,,,,,,,,power on the workload by level and group from emt_way-signoff-4 emt_slice-signoff-4 and emt_slice-irq-drained-2; 156.74 mW of which 101.95 in table memories and 25.24 in register files; gating bounds 50.5 mW at most
