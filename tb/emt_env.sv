@@ -1221,7 +1221,40 @@ class emt_env;
       code_single(w);
       code_double(w);
       repair_unfenced(w);
+      clear_every_bank(w);
     end
+  endtask
+
+  // Repair a fenced bucket in each bank of the fence map of way w, then read each bucket again.
+  // Every other fenced bucket of the way is read before and after, since its fence must hold.
+  task clear_every_bank(int w);
+    int target[4];
+    bit [79:0] probe[$];
+    bit [79:0] held[$];
+    $display("%t way %0d: a repair in each fence bank", $realtime, w);
+    for (int b = 0; b < BUCKETS; b++)
+      if (model.now_view().fence(w, b)) begin
+        target = '{0, 0, 0, 0};
+        target[w] = b;
+        held.push_back(key_at(4'(1 << w), target[0], target[1], target[2], target[3]));
+      end
+    foreach (held[i]) forced.push_back(held[i]);
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      int b = 64 * k + $urandom_range(63);
+      for (int i = 0; i < 64 && (b == marker[w] || !model.now_view().fence(w, b)); i++) b = 64 * k + (b + 1) % 64;
+      if (!model.now_view().fence(w, b)) begin
+        fail($sformatf("no fenced bucket in fence bank %0d of way %0d", k, w));
+        continue;
+      end
+      repair_bucket(w, b);
+      target = '{0, 0, 0, 0};
+      target[w] = b;
+      probe.push_back(key_at(4'(1 << w), target[0], target[1], target[2], target[3]));
+    end
+    foreach (probe[i]) forced.push_back(probe[i]);
+    foreach (held[i]) forced.push_back(held[i]);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1738,6 +1771,14 @@ class emt_env;
         fail($sformatf("key %020h not in slot %0d of way %0d", all_keys[i], i % SLOTS, w));
     end
 
+    // one visit of almost every index without lookups, which ages nothing just written
+    $display("%t one visit of 248 indices after the writes", $realtime);
+    wr(A_SWEEP_INTERVAL, interval);
+    wait_core(248 * interval);
+    wr(A_SWEEP_INTERVAL, 0);
+    wait_core(100);
+    rd_quiet(A_AGE_COUNT);
+
     // touch every entry
     foreach (all_keys[i]) forced.push_back(all_keys[i]);
     drain();
@@ -2146,7 +2187,68 @@ class emt_env;
     $display("%t register reset over a command write and a read return", $realtime);
     lkp_mode = 2;
     reset_sweep(0);
+
+    // register reset between the edge that takes a write and the edge that would acknowledge it
+    $display("%t register reset before the acknowledge edge", $realtime);
+    reset_before_ack(A_KEY0, 32'h2468_ACE0);
+    reset_before_ack(A_RESULT, 32'h0BAD_0001);
+    rd_quiet(A_KEY0);
+    rd_quiet(A_RESULT);
+
+    // a staging write held over the release is acknowledged at the eighth reg_clk edge
+    $display("%t staging write held over a register reset release", $realtime);
+    request_over_release(32'h1357_0002);
+    rd_quiet(A_KEY1);
     lkp_mode = 0;
+  endtask
+
+  // Raise a write of KEY1 inside a register reset and hold it until reg_ack.
+  task request_over_release(bit [31:0] data);
+    int edges = 0;
+    while ($realtime < ack_ok_time) @(negedge vif.reg_clk);
+    fork
+      begin
+        #0.9;
+        reset_now(0, 1, 34.0);
+      end
+      begin
+        wait_reg(3);
+        vif.reg_req = 1;
+        vif.reg_write = 1;
+        vif.reg_addr = A_KEY1;
+        vif.reg_wdata = data;
+      end
+    join
+    while (vif.reg_ack !== 1'b1 && edges < 20) begin
+      @(posedge vif.reg_clk);
+      edges++;
+      #0.1;
+    end
+    if (edges != 8) fail($sformatf("held staging write acknowledged at reg_clk edge %0d after the release", edges));
+    else model.staged[63:32] = data;
+    @(posedge vif.reg_clk);
+    @(negedge vif.reg_clk);
+    vif.reg_req = 0;
+    vif.reg_write = 0;
+    vif.reg_addr = 0;
+    vif.reg_wdata = 0;
+  endtask
+
+  // Drop reg_rst_n 1 ns after the edge that takes a write, with the register port idle before it.
+  task reset_before_ack(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    int cycles;
+    bit acked;
+    while ($realtime < ack_ok_time) @(negedge vif.reg_clk);
+    fork
+      reg_access(1, addr, data, rdata, cycles, acked);
+      begin
+        @(negedge vif.reg_clk);
+        @(posedge vif.reg_clk);
+        #1.0;
+        reset_now(0, 1, 34.0);
+      end
+    join
   endtask
 
   task test_reset_both();
@@ -2334,9 +2436,32 @@ class emt_env;
     end
   endfunction
 
+  bit ack_before = 0;
+  bit both_up_before = 0;
+  bit regs_were_reset = 0;
+  real first_ack_edge = 0.0;
+
   // Check the register port outputs before each rising edge.
   function void reg_cycle();
+    bit ack_rose = vif.reg_ack === 1'b1 && !ack_before;
+    bit both_up = vif.reg_rst_n === 1'b1 && vif.core_rst_n === 1'b1;
+    ack_before = vif.reg_ack === 1'b1;
+
+    // Take the eighth reg_clk edge after the later release as the first that may acknowledge, once
+    // the register side has been reset. The next edge is the first after the release.
+    if (vif.reg_rst_n !== 1'b1) regs_were_reset = 1;
+    if (both_up && !both_up_before && regs_were_reset) begin
+      first_ack_edge = $realtime + 0.1 + 7.0 * REG_PERIOD;
+      regs_were_reset = 0;
+    end
+    both_up_before = both_up;
     if (!monitor_on) return;
+    if (ack_rose && vif.reg_rise_time < first_ack_edge - 0.05)
+      fail($sformatf("reg_ack rose at reg_clk edge %0d after the release", 8 - int'((first_ack_edge - vif.reg_rise_time) / REG_PERIOD)));
+
+    // The register side is in reset from the fall of reg_rst_n, so no acknowledge may rise at a later edge.
+    if (ack_rose && reg_in_reset && vif.reg_rise_time > reg_fall_time)
+      fail($sformatf("reg_ack rose at the reg_clk edge %0.3f ns after reg_rst_n fell", vif.reg_rise_time - reg_fall_time));
     // The acknowledge of a request cut by a reset may stay up until the
     // second reg_clk edge after the reset is asserted.
     if (vif.reg_ack === 1'b1 && vif.reg_req !== 1'b1 && $realtime > ack_grace_until) fail("reg_ack without reg_req");
