@@ -1372,7 +1372,27 @@ class emt_env;
       gone.push_back(k);
       audit();
     end
+    repair_into_slots();
     lkp_mode = 0;
+  endtask
+
+  // A repair fills the other way's bucket slot by slot, one moved key after another.
+  task repair_into_slots();
+    bit [79:0] keys[$];
+    int b;
+    int c;
+    $display("%t repair moves keys into every slot of one bucket", $realtime);
+    b = pick_empty(0);
+    c = pick_empty(1);
+    for (int i = 0; i < SLOTS; i++) keys.push_back(key_at(4'b0011, b, c));
+    for (int i = 0; i < SLOTS - 1; i++) ins(keys[i], 32'h6500_0000 + 32'(i));
+    inject(2);
+    ins(keys[SLOTS - 1], 32'h6500_0000 + 32'(SLOTS - 1));
+    present(keys[0]);
+    foreach (keys[i]) hot.push_back(keys[i]);
+    repair_bucket(0, b);
+    foreach (keys[i]) loc(keys[i]);
+    foreach (keys[i]) present(keys[i]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2325,6 +2345,25 @@ class emt_env;
     lkp_mode = 2;
     reset_sweep(0);
     lkp_mode = 0;
+    first_ack_after_reset();
+  endtask
+
+  // Raise a staging write right after a register reset ends and count the reg_clk edges until reg_ack rises.
+  // The transfer itself takes place at the edge after that.
+  task first_ack_after_reset();
+    bit [31:0] rdata;
+    int cycles;
+    bit acked;
+    real last_edge;
+    int ack_edge;
+    $display("%t first request after a register reset", $realtime);
+    pulse_reset(0, 1, 32.0);
+    last_edge = vif.reg_rise_time;
+    reg_access(1, A_KEY0, 32'h0, rdata, cycles, acked);
+    ack_edge = int'((last_ack_time + 0.1 - last_edge) / REG_PERIOD) - 1;
+    if (!acked || ack_edge != 8)
+      fail($sformatf("first reg_ack after the register reset at reg_clk edge %0d, expected 8", ack_edge));
+    rd_quiet(A_KEY0);
   endtask
 
   task test_reset_both();
