@@ -62,7 +62,7 @@ class emt_env;
     bit [31:0] data;
   } seen_t;
 
-  // modes: 0 off, 1 sustained with one idle slot in 128, 2 random, 3 every cycle
+  // modes: 0 off, 1 sustained with one idle slot in 128, 2 random, 3 every cycle, 4 every other cycle
   int lkp_mode = 0;
   int lkp_idle_pct = 50;
   int hot_pct = 0;
@@ -100,6 +100,7 @@ class emt_env;
       1: return (vif.cyc % 128) != 127;
       2: return $urandom_range(99) >= lkp_idle_pct;
       3: return 1;
+      4: return vif.cyc % 2 == 1;
       default: return 0;
     endcase
   endfunction
@@ -763,6 +764,124 @@ class emt_env;
     if (cycles > 12) fail("read with the FIFO empty is slow");
     if (value != ID_VALUE) fail("ID wrong");
     lkp_mode = 0;
+
+    // hit bits of entry writes and of LOCATE, bucket by bucket
+    age_by_halves();
+  endtask
+
+  // Cycles from the return of the write that starts the sweeper to the call of the write that
+  // stops it after 256 visits. A visit comes one cycle after the interval has run down, and a
+  // write takes effect about 16 cycles after its call, so the stop lands half a period after
+  // the last visit.
+  function int pass_cycles(int interval);
+    return 256 * (interval + 1) + (interval + 1) / 2 - 16;
+  endfunction
+
+  // Run the stopped sweeper for exactly one pass.
+  task sweep_pass(int interval);
+    wr(A_SWEEP_INTERVAL, interval);
+    wait_core(pass_cycles(interval));
+    wr(A_SWEEP_INTERVAL, 0);
+    wait_core(64);
+  endtask
+
+  // Run a pass with lookups in every other cycle that hit way 0 in bank (visited bank XOR mask),
+  // so that the hit bit write of each visit shares its clock edge with a lookup's hit bit set in
+  // another bank. The visited index is taken from the time since the start, to half a visit.
+  task sweep_pass_beside(int interval, int mask, bit [79:0] bank_hot[16]);
+    longint start;
+    int visit;
+    wr(A_SWEEP_INTERVAL, interval);
+    start = vif.cyc;
+    hot_pct = 100;
+    lkp_mode = 4;
+    for (int t = 0; t < pass_cycles(interval); t++) begin
+      visit = int'((vif.cyc - start + (interval + 1) / 2) / (interval + 1)) - 1;
+      if (visit < 0) visit = 0;
+      if (visit > 255) visit = 255;
+      hot = '{bank_hot[(visit / 16) ^ mask]};
+      wait_core(1);
+    end
+    lkp_mode = 0;
+    hot_pct = 0;
+    hot.delete();
+    wr(A_SWEEP_INTERVAL, 0);
+    drain();
+    wait_core(64);
+  endtask
+
+  // Fill one half of the bucket indices in way 0, split by the parity of the index's low four
+  // bits so that two buckets of one bank that differ in one bit never hold entries together.
+  // A pass after the writes ages nothing, and so do passes beside lookups in other banks after
+  // every entry is hit. A LOCATE sets no hit bit, and once the hot entries are deleted the last
+  // pass ages every entry.
+  task age_by_halves();
+    int interval = 40;
+    int last;
+    start_up();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    for (int half = 0; half < 2; half++) begin
+      bit [79:0] keys[$];
+      bit [79:0] bank_hot[16];
+      int final_bucket = -1;
+      $display("%t aging half %0d of the bucket indices", $realtime, half);
+
+      // write one entry into every bucket of the half
+      for (int b = 0; b < BUCKETS; b++) begin
+        bit [79:0] key;
+        if (parity(b & 15) != half) continue;
+        key = key_at(4'b0001, b);
+        insert(key, 32'h8800_0000 | 32'(b), last, 0);
+        keys.push_back(key);
+        final_bucket = b;
+      end
+      rd_quiet(A_LAST);
+      foreach (keys[i])
+        if (model.now_view().find(0, bucket_of(0, keys[i]), keys[i]) != 0)
+          fail($sformatf("key %020h not in slot 0 of way 0", keys[i]));
+
+      // sweep once, which only clears the hit bits
+      sweep_pass(interval);
+      rd_quiet(A_AGE_COUNT);
+
+      // add a hot entry to each bank in the other half, after the pass because its write would
+      // also reach the neighbour's hit bit in a faulty decode
+      for (int bank = 0; bank < 16; bank++) begin
+        bank_hot[bank] = key_at(4'b0001, 16 * bank + 1 - half);
+        insert(bank_hot[bank], 32'h8900_0000 | 32'(bank), last, 0);
+      end
+      rd_quiet(A_LAST);
+
+      // hit every entry, then sweep beside lookups in another bank
+      for (int mask = 1; mask < 16; mask *= 2) begin
+        foreach (keys[i]) forced.push_back(keys[i]);
+        foreach (bank_hot[i]) forced.push_back(bank_hot[i]);
+        drain();
+        sweep_pass_beside(32, mask, bank_hot);
+        rd_quiet(A_AGE_COUNT);
+      end
+      foreach (bank_hot[i]) del(bank_hot[i]);
+
+      // locate one entry of every bank
+      for (int i = 0; i < keys.size(); i += 8) loc(keys[i]);
+
+      // sweep again, which ages out every entry
+      model.open_version(vif.cyc, "aging half", 1);
+      foreach (keys[i]) begin
+        model.clear_entry(0, bucket_of(0, keys[i]), 0);
+        shadow_drop(keys[i]);
+      end
+      sweep_pass(interval);
+      model.settle_all(vif.cyc);
+      model.age_count += keys.size();
+      model.age_last = {18'b0, 8'(final_bucket), 2'd0, 4'b0001};
+      rd_quiet(A_AGE_COUNT);
+      rd_quiet(A_AGE_LAST);
+      for (int i = 0; i < keys.size(); i += 8) loc(keys[i]);
+    end
+    $display("%t aging by halves checked", $realtime);
   endtask
 
   // ---------------------------------------------------------------------------
