@@ -30,7 +30,8 @@ case that no run reaches.
        within the port budgets. E9 is the one spare stage, and the latency is
        11 cycles.
      - bench run ``workload``, latency of every result. The partition's
-       port budgets in the sign-off of ``emt_way-route-1d``. The top's
+       port budgets in its sign-off ``emt_way-signoff-1``, on the layout of
+       ``emt_way-route-1d``. The top's
        clocks and budgets in its sign-off (``emt_slice-signoff-2``) and in
        flat timing of both levels (``emt_slice-route-2c``).
    * - 2
@@ -388,7 +389,7 @@ case that no run reaches.
      - run ``cross-boundary-1``
    * - 35
      - The latency table assumed 22 ps at SS at the partition's clock pin,
-       but after the spare cells moved the partition's tree root 80 um of
+       but after the spare cells moved the partition's tree root 83 um of
        wire from the pin, its load rose from 7.7 to 10.9 fF and the arms
        delivered 27 ps, and the table missed flat timing by 2.2 ps.
      - medium
@@ -434,9 +435,11 @@ case that no run reaches.
      - That pop drains the queue too and sets bit 5 with bit 2.
      - bench run ``drained``
    * - 40
-     - The ECO's new load on the enables' select nets beside ``_16319_``
-       made the router add a patch to a third net, ``_06173_``, so 34 nets
-       were routed again against the 32 that the ECO file touches.
+     - In a trial of the ECO stage before run ``emt_slice-irq-drained-1``,
+       which was not kept as a run record, the new load on the enables'
+       select nets beside ``_16319_`` made the router add a patch to a third
+       net, ``_06173_``, so 34 nets were routed again against the 32 that
+       the ECO file touches.
      - low
      - The enable's select is taken from the read decode's ``_05721_``
        through a spare inverter, which leaves the router nothing to patch:

@@ -1357,18 +1357,25 @@ top. Every run below passes on the RTL.
    * - ``registers``
      - Lookups during initialization, the register map, read-only and
        unused addresses, bad commands, insert, replace, delete and
-       ``LOCATE``, a full table, a read with the FIFO empty.
+       ``LOCATE``, a full table, a read with the FIFO empty. Then every
+       bucket index is filled in two halves and swept in whole passes: no
+       entry ages while it is written or hit, with hits in other banks in
+       the cycles of the visits, and every entry ages after one pass without
+       a hit, with ``AGE_COUNT`` and ``AGE_LAST`` exact.
    * - ``fence``
      - Injected 2-bit errors met first by a sweep visit, a lookup, an
        insert, a delete and a repair read, ``REPAIR`` of an unfenced bucket,
        fences in two ways at once and an overflowed event, a corrected 1-bit
-       error and its count.
+       error and its count, every codeword bit of every table memory, and a
+       repair in each bank of every way's fence map with the way's other
+       fences read before and after.
    * - ``repair``
      - Keys moved to other ways while lookups run, the drop of a key held
        elsewhere, write-back with every other candidate bucket full, a key
        left in the bank, a parked insert replayed after the repair fills its
        buckets, an insert and a delete of one key parked with a second fence
-       met on replay.
+       met on replay, and four keys of one bucket moved into slots 0 to 3 of
+       the lowest other way.
    * - ``park``
      - A full queue of 128, rejection while other updates go on, replay in
        arrival order. Then an insert and a delete parked by index behind a
@@ -1377,7 +1384,8 @@ top. Every run below passes on the RTL.
        ``IRQ_STATUS`` bit 3 set exactly.
    * - ``aging``
      - Hot and cold keys under the sweeper, bucket indices passed over for a
-       parked insert, an age-out beside a fenced bucket.
+       parked insert, an age-out beside a fenced bucket, and a sweep of
+       fresh writes without lookups, which must age nothing.
    * - ``fifo``
      - Command FIFO full and empty, a register reset while the core takes
        commands, and the commands after it run once.
@@ -1385,6 +1393,10 @@ top. Every run below passes on the RTL.
      - Each reset alone at its minimum length in mid-traffic, a read pending
        at a core reset, an interrupt cleared by a register reset, and the
        reset swept over the cycles of a command write and a read return.
+       ``reset_reg`` also asserts the register reset just after the edge
+       that takes a write and holds a write over the release, which must be
+       acknowledged at the eighth ``reg_clk`` edge. Every run fails an
+       acknowledge that rises after ``reg_rst_n`` falls or before that edge.
    * - ``reset_both``
      - Both resets from random inputs, together, overlapping and one inside
        the other. It runs a second time with another seed and random initial
