@@ -9,8 +9,9 @@ specification or the reason for none, and the test or run that covers it.
 
 Severity is high where the slice would give a wrong result, lose or duplicate
 a key, or miss a target, and medium where a margin or a limit is at risk.
-Every bench run named in the last column passes on the RTL, and a gap is a
-case that no run reaches.
+Every bench run named in the last column passes on the RTL, but
+``pass_order`` (row 45), which fails on the locked RTL and is listed open. A
+gap is a case that no run reaches.
 
 .. list-table::
    :header-rows: 1
@@ -466,25 +467,139 @@ case that no run reaches.
      - The check reads the partition's power and drop from its sign-off
        report and fails when the figure is missing.
      - ``make ir-slice-report-case``, fault ``partition_drop_missing``
+   * - 44
+     - The reference model returned from ``REPAIR`` of a bucket that is not
+       fenced with no replay pass, and took ``IRQ_STATUS`` bit 3 as free,
+       where the interface specification starts a pass at every repair end.
+       An update parked by index behind a fenced head, then a repair of a
+       bucket that is not fenced: the RTL's pass reads the head again, which
+       the old model did not (``ERROR read 038: 00000002, expected
+       00000001``, the corrected count of that read).
+     - medium
+     - The model sets bit 3 and runs the pass at such an end. The message
+       model's rule was already so, and the rule's switch
+       ``NOT_FENCED_NO_PASS`` fails no check at its size (specification,
+       section Models of the update rules).
+     - bench run ``park``, repairs that find no fence, with an insert and a
+       delete
+   * - 45
+     - An update that waits at the FIFO head while a repair runs starts in
+       the cycle after the repair ends, ahead of the repair's replay pass,
+       where the specification (section Updates) puts the pass first. If it
+       touches an index that the queue holds, it parks behind the pass's
+       mark and stays parked with no fence until some later repair ends
+       (``ERROR LAST 1, allowed mask 0001``).
+     - high
+     - None in releases 1.1 and 1.2, whose RTL is locked; the fix goes into
+       the next base. Listed open for the configurations that run it. The
+       integration notes, section Known limits, give how to avoid it and
+       how to release such an update. The message model shows the same
+       with the switch ``PASS_TO_MARK``.
+     - bench run ``pass_order``, which fails on the RTL (``make
+       pass-order``, configurations ``emt_slice-pass-order`` and
+       ``emt_slice-irq-drained-pass-order``)
+   * - 46
+     - The register reset synchronizer's second stage without its
+       asynchronous reset: with ``reg_rst_n`` falling 1 ns after the edge
+       that takes a write, the register side leaves reset one edge late and
+       raises ``reg_ack`` at that edge. The outputs still fell by the second
+       edge, which the bench accepted.
+     - medium
+     - No design change. Both resets are asserted asynchronously and the
+       port acknowledges nothing in reset (interface specification,
+       section Resets), so every run now fails an acknowledge that rises
+       after ``reg_rst_n`` falls.
+     - bench run ``reset_reg``, a register reset before the acknowledge
+       edge, and the port check of every run
+   * - 47
+     - The register reset synchronizer's first stage stuck at one: the
+       register side leaves reset one edge early, and the first ``reg_ack``
+       comes at the seventh ``reg_clk`` edge after the release. The bench
+       sent no request that early.
+     - medium
+     - No design change. The first acknowledge comes at the eighth edge
+       (specification, section Clock-domain crossings and resets), which
+       the bench now checks with writes held over the release.
+     - bench run ``reset_reg``, a write held over the release and a write
+       right after it
+   * - 48
+     - A fence map bank whose clock enable misses a clear, or one fence bit
+       whose clear select is stuck: ``REPAIR`` leaves the fence, or clears
+       another. The bench cleared fences in few banks and read a fenced
+       bucket only right after it was fenced.
+     - medium
+     - No design change. After each way's code sweep, a repair in each of
+       the four fence map banks, with every other fenced bucket of the way
+       read before and after.
+     - bench run ``fence``, a repair in each fence bank
+   * - 49
+     - A hit bit that no write sets, or a hit bit write decoded to the
+       neighbouring bucket of its bank: the entry ages out at the first
+       visit after its insert. The bench's aging run hit most entries
+       before any visit.
+     - medium
+     - No design change. Every write of a valid entry sets its hit bit and
+       an entry lives one full sweep without a hit (interface
+       specification, section Aging). Fresh entries in every bucket index
+       are swept in whole passes, with hits in other banks in the cycles of
+       the visits, and must not age, and then must all age after one pass
+       without a hit.
+     - bench runs ``aging``, one visit after the writes, and
+       ``registers``, aging by halves
+   * - 50
+     - The repair engine's target way mask losing a bit while it passes
+       over a held key: the next key is moved into the wrong way.
+     - medium
+     - No design change. The test puts four keys of one bucket through a
+       repair whose lowest other way is empty, and finds them in slots 0 to
+       3 of that way.
+     - bench runs ``park`` and ``repair``, keys moved into slots 0 to 3
+   * - 51
+     - Mutants that no output shows: a partition copy's syndrome register
+       or fenced tag with another reset value, the pipeline tags and refused
+       result without their resets, a hit map bank enable without its reset
+       term, a lookup's hit set without its found term, one overflow bank
+       entry's key reset value, the merge's lookup term stuck at one, a
+       sequencer finish state reached from no command, and a hash bit that a
+       copy does not select.
+     - low
+     - No test, because no port can show them; each reason is given under
+       Weaknesses found by mutation below. The sign-off command proved the
+       partition's reset mutants equivalent there.
+     - none (listed)
+   * - 52
+     - The hit map bank clock gate on the inverted clock, and a fence clear
+       select aliased to a bucket of another bank.
+     - low
+     - The first takes the same value half a cycle early, which only the
+       partition's own edges show. The second lands only in a cycle in
+       which both banks are written, and a test would have to place a fence
+       in exactly that cycle for every bucket, far beyond the bench's time.
+     - gap (listed)
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
 specification, section Models of the update rules. Rows 19 to 27 come from
 reading the first whole sign-off of both levels, its runs and its open
 items, and from the whole runs that followed. Rows 28 to 36 come from a
-reading of release 1.0 and from the runs of release 1.1, and rows 37 to 43
-from the change of release 1.2 and a reading of release 1.1. Rows 12 to 15 are
+reading of release 1.0 and from the runs of release 1.1, rows 37 to 43
+from the change of release 1.2 and a reading of release 1.1, and rows 44 to
+52 from the bench's review after release 1.2: the replay after a repair that
+finds no fence, and the survivors of the sign-off's mutant draws with their
+default seed and with seed 7. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation
 ----------------------------
 
-The sign-off mutation test draws 50 mutants a level. The bench catches 29 of
-30 over all modules and 15 of 20 in control logic at the partition, and 29
-of 30 and 18 of 20 at the top (runs ``emt_way-signoff-3`` and
-``emt_slice-signoff-3``). The code sweep of the fence run (row 30) caught the
-top's survivor in the single-bit correction and one in the repair engine,
-which release 1.0 missed. These survivors are the bench's known weaknesses:
+The sign-off mutation test draws 50 mutants a level. With the bench after
+release 1.2 its own draw is caught 29 of 30 over all modules and 15 of 20 in
+control logic at the partition, and 30 of 30 and 18 of 20 at the top (runs
+``emt_way-signoff-5`` and ``emt_slice-signoff-5``; 29 and 18 at the top
+before row 46). A second draw with seed 7 is caught 27 of 30 and 16 of 20 at
+the partition and 27 of 30 and 17 of 20 at the top (run
+``mutants-seed7-1``), where release 1.2's bench caught 24 of 30 at each
+level and failed the bar. These survivors are the bench's known weaknesses:
 
 .. list-table::
    :header-rows: 1
@@ -492,24 +607,56 @@ which release 1.0 missed. These survivors are the bench's known weaknesses:
 
    * - Survivor
      - Why the bench misses it
-   * - The register reset synchronizer's second stage without its
-       asynchronous reset (top)
-     - The port's outputs fall by the second ``reg_clk`` edge in both cases,
-       which is what the interface specification allows.
-   * - A partition copy's syndrome register or its fenced tag with the wrong
-       reset value (top, ``u_way3`` and ``u_way1``)
-     - Each reloads every cycle from a register that is reset, and every use
-       is gated by the reset read tags. The same mutants at the partition
-       are proved equivalent, and at the top the proof does not finish.
-   * - The hit-map bank clock gate clocked on the wrong edge (partition)
-     - In a simulation without delays the bank takes the same value half a
-       cycle early, which no port shows.
+   * - A partition copy's syndrome register or fenced tag with another
+       reset value (top, ``u_way3`` and ``u_way1``, both draws)
+     - No output changes. The syndrome register reloads from a read data
+       register that is reset, and every use is gated by the read tags.
+       Each stage of the fenced tag is reset and shifted with the read tag
+       of its stage, which is zero after a reset. The sign-off command
+       proved the same mutants equivalent at the partition; at the top its
+       proof does not finish.
+   * - The hit map bank clock gate on the inverted clock (partition, both
+       draws)
+     - The bank takes the same value half a cycle early. Only a hit that
+       lands in the cycle in which a visit reads the bit shows it, and the
+       interface specification, section Requests that meet, leaves that
+       order free within 8 cycles of the age-out write. A bench of the
+       partition alone could check its own edges, but it would not count
+       at a release.
    * - Resets of the partition's pipeline tags and of its refused result
-       (partition)
-     - A stale tag after a reset would show only in the first answers, and
-       table initialization holds every operation off until they have
-       cleared.
-   * - A hit-map bank's gate enable without its reset (partition)
-     - The bank keeps its old hit bits through a core reset, but table
+       (partition, both draws)
+     - The top's reset synchronizer holds the copies in reset for at least
+       two ``core_clk`` edges, and these registers load their reset values
+       from registers that the first edge clears. A wrong tag value reaches
+       no output, because every use is gated by a tag that is reset.
+   * - A hit map bank's clock enable without its reset term, or with it
+       inverted (partition, both draws)
+     - The bank keeps its hit bits through a core reset, but table
        initialization scrubs every bucket, hit bits included, before any
-       read.
+       read, and every later write sets its own hit bit.
+   * - A fence bit's clear select aliased to a bucket of another bank
+       (partition, seed 7)
+     - The extra clear lands only in a cycle in which both banks are
+       written. A test would have to fence a bucket in exactly the cycle of
+       each repair's clear, which is far beyond the bench's time (gap).
+   * - A lookup's hit set without its found term (partition, seed 7)
+     - The set then also lands for a match in a bucket that is fenced or
+       found uncorrectable by the same read. A fenced bucket is not read,
+       the sweeper passes over it, and its repair scrubs the hit bits
+       before the fence clears.
+   * - The found term of ``u_way0`` taken for sweep reads (top, seed 7)
+     - A sweep answer can then carry a hit, but the top reads only its
+       candidates and fence bits, and the result ports show lookups only.
+   * - The merge's lookup term stuck at one (top, seed 7)
+     - It changes the merged values only for a lookup presented during
+       table initialization, which is answered as a miss while the
+       partitions answer nothing and the bank is empty.
+   * - A finish state of the sequencer with a wrong bit (top, seed 7)
+     - The changed branch follows an age-out started by a command, and
+       age-outs come only from the sweeper or a replay.
+   * - The reset value of one overflow bank entry's key (top, seed 7)
+     - A key reaches an output only while its entry is valid, and the valid
+       bit is set at the edge that loads the key.
+   * - A hash bit of ``u_way3`` for another way's polynomial (top, seed 7)
+     - Each copy selects its own hash by ``way_id``, which the top ties,
+       and selects another only in reset, when the hash is unused.

@@ -42,3 +42,8 @@ emt_way-signoff-4,emt_way,signoff,54.3,0,11.9,0,0,2543.8,16081,make signoff at 4
 emt_slice-signoff-4,emt_slice,signoff,49.2,0,7.3,0,0,3466.5,22247,make signoff at 4cec2be: SIGNOFF PASS; power 156.74 mW; faults 9 of 9; the source of power-1
 emt_slice-irq-drained-2,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,make signoff at 4cec2be: SIGNOFF PASS with 32 passed; power 156.74 mW; the source of power-1
 power-1,both,power,,,,,,,,power on the workload by level and group from emt_way-signoff-4 emt_slice-signoff-4 and emt_slice-irq-drained-2; 156.74 mW of which 101.95 in table memories and 25.24 in register files; gating bounds 50.5 mW at most
+emt_way-signoff-5,emt_way,signoff,54.3,0,11.9,0,0,2543.8,16081,bench after release 1.2 at fec6149 on the layouts of emt_way-signoff-4: SIGNOFF PASS; coverage 99.4/97.8; mutants 96.7/75; faults 3 of 3
+emt_slice-signoff-5,emt_slice,signoff,49.2,0,7.3,0,0,3466.5,22247,bench after release 1.2 at fec6149 on the layouts of emt_slice-signoff-4: SIGNOFF PASS; coverage 99.3/97.2; mutants 100/90; faults 9 of 9
+emt_slice-irq-drained-3,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,bench after release 1.2 at fec6149 on the ECO of emt_slice-irq-drained-2: SIGNOFF PASS with 31 passed; mutants 100/90; 0 cells changed; 32 nets
+mutants-seed7-1,both,mutants,,,,,,,,second mutant draw (--seed 7) at fec6149: partition 90/80 and top 90/85; 80/80 and 80/80 with release 1.2's bench
+pass-order-1,emt_slice,bench,,,,,,,,make pass-order at fec6149: run pass_order fails on the base's and release 1.2's RTL (ERROR LAST 1 allowed mask 0001) as listed in signoff/pending
