@@ -461,7 +461,7 @@ runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
 signoff: route-way views-way finish-slice
 	@status=0; \
 	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
-	for check in targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
+	for check in map-gate-check targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice || status=1; \
@@ -591,3 +591,32 @@ pass-order: eco-source
 	signoff run $(RELEASE_ECO_CONFIG) -D eco=$(RELEASE_ECO)-pass-order -D slice_design=$(PASS_ORDER)/$(RELEASE_ECO).design.json \
 	  --only lock,design,bench --out $(PASS_ORDER)/$(RELEASE_ECO) || status=1; \
 	exit $$status
+
+# Clock gates of the partition's maps
+# Every bank of the hit and fence maps sits behind a clock gate. A gate
+# clocked on the inverted clock makes its bank load half a cycle early,
+# which the top's ports cannot show, so this bench drives both maps alone:
+# each gated clock must rise only with a rising edge of the clock, each gate
+# must take its enable while the clock is low, and the banks must follow the
+# maps' rules after every edge. The bad case clocks the hit map's gates on
+# the inverted clock.
+MAP_GATE_WORK = $(BUILD)/map_gate_check
+MAP_GATE_FILES = models/ICGx1_ASAP7_75t_R.v rtl/common/emt_clock_gate.sv rtl/way/emt_way_fence_map.sv
+
+map_gate_run = mkdir -p $(1) && printf '%s\n' $(MAP_GATE_FILES) $(2) tests/clock_gate/map_gate_tb.sv >$(1)/files.f && \
+	{ $(SIMULATE) $(1)/files.f --top map_gate_tb >$(1)/run.log 2>&1 || true; } && \
+	{ grep -h 'map gate\|ERROR\|CHECK' $(1)/run.log | head -20; grep -q '^MAP GATE CHECK PASS' $(1)/run.log; }
+
+.PHONY: map-gate-check map-gate-check-bad
+map-gate-check:
+	@$(call map_gate_run,$(MAP_GATE_WORK)/good,rtl/way/emt_way_hit_map.sv)
+
+map-gate-check-bad:
+	@mkdir -p $(MAP_GATE_WORK)/bad
+	sed 's/^\(      \.clk *\)(clk),$$/\1(!clk),/' rtl/way/emt_way_hit_map.sv >$(MAP_GATE_WORK)/bad/emt_way_hit_map.sv
+	@! cmp -s rtl/way/emt_way_hit_map.sv $(MAP_GATE_WORK)/bad/emt_way_hit_map.sv || { echo "the gate's clock was not inverted"; exit 1; }
+	@if ( $(call map_gate_run,$(MAP_GATE_WORK)/bad,$(MAP_GATE_WORK)/bad/emt_way_hit_map.sv) ); then \
+	  echo "the map gate check passed a gate on the inverted clock"; exit 1; \
+	else \
+	  echo "the map gate check failed a gate on the inverted clock, as it must"; \
+	fi

@@ -568,13 +568,23 @@ gap is a case that no run reaches.
        partition's reset mutants equivalent there.
      - none (listed)
    * - 52
-     - The hit map bank clock gate on the inverted clock, and a fence clear
-       select aliased to a bucket of another bank.
+     - The hit map bank clock gate on the inverted clock: the bank takes the
+       same value half a cycle early, which no port shows.
      - low
-     - The first takes the same value half a cycle early, which only the
-       partition's own edges show. The second lands only in a cycle in
-       which both banks are written, and a test would have to place a fence
-       in exactly that cycle for every bucket, far beyond the bench's time.
+     - No design change. A bench of the hit and fence maps alone checks
+       that each gated clock rises only with a rising edge of the clock,
+       that each gate takes its enable while the clock is low, and that the
+       banks follow the maps' rules after every edge. It is the project's
+       own check, so the sign-off command's draw still counts the mutant as
+       a survivor.
+     - ``make map-gate-check`` (and ``-bad``), fault
+       ``map_gate_inverted.patch`` of the partition
+   * - 53
+     - A fence clear select aliased to a bucket of another bank.
+     - low
+     - The extra clear lands only in a cycle in which both banks are
+       written, and a test would have to place a fence in exactly that
+       cycle for every bucket, far beyond the bench's time.
      - gap (listed)
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
@@ -584,7 +594,7 @@ reading the first whole sign-off of both levels, its runs and its open
 items, and from the whole runs that followed. Rows 28 to 36 come from a
 reading of release 1.0 and from the runs of release 1.1, rows 37 to 43
 from the change of release 1.2 and a reading of release 1.1, and rows 44 to
-52 from the bench's review after release 1.2: the replay after a repair that
+53 from the bench's review after release 1.2: the replay after a repair that
 finds no fence, and the survivors of the sign-off's mutant draws with their
 default seed and with seed 7. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
@@ -620,9 +630,9 @@ level and failed the bar. These survivors are the bench's known weaknesses:
      - The bank takes the same value half a cycle early. Only a hit that
        lands in the cycle in which a visit reads the bit shows it, and the
        interface specification, section Requests that meet, leaves that
-       order free within 8 cycles of the age-out write. A bench of the
-       partition alone could check its own edges, but it would not count
-       at a release.
+       order free within 8 cycles of the age-out write. The project's own
+       check of the maps' gates (row 52) catches it, but the command counts
+       only its own benches.
    * - Resets of the partition's pipeline tags and of its refused result
        (partition, both draws)
      - The top's reset synchronizer holds the copies in reset for at least

@@ -1427,6 +1427,9 @@ cover the rest:
   netlist
 - a short four-state simulation in which no control output is unknown after
   reset
+- a bench of the hit and fence maps alone, in which each bank's gated clock
+  rises only with a rising edge of the clock, each gate takes its enable
+  while the clock is low, and the banks follow the maps' rules
 - flat timing across both levels with each level's netlist and extracted
   parasitics, setup and hold at both corners, and skew between communicating
   flops

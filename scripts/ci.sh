@@ -71,6 +71,11 @@ step eco-regs-bad make eco-regs-check-bad
 # The run fails on the locked RTL and is listed open, which the target
 # accepts; it fails if the run passes or anything else fails.
 step pass-order make pass-order
+
+# Check the clock gates of the partition's maps, and see the check fail on
+# gates clocked on the inverted clock
+step map-gate make map-gate-check
+step map-gate-bad make map-gate-check-bad
 if [ -s build/eco/irq-drained/design.json ]; then
     signoff_step "$out/eco-function.out" signoff/emt_slice.irq-drained.toml \
         -D eco=irq-drained -D slice_design=build/eco/irq-drained/design.json \

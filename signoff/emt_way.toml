@@ -87,3 +87,10 @@ build = "python3 tests/faults/scan_enable_cut.py build/emt_way/flow/results/asap
 command = "make scan-way -o build/emt_way/flow/results/asap7/emt_way/base/6_final.def"
 says = "the pattern never reaches scan_out"
 needs = ["build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]
+
+# The maps' clock gate check drives the hit and fence maps alone, since the
+# top's ports cannot show a bank gate on the inverted clock.
+[[fault]]
+patch = "tests/faults/map_gate_inverted.patch"
+command = "make map-gate-check"
+says = "MAP GATE CHECK FAIL"
