@@ -192,6 +192,33 @@ with the partitions as RTL and as routed netlists, and all passed
 only the layouts, which are unchanged, and passed in the ``make signoff`` of
 commit ``4cec2be``; they were not run again.
 
+The maps' clock gate check
+--------------------------
+
+After these runs, ``make map-gate-check`` was added (commit ``666adaf``). It
+drives the partition's hit and fence maps alone for 6,000 cycles and passes
+(``MAP GATE CHECK PASS``), and its bad case, with the hit map's gates on the
+inverted clock, fails as it must::
+
+    417 ERROR hit map bank 0: gate took its enable while clk was high
+    MAP GATE CHECK FAIL (12087 errors)
+
+The partition's configuration gained a fault entry for it, and run
+``emt_way-signoff-6`` (``signoff run signoff/emt_way.toml --record --out
+build/rec-way6`` at ``666adaf``) repeated the partition's whole sign-off
+with it::
+
+    PASS  bench        15 of 15 items passed, 219 s
+    PASS  gatesim      24 of 24 items passed, 434 s
+    PASS  mutants      2 of 2 items passed, 578 s
+    PASS  faults       4 of 4 items passed, 19 s
+    SIGNOFF PASS emt_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its other figures equal those of ``emt_way-signoff-5``, and
+``runs/signoff.csv`` again came out unchanged. The sign-off command's draw
+still counts the gate mutant as a survivor, because it runs only its own
+benches.
+
 Not run
 -------
 

@@ -47,3 +47,4 @@ emt_slice-signoff-5,emt_slice,signoff,49.2,0,7.3,0,0,3466.5,22247,bench after re
 emt_slice-irq-drained-3,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,bench after release 1.2 at fec6149 on the ECO of emt_slice-irq-drained-2: SIGNOFF PASS with 31 passed; mutants 100/90; 0 cells changed; 32 nets
 mutants-seed7-1,both,mutants,,,,,,,,second mutant draw (--seed 7) at fec6149: partition 90/80 and top 90/85; 80/80 and 80/80 with release 1.2's bench
 pass-order-1,emt_slice,bench,,,,,,,,make pass-order at fec6149: run pass_order fails on the base's and release 1.2's RTL (ERROR LAST 1 allowed mask 0001) as listed in signoff/pending
+emt_way-signoff-6,emt_way,signoff,54.3,0,11.9,0,0,2543.8,16081,the partition's whole sign-off at 666adaf with the fault entry of make map-gate-check: SIGNOFF PASS; faults 4 of 4; other figures as emt_way-signoff-5
