@@ -75,7 +75,7 @@
    "+test=registers",
    "+test=fence",
    "+test=repair",
-   "+test=park",
+   "+test=park +then=pass_order",
    "+test=aging",
    "+test=fifo",
    "+test=reset_core",

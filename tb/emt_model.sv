@@ -56,6 +56,7 @@ package emt_model_pkg;
   localparam int IRQ_FULL = 2;
   localparam int IRQ_REPAIR = 3;
   localparam int IRQ_CORRECTED = 4;
+  localparam int IRQ_DRAINED = 5;
 
   // entry status after decode
   localparam byte ST_CLEAN = 0;
@@ -331,9 +332,9 @@ package emt_model_pkg;
     bit [79:0] staged;
     bit [31:0] result_reg;
     bit [31:0] sweep_interval;
-    bit [4:0] irq_enable;
-    bit [4:0] irq_status;
-    bit [4:0] irq_maybe;
+    bit [5:0] irq_enable;
+    bit [5:0] irq_status;
+    bit [5:0] irq_maybe;
     int corrected_count;
     bit corrected_loose;
     int age_count;
@@ -350,6 +351,7 @@ package emt_model_pkg;
     park_t park[$];
     longint park_seq;
     bit park_loose;
+    bit drain_pass;
     bit busy_loose;
 
     // pending update whose parking the slice may choose
@@ -395,6 +397,7 @@ package emt_model_pkg;
       park.delete();
       park_seq = 0;
       park_loose = 0;
+      drain_pass = 0;
       busy_loose = 0;
       pending_valid = 0;
     endfunction
@@ -738,6 +741,8 @@ package emt_model_pkg;
 
     // Replay the park queue from its head after a repair.
     function void replay();
+      bit parked = park.size() > 0;
+      drain_pass = 0;
       while (park.size() > 0) begin
         park_t p = park[0];
         bit fenced;
@@ -761,6 +766,17 @@ package emt_model_pkg;
           irq_status[IRQ_FULL] = 0;
         end
       end
+
+      // The update that empties the queue sets the drained bit, whatever its outcome
+      if (parked && park.size() == 0) begin
+        irq_status[IRQ_DRAINED] = 1;
+        drain_pass = 1;
+      end
+    endfunction
+
+    // The pass that drained the queue may still run, so the drained bit is not yet known.
+    function bit drain_loose();
+      return park_loose && drain_pass;
     endfunction
 
     // Apply a command or register write; returns 1 when resolve() must follow.
@@ -770,8 +786,12 @@ package emt_model_pkg;
         A_KEY1: staged[63:32] = data;
         A_KEY2: staged[79:64] = data[15:0];
         A_RESULT: result_reg = data;
-        A_IRQ_STATUS: irq_status = irq_status & ~data[4:0];
-        A_IRQ_ENABLE: irq_enable = data[4:0];
+        A_IRQ_STATUS: begin
+          // A clear that may run ahead of the draining update leaves the bit either way
+          if (drain_loose() && data[IRQ_DRAINED]) irq_maybe[IRQ_DRAINED] = 1;
+          irq_status = irq_status & ~data[5:0];
+        end
+        A_IRQ_ENABLE: irq_enable = data[5:0];
         A_SWEEP_INTERVAL: sweep_interval = data;
         A_COMMAND: return command(data, issued);
         default: ;
@@ -856,12 +876,13 @@ package emt_model_pkg;
         end
         A_LOCATE_DATA: value = locate_data;
         A_IRQ_STATUS: begin
-          value = {27'b0, irq_status};
-          care = ~{27'b0, irq_maybe};
+          value = {26'b0, irq_status};
+          care = ~{26'b0, irq_maybe};
           if (corrected_loose) care[IRQ_CORRECTED] = 0;
           if (fence_loose) care[IRQ_FENCE] = 0;
+          if (drain_loose()) care[IRQ_DRAINED] = 0;
         end
-        A_IRQ_ENABLE: value = {27'b0, irq_enable};
+        A_IRQ_ENABLE: value = {26'b0, irq_enable};
         A_SWEEP_INTERVAL: value = sweep_interval;
         A_CORRECTED_COUNT: begin
           value = saturate(corrected_count);
@@ -890,8 +911,12 @@ package emt_model_pkg;
     function void after_read(bit [11:0] addr, bit [31:0] value);
       case (addr)
         A_IRQ_STATUS: begin
-          irq_status = (irq_status & ~irq_maybe) | (value[4:0] & irq_maybe);
-          irq_maybe = 0;
+          bit [5:0] adopt = irq_maybe;
+
+          // keep the drained bit free until the pass has ended
+          if (drain_loose()) adopt[IRQ_DRAINED] = 0;
+          irq_status = (irq_status & ~adopt) | (value[5:0] & adopt);
+          irq_maybe = irq_maybe & ~adopt;
           if (corrected_loose) irq_status[IRQ_CORRECTED] = value[IRQ_CORRECTED];
           if (fence_loose) irq_status[IRQ_FENCE] = value[IRQ_FENCE];
         end

@@ -8,13 +8,35 @@ module emt_cmd_ram (
     input  logic         read_clk,
     input  logic         read_enable,
     input  logic [5:0]   read_address,
-    output logic [127:0] read_data
+    output logic [127:0] read_data,
+    input  logic         test_enable
 );
+
+    // Clock each port only in the cycles that use it, each gate in its
+    // port's own clock domain and enabled by that port's enable. The files
+    // hold their words and their read data without a clock edge. The test
+    // enable opens both gates while scan shifts.
+    logic write_gated_clk;
+    logic read_gated_clk;
+
+    emt_clock_gate u_write_gate (
+        .clk         (write_clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_gated_clk)
+    );
+
+    emt_clock_gate u_read_gate (
+        .clk         (read_clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_gated_clk)
+    );
 
     // Low half
     fakeregfile_64x64 u_ram_low (
-        .wclk      (write_clk),
-        .rclk      (read_clk),
+        .wclk      (write_gated_clk),
+        .rclk      (read_gated_clk),
         .wen_in    (write_enable),
         .ren_in    (read_enable),
         .waddr_in  (write_address),
@@ -26,8 +48,8 @@ module emt_cmd_ram (
 
     // High half
     fakeregfile_64x64 u_ram_high (
-        .wclk      (write_clk),
-        .rclk      (read_clk),
+        .wclk      (write_gated_clk),
+        .rclk      (read_gated_clk),
         .wen_in    (write_enable),
         .ren_in    (read_enable),
         .waddr_in  (write_address),

@@ -2,6 +2,7 @@
 
 module emt_park_ram (
     input  logic         clk,
+    input  logic         test_enable,
     input  logic         write_enable,
     input  logic [6:0]   write_address,
     input  logic [127:0] write_data,
@@ -10,10 +11,31 @@ module emt_park_ram (
     output logic [127:0] read_data
 );
 
+    // Clock each port only in the cycles that use it. The files hold their
+    // words and their read data without a clock edge, so a gate closed by
+    // its own enable changes nothing that the port shows. The test enable
+    // opens both gates while scan shifts.
+    logic write_clk;
+    logic read_clk;
+
+    emt_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    emt_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
     // Low half
     fakeregfile_128x64 u_ram_low (
-        .wclk      (clk),
-        .rclk      (clk),
+        .wclk      (write_clk),
+        .rclk      (read_clk),
         .wen_in    (write_enable),
         .ren_in    (read_enable),
         .waddr_in  (write_address),
@@ -25,8 +47,8 @@ module emt_park_ram (
 
     // High half
     fakeregfile_128x64 u_ram_high (
-        .wclk      (clk),
-        .rclk      (clk),
+        .wclk      (write_clk),
+        .rclk      (read_clk),
         .wen_in    (write_enable),
         .ren_in    (read_enable),
         .waddr_in  (write_address),

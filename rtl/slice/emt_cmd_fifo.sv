@@ -3,6 +3,7 @@
 module emt_cmd_fifo (
     // Write end
     input  logic         reg_clk,
+    input  logic         scan_en,
     input  logic         write_clear,
     input  logic         push,
     input  logic [124:0] push_data,
@@ -50,7 +51,8 @@ module emt_cmd_fifo (
         .read_clk      (core_clk),
         .read_enable   (fetch),
         .read_address  (pop_count_next[5:0]),
-        .read_data     (read_data)
+        .read_data     (read_data),
+        .test_enable   (scan_en)
     );
 
     // Write pointer

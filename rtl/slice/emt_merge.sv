@@ -98,19 +98,66 @@ module emt_merge (
             sent_pipe      <= '0;
             op_read_pipe   <= '0;
             bank_hit_pipe  <= '0;
-            bank_data_pipe <= '0;
         end else begin
             valid_pipe     <= {valid_pipe[6:1], key_valid};
             read_pipe      <= {read_pipe[6:1], key_read};
             sent_pipe      <= {sent_pipe[6:1], op_sent};
             op_read_pipe   <= {op_read_pipe[6:1], op_read};
             bank_hit_pipe  <= {bank_hit_pipe[6:2], bank_hit};
-            bank_data_pipe <= {bank_data_pipe[6:2], bank_data};
+        end
+    end
+
+    // The bank's result is read only with its hit, so each stage loads it
+    // only at an edge that brings a hit in, behind a gate of its own, and
+    // holds it otherwise. Every gate is open in reset and while scan shifts.
+    logic [7:2] bank_clk;
+    logic [6:1] bank_hit_at;
+
+    assign bank_hit_at = {bank_hit_pipe[6:2], bank_hit};
+
+    for (genvar e = 2; e <= 7; e++) begin : g_bank_stage
+        emt_clock_gate u_bank_gate (
+            .clk         (core_clk),
+            .enable      (bank_hit_at[e - 1] | ~core_rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (bank_clk[e])
+        );
+
+        if (e == 2) begin : g_first
+            always_ff @(posedge bank_clk[e]) begin
+                if (!core_rst_n)
+                    bank_data_pipe[e] <= '0;
+                else
+                    bank_data_pipe[e] <= bank_data;
+            end
+        end else begin : g_next
+            always_ff @(posedge bank_clk[e]) begin
+                if (!core_rst_n)
+                    bank_data_pipe[e] <= '0;
+                else
+                    bank_data_pipe[e] <= bank_data_pipe[e - 1];
+            end
         end
     end
 
     // Register the partition outputs
-    always_ff @(posedge core_clk) begin
+    // The answers load at each edge that brings a lookup or an operation to
+    // the merge, and hold otherwise; every use below is qualified by that
+    // lookup's or operation's tag. The events are pulses and stay on the
+    // free clock.
+    logic answer_in_enable;
+    logic answer_in_clk;
+
+    assign answer_in_enable = read_pipe[6] | sent_pipe[6] | ~core_rst_n;
+
+    emt_clock_gate u_input_gate (
+        .clk         (core_clk),
+        .enable      (answer_in_enable),
+        .test_enable (scan_en),
+        .gated_clk   (answer_in_clk)
+    );
+
+    always_ff @(posedge answer_in_clk) begin
         if (!core_rst_n) begin
             in_hit           <= '0;
             in_fence         <= '0;
@@ -119,8 +166,6 @@ module emt_merge (
             in_mask          <= '0;
             in_bucket        <= '0;
             in_data          <= '0;
-            in_evt_fence     <= '0;
-            in_evt_corrected <= '0;
         end else begin
             in_hit           <= way_hit;
             in_fence         <= way_fence;
@@ -129,6 +174,14 @@ module emt_merge (
             in_mask          <= way_mask;
             in_bucket        <= way_bucket;
             in_data          <= way_data;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            in_evt_fence     <= '0;
+            in_evt_corrected <= '0;
+        end else begin
             in_evt_fence     <= way_evt_fence;
             in_evt_corrected <= way_evt_corrected;
         end

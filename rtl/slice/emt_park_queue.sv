@@ -19,6 +19,7 @@ module emt_park_queue (
 
     // State
     output logic [7:0]      count,
+    output logic            drained,
     output logic            full,
     output logic            ready,
     output logic [255:0]    park_map
@@ -36,8 +37,15 @@ module emt_park_queue (
     assign full    = count[7];
     assign emptied = pop & (count == 8'd1);
 
-    // Entries below the mark were parked before the last repair ended
-    assign ready = head != mark;
+    // The last parked update leaves the queue at this edge. Appends and pops
+    // never meet, since only a replay pops and a replay never parks again.
+    assign drained = emptied;
+
+    // Entries below the mark were parked before the last repair ended. In
+    // the cycle in which a repair ends the mark is still the old one, so the
+    // whole queue counts as parked before that end, and the pass starts
+    // ahead of any command or sweep visit that waited for the repair.
+    assign ready = repair_end ? (head != tail) : (head != mark);
 
     // Pointers and replay mark
     always_ff @(posedge core_clk) begin
@@ -60,6 +68,7 @@ module emt_park_queue (
     // Entries
     emt_park_ram u_ram (
         .clk           (core_clk),
+        .test_enable   (scan_en),
         .write_enable  (append),
         .write_address (tail[6:0]),
         .write_data    (append_word),

@@ -111,6 +111,7 @@ module emt_reg_port (
 
     emt_cmd_fifo u_cmd_fifo (
         .reg_clk      (reg_clk),
+        .scan_en      (scan_en),
         .write_clear  (write_clear),
         .push         (push),
         .push_data    (push_data),

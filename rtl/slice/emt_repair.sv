@@ -5,6 +5,7 @@ module emt_repair #(
 ) (
     input  logic                     core_clk,
     input  logic                     core_rst_n,
+    input  logic                     scan_en,
 
     // Start
     input  logic                     start,
@@ -122,8 +123,21 @@ module emt_repair #(
                 free_first = 4'b0001 << s;
     end
 
+    // The engine's registers change only while it runs, at the edge that
+    // starts it, and at the edge after it ends, which clears done. A gate
+    // closes their clock otherwise. It is open in reset and while scan
+    // shifts.
+    logic engine_clk;
+
+    emt_clock_gate u_engine_gate (
+        .clk         (core_clk),
+        .enable      (start | busy | done | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
     // Sequence of operations
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge engine_clk) begin
         if (!core_rst_n) begin
             state       <= R_IDLE;
             way         <= 2'd0;

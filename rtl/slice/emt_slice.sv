@@ -154,6 +154,7 @@ module emt_slice #(
     logic                     park_stay;
     logic [127:0]             park_head;
     logic [7:0]               park_count;
+    logic                     park_drained;
     logic                     park_full;
     logic                     park_ready;
     logic [255:0]             park_map;
@@ -530,6 +531,7 @@ module emt_slice #(
         .stay           (park_stay),
         .repair_end     (repair_done),
         .count          (park_count),
+        .drained        (park_drained),
         .full           (park_full),
         .ready          (park_ready),
         .park_map       (park_map)
@@ -541,6 +543,7 @@ module emt_slice #(
     ) u_repair (
         .core_clk     (core_clk),
         .core_rst_n   (core_reset_n),
+        .scan_en      (scan_en),
         .start        (repair_start),
         .start_way    (repair_way),
         .start_bucket (repair_bucket),
@@ -595,6 +598,7 @@ module emt_slice #(
         .init_done      (~init_active),
         .repair_busy    (repair_busy),
         .park_count     (park_count),
+        .park_drained   (park_drained),
         .bank_valid     (entry_valid),
         .last_write     (last_write),
         .last_code      (last_code),

@@ -51,13 +51,45 @@ module emt_way (
   logic [31:0] result_q;
   logic [1:0]  inject_q;
 
+  // Clock gates of the pipeline
+  // Each group of data registers loads only at an edge that brings a lookup
+  // or an operation into its stage, and holds its value otherwise. The tags
+  // that say whether a stage holds work (lookup_q, op_q, the *_at flags) and
+  // the two event outputs stay on the free clock, so that they clear. Every
+  // gate is open in reset, so that its registers take their reset, and while
+  // scan shifts.
+  logic       live;
+  logic       live_at [2:5];
+  logic       input_clk;
+  logic [2:5] stage_clk;
+  logic       word_clk;
+  logic       syndrome_clk;
+  logic       match_clk;
+  logic       output_clk;
+
+  emt_clock_gate u_input_gate (
+    .clk         (core_clk),
+    .enable      (lkp_valid | (|upd_op) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
   // Share one key register, since a lookup never comes with an operation
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       way_id_q <= '0;
       lookup_q <= 1'b0;
-      key_q    <= '0;
       op_q     <= '0;
+    end else begin
+      way_id_q <= way_id;
+      lookup_q <= lkp_valid;
+      op_q     <= upd_op;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    if (!core_rst_n) begin
+      key_q    <= '0;
       target_q <= '0;
       bucket_q <= '0;
       mask_q   <= '0;
@@ -65,10 +97,7 @@ module emt_way (
       result_q <= '0;
       inject_q <= '0;
     end else begin
-      way_id_q <= way_id;
-      lookup_q <= lkp_valid;
       key_q    <= lkp_valid ? lkp_key : upd_key;
-      op_q     <= upd_op;
       target_q <= upd_way;
       bucket_q <= upd_bucket;
       mask_q   <= upd_mask;
@@ -77,6 +106,9 @@ module emt_way (
       inject_q <= upd_inject;
     end
   end
+
+  // A lookup or an operation holds the stage
+  assign live = lookup_q | (|op_q);
 
   // Decode the operation
   logic op_read_key;
@@ -113,9 +145,9 @@ module emt_way (
   logic        fenced_at   [2:5];
   logic        answer_at   [2:5];
   logic        refused_at  [2:5];
-  logic [7:0]  bucket_at   [2:5];
-  logic [3:0]  hits_at     [2:5];
-  logic [79:0] key_at      [2:4];
+  logic [2:5][7:0]  bucket_at;
+  logic [2:5][3:0]  hits_at;
+  logic [2:4][79:0] key_at;
 
   // Hash the key and pick the bucket
   logic [7:0] hash;
@@ -258,6 +290,7 @@ module emt_way (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int e = 2; e <= 5; e++) begin
+        live_at[e]     <= 1'b0;
         read_at[e]     <= 1'b0;
         mem_read_at[e] <= 1'b0;
         key_read_at[e] <= 1'b0;
@@ -266,12 +299,9 @@ module emt_way (
         fenced_at[e]   <= 1'b0;
         answer_at[e]   <= 1'b0;
         refused_at[e]  <= 1'b0;
-        bucket_at[e]   <= '0;
-        hits_at[e]     <= '0;
       end
-      for (int e = 2; e <= 4; e++)
-        key_at[e] <= '0;
     end else begin
+      live_at[2]     <= live;
       read_at[2]     <= read;
       mem_read_at[2] <= read & !fenced;
       key_read_at[2] <= key_read;
@@ -280,10 +310,8 @@ module emt_way (
       fenced_at[2]   <= read & fenced;
       answer_at[2]   <= answer;
       refused_at[2]  <= refused;
-      bucket_at[2]   <= bucket;
-      hits_at[2]     <= bucket_hits;
-      key_at[2]      <= key_q;
       for (int e = 3; e <= 5; e++) begin
+        live_at[e]     <= live_at[e - 1];
         read_at[e]     <= read_at[e - 1];
         mem_read_at[e] <= mem_read_at[e - 1];
         key_read_at[e] <= key_read_at[e - 1];
@@ -292,18 +320,73 @@ module emt_way (
         fenced_at[e]   <= fenced_at[e - 1];
         answer_at[e]   <= answer_at[e - 1];
         refused_at[e]  <= refused_at[e - 1];
-        bucket_at[e]   <= bucket_at[e - 1];
-        hits_at[e]     <= hits_at[e - 1];
       end
-      for (int e = 3; e <= 4; e++)
+    end
+  end
+
+  // Bucket, hit bits and key of each stage, loaded as the work moves in.
+  // A key is needed only by a key read, whose compare takes it at E4.
+  emt_clock_gate u_stage2_gate (
+    .clk         (core_clk),
+    .enable      (live | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[2])
+  );
+
+  for (genvar e = 3; e <= 5; e++) begin : g_stage_gate
+    emt_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (live_at[e - 1] | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[e])
+    );
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    if (!core_rst_n) begin
+      bucket_at[2] <= '0;
+      hits_at[2]   <= '0;
+      key_at[2]    <= '0;
+    end else begin
+      bucket_at[2] <= bucket;
+      hits_at[2]   <= bucket_hits;
+      key_at[2]    <= key_q;
+    end
+  end
+
+  for (genvar e = 3; e <= 5; e++) begin : g_stage
+    always_ff @(posedge stage_clk[e]) begin
+      if (!core_rst_n) begin
+        bucket_at[e] <= '0;
+        hits_at[e]   <= '0;
+      end else begin
+        bucket_at[e] <= bucket_at[e - 1];
+        hits_at[e]   <= hits_at[e - 1];
+      end
+    end
+  end
+
+  for (genvar e = 3; e <= 4; e++) begin : g_key_stage
+    always_ff @(posedge stage_clk[e]) begin
+      if (!core_rst_n)
+        key_at[e] <= '0;
+      else
         key_at[e] <= key_at[e - 1];
     end
   end
 
   // Read data registers (E3), pad bits left out
+  // Loaded only by an edge that brings memory read data
   logic [120:0] word_e3 [4];
 
-  always_ff @(posedge core_clk) begin
+  emt_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (mem_read_at[2] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!core_rst_n)
         word_e3[s] <= '0;
@@ -327,7 +410,14 @@ module emt_way (
     );
   end
 
-  always_ff @(posedge core_clk) begin
+  emt_clock_gate u_syndrome_gate (
+    .clk         (core_clk),
+    .enable      (mem_read_at[3] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!core_rst_n) begin
         syndrome_e4[s] <= '0;
@@ -373,7 +463,15 @@ module emt_way (
   logic        corrected_e5;
   logic        uncorrectable_e5;
 
-  always_ff @(posedge core_clk) begin
+  // Every use of these registers at E6 is qualified by mem_read_at[5]
+  emt_clock_gate u_match_gate (
+    .clk         (core_clk),
+    .enable      (mem_read_at[4] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
     if (!core_rst_n) begin
       valid_e5         <= '0;
       match_e5         <= '0;
@@ -429,7 +527,18 @@ module emt_way (
   end
 
   // Output registers (E6)
-  always_ff @(posedge core_clk) begin
+  // The answer loads at each edge that ends a lookup or an operation in
+  // this partition, and holds in a cycle that ends none; the top reads it
+  // only in the cycle after such an edge. The events are pulses and stay
+  // on the free clock.
+  emt_clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (live_at[5] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!core_rst_n) begin
       res_hit       <= 1'b0;
       res_fence_hit <= 1'b0;
@@ -438,8 +547,6 @@ module emt_way (
       res_mask      <= '0;
       res_bucket    <= '0;
       res_data      <= '0;
-      evt_fence     <= 1'b0;
-      evt_corrected <= 1'b0;
     end else begin
       res_hit       <= found;
       res_fence_hit <= read_at[5] & (fenced_at[5] | (mem_read_at[5] & uncorrectable_e5));
@@ -448,6 +555,14 @@ module emt_way (
       res_mask      <= answer_mask;
       res_bucket    <= answer_at[5] ? bucket_at[5] : 8'd0;
       res_data      <= found ? data : 32'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      evt_fence     <= 1'b0;
+      evt_corrected <= 1'b0;
+    end else begin
       evt_fence     <= mem_read_at[5] & uncorrectable_e5;
       evt_corrected <= read_good & corrected_e5;
     end
