@@ -307,28 +307,67 @@ foreach name $::clock_gates {
     [llength $registers] [mean_rise_arrival $registers slow] [mean_rise_arrival $registers fast]]
 }
 
-# Hang each register file clock pin ahead of its launching flops
-# core_clk pins hang below the branch and reg_clk pins below the port.
+# Hang each register file clock gate so that its clock pins arrive ahead of
+# their launching flops
+# The gate's own delay and the wire to the pins are measured with the gate
+# where the tree left it and taken off the aim, as for the other gates.
+# core_clk gates hang below the branch and reg_clk gates below the port.
 set advance $::env(MEMORY_CLOCK_ADVANCE)
 set core_tree [tree_nets $branch_net slow]
 set trees [dict create core_clk $core_tree reg_clk [tree_nets [$block findNet reg_clk] slow]]
 set index 0
-foreach entry $::detached_memory_clocks {
-  lassign $entry name pin clock
-  set clock_pin [[$block findInst $name] findITerm $pin]
-  set prefix [string index $pin 0]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name =~ ${prefix}*_in*"]
-  set launch [lmap start [get_fanin -to $inputs -startpoints_only -flat] {
-    if {![get_property $start is_register_clock]} continue
-    set start
-  }]
-  set aim [expr {[mean_rise_arrival $launch slow] - $advance}]
-  lassign [hang_pin $clock_pin $aim [dict get $trees $clock] memory_clock_$index] net size
+foreach entry $::memory_gates {
+  lassign $entry name clock
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set gated [tree_nets [[$gate findITerm GCLK] getNet] slow]
+  lappend gated [list [[$gate findITerm GCLK] getNet] 0 NULL]
+  set memory_pins {}
+  set launch {}
+  foreach tree_entry $gated {
+    foreach iterm [[lindex $tree_entry 0] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match fakeregfile* [[$inst getMaster] getName]]} continue
+      set pin [[$iterm getMTerm] getName]
+      lappend memory_pins [list [$inst getName] $pin [sta_pin $iterm]]
+      set prefix [string index $pin 0]
+      set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name =~ ${prefix}*_in*"]
+      foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+          lappend launch $start
+        }
+      }
+    }
+  }
+  if {[llength $memory_pins] == 0 || [llength $launch] == 0} {
+    utl::error FLW 982 "Clock gate $name has [llength $memory_pins] register file pins and [llength $launch] launching flops."
+  }
+  set pins [lmap memory_pin $memory_pins {lindex $memory_pin 2}]
+  set behind [expr {[mean_rise_arrival $pins slow] - [rise_arrival [sta_pin $clock_pin] slow]}]
+  set aim [expr {[mean_rise_arrival $launch slow] - $advance - $behind}]
+  $clock_pin disconnect
+  set tree [dict get $trees $clock]
+  set earliest [tcl::mathfunc::min {*}[lmap tree_entry $tree {lindex $tree_entry 1}]]
+
+  # Take reg_clk's port net where the aim lies ahead of its whole tree
+  # The register domain's tree is two levels deep, and its write gate's
+  # pins arrived 10 ps after their launching flops from the tree's first
+  # net (run emt_slice-route-7a).
+  if {$clock eq "reg_clk" && $aim < $earliest - 5.0} {
+    $clock_pin connect [$block findNet reg_clk]
+    estimate_parasitics -placement
+    set net reg_clk
+    set size none
+  } else {
+    lassign [hang_pin $clock_pin $aim $tree memory_clock_$index] net size
+  }
   incr index
-  set memory_clock [sta_pin $clock_pin]
-  utl::info FLW 983 [format "%s/%s on %s through %s: %.1f and %.1f ps ahead of its %d launching flops." \
-    $name $pin $net $size [expr {$aim + $advance - [rise_arrival $memory_clock slow]}] \
-    [expr {[mean_rise_arrival $launch fast] - [rise_arrival $memory_clock fast]}] [llength $launch]]
+  foreach memory_pin $memory_pins {
+    lassign $memory_pin inst pin sta
+    utl::info FLW 983 [format "%s/%s through %s on %s through %s: %.1f and %.1f ps ahead of its %d launching flops." \
+      $inst $pin $name $net $size [expr {[mean_rise_arrival $launch slow] - [rise_arrival $sta slow]}] \
+      [expr {[mean_rise_arrival $launch fast] - [rise_arrival $sta fast]}] [llength $launch]]
+  }
 }
 
 # Size the line's last buffer again under the loads hung on the tree

@@ -31,22 +31,34 @@ proc trunk_cell {name master input output x y} {
   return $inst
 }
 
-# Take the register files' clock pins off the clocks
-# They are hung on the top's register tree after it is built, ahead of the
-# flops that drive them.
-set ::detached_memory_clocks {}
+# Find the register files' clock gates
+# Each clock pin of a register file is driven by a clock gate of its own
+# port. The gates are hung on the trees after they are built, so that the
+# register file clock pins arrive ahead of the flops that drive the files.
+set ::memory_gates {}
 foreach inst [$block getInsts] {
-  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    lappend ::detached_memory_clocks [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set memory_pins 0
+  set other_pins 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+      incr memory_pins
+    } else {
+      incr other_pins
+    }
   }
+  if {$memory_pins == 0} continue
+  if {$other_pins > 0} {
+    utl::error FLW 975 "Clock gate [$inst getName] drives register files and $other_pins other pins."
+  }
+  lappend ::memory_gates [list [$inst getName] [[[$inst findITerm CLK] getNet] getName]]
 }
-utl::info FLW 971 "Took [llength $::detached_memory_clocks] register file clock pins off their clocks."
+utl::info FLW 971 "Found [llength $::memory_gates] register file clock gates."
 
 # Find the partitions and the hub between them
 set ways [lsort -dictionary [lmap inst [$block getInsts] {
@@ -85,7 +97,12 @@ foreach iterm [$port_net getITerms] {
 foreach iterm [concat $way_pins $gate_pins] {
   $iterm disconnect
 }
-set ::clock_gates [lmap iterm $gate_pins {[$iterm getInst] getName}]
+set memory_gate_names [lmap entry $::memory_gates {lindex $entry 0}]
+set ::clock_gates [lmap iterm $gate_pins {
+  set name [[$iterm getInst] getName]
+  if {$name in $memory_gate_names} continue
+  set name
+}]
 
 # Put the root buffer at the hub's centre
 set root_net [odb::dbNet_create $block clock_root]
