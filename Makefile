@@ -455,20 +455,15 @@ runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
 
 # Every level to GDS, then the sign-off command and the project's checks
 # The partition's whole run comes first, because the top's run and the top's
-# drop check read it. Release 1.2's ECO is built on the base's routed top
-# and judged by its own configuration and the project's top checks. Every
-# check runs even after one fails, and the target fails at the end.
+# drop check read it. Every check runs even after one fails, and the target
+# fails at the end.
 signoff: route-way views-way finish-slice
 	@status=0; \
 	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
-	for check in map-gate-check targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
+	for check in map-gate-check regs-check targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice || status=1; \
-	$(MAKE) --no-print-directory eco-release || { echo "signoff: eco-release failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory pass-order || status=1; \
 	exit $$status
 
 # Checks of every landing
@@ -476,121 +471,35 @@ ci:
 	bash scripts/ci.sh
 
 
-# Release 1.2: the queue-drained interrupt as a metal-only ECO
-# The patches make the ECO's RTL and bench, its synthesis is the netlist
-# that equivalence compares with, and the ECO stage edits the base's routed
-# top. Its sign-off configuration takes the ECO's build by -D.
-RELEASE_ECO := irq-drained
-RELEASE_ECO_DIR := $(BUILD)/eco/$(RELEASE_ECO)
-RELEASE_ECO_FILE := eco/$(RELEASE_ECO)/$(RELEASE_ECO).eco
-RELEASE_ECO_RESULTS := $(RELEASE_ECO_DIR)/emt_slice/results/asap7/emt_slice/$(RELEASE_ECO)
-RELEASE_ECO_CONFIG := signoff/emt_slice.$(RELEASE_ECO).toml
-RELEASE_ECO_VARS := -D eco=$(RELEASE_ECO) -D slice_design=$(RELEASE_ECO_DIR)/design.json \
-	-D slice_synth=$(RELEASE_ECO_DIR)/synth/emt_slice.v -D slice_final=$(RELEASE_ECO_RESULTS)
+# Hand-off of the base
+handoff: handoff-base
+	@echo "handoff: both levels from $(SLICE_RESULTS) and $(WAY_RESULTS)"
 
-.PHONY: eco-release signoff-eco
-eco-release: finish-slice
-	$(MAKE) --no-print-directory eco-source ECO_NAME=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory eco-synth-slice NAME=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory eco-slice ECO=$(RELEASE_ECO_FILE)
+# The queue-drained bit's rules at the core registers
+# A clear in the cycle of a set cannot be made from the ports, because the
+# sequencer runs register commands and replays one at a time, so this bench
+# drives the register block alone. The bad case makes the clear win.
+.PHONY: regs-check regs-check-bad
+REGS_WORK = $(BUILD)/regs_check
+REGS_FILES = models/ICGx1_ASAP7_75t_R.v rtl/common/emt_clock_gate.sv
 
-# SIGNOFF_FLAGS=--release runs the release bars, into SIGNOFF_ECO_OUT.
-SIGNOFF_FLAGS ?=
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
+regs_run = mkdir -p $(1) && printf '%s\n' $(REGS_FILES) $(2) tests/core_regs/irq_drained_regs_tb.sv >$(1)/files.f && \
+	{ $(SIMULATE) $(1)/files.f --top irq_drained_regs_tb >$(1)/run.log 2>&1 || true; } && \
+	grep -h 'irq drained\|ERROR\|CHECK' $(1)/run.log && grep -q '^IRQ DRAINED CHECK PASS' $(1)/run.log
 
-signoff-eco:
-	signoff run $(RELEASE_ECO_CONFIG) $(RELEASE_ECO_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
+regs-check:
+	@$(call regs_run,$(REGS_WORK)/good,rtl/slice/emt_core_regs.sv)
 
-# The project's checks on the ECO's top
-# The top's checks run on the ECO's routed results in folders of their own,
-# without remaking the base's layout, and the reset check runs on the
-# patched RTL.
-RELEASE_ECO_CHECKS := targets-slice latency-check scan-slice ir-slice
-RELEASE_ECO_CHECK_ARGS = SLICE_RESULTS=$(abspath $(RELEASE_ECO_RESULTS)) FLAT_DIR=$(abspath $(RELEASE_ECO_DIR))/flat \
-	TOP_IR=$(RELEASE_ECO_DIR)/top_ir SLICE_SCAN_WORK=$(RELEASE_ECO_DIR)/scan_slice \
-	-o $(abspath $(RELEASE_ECO_RESULTS))/6_final.def -o $(abspath $(RELEASE_ECO_RESULTS))/6_final.gds \
-	-o finish-slice -o route-way
-
-.PHONY: eco-checks
-eco-checks:
-	@test -s $(RELEASE_ECO_RESULTS)/6_final.def || { echo "eco-checks: no ECO build, run make eco-release"; exit 1; }
-	@status=0; \
-	$(MAKE) --no-print-directory -k $(RELEASE_ECO_CHECKS) $(RELEASE_ECO_CHECK_ARGS) || { echo "eco-checks: a check of the top failed"; status=1; }; \
-	SIMULATE='$(SIMULATE)' bash scripts/reset_xcheck.sh $(RELEASE_ECO_DIR)/reset_check eco/$(RELEASE_ECO)/rtl.patch \
-	  || { echo "eco-checks: reset-check failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-regs-check ECO_NAME=$(RELEASE_ECO) || { echo "eco-checks: eco-regs-check failed"; status=1; }; \
-	exit $$status
-
-# Flat timing of the paths that the ECO changed, on the base and on the ECO
-# The pins are listed in the ECO's folder; the new registers' inputs have
-# no path on the base, where the spares' inputs are tied.
-RELEASE_ECO_PATHS := $(RELEASE_ECO_DIR)/paths
-.PHONY: eco-paths
-eco-paths:
-	@test -s $(RELEASE_ECO_RESULTS)/6_final.def || { echo "eco-paths: no ECO build, run make eco-release"; exit 1; }
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(RELEASE_ECO_PATHS))/base \
-		FLAT_PATHS=$(abspath eco/$(RELEASE_ECO)/paths.base.txt) -o finish-slice -o route-way \
-		-o $(abspath $(SLICE_RESULTS))/6_final.def
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(RELEASE_ECO_PATHS))/eco \
-		FLAT_PATHS=$(abspath eco/$(RELEASE_ECO)/paths.txt) SLICE_RESULTS=$(abspath $(RELEASE_ECO_RESULTS)) \
-		-o $(abspath $(RELEASE_ECO_RESULTS))/6_final.def -o finish-slice -o route-way
-	@for build in base eco; do for dir in "" shift/; do for corner in slow fast; do \
-	  sed "s|^|$$build $${dir:-func/}$$corner |" $(RELEASE_ECO_PATHS)/$$build/$$dir$$corner.paths; \
-	done; done; done
-
-# Show that the path report fails on the ECO's pin list at the base, where
-# the new registers' inputs have no path, and on a pin that does not exist
-.PHONY: eco-paths-case
-eco-paths-case:
-	@mkdir -p $(RELEASE_ECO_PATHS)/case
-	@printf '%s\n' spare_c25_flop0/D no_such_cell/D >$(RELEASE_ECO_PATHS)/case/pins.txt
-	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(RELEASE_ECO_PATHS))/case \
-	    FLAT_PATHS=$(abspath $(RELEASE_ECO_PATHS))/case/pins.txt -o finish-slice -o route-way \
-	    -o $(abspath $(SLICE_RESULTS))/6_final.def >$(RELEASE_ECO_PATHS)/case/run.log 2>&1; then \
-	  echo "the path report passed pins without paths"; exit 1; \
+regs-check-bad:
+	@mkdir -p $(REGS_WORK)/bad
+	sed 's/irq_status <= (irq_status & ~irq_clear) | irq_set;/irq_status <= (irq_status | irq_set) \& ~irq_clear;/' \
+	  rtl/slice/emt_core_regs.sv >$(REGS_WORK)/bad/emt_core_regs.sv
+	@! cmp -s rtl/slice/emt_core_regs.sv $(REGS_WORK)/bad/emt_core_regs.sv || { echo "the clear was not made to win"; exit 1; }
+	@if ( $(call regs_run,$(REGS_WORK)/bad,$(REGS_WORK)/bad/emt_core_regs.sv) ); then \
+	  echo "the register check passed a clear that wins"; exit 1; \
 	else \
-	  grep -h 'FAIL' $(RELEASE_ECO_PATHS)/case/slow.log; echo "the path report failed the bad pins, as it must"; \
+	  echo "the register check failed a clear that wins, as it must"; \
 	fi
-
-# Release 1.2's hand-off
-# The top's views come from the ECO's routed top, and the partition's stay
-# those of release 1.1. The top's hand-off folder is emptied first, so that
-# no view of the base is left in it.
-handoff: eco-release
-	rm -rf $(SLICE_HANDOFF) $(BUILD)/handoff/flat
-	$(MAKE) --no-print-directory handoff-base $(RELEASE_ECO_CHECK_ARGS)
-	@echo "handoff: release 1.2's top from $(RELEASE_ECO_RESULTS), the partition's views of release 1.1"
-
-# Picture of release 1.2's ECO: the spares taken and the nets routed again
-runs/emt_slice-irq-drained.png: $(RELEASE_ECO_RESULTS)/6_final.def scripts/eco_picture.py
-	$(PYTHON) scripts/eco_picture.py --def $< \
-		--summary $(RELEASE_ECO_DIR)/emt_slice/reports/asap7/emt_slice/$(RELEASE_ECO)/6_eco.txt \
-		--lef-dir $(FLOW_HOME)/platforms/asap7/lef --window 180 30 215 85 --width 700 --out $@
-
-
-# The replay pass's order, outside the sign-off bench
-# The locked RTL starts an update that waited while a repair ran in the
-# cycle after the repair ends, ahead of the repair's replay pass, where the
-# specification (section Updates) puts the pass first. The run pass_order
-# shows it and fails, so it is judged in configurations of its own, on the
-# base's RTL and on release 1.2's, and listed open; the sign-off bench keeps
-# its twelve runs, which coverage and mutants need passing. The target
-# passes while the listed run fails, and fails once it passes or anything
-# else fails.
-PASS_ORDER := $(BUILD)/pass-order
-
-.PHONY: pass-order
-pass-order: eco-source
-	@mkdir -p $(PASS_ORDER)
-	$(PYTHON) scripts/bench_runs.py --base design.json --run +test=pass_order --out $(PASS_ORDER)/design.json
-	$(PYTHON) scripts/bench_runs.py --base $(RELEASE_ECO_DIR)/design.json --run +test=pass_order \
-	  --out $(PASS_ORDER)/$(RELEASE_ECO).design.json
-	@status=0; \
-	signoff run signoff/emt_slice.pass-order.toml -D slice_design=$(PASS_ORDER)/design.json \
-	  --only lock,design,bench --out $(PASS_ORDER)/slice || status=1; \
-	signoff run $(RELEASE_ECO_CONFIG) -D eco=$(RELEASE_ECO)-pass-order -D slice_design=$(PASS_ORDER)/$(RELEASE_ECO).design.json \
-	  --only lock,design,bench --out $(PASS_ORDER)/$(RELEASE_ECO) || status=1; \
-	exit $$status
 
 # Clock gates of the partition's maps
 # Every bank of the hit and fence maps sits behind a clock gate. A gate

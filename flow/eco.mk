@@ -202,7 +202,7 @@ base-compare:
 # a copy under the build folder, with a design description that names the
 # copy. A patch may change the copy's design.json too, to add bench runs.
 # ECO_NAME names the folder.
-ECO_NAME ?= $(or $(NAME),irq-drained)
+ECO_NAME ?= $(NAME)
 ECO_SRC = $(BUILD)/eco/$(ECO_NAME)/src
 ECO_DESIGN = $(BUILD)/eco/$(ECO_NAME)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -223,45 +223,3 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch <$$patch || exit 1; \
 	done
 	$(PYTHON) scripts/eco_design.py --base $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $@
-
-# The queue-drained bit's rules at the core registers
-# A clear in the cycle of a set cannot be made from the ports, because the
-# sequencer runs register commands and replays one at a time, so this bench
-# drives the patched register block alone. The bad case makes the clear win.
-.PHONY: eco-regs-check eco-regs-check-bad
-ECO_REGS_WORK = $(BUILD)/eco/$(ECO_NAME)/regs_check
-ECO_REGS_FILES = models/ICGx1_ASAP7_75t_R.v rtl/common/emt_clock_gate.sv
-
-eco_regs_run = mkdir -p $(1) && printf '%s\n' $(ECO_REGS_FILES) $(2) tests/eco/irq_drained_regs_tb.sv >$(1)/files.f && \
-	{ $(SIMULATE) $(1)/files.f --top irq_drained_regs_tb >$(1)/run.log 2>&1 || true; } && \
-	grep -h 'irq drained\|ERROR\|CHECK' $(1)/run.log && grep -q '^IRQ DRAINED CHECK PASS' $(1)/run.log
-
-eco-regs-check: $(ECO_DESIGN)
-	@$(call eco_regs_run,$(ECO_REGS_WORK)/good,$(ECO_SRC)/rtl/slice/emt_core_regs.sv)
-
-eco-regs-check-bad: $(ECO_DESIGN)
-	@mkdir -p $(ECO_REGS_WORK)/bad
-	sed 's/irq_status <= (irq_status & ~irq_clear) | irq_set;/irq_status <= (irq_status | irq_set) \& ~irq_clear;/' \
-	  $(ECO_SRC)/rtl/slice/emt_core_regs.sv >$(ECO_REGS_WORK)/bad/emt_core_regs.sv
-	@! cmp -s $(ECO_SRC)/rtl/slice/emt_core_regs.sv $(ECO_REGS_WORK)/bad/emt_core_regs.sv || { echo "the clear was not made to win"; exit 1; }
-	@if ( $(call eco_regs_run,$(ECO_REGS_WORK)/bad,$(ECO_REGS_WORK)/bad/emt_core_regs.sv) ); then \
-	  echo "the register check passed a clear that wins"; exit 1; \
-	else \
-	  echo "the register check failed a clear that wins, as it must"; \
-	fi
-
-# The base release's bench on the ECO's RTL
-# The patched RTL with the project's own bench, runs and reference model,
-# which know no bit 5. The sign-off command's bench check is expected to
-# fail here, on every run that reads IRQ_STATUS or IRQ_ENABLE while bit 5 is
-# set; the target shows its failing lines and is run by hand, outside CI.
-.PHONY: eco-unpatched-bench
-ECO_UNPATCHED = $(BUILD)/eco/$(ECO_NAME)/unpatched
-
-eco-unpatched-bench: $(ECO_DESIGN)
-	mkdir -p $(ECO_UNPATCHED)
-	$(PYTHON) scripts/eco_design.py --base design.json --copy $(ECO_SRC) --own-bench \
-		--out $(ECO_UNPATCHED)/design.json
-	signoff run signoff/emt_slice.$(ECO_NAME).toml -D eco=$(ECO_NAME) \
-		-D slice_design=$(ECO_UNPATCHED)/design.json --only lock,design,bench -v \
-		--out $(ECO_UNPATCHED)/signoff

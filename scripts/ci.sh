@@ -59,29 +59,15 @@ signoff_step "$out/way-function.out" signoff/emt_way.toml \
     --only lock,design,bench,coverage,mutants --out "$out/way-function" &
 way_job=$!
 
-# Start the lock, design and bench checks of release 1.2's ECO
-# The ECO's patches are applied to a copy first, and its configuration
-# takes the copy's design description.
-eco_job=
-step eco-source make eco-source
-step eco-regs make eco-regs-check
-step eco-regs-bad make eco-regs-check-bad
-
-# Judge the replay pass's order outside the sign-off bench
-# The run fails on the locked RTL and is listed open, which the target
-# accepts; it fails if the run passes or anything else fails.
-step pass-order make pass-order
+# Check the queue-drained bit's rules at the core registers, and see the
+# check fail when a clear wins over a set
+step regs make regs-check
+step regs-bad make regs-check-bad
 
 # Check the clock gates of the partition's maps, and see the check fail on
 # gates clocked on the inverted clock
 step map-gate make map-gate-check
 step map-gate-bad make map-gate-check-bad
-if [ -s build/eco/irq-drained/design.json ]; then
-    signoff_step "$out/eco-function.out" signoff/emt_slice.irq-drained.toml \
-        -D eco=irq-drained -D slice_design=build/eco/irq-drained/design.json \
-        --only lock,design,bench --out "$out/eco-function" &
-    eco_job=$!
-fi
 
 # Check that no control output is unknown after reset
 step reset-check make reset-check
@@ -108,7 +94,7 @@ step early-slice signoff_step "$out/early-slice.out" signoff/emt_slice.toml \
 
 # Collect the function checks
 echo "ci: waiting for the bench, coverage and mutants"
-for job in slice:$slice_job way:$way_job eco:$eco_job; do
+for job in slice:$slice_job way:$way_job; do
     if [ -z "${job##*:}" ]; then
         failed=$((failed + 1))
         failures+=("function-${job%%:*}")

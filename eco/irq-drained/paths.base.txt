@@ -1,2 +1,0 @@
-u_reg_port.u_irq_sync.irq_core$_SDFF_PP0_/D
-u_sequencer.cmd_rdata[5]$_SDFF_PP0_/D
