@@ -56,20 +56,175 @@ proc sta_pin {iterm} {
 # Walk the ungated part of the tree from the clock port
 # Only nets behind buffers qualify, since a memory behind a clock gate would
 # stop with its bank.
-set tree_nets {}
-set pending [list [[$block findBTerm core_clk] getNet]]
-while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
+proc ungated_tree_nets {} {
+    set found {}
+    set pending [list [[$::block findBTerm core_clk] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            lappend found [list [$output getNet] [rise_arrival [sta_pin $output] slow] $output]
+            lappend pending [$output getNet]
         }
-        set output [$inst findITerm Y]
-        lappend tree_nets [list [$output getNet] [rise_arrival [sta_pin $output] slow] $output]
-        lappend pending [$output getNet]
+    }
+    return $found
+}
+
+# Return the flop clock pins on a net and the buffered nets below it
+proc flops_below {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* $master]} {
+                lappend pins [sta_pin $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+# Balance the gated groups against the ungated flops
+# The tree builder left the groups behind the larger gates up to 40 ps
+# ahead of the ungated flops at the slow corner (run emt_way-route-3b),
+# while its own estimate put them together. Each gate whose flops arrive
+# more than the tolerance early gets one or two buffers in front of its
+# clock pin, beside the gate, in the sizes that bring its flops nearest the
+# ungated flops' mean. Hung from other tree nets instead, the gates
+# overshot by 20 ps and their wires overflowed a gcell edge (run
+# emt_way-route-3c).
+set block [ord::get_db_block]
+set ::block $block
+set ungated {}
+foreach entry [ungated_tree_nets] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+                && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ungated [sta_pin $iterm]
+        }
     }
 }
+set gate_aim [mean_rise_arrival $ungated slow]
+set gate_tolerance 6.0
+set gate_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+utl::info FLW 937 [format "%d ungated flops at %.1f ps at the slow corner." [llength $ungated] $gate_aim]
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp $::env(WAY_UNBALANCED_GATES) [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set gated [flops_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $gated] == 0} continue
+    set before [mean_rise_arrival $gated slow]
+    if {$before >= $gate_aim - $gate_tolerance} continue
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+
+    # One buffer in each size, then a second in front of the best where
+    # the first is not enough
+    set first [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [sta_pin $clock_pin] \
+        -location $location -buffer_name gate_clock_buffer_${index}_0 -net_name gate_clock_${index}_0]
+    set first_inst [$block findInst [get_full_name $first]]
+    set best {}
+    foreach size $gate_sizes {
+        $first_inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set miss [expr {$gate_aim - [mean_rise_arrival $gated slow]}]
+        if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
+            set best [list $miss $size]
+        }
+    }
+    lassign $best miss size
+    $first_inst swapMaster [[ord::get_db] findMaster $size]
+    set chain $size
+    if {$miss > $gate_tolerance} {
+        set second [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [get_full_name $first]/A] \
+            -location $location -buffer_name gate_clock_buffer_${index}_1 -net_name gate_clock_${index}_1]
+        set second_inst [$block findInst [get_full_name $second]]
+        set best {}
+        foreach size_one $gate_sizes {
+            $first_inst swapMaster [[ord::get_db] findMaster $size_one]
+            foreach size_two $gate_sizes {
+                $second_inst swapMaster [[ord::get_db] findMaster $size_two]
+                estimate_parasitics -placement
+                set miss [expr {$gate_aim - [mean_rise_arrival $gated slow]}]
+                if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
+                    set best [list $miss $size_one $size_two]
+                }
+            }
+        }
+        lassign $best miss size_one size_two
+        $first_inst swapMaster [[ord::get_db] findMaster $size_one]
+        $second_inst swapMaster [[ord::get_db] findMaster $size_two]
+        set chain "$size_two, $size_one"
+    }
+    estimate_parasitics -placement
+    set after [mean_rise_arrival $gated slow]
+
+    # Take the buffers out again where they overshoot by more than the gate
+    # was early
+    if {abs($after - $gate_aim) >= abs($before - $gate_aim)} {
+        set chain_insts [list $first_inst]
+        if {[info exists second]} {
+            set chain_insts [list $second_inst $first_inst]
+            unset second
+        }
+        foreach buffer_inst $chain_insts {
+            set input_net [[$buffer_inst findITerm A] getNet]
+            set output_net [[$buffer_inst findITerm Y] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $buffer_inst
+            odb::dbNet_destroy $output_net
+        }
+        estimate_parasitics -placement
+        utl::info FLW 940 [format "%s left as built: %d flops at %.1f ps, %.1f ps with a buffer." \
+            [$inst getName] [llength $gated] $before $after]
+        incr index
+        continue
+    }
+    set_dont_touch $first
+    if {[info exists second]} {
+        set_dont_touch $second
+        unset second
+    }
+    incr index
+    utl::info FLW 939 [format "%s through %s: %d flops from %.1f to %.1f ps at the slow corner." \
+        [$inst getName] $chain [llength $gated] $before $after]
+}
+
+# Remove tree buffers left without loads
+set removed 1
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set tree_nets [ungated_tree_nets]
 
 # Hang each memory on the tree net that gives it the advance
 # A buffer isolates the memory from the tree net. It is tried on the nearest

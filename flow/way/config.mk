@@ -56,7 +56,10 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.62
+# The hash's XOR trees sit beside the pin column, and with the pipeline's
+# clock gates one M3 edge among them ran a track over at 0.62 (run
+# emt_way-route-3e); 0.60 spreads them.
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/save_place.tcl
@@ -76,6 +79,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(WAY_FLOW_DIR)/clock_detach.tcl
 export POST_CTS_TCL = $(WAY_FLOW_DIR)/clock_attach.tcl
 export MEMORY_CLOCK_ADVANCE = 40
+
+# The input registers' gate stays where the tree builder put it. Delayed to
+# the ungated flops, the input registers needed hold buffers on the inputs,
+# which overflowed a gcell edge at the pin column (run emt_way-route-3d).
+export WAY_UNBALANCED_GATES = ^u_input_gate\.
 export WAY_FLOW_SDC ?= $(WAY_BUILD)/constraints/emt_way.flow.sdc
 
 # Timing repair after the tree

@@ -71,6 +71,38 @@ set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort
     lindex $entry 3
 }]
 
+# Group the flops by clock gate, each group in its serpentine order
+# A link between flops of two gated branches is timed with little of their
+# spread credited back, and the location order alone crossed between the
+# pipeline's gates at almost every link: hold repair then put 1,697 buffers
+# into the partition, nearly all on scan inputs (run emt_way-route-3b). A
+# chain now crosses from one gate's flops to the next only once.
+proc clock_gate_of {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return none
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return none
+}
+
+set groups [dict create]
+foreach inst $ordered {
+    dict lappend groups [clock_gate_of [[$inst findITerm CLK] getNet]] $inst
+}
+set ordered [concat {*}[dict values $groups]]
+utl::info FLW 925 "[dict size $groups] clock groups in the chains."
+
 # Cut the order into chains of equal length
 set chains {}
 for {set c 0} {$c < $chain_count} {incr c} {
