@@ -101,8 +101,7 @@ proc flops_below {net} {
 # more than the tolerance early gets one or two buffers in front of its
 # clock pin, beside the gate, in the sizes that bring its flops nearest the
 # ungated flops' mean. Hung from other tree nets instead, the gates
-# overshot by 20 ps and their wires overflowed a gcell edge (run
-# emt_way-route-3c).
+# overshot by 20 ps (run emt_way-route-3c).
 set block [ord::get_db_block]
 set ::block $block
 set ungated {}

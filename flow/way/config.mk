@@ -80,9 +80,10 @@ export PRE_CTS_TCL = $(WAY_FLOW_DIR)/clock_detach.tcl
 export POST_CTS_TCL = $(WAY_FLOW_DIR)/clock_attach.tcl
 export MEMORY_CLOCK_ADVANCE = 40
 
-# The input registers' gate stays where the tree builder put it. Delayed to
-# the ungated flops, the input registers needed hold buffers on the inputs,
-# which overflowed a gcell edge at the pin column (run emt_way-route-3d).
+# The input registers' gate stays where the tree builder put it. They take
+# the port inputs and launch the memories' inputs, so a delay in front of
+# their gate would take from the input budget and move the memories'
+# advance with them.
 export WAY_UNBALANCED_GATES = ^u_input_gate\.
 export WAY_FLOW_SDC ?= $(WAY_BUILD)/constraints/emt_way.flow.sdc
 
