@@ -542,17 +542,20 @@ Parking and replay
 ------------------
 
 An ``INSERT``, ``DELETE`` or age-out parks in the 128-entry park queue when
-any bucket that it can touch is fenced, or when a parked update can touch a
-bucket of the same index. A parked update keeps no slot. A replay pass runs
+any bucket that it can touch is fenced, or when an update parked since the
+queue was last empty could touch a bucket of the same index. The slice keeps
+these indices until the queue empties, also for updates that have already
+replayed, and the age sweeper passes over them. A parked update keeps no
+slot. A replay pass runs
 the queue from its head, in arrival order: the head update reads its buckets
 again and chooses afresh. If it meets a fence again, it stays at the head and
 waits for the next repair. A replayed insert that finds the table full is
 dropped and sets ``IRQ_STATUS`` bit 2. An update whose write is refused by a
 fence set after its read parks instead. A command that waits while a repair runs
 starts after the pass that the repair's end starts, and an update among them
-therefore parks only if it meets a fence or an update that the pass left
-parked (releases 1.1 and 1.2 differ, see the integration notes, section Known
-limits). Every other update proceeds while
+therefore parks only by the rules above, after the pass. On releases 1.1 and
+1.2 such an update could start ahead of the pass, park behind it and wait
+for the next repair. Every other update proceeds while
 updates are parked. With the queue full, a new update that would park is
 rejected: ``LAST`` = 2, ``REJECT_COUNT`` counts, and ``IRQ_STATUS`` bit 1 is
 set. A rejected update never blocks the command FIFO.

@@ -125,6 +125,14 @@ That makes 222 inputs and 55 outputs. The plan's estimate of about 40
 outputs left out ``res_bucket`` and the two event lines, which the top needs
 because it computes no hash of its own.
 
+The answer outputs, ``res_hit`` to ``res_data``, are registered at E6 behind
+a clock gate from release 1.3. They load at each edge that ends a lookup or
+an operation in the partition, a non-owning way's share of an operation
+included, and hold their value after an edge that ends none. The top reads
+them only in the cycle after an edge that ends a lookup or an operation that
+it sent, so a held value is never read. The two event outputs are pulses on
+the free clock, high for one cycle after the edge of their read.
+
 Operations
 ----------
 

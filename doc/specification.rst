@@ -359,7 +359,11 @@ because commands execute in order, every command behind it waits too. When
 the sequencer is free, it takes, in this order, a register read or write at
 the FIFO head, the next update of a replay pass, the command at the FIFO head
 and a due sweep visit. A due visit therefore waits while commands keep
-arriving.
+arriving. A command
+or a visit that waited for a repair therefore starts only after that
+repair's replay pass: in the cycle in which the repair ends, every update in
+the park queue counts as parked before that end, so the pass takes the
+sequencer first.
 
 An insert reads the key's four buckets in one idle slot. From the answer the
 sequencer picks the entry to replace in place, or the first free slot in the
@@ -528,12 +532,12 @@ no check. The switch ``PASS_TO_MARK`` ends each pass at the updates parked
 before its repair ended, as section Parking and replay states, while commands
 still run between replays. It fails the progress check, because an update
 that parks during the pass can stay parked with no fence after the last
-repair. The RTL does the same: it takes a command waiting at the FIFO head in
-the cycle after a repair ends, ahead of the pass. The testbench's
-``pass_order`` run shows such an update parking, and a later repair of a
-bucket that is not fenced replaying it. The run fails on the locked RTL, so it
-is judged outside the sign-off bench, in configurations of its own, and listed
-open (see Testbench).
+repair. The RTL of releases 1.1 and 1.2 did the same: it took a command
+waiting at the FIFO head in the cycle after a repair ended, ahead of the
+pass. From release 1.3 the pass takes the sequencer first, and the
+testbench's ``park`` run checks it in its phase ``pass_order``. Neither
+model has the job order of section Updates, in which no command runs
+between two replays of a pass, so that order rests on the bench alone.
 
 Every broken rule but two was seen to fail. The state counts are those explored
 up to the error and vary a little between runs, because two threads search at
@@ -605,7 +609,7 @@ once.
        taken from the FIFO ahead of the pass parks behind it. The pass
        replays the age-out and ends, and with no soft error or update left
        the insert is never replayed.
-     - ``pass_order`` (an update sent during a repair), which fails on the RTL
+     - ``park``, phase ``pass_order`` (an update sent during a repair)
 
 The models also found that a lookup can see a parked update's value early,
 that a fence event with the overflow bit names no bucket, and that ``REPAIR``
@@ -675,8 +679,119 @@ logic in the RTL and port buffering passes it by.
 
 Clock gates sit behind a wrapper module and gate the clocks of the hit map,
 the fence map, the overflow bank, the key staging registers and the other
-enabled banks. Their test enable is ``scan_en``, so every gated flop shifts.
-The reset synchronizers are not scanned.
+enabled banks. From release 1.3 they also gate every clock pin of the four
+register files and the partition's and the merge's pipeline registers (see
+Clock gating for power). Their test enable is ``scan_en``, so every gated
+flop shifts and every register file clock pin runs while scan shifts. The
+reset synchronizers are not scanned.
+
+Clock gating for power
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is the condition under which its registers take a new value,
+ORed with the reset of its domain, so that every gated register takes its
+synchronous reset at the first edge in reset. The register files' gates are
+the exception: the files have no reset, and their enables have no reset
+term, so their clocks stop in reset as they do in any cycle without an
+access. The gate latches its enable
+while its clock is low, so an enable must be settled by the rising edge at
+the gate's own clock pin, which lies ahead of its registers' by the gate and
+the tree below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate
+     - Registers or pins
+     - Enable
+   * - ``emt_slice``
+     - ``u_park_queue.u_ram.u_write_gate``, ``u_read_gate``
+     - ``wclk`` and ``rclk`` of both park queue register files
+     - the queue's append, and the read of its head (``core_clk``)
+   * - ``emt_slice``
+     - ``u_reg_port.u_cmd_fifo.u_ram.u_write_gate``
+     - ``wclk`` of both command FIFO register files
+     - the FIFO's push (``reg_clk``, in the register domain)
+   * - ``emt_slice``
+     - ``u_reg_port.u_cmd_fifo.u_ram.u_read_gate``
+     - ``rclk`` of both command FIFO register files
+     - the FIFO's prefetch (``core_clk``)
+   * - ``emt_slice``
+     - ``u_merge.u_input_gate``
+     - merge input registers of the four partitions' answers (E7), events
+       left out
+     - a lookup or an operation tag entering E7
+   * - ``emt_slice``
+     - ``u_merge.g_bank_stage[2..7].u_bank_gate``
+     - bank result carried from E2 to E7, one stage each
+     - the bank hit entering that stage
+   * - ``emt_slice``
+     - ``u_repair.u_engine_gate``
+     - every register of the repair engine
+     - start, busy, or done (the edge after the end clears done)
+   * - ``emt_way``
+     - ``u_input_gate``
+     - input registers of the key and the operation's fields (E1);
+       ``lookup_q``, ``op_q`` and ``way_id_q`` stay ungated
+     - ``lkp_valid`` or a non-zero ``upd_op`` at the port
+   * - ``emt_way``
+     - ``u_stage2_gate``, ``g_stage_gate[3..5]``
+     - bucket, hit bits and key carried from E2 to E5 (the key to E4)
+     - a lookup or an operation entering the stage
+   * - ``emt_way``
+     - ``u_word_gate``
+     - read data registers ``word_e3`` (E3)
+     - memory read data arriving, ``mem_read_at[2]``
+   * - ``emt_way``
+     - ``u_syndrome_gate``
+     - ``data_e4``, ``syndrome_e4``, ``parity_e4`` (E4)
+     - ``mem_read_at[3]``
+   * - ``emt_way``
+     - ``u_match_gate``
+     - match registers ``valid_e5``, ``match_e5``, ``result_e5`` and the
+       correction flags (E5)
+     - ``mem_read_at[4]``
+   * - ``emt_way``
+     - ``u_output_gate``
+     - answer outputs ``res_*`` (E6); ``evt_fence`` and ``evt_corrected``
+       stay ungated
+     - a lookup or an operation at E5
+
+The tags that say whether a stage holds work stay on the free clock, so that
+they clear in a cycle without work, and so do the event outputs, which are
+pulses. A gated register holds its value in a cycle that brings no work,
+and every use of it is qualified by the tag that opens its gate: the read
+data, syndrome and match registers by the memory read tag
+(``mem_read_at``), not by the lookup's own tag, since a lookup of a fenced
+bucket reads no memory, and the bank result by the bank hit, whose own
+flags stay on the free clock. The register files
+hold their words and their read data without a clock edge, so a port gated
+by its own enable shows nothing new to the logic. A partition's answer
+outputs hold their value after an edge that ends no lookup or operation; the
+top reads them only in the cycle after an edge that ends one (see *Way
+partition interface*).
+
+The register files' clock gates are hung on the trees, like their clock
+pins before release 1.3, so that the gated pins arrive ahead of the flops
+that drive the files (see Clocking). The ``reg_clk`` gate of the command
+FIFO's write side, and its enable, sit in the register domain.
+
+The table memories stay ungated. At the line rate every lookup slot reads
+all four of a partition's memories, and the workload's idle cycles are the
+bench's preload and drain. A gate would save only the kit model's charge per
+clock edge in those cycles, and it would sit in the memory clock path, whose
+advance over the partition's flops the partition's setup and hold rest on.
+
+The top's other groups were weighed against the bounds of the power record
+of release 1.2 (``runs/power-1.rst``). The merge (0.77 mW bound) and the
+repair engine (0.23 mW) are gated. The sequencer (0.23 mW), the register
+port logic (0.40 mW), the core registers (0.27 mW), the sweeper and table
+initialization (0.11 mW), the key pipeline (0.10 mW) and the overflow bank's
+ungated flops (0.10 mW) are not: their ungated registers change in most
+cycles that the sequencer or the port works, or hold state machine and
+counter bits whose enables are spread over many conditions, so a gate would
+add enable logic on their setup paths for less than 0.4 mW each.
 
 Clocking
 --------
@@ -1330,6 +1445,50 @@ of each level at freeze, from the 54% utilization of the partition's rows:
      - L of 349.92 x 233.28 um less a 116.64 x 116.64 um notch
      - 68,024 um2
 
+RTL changes after freeze
+------------------------
+
+Each change below has the reason that a report, a review finding or a
+failing run gave, and is read against the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.2
+     - Park queue drained: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5, set
+       when the queue's last entry is popped. Made in metal alone on release
+       1.1's layouts (see Metal-only changes), with spare flops that are not
+       on a scan chain.
+     - Software had to poll ``STATUS`` to learn that parked updates had
+       completed.
+   * - 1.3
+     - Bit 5 folded into the RTL. Its six flops (status, enable) are
+       ordinary scanned flops of the new base, so the stuck-at faults that
+       release 1.2's unscanned spares left untested are gone.
+     - A metal-only change belongs to its base; the new base carries it in
+       the RTL.
+   * - 1.3
+     - Replay order: the park queue counts every entry as ready in the
+       cycle in which a repair ends (the mark takes the tail at that edge),
+       so the replay pass starts ahead of a command or a sweep visit that
+       waited for the repair.
+     - The bench's phase ``pass_order`` failed on releases 1.1 and 1.2 with
+       ``ERROR LAST 1, allowed mask 0001``: an update that waited at the
+       FIFO head during a repair started in the cycle after the repair
+       ended, ahead of the pass that section Updates puts first, and parked
+       behind the pass with no fence.
+   * - 1.3
+     - Clock gates on every register file clock pin, each enabled by its
+       own port's enable, and on the partition's and the merge's pipeline
+       registers and the repair engine (see Clock gating for power).
+     - The power record of release 1.2 (``runs/power-1.rst``) bounds the
+       register files' gain at 20.7 mW on the workload, 13.0 mW of it in
+       the park queue's files, which the workload never accesses, and the
+       partition's pipeline groups at 2.3 mW a partition.
+
 Verification
 ------------
 
@@ -1405,15 +1564,14 @@ top. Every run below passes on the RTL.
      - Random updates, bank writes, fences and repairs under random lookups,
        then a ``LOCATE`` of every key.
 
-One more run, ``pass_order``, fails on the locked RTL and stands outside
-the sign-off bench, because coverage and mutants are judged only on a bench
-whose every run passes. It sends an insert, and then a delete, while a
-repair runs, with updates parked on the repaired bucket. The repair's pass
-must replay them first, so that the update completes. The RTL starts the
-update ahead of the pass instead, and it parks behind the pass with no fence
-until a ``REPAIR`` of a bucket that is not fenced replays it, which the run
-checks too. ``make pass-order`` judges the run on the base's RTL and on
-release 1.2's, and the sign-off's list of open items holds both.
+The ``park`` run goes on with the phase ``pass_order`` (``+then=pass_order``),
+from release 1.3. It sends an insert, and then a delete, while a repair
+runs, with updates parked on the repaired bucket. The repair's pass must
+replay them first, so that the update completes. The RTL of releases 1.1
+and 1.2 started the update ahead of the pass instead, and it then parked
+behind the pass with no fence until a ``REPAIR`` of a bucket that is not
+fenced replayed it (``ERROR LAST 1, allowed mask 0001``); release 1.3 fixes
+the order (see RTL changes after freeze).
 
 The failing cases of the design review and the counterexamples of the models
 are covered inside these runs, as listed in *Design review* and in Models of
