@@ -8,10 +8,15 @@ import re
 import statistics
 import sys
 
+# Each group takes the sinks of one clock whose names match
+MEMORY_PIN = re.compile(r"/[rw]clk$")
 GROUPS = [
-    ("core_clk pin to the key and result registers", re.compile(r"^u_key_stage\.key_(value|valid)\W|^u_merge\.res_")),
-    ("core_clk pin to any flop or memory clock pin", None),
-    ("reg_clk pin to the register port registers", re.compile(r"^u_reg_port\.u_front\.")),
+    ("core_clk pin to the key and result registers", "core_clk", re.compile(r"^u_key_stage\.key_(value|valid)\W|^u_merge\.res_")),
+    ("core_clk pin to any flop or memory clock pin", "core_clk", None),
+    ("core_clk pin to the register files' gated clock pins", "core_clk", MEMORY_PIN),
+    ("reg_clk pin to the register port registers", "reg_clk", re.compile(r"^u_reg_port\.u_front\.")),
+    ("reg_clk pin to any flop or memory clock pin", "reg_clk", None),
+    ("reg_clk pin to the register files' gated clock pins", "reg_clk", MEMORY_PIN),
 ]
 
 
@@ -37,8 +42,11 @@ def main():
     for corner in ("slow", "fast"):
         latency = read_rows(os.path.join(args.flat_dir, f"{corner}.latency.csv"))
         pins = read_rows(os.path.join(args.flat_dir, f"{corner}.partition_pins.csv"))
-        for label, pattern in GROUPS:
-            rows = latency if pattern is None else [row for row in latency if pattern.search(row["pin"])]
+        if "clock" not in latency[0]:
+            sys.exit(f"clock summary: {corner}.latency.csv gives no clock column")
+        for label, clock, pattern in GROUPS:
+            rows = [row for row in latency if row["clock"] == clock
+                    and (pattern is None or pattern.search(row["pin"]))]
             if not rows:
                 sys.exit(f"clock summary: no clock pin for '{label}'")
             early = [float(row["early_ps"]) for row in rows]

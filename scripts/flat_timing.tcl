@@ -92,9 +92,18 @@ proc clock_arrival {pin which} {
   expr {$which eq "late" ? $late : $early}
 }
 
+# Return the clock whose rising edge reaches a pin
+proc arrival_clock {pin} {
+  with_output_to_variable text [list report_arrival -digits 2 $pin]
+  if {![regexp {\((\S+) \^\) r [-0-9.]+:[-0-9.]+} $text -> clock]} {
+    return ""
+  }
+  return $clock
+}
+
 # Measure the insertion delay to every flop and memory clock pin
 set latency_file [open $prefix.latency.csv w]
-puts $latency_file "pin,early_ps,late_ps"
+puts $latency_file "pin,early_ps,late_ps,clock"
 set longest 0.0
 set longest_pin ""
 set clock_pins [get_pins -hierarchical -filter "is_register_clock"]
@@ -102,7 +111,7 @@ puts "clock pins: [llength $clock_pins]"
 foreach pin $clock_pins {
   set late [clock_arrival $pin late]
   if {$late eq ""} continue
-  puts $latency_file "[get_full_name $pin],[clock_arrival $pin early],$late"
+  puts $latency_file "[get_full_name $pin],[clock_arrival $pin early],$late,[arrival_clock $pin]"
   if {$late > $longest} {
     set longest $late
     set longest_pin [get_full_name $pin]
