@@ -456,14 +456,17 @@ runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
 # Every level to GDS, then the sign-off command and the project's checks
 # The partition's whole run comes first, because the top's run and the top's
 # drop check read it. Every check runs even after one fails, and the target
-# fails at the end.
+# fails at the end. SIGNOFF_FLAGS passes --record or --release to both
+# sign-off runs.
+SIGNOFF_FLAGS ?=
+
 signoff: route-way views-way finish-slice
 	@status=0; \
-	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way || status=1; \
+	signoff run signoff/emt_way.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-way || status=1; \
 	for check in map-gate-check regs-check targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/emt_slice.toml --out $(BUILD)/signoff-slice || status=1; \
+	signoff run signoff/emt_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice || status=1; \
 	exit $$status
 
 # Checks of every landing

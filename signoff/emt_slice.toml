@@ -94,6 +94,12 @@ scheme = "qualified"
 from = ["u_reg_port.u_read_return.held_data"]
 reason = "read data held stable until the synchronized toggle has been seen"
 
+# Release 1.3's power goal on the bench's workload at the typical corner,
+# against 156.74 mW in release 1.2's sign-off (emt_slice-signoff-4)
+[[goal]]
+figure = "power_mw"
+max = 134.0
+
 [power]
 mode = "func"
 # Bumps on a 50 um grid for each rail, each a 16 um pad on its rail's M9

@@ -94,3 +94,9 @@ needs = ["build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]
 patch = "tests/faults/map_gate_inverted.patch"
 command = "make map-gate-check"
 says = "MAP GATE CHECK FAIL"
+
+# Release 1.3's power goal on the bench's workload at the typical corner,
+# against 31.30 mW in release 1.2's sign-off (emt_way-signoff-4)
+[[goal]]
+figure = "power_mw"
+max = 30.6
