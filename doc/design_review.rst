@@ -9,9 +9,8 @@ specification or the reason for none, and the test or run that covers it.
 
 Severity is high where the slice would give a wrong result, lose or duplicate
 a key, or miss a target, and medium where a margin or a limit is at risk.
-Every bench run named in the last column passes on the RTL, but
-``pass_order`` (row 45), which fails on the locked RTL and is listed open. A
-gap is a case that no run reaches.
+Every bench run named in the last column passes on the RTL of release 1.3.
+A gap is a case that no run reaches.
 
 .. list-table::
    :header-rows: 1
@@ -490,14 +489,13 @@ gap is a case that no run reaches.
        mark and stays parked with no fence until some later repair ends
        (``ERROR LAST 1, allowed mask 0001``).
      - high
-     - None in releases 1.1 and 1.2, whose RTL is locked; the fix goes into
-       the next base. Listed open for the configurations that run it. The
-       integration notes, section Known limits, give how to avoid it and
-       how to release such an update. The message model shows the same
-       with the switch ``PASS_TO_MARK``.
-     - bench run ``pass_order``, which fails on the RTL (``make
-       pass-order``, configurations ``emt_slice-pass-order`` and
-       ``emt_slice-irq-drained-pass-order``)
+     - None in releases 1.1 and 1.2. Release 1.3 counts every parked
+       update as ready in the cycle in which a repair ends, so the pass
+       takes the sequencer ahead of the waiting update (specification,
+       section RTL changes after freeze). The message model shows the old
+       order with the switch ``PASS_TO_MARK``.
+     - bench run ``park``, phase ``pass_order``, which failed on releases
+       1.1 and 1.2
    * - 46
      - The register reset synchronizer's second stage without its
        asynchronous reset: with ``reg_rst_n`` falling 1 ns after the edge
@@ -587,6 +585,158 @@ gap is a case that no run reaches.
        cycle for every bucket, far beyond the bench's time.
      - gap (listed)
 
+   * - 54
+     - A register file's gate hung where its clock pin used to hang puts
+       the gate's own delay, about 55 ps at SS, between the tree and the
+       pin: the pin then clocks after its launching flops and the inputs
+       lose their hold at FF, in both modes.
+     - medium
+     - Each register file gate is hung at its pins' aim less the delay from
+       the gate's clock pin to its pins, measured where the tree left it.
+       The command FIFO's write gate takes ``reg_clk``'s port net, since
+       its aim lies ahead of the register tree. The pins arrive 33 to 46 ps
+       ahead of their launching flops at SS and 17 to 27 ps at FF.
+     - flat timing in both modes at both corners, hold +11.1 ps at FF
+       (``emt_slice-route-7``)
+   * - 55
+     - With the gate hung ahead by the advance and its own delay, its
+       enable must settle up to about 125 ps before the launching flops'
+       edge. The park queue's read enable comes from the repair's end,
+       the queue's ready and the job choice in one cycle.
+     - medium
+     - None needed: the path is timed as a clock gating check at SS.
+     - flat setup +38.8 ps at SS, the worst of all paths
+       (``emt_slice-route-7``)
+   * - 56
+     - The partition's input gate moves the flops that launch all 552
+       memory inputs, against which the memories' advance is set, and the
+       advance at FF had only 0.1 to 3.4 ps over the 20 ps that keeps delay
+       cells off the memory inputs.
+     - medium
+     - The memories are hung after the gated groups are balanced, so their
+       advance follows the gated launching flops. The input gate itself
+       stays where the tree builder put it.
+     - partition targets, advance 38.0 to 53.8 ps at SS and 19.3 to
+       40.7 ps at FF, 298 hold cells (``emt_way-route-3``)
+   * - 57
+     - A gate adds a level to the deepest branches, against 49 ps left of
+       the partition's 350 ps and 66 ps left of the root's 595 ps.
+     - medium
+     - None needed at the measured figures.
+     - insertion 313.6 ps in the partition (``emt_way-route-3``) and
+       536.7 ps from the root (``emt_slice-route-7``)
+   * - 58
+     - The partition's port registers are split over gated and ungated
+       branches, and one merge gate serves the input registers of all four
+       copies, which sit in three corners of the hub. Hold at FF across the
+       boundary is at risk.
+     - medium
+     - The top's registers are aimed at the mean of the partition's port
+       registers from the new latency table, and the merge gate is hung at
+       its registers' aim.
+     - flat timing of the four copies, hold +11.1 ps at FF, skew between
+       communicating flops across levels 43.7 ps (``emt_slice-route-7``)
+   * - 59
+     - The interface specification said that an update parks when a parked
+       update can touch a bucket of the same index, while the park map
+       keeps an index until the queue empties: an insert sharing an index
+       only with an update that has already replayed parks in the RTL and
+       in the reference model, against the text.
+     - high (text)
+     - The interface specification, section Parking and replay, states the
+       rule as the slice keeps it.
+     - gap: no run sends such an insert, and the bench is locked
+   * - 60
+     - Neither Murphi model has release 1.3's job order, in which no
+       command runs between two replays of a pass, and the models section
+       still called ``pass_order`` open.
+     - medium
+     - The section says which order the models check and that release
+       1.3's order rests on the bench. The models were not extended.
+     - bench run ``park``, phase ``pass_order``; gap in the models
+   * - 61
+     - The mark's rules leave cases unstated: a head that meets a fence
+       again, a full queue of 128, and a register access at the FIFO head
+       when a repair ends.
+     - low
+     - The pointers are eight bits wide, so a full queue of 128 is not
+       empty; a head that stays sets the mark to itself and ends the pass;
+       a register access still goes first, as section Updates orders.
+     - bench runs ``park`` (full queue, a head that stays at a fence) and
+       ``fifo``
+   * - 62
+     - The text qualified the gated read data and match registers by their
+       stage's tag. A lookup of a fenced bucket right after a corrected hit
+       would then take the previous read's hit, result and correction.
+     - medium (text)
+     - The RTL qualifies them by the memory read tag, which a fenced
+       bucket leaves low. The specification now says so.
+     - bench runs ``fence`` (lookups of fenced buckets) and ``mixed``
+   * - 63
+     - A bank hit flag behind the bank stage gate would never clear, and a
+       miss after a bank hit would merge as a hit with the old result.
+     - medium (text)
+     - The flags stay on the free clock and only the result is gated, as
+       the specification now states.
+     - bench runs ``repair`` and ``mixed`` (keys in the bank)
+   * - 64
+     - The specification said that the top holds ``upd_op`` at zero until
+       initialization ends, while initialization sends ``SCRUB``.
+     - low
+     - Text corrected.
+     - bench run ``registers`` (lookups during initialization)
+   * - 65
+     - "Clock gates are open in reset" does not hold for the register
+       files' gates, whose enables have no reset term.
+     - low
+     - The specification states the exception. The files have no reset,
+       and no access can come in the first cycle after either reset.
+     - bench runs ``reset_core``, ``reset_reg`` and ``fifo``; the
+       four-state reset check
+   * - 66
+     - The partition's chains, stitched by place alone, crossed between the
+       pipeline's gated branches at almost every link, and hold repair put
+       1,697 buffers into the partition, nearly all on scan inputs.
+     - medium
+     - The chains take each gate's flops one after another, as the top's
+       do: 298 hold cells (1.0% of cell area).
+     - partition targets and scan flush (``emt_way-route-3``)
+   * - 67
+     - The tree builder left the groups behind the larger new gates up to
+       40 ps ahead of the ungated flops at SS, 54.4 ps of flop skew against
+       the 35 ps budget, while its own estimate gave 17 ps.
+     - medium
+     - After the tree, a gate whose flops come out more than 6 ps early gets
+       a buffer in front of its clock pin where that brings them nearer.
+     - flop skew 32.8 ps at SS and 24.0 ps at FF (``emt_way-route-3``)
+   * - 68
+     - The stage registers of the partition, written under three gated
+       clocks as arrays, read as memories with incompatible clocks, which
+       stopped the sign-off's mutant proofs: the control draw fell to 11 of
+       20.
+     - medium
+     - The stage arrays are packed, so that they read as registers. The
+       proofs then run, and both levels pass the mutant bars.
+     - sign-off mutants of both levels
+   * - 69
+     - The release's power bounds count the kit model's clock pin energy at
+       every edge; the park queue's 13.0 mW is not the specification's 1 mW
+       a file, and the partition's 2.3 mW is a bound on cycles in which a
+       register keeps its value, most of which hold a lookup.
+     - low (text)
+     - The power record of release 1.3 gives each gain against its bound,
+       with the gates' open shares.
+     - ``runs/power-2.rst``
+   * - 70
+     - Global routing overflowed by one track on two M4 edges in the top's
+       hub, where the new gated trees meet the delay line, and on one M3
+       edge among the partition's hash gates beside its pin column.
+     - medium
+     - M4 is derated by 0.15 over the top and 0.05 around the delay line,
+       and the partition places at a density of 0.60.
+     - global routes of ``emt_slice-route-7`` and ``emt_way-route-3``, no
+       overflow
+
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
 specification, section Models of the update rules. Rows 19 to 27 come from
@@ -596,7 +746,10 @@ reading of release 1.0 and from the runs of release 1.1, rows 37 to 43
 from the change of release 1.2 and a reading of release 1.1, and rows 44 to
 53 from the bench's review after release 1.2: the replay after a repair that
 finds no fence, and the survivors of the sign-off's mutant draws with their
-default seed and with seed 7. Rows 12 to 15 are
+default seed and with seed 7. Rows 54 to 65 come from a review of release
+1.3's clock gating and replay order by a reviewer who had no part in the
+change and worked from the requirements and the changed specification
+alone, and rows 66 to 70 from release 1.3's layouts. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation

@@ -638,7 +638,8 @@ specification, section Resets.
 
 No port accepts a transfer while the logic behind it is in reset. A lookup
 presented during a core reset gives no result. The top holds ``lkp_valid`` low
-and ``upd_op`` at zero to the partitions from reset until initialization ends.
+to the partitions from reset until initialization ends, and sends them only
+the initialization's ``SCRUB`` operations in that time.
 The pipeline's eleven stages clear at the first core edge in reset.
 
 Each raw reset pin also enters the other domain through a two-flop level
