@@ -106,7 +106,10 @@ set latency_file [open $prefix.latency.csv w]
 puts $latency_file "pin,early_ps,late_ps,clock"
 set longest 0.0
 set longest_pin ""
-set clock_pins [get_pins -hierarchical -filter "is_register_clock"]
+# The register files' write clocks have timing checks but no output arc, so
+# the timer does not count them as register clocks
+set clock_pins [concat [get_pins -hierarchical -filter "is_register_clock"] \
+  [get_pins -quiet -hierarchical */wclk]]
 puts "clock pins: [llength $clock_pins]"
 foreach pin $clock_pins {
   set late [clock_arrival $pin late]
