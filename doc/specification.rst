@@ -1367,9 +1367,11 @@ make rebuilds the base's layout from it. A functional ECO keeps its RTL,
 reference model and bench changes as patches in a folder ``eco/NAME/``
 (``rtl.patch``, ``bench.patch``), beside its ECO file ``NAME.eco``. ``make
 eco-source ECO_NAME=NAME`` applies them to a copy in
-``build/eco/NAME/src/`` and writes ``build/eco/NAME/design.json``, which
-names the copy's file where a patch changed it and the project's own file
-elsewhere. ``make eco-synth-slice NAME=NAME`` synthesizes the copy.
+``build/eco/NAME/src/`` and writes ``build/eco/NAME/design.json`` and
+``build/eco/NAME/emt_way.json``, the design descriptions of the top and the
+partition, which name the copy's file where a patch changed it and the
+project's own file elsewhere. ``make eco-synth-slice NAME=NAME`` and ``make
+eco-synth-way NAME=NAME`` synthesize the copy.
 
 Each level has an ECO variant of its sign-off configuration,
 ``signoff/emt_way.eco.toml`` and ``signoff/emt_slice.eco.toml``. It adds a
@@ -1381,7 +1383,8 @@ it at the ECO's build and design description::
 
     signoff run signoff/emt_way.eco.toml -D eco=NAME \
         -D way_final=build/eco/NAME/emt_way/results/asap7/emt_way/NAME \
-        -D way_synth=build/eco/NAME/synth/emt_way.v
+        -D way_synth=build/eco/NAME/synth/emt_way.v \
+        -D way_design=build/eco/NAME/emt_way.json
 
 At the top, give ``slice_final``, ``slice_synth`` and ``slice_design`` in
 the same way, and

@@ -1,6 +1,6 @@
 # Metal-only ECO of the partition
-# Run with -D eco=NAME, way_final and way_synth at the ECO's build, and
-# way_base at the base release's routed results.
+# Run with -D eco=NAME, way_final, way_synth and way_design at the ECO's
+# build, and way_base at the base release's routed results.
 include = "signoff/emt_way.toml"
 name = "emt_way-$eco"
 

@@ -1,8 +1,10 @@
 include = "signoff/emt_way.limits.toml"
-design = "designs/emt_way.json"
+design = "$way_design"
 
-# Paths of the build that an ECO variant gives on the command line (-D)
+# The design and the paths of the build that an ECO variant gives on the
+# command line (-D)
 [vars]
+way_design = "designs/emt_way.json"
 way_synth = "build/emt_way/synth/emt_way.v"
 way_final = "build/emt_way/flow/results/asap7/emt_way/base"
 

@@ -1,6 +1,7 @@
 # Invert the interrupt's polarity at the top
-# The inverter goes between the register's output inverter and the port's
-# output buffer, so that reg_irq is low while an interrupt is raised.
+# The inverter goes between the register's output inverter _14682_ and the
+# port's output buffer output148, so that reg_irq is low while an interrupt
+# is raised.
 take spare_c02_inv0 "invert reg_irq"
 
 net eco_irq_n
