@@ -48,3 +48,24 @@ emt_slice-irq-drained-3,emt_slice,eco_signoff,49.2,0,7.3,0,0,3466.5,22247,bench 
 mutants-seed7-1,both,mutants,,,,,,,,second mutant draw (--seed 7) at fec6149: partition 90/80 and top 90/85; 80/80 and 80/80 with release 1.2's bench
 pass-order-1,emt_slice,bench,,,,,,,,make pass-order at fec6149: run pass_order fails on the base's and release 1.2's RTL (ERROR LAST 1 allowed mask 0001) as listed in signoff/pending
 emt_way-signoff-6,emt_way,signoff,54.3,0,11.9,0,0,2543.8,16081,the partition's whole sign-off at 666adaf with the fault entry of make map-gate-check: SIGNOFF PASS; faults 4 of 4; other figures as emt_way-signoff-5
+emt_way-route-3a,emt_way,final,45.2,0,10.5,0,,2524.4,16693,release 1.3 RTL at 9248b03 before the stage arrays were packed; all partition targets met; flop skew 16.2 ps; 630 hold cells
+mutants-pack-1,emt_way,mutants,,,,,,,,release 1.3 RTL with unpacked stage arrays: control mutants 11 of 20 (55%); the proofs could not model the arrays written under three gated clocks
+mutants-pack-2,both,mutants,,,,,,,,release 1.3 RTL at 9248b03 with packed stage arrays: bench coverage and mutants pass at both levels
+emt_way-route-3b,emt_way,final,,,,0,,2665.4,18086,packed arrays: flop skew 54.4 ps (budget 35); 1697 hold cells on scan links; 31.18 mW by the sign-off power step
+emt_slice-route-7a,emt_slice,global_route,,,,2,,,,top on emt_way-route-3a views: two M4 edges over by one track in the hub at a fifth
+emt_slice-route-7b,emt_slice,global_route,,,,1,,,,M4 at 0.15: one M4 edge below the delay line still over by one track
+emt_slice-route-7c,emt_slice,final,30.2,0,6.8,0,,3421.7,23012,top on emt_way-route-3b with the region derate: flat +30.2 SS / +6.8 FF; 95356 cells over the levels (limit 92400)
+emt_way-route-3c,emt_way,cts,,,,,,,,gates hung from other tree nets through a buffer: 20 ps overshoot; stopped
+emt_way-route-3d,emt_way,global_route,,,,1,,,,buffer in front of early gates: 726 hold buffers at the tree; one M3 edge over beside the pin column
+emt_way-route-3e,emt_way,global_route,,,,1,,,,chains stitched gate by gate: 91 hold buffers at the tree; one M3 edge over among the hash gates beside the pin column
+emt_way-route-3,emt_way,final,31.7,0,14.9,0,0,2515.5,16376,placement density 0.60 at 2264b09: all partition targets met; 298 hold cells; flop skew 32.8 ps; 30.65 mW
+emt_slice-route-7,emt_slice,final,38.8,0,11.1,0,,3398.0,22517,top on emt_way-route-3 at 2264b09: flat +38.8 SS / +11.1 FF; insertion 536.7 ps; cross-level skew 43.7 ps; 88021 cells over the levels; 132.9 mW from its own 10.25 mW and 4 x 30.65
+emt_way-route-3g,emt_way,final,,,,0,,2495.1,16338,BUFx4 BUFx6f BUFx12 clock buffers: 30.49 mW; insertion 350.9 ps (limit 350); flop skew 54.7 ps; not taken
+emt_way-route-3h,emt_way,final,,,,0,,2496.4,16415,BUFx6f BUFx12 clock buffers: 30.38 mW; flop skew 50.8 ps; skew with the memories 77.6 ps of 80; not taken
+emt_way-route-3i,emt_way,final,,,,0,,2524.8,16749,as 3h with late gates moved up the tree: 30.49 mW; flop skew 47.9 ps; 627 hold cells; not taken
+emt_way-signoff-7,emt_way,signoff,46.3,0,14.7,0,0,2582.0,16946,make signoff --record at 1540f24 on emt_way-route-3: SIGNOFF OPEN on the listed power goal (30.65 of 30.6 mW); coverage 99.5/98.2; mutants 96.7/90.0; faults 4 of 4
+emt_slice-route-8,emt_slice,final,24.1,0,8.5,0,0,3498.4,22542,top rebuilt by make signoff at 1540f24 on emt_way-route-3; global placement diverged from route 7 at its 80th iteration with equal inputs; flat +24.1 SS / +8.5 FF; insertion 533.5 ps; cross-level skew 30.3 ps
+emt_slice-signoff-6,emt_slice,signoff,32.8,0,7.3,0,0,3498.4,23352,make signoff --record at 1540f24 on emt_slice-route-8: SIGNOFF OPEN on the levels check (the partition's listed goal); 132.91 mW (goal 134.0); drop 1.46%; coverage 99.3/97.3; mutants 96.7/95.0; faults 9 of 9
+power-2,both,power,,,,,,,,power of release 1.3 against release 1.2 from emt_way-signoff-7 and emt_slice-signoff-6 by scripts/power_compare.py
+eco-trial-2-top,emt_slice,eco_signoff,,,,,0,,,reg_irq inverted in metal on emt_slice-route-7 at b7359b5: 0 cells changed; 3 nets routed again; ten checks pass
+eco-trial-2-way,emt_way,eco_signoff,,,,,0,,,evt_corrected held two cycles in metal on emt_way-route-3 at b7359b5: 0 cells changed; 8 nets routed again; ten checks pass; the partition's bench was not patched
