@@ -616,7 +616,7 @@ A gap is a case that no run reaches.
      - The memories are hung after the gated groups are balanced, so their
        advance follows the gated launching flops. The input gate itself
        stays where the tree builder put it.
-     - partition targets, advance 38.0 to 53.8 ps at SS and 19.3 to
+     - partition targets, advance 40.4 to 53.8 ps at SS and 19.3 to
        40.7 ps at FF, 298 hold cells (``emt_way-route-3``)
    * - 57
      - A gate adds a level to the deepest branches, against 49 ps left of

@@ -79,8 +79,11 @@ has its own small tree. The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 The figures below are from flat timing of both levels with extracted
-parasitics (run ``emt_slice-route-6``), in ps from the block's clock pin,
-as ``scripts/clock_summary.py`` reads them from the flat reports.
+parasitics (run ``emt_slice-route-9``, release 1.3), in ps from the block's
+clock pin, as ``scripts/clock_summary.py`` reads them from the flat reports.
+Each clock's sinks are given apart. The register files' clock pins sit
+behind their clock gates, which are hung ahead of the flops that drive the
+files: 32.8 to 46.2 ps ahead at SS and 17.4 to 27.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -89,39 +92,50 @@ as ``scripts/clock_summary.py`` reads them from the flat reports.
      - Slow, min and max
      - Fast, min and max
    * - ``core_clk`` pin to the key and result registers
-     - 431.3, 510.2
-     - 226.6, 270.7
+     - 462.6, 535.6
+     - 243.5, 281.7
    * - ``core_clk`` pin to each partition clock pin
-     - 185.9, 211.7
-     - 101.5, 115.9
+     - 186.3, 217.0
+     - 101.8, 119.5
    * - ``core_clk`` pin to any flop or memory clock pin
-     - 98.3, 528.9
-     - 51.3, 291.3
+     - 395.5, 536.7
+     - 205.3, 293.6
+   * - ``core_clk`` pin to the register files' gated clock pins
+     - 412.1, 494.0
+     - 219.3, 255.3
    * - Partition clock pin to its flops
-     - 237.3, 300.7
-     - 130.3, 175.1
+     - 239.6, 313.6
+     - 127.9, 173.7
    * - Partition clock pin to its memory clock pins
-     - 207.5, 251.2
-     - 116.8, 136.2
+     - 209.3, 251.7
+     - 103.3, 139.6
    * - ``reg_clk`` pin to the register port registers
-     - 98.3, 258.3
-     - 51.3, 135.3
+     - 118.7, 287.2
+     - 60.1, 149.2
+   * - ``reg_clk`` pin to any flop or memory clock pin
+     - 118.7, 287.2
+     - 60.1, 149.2
+   * - ``reg_clk`` pin to the command FIFO's gated write clock pins
+     - 162.8, 187.7
+     - 80.5, 92.7
 
 The partition's clock pin drives only its root buffer, which stands beside
 the pin, so the pin's load is 1.2 fF in its Liberty views (run
-``emt_way-route-2``).
+``emt_way-route-3``).
 
 The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
 by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
-13.3 to 13.7 ps and 7.1 to 7.4 ps in flat timing of run ``emt_slice-route-6``)
+13.4 to 13.9 ps and 7.2 to 7.4 ps in flat timing of run ``emt_slice-route-9``)
 and no driving cell. The hand-off checks it against flat timing at every port
-register and memory clock pin of the four copies, and it agrees within 0.4 ps
-against a stated bound of 2 ps (run ``emt_slice-route-6``). The top's own
+register and memory clock pin of the four copies, and it agrees within 0.5 ps
+against a stated bound of 2 ps (run ``emt_slice-route-9``). The top's own
 branch is aimed from this table: its ungated registers arrive with the
-partitions' port registers, so the 80-bit buses across the boundary need few
-hold cells (see the run record ``cross-boundary-1``).
+partitions' port registers, so the 80-bit buses across the boundary need no
+hold cells (see the run record ``cross-boundary-2``). From release 1.3 the
+partition's input and output registers sit behind clock gates; the table
+gives each at its own arrival.
 
 The latency behind the partition's clock pin grows with the transition at
 that pin, because the root buffer switches later on a slower edge. Every
@@ -130,7 +144,8 @@ the flops and the advance of the memory clocks stay as the table gives
 them. Where the transition at a partition's clock pin differs from the
 assumption, shift the table by the difference times the figures below. They
 are the slope of the mean arrival from 5 ps below to 20 ps above the assumed
-transition (``make latency-sensitivity``, run ``handoff-latency-2``).
+transition (``make latency-sensitivity``, run ``handoff-latency-2``, on
+release 1.1's partition; it was not run again on release 1.3's).
 
 .. list-table:: Change of latency per ps of transition at the partition's clock pin
    :header-rows: 1
@@ -153,9 +168,9 @@ that it is held to against flat timing.
 
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
-the block's key and result registers (470 ps at SS and 249 ps at FF from the
-``core_clk`` pin, run ``emt_slice-route-6``) as the insertion delay behind the
-pin, and likewise the register port registers for ``reg_clk`` (191 and 98 ps),
+the block's key and result registers (499 ps at SS and 263 ps at FF from the
+``core_clk`` pin, run ``emt_slice-route-9``) as the insertion delay behind the
+pin, and likewise the register port registers for ``reg_clk`` (213 and 109 ps),
 as for any hard block with internal clock latency. The chip's registers that
 talk to the block then see their edge with the block's port registers, and the
 budgets apply as they stand. An input may then use 375 ps after that edge, and
@@ -196,32 +211,26 @@ so every bump lands on one. The static drop from the bumps to any cell is
 held within 3% of the supply, 2% in the top and 1% inside a partition, and
 the package and the chip's own grid come on top of that.
 
-On the sustained workload the block takes about 136 mW at the typical corner
-by the project's own count (run ``emt_slice-irq-drained-1``): 31.3 mW in each
-partition (of which its four table memories take the kit model's power and
-the specification's 3 mW each), 1 mW in each register file and 6.9 mW in the
-top's own cells. The sign-off command counts each register file at the kit
-model's clock pin energy with the specification's 1 mW added, 7.59 mW for
-each of the park queue's two files and 5.03 mW for each of the command
-FIFO's, whose write clock is ``reg_clk``, and 156.7 mW for the block (runs
-``emt_slice-signoff-3`` and ``emt_slice-signoff-4``; the run record
-``power-1`` splits it by group). The
-drop is 0.62% inside a partition (run ``emt_way-signoff-3``) and, by the
-sign-off command, 1.51% on VDD and 1.49% on VSS in the top (run
-``emt_slice-signoff-3``, and 1.51% in release 1.2's top in run
-``emt_slice-irq-drained-1``), 2.13% in all at worst. The project's own check,
-which spreads each macro's current over its pins, gives 0.66% and 0.78% in
-the top (run ``emt_slice-irq-drained-1``).
+On the bench's workload the block takes 132.9 mW at the typical corner by
+the sign-off command's count (run ``release-1.3``): 30.65 mW in each
+partition, of which its four table memories take the kit model's clock
+energy and the specification's 3 mW each, and 10.3 mW in the top, of which
+the four register files take 4.7 mW. From release 1.3 the register files'
+clock pins sit behind clock gates and take their clock energy only in the
+cycles that access them, so each file counts at about its leakage and the
+specification's 1 mW (release 1.2 counted 7.59 mW for each of the park
+queue's files and 5.03 mW for each of the command FIFO's). The run record
+``power-2`` splits the figures by group and clock gate. The static drop is
+0.74% inside a partition and, by the project's own check, 0.61% on VDD and
+0.76% on VSS in the top, 1.50% in all at worst (run ``release-1.3``).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every level from the checkout and collects the views
 in ``build/handoff/``, one folder for each level (``emt_slice`` and
-``emt_way``) and one for flat timing (``flat``). Release 1.2's top views come
-from the metal-only ECO ``irq-drained`` on release 1.1's routed top, and the
-partition's views are release 1.1's, unchanged. ``make handoff-base`` writes
-the top's views of the base instead.
+``emt_way``) and one for flat timing (``flat``). From release 1.3 both
+levels' views come from the new base.
 
 .. list-table::
    :header-rows: 1
@@ -282,32 +291,21 @@ Known limits
 - Until the park queue has replayed, a lookup can return a parked update's
   value early (interface specification, section Parking and replay). From
   release 1.2, ``IRQ_STATUS`` bit 5 tells when the queue has drained.
-- The two registers of release 1.2 (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5)
-  are spare flops, added in metal alone, and are on no scan chain. Their
-  state is unknown in a scan test, so with one capture cycle scan does not
-  test these stuck-at faults, found by tracing each pin of the change in run
-  ``emt_slice-irq-drained-1`` (no fault simulation was run): every fault of
-  both flops and of the gates that feed only their inputs
-  (``spare_c25_nor0``, ``inv0``, ``aoi0``, ``nor1``, ``spare_c31_inv1``,
-  ``spare_c32_oai0``, ``inv0``, ``nor0``, 62 faults);
-  both faults of each input of ``spare_c25_oai0`` and ``spare_c31_oai0`` and
-  stuck-at-1 at the first's output and stuck-at-0 at the second's (18
-  faults); stuck-at-1 at the input and stuck-at-0 at the output of
-  ``spare_c32_inv1`` (2); stuck-at-0 at input B of ``spare_c31_nor0`` (1);
-  and stuck-at-0 at input C2 of ``_24856_``, which the base's scan tested
-  (1). That is 84 faults, 83 of the 100 on the change's own pins. The
-  functional bench covers both bits.
-- An update that waits in the command FIFO while a repair runs starts in the
-  cycle after the repair ends, ahead of the repair's replay pass, where the
-  specification (section Updates) puts the pass first. If it can touch a
-  bucket index that a parked update holds, it parks behind the pass
-  (``LAST`` = 1) and stays parked with no fence until the next repair ends.
-  To avoid it, send no update while a repair runs: wait for ``IRQ_STATUS``
-  bit 3 or ``STATUS`` bit 1 low first. To release such an update, write
-  ``REPAIR`` for any bucket that is not fenced; its pass replays the queue.
-  The testbench's run ``pass_order`` shows the fault on the RTL of releases
-  1.1 and 1.2, which is locked, and the sign-off's list of open items holds
-  it until the next base fixes it.
+- Scan reaches every flop but the four stages of the two reset
+  synchronizers, which take the kit's flop with an asynchronous reset, for
+  which ASAP7 has no scan twin. The 21 chains hold 15,752 flops: 2,902 in
+  each partition and 4,144 in the top (run ``release-1.3``, ``make
+  scan-way`` and ``make scan-slice``). From release 1.3 the queue-drained
+  bit's registers are ordinary scanned flops, so the 84 stuck-at faults that
+  release 1.2's unscanned spare flops left untested are gone.
+- The register files have no reset. Their clock gates' enables have no
+  reset term, unlike every other gate's, so their clocks stop in reset as in
+  any cycle without an access; no access comes in the first cycle after
+  either reset.
+- Each partition takes 30.65 mW on the workload against release 1.3's goal
+  of 30.6 mW (the block as a whole meets its goal of 134.0 mW with
+  132.9 mW). The item is listed open with the three attempts made; see the
+  run record ``power-2``.
 - Updates use only idle slots. With the guaranteed one idle slot in 128, an
   insert takes up to about 300 cycles, and a register read waits behind
   every earlier command. A full FIFO of 64 inserts can hold a read back for

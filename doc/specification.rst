@@ -858,40 +858,43 @@ port registers and the write side of the command FIFO.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - 186 to 212 ps at SS, early to late, within 0.5 ps at SS
-       and 0.6 ps at FF (``emt_slice-route-6``, flat)
+     - 186 to 217 ps at SS, early to late, within 5.3 ps at SS
+       and 3.7 ps at FF (``emt_slice-route-9``, flat)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
-     - 300.7 ps (``emt_way-route-2``)
-   * - Root to any flop or memory clock pin
+     - 313.6 ps (``emt_way-route-3``)
+   * - Root to any flop or memory clock pin, gated register file pins
+       included
      - about 450 ps
      - 595 ps
-     - 528.9 ps at SS (``emt_slice-route-6``, flat)
+     - 536.7 ps at SS, the register files' gated pins 412.1 to
+       494.0 ps (``emt_slice-route-9``, flat)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
-     - 58.9 ps at SS and 40.0 ps at FF, of which the flops 22.2 and
-       23.4 ps (``emt_way-route-2``)
+     - 69.1 ps at SS and 52.5 ps at FF, of which the flops 32.8 and
+       24.0 ps (``emt_way-route-3``)
    * - Memory clock early against its flops
      - 40 ps at SS
      - 0 to 70 ps at SS, 0 ps or more at FF
-     - 27.5 to 45.5 ps at SS and 20.1 to 23.4 ps at FF
-       (``emt_way-route-2``)
+     - 40.4 to 53.8 ps at SS and 19.3 to 40.7 ps at FF in the partition
+       (``emt_way-route-3``), 32.8 to 46.2 ps at SS and 17.4 to 27.0 ps
+       at FF at the top's register files (``emt_slice-route-9``)
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - 29.6 ps at SS and 24.4 ps at FF (``emt_slice-route-6``, flat)
+     - 43.7 ps at SS and 36.2 ps at FF (``emt_slice-route-9``, flat)
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 1.2% (``emt_way-route-2``), top 1.6%
-       (``emt_slice-route-6``)
+     - partition 1.0% (``emt_way-route-3``), top 2.7%
+       (``emt_slice-route-9``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 12.0% (``emt_way-route-2``), top 4.1%
-       (``emt_slice-route-6``)
+     - partition 14.5% (``emt_way-route-3``), top 5.6%
+       (``emt_slice-route-9``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -1515,8 +1518,8 @@ top. Every run below passes on the RTL.
        Checks the 11-cycle latency of every result and prints
        ``FIGURE lookup_mpps`` (results per microsecond at the bench's clock
        period), which must reach 1,190. It gives 1,191.1 at 833 ps (runs
-       ``emt_way-signoff-3``, ``emt_slice-signoff-3`` and
-       ``emt_slice-irq-drained-1``), and the activity for power.
+       ``emt_way-signoff-7`` and ``release-1.3``), and the activity for
+       power.
    * - ``registers``
      - Lookups during initialization, the register map, read-only and
        unused addresses, bad commands, insert, replace, delete and

@@ -86,7 +86,7 @@ and size figures the project's targets check (``make targets-way``).
      - 32.8 ps, 24.0 ps
    * - Memory clock advance, SS and FF
      - 27.5 to 45.5 ps, 20.1 to 23.4 ps
-     - 38.0 to 53.8 ps, 19.3 to 40.7 ps
+     - 40.4 to 53.8 ps, 19.3 to 40.7 ps
    * - SLVT cells
      - 12.0%
      - 14.5%

@@ -7,14 +7,14 @@ the repair engine (specification, section Clock gating for power). This
 record gives what that gained on the bench's workload at the typical corner,
 by level and by the groups of release 1.2's record (run ``power-1``).
 
-The figures of release 1.3 come from ``make signoff SIGNOFF_FLAGS=--record``
-at commit ``1540f24``: runs ``emt_way-signoff-7`` (layout
-``emt_way-route-3``) and ``emt_slice-signoff-6`` (layout
-``emt_slice-route-8``). Release 1.2's come from ``power-1``, whose runs are
+The figures of release 1.3 come from the release run ``release-1.3``, a
+clean checkout of commit ``f7b5cc4`` built and judged by ``make signoff
+SIGNOFF_FLAGS=--record``, on the layouts ``emt_way-route-3`` and
+``emt_slice-route-9``. Release 1.2's come from ``power-1``, whose runs are
 ``emt_way-signoff-4`` and ``emt_slice-signoff-4``. Every table below was
 printed by ``python3 scripts/power_compare.py --way build/signoff-way
---slice build/signoff-slice --way-run emt_way-signoff-7 --slice-run
-emt_slice-signoff-6``, which reads the two sign-off folders, the final
+--slice build/signoff-slice --way-run release-1.3 --slice-run release-1.3``
+in that checkout, which reads the two sign-off folders, the final
 netlists and ``runs/power-1.rst``, and stops on a missing or unreadable
 input (``power compare: build/so-pwr-wayX is not a folder``).
 
@@ -34,25 +34,25 @@ Totals
 
    * - mW
      - emt_way 1.2 (emt_way-signoff-4)
-     - emt_way 1.3 (emt_way-signoff-7)
+     - emt_way 1.3 (release-1.3)
      - Change
      - emt_slice 1.2 (emt_slice-signoff-4)
-     - emt_slice 1.3 (emt_slice-signoff-6)
+     - emt_slice 1.3 (release-1.3)
      - Change
    * - Total
      - 31.30
      - 30.65
      - -0.65
      - 156.74
-     - 132.91
-     - -23.83
+     - 132.87
+     - -23.87
    * - Clock
      - 1.40
      - 1.41
      - +0.01
      - 1.59
-     - 1.44
-     - -0.15
+     - 1.43
+     - -0.16
    * - Sequential
      - 2.90
      - 2.13
@@ -65,8 +65,8 @@ Totals
      - 1.63
      - +0.12
      - 2.56
-     - 2.58
-     - +0.02
+     - 2.54
+     - -0.02
    * - Macro
      - 25.49
      - 25.48
@@ -79,15 +79,15 @@ Totals
      - 16.17
      - -0.59
      - 24.57
-     - 3.51
-     - -21.06
+     - 3.45
+     - -21.12
    * - Switching
      - 1.99
      - 1.94
      - -0.05
      - 2.44
-     - 2.26
-     - -0.18
+     - 2.27
+     - -0.17
    * - Leakage
      - 0.54
      - 0.55
@@ -100,13 +100,13 @@ Totals
      - 
      - 
      - 31.54
-     - 10.30
-     - -21.24
+     - 10.25
+     - -21.29
 
-The slice comes to 132.91 mW against its goal of 134.0 mW, 23.83 mW less
+The slice comes to 132.87 mW against its goal of 134.0 mW, 23.87 mW less
 than release 1.2. The partition comes to 30.65 mW against its goal of
 30.6 mW, 0.65 mW less; the miss of 0.05 mW is listed open (see What was
-tried). Of the slice's gain, 21.24 mW is the top's own and 2.58 mW the
+tried). Of the slice's gain, 21.29 mW is the top's own and 2.58 mW the
 four partitions'.
 
 Register files
@@ -346,17 +346,17 @@ Groups of the top
      - 
    * - buffers of placement, timing and hold repair
      - 7,118
-     - 7,502
+     - 7,491
      - 1.419
-     - 1.547
-     - +0.128
+     - 1.482
+     - +0.063
      - 
    * - clock tree buffers
      - 478
-     - 519
+     - 505
      - 1.580
-     - 1.424
-     - -0.156
+     - 1.416
+     - -0.164
      - 
    * - ``u_reg_port.u_cmd_fifo.u_ram.u_ram_high`` (fakeregfile_64x64)
      - 1
@@ -390,8 +390,8 @@ Groups of the top
      - 10,480
      - 10,336
      - 1.140
-     - 1.031
-     - -0.109
+     - 1.057
+     - -0.083
      - 
    * - merge (u_merge)
      - 605
@@ -411,8 +411,8 @@ Groups of the top
      - 222
      - 222
      - 0.240
-     - 0.236
-     - -0.004
+     - 0.238
+     - -0.002
      - 
    * - core registers (u_core_regs)
      - 245
@@ -795,7 +795,7 @@ pins that it drives, with their own power.
      - 0
      - 16.8
      - 0.001
-     - 0.033
+     - 0.037
      - 0.031
    * - ``u_merge.g_bank_stage[2].u_bank_gate.u_icg``
      - new
@@ -867,8 +867,8 @@ pins that it drives, with their own power.
      - 0
      - 64.2
      - 0.002
-     - 0.198
-     - 0.221
+     - 0.168
+     - 0.220
    * - ``u_overflow_bank.gen_entry[0].u_gate.u_icg``
      - 1.2
      - core_clk

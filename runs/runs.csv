@@ -64,8 +64,11 @@ emt_way-route-3g,emt_way,final,,,,0,,2495.1,16338,BUFx4 BUFx6f BUFx12 clock buff
 emt_way-route-3h,emt_way,final,,,,0,,2496.4,16415,BUFx6f BUFx12 clock buffers: 30.38 mW; flop skew 50.8 ps; skew with the memories 77.6 ps of 80; not taken
 emt_way-route-3i,emt_way,final,,,,0,,2524.8,16749,as 3h with late gates moved up the tree: 30.49 mW; flop skew 47.9 ps; 627 hold cells; not taken
 emt_way-signoff-7,emt_way,signoff,46.3,0,14.7,0,0,2582.0,16946,make signoff --record at 1540f24 on emt_way-route-3: SIGNOFF OPEN on the listed power goal (30.65 of 30.6 mW); coverage 99.5/98.2; mutants 96.7/90.0; faults 4 of 4
-emt_slice-route-8,emt_slice,final,24.1,0,8.5,0,0,3498.4,22542,top rebuilt by make signoff at 1540f24 on emt_way-route-3; global placement diverged from route 7 at its 80th iteration with equal inputs; flat +24.1 SS / +8.5 FF; insertion 533.5 ps; cross-level skew 30.3 ps
+emt_slice-route-8,emt_slice,final,24.1,0,8.5,0,0,3498.4,22542,top rebuilt in the working tree at 1540f24 while a concurrent build rewrote the partition's fast timing view; its global placement differs from routes 7 and 9; not released; flat +24.1 SS / +8.5 FF
 emt_slice-signoff-6,emt_slice,signoff,32.8,0,7.3,0,0,3498.4,23352,make signoff --record at 1540f24 on emt_slice-route-8: SIGNOFF OPEN on the levels check (the partition's listed goal); 132.91 mW (goal 134.0); drop 1.46%; coverage 99.3/97.3; mutants 96.7/95.0; faults 9 of 9
 power-2,both,power,,,,,,,,power of release 1.3 against release 1.2 from emt_way-signoff-7 and emt_slice-signoff-6 by scripts/power_compare.py
 eco-trial-2-top,emt_slice,eco_signoff,,,,,0,,,reg_irq inverted in metal on emt_slice-route-7 at b7359b5: 0 cells changed; 3 nets routed again; ten checks pass
 eco-trial-2-way,emt_way,eco_signoff,,,,,0,,,evt_corrected held two cycles in metal on emt_way-route-3 at b7359b5: 0 cells changed; 8 nets routed again; ten checks pass; the partition's bench was not patched
+emt_slice-route-9,emt_slice,final,38.8,0,11.1,0,0,3398.0,22517,release top built from a clean checkout of f7b5cc4 by make signoff; routed DEF equal to a second clean build; flat equal to emt_slice-route-7: +38.8 SS / +11.1 FF; shift +636.3 / +11.1; insertion 536.7 ps; cross-level skew 43.7 ps; register file inputs +89.6 ps setup SS and +31.8 ps hold FF
+cross-boundary-2,emt_slice,flat,38.8,0,11.1,,,,,flat timing of emt_slice-route-9 by partition copy: no path across the boundary within 10 ps; worst hold into a copy 31.7 ps at FF; no hold cells on the key and update buses
+hold-bank-2,emt_slice,flat,,,38.1,,,,,scripts/hold_bank.tcl on emt_slice-route-9: worst hold at FF into the bank result registers 38.1 ps from the entries and 132.0 ps from the key stage
