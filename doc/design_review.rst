@@ -755,14 +755,30 @@ covered inside the bench runs named, not by runs of their own.
 Weaknesses found by mutation
 ----------------------------
 
-The sign-off mutation test draws 50 mutants a level. With the bench after
-release 1.2 its own draw is caught 29 of 30 over all modules and 15 of 20 in
-control logic at the partition, and 30 of 30 and 18 of 20 at the top (runs
-``emt_way-signoff-5`` and ``emt_slice-signoff-5``; 29 and 18 at the top
-before row 46). A second draw with seed 7 is caught 27 of 30 and 16 of 20 at
-the partition and 27 of 30 and 17 of 20 at the top (run
-``mutants-seed7-1``), where release 1.2's bench caught 24 of 30 at each
-level and failed the bar. These survivors are the bench's known weaknesses:
+The sign-off mutation test draws 50 mutants a level. On release 1.3's RTL
+with the locked bench, its own draw is caught 29 of 30 over all modules and
+18 of 20 in control logic at the partition, and 29 of 30 and 19 of 20 at the
+top (run ``release-1.3``). The proofs now model every register, so mutants
+that change nothing at the ports, such as a gate's enable stuck at one, are
+proved equivalent and redrawn; before the stage arrays were packed, the
+partition's control draw fell to 11 of 20 (run ``mutants-pack-1``, row 68).
+The survivors of release 1.3's draw are:
+
+* the hit map bank clock gate on the inverted clock (partition), as below;
+* the reset of the partition's refused result, now a gated output register
+  (partition): every use at the top is qualified by the operation's tag;
+* a hit map bank's clock enable without its reset term (partition), as
+  below;
+* the lookup tag of ``u_way1`` stuck at one from E3 on (top): a key read
+  that is no lookup (``LOCATE``, or an insert's or delete's read) then sets
+  the hit bit of the entry that it finds. A port shows it only through
+  aging: a ``LOCATE`` of a cold entry in way 1, then a whole sweep pass with
+  no lookup of that key, must age it out (``AGE_COUNT``). No run of the
+  locked bench does this, so the item is a gap of the bench, which cannot
+  change in release 1.3;
+* the reset of ``u_way1``'s fenced tag inverted (top), as below.
+
+The earlier draws' survivors, with the bench after release 1.2, were:
 
 .. list-table::
    :header-rows: 1
