@@ -1001,6 +1001,14 @@ cells. Power assumes 3 mW for each table memory and 1 mW for each top memory,
 52 mW for the 20 memories. The standard cells' power comes from the workload's
 activity. The hub's spare area takes decoupling capacitance.
 
+From release 1.3 the register files' clock pins and the pipelines' registers
+sit behind clock gates (see Clock gating for power). The table memories stay
+ungated: at the line rate every lookup slot reads all four of a partition's
+memories, and the workload's idle cycles are the bench's preload and drain.
+A gate would save only the kit model's charge per clock edge in those
+cycles, and it would sit in the memory clock path, whose advance over the
+partition's flops the partition's setup and hold rest on.
+
 The grid is sized by square C. Its upper part lies 41 um above the last bump
 row, because the row above falls in the notch, so its current comes up
 through M9 and M7 from the bumps below. VSS has two bump columns over C and
