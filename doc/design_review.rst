@@ -493,7 +493,7 @@ A gap is a case that no run reaches.
        update as ready in the cycle in which a repair ends, so the pass
        takes the sequencer ahead of the waiting update (specification,
        section RTL changes after freeze). The message model shows the old
-       order with the switch ``PASS_TO_MARK``.
+       order with ``make model-bad``.
      - bench run ``park``, phase ``pass_order``, which failed on releases
        1.1 and 1.2
    * - 46

@@ -451,16 +451,25 @@ Models of the update rules
 The rules above were checked in two Murphi models before the sequencer's RTL
 was written. ``make model`` builds and runs both, outside CI, and fails on an
 error, a deadlock or a liveness failure. Every deliberately broken rule is a
-switch near the top of its model, off by default.
+switch near the top of its model, off by default. ``make model-bad`` checks a
+copy of the message model with release 1.2's job order and fails unless the
+copy reports the job order error.
 
 The message model treats software, the sequencer, the repair engine, the
 sweeper and the ways as state machines that exchange messages. Software is an
 updater that sends ``INSERT`` and ``DELETE`` and a repairer that follows the
 procedure of the interface specification, section Fencing and repair. A
-handler that receives an answer its state does not expect stops the check. The
-model checks ownership (at most one unfenced slot holds a key, and the bank
-agrees with it), data (a hit returns the applied value or one of a pending
-update), order, age-outs, the quiet state and progress.
+handler that receives an answer its state does not expect stops the check.
+Its sequencer follows the job order of section Updates: a replay of the pass
+goes ahead of the command at the FIFO head, and that command ahead of a sweep
+visit. In the step in which a repair ends, every parked update counts as
+ready, and the pass runs from the queue's head to the mark set at that end.
+The model checks ownership (at most one unfenced slot holds a key, and the
+bank agrees with it), data (a hit returns the applied value or one of a
+pending update), order (updates of one key take effect in the order sent),
+job order (a command that waited at the FIFO head during a repair starts only
+after that repair's pass has taken the queue's head), age-outs, the quiet
+state and progress.
 
 The pipeline model steps one clock edge per rule, with lookups at most every
 other cycle and the sequencer in the idle slots between. It holds the ways
@@ -468,6 +477,11 @@ with their fence and hit bits, the bank, the park queue and map, and the
 sequencer's operation in flight. It checks that a held key with no pending
 update is found in every cycle of a repair, that a write is refused when its
 fence bit is set at its slot, and that no two unfenced slots hold one key.
+Software sends no update there while one is parked, so the job order is
+checked in the message model only.
+
+The figures below are from run model-3, ``make model`` in a fresh build
+folder with two threads, which took 109 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -481,16 +495,16 @@ fence bit is set at its slot, and that no two unfenced slots hold one key.
    * - Messages
      - 2 keys sharing one bucket in each of 2 ways, 2 slots, 2 results, park
        queue of 2, bank of 2, at most 3 updates and 2 soft errors
-     - 2,498,816
-     - 11,103,442
-     - 97 s, and about 15 s to compile
+     - 2,184,896
+     - 8,830,086
+     - 80 s, and about 19 s to compile
      - No error
    * - Pipeline
      - 2 keys, 2 ways of one bucket, 2 slots, one bank entry, park queue of
        one, stages E0 to E6, at most 2 updates and 2 soft errors
      - 355,656
      - 829,410
-     - 5 s
+     - 4 s, and about 3 s to compile
      - No error
 
 With 2 buckets in way 1 and no bound on updates, the message model passed 4
@@ -498,8 +512,12 @@ million states in 200 s without finishing, so it was cut to the size above.
 
 The models leave out a full table (so a replayed insert that finds no slot is
 not exercised), keys left in the bank beyond a bucket's slots, ``INJECT``,
-resets, the register port, a FIFO deeper than one command, two buckets per
-way and two repair procedures at once. The pipeline model also leaves out the
+resets, the register port (whose reads and writes at the FIFO head go ahead
+of a replay in the RTL), a FIFO deeper than one command, two buckets per way
+and two repair procedures at once. No repair reports not fenced at their size,
+so the recovery for that outcome and the pass after it are left to the bench.
+The job order check covers commands and not sweep visits that waited for a
+repair. The pipeline model also leaves out the
 sweeper and age-outs, so the 8-cycle hit window is unchecked, as well as
 result values and more than one bank entry or parked update, and it replays a
 parked update as soon as no way is fenced.
@@ -520,28 +538,20 @@ Where the documents were silent, the models assume these rules:
   edge of an idle slot. In the RTL the retire comes with the fence clear's
   slot, and ``BANK_WRITE`` takes effect when the command executes.
 
-The message model checks the rule that every repair end starts a replay pass
-for a repair that reports not fenced as well as for one that clears a fence.
-Its sequencer can take a command between two replays of a pass, and the pass
-runs until the queue is empty or its head meets a fence, so an update that
-parks during a pass is replayed by the same pass. With these rules an update
-stays parked only behind a head that meets a fence, and a pass after a repair
-that reports not fenced replays nothing at this size. The switch
-``NOT_FENCED_NO_PASS``, which starts no pass at such an end, therefore fails
-no check. The switch ``PASS_TO_MARK`` ends each pass at the updates parked
-before its repair ended, as section Parking and replay states, while commands
-still run between replays. It fails the progress check, because an update
-that parks during the pass can stay parked with no fence after the last
-repair. The RTL of releases 1.1 and 1.2 did the same: it took a command
-waiting at the FIFO head in the cycle after a repair ended, ahead of the
-pass. From release 1.3 the pass takes the sequencer first, and the
-testbench's ``park`` run checks it in its phase ``pass_order``. Neither
-model has the job order of section Updates, in which no command runs
-between two replays of a pass, so that order rests on the bench alone.
+The RTL of releases 1.1 and 1.2 made a parked update ready only while the
+queue's head was short of the mark, so in the cycle in which a repair ended it
+took a command waiting at the FIFO head ahead of the pass. ``make model-bad``
+writes that rule into a copy of the message model, which fails the job order
+check: a delete of K0 parks behind fences in both ways, an insert of K0 waits
+at the FIFO head during the repair of way 0, and it starts ahead of the pass.
+With the job order check taken out, the same copy fails the progress check,
+because an update taken ahead of the pass can park behind the mark and stay
+parked with no fence after the last repair. The testbench's ``park`` run
+checks the order of release 1.3 in its phase ``pass_order``.
 
-Every broken rule but two was seen to fail. The state counts are those explored
-up to the error and vary a little between runs, because two threads search at
-once.
+Every broken rule but two was seen to fail. The state counts come from one run
+of each on the models of run model-3. They are those explored up to the error
+and vary a little between runs, because two threads search at once.
 
 .. list-table::
    :header-rows: 1
@@ -553,42 +563,42 @@ once.
      - Bench run
    * - ``REPLAY_AT_TAIL``
      - Order
-     - 50,899
-     - Two deletes of one key park, and the first meets a new fence on
-       replay and goes to the tail, so the second takes effect first.
+     - 306,640
+     - An insert and a delete of one key park, and the insert meets a fence
+       on replay and goes to the tail, so the delete takes effect first.
      - ``repair`` (an insert and a delete of one key parked, a second fence
        met on replay) and ``park`` (replay order)
    * - ``SWEEP_PARKED_INDEX``
-     - Age-out
-     - 631,213
-     - A parked age-out replays after a visit has cleared the hit bit of
-       the entry written back by the repair, and removes it.
+     - Quiet state
+     - 2,008,679
+     - A sweep visit ages out a key whose insert is parked, and software
+       takes the key as absent, but the insert replays and writes it back.
      - ``aging`` covers the sweeper passing over a parked insert's index. A
        parked age-out arises only when an age-out write is refused, which
        the bench could not provoke from the ports, so this is a gap.
    * - ``SKIP_LOCATE``
      - Ownership
-     - 65,974
+     - 35,565
      - A key loaded into the bank without ``LOCATE`` while an update of it
        is parked is found twice, with two results.
      - ``repair``, ``fence`` and ``mixed`` follow the procedure, and
        ``repair`` loads a key held in another way, which the engine drops.
    * - ``KEEP_BANK_DUPLICATE``
      - None
-     - 2,498,816
+     - 2,184,896
      - With ``LOCATE`` first and one repair at a time, the engine's drop of
        a duplicate never fires at this size. It only guards repairs of two
        overlapping buckets.
      - ``repair``, as above
    * - ``RETIRE_AT_START``
      - Key not found during repair
-     - 150,786
+     - 149,838
      - A bank entry retired when the fence clear is sent, not when it lands,
        leaves one lookup that misses the key.
      - ``repair``, lookups of the moving keys in every cycle of the repair
    * - ``STRICT_FENCE_RACE``
      - Write lands after a read found its bucket bad
-     - 15,346
+     - 7,348
      - A lookup in the cycle before a repair move's write finds the target
        bucket uncorrectable, and the fence bit is set after the write has
        landed.
@@ -596,19 +606,16 @@ once.
        states in section Requests that meet.
    * - ``NOT_FENCED_NO_PASS``
      - None
-     - 2,498,816
-     - A repair that reports not fenced never finds a parked update that
-       its pass could replay, because an idle queue has a head that meets
-       a fence.
+     - 2,184,896
+     - No repair reports not fenced at this size, so the switch changes
+       nothing.
      - ``park`` (a repair of a bucket that is not fenced reads the fenced
        head again, and one replays an update parked with no fence)
-   * - ``PASS_TO_MARK``
-     - Progress (parked updates replay)
-     - 2,724,668
-     - A parked age-out waits at a fence. Its repair ends, and an insert
-       taken from the FIFO ahead of the pass parks behind it. The pass
-       replays the age-out and ends, and with no soft error or update left
-       the insert is never replayed.
+   * - Release 1.2's job order (``make model-bad``)
+     - Job order
+     - 23,843
+     - A command that waited at the FIFO head during a repair starts in the
+       cycle in which the repair ends, ahead of the pass.
      - ``park``, phase ``pass_order`` (an update sent during a repair)
 
 The models also found that a lookup can see a parked update's value early,

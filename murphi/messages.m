@@ -18,10 +18,6 @@ const
   SKIP_LOCATE: false;
   NOT_FENCED_NO_PASS: false;
 
-  -- A pass that ends at the updates parked before its repair ended, while
-  -- commands still run between its replays, as the RTL does at a repair end.
-  PASS_TO_MARK: false;
-
 type
   KeyId: 0..KEY_COUNT - 1;
   WayId: 0..WAY_COUNT - 1;
@@ -90,6 +86,7 @@ type
     way: WayId;
     bucket: BucketId;
     index: BankIndex;
+    waited: boolean;
   end;
 
   Outcome: enum { DONE, PARKED, REJECTED, TABLE_FULL, NOT_FOUND, NOT_FENCED,
@@ -154,8 +151,11 @@ var
 
   queue: array [QueueIndex] of Update;
   queued: QueueCount;
-  replay: boolean;
+  -- pass_left counts from the head to the mark. pass_due is set from a
+  -- repair end until the head is replayed, and only the order check reads it.
   pass_left: QueueCount;
+  repair_end: boolean;
+  pass_due: boolean;
 
   phase: SequencerPhase;
   current: Update;
@@ -333,11 +333,27 @@ begin
   end;
   queued := queued - 1;
   undefine queue[queued];
-  if PASS_TO_MARK & pass_left > 0 then
+  if pass_left > 0 then
     pass_left := pass_left - 1;
   end;
-  if queued = 0 then
-    replay := false;
+end;
+
+-- Replay is ready while the head is short of the mark. In the cycle in which
+-- a repair ends the mark has not moved yet, so the whole queue counts.
+function ready(): boolean;
+begin
+  if repair_end then
+    return queued != 0;
+  end;
+  return pass_left > 0;
+end;
+
+-- move the mark to the tail at the edge after a repair end
+procedure pass_mark();
+begin
+  if repair_end then
+    pass_left := queued;
+    repair_end := false;
   end;
 end;
 
@@ -396,13 +412,10 @@ end;
 procedure park_current();
 begin
   if current_parked then
-    replay := false;
-    if PASS_TO_MARK then
-      pass_left := 0;
-    end;
     if REPLAY_AT_TAIL then
       requeue_head();
     end;
+    pass_left := 0;
   elsif queued < QUEUE_SIZE then
     queue[queued] := current;
     queued := queued + 1;
@@ -506,11 +519,9 @@ begin
   undefine fate;
   undefine writeback_slot;
   if !(NOT_FENCED_NO_PASS & outcome = NOT_FENCED) then
-    replay := queued > 0;
-    if PASS_TO_MARK then
-      pass_left := queued;
-    end;
+    repair_end := true;
   end;
+  pass_due := queued > 0;
   send_reply(REPAIRER, outcome);
 end;
 
@@ -566,6 +577,7 @@ begin
   command_full := true;
   command.kind := kind;
   command.source := source;
+  command.waited := repair_phase != R_IDLE;
 end;
 
 startstate
@@ -593,8 +605,9 @@ begin
   end;
   undefine queue;
   queued := 0;
-  replay := false;
   pass_left := 0;
+  repair_end := false;
+  pass_due := false;
   phase := S_IDLE;
   undefine current;
   current_parked := false;
@@ -893,10 +906,14 @@ end;
 
 -- Sequencer: command from the FIFO head
 
+-- A command that waited at the FIFO head while a repair ran must not start
+-- before that repair's replay pass.
 rule "sequencer takes command"
-  command_full & phase = S_IDLE & repair_phase = R_IDLE & !reply.full
+  command_full & phase = S_IDLE & repair_phase = R_IDLE & !reply.full & !ready()
 ==>
 begin
+  assert !(command.waited & pass_due) "command that waited for a repair ran ahead of its replay pass";
+  pass_mark();
   switch command.kind
   case CMD_INSERT, CMD_DELETE:
     undefine current;
@@ -955,9 +972,11 @@ end;
 -- Sequencer: replay of the queue head after a repair
 
 rule "sequencer replays head"
-  replay & queued > 0 & (!PASS_TO_MARK | pass_left > 0) & phase = S_IDLE & repair_phase = R_IDLE
+  ready() & phase = S_IDLE & repair_phase = R_IDLE
 ==>
 begin
+  pass_mark();
+  pass_due := false;
   current := queue[0];
   current_parked := true;
   if current.op = AGE_OUT then
@@ -981,12 +1000,22 @@ begin
   end;
 end;
 
+-- Sequencer: no job in the cycle in which a repair ends
+
+rule "sequencer idles as a repair ends"
+  repair_end & phase = S_IDLE & repair_phase = R_IDLE & !ready() & !command_full
+==>
+begin
+  pass_mark();
+end;
+
 -- Sweeper: visit of one bucket index
 
 rule "sweeper visits"
-  phase = S_IDLE & repair_phase = R_IDLE
+  phase = S_IDLE & repair_phase = R_IDLE & !ready() & !command_full
 ==>
 begin
+  pass_mark();
   if parked_at(sweep_index) & !SWEEP_PARKED_INDEX then
     sweep_index := (sweep_index + 1) % BUCKET_COUNT;
   else
