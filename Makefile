@@ -17,12 +17,19 @@ all: place-way
 
 # Record the content of a stage's inputs
 # The stamp is rewritten only when the digest changes, so a stage runs again
-# when its inputs differ in content, not when they are only touched.
+# when its inputs differ in content, not when they are only touched. An
+# empty list stamps no file, as when the top is synthesized without the
+# partition's timing view.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } >$@.new
+	@{ sha256sum $(1) </dev/null; echo '$(2)'; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
+
+# Copy a file into place whole
+# The copy is written under a name of this shell's own and then renamed,
+# because another build can read the file meanwhile.
+copy_into_place = cp $(1) $(2).$$$$.tmp && mv -f $(2).$$$$.tmp $(2)
 
 # Way partition
 WAY_BUILD := $(BUILD)/emt_way
@@ -43,9 +50,10 @@ WAY_VIEWS_SDC := $(WAY_BUILD)/constraints/emt_way.views.sdc
 WAY_THREADS := 8
 
 # The platform sets the barred cells itself, so the flop without a scan twin
-# is added on the command line.
+# is added on the command line. The stock flow runs a stage's steps as goals
+# of one make, which must go in order, so it runs one job at a time.
 WAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-WAY_FLOW_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(WAY_CONFIG)) \
+WAY_FLOW_ARGS := -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(WAY_CONFIG)) \
 	WORK_HOME=$(abspath $(WAY_FLOW)) WAY_BUILD=$(abspath $(WAY_BUILD)) \
 	WAY_FLOW_SDC=$(abspath $(WAY_FLOW_SDC)) \
 	DONT_USE_CELLS='$(WAY_DONT_USE)' $(FLOW_TOOL_VARS) NUM_CORES=$(WAY_THREADS) \
@@ -142,11 +150,11 @@ $(WAY_HANDOFF)/emt_way.lef: $(WAY_HANDOFF)/emt_way_slow.lib
 
 $(WAY_HANDOFF)/emt_way.v: $(WAY_RESULTS)/6_final.def
 	@mkdir -p $(@D)
-	cp $(WAY_RESULTS)/6_final.v $@
+	$(call copy_into_place,$(WAY_RESULTS)/6_final.v,$@)
 
 $(WAY_HANDOFF)/emt_way.gds: $(WAY_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call copy_into_place,$<,$@)
 
 # The top's make file names the partition's views and latency table by
 # their absolute paths, so they are tied to the rules here.
@@ -354,7 +362,13 @@ $(SLICE_VIEWS_SDC): constraints/emt_slice.func.sdc
 	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' -e '/^set_driving_cell /d' $< >$@
 	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 2 || { echo "$@: two lines expected to go"; rm $@; exit 1; }
 
-$(SLICE_HANDOFF)/emt_slice_%.lib: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS_SDC) flow/slice/views.tcl $(WAY_VIEWS)
+WAY_TIMING_VIEWS := $(foreach corner,slow typical fast,$(WAY_HANDOFF)/emt_way_$(corner).lib)
+
+$(SLICE_WAY_STAMPS)/views.sha256: FORCE | $(WAY_TIMING_VIEWS)
+	$(call content_stamp,$(WAY_TIMING_VIEWS))
+
+$(SLICE_HANDOFF)/emt_slice_%.lib: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS_SDC) flow/slice/views.tcl \
+		$(SLICE_WAY_STAMPS)/views.sha256
 	@mkdir -p $(@D)
 	$(call layout_script,flow/slice/views.tcl,$(SLICE_HANDOFF)/emt_slice_$*.log, \
 		VIEW_CORNER=$* RESULTS_DIR=$(abspath $(SLICE_RESULTS)) VIEWS_DIR=$(abspath $(SLICE_HANDOFF)) \

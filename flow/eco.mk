@@ -60,8 +60,8 @@ eco-way: $(WAY_VIEWS_SDC)
 	    VIEW_CORNER=$$corner RESULTS_DIR=$(abspath $(ECO_WAY_RESULTS)) VIEWS_DIR=$(abspath $(ECO_WAY_HANDOFF)) \
 	    VIEWS_SDC=$(abspath $(WAY_VIEWS_SDC)) FLOW_HOME=$(FLOW_HOME)); \
 	done
-	cp $(ECO_WAY_RESULTS)/6_final.v $(ECO_WAY_HANDOFF)/emt_way.v
-	cp $(ECO_WAY_RESULTS)/6_final.gds $(ECO_WAY_HANDOFF)/emt_way.gds
+	$(call copy_into_place,$(ECO_WAY_RESULTS)/6_final.v,$(ECO_WAY_HANDOFF)/emt_way.v)
+	$(call copy_into_place,$(ECO_WAY_RESULTS)/6_final.gds,$(ECO_WAY_HANDOFF)/emt_way.gds)
 	@$(call same_abstract,$(ECO_WAY_BASE_VIEWS)/emt_way.lef,$(ECO_WAY_HANDOFF)/emt_way.lef)
 	@cat $(ECO_WAY_FLOW)/reports/asap7/emt_way/$(NAME)/6_eco.txt
 	@head -2 $(ECO_WAY_FLOW)/reports/asap7/emt_way/$(NAME)/6_way_final.rpt

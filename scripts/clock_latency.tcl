@@ -68,10 +68,15 @@ foreach corner {slow fast} transition $::env(CLOCK_PIN_TRANSITION) {
 }
 
 # Write one row a sink, in picoseconds from the partition's clock pin
-set out [open $table w]
+# The table is written under a name of this session's own and renamed into
+# place once whole, because the top's clock tree stage can read it
+# meanwhile.
+set partial $table.[pid].tmp
+set out [open $partial w]
 puts $out "pin,kind,slow_min_ps,slow_max_ps,fast_min_ps,fast_max_ps"
 foreach row $rows {
     puts $out [join $row ,]
 }
 close $out
+file rename -force $partial $table
 puts "clock_latency: wrote [llength $sinks] sinks to $table"

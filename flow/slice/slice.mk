@@ -19,7 +19,31 @@ SLICE_LIB_DIR  := $(SLICE_PLATFORM)/lib/NLDM
 SLICE_WAY_VIEWS    ?= $(SLICE_ROOT)/build/handoff/emt_way
 SLICE_WAY_LEF      ?= $(SLICE_WAY_VIEWS)/emt_way.lef
 SLICE_WAY_LIB_SLOW ?= $(SLICE_WAY_VIEWS)/emt_way_slow.lib
+SLICE_WAY_LIB_FAST ?= $(SLICE_WAY_VIEWS)/emt_way_fast.lib
 SLICE_WAY_LATENCY  ?= $(SLICE_ROOT)/build/emt_way/clock_latency.csv
+
+# Digests of the partition views
+# The top's stages depend on what the views hold and not on their dates,
+# because another build can rewrite a view while a stage reads it. Each
+# stamp covers the views of its stage and is made after them, so the
+# partition and its views come first. Every layout stage from 1_synth on
+# reads the abstract and both timing views. The views are named from the
+# tree's root, so that a build folder copied from another tree keeps its
+# stamps.
+SLICE_WAY_STAMPS := $(SLICE_BUILD)/way_views
+way_views_stamp = $(call content_stamp,$(patsubst $(SLICE_ROOT)/%,%,$(1)))
+
+$(SLICE_WAY_STAMPS)/synth.sha256: FORCE | $(SLICE_WAY_LIB_SLOW)
+	$(call way_views_stamp,$(SLICE_WAY_LIB_SLOW))
+
+$(SLICE_WAY_STAMPS)/layout.sha256: FORCE | $(SLICE_WAY_LEF) $(SLICE_WAY_LIB_SLOW) $(SLICE_WAY_LIB_FAST)
+	$(call way_views_stamp,$(SLICE_WAY_LEF) $(SLICE_WAY_LIB_SLOW) $(SLICE_WAY_LIB_FAST))
+
+$(SLICE_WAY_STAMPS)/clock.sha256: FORCE | $(SLICE_WAY_LATENCY)
+	$(call way_views_stamp,$(SLICE_WAY_LATENCY))
+
+$(SLICE_WAY_STAMPS)/gds.sha256: FORCE | $(SLICE_WAY_VIEWS)/emt_way.gds
+	$(call way_views_stamp,$(SLICE_WAY_VIEWS)/emt_way.gds)
 
 # Sources
 # The partition's own file declares its ports, and it stays a black box.
@@ -35,9 +59,10 @@ SLICE_MACRO_LIBS = $(SLICE_LIB_DIR)/fakeregfile_128x64.lib \
 # Layout flow on the slice's settings
 # The netlist and SDC of synthesis are named as made, so that each call
 # starts from them. The platform sets the barred cells itself, so the flop
-# without a scan twin is added here.
+# without a scan twin is added here. The stock flow runs a stage's steps as
+# goals of one make, which must go in order, so it runs one job at a time.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_BUILD) \
   SLICE_WAY_VIEWS=$(SLICE_WAY_VIEWS) SLICE_WAY_LEF=$(SLICE_WAY_LEF) SLICE_WAY_LATENCY=$(SLICE_WAY_LATENCY) \
   SYNTH_NETLIST_FILES=$(SLICE_SYNTH)/emt_slice.v SLICE_FLOW_SDC=$(SLICE_FLOW_SDC) \
@@ -69,7 +94,7 @@ $(SLICE_BUILD)/lef/%.lef: $(SLICE_PLATFORM)/lef/%.lef
 synth-slice: $(SLICE_RESULTS)/1_synth.odb
 
 $(SLICE_SYNTH)/emt_slice.v: SYNTH_THREADS = $(SLICE_THREADS)
-$(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_WAY_LIB_SLOW)
+$(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_WAY_STAMPS)/synth.sha256
 	@echo "synthesizing emt_slice"
 	@mkdir -p $(SLICE_SYNTH)
 	@printf '%s\n' $(SLICE_RTL) >$(SLICE_SYNTH)/files.f
@@ -82,7 +107,8 @@ $(SLICE_FLOW_SDC): $(SLICE_SDC)
 	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< >$@
 	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 1 || { echo "$@: scan_en case analysis not found"; rm $@; exit 1; }
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v $(SLICE_FLOW_SDC) $(SLICE_REGFILE_LEFS)
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v $(SLICE_FLOW_SDC) $(SLICE_REGFILE_LEFS) \
+    $(SLICE_WAY_STAMPS)/layout.sha256
 	@mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_SYNTH)/emt_slice.v $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -91,7 +117,7 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v $(SLICE_FLOW_SDC) $(SLI
 # Outline, partitions, memories, taps and grid
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_LEF) $(SLICE_REGFILE_LEFS) $(SLICE_FLOW)/config.mk \
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_STAMPS)/layout.sha256 $(SLICE_REGFILE_LEFS) $(SLICE_FLOW)/config.mk \
     $(SLICE_ROOT)/flow/way/scan_swap.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/finish_floorplan.tcl \
     $(SLICE_FLOW)/spares.tcl $(SLICE_ROOT)/flow/spares.tcl
 	@echo "floorplanning emt_slice"
@@ -118,7 +144,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/re
 SLICE_CLOCK_SCRIPTS = $(SLICE_FLOW)/clock_trunk.tcl $(SLICE_FLOW)/clock_finish.tcl $(SLICE_FLOW)/wire_rc.tcl
 cts-slice: $(SLICE_RESULTS)/4_cts.odb
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CLOCK_SCRIPTS) $(SLICE_WAY_LATENCY)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CLOCK_SCRIPTS) $(SLICE_WAY_STAMPS)/clock.sha256
 	@echo "building the clock tree of emt_slice"
 	$(SLICE_ORFS) do-cts
 	@head -8 $(SLICE_REPORTS)/4_slice_clock.rpt
@@ -146,7 +172,7 @@ $(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW)/final_t
 	@echo "finishing emt_slice"
 	$(SLICE_ORFS) do-finish
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_WAY_VIEWS)/emt_way.gds
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_WAY_STAMPS)/gds.sha256
 	$(SLICE_ORFS) do-gds
 
 # Flat timing across both levels
