@@ -111,7 +111,7 @@ $(WAY_RESULTS)/4_cts.odb: $(WAY_RESULTS)/3_place.odb $(WAY_CLOCK_SCRIPTS)
 # Global routing
 # The check at its end stops the flow before detailed routing if the route
 # overflows or setup is far from met.
-$(WAY_RESULTS)/5_1_grt.odb: $(WAY_RESULTS)/4_cts.odb flow/way/route_check.tcl
+$(WAY_RESULTS)/5_1_grt.odb: $(WAY_RESULTS)/4_cts.odb flow/way/route_check.tcl flow/recover.tcl
 	@echo "routing emt_way globally"
 	$(MAKE) $(WAY_FLOW_ARGS) do-5_1_grt
 

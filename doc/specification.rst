@@ -1152,6 +1152,71 @@ to about 78,000 cells with 12 entries (run ``trial-1``), so the parameter is
 set to 16, the top of its range. No logic is added to reach a size. The
 lookup rate does not depend on the parameter.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Each level takes back power on its cells once its global route is known,
+before detailed routing (``flow/recover.tcl``, settings ``RECOVER_*`` in each
+level's flow configuration). The step runs on the global route's wires
+because the estimates after the clock tree still moved by up to 86 ps, as
+the global route's own repair spends slack on hold, while from the global
+route on no endpoint of release 1.3's partition lost more than 11.7 ps to
+the extracted wires, and no endpoint of its top with less than 150 ps of
+slack lost more than 13.7 ps. Both comparisons were made endpoint by
+endpoint on release 1.3's layouts.
+
+A cell may change only where every path through it keeps 40 ps of setup at
+SS on the global route's wires. The floor is the sum of three figures: the
+20 ps that each level and flat timing keep for metal-only changes, the 12 ps
+that a path can lose from the global route to the extracted wires, and the
+8 ps by which flat timing reads a partition's own paths worse than the
+partition alone (38.8 against 46.3 ps in release 1.3, on the path from
+``key_q`` to a table memory's write enable). Paths that are under the floor
+on the global route are left as they are. A buffer is removed only where the
+paths through it have 30 ps of hold at FF, which covers a buffer's delay
+there and the flow's hold margin. A resized cell and the driver of a removed
+buffer keep their transition at SS within 160 ps, or within what they had
+where that was more. That is half of the library's 320 ps limit, so that the
+routed wires and a later metal-only change keep it within the limit.
+
+The step works in four passes. It removes the placement and timing repair
+buffers that have slack on both sides, one a driver, and puts back each one
+whose driver then misses the floor or the transition bound or whose loads
+miss the flow's hold margin. It gives each cell the smallest size of its
+function that holds the floor, then the highest threshold, and removes
+repair buffers a second time. Hold is then repaired with the flow's margin.
+Placement repair may take a lower threshold to meet setup, because at the
+typical corner of the power goal the cells' leakage is under a tenth of
+their power, so a threshold is the cheaper way to buy speed and the
+recovery takes back what the slack allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells left as built
+     - Reason
+   * - Clock tree buffers and inverters, clock gates
+     - Insertion delay, skew and the memories' clock advance are targets
+       that the tree step set.
+   * - Spare cells
+     - They stay where a metal-only change expects them.
+   * - Cells between each level's ports and its first registers, both
+       ways, the port registers included
+     - They set the port budgets and, in the partition, the arcs of the
+       timing views that the top is built against.
+   * - Buffer trees of ``core_rst_n``, ``reg_rst_n`` and ``scan_en``
+     - They reach every register. The gates at their ends lie on each
+       register's own paths and may change.
+   * - Top: cells between the partitions' pins and the top's first
+       registers
+     - The cross-boundary paths meet hold at FF on the tree's margin
+       (run ``cross-boundary-2``).
+   * - Top: the overflow bank's paths into ``data`` and ``hit``
+     - These short paths meet hold at FF on the tree's margin (run
+       ``hold-bank-2``).
+   * - Buffers that drive or load a held cell
+     - They set the held cell's load.
+
 Spare cells
 -----------
 

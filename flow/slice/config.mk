@@ -129,6 +129,21 @@ export SETUP_SLACK_MARGIN = 5
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(SLICE_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route_check.tcl
+
+# Power recovery on the global route
+# The floors are derived in the specification, section Sizes and margins.
+# Besides the ports, the cells between the partitions' pins and the top's
+# registers and the overflow bank's short paths into its result registers
+# stay as built.
+export RECOVER_TCL = $(SLICE_ROOT)/flow/recover.tcl
+export RECOVER_SETUP_FLOOR = 40
+export RECOVER_HOLD_FLOOR = 30
+export RECOVER_MAX_SLEW = 160
+export RECOVER_BUFFERS = ^(rebuffer|split|load_slew|max_length|wire)[0-9]
+export RECOVER_TREE_PORTS = core_rst_n reg_rst_n scan_en
+export RECOVER_KEEP_TO = u_way*/lkp_* u_way*/upd_* u_way*/way_id* u_way*/scan_in* \
+	u_overflow_bank.data?*/D u_overflow_bank.hit?*/D
+export RECOVER_KEEP_FROM = u_way*/res_* u_way*/evt_* u_way*/scan_out*
 export ROUTE_SETUP_FLOOR = -15
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/hub_decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/save_route.tcl

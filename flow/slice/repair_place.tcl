@@ -13,5 +13,8 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 # Repair setup on the placed wires before legalization
 # The stock flow repairs timing only after the clock tree, and the port paths
 # from the west pins need buffering along the margin under A before then.
-# Threshold swaps are left out to hold the fast-cell share.
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+# Threshold swaps are allowed. At the typical corner of the power goal the
+# cells' leakage is under a tenth of their power, so speed bought with a
+# lower threshold costs less than speed bought with size or buffers, and
+# the recovery on the global route takes back what slack allows.
+repair_timing -setup -repair_tns 100

@@ -1,5 +1,8 @@
 # Global route check
 
+# Recover power on the global route's wires
+source $::env(RECOVER_TCL)
+
 # Save the globally routed design for the picture
 write_def $::env(RESULTS_DIR)/5_1_grt.def
 

@@ -154,7 +154,8 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CLOCK_SCRIPTS) 
 # far-missed setup.
 global-route-slice: $(SLICE_RESULTS)/5_1_grt.odb
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/fastroute.tcl $(SLICE_FLOW)/route_check.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/fastroute.tcl $(SLICE_FLOW)/route_check.tcl \
+    $(SLICE_ROOT)/flow/recover.tcl
 	@echo "routing emt_slice globally"
 	$(SLICE_ORFS) do-5_1_grt
 

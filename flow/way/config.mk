@@ -99,6 +99,18 @@ export SETUP_SLACK_MARGIN = 5
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(WAY_FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WAY_FLOW_DIR)/route_check.tcl
+
+# Power recovery on the global route
+# The floors are derived in the specification, section Sizes and margins.
+# Buffers of placement and timing repair may go, the hold buffers stay.
+export RECOVER_TCL = $(PROJECT_DIR)/flow/recover.tcl
+export RECOVER_SETUP_FLOOR = 40
+export RECOVER_HOLD_FLOOR = 30
+export RECOVER_MAX_SLEW = 160
+export RECOVER_BUFFERS = ^(rebuffer|split|load_slew|max_length|wire)[0-9]
+export RECOVER_TREE_PORTS = core_rst_n scan_en
+export RECOVER_KEEP_TO =
+export RECOVER_KEEP_FROM =
 export ROUTE_SETUP_FLOOR = -15
 export POST_DETAIL_ROUTE_TCL = $(WAY_FLOW_DIR)/save_route.tcl
 

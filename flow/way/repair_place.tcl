@@ -15,5 +15,8 @@ report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_co
 
 # Repair setup on the placed wires before legalization
 # The stock flow repairs timing only after the clock tree. Threshold swaps
-# are left out to hold the fast-cell share.
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+# are allowed. At the typical corner of the power goal the cells' leakage is
+# under a tenth of their power, so speed bought with a lower threshold costs
+# less than speed bought with size or buffers, and the recovery on the
+# global route takes back what slack allows.
+repair_timing -setup -repair_tns 100

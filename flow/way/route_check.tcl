@@ -1,5 +1,8 @@
 # Global route check
 
+# Recover power on the global route's wires
+source $::env(RECOVER_TCL)
+
 # Record setup, hold and the layer usage after global routing
 estimate_parasitics -global_routing
 set report $::env(REPORTS_DIR)/5_way_global_route.rpt

@@ -1,0 +1,369 @@
+# Power recovery on the global route
+
+set block [ord::get_db_block]
+set setup_floor $::env(RECOVER_SETUP_FLOOR)
+set ::setup_floor $setup_floor
+set hold_floor $::env(RECOVER_HOLD_FLOOR)
+set buffer_pattern $::env(RECOVER_BUFFERS)
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# Count cells and area by threshold class
+proc threshold_summary {stage} {
+  set count [dict create R 0 L 0 SL 0]
+  set area [dict create R 0.0 L 0.0 SL 0.0]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> class]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    dict incr count $class
+    dict set area $class [expr {[dict get $area $class] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  utl::info FLW 960 [format "%s: RVT %d cells %.1f um2, LVT %d cells %.1f um2, SLVT %d cells %.1f um2; setup %.1f ps, hold %.1f ps." \
+    $stage [dict get $count R] [dict get $area R] [dict get $count L] [dict get $area L] \
+    [dict get $count SL] [dict get $area SL] [worst_slack -max] [worst_slack -min]]
+}
+set ::block $block
+threshold_summary "Before recovery"
+
+# Hold a cell as built for the recovery alone
+# Cells that an earlier step already holds keep that hold afterwards.
+set ::held {}
+proc hold_cell {inst} {
+  if {[$inst isDoNotTouch] || [$inst isFixed]} return
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} return
+  $inst setDoNotTouch 1
+  lappend ::held $inst
+}
+
+# Hold the clock network
+# Every buffer, inverter and gate below a clock port keeps its size and
+# threshold, so that insertion delay and skew stay as the tree step set them.
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    if {$net ne "NULL"} { lappend pending $net }
+  }
+}
+set clock_cells 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+    hold_cell $inst
+    incr clock_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+# Hold the cells between the ports and their first registers
+# The port registers and the logic ahead of them set the level's port
+# budgets and, in a partition, the arcs of its timing views, against which
+# the other level was built. The walk stops at registers, clock gates and
+# macros, which are held where the walk reaches them.
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+proc hold_forward {nets {buffers_only 0}} {
+  set count 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} continue
+      if {$buffers_only && ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      hold_cell $inst
+      incr count
+      if {[is_boundary $inst]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+proc hold_backward {nets} {
+  set count 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} continue
+      hold_cell $inst
+      incr count
+      if {[is_boundary $inst]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+# RECOVER_TREE_PORTS names the reset and scan enable inputs, which reach
+# every register. Only their buffer trees are held, since the gates at
+# their ends lie on every register's own paths.
+set inputs {}
+set trees {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  if {[$bterm getName] in $::env(RECOVER_TREE_PORTS)} {
+    lappend trees $net
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    lappend inputs $net
+  } else {
+    lappend outputs $net
+  }
+}
+set port_cells [expr {[hold_forward $inputs] + [hold_backward $outputs] + [hold_forward $trees 1]}]
+
+# Hold the named groups of this level
+# RECOVER_KEEP_TO names the pins whose fan-in cones stay as built, back to
+# their registers, and RECOVER_KEEP_FROM those whose fan-out cones do.
+proc pin_nets {pattern} {
+  set nets {}
+  foreach pin [get_pins -quiet $pattern] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL"} { lappend nets $net }
+  }
+  if {[llength $nets] == 0} {
+    utl::error FLW 961 "No pin on a net matches the kept group $pattern."
+  }
+  return $nets
+}
+set group_cells 0
+foreach pattern $::env(RECOVER_KEEP_TO) {
+  incr group_cells [hold_backward [pin_nets $pattern]]
+}
+foreach pattern $::env(RECOVER_KEEP_FROM) {
+  incr group_cells [hold_forward [pin_nets $pattern]]
+}
+utl::info FLW 962 [format "Held for the recovery: %d clock cells, %d port cells, %d cells of kept groups, %d in all." \
+  $clock_cells $port_cells $group_cells [llength $::held]]
+
+# Remove buffers that have slack on both sides
+# A buffer is a candidate when every path through its driver keeps the
+# setup floor and the paths through it keep the hold floor. One buffer a
+# driver goes at a time, because the drivers' other loads share the drive.
+# Removed buffers whose driver misses the floor or the transition bound, or
+# whose loads miss the flow's hold margin, are put back where they stood.
+proc remove_slack_buffers {pattern} {
+  set block $::block
+  set candidates [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp $pattern [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set name [$inst getName]
+    set input_net [get_nets -of_objects [get_pins $name/A]]
+    set driver [get_pins -quiet -of_objects $input_net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} continue
+
+    # Leave a buffer beside a held cell, whose load it sets
+    set beside 0
+    foreach pin [concat $driver $loads] {
+      set neighbour [$block findInst [get_full_name [get_cells -quiet -of_objects $pin]]]
+      if {$neighbour eq "NULL" || [$neighbour isDoNotTouch]} { set beside 1 }
+    }
+    if {$beside} continue
+    set setup [get_property $driver slack_max]
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$setup < $::setup_floor || $hold < $::hold_floor} continue
+    set key [get_full_name $input_net]
+    if {[dict exists $candidates $key] && [lindex [dict get $candidates $key] 0] >= $setup} continue
+    lassign [$inst getLocation] x y
+    set slew_bound [expr {max([get_property $driver slew_max], $::env(RECOVER_MAX_SLEW))}]
+    dict set candidates $key [list $setup $name $master $x $y [get_full_name $driver] \
+      [lmap load $loads {get_full_name $load}] $slew_bound]
+  }
+
+  # Keep a buffer whose driver is another candidate, so that no chain goes whole
+  set names [dict create]
+  foreach entry [dict values $candidates] {
+    dict set names [lindex $entry 1] 1
+  }
+  dict for {key entry} $candidates {
+    regsub {/[^/]+$} [lindex $entry 5] {} driver_inst
+    if {[dict exists $names $driver_inst]} {
+      dict unset candidates $key
+    }
+  }
+  set removed [lmap entry [dict values $candidates] {lindex $entry 1}]
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  estimate_parasitics -global_routing
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set restored 0
+  foreach entry [dict values $candidates] {
+    lassign $entry setup name master x y driver loads slew_bound
+    set hold [tcl::mathfunc::min {*}[lmap load $loads {get_property [get_pins $load] slack_min}]]
+    set driver_pin [get_pins $driver]
+    if {[get_property $driver_pin slack_max] >= $::setup_floor && [get_property $driver_pin slew_max] <= $slew_bound \
+        && $hold >= $::env(HOLD_SLACK_MARGIN)} continue
+    insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr restored
+  }
+  estimate_parasitics -global_routing
+  utl::info FLW 963 [format "Removed %d buffers of %d candidates named %s; %d put back." \
+    [expr {[llength $removed] - $restored}] [llength $removed] $pattern $restored]
+}
+
+# Remove repair buffers ahead of resizing
+set ::hold_floor $hold_floor
+remove_slack_buffers $buffer_pattern
+threshold_summary "After buffer removal"
+
+# Return the worst setup slack through a cell's outputs
+proc cell_slack {name} {
+  set slack 1e9
+  foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+
+# Return whether a cell may be used
+proc usable {master} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} { return 0 }
+  }
+  return 1
+}
+
+# Order the free cells by slack, the most first
+proc free_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [$inst isFixed] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP|TIE)} $master]} continue
+    set slack [cell_slack [$inst getName]]
+    if {$slack >= $::setup_floor} {
+      lappend cells [list $slack $inst]
+    }
+  }
+  lsort -real -decreasing -index 0 $cells
+}
+
+# Return a cell's worst output transition
+proc cell_slew {name} {
+  set slew 0.0
+  foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+# Try masters on a cell in turn and keep the first that holds the floor
+# The cell's own paths must keep the floor and its transition the bound,
+# and the cells that drive it must lose no slack under the floor, since a
+# new input load slows them.
+proc try_masters {inst masters} {
+  set name [$inst getName]
+  set original [$inst getMaster]
+  set drivers {}
+  foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      lappend drivers $driver [expr {min([get_property $driver slack_max], $::setup_floor)}]
+    }
+  }
+  set slew_bound [expr {max([cell_slew $name], $::env(RECOVER_MAX_SLEW))}]
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || ![usable $master_name]} continue
+    $inst swapMaster $master
+    set kept [expr {[cell_slack $name] >= $::setup_floor && [cell_slew $name] <= $slew_bound}]
+    foreach {driver limit} $drivers {
+      if {[get_property $driver slack_max] < $limit - 0.05} { set kept 0 }
+    }
+    if {$kept} { return 1 }
+  }
+  $inst swapMaster $original
+  return 0
+}
+
+# Size cells down to the floor
+# Sizes of one function and flavour differ only in the drive figure of the
+# name. The smallest size that may be used is tried first.
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_\w+)$} $name -> function drive suffix flavour] && [usable $name]} {
+      dict lappend sizes $function$flavour [list $drive $name]
+    }
+  }
+}
+set sized 0
+foreach entry [free_cells] {
+  set inst [lindex $entry 1]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> function drive suffix flavour]} continue
+  if {![dict exists $sizes $function$flavour]} continue
+  set smaller {}
+  foreach size [lsort -integer -increasing -index 0 [dict get $sizes $function$flavour]] {
+    if {[lindex $size 0] < $drive} { lappend smaller [lindex $size 1] }
+  }
+  if {[llength $smaller] > 0} {
+    incr sized [try_masters $inst $smaller]
+  }
+}
+utl::info FLW 965 "Sized $sized cells down."
+estimate_parasitics -global_routing
+threshold_summary "After size recovery"
+
+# Swap cells to higher thresholds down to the floor
+# The three flavours of a cell share its footprint, so no cell moves.
+set swapped 0
+foreach entry [free_cells] {
+  set inst [lindex $entry 1]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem class]} continue
+  set masters [expr {$class eq "SL" ? [list ${stem}R ${stem}L] : [list ${stem}R]}]
+  incr swapped [try_masters $inst $masters]
+}
+utl::info FLW 964 "Swapped $swapped cells to a higher threshold."
+threshold_summary "After threshold recovery"
+
+
+# Remove repair buffers that the smaller cells no longer need
+remove_slack_buffers $buffer_pattern
+threshold_summary "After the second buffer removal"
+
+# Repair hold again with the flow's margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+foreach inst $::held {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+threshold_summary "After hold repair"
