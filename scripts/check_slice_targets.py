@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+# Flat setup at SS that the metal-only ECO stage keeps in hand
+FLAT_SETUP_FLOOR_PS = 20.0
+
 EXCLUDED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 
@@ -105,8 +108,9 @@ def main():
         summary = read_summary(path)
         latency.append(summary["insertion_delay_ps"])
         skew.append(summary["cross_skew_ps"])
-        target(f"flat setup slack at {corner}", f"{summary['setup_slack_ps']:.1f} ps", ">= 0 ps",
-               summary["setup_slack_ps"] >= 0)
+        floor = FLAT_SETUP_FLOOR_PS if corner == "slow" else 0.0
+        target(f"flat setup slack at {corner}", f"{summary['setup_slack_ps']:.1f} ps", f">= {floor:g} ps",
+               summary["setup_slack_ps"] >= floor)
         target(f"flat hold slack at {corner}", f"{summary['hold_slack_ps']:.1f} ps", ">= 0 ps",
                summary["hold_slack_ps"] >= 0)
         target(f"partition clock pins at {corner}", f"within {summary['partition_pin_spread_ps']:.1f} ps",

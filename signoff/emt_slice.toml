@@ -94,11 +94,20 @@ scheme = "qualified"
 from = ["u_reg_port.u_read_return.held_data"]
 reason = "read data held stable until the synchronized toggle has been seen"
 
-# Release 1.3's power goal on the bench's workload at the typical corner,
-# against 156.74 mW in release 1.2's sign-off (emt_slice-signoff-4)
+# Release 1.4's goals after the power recovery, against release 1.3's
+# 132.87 mW and 3492.5 um2 (release-1.3). The setup goal keeps room for the
+# metal-only ECO stage.
 [[goal]]
 figure = "power_mw"
-max = 134.0
+max = 132.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3492.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
 
 [power]
 mode = "func"

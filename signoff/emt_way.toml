@@ -97,8 +97,17 @@ patch = "tests/faults/map_gate_inverted.patch"
 command = "make map-gate-check"
 says = "MAP GATE CHECK FAIL"
 
-# Release 1.3's power goal on the bench's workload at the typical corner,
-# against 31.30 mW in release 1.2's sign-off (emt_way-signoff-4)
+# Release 1.4's goals after the power recovery, against release 1.3's
+# 30.65 mW and 2582.0 um2 (release-1.3). The setup goal keeps room for the
+# metal-only ECO stage.
 [[goal]]
 figure = "power_mw"
-max = 30.6
+max = 30.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2582.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
