@@ -312,6 +312,7 @@ include flow/eco.mk
 
 # Top power and static drop, the project's own stand-in
 include scripts/top_ir.mk
+include scripts/power_bound.mk
 
 # Four-state reset check of the RTL
 reset-check:

@@ -3,7 +3,8 @@
 # Usage: gate_sim.sh WORK_DIR TOP_NETLIST [PARTITION_NETLIST]
 # EDIT, if set, is a sed script applied to a copy of the top's netlist.
 # ACTIVITY, if set, is a VCD file to write: the workload run alone then runs,
-# under a bench that dumps a steady window of it.
+# under a bench that dumps a steady window of it. ACTIVITY_ARGS, if set,
+# passes more plusargs to that bench.
 # Runs every bench run of design.json on the top's netlist, with the kit's
 # cell models and the partitions as RTL (or as their netlist when given),
 # from unknown registers in the four-state simulator. SIMULATE is the
@@ -54,7 +55,7 @@ top=emt_tb
 window=
 if [ -n "$activity" ]; then
     top=workload_activity_tb
-    window="+activity_vcd=$activity"
+    window="+activity_vcd=$activity ${ACTIVITY_ARGS:-}"
     echo "gate sim: dumping workload activity to $activity"
 fi
 echo "gate sim: $(wc -l <"$work/runs.txt") runs on $netlist"
