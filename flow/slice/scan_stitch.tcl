@@ -213,15 +213,55 @@ set groups [dict create]
 foreach inst [serpentine $core_flops $band] {
   dict lappend groups [clock_gate_of [[$inst findITerm CLK] getNet]] $inst
 }
-set ordered [concat {*}[dict values $groups]]
 utl::info FLW 965 "[dict size $groups] clock groups in the core chains."
 
+set ordered [concat {*}[dict values $groups]]
+set ungated [dict get $groups none]
+
+# Return the candidate nearest to a flop
+proc nearest {candidates inst} {
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach candidate $candidates {
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $candidate]
+    }
+  }
+  lindex $best 1
+}
+
 # Cut the core flops into chains 16 to 19 of equal length
+# The first and last flop of a chain are port registers of scan_in and
+# scan_out, which must lie within the port skew of the other port registers,
+# and a flop behind the merge's input gate came 42.7 ps early there against
+# 41.7 ps allowed (run emt_slice-route-10a). Each chain therefore starts and
+# ends on the ungated flop nearest to its first and last member.
 set count [llength $ordered]
+set pool [lmap inst $ungated {
+  if {[is_first_stage $inst]} continue
+  set inst
+}]
+set chains {}
 for {set c 0} {$c < 4} {incr c} {
   set first [expr {($c * $count) / 4}]
   set last [expr {(($c + 1) * $count) / 4 - 1}]
-  stitch_chain $block [expr {16 + $c}] [lrange $ordered $first $last]
+  set members [lrange $ordered $first $last]
+  set head [nearest $pool [lindex $members 0]]
+  set pool [lsearch -all -inline -not -exact $pool $head]
+  set tail [nearest $pool [lindex $members end]]
+  set pool [lsearch -all -inline -not -exact $pool $tail]
+  lappend chains [list $head $members $tail]
+}
+set ends [concat {*}[lmap chain $chains {list [lindex $chain 0] [lindex $chain 2]}]]
+for {set c 0} {$c < 4} {incr c} {
+  lassign [lindex $chains $c] head members tail
+  set members [lmap inst $members {
+    if {$inst in $ends} continue
+    set inst
+  }]
+  stitch_chain $block [expr {16 + $c}] [concat [list $head] $members [list $tail]]
 }
 
 # Stitch the reg_clk flops as chain 20
