@@ -141,7 +141,7 @@ export RECOVER_HOLD_FLOOR = 30
 export RECOVER_MAX_SLEW = 160
 export RECOVER_BUFFERS = ^(rebuffer|split|load_slew|max_length|wire)[0-9]
 export RECOVER_TREE_PORTS = core_rst_n reg_rst_n scan_en
-export RECOVER_KEEP_TO = u_way*/lkp_* u_way*/upd_* u_way*/way_id* u_way*/scan_in* \
+export RECOVER_KEEP_TO = u_way*/lkp_* u_way*/upd_* u_way*/way_id* u_way*/scan_in* u_way*/core_rst_n \
 	u_overflow_bank.data?*/D u_overflow_bank.hit?*/D
 export RECOVER_KEEP_FROM = u_way*/res_* u_way*/evt_* u_way*/scan_out*
 export ROUTE_SETUP_FLOOR = -15
