@@ -1,18 +1,18 @@
 name,figure,value
 emt_slice,bench_lookup_mpps,1191.1
-emt_slice,cell_area_um2,3492.51
+emt_slice,cell_area_um2,3405.55
 emt_slice,core_area_um2,81629.3
 emt_slice,die_area_um2,81629.3
 emt_slice,excepted_endpoints,216
 emt_slice,exceptions,26
-emt_slice,hold_slack_ns,0.008109
+emt_slice,hold_slack_ns,0.007613
 emt_slice,max_delays_ns,0.833
 emt_slice,period_ns,0.833
-emt_slice,power_mw,132.866
-emt_slice,setup_slack_ns,0.059666
-emt_slice,synth_cells,14217
+emt_slice,power_mw,132.107
+emt_slice,setup_slack_ns,0.05241
+emt_slice,synth_cells,14312
 emt_slice,timed_endpoints,19210
-emt_slice,wire_length_um,254940
+emt_slice,wire_length_um,258210
 emt_slice-irq-drained,bench_lookup_mpps,1191.1
 emt_slice-irq-drained,cell_area_um2,3466.51
 emt_slice-irq-drained,core_area_um2,81629.3
@@ -28,16 +28,16 @@ emt_slice-irq-drained,synth_cells,14388
 emt_slice-irq-drained,timed_endpoints,19182
 emt_slice-irq-drained,wire_length_um,257242
 emt_way,bench_lookup_mpps,1191.1
-emt_way,cell_area_um2,2582.03
+emt_way,cell_area_um2,2549.39
 emt_way,core_area_um2,10637.9
 emt_way,die_area_um2,11088.1
 emt_way,excepted_endpoints,8
 emt_way,exceptions,5
-emt_way,hold_slack_ns,0.014722
+emt_way,hold_slack_ns,0.012833
 emt_way,max_delays_ns,10.833
 emt_way,period_ns,0.833
-emt_way,power_mw,30.6533
-emt_way,setup_slack_ns,0.046279
+emt_way,power_mw,30.4642
+emt_way,setup_slack_ns,0.048572
 emt_way,synth_cells,14017
 emt_way,timed_endpoints,15755
-emt_way,wire_length_um,154945
+emt_way,wire_length_um,152545
