@@ -79,11 +79,11 @@ has its own small tree. The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 The figures below are from flat timing of both levels with extracted
-parasitics (run ``emt_slice-route-9``, release 1.3), in ps from the block's
+parasitics (run ``emt_slice-route-10``, release 1.4), in ps from the block's
 clock pin, as ``scripts/clock_summary.py`` reads them from the flat reports.
 Each clock's sinks are given apart. The register files' clock pins sit
 behind their clock gates, which are hung ahead of the flops that drive the
-files: 32.8 to 46.2 ps ahead at SS and 17.4 to 27.0 ps at FF.
+files: 23.5 to 45.1 ps ahead at SS and 14.6 to 24.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -92,60 +92,61 @@ files: 32.8 to 46.2 ps ahead at SS and 17.4 to 27.0 ps at FF.
      - Slow, min and max
      - Fast, min and max
    * - ``core_clk`` pin to the key and result registers
-     - 462.6, 535.6
-     - 243.5, 281.7
+     - 461.0, 533.3
+     - 242.2, 280.8
    * - ``core_clk`` pin to each partition clock pin
-     - 186.3, 217.0
-     - 101.8, 119.5
+     - 176.9, 201.9
+     - 96.4, 110.6
    * - ``core_clk`` pin to any flop or memory clock pin
-     - 395.5, 536.7
-     - 205.3, 293.6
+     - 385.5, 543.1
+     - 205.4, 283.9
    * - ``core_clk`` pin to the register files' gated clock pins
-     - 412.1, 494.0
-     - 219.3, 255.3
+     - 432.2, 512.1
+     - 222.3, 266.1
    * - Partition clock pin to its flops
-     - 239.6, 313.6
-     - 127.9, 173.7
+     - 243.9, 307.6
+     - 132.5, 166.8
    * - Partition clock pin to its memory clock pins
-     - 209.3, 251.7
-     - 103.3, 139.6
+     - 210.0, 258.5
+     - 111.8, 135.1
    * - ``reg_clk`` pin to the register port registers
-     - 118.7, 287.2
-     - 60.1, 149.2
+     - 103.3, 278.0
+     - 52.5, 142.3
    * - ``reg_clk`` pin to any flop or memory clock pin
-     - 118.7, 287.2
-     - 60.1, 149.2
+     - 102.3, 278.0
+     - 52.4, 142.3
    * - ``reg_clk`` pin to the command FIFO's gated write clock pins
-     - 162.8, 187.7
-     - 80.5, 92.7
+     - 147.9, 171.5
+     - 73.0, 84.6
 
 The partition's clock pin drives only its root buffer, which stands beside
 the pin, so the pin's load is 1.2 fF in its Liberty views (run
-``emt_way-route-3``).
+``emt_way-route-4``).
 
 The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
 by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
-13.4 to 13.9 ps and 7.2 to 7.4 ps in flat timing of run ``emt_slice-route-9``)
+13.5 to 14.3 ps and 7.3 to 7.6 ps in flat timing of run ``emt_slice-route-10``)
 and no driving cell. The hand-off checks it against flat timing at every port
-register and memory clock pin of the four copies, and it agrees within 0.5 ps
-against a stated bound of 2 ps (run ``emt_slice-route-9``). The top's own
+register and memory clock pin of the four copies, and it agrees within 0.8 ps
+against a stated bound of 2 ps (run ``emt_slice-route-10``). The top's own
 branch is aimed from this table: its ungated registers arrive with the
 partitions' port registers, so the 80-bit buses across the boundary need no
-hold cells (see the run record ``cross-boundary-2``). From release 1.3 the
+hold cells (see the run record ``cross-boundary-3``). From release 1.3 the
 partition's input and output registers sit behind clock gates; the table
 gives each at its own arrival.
 
 The latency behind the partition's clock pin grows with the transition at
 that pin, because the root buffer switches later on a slower edge. Every
-sink moves by the same amount to within 0.002 ps per ps, so the spread of
+sink moves by the same amount to within 0.001 ps per ps, so the spread of
 the flops and the advance of the memory clocks stay as the table gives
 them. Where the transition at a partition's clock pin differs from the
 assumption, shift the table by the difference times the figures below. They
 are the slope of the mean arrival from 5 ps below to 20 ps above the assumed
-transition (``make latency-sensitivity``, run ``handoff-latency-2``, on
-release 1.1's partition; it was not run again on release 1.3's).
+transition (``make latency-sensitivity``, run ``handoff-latency-3``, on
+release 1.4's partition of run ``emt_way-route-4``). Release 1.3's partition,
+swept the same way, gives slopes within 0.002 ps per ps of these.
 
 .. list-table:: Change of latency per ps of transition at the partition's clock pin
    :header-rows: 1
@@ -168,9 +169,9 @@ that it is held to against flat timing.
 
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
-the block's key and result registers (499 ps at SS and 263 ps at FF from the
-``core_clk`` pin, run ``emt_slice-route-9``) as the insertion delay behind the
-pin, and likewise the register port registers for ``reg_clk`` (213 and 109 ps),
+the block's key and result registers (497 ps at SS and 261 ps at FF from the
+``core_clk`` pin, run ``emt_slice-route-10``) as the insertion delay behind the
+pin, and likewise the register port registers for ``reg_clk`` (189 and 96 ps),
 as for any hard block with internal clock latency. The chip's registers that
 talk to the block then see their edge with the block's port registers, and the
 budgets apply as they stand. An input may then use 375 ps after that edge, and
@@ -211,18 +212,23 @@ so every bump lands on one. The static drop from the bumps to any cell is
 held within 3% of the supply, 2% in the top and 1% inside a partition, and
 the package and the chip's own grid come on top of that.
 
-On the bench's workload the block takes 132.9 mW at the typical corner by
-the sign-off command's count (run ``release-1.3``): 30.65 mW in each
+On the bench's workload the block takes 132.1 mW at the typical corner by
+the sign-off command's count (run ``release-1.4``): 30.46 mW in each
 partition, of which its four table memories take the kit model's clock
 energy and the specification's 3 mW each, and 10.3 mW in the top, of which
-the four register files take 4.7 mW. From release 1.3 the register files'
+the four register files take 4.7 mW. The command counts every copy at the
+activity of ``u_way0``, the only copy that takes the workload's updates.
+From each copy's own activity the copies take 30.56, 29.82, 29.82 and
+29.81 mW, and the block 130.3 mW (``make power-copies``, run ``power-3``).
+From release 1.3 the register files'
 clock pins sit behind clock gates and take their clock energy only in the
 cycles that access them, so each file counts at about its leakage and the
 specification's 1 mW (release 1.2 counted 7.59 mW for each of the park
 queue's files and 5.03 mW for each of the command FIFO's). The run record
-``power-2`` splits the figures by group and clock gate. The static drop is
-0.74% inside a partition and, by the project's own check, 0.61% on VDD and
-0.76% on VSS in the top, 1.50% in all at worst (run ``release-1.3``).
+``power-2`` splits the figures by group and clock gate, and ``power-3`` by
+threshold class and group. The static drop is 0.63% inside a partition and,
+by the project's own check, 0.61% on VDD and 0.76% on VSS in the top,
+1.39% in all at worst (run ``release-1.4``).
 
 Hand-off views
 --------------
@@ -294,7 +300,7 @@ Known limits
 - Scan reaches every flop but the four stages of the two reset
   synchronizers, which take the kit's flop with an asynchronous reset, for
   which ASAP7 has no scan twin. The 21 chains hold 15,752 flops: 2,902 in
-  each partition and 4,144 in the top (run ``release-1.3``, ``make
+  each partition and 4,144 in the top (run ``release-1.4``, ``make
   scan-way`` and ``make scan-slice``). From release 1.3 the queue-drained
   bit's registers are ordinary scanned flops, so the 84 stuck-at faults that
   release 1.2's unscanned spare flops left untested are gone.
@@ -302,10 +308,6 @@ Known limits
   reset term, unlike every other gate's, so their clocks stop in reset as in
   any cycle without an access; no access comes in the first cycle after
   either reset.
-- Each partition takes 30.65 mW on the workload against release 1.3's goal
-  of 30.6 mW (the block as a whole meets its goal of 134.0 mW with
-  132.9 mW). The item is listed open with the three attempts made; see the
-  run record ``power-2``.
 - Updates use only idle slots. With the guaranteed one idle slot in 128, an
   insert takes up to about 300 cycles, and a register read waits behind
   every earlier command. A full FIFO of 64 inserts can hold a read back for

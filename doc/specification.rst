@@ -865,43 +865,43 @@ port registers and the write side of the command FIFO.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - 186 to 217 ps at SS, early to late, within 5.3 ps at SS
-       and 3.7 ps at FF (``emt_slice-route-9``, flat)
+     - 177 to 202 ps at SS, early to late, within 1.0 ps at SS
+       and 1.1 ps at FF (``emt_slice-route-10``, flat)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
-     - 313.6 ps (``emt_way-route-3``)
+     - 307.6 ps (``emt_way-route-4``)
    * - Root to any flop or memory clock pin, gated register file pins
        included
      - about 450 ps
      - 595 ps
-     - 536.7 ps at SS, the register files' gated pins 412.1 to
-       494.0 ps (``emt_slice-route-9``, flat)
+     - 543.1 ps at SS, the register files' gated pins 432.2 to
+       512.1 ps (``emt_slice-route-10``, flat)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
-     - 69.1 ps at SS and 52.5 ps at FF, of which the flops 32.8 and
-       24.0 ps (``emt_way-route-3``)
+     - 61.7 ps at SS and 36.3 ps at FF, of which the flops 21.8 and
+       12.6 ps (``emt_way-route-4``)
    * - Memory clock early against its flops
      - 40 ps at SS
      - 0 to 70 ps at SS, 0 ps or more at FF
-     - 40.4 to 53.8 ps at SS and 19.3 to 40.7 ps at FF in the partition
-       (``emt_way-route-3``), 32.8 to 46.2 ps at SS and 17.4 to 27.0 ps
-       at FF at the top's register files (``emt_slice-route-9``)
+     - 33.7 to 52.9 ps at SS and 22.4 to 30.6 ps at FF in the partition
+       (``emt_way-route-4``), 23.5 to 45.1 ps at SS and 14.6 to 24.5 ps
+       at FF at the top's register files (``emt_slice-route-10``)
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - 43.7 ps at SS and 36.2 ps at FF (``emt_slice-route-9``, flat)
+     - 57.6 ps at SS and 37.2 ps at FF (``emt_slice-route-10``, flat)
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 1.0% (``emt_way-route-3``), top 2.7%
-       (``emt_slice-route-9``)
+     - partition 0.5% (``emt_way-route-4``), top 3.3%
+       (``emt_slice-route-10``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 14.5% (``emt_way-route-3``), top 5.6%
-       (``emt_slice-route-9``)
+     - partition 9.3% (``emt_way-route-4``), top 7.2%
+       (``emt_slice-route-10``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -1598,7 +1598,7 @@ top. Every run below passes on the RTL.
        Checks the 11-cycle latency of every result and prints
        ``FIGURE lookup_mpps`` (results per microsecond at the bench's clock
        period), which must reach 1,190. It gives 1,191.1 at 833 ps (runs
-       ``emt_way-signoff-7`` and ``release-1.3``), and the activity for
+       ``emt_way-signoff-7``, ``release-1.3`` and ``release-1.4``), and the activity for
        power.
    * - ``registers``
      - Lookups during initialization, the register map, read-only and

@@ -72,3 +72,14 @@ eco-trial-2-way,emt_way,eco_signoff,,,,,0,,,evt_corrected held two cycles in met
 emt_slice-route-9,emt_slice,final,38.8,0,11.1,0,0,3398.0,22517,release top built from a clean checkout of f7b5cc4 by make signoff; routed DEF equal to a second clean build; flat equal to emt_slice-route-7: +38.8 SS / +11.1 FF; shift +636.3 / +11.1; insertion 536.7 ps; cross-level skew 43.7 ps; register file inputs +89.6 ps setup SS and +31.8 ps hold FF
 cross-boundary-2,emt_slice,flat,38.8,0,11.1,,,,,flat timing of emt_slice-route-9 by partition copy: no path across the boundary within 10 ps; worst hold into a copy 31.7 ps at FF; no hold cells on the key and update buses
 hold-bank-2,emt_slice,flat,,,38.1,,,,,scripts/hold_bank.tcl on emt_slice-route-9: worst hold at FF into the bank result registers 38.1 ps from the entries and 132.0 ps from the key stage
+cross-boundary-3,emt_slice,flat,40.4,0,8.5,,,,,flat timing of emt_slice-route-10 by partition copy: no path across the boundary within 10 ps; worst setup into a copy 68.8 ps at SS on the core reset into u_way2; worst hold into a copy 47.5 ps at FF; no boundary or core reset cell changed by the power recovery; emt_slice-route-10a superseded
+hold-bank-3,emt_slice,flat,,,34.2,,,,,scripts/hold_bank.tcl on emt_slice-route-10: worst hold at FF into the bank result registers 34.2 ps from the entries and 146.3 ps from the key stage; 1431 hold cells
+handoff-latency-3,emt_way,latency_table,,,,,,,,table at 14/7 ps assumption on emt_way-route-4: 0.36-0.40 ps/ps at SS and 0.28-0.31 at FF; release 1.3's partition within 0.002 ps/ps
+emt_way-route-4a,emt_way,final,,,,0,,,,recovery step judged at the drivers with a design repair after it (working tree before e44db23): 30.59 mW by the sign-off's power step; first form of the step removed every buffer with slack at its own pins and stopped at global route with -145.1 ps
+emt_way-route-4b,emt_way,final,,,,0,,,,recovery step with the transition bound and a second removal (working tree before e44db23): 30.60 mW by the sign-off's power step
+emt_way-route-4,emt_way,final,48.6,0,12.8,0,0,2549.4,16157,release partition at 13e2127: recovery step after placement repair with thresholds; SIGNOFF PASS; 30.46 mW; SLVT 9.3%; 155 hold cells; routed DEF equal in serial and parallel clean builds of 46179da
+emt_slice-route-10a,emt_slice,final,38.0,0,9.2,0,0,3395.7,,first release 1.4 top at 7e23053: clocks failed on port skew 42.7 ps against 41.7 ps at a scan chain end behind the merge's input gate; 132.07 mW; superseded
+emt_slice-route-10,emt_slice,final,40.4,0,8.5,0,0,3405.6,21675,release top at 13e2127: chains end on ungated flops and the reset paths into the partitions held; SIGNOFF PASS; top +52.4 ps SS / +7.6 ps FF; flat +40.4 / +8.5; shift +590.7 / +8.5; 132.11 mW
+power-3,both,power,,,,,,,,bound on release 1.3 0.605 mW partition and 1.228 mW top; release 1.4 30.46 and 132.11 mW against goals 30.5 and 132.2; copies by own activity 30.56/29.82/29.82/29.81 mW and slice 130.26 mW
+model-3,emt_slice,model,,,,,,,,message model with release 1.3's job order: no error in 2184896 states; old order fails the job order check (make model-bad)
+release-1.4,both,signoff,,,,,,,,clean checkout of 46179da by make -j4 signoff --record in 40 min 14 s: SIGNOFF PASS at both levels; routed DEFs equal to a serial build of the same commit (331737f8 and c67661c2)
