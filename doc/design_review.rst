@@ -778,6 +778,13 @@ The survivors of release 1.3's draw are:
   change in release 1.3;
 * the reset of ``u_way1``'s fenced tag inverted (top), as below.
 
+Release 1.4 changes no RTL, and its bench is the same locked bench. Its
+draws give the same figures (run ``release-1.4``), and these survivors
+stand. The lookup tag's survivor stays a gap of the bench: the test that
+would catch it issues a ``LOCATE`` of an entry in way 1 that no lookup has
+hit, runs one whole sweep pass with no lookup of that key, and checks that
+``AGE_COUNT`` counts the entry and that a later lookup misses.
+
 The earlier draws' survivors, with the bench after release 1.2, were:
 
 .. list-table::
