@@ -1379,11 +1379,11 @@ the base's routed DEF.
 For example, these lines put a spare inverter in front of the output buffer
 of ``reg_irq`` at the top (``tests/eco/trial-top.eco``)::
 
-    take spare_c02_inv0 "invert reg_irq"
+    take spare_c06_inv0 "invert reg_irq"
     net eco_irq_n
     cut output148/A
-    join spare_c02_inv0/A net148
-    join spare_c02_inv0/Y eco_irq_n
+    join spare_c06_inv0/A net3396
+    join spare_c06_inv0/Y eco_irq_n
     join output148/A eco_irq_n
 
 A spare flop's clock pin joins a ``clknet_leaf`` net or the output of a

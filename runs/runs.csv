@@ -83,3 +83,5 @@ emt_slice-route-10,emt_slice,final,40.4,0,8.5,0,0,3405.6,21675,release top at 13
 power-3,both,power,,,,,,,,bound on release 1.3 0.605 mW partition and 1.228 mW top; release 1.4 30.46 and 132.11 mW against goals 30.5 and 132.2; copies by own activity 30.56/29.82/29.82/29.81 mW and slice 130.26 mW
 model-3,emt_slice,model,,,,,,,,message model with release 1.3's job order: no error in 2184896 states; old order fails the job order check (make model-bad)
 release-1.4,both,signoff,,,,,,,,clean checkout of 46179da by make -j4 signoff --record in 40 min 14 s: SIGNOFF PASS at both levels; routed DEFs equal to a serial build of the same commit (331737f8 and c67661c2)
+eco-trial-3-top,emt_slice,eco_signoff,,,,,0,,,reg_irq inverted in metal on emt_slice-route-10 at 13e2127 with spare_c06_inv0 on net3396 in front of output148: 0 cells changed; 3 nets routed again; ten checks pass
+eco-trial-3-way,emt_way,eco_signoff,,,,,0,,,evt_corrected held two cycles in metal on emt_way-route-4 at 7e23053: 0 cells changed; 8 nets routed again; ten checks pass; the partition's bench was not patched

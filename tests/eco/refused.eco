@@ -11,7 +11,7 @@ take spare_c05_flop0 "out of reach"
 net eco_far
 
 join spare_c05_flop0/D _15039_
-join spare_c05_flop0/CLK clknet_leaf_15_core_clk
+join spare_c05_flop0/CLK clknet_leaf_14_core_clk
 join spare_c05_flop0/QN eco_far
 join spare_c27_nand0/A eco_far
 join spare_c27_nand0/Y spare_c27_low

@@ -1,6 +1,6 @@
 # Stretch each corrected event of the partition over two cycles
 # The D net of the evt_corrected register, _15039_, is the event with reset
-# already applied, and net1135 is the inverted core reset. The flop keeps the
+# already applied, and net1724 is the inverted core reset. The flop keeps the
 # event of the cycle before, and the OAI gate makes the event, or the one
 # before while out of reset, for the register's D input.
 take spare_c27_flop0 "hold the corrected event of the cycle before"
@@ -12,7 +12,7 @@ net eco_corrected_before_n
 net eco_corrected_stretched
 
 join spare_c27_flop0/D _15039_
-join spare_c27_flop0/CLK clknet_leaf_15_core_clk
+join spare_c27_flop0/CLK clknet_leaf_14_core_clk
 join spare_c27_flop0/QN eco_corrected_before_n
 
 join spare_c27_inv0/A _15039_
@@ -20,7 +20,7 @@ join spare_c27_inv0/Y eco_corrected_n
 
 join spare_c27_oai0/A1 eco_corrected_n
 join spare_c27_oai0/A2 eco_corrected_n
-join spare_c27_oai0/B1 net1135
+join spare_c27_oai0/B1 net1724
 join spare_c27_oai0/B2 eco_corrected_before_n
 join spare_c27_oai0/Y eco_corrected_stretched
 
