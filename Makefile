@@ -5,7 +5,23 @@ SHELL := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-BUILD ?= build
+
+# Speed grade
+# GRADE is 1200 (the released 1.2 GHz grade, built in build/) or 1300 (the
+# 1.3 GHz grade, in build/grade_1300/). The grade's make file gives its build
+# folder, its flow settings and its checks' figures, and every constraint
+# file reads the grade's period and budgets from the settings that
+# EMT_GRADE_SETTINGS names.
+GRADE ?= 1200
+GRADE_BUILD_1200 := build
+GRADE_BUILD_1300 := build/grade_1300
+include flow/grade_$(GRADE).mk
+BUILD ?= $(GRADE_BUILD)
+GRADE_SETTINGS := constraints/grade_$(GRADE).tcl
+export EMT_GRADE_SETTINGS := $(abspath $(GRADE_SETTINGS))
+export BENCH_PERIOD_NS := $(GRADE_PERIOD_NS)
+SIGNOFF_WAY_CONFIG := signoff/emt_way$(GRADE_CONFIG_SUFFIX).toml
+SIGNOFF_SLICE_CONFIG := signoff/emt_slice$(GRADE_CONFIG_SUFFIX).toml
 
 include tools/tools.mk
 
@@ -56,7 +72,7 @@ WAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 WAY_FLOW_ARGS := -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(WAY_CONFIG)) \
 	WORK_HOME=$(abspath $(WAY_FLOW)) WAY_BUILD=$(abspath $(WAY_BUILD)) \
 	WAY_FLOW_SDC=$(abspath $(WAY_FLOW_SDC)) \
-	DONT_USE_CELLS='$(WAY_DONT_USE)' $(FLOW_TOOL_VARS) NUM_CORES=$(WAY_THREADS) \
+	DONT_USE_CELLS='$(WAY_DONT_USE)' $(FLOW_TOOL_VARS) NUM_CORES=$(WAY_THREADS) $(GRADE_WAY_FLOW_VARS) \
 	-o $(abspath $(WAY_RESULTS))/1_2_yosys.v -o $(abspath $(WAY_RESULTS))/1_2_yosys.sdc
 
 # Layout constraints
@@ -77,7 +93,7 @@ $(WAY_VIEWS_SDC): $(WAY_FLOW_SDC)
 synth-way: $(WAY_SYNTH)/emt_way.v
 
 $(WAY_SYNTH)/inputs.sha256: FORCE
-	$(call content_stamp,$(WAY_RTL) $(WAY_SDC) tools/synth.tcl tools/tools.mk,$(WAY_RTL))
+	$(call content_stamp,$(WAY_RTL) $(WAY_SDC) $(GRADE_SETTINGS) tools/synth.tcl tools/tools.mk,$(WAY_RTL))
 
 $(WAY_SYNTH)/emt_way.v: $(WAY_SYNTH)/inputs.sha256
 	@echo "synthesizing emt_way"
@@ -90,7 +106,7 @@ $(WAY_SYNTH)/emt_way.v: $(WAY_SYNTH)/inputs.sha256
 place-way: $(WAY_RESULTS)/3_place.odb
 
 $(WAY_FLOW)/inputs.sha256: FORCE
-	$(call content_stamp,$(WAY_SYNTH)/emt_way.v $(WAY_SDC) $(WAY_CONFIG) $(WAY_SCRIPTS) tools/tools.mk,$(WAY_DONT_USE))
+	$(call content_stamp,$(WAY_SYNTH)/emt_way.v $(WAY_SDC) $(GRADE_SETTINGS) $(WAY_CONFIG) $(WAY_SCRIPTS) tools/tools.mk,$(WAY_DONT_USE) $(GRADE_WAY_FLOW_VARS))
 
 $(WAY_FLOW)/inputs.sha256: | $(WAY_SYNTH)/emt_way.v
 
@@ -272,7 +288,7 @@ runs/emt_way-spares.png: $(WAY_RESULTS)/6_final.def scripts/spare_picture.py
 
 # Sign-off of the partition
 signoff-way: route-way
-	signoff run signoff/emt_way.toml --out $(BUILD)/signoff-way
+	signoff run $(SIGNOFF_WAY_CONFIG) --out $(BUILD)/signoff-way
 
 # Floorplan and scan check
 check-way: $(WAY_RESULTS)/3_place.odb
@@ -472,17 +488,25 @@ runs/emt_slice-merged.png: $(SLICE_RESULTS)/6_final.gds scripts/gds_picture.py
 # The partition's whole run comes first, because the top's run and the top's
 # drop check read it. Every check runs even after one fails, and the target
 # fails at the end. SIGNOFF_FLAGS passes --record or --release to both
-# sign-off runs.
+# sign-off runs. signoff-grade judges the grade that GRADE names; signoff
+# builds and judges both grades, each in its own build folder, side by side
+# under a parallel make.
 SIGNOFF_FLAGS ?=
 
-signoff: route-way views-way finish-slice
+signoff-grade: route-way views-way finish-slice
 	@status=0; \
-	signoff run signoff/emt_way.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-way || status=1; \
+	signoff run $(SIGNOFF_WAY_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-way || status=1; \
 	for check in map-gate-check regs-check targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/emt_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice || status=1; \
+	signoff run $(SIGNOFF_SLICE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice || status=1; \
 	exit $$status
+
+.PHONY: signoff-grade signoff-1200 signoff-1300
+signoff: signoff-1200 signoff-1300
+
+signoff-1200 signoff-1300: signoff-%:
+	+$(MAKE) --no-print-directory GRADE=$* BUILD=$(GRADE_BUILD_$*) signoff-grade
 
 # Checks of every landing
 ci:

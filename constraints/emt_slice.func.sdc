@@ -1,6 +1,10 @@
 # Slice functional constraints
 
-set core_period 833
+# Speed grade
+# The core period and the port budgets come from the grade's settings, which
+# EMT_GRADE_SETTINGS names (constraints/grade_1200.tcl or grade_1300.tcl).
+source $::env(EMT_GRADE_SETTINGS)
+
 set reg_period 4000
 
 # core_clk
@@ -37,12 +41,12 @@ set reg_outside [at_mean_arrival reg_clk]
 
 # Lookup in
 set lookup_in [get_ports {lkp_valid lkp_key[*]}]
-set_input_delay {*}$core_outside -max 375 $lookup_in
+set_input_delay {*}$core_outside -max $lookup_input_budget $lookup_in
 set_input_delay {*}$core_outside -min 0 $lookup_in
 
 # Result out
 set result_out [get_ports {res_valid res_hit res_fence_hit res_data[*]}]
-set_output_delay {*}$core_outside -max 333 $result_out
+set_output_delay {*}$core_outside -max $result_output_budget $result_out
 set_output_delay {*}$core_outside -min 0 $result_out
 
 # Register port
@@ -62,9 +66,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 375 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max $lookup_input_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 333 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $result_output_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$reg_outside -max 2000 [get_ports {scan_in[20]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[20]}]

@@ -1,7 +1,14 @@
 # Slice scan shift constraints
 
 set shift_period 10000
-set crossing_bound 833
+
+# Speed grade
+# The core period and the port budgets come from the grade's settings, which
+# EMT_GRADE_SETTINGS names (constraints/grade_1200.tcl or grade_1300.tcl).
+source $::env(EMT_GRADE_SETTINGS)
+
+# Crossings keep the functional core period
+set crossing_bound $core_period
 
 # core_clk
 create_clock -name core_clk -period $shift_period [get_ports core_clk]

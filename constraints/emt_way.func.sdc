@@ -1,7 +1,11 @@
 # Way partition, functional mode
 
+# Speed grade
+# The core period and the port budgets come from the grade's settings, which
+# EMT_GRADE_SETTINGS names (constraints/grade_1200.tcl or grade_1300.tcl).
+source $::env(EMT_GRADE_SETTINGS)
+
 # Core clock
-set core_period 833.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25.0 [get_clocks core_clk]
 set_clock_uncertainty -hold 10.0 [get_clocks core_clk]
@@ -27,8 +31,8 @@ set_load 5.0 [all_outputs]
 # Port budgets
 # Both sides of every port are registered, with about 120 um of buffered wire
 # between the top's register and the pin corner. Inputs arrive 40% of the
-# period after the mean clock arrival (clock to output 55 ps, wire 150 ps,
-# skew across levels 40 ps, and margin). Outputs leave 60% to the top (wire
+# period (the grade's way_input_budget) after the mean clock arrival (clock to output 55 ps, wire 150 ps,
+# skew across levels 40 ps, and margin). Outputs leave 60% (way_output_budget) to the top (wire
 # 150 ps, setup 30 ps, skew 40 ps, and margin). The early figures give the
 # top's register no credit for its wire beyond 35 ps at the fast corner, less
 # the 40 ps skew, and ask outputs to hold 20 ps for the top's hold time and skew.
@@ -36,9 +40,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set data_inputs [all_inputs -no_clocks]
 
-set_input_delay {*}$outside -max [expr {0.40 * $core_period}] $data_inputs
+set_input_delay {*}$outside -max $way_input_budget $data_inputs
 set_input_delay {*}$outside -min 20.0 $data_inputs
-set_output_delay {*}$outside -max [expr {0.60 * $core_period}] [all_outputs]
+set_output_delay {*}$outside -max $way_output_budget [all_outputs]
 set_output_delay {*}$outside -min -20.0 [all_outputs]
 
 # Way number

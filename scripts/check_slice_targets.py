@@ -7,8 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-# Flat setup at SS that the metal-only ECO stage keeps in hand
-FLAT_SETUP_FLOOR_PS = 20.0
 
 EXCLUDED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
@@ -86,6 +84,8 @@ def main():
     parser.add_argument("--way-lef", required=True)
     parser.add_argument("--flat-dir", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--flat-setup-floor", type=float, required=True,
+                        help="flat setup at SS that the metal-only ECO stage keeps in hand (ps), the grade's")
     args = parser.parse_args()
 
     lefs = sorted(Path(args.lef_dir).glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [Path(args.way_lef)]
@@ -108,7 +108,7 @@ def main():
         summary = read_summary(path)
         latency.append(summary["insertion_delay_ps"])
         skew.append(summary["cross_skew_ps"])
-        floor = FLAT_SETUP_FLOOR_PS if corner == "slow" else 0.0
+        floor = args.flat_setup_floor if corner == "slow" else 0.0
         target(f"flat setup slack at {corner}", f"{summary['setup_slack_ps']:.1f} ps", f">= {floor:g} ps",
                summary["setup_slack_ps"] >= floor)
         target(f"flat hold slack at {corner}", f"{summary['hold_slack_ps']:.1f} ps", ">= 0 ps",

@@ -8,7 +8,8 @@
 # Runs every bench run of design.json on the top's netlist, with the kit's
 # cell models and the partitions as RTL (or as their netlist when given),
 # from unknown registers in the four-state simulator. SIMULATE is the
-# simulator command that takes a file list (see tools/).
+# simulator command that takes a file list (see tools/). BENCH_PERIOD_NS is
+# the core period of the grade's bench runs (ns).
 set -u
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")
@@ -64,7 +65,7 @@ while read -r plusargs; do
     index=$((index + 1))
     (
         log="$work/run$index.log"
-        ${SIMULATE:?} "$work/files.f" --top $top $plusargs $window +period_ns=0.833 >"$log" 2>&1
+        ${SIMULATE:?} "$work/files.f" --top $top $plusargs $window +period_ns=${BENCH_PERIOD_NS:?} >"$log" 2>&1
         if tail -1 "$log" | grep -q "^BENCH PASS"; then
             echo "gate sim: pass $plusargs"
         else

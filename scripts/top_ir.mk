@@ -3,14 +3,14 @@
 .PHONY: ir-slice ir-slice-bad ir-slice-report-case
 
 TOP_IR ?= $(BUILD)/top_ir
-TOP_IR_CONFIG ?= signoff/emt_slice.toml
+TOP_IR_CONFIG ?= signoff/emt_slice.common.toml
 TOP_IR_VCD := $(TOP_IR)/gate_sim/workload.vcd
 TOP_IR_REGFILES := $(foreach m,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
 # The partition's power and drop come from its own sign-off run, and the
-# register files take the specification's figure.
+# register files take the specification's figure at the grade's clock.
 TOP_IR_WAY_REPORT ?= $(BUILD)/signoff-way/report.json
-TOP_IR_REGFILE_MW := 1
+TOP_IR_REGFILE_MW := $(GRADE_REGFILE_MW)
 
 # Workload activity
 # The workload run alone, on the routed top with the partitions as RTL,

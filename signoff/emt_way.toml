@@ -1,5 +1,4 @@
-include = "signoff/emt_way.limits.toml"
-design = "$way_design"
+include = ["signoff/emt_way.limits.toml", "signoff/emt_way.common.toml"]
 
 # The design and the paths of the build that an ECO variant gives on the
 # command line (-D)
@@ -8,31 +7,16 @@ way_design = "designs/emt_way.json"
 way_synth = "build/emt_way/synth/emt_way.v"
 way_final = "build/emt_way/flow/results/asap7/emt_way/base"
 
-[files]
-synth = "$way_synth"
-def = "$way_final/6_final.def"
-gds = "$way_final/6_final.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-# The bench tests the partition where it stands, inside the top
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-
+# Each mode's constraints read the 1.2 GHz grade's period and budgets
 [[mode]]
 name = "func"
 sdc = ["constraints/emt_way.func.sdc"]
+vars = { EMT_GRADE_SETTINGS = "constraints/grade_1200.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/emt_way.shift.sdc"]
+vars = { EMT_GRADE_SETTINGS = "constraints/grade_1200.tcl" }
 
 # Port budgets of the partition, one set for all four placements. Every port
 # is registered on both sides; the derivation is in the specification,
@@ -54,17 +38,6 @@ output_ns = [-0.020, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"
-
-[[crossing]]
-scheme = "static"
-from = ["way_id"]
-reason = "tied at the top to a different constant in each copy"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Faults of the project's own partition checks
 # Make takes each file named with -o as built, so that the check runs on the

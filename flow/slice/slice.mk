@@ -2,7 +2,7 @@
 
 SLICE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SLICE_FLOW    := $(SLICE_ROOT)/flow/slice
-SLICE_BUILD   ?= $(SLICE_ROOT)/build/emt_slice
+SLICE_BUILD   ?= $(abspath $(BUILD))/emt_slice
 SLICE_SYNTH   := $(SLICE_BUILD)/synth
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/emt_slice/base
 SLICE_REPORTS := $(SLICE_BUILD)/reports/asap7/emt_slice/base
@@ -16,11 +16,11 @@ SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_LIB_DIR  := $(SLICE_PLATFORM)/lib/NLDM
 
 # Partition views
-SLICE_WAY_VIEWS    ?= $(SLICE_ROOT)/build/handoff/emt_way
+SLICE_WAY_VIEWS    ?= $(abspath $(BUILD))/handoff/emt_way
 SLICE_WAY_LEF      ?= $(SLICE_WAY_VIEWS)/emt_way.lef
 SLICE_WAY_LIB_SLOW ?= $(SLICE_WAY_VIEWS)/emt_way_slow.lib
 SLICE_WAY_LIB_FAST ?= $(SLICE_WAY_VIEWS)/emt_way_fast.lib
-SLICE_WAY_LATENCY  ?= $(SLICE_ROOT)/build/emt_way/clock_latency.csv
+SLICE_WAY_LATENCY  ?= $(abspath $(BUILD))/emt_way/clock_latency.csv
 
 # Digests of the partition views
 # The top's stages depend on what the views hold and not on their dates,
@@ -45,6 +45,13 @@ $(SLICE_WAY_STAMPS)/clock.sha256: FORCE | $(SLICE_WAY_LATENCY)
 $(SLICE_WAY_STAMPS)/gds.sha256: FORCE | $(SLICE_WAY_VIEWS)/emt_way.gds
 	$(call way_views_stamp,$(SLICE_WAY_VIEWS)/emt_way.gds)
 
+# The grade's settings
+# The constraints read the grade's period and budgets, and the flow takes the
+# grade's settings on its command line, so both are stamped by content and
+# every stage from synthesis on follows them.
+$(SLICE_BUILD)/grade.sha256: FORCE
+	$(call content_stamp,$(SLICE_ROOT)/$(GRADE_SETTINGS),$(GRADE_SLICE_FLOW_VARS))
+
 # Sources
 # The partition's own file declares its ports, and it stays a black box.
 SLICE_RTL = $(sort $(wildcard $(SLICE_ROOT)/rtl/common/*.sv)) \
@@ -67,7 +74,7 @@ SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_WAY_VIEWS=$(SLICE_WAY_VIEWS) SLICE_WAY_LEF=$(SLICE_WAY_LEF) SLICE_WAY_LATENCY=$(SLICE_WAY_LATENCY) \
   SYNTH_NETLIST_FILES=$(SLICE_SYNTH)/emt_slice.v SLICE_FLOW_SDC=$(SLICE_FLOW_SDC) \
   SLICE_REGFILE_LEF_DIR=$(SLICE_BUILD)/lef \
-  DONT_USE_CELLS='$(SLICE_DONT_USE)' $(FLOW_TOOL_VARS) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' $(FLOW_TOOL_VARS) $(GRADE_SLICE_FLOW_VARS) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-slice floorplan-slice place-slice-global place-slice \
@@ -94,7 +101,7 @@ $(SLICE_BUILD)/lef/%.lef: $(SLICE_PLATFORM)/lef/%.lef
 synth-slice: $(SLICE_RESULTS)/1_synth.odb
 
 $(SLICE_SYNTH)/emt_slice.v: SYNTH_THREADS = $(SLICE_THREADS)
-$(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_WAY_STAMPS)/synth.sha256
+$(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_BUILD)/grade.sha256 $(SLICE_WAY_STAMPS)/synth.sha256
 	@echo "synthesizing emt_slice"
 	@mkdir -p $(SLICE_SYNTH)
 	@printf '%s\n' $(SLICE_RTL) >$(SLICE_SYNTH)/files.f
@@ -102,7 +109,7 @@ $(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_WAY_STAMPS)/synth.
 	@grep -h 'FLOW-040' $(SLICE_SYNTH)/emt_slice.synth.log || true
 
 # Layout constraints with scan_en free
-$(SLICE_FLOW_SDC): $(SLICE_SDC)
+$(SLICE_FLOW_SDC): $(SLICE_SDC) $(SLICE_BUILD)/grade.sha256
 	@mkdir -p $(@D)
 	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< >$@
 	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 1 || { echo "$@: scan_en case analysis not found"; rm $@; exit 1; }
@@ -181,8 +188,8 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_WAY_STAMPS)/g
 # of both levels and the extracted wires of the top and of each partition
 # copy. The functional mode writes to FLAT_DIR and the shift mode to
 # FLAT_DIR/shift.
-FLAT_DIR ?= $(SLICE_ROOT)/build/flat
-WAY_FINAL ?= $(SLICE_ROOT)/build/emt_way/flow/results/asap7/emt_way/base
+FLAT_DIR ?= $(abspath $(BUILD))/flat
+WAY_FINAL ?= $(abspath $(BUILD))/emt_way/flow/results/asap7/emt_way/base
 TOP_FINAL = $(SLICE_RESULTS)/6_final
 flat_settings = FLAT_CORNER=$(1) FLAT_DIR=$(2) PLATFORM_DIR=$(SLICE_PLATFORM) \
   TOP_NETLIST=$(3) TOP_SPEF=$(4) TOP_SDC=$(SLICE_ROOT)/constraints/emt_slice.$(7).sdc FLAT_MODE=$(7) \
@@ -267,7 +274,8 @@ cross-boundary-outputs-case:
 
 # Targets of the slice
 targets_run = $(PYTHON) $(SLICE_ROOT)/scripts/check_slice_targets.py --top-def $(1) --way-def $(2) \
-  --way-lef $(SLICE_WAY_LEF) --flat-dir $(3) --lef-dir $(SLICE_PLATFORM)/lef
+  --way-lef $(SLICE_WAY_LEF) --flat-dir $(3) --lef-dir $(SLICE_PLATFORM)/lef \
+  --flat-setup-floor $(GRADE_FLAT_SETUP_FLOOR)
 
 targets-slice: flat-timing
 	$(call targets_run,$(SLICE_RESULTS)/6_final.def,$(WAY_FINAL)/6_final.def,$(FLAT_DIR))

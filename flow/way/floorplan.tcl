@@ -45,6 +45,14 @@ set core_side [expr {sqrt($row_area + $keepout_area)}]
 # Round the die up to a multiple of 0.54 um, two rows and ten sites
 set grid 0.54
 set die_side [expr {$grid * ceil(($core_side + 2 * $core_margin) / $grid)}]
+
+# A speed grade that keeps the released outline names its side in
+# WAY_DIE_SIDE, which then stands in place of the side sized here.
+if {[info exists ::env(WAY_DIE_SIDE)] && $::env(WAY_DIE_SIDE) ne ""} {
+    utl::info FLW 902 [format "Way outline: %.2f um sized from the netlist, %.2f um kept" \
+        $die_side $::env(WAY_DIE_SIDE)]
+    set die_side $::env(WAY_DIE_SIDE)
+}
 set core_high [expr {$die_side - $core_margin}]
 utl::info FLW 901 [format "Way outline: cells %.0f um2, scan %.0f um2, memories %.0f um2, die %.2f um square" \
     $cell_area $scan_area $macro_area $die_side]

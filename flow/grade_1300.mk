@@ -1,0 +1,22 @@
+# Speed grade 1.3 GHz
+# The grade is a setting of the same flow, built in build/grade_1300/. The
+# settings below are given to the stock flow on its command line, where they
+# take the place of the values in flow/way/config.mk and
+# flow/slice/config.mk; the specification, section Speed grades, derives
+# them.
+GRADE_BUILD := $(GRADE_BUILD_$(GRADE))
+GRADE_CONFIG_SUFFIX := -1300
+GRADE_PERIOD_NS := 0.769
+
+# The partition keeps the released 105.30 um square, which its floorplan
+# would otherwise size again from the grade's netlist. Power recovery keeps
+# 30 ps of setup: the grade's 10 ps for metal-only changes, 12 ps from the
+# global route to the extracted wires and 8 ps between the partition alone
+# and flat timing.
+GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30
+GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30
+
+# Project checks: the flat setup kept for metal-only changes (ps) and the
+# register files' power in the top's drop check, scaled with the clock (mW)
+GRADE_FLAT_SETUP_FLOOR := 10
+GRADE_REGFILE_MW := 1.1
