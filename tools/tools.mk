@@ -20,7 +20,14 @@ synthesize = $(GATESYN) tools/synth.tcl top=$(1) files=$(2) sdc=$(3) \
 	threads=$(SYNTH_THREADS) >$(4)/$(1).synth.log 2>&1
 
 # Layout tool for the stock flow
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+# A speed grade may add settings of the tool's own: the 1.3 GHz grade works
+# at high effort in every stage and lets repair spend more area on speed.
+# The session's settings go where the platform's hook is sourced, at each
+# design load, and the design's into the database after the floorplan.
+LAYOUT_GRADE_VARS_1300 = PLATFORM_TCL=$(abspath tools/grade_1300_session.tcl) \
+	LAYOUT_SETTINGS_TCL=$(abspath tools/grade_1300_design.tcl)
+LAYOUT_GRADE_FILES = $(wildcard tools/grade_$(GRADE)_*.tcl)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) $(LAYOUT_GRADE_VARS_$(GRADE))
 
 # Equivalence of a netlist with the RTL
 # Arguments: top module, file list, netlist, work folder, synthesis stages.
