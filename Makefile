@@ -106,7 +106,7 @@ $(WAY_SYNTH)/emt_way.v: $(WAY_SYNTH)/inputs.sha256
 place-way: $(WAY_RESULTS)/3_place.odb
 
 $(WAY_FLOW)/inputs.sha256: FORCE
-	$(call content_stamp,$(WAY_SYNTH)/emt_way.v $(WAY_SDC) $(GRADE_SETTINGS) $(WAY_CONFIG) $(WAY_SCRIPTS) tools/tools.mk,$(WAY_DONT_USE) $(GRADE_WAY_FLOW_VARS))
+	$(call content_stamp,$(WAY_SYNTH)/emt_way.v $(WAY_SDC) $(GRADE_SETTINGS) $(WAY_CONFIG) $(WAY_SCRIPTS) tools/tools.mk $(LAYOUT_GRADE_FILES),$(WAY_DONT_USE) $(GRADE_WAY_FLOW_VARS))
 
 $(WAY_FLOW)/inputs.sha256: | $(WAY_SYNTH)/emt_way.v
 

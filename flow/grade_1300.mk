@@ -12,8 +12,9 @@ GRADE_PERIOD_NS := 0.769
 # would otherwise size again from the grade's netlist. Power recovery keeps
 # 30 ps of setup: the grade's 10 ps for metal-only changes, 12 ps from the
 # global route to the extracted wires and 8 ps between the partition alone
-# and flat timing.
-GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30
+# and flat timing. The memories' clock leads their launching flops by 10 ps at SS, in place
+# of 40, because the memory input paths pay for the lead.
+GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_ADVANCE=10
 GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30
 
 # Project checks: the flat setup kept for metal-only changes (ps) and the

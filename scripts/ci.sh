@@ -92,6 +92,17 @@ step synth-slice make "$PWD/build/emt_slice/synth/emt_slice.v" SLICE_WAY_LIB_SLO
 step early-slice signoff_step "$out/early-slice.out" signoff/emt_slice.toml \
     --early build/emt_slice/synth/emt_slice.v --out "$out/early-slice"
 
+# Place the 1.3 GHz grade's partition, check its floorplan and hold both
+# of the grade's levels to their limits
+grade_build=build/grade_1300
+step place-way-1300 make GRADE=1300 place-way
+step floorplan-way-1300 make GRADE=1300 check-way
+step early-way-1300 signoff_step "$out/early-way-1300.out" signoff/emt_way-1300.toml \
+    --early $grade_build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def --out "$out/early-way-1300"
+step synth-slice-1300 make GRADE=1300 "$PWD/$grade_build/emt_slice/synth/emt_slice.v" SLICE_WAY_LIB_SLOW=
+step early-slice-1300 signoff_step "$out/early-slice-1300.out" signoff/emt_slice-1300.toml \
+    --early $grade_build/emt_slice/synth/emt_slice.v --out "$out/early-slice-1300"
+
 # Collect the function checks
 echo "ci: waiting for the bench, coverage and mutants"
 for job in slice:$slice_job way:$way_job; do

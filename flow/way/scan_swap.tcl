@@ -1,5 +1,10 @@
 # Scan flop swap
 
+# Take the layout tool's design settings of the speed grade, if it has any
+if {[info exists ::env(LAYOUT_SETTINGS_TCL)] && $::env(LAYOUT_SETTINGS_TCL) ne ""} {
+    source $::env(LAYOUT_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
