@@ -329,6 +329,7 @@ include flow/eco.mk
 # Top power and static drop, the project's own stand-in
 include scripts/top_ir.mk
 include scripts/power_bound.mk
+include scripts/grade_trial.mk
 
 # Four-state reset check of the RTL
 reset-check:
@@ -513,9 +514,16 @@ ci:
 	bash scripts/ci.sh
 
 
-# Hand-off of the base
-handoff: handoff-base
-	@echo "handoff: both levels from $(SLICE_RESULTS) and $(WAY_RESULTS)"
+# Hand-off of both grades
+# Each grade's views go to the handoff folder of its own build folder.
+.PHONY: handoff-grade handoff-1200 handoff-1300
+handoff: handoff-1200 handoff-1300
+
+handoff-1200 handoff-1300: handoff-%:
+	+$(MAKE) --no-print-directory GRADE=$* BUILD=$(GRADE_BUILD_$*) handoff-grade
+
+handoff-grade: handoff-base
+	@echo "handoff: the $(GRADE) grade's levels from $(SLICE_RESULTS) and $(WAY_RESULTS)"
 
 # The queue-drained bit's rules at the core registers
 # A clear in the cycle of a set cannot be made from the ports, because the

@@ -1217,6 +1217,126 @@ recovery takes back what the slack allows.
    * - Buffers that drive or load a held cell
      - They set the held cell's load.
 
+Speed grades
+------------
+
+The slice is built in two speed grades. The 1.2 GHz grade runs ``core_clk``
+at 833 ps and is the one released first. The 1.3 GHz grade runs it at 769 ps
+for a chip whose core is that fast. At one idle slot in 128 it looks up
+1,290 Mpps, and held to the 1,190 Mpps of two 400GbE ports it leaves one
+slot in 12 for updates. The grades share the RTL, the bench, the 11-cycle
+pipeline, the memories, the outlines, the floorplan and the port names, and
+both keep the cell names ``emt_way`` and ``emt_slice``, because a chip
+carries one grade. The grade's partition keeps the 105.30 um square, which
+its floorplan would otherwise size again from the netlist (104.76 um at
+769 ps), so that the grade drops into the same chip floorplan.
+
+Each grade is a setting of the same flow (``GRADE=1200`` or ``GRADE=1300``)
+with its own build folder. The constraint files of both levels and both
+modes read the grade's period and port budgets from the grade's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 1.2 GHz grade
+     - 1.3 GHz grade
+   * - ``core_clk`` period, functional mode
+     - 833 ps
+     - 769 ps
+   * - Top lookup input and core scan inputs (45%)
+     - 375 ps
+     - 347 ps
+   * - Top result output and core scan outputs (40%)
+     - 333 ps
+     - 308 ps
+   * - Partition inputs (40%) and outputs (60%)
+     - 333.2 and 499.8 ps
+     - 308 and 462 ps
+   * - Crossing bound, both modes
+     - 833 ps
+     - 769 ps
+   * - Register port, ``reg_clk``, shift mode
+     - 2.0 ns, 4.0 ns, 10 ns and the shift budgets
+     - the same
+   * - Table memory and register file power in the drop checks
+     - 3.0 and 1.0 mW
+     - 3.25 and 1.1 mW, scaled with the clock
+   * - Memory clock lead at SS
+     - 40 ps
+     - 10 ps
+   * - Power recovery setup floor
+     - 40 ps
+     - 30 ps
+   * - Setup kept at each level and flat, at SS
+     - 20 ps
+     - 10 ps
+
+The 1.3 GHz budgets keep the 1.2 GHz grade's shares of the period, rounded
+up to the picosecond. The 1.2 GHz grade keeps its released values, so its
+layouts repeat release 1.4's. The uncertainties, the derates, the corners
+and every absolute target (insertion delay, skew, hold buffers, threshold
+share, utilization, channels, drop and die areas) are the same in both
+grades.
+
+Where the 1.3 GHz grade starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed against the grade's constraints, release 1.4's layouts miss setup at
+SS by 15.4 ps in the partition, 11.6 ps at the top and 23.6 ps flat (run
+``grade-1300-trial``), because only the capture edge moves and their paths
+were repaired and then recovered down to the 1.2 GHz margins. Hold at FF
+and the shift mode still pass. The worst class in the partition is the
+table memories' enables, whose path runs from the key register through the
+hash and the fence and hit map selection to ``ce_in`` and ``we_in``, about 17
+cells, almost all of them SLVT already. Laid out again at 769 ps with the
+1.2 GHz grade's memory clock lead, the partition still stopped at global
+route with these enables at -33.8 ps and every other path met
+(``emt_way-1300-route-1``), so the memory lead and the repair are where the
+grade's slack must come from.
+
+Margins of the 1.3 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Memory clock lead
+   The lead serves only hold into the memories. Their read path had more
+   than 400 ps of setup slack at SS in every grade run, while every
+   picosecond of lead is taken from the enables' setup. At FF an input must
+   hold 60 ps after the memory clock (50 ps and the uncertainty) and a
+   launching flop gives about 40 ps, and the lead at FF is about half that
+   at SS, so with 10 ps at SS the shortest memory inputs need about 15 ps
+   of delay, which hold repair adds. The grade's runs gave +6.3 ps final
+   setup with a 15 ps lead, +17.2 ps with 10 and +16.4 ps with 5
+   (``emt_way-1300-route-2`` and ``-3``), so the grade takes 10 ps. After
+   extraction the four memories lead by 14.4 to 23.9 ps at SS and 2.5 to
+   9.3 ps at FF, inside the window of 0 to 70 ps at SS and at least 0 at
+   FF, and repair added 200 hold cells to the whole partition
+   (``emt_way-1300-route-4``).
+
+Repair effort
+   The partition's repair reaches further when the layout tool works at its
+   high effort and may spend more area on speed. With both, the partition's
+   final setup rose from +17.2 to +27.0 ps for 3% more cell area
+   (``emt_way-1300-route-4``). The grade has no area goal, and the tool's
+   settings are listed with the tools.
+
+Setup kept for metal-only changes
+   Each level keeps 10 ps at SS, and flat timing 10 ps, against 20 ps in
+   the 1.2 GHz grade. The grade's 64 ps shorter period leaves no room for
+   more on the memory enables.
+
+Power recovery floor
+   The floor is 10 + 12 + 8 = 30 ps, from the grade's 10 ps for metal-only
+   changes and the same 12 ps and 8 ps as in the 1.2 GHz grade (section
+   Sizes and margins, Power recovery). The 30 ps hold floor, the 160 ps
+   transition bound and the groups held as built are unchanged.
+
+Both grades are judged by their own configurations, ``emt_way`` and
+``emt_slice`` for the 1.2 GHz grade and ``emt_way-1300`` and
+``emt_slice-1300`` for the 1.3 GHz grade, each with its own locked limits.
+The grade's power and cell area are recorded against the 1.2 GHz grade
+with no goal.
+
 Spare cells
 -----------
 

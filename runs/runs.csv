@@ -85,3 +85,12 @@ model-3,emt_slice,model,,,,,,,,message model with release 1.3's job order: no er
 release-1.4,both,signoff,,,,,,,,clean checkout of 46179da by make -j4 signoff --record in 40 min 14 s: SIGNOFF PASS at both levels; routed DEFs equal to a serial build of the same commit (331737f8 and c67661c2)
 eco-trial-3-top,emt_slice,eco_signoff,,,,,0,,,reg_irq inverted in metal on emt_slice-route-10 at 13e2127 with spare_c06_inv0 on net3396 in front of output148: 0 cells changed; 3 nets routed again; ten checks pass
 eco-trial-3-way,emt_way,eco_signoff,,,,,0,,,evt_corrected held two cycles in metal on emt_way-route-4 at 7e23053: 0 cells changed; 8 nets routed again; ten checks pass; the partition's bench was not patched
+grade-1300-trial-way,emt_way,signoff_timing,-15.4,-46.5,12.8,,,,,release 1.4 partition (46179da; DEF 331737f8) timed as built at 0.769 ns by the sign-off's timing group from make grade-trial at 175bbb6: SIGNOFF FAIL on slack; 6 endpoints fail: read parity 3 (-15.4) memory enables 2 (-11.8) other 1 (-4.0); shift +3747.5; hold at FF met
+grade-1300-trial-slice,emt_slice,signoff_timing,-11.6,-143.6,7.6,,,,,release 1.4 top (46179da; DEF c67661c2) timed as built at 0.769 ns on the partition's 1.2 GHz views: SIGNOFF FAIL on slack; 29 endpoints fail: overflow bank 21 (-11.6) park hits 2 (-11.5) sweeper 2 (-11.5) other 3 (-3.1) park RAM write gate 1 (-1.9); minimum period -21.3 at u_way0..3/core_clk; shift +530.0
+grade-1300-trial-flat,emt_slice,signoff_timing,-23.6,,8.5,,,,,flat timing of release 1.4 at 0.769 ns: park hits -23.6; memory enables -21.9; read parity -21.3; sweeper -18.1; overflow bank -17.7; all 20 listed core_clk endpoints fail so no TNS; cross-boundary worst setup +4.8; shift +526.7
+emt_way-1300-route-1,emt_way,global_route,-33.8,,13.3,0,,2527.8,16075,1.3 GHz grade with the released memory clock advance of 40 ps (lead 38.4-44.6 ps at SS): stopped by the route check under -15 ps; only the eight memory ce_in/we_in endpoints failed; build folder built over
+emt_way-1300-route-2,emt_way,final,6.3,0,13.4,0,0,2516.5,15996,1.3 GHz grade with advance 15 ps (lead 15.4-19.5 ps at SS): global route -7.5 ps; routed DEF a3890ee8 equal to a duplicate build; not signed off
+emt_way-1300-route-3a,emt_way,final,16.4,0,13.2,0,0,2521.2,16055,1.3 GHz grade with advance 5 ps (lead 4.8-8.9 ps at SS and 4.8-7.9 at FF): global route -2.6 ps; 225 hold cells; not signed off
+emt_way-1300-route-3b,emt_way,final,17.2,0,13.8,0,0,2531.0,16100,1.3 GHz grade with advance 10 ps (lead 9.5-15.0 ps at SS and 6.4-9.2 at FF): global route -5.7 ps; 203 hold cells; the grade's lead; not signed off
+emt_way-1300-route-4a,emt_way,final,18.0,0,13.8,0,0,2538.8,16156,1.3 GHz grade with advance 10 ps and the router's area setting: global route -4.5 ps; not signed off
+emt_way-1300-route-4b,emt_way,final,27.0,0,12.9,0,0,2610.6,16591,1.3 GHz grade partition at d4fd348: advance 10 ps with the router's area setting and high effort; global route +9.0 ps; routed DEF f3272a39 equal to the grade's own build; targets all met; not signed off
