@@ -244,7 +244,7 @@ $(abspath $(WAY_LATENCY)): $(WAY_LATENCY)
 targets-way: $(WAY_LATENCY)
 	$(PYTHON) scripts/check_way_targets.py --latency $(WAY_LATENCY) \
 		--def $(WAY_RESULTS)/6_final.def --placed $(WAY_RESULTS)/3_3_place_gp.def \
-		--lef-dir $(FLOW_HOME)/platforms/asap7/lef
+		--lef-dir $(FLOW_HOME)/platforms/asap7/lef --advance-max $(GRADE_MEMORY_ADVANCE_MAX)
 
 # Scan shift through every chain of the final netlist
 WAY_SCAN_BUILD := $(WAY_BUILD)/scan

@@ -736,6 +736,58 @@ A gap is a case that no run reaches.
        and the partition places at a density of 0.60.
      - global routes of ``emt_slice-route-7`` and ``emt_way-route-3``, no
        overflow
+   * - 71
+     - On release 1.4's layouts at 769 ps only the capture edge moves, so
+       every slack falls by 64 ps: partition +48.6 to -15.4 ps, memory
+       enables +45.6 to -18.4 ps, read parity +42.7 to -21.3 ps and flat
+       merge into the park hits +40.4 to -23.6 ps. The 40 ps memory lead is
+       paid by the memory input paths.
+     - high
+     - The grade is laid out again at its own period with its own margins
+       (specification, section Speed grades): a memory lead of 10 ps, a
+       recovery floor of 30 ps, 10 ps kept for metal-only changes, and the
+       layout tool's high effort. The RTL is unchanged.
+     - ``grade-1300-trial``; the grade's sign-off, final setup +32.0 ps in
+       the partition and +27.0 ps flat (``emt_way-1300-route-4``,
+       ``emt_slice-1300-route-2``)
+   * - 72
+     - The flow sizes the partition's square again from the synthesized
+       netlist, so a grade netlist that grows past the rounding headroom
+       steps the side from 105.30 to 105.84 um and both die areas over
+       their goals.
+     - high
+     - The grade names the released side, which the floorplan keeps. The
+       grade's netlist would have given 104.76 um.
+     - die area goals of both grade configurations; utilization 55.0% after
+       global placement in the grade's targets check
+   * - 73
+     - The partition's budgets in its configuration were absolute (333 ps
+       in, 500 ps out), while its constraints take 40% and 60% of the
+       period, so at 769 ps every partition port fails the constraint
+       check, and kept absolute, ``scan_out[2]`` falls to -24.1 ps.
+     - medium
+     - Every budget keeps its share of the period, rounded up: 308 and
+       462 ps at the partition, 347 and 308 ps at the top's lookup, result
+       and core scan ports. The shift mode keeps each level's base budgets.
+     - the sign-off's sdc, constrained and port budget checks of both grade
+       configurations
+   * - 74
+     - The crossing bound has no mode, and the top's shift constraints
+       bounded their crossings at 833 ps, so the grade fails by
+       construction.
+     - medium
+     - Both modes of the top take the crossing bound from the grade's core
+       period (769 ps).
+     - the sign-off's exceptions and timing checks of ``emt_slice-1300``
+       in both modes
+   * - 75
+     - Editing the single design file to 769 ps would run the 1.2 GHz bench
+       at the wrong period and move its power and recorded figures.
+     - medium
+     - The grade has its own design files at 769 ps, and the 1.2 GHz files
+       stay at 833 ps.
+     - the record check of the 1.2 GHz configurations; the 1.2 GHz routed
+       DEFs equal to release 1.4's
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
@@ -749,7 +801,8 @@ finds no fence, and the survivors of the sign-off's mutant draws with their
 default seed and with seed 7. Rows 54 to 65 come from a review of release
 1.3's clock gating and replay order by a reviewer who had no part in the
 change and worked from the requirements and the changed specification
-alone, and rows 66 to 70 from release 1.3's layouts. Rows 12 to 15 are
+alone, and rows 66 to 70 from release 1.3's layouts. Rows 71 to 75 come
+from the review of the plan of the 1.3 GHz grade. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation

@@ -4,11 +4,11 @@ Integration notes
 The exact-match slice is delivered as one hard block, ``emt_slice``, with its
 four way partitions inside it. The chip carries eight copies, one for each
 pair of 400GbE ports. Each copy takes a lookup key in every cycle of
-``core_clk`` (833 ps) and returns its result 11 cycles later, and software
-fills and repairs its table through a register port on ``reg_clk`` (4.0 ns).
-What the ports and registers do is given in *Interface of the exact-match
-slice*. These notes give what you need to place, clock, reset and power the
-block.
+``core_clk`` (833 ps, or 769 ps in the 1.3 GHz grade) and returns its result
+11 cycles later, and software fills and repairs its table through a register
+port on ``reg_clk`` (4.0 ns). What the ports and registers do is given in
+*Interface of the exact-match slice*. These notes give what you need to place,
+clock, reset and power the block.
 
 Outline
 -------
@@ -66,6 +66,45 @@ The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each
 output drives 5 fF. The 116 west pins are on M4 and M6, and the 127 south pins
 on M5 and M7. Scan chains 0 to 15 run through the partitions, 16 to 19 through
 the top's ``core_clk`` registers and 20 through its ``reg_clk`` registers.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same RTL, outline, pins and
+cell names. A chip takes one of them and places it in the same slot of the
+floorplan. Take the 1.2 GHz grade for a core clock of 833 ps and the
+1.3 GHz grade for 769 ps. The 1.3 GHz grade's views are in their own hand-off
+folder (``build/grade_1300/handoff/`` after ``make handoff``), and every view
+name is the same as the 1.2 GHz grade's, so you must read the views of the
+grade that you integrate, including its clock latency table.
+
+At the ports the grades differ only in the core clock's budgets, which keep
+the same shares of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 1.2 GHz grade
+     - 1.3 GHz grade
+   * - Lookup and core scan inputs, input delay
+     - 375 ps
+     - 347 ps
+   * - Result and core scan outputs, output delay
+     - 333 ps
+     - 308 ps
+   * - Register port, shift mode, resets
+     - 2.0 ns, 4.0 ns, 32 ns
+     - the same
+
+In flat timing of the 1.3 GHz grade (run ``emt_slice-1300-route-2``) the
+key and result registers are clocked 458.0 to 530.1 ps after the block's
+``core_clk`` pin at SS and 241.4 to 281.9 ps at FF, within 3.3 ps of the
+1.2 GHz grade's figures below, and every flop and memory clock pin within
+545.4 ps at SS. The grade's partitions clock their table memories with a
+lead of 10 ps over the launching flops in place of 40 ps, so the partition
+clock pin reaches its memory clock pins 241.2 to 285.6 ps later at SS
+(210.0 to 258.5 ps in the 1.2 GHz grade).
 
 Clocks and the clock latency table
 ----------------------------------

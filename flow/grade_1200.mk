@@ -3,10 +3,17 @@
 GRADE_BUILD := $(GRADE_BUILD_$(GRADE))
 GRADE_CONFIG_SUFFIX :=
 GRADE_PERIOD_NS := 0.833
-GRADE_WAY_FLOW_VARS :=
-GRADE_SLICE_FLOW_VARS :=
+
+# Keep the 1.3 GHz grade's settings empty, even if the shell has them
+GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE= LAYOUT_SETTINGS_TCL=
+GRADE_SLICE_FLOW_VARS := LAYOUT_SETTINGS_TCL=
 
 # Project checks: the flat setup kept for metal-only changes (ps) and the
 # register files' power in the top's drop check (mW)
 GRADE_FLAT_SETUP_FLOOR := 20
 GRADE_REGFILE_MW := 1
+
+# Largest memory clock lead at SS in the partition's targets check (ps).
+# The memory enables had 47 ps of setup in the first routed run, so the lead
+# can grow to about 80 ps, and 70 leaves 10 ps for flat timing.
+GRADE_MEMORY_ADVANCE_MAX := 70

@@ -21,3 +21,8 @@ GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30
 # register files' power in the top's drop check, scaled with the clock (mW)
 GRADE_FLAT_SETUP_FLOOR := 10
 GRADE_REGFILE_MW := 1.1
+
+# Largest memory clock lead at SS in the partition's targets check (ps).
+# The enables keep +32 ps at SS with the lead at 14 to 24 ps, so the lead
+# can grow to about 50 ps, and 40 leaves 10 ps for flat timing.
+GRADE_MEMORY_ADVANCE_MAX := 40

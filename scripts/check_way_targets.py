@@ -12,7 +12,6 @@ from check_floorplan import read_def, read_lef_masters
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 FLOP_SKEW_LIMIT_PS = 35.0
-MEMORY_ADVANCE_PS = (0.0, 70.0)
 HOLD_SHARE_LIMIT = 10.0
 SLVT_SHARE_LIMIT = 28.0
 UTILIZATION = 54.0
@@ -42,7 +41,7 @@ def read_latency(path):
     return rows
 
 
-def check_clock(targets, rows):
+def check_clock(targets, rows, advance_max):
     insertion = max(max(row["slow_max_ps"], row["fast_max_ps"]) for row in rows)
     worst = max(rows, key=lambda row: row["slow_max_ps"])
     targets.report("insertion delay", insertion <= INSERTION_LIMIT_PS,
@@ -74,7 +73,7 @@ def check_clock(targets, rows):
     for corner in ("slow", "fast"):
         mean = sum((row[f"{corner}_min_ps"] + row[f"{corner}_max_ps"]) / 2 for row in flops) / len(flops)
         advances.append([mean - (row[f"{corner}_min_ps"] + row[f"{corner}_max_ps"]) / 2 for row in memories])
-    low, high = MEMORY_ADVANCE_PS
+    low, high = 0.0, advance_max
     ok = all(low <= advance <= high for advance in advances[0]) and all(advance >= low for advance in advances[1])
     targets.report("memory clock advance", ok,
                    f"{', '.join(f'{advance:.1f}' for advance in advances[0])} ps at slow, window {low:.0f} to {high:.0f}; "
@@ -189,13 +188,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout, DEF")
     parser.add_argument("--placed", required=True, help="layout after global placement, DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--advance-max", type=float, required=True,
+                        help="largest memory clock advance at the slow corner that the grade's memory enables allow (ps)")
     args = parser.parse_args()
 
     targets = Targets()
     masters, sites = read_lef_masters(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
     print(f"targets: {args.def_file}", flush=True)
     try:
-        check_clock(targets, read_latency(args.latency))
+        check_clock(targets, read_latency(args.latency), args.advance_max)
         final = read_def(args.def_file)
         check_cells(targets, final, masters)
         check_utilization(targets, read_def(args.placed), final, masters, sites)

@@ -81,11 +81,13 @@ module emt_reg_port (
         .clear (write_clear)
     );
 
-    // Clear the pop pointer and read return at the sixteenth core_clk edge
-    // (12.5 ns at the earliest). The register side sees a core_clk reset
-    // within two reg_clk periods (8 ns) and ignores both by then. Both
-    // cleared pointers have crossed well before a 32 ns reset ends.
-    emt_hold_timer #(.EDGES(16)) u_read_clear (
+    // Clear the pop pointer and read return at the eighteenth core_clk edge
+    // (14.1 ns at the earliest at 833 ps, 13.0 ns at 769 ps). The register
+    // side sees a core_clk reset within three reg_clk edges (12 ns, counting
+    // a metastable miss at the first) and ignores both by then, so a read
+    // acknowledged at that edge still takes the real data. Both cleared
+    // pointers have crossed before a 32 ns reset ends.
+    emt_hold_timer #(.EDGES(18)) u_read_clear (
         .clk   (core_clk),
         .hold  (core_hold),
         .clear (read_clear)
