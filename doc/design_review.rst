@@ -788,6 +788,95 @@ A gap is a case that no run reaches.
        stay at 833 ps.
      - the record check of the 1.2 GHz configurations; the 1.2 GHz routed
        DEFs equal to release 1.4's
+   * - 76
+     - A core reset clears the pop pointer, the return toggle and the held
+       read data at the sixteenth core edge, at least 15 periods after the
+       first: 12.50 ns at 833 ps but 11.54 ns at 769 ps. The register side
+       sees the reset within three ``reg_clk`` edges (12.0 ns, counting a
+       metastable miss), so at 769 ps a read acknowledged at that edge can
+       take the cleared data, 0, in place of the real data.
+     - high
+     - The clear comes at the eighteenth edge, 14.2 and 13.1 ns at the
+       earliest (specification, section Clock-domain crossings and resets).
+       This changes the RTL of both grades, which are laid out again.
+     - ``make reset-clear-check`` at both periods, and its bad case with
+       the sixteenth edge at 769 ps; the bench's reset runs
+   * - 77
+     - The grade's top budgets are 347 ps in and 308 ps out, 28 and 25 ps
+       less than the 1.2 GHz grade's absolute 375 and 333 ps, which a chip
+       built for the first grade would assume.
+     - none
+     - The grade's budgets are the shares of its period that the grade's
+       locked limits hold, and the integration notes give both grades'
+       budgets side by side.
+     - the sign-off's sdc and port budget checks of ``emt_slice-1300``
+   * - 78
+     - 45% of 769 ps is 346.05 ps and 40% is 307.6 ps, and the partition's
+       60% is 461.4 ps. Rounded up they give 347, 308 and 462 ps, which ask
+       more of the block.
+     - none
+     - None.
+     - the grade's settings and configurations
+   * - 79
+     - Every crossing follows the functional period in both modes, and the
+       shift budgets are the base's, but the specification still gave
+       833 ps as the crossing bound.
+     - low (text)
+     - The specification gives both grades' bounds.
+     - the sign-off's exceptions check of ``emt_slice-1300``
+   * - 80
+     - An unused file still held the partition's 1.2 GHz budgets (333 and
+       500 ps), and the specification gave only 42 ps for the port
+       registers' spread, against 38.5 ps at 769 ps.
+     - low
+     - The file is removed, and the specification's grade table gives the
+       spread of both grades.
+     - the sign-off's clocks check of both grade configurations
+   * - 81
+     - With a 10 ps lead at SS the memories lead by 2.5 to 9.3 ps at FF, so
+       the shortest memory inputs need 11 to 18 ps of hold delay, and the
+       targets check's 70 ps window at SS is wider than the grade's enables
+       allow (about 50 ps).
+     - low
+     - The targets check takes the grade's window, 0 to 40 ps, and hold
+       into the memories is judged by the sign-off at FF.
+     - partition targets of both grades; the sign-off's hold at FF
+   * - 82
+     - The top's register files keep the 40 ps lead, while the
+       specification's grade table gave 10 ps without naming the level.
+     - low (text)
+     - The table gives the partition's 10 ps and the top's 40 ps.
+     - the top's sign-off setup at SS of ``emt_slice-1300``
+   * - 83
+     - The recovery floor counts 12 ps from the global route to extraction,
+       while the top lost up to 13.7 ps in release 1.3, so a recovered top
+       path could end 1.7 ps under the 10 ps kept.
+     - low
+     - The floor stays at 30 ps. The grade's top paths end far above it,
+       and the specification says so.
+     - flat setup at SS and the top's sign-off setup of the grade
+   * - 84
+     - The partition's timing view must allow the top's period, and the
+       1.2 GHz grade's views give a minimum period of about 790 ps.
+     - none
+     - The grade's top reads the grade's own partition views.
+     - the sign-off's slack of ``emt_slice-1300``
+   * - 85
+     - The grades share files (the tool include, the shared configurations),
+       and a grade setting left in the shell would change the 1.2 GHz
+       layout.
+     - low
+     - The 1.2 GHz grade sets the 1.3 GHz grade's flow settings empty, and
+       every change to a shared file is followed by the 1.2 GHz grade's
+       sign-off.
+     - the release run of both grades
+   * - 86
+     - CI ran no equivalence, placed-design check or bench on the grade,
+       and the lookup goal of 1,290 Mpps is met by 0.2 Mpps.
+     - medium
+     - CI runs the grade's placed check, equivalence and bench beside the
+       1.2 GHz grade's steps.
+     - CI
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
@@ -802,7 +891,9 @@ default seed and with seed 7. Rows 54 to 65 come from a review of release
 1.3's clock gating and replay order by a reviewer who had no part in the
 change and worked from the requirements and the changed specification
 alone, and rows 66 to 70 from release 1.3's layouts. Rows 71 to 75 come
-from the review of the plan of the 1.3 GHz grade. Rows 12 to 15 are
+from the review of the plan of the 1.3 GHz grade, and rows 76 to 86 from a
+review of the grade's change by a reviewer who had no part in it and worked
+from the requirements, the specification and the change alone. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation

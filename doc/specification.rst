@@ -633,7 +633,8 @@ Every crossing between ``reg_clk`` and ``core_clk`` is one of these:
 - the interrupt level into ``reg_clk``
 - the two raw reset pins, each into the other domain
 
-Each crossing is bounded with ``set_max_delay`` of one core period (833 ps).
+Each crossing is bounded with ``set_max_delay`` of one functional core period
+in both modes (833 ps, and 769 ps in the 1.3 GHz grade).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. These synchronizers use the kit's flop with an
@@ -1262,9 +1263,15 @@ modes read the grade's period and port budgets from the grade's settings.
    * - Table memory and register file power in the drop checks
      - 3.0 and 1.0 mW
      - 3.25 and 1.1 mW, scaled with the clock
-   * - Memory clock lead at SS
+   * - Port registers' spread about their mean (5% of the period)
+     - 41.7 ps
+     - 38.5 ps
+   * - Table memories' clock lead at SS, in the partition
      - 40 ps
      - 10 ps
+   * - Register files' clock lead at SS, at the top
+     - 40 ps
+     - 40 ps
    * - Power recovery setup floor
      - 40 ps
      - 30 ps
@@ -1307,7 +1314,9 @@ Memory clock lead
    at SS, so with 10 ps at SS the shortest memory inputs need about 15 ps
    of delay, which hold repair adds. The grade's runs gave +6.3 ps final
    setup with a 15 ps lead, +17.2 ps with 10 and +16.4 ps with 5
-   (``emt_way-1300-route-2`` and ``-3``), so the grade takes 10 ps. After
+   (``emt_way-1300-route-2`` and ``-3``), so the grade takes 10 ps. Setup
+   bounds the lead from above at about 50 ps, and the targets check holds
+   it under 40 ps to leave 10 ps for flat timing. After
    extraction the four memories lead by 14.4 to 23.9 ps at SS and 2.5 to
    9.3 ps at FF, inside the window of 0 to 70 ps at SS and at least 0 at
    FF, and repair added 200 hold cells to the whole partition
@@ -1328,7 +1337,11 @@ Setup kept for metal-only changes
 Power recovery floor
    The floor is 10 + 12 + 8 = 30 ps, from the grade's 10 ps for metal-only
    changes and the same 12 ps and 8 ps as in the 1.2 GHz grade (section
-   Sizes and margins, Power recovery). The 30 ps hold floor, the 160 ps
+   Sizes and margins, Power recovery). The top's paths lost up to 13.7 ps
+   in release 1.3, so a top path recovered to the floor could end 1.7 ps
+   short of the 10 ps. The top's recovery is kept at 30 ps because its
+   worst paths after recovery end far above the floor (+38.6 ps at SS in
+   the top's sign-off and +27.0 ps flat, run ``emt_slice-1300-route-2``). The 30 ps hold floor, the 160 ps
    transition bound and the groups held as built are unchanged.
 
 Both grades are judged by their own configurations, ``emt_way`` and

@@ -59,6 +59,12 @@ signoff_step "$out/way-function.out" signoff/emt_way.toml \
     --only lock,design,bench,coverage,mutants --out "$out/way-function" &
 way_job=$!
 
+# Run the bench at the 1.3 GHz grade's period, whose lookup goal it must
+# meet there
+signoff_step "$out/slice-1300-function.out" signoff/emt_slice-1300.toml \
+    --only lock,design,bench --out "$out/slice-1300-function" &
+grade_job=$!
+
 # Check the queue-drained bit's rules at the core registers, and see the
 # check fail when a clear wins over a set
 step regs make regs-check
@@ -97,6 +103,8 @@ step early-slice signoff_step "$out/early-slice.out" signoff/emt_slice.toml \
 grade_build=build/grade_1300
 step place-way-1300 make GRADE=1300 place-way
 step floorplan-way-1300 make GRADE=1300 check-way
+step placed-way-1300 make GRADE=1300 placed-check-way
+step equiv-way-1300 make GRADE=1300 equiv-way
 step early-way-1300 signoff_step "$out/early-way-1300.out" signoff/emt_way-1300.toml \
     --early $grade_build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def --out "$out/early-way-1300"
 step synth-slice-1300 make GRADE=1300 "$PWD/$grade_build/emt_slice/synth/emt_slice.v" SLICE_WAY_LIB_SLOW=
@@ -105,7 +113,7 @@ step early-slice-1300 signoff_step "$out/early-slice-1300.out" signoff/emt_slice
 
 # Collect the function checks
 echo "ci: waiting for the bench, coverage and mutants"
-for job in slice:$slice_job way:$way_job; do
+for job in slice:$slice_job way:$way_job slice-1300:$grade_job; do
     if [ -z "${job##*:}" ]; then
         failed=$((failed + 1))
         failures+=("function-${job%%:*}")
