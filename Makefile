@@ -551,6 +551,43 @@ regs-check-bad:
 	  echo "the register check failed a clear that wins, as it must"; \
 	fi
 
+# Read clear of the register port in a core reset
+# The bench drops core_rst_n at every 50 ps offset across a reg_clk period
+# and at four core_clk phases, and the held read data must clear no sooner
+# than 0.3 ns after the third reg_clk edge of the reset. It runs at the core
+# period of each grade, whatever GRADE is. The bad case puts back the
+# sixteen-edge clear, which is 0.47 ns early at 769 ps, and must fail on the
+# margins rather than stop early.
+.PHONY: reset-clear-check reset-clear-check-bad
+RESET_CLEAR_WORK = $(BUILD)/reset_clear_check
+RESET_CLEAR_FILES = models/ICGx1_ASAP7_75t_R.v models/fakeregfile_64x64.v \
+	rtl/common/emt_clock_gate.sv rtl/common/emt_sync.sv rtl/common/emt_reset_sync.sv \
+	rtl/mem/emt_cmd_ram.sv rtl/slice/emt_hold_timer.sv rtl/slice/emt_cmd_fifo.sv \
+	rtl/slice/emt_read_return.sv rtl/slice/emt_reg_front.sv rtl/slice/emt_irq_sync.sv
+
+# Arguments: work folder, register port source, core period in ps
+reset_clear_run = mkdir -p $(1) && printf '%s\n' $(RESET_CLEAR_FILES) $(2) tests/reset/read_clear_tb.sv >$(1)/files.f && \
+	echo "reset clear check: core_clk $(3) ps, $(2)" && \
+	{ $(SIMULATE) $(1)/files.f --top read_clear_tb +core_period_ps=$(3) >$(1)/run.log 2>&1 || true; } && \
+	{ grep -h 'reset clear\|ERROR\|CHECK' $(1)/run.log | head -40; grep -q '^RESET CLEAR CHECK PASS' $(1)/run.log; }
+
+reset-clear-check:
+	@$(call reset_clear_run,$(RESET_CLEAR_WORK)/good_769,rtl/slice/emt_reg_port.sv,769)
+	@$(call reset_clear_run,$(RESET_CLEAR_WORK)/good_833,rtl/slice/emt_reg_port.sv,833)
+
+reset-clear-check-bad:
+	@mkdir -p $(RESET_CLEAR_WORK)/bad_769
+	sed 's/EDGES(18)) u_read_clear/EDGES(16)) u_read_clear/' \
+	  rtl/slice/emt_reg_port.sv >$(RESET_CLEAR_WORK)/bad_769/emt_reg_port.sv
+	@! cmp -s rtl/slice/emt_reg_port.sv $(RESET_CLEAR_WORK)/bad_769/emt_reg_port.sv || { echo "the read clear was not set back to 16 edges"; exit 1; }
+	@if ( $(call reset_clear_run,$(RESET_CLEAR_WORK)/bad_769,$(RESET_CLEAR_WORK)/bad_769/emt_reg_port.sv,769) ); then \
+	  echo "the reset clear check passed EDGES 16 at 769 ps"; exit 1; \
+	elif grep -q '^RESET CLEAR CHECK FAIL ([0-9]* errors in 320 resets)' $(RESET_CLEAR_WORK)/bad_769/run.log; then \
+	  echo "the reset clear check failed EDGES 16 at 769 ps, as it must"; \
+	else \
+	  echo "the reset clear check did not run to its end"; exit 1; \
+	fi
+
 # Clock gates of the partition's maps
 # Every bank of the hit and fence maps sits behind a clock gate. A gate
 # clocked on the inverted clock makes its bank load half a cycle early,

@@ -796,7 +796,7 @@ A gap is a case that no run reaches.
        metastable miss), so at 769 ps a read acknowledged at that edge can
        take the cleared data, 0, in place of the real data.
      - high
-     - The clear comes at the eighteenth edge, 14.2 and 13.1 ns at the
+     - The clear comes at the eighteenth edge, 14.1 and 13.0 ns at the
        earliest (specification, section Clock-domain crossings and resets).
        This changes the RTL of both grades, which are laid out again.
      - ``make reset-clear-check`` at both periods, and its bad case with

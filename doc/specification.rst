@@ -659,13 +659,23 @@ domain. The port then behaves as follows.
    two core cycles (1.7 ns), and the register side sees a core reset within
    three ``reg_clk`` cycles.
 2. The register side clears its write pointer at the third ``reg_clk`` edge
-   of the reset, no earlier than 8 ns. The core side clears its pop pointer,
-   the return toggle and the held read data at the sixteenth ``core_clk``
-   edge, no earlier than 12.5 ns. By then the far side ignores them. Cleared
-   sooner, a pointer would jump while the far side still runs and misreads
-   the FIFO's fill, and the core could run stale words as commands.
-3. The cleared pointers reach the far side within about 28 ns, so with the
-   32 ns minimum both sides see an empty FIFO when the reset ends.
+   of the reset, no earlier than 8 ns, and the core side ignores it by then.
+   The core side clears its pop pointer, the return toggle and the held read
+   data at the eighteenth ``core_clk`` edge, no earlier than 14.1 ns at
+   833 ps and 13.0 ns at 769 ps. The register side sees a core reset within
+   three ``reg_clk`` cycles (12 ns, when the first edge misses it) and
+   ignores the return by then. Cleared sooner, a pointer would jump while
+   the far side still runs and misreads the FIFO's fill, the core could run
+   stale words as commands, and a read acknowledged at the third
+   ``reg_clk`` edge could take the cleared held data (0) in place of the
+   real data. You can run ``make reset-clear-check`` to drop the core reset
+   at every 50 ps offset across a ``reg_clk`` period at both core periods,
+   and it passes when the held data clears at least 0.3 ns after the third
+   ``reg_clk`` edge.
+3. The pop pointer clears no later than 18 periods of 833 ps (15.0 ns)
+   after the reset falls, and its synchronizer takes up to three ``reg_clk``
+   edges (12 ns), so both cleared pointers reach the far side within 27 ns.
+   With the 32 ns minimum, both sides see an empty FIFO when the reset ends.
 4. The register side takes requests from the fourth ``reg_clk`` edge after it
    sees both domains out of reset. The first ``reg_ack`` therefore comes at
    the eighth ``reg_clk`` edge after the later release.

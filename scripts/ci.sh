@@ -79,6 +79,11 @@ step map-gate-bad make map-gate-check-bad
 step reset-check make reset-check
 step_fails reset-check-bad make reset-check-bad
 
+# Check the register port's read clear in a core reset at both core
+# periods, and see the check fail on the sixteen-edge clear
+step reset-clear make reset-clear-check
+step reset-clear-bad make reset-clear-check-bad
+
 # Place the partition and check it
 step place-way make place-way
 step floorplan-way make check-way
