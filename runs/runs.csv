@@ -94,3 +94,5 @@ emt_way-1300-route-3a,emt_way,final,16.4,0,13.2,0,0,2521.2,16055,1.3 GHz grade w
 emt_way-1300-route-3b,emt_way,final,17.2,0,13.8,0,0,2531.0,16100,1.3 GHz grade with advance 10 ps (lead 9.5-15.0 ps at SS and 6.4-9.2 at FF): global route -5.7 ps; 203 hold cells; the grade's lead; not signed off
 emt_way-1300-route-4a,emt_way,final,18.0,0,13.8,0,0,2538.8,16156,1.3 GHz grade with advance 10 ps and the router's area setting: global route -4.5 ps; not signed off
 emt_way-1300-route-4b,emt_way,final,27.0,0,12.9,0,0,2610.6,16591,1.3 GHz grade partition at d4fd348: advance 10 ps with the router's area setting and high effort; global route +9.0 ps; routed DEF f3272a39 equal to the grade's own build; targets all met; not signed off
+emt_slice-1300-route-1,emt_slice,final,17.2,0,6.6,0,0,3435.4,21846,provisional 1.3 GHz top on emt_way-1300-route-3b by the flow of 0b183d8 without the router's grade settings (DEF 646e3ef7): global route +22.7 ps after recovery (27.4 before); top final +28.3 SS / +6.9 FF; flat +17.2 / +6.6 led by the partition's memory enables; shift +524.1 / +6.6; targets 12 of 12 met when run afterwards; not signed off
+emt_slice-1300-route-2,emt_slice,final,27.0,0,10.5,0,0,3460.1,21946,1.3 GHz top at d4fd348 on emt_way-1300-route-4b by make -j2 signoff-1300 (DEF 3218cd7c): global route +10.1 ps after recovery (42.8 before); top final +28.7 / +10.5; sign-off top +38.6 SS / +9.1 FF and partition +32.0 / +12.7; flat +27.0 / +10.5; shift +535.0 / +10.5; 143.56 and 33.08 mW; 1290.2 Mpps; SIGNOFF FAIL on record at both levels and on levels at the top; superseded by 1f36911
