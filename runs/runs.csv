@@ -96,3 +96,8 @@ emt_way-1300-route-4a,emt_way,final,18.0,0,13.8,0,0,2538.8,16156,1.3 GHz grade w
 emt_way-1300-route-4b,emt_way,final,27.0,0,12.9,0,0,2610.6,16591,1.3 GHz grade partition at d4fd348: advance 10 ps with the router's area setting and high effort; global route +9.0 ps; routed DEF f3272a39 equal to the grade's own build; targets all met; not signed off
 emt_slice-1300-route-1,emt_slice,final,17.2,0,6.6,0,0,3435.4,21846,provisional 1.3 GHz top on emt_way-1300-route-3b by the flow of 0b183d8 without the router's grade settings (DEF 646e3ef7): global route +22.7 ps after recovery (27.4 before); top final +28.3 SS / +6.9 FF; flat +17.2 / +6.6 led by the partition's memory enables; shift +524.1 / +6.6; targets 12 of 12 met when run afterwards; not signed off
 emt_slice-1300-route-2,emt_slice,final,27.0,0,10.5,0,0,3460.1,21946,1.3 GHz top at d4fd348 on emt_way-1300-route-4b by make -j2 signoff-1300 (DEF 3218cd7c): global route +10.1 ps after recovery (42.8 before); top final +28.7 / +10.5; sign-off top +38.6 SS / +9.1 FF and partition +32.0 / +12.7; flat +27.0 / +10.5; shift +535.0 / +10.5; 143.56 and 33.08 mW; 1290.2 Mpps; SIGNOFF FAIL on record at both levels and on levels at the top; superseded by 1f36911
+power-4-way,emt_way,power,,,,,,2610.5,16591,1.3 GHz grade emt_way-1300-route-4 as 4b (DEF f3272a39) against release-1.4 emt_way-route-4 by make power-grade: 33.08 against 30.46 mW; clock 1300/1200 +1.49; memories +1.00; cells +0.12 and +0.25 on the same bench; SLVT 12.4% of cells and 9.6% of area (9.3 and 7.0); 200 hold cells (155); leakage 0.547 mW (0.540)
+power-4-slice,emt_slice,power,,,,,,3460.1,21946,1.3 GHz grade emt_slice-1300-route-2 (DEF 3218cd7c) against release-1.4 emt_slice-route-10 by make power-grade: 143.56 against 132.11 mW; clock +6.45; memories +4.40; cells +0.60 and +1.14 on the same bench; top's own 11.25 mW (10.25); SLVT 8.7% of cells and 5.9% of area (7.2 and 4.8); 1144 hold cells (1431); copies by own activity 141.51 mW
+cross-boundary-1300,emt_slice,flat,27.0,0,10.5,,,,,1.3 GHz grade at d4fd348 (DEFs f3272a39 and 3218cd7c) by partition copy from the grade's own flat files: no path across the boundary within 10 ps; worst setup into a copy 71.8 ps at SS (u_way2 input gate); worst hold into a copy 35.9 ps at FF (u_way1); boundary skew 29.1/27.8 ps; 20 ps arm leaves 14.9 ps; 4 hold cells at the copies' pins all on scan_in[0]; no boundary cell changed by the power recovery
+cross-boundary-1300-latency,emt_way,latency_table,,,,,,,,1.3 GHz grade's table against its flat timing by scripts/check_latency_table.py run directly since make latency-check would rebuild both levels: flat less table +0.3 to +1.0 ps at all eight copy corners within the 2.0 ps bound; a table shifted by 3 ps failed as it must
+hold-bank-1300,emt_slice,flat,,,29.1,,,,,scripts/hold_bank.tcl on the 1.3 GHz top at d4fd348 with GRADE=1300: worst hold at FF into the bank result registers 29.1 ps from the entries and 145.1 ps from the key stage; 1144 hold cells with 198 into data and hit; a wrong key stage name stopped the script

@@ -1,6 +1,6 @@
 # Power-recovery bound and the partition copies' own power
 
-.PHONY: power-bound-way power-bound-slice power-bound-way-bad power-copies
+.PHONY: power-bound-way power-bound-slice power-bound-way-bad power-copies power-grade power-grade-bad power-top
 
 # Inputs of both levels
 # The defaults are this build's. Point them at another build's folders to
@@ -14,6 +14,10 @@ POWER_WAY_SIGNOFF ?= $(BUILD)/signoff-way
 POWER_SLICE_SIGNOFF ?= $(BUILD)/signoff-slice
 POWER_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_REGFILE_LIBS := $(foreach m,fakeregfile_128x64 fakeregfile_64x64,$(POWER_LIB_DIR)/$(m).lib)
+
+# The memories' added power follows the grade, so it is read from the
+# grade's locked limits of both levels.
+POWER_LIMITS ?= $(SIGNOFF_WAY_CONFIG:.toml=.limits.toml) $(SIGNOFF_SLICE_CONFIG:.toml=.limits.toml)
 
 power-bound-way power-bound-slice power-bound-way-bad: LAYOUT_THREADS = 4
 $(POWER_WORK)/way/%.tsv $(POWER_WORK)/slice/%.tsv: LAYOUT_THREADS = 4
@@ -43,7 +47,7 @@ $(POWER_WORK)/slice/%.tsv: $(POWER_SLICE_RESULTS)/6_final.odb $(POWER_SLICE_RESU
 # Bound tables of a level
 # Arguments: level, slow table, fast table, sign-off folder, more options.
 power_bound = $(PYTHON) scripts/power_bound.py --level $(1) --setup $(2) --hold $(3) \
-	--signoff $(4) --lib-dir $(POWER_LIB_DIR) $(5)
+	--signoff $(4) --lib-dir $(POWER_LIB_DIR) $(addprefix --limits ,$(POWER_LIMITS)) $(5)
 
 power-bound-way: $(POWER_WORK)/way/slow.tsv $(POWER_WORK)/way/fast.tsv
 	$(call power_bound,way,$(POWER_WORK)/way/slow.tsv,$(POWER_WORK)/way/fast.tsv,$(POWER_WAY_SIGNOFF)) \
@@ -92,5 +96,63 @@ $(POWER_COPIES)/%.tsv: $(POWER_COPIES_VCD) $(POWER_WAY_RESULTS)/6_final.spef scr
 
 power-copies: $(foreach copy,$(POWER_COPY_NAMES),$(POWER_COPIES)/$(copy).tsv)
 	$(PYTHON) scripts/power_copies.py --copies $(POWER_COPIES) --way-signoff $(POWER_WAY_SIGNOFF) \
-		--slice-signoff $(POWER_SLICE_SIGNOFF) >$(POWER_COPIES)/copies.rst
+		--slice-signoff $(POWER_SLICE_SIGNOFF) $(addprefix --limits ,$(POWER_LIMITS)) >$(POWER_COPIES)/copies.rst
 	@echo "power copies: table in $(POWER_COPIES)/copies.rst"
+
+# The top's own power from its own activity
+# The workload runs once with the partitions as RTL, and the dump holds the
+# top's nets over the whole run. Its session reads the partition's typical
+# view for the blocks and leaves them out of the sum.
+POWER_TOP := $(POWER_WORK)/top
+POWER_TOP_VCD := $(POWER_TOP)/gate_sim/workload.vcd
+
+$(POWER_TOP_VCD): $(POWER_SLICE_RESULTS)/6_final.v scripts/workload_activity_tb.sv scripts/gate_sim.sh design.json
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) SIMULATE='$(SIMULATE)' ACTIVITY=$@ ACTIVITY_ARGS='+activity_whole' \
+		bash scripts/gate_sim.sh $(@D) $(POWER_SLICE_RESULTS)/6_final.v
+
+$(POWER_TOP)/power.tsv: LAYOUT_THREADS = 4
+$(POWER_TOP)/power.tsv: $(POWER_TOP_VCD) $(POWER_SLICE_RESULTS)/6_final.odb $(POWER_SLICE_RESULTS)/6_final.spef \
+		$(POWER_WAY_VIEWS)/emt_way_typical.lib scripts/power_top.tcl
+	$(call layout_script,scripts/power_top.tcl,$(POWER_TOP)/power.log, \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_DB=$(abspath $(POWER_SLICE_RESULTS))/6_final.odb \
+		TOP_SPEF=$(abspath $(POWER_SLICE_RESULTS))/6_final.spef TOP_SDC=$(abspath $(SLICE_SDC)) \
+		MACRO_LIBS="$(POWER_REGFILE_LIBS) $(abspath $(POWER_WAY_VIEWS))/emt_way_typical.lib" \
+		ACTIVITY_VCD=$(abspath $(POWER_TOP_VCD)) ACTIVITY_SCOPE=workload_activity_tb/bench/dut \
+		POWER_TSV=$(abspath $@))
+	@grep -h '^power top' $(POWER_TOP)/power.log
+
+power-top: $(POWER_TOP)/power.tsv
+
+# This grade's power against the 1.2 GHz grade's, level by level
+# The base grade's slack tables come from power-bound-way and
+# power-bound-slice run on that grade, with POWER_WORK at POWER_BASE_WORK.
+POWER_BASE_MHZ := 1200
+POWER_BASE_WORK ?= $(GRADE_BUILD_1200)/power_bound
+POWER_BASE_WAY_SIGNOFF ?= $(GRADE_BUILD_1200)/signoff-way
+POWER_BASE_SLICE_SIGNOFF ?= $(GRADE_BUILD_1200)/signoff-slice
+POWER_BASE_LIMITS ?= signoff/emt_way.limits.toml signoff/emt_slice.limits.toml
+
+# Comparison of the two grades
+# Argument: the limits files that give the grade's memory figures.
+power_grade = $(PYTHON) scripts/power_grade.py --lib-dir $(POWER_LIB_DIR) \
+	--base-mhz $(POWER_BASE_MHZ) --base-way-setup $(POWER_BASE_WORK)/way/slow.tsv \
+	--base-slice-setup $(POWER_BASE_WORK)/slice/slow.tsv --base-way-signoff $(POWER_BASE_WAY_SIGNOFF) \
+	--base-slice-signoff $(POWER_BASE_SLICE_SIGNOFF) $(addprefix --base-limits ,$(POWER_BASE_LIMITS)) \
+	--grade-mhz $(GRADE) --grade-way-setup $(POWER_WORK)/way/slow.tsv \
+	--grade-slice-setup $(POWER_WORK)/slice/slow.tsv --grade-way-signoff $(POWER_WAY_SIGNOFF) \
+	--grade-slice-signoff $(POWER_SLICE_SIGNOFF) $(addprefix --grade-limits ,$(1))
+
+power-grade: $(POWER_WORK)/way/slow.tsv $(POWER_WORK)/slice/slow.tsv \
+		$(POWER_BASE_WORK)/way/slow.tsv $(POWER_BASE_WORK)/slice/slow.tsv scripts/power_grade.py
+	$(call power_grade,$(POWER_LIMITS)) >$(POWER_WORK)/grade.rst
+	@echo "power grade: tables in $(POWER_WORK)/grade.rst"
+
+# Show that the comparison fails when the grade's memories take the base's figures
+power-grade-bad: $(POWER_WORK)/way/slow.tsv $(POWER_WORK)/slice/slow.tsv \
+		$(POWER_BASE_WORK)/way/slow.tsv $(POWER_BASE_WORK)/slice/slow.tsv scripts/power_grade.py
+	@if $(call power_grade,$(POWER_BASE_LIMITS)) >$(POWER_WORK)/grade-bad.rst; then \
+	  echo "power grade passed the grade with the base grade's memory figures"; exit 1; \
+	else \
+	  echo "power grade failed the grade with the base grade's memory figures, as it must"; \
+	fi

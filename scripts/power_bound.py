@@ -590,11 +590,18 @@ def main():
     parser.add_argument("--signoff", required=True, help="the level's sign-off run folder")
     parser.add_argument("--way-signoff", help="the partition's sign-off run folder, for the top's partitions")
     parser.add_argument("--lib-dir", required=True, help="the kit's NLDM folder")
+    parser.add_argument("--limits", action="append", default=[],
+                        help="a locked limits file whose power.macro_mw gives the memories' added power")
     options = parser.parse_args()
     if options.level == "slice" and not options.way_signoff:
         fail("the top needs --way-signoff for its partitions' figure")
 
-    level = Level(options, load_breakdown())
+    breakdown = load_breakdown()
+    if options.limits:
+        figures = breakdown.read_memory_figures(options.limits)
+        breakdown.SPEC_MW.update(figures)
+        progress("memories added at " + ", ".join(f"{cell} {value:g} mW" for cell, value in sorted(figures.items())))
+    level = Level(options, breakdown)
     progress(f"reading the typical and slow libraries from {options.lib_dir}")
     typical = Liberty(options.lib_dir, "TT")
     slow = Liberty(options.lib_dir, "SS")

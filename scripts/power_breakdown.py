@@ -7,6 +7,7 @@ import os
 import re
 import statistics
 import sys
+import tomllib
 from collections import defaultdict
 
 LEVELS = [
@@ -66,6 +67,27 @@ TREE_ROLES = [
 
 def fail(message):
     sys.exit(f"power breakdown: {message}")
+
+
+def read_memory_figures(paths):
+    # Take each memory's added power from the grade's locked limits
+    figures = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+        with open(path, "rb") as handle:
+            try:
+                limits = tomllib.load(handle)
+            except tomllib.TOMLDecodeError as error:
+                fail(f"cannot read {path}: {error}")
+        macros = limits.get("power", {}).get("macro_mw")
+        if not isinstance(macros, dict) or not macros:
+            fail(f"{path} has no power.macro_mw")
+        for cell, value in macros.items():
+            if not isinstance(value, (int, float)) or value < 0:
+                fail(f"{path}: power.macro_mw of {cell} is not a figure")
+            figures[cell] = float(value)
+    return figures
 
 
 def read_report(folder):

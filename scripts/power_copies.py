@@ -7,6 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import power_breakdown
 from power_breakdown import MACRO, SPEC_MW
 from power_bound import read_power, table
 
@@ -72,7 +73,12 @@ def main():
     parser.add_argument("--copies", required=True, help="folder of the copies' power tables")
     parser.add_argument("--way-signoff", required=True, help="the partition's sign-off run folder")
     parser.add_argument("--slice-signoff", required=True, help="the top's sign-off run folder")
+    parser.add_argument("--limits", action="append", default=[],
+                        help="a locked limits file whose power.macro_mw gives the memories' added power")
     options = parser.parse_args()
+    if options.limits:
+        power_breakdown.fail = fail
+        SPEC_MW.update(power_breakdown.read_memory_figures(options.limits))
 
     way = read_figures(options.way_signoff)
     top = read_figures(options.slice_signoff)
