@@ -6,7 +6,7 @@ GRADE_PERIOD_NS := 0.833
 
 # Keep the 1.3 GHz grade's settings empty, even if the shell has them
 GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE= LAYOUT_SETTINGS_TCL=
-GRADE_SLICE_FLOW_VARS := LAYOUT_SETTINGS_TCL=
+GRADE_SLICE_FLOW_VARS := LAYOUT_SETTINGS_TCL= ROOT_KEEPOUT_DENSITY=
 
 # Project checks: the flat setup kept for metal-only changes (ps) and the
 # register files' power in the top's drop check (mW)

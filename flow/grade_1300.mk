@@ -15,7 +15,9 @@ GRADE_PERIOD_NS := 0.769
 # and flat timing. The memories' clock leads their launching flops by 10 ps at SS, in place
 # of 40, because the memory input paths pay for the lead.
 GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_ADVANCE=10
-GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30
+# The top keeps the area below the clock root half free of logic, where the
+# trunk goes after placement.
+GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30 ROOT_KEEPOUT_DENSITY=50
 
 # Project checks: the flat setup kept for metal-only changes (ps) and the
 # register files' power in the top's drop check, scaled with the clock (mW)
