@@ -200,15 +200,16 @@ base-compare:
 # The base's RTL and bench stay as the release left them. An ECO's folder
 # under eco/ holds its patches (rtl.patch, bench.patch), which are applied to
 # a copy under the build folder, with a design description of each level
-# that names the copy (design.json and emt_way.json). A patch may change the
-# copy's design.json too, to add bench runs.
+# that names the copy (design.json and emt_way.json), each made from the
+# grade's own description. A patch may change the copy's design.json too, to
+# add bench runs.
 # ECO_NAME names the folder.
 ECO_NAME ?= $(NAME)
 ECO_SRC = $(BUILD)/eco/$(ECO_NAME)/src
 ECO_DESIGN = $(BUILD)/eco/$(ECO_NAME)/design.json
 ECO_WAY_DESIGN = $(BUILD)/eco/$(ECO_NAME)/emt_way.json
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SRC_INPUTS = $(ECO_PATCHES) design.json designs/emt_way.json scripts/eco_design.py $(sort $(wildcard rtl/*/*.sv tb/*.sv))
+ECO_SRC_INPUTS = $(ECO_PATCHES) $(sort design.json $(GRADE_SLICE_DESIGN) $(GRADE_WAY_DESIGN)) scripts/eco_design.py $(sort $(wildcard rtl/*/*.sv tb/*.sv))
 
 .PHONY: eco-source
 eco-source: $(ECO_DESIGN)
@@ -218,11 +219,11 @@ $(ECO_SRC)/inputs.sha: FORCE
 
 $(ECO_DESIGN): $(ECO_SRC)/inputs.sha
 	@test -n "$(ECO_PATCHES)" || { echo "eco/$(ECO_NAME) holds no patch"; exit 1; }
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb design.json $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/designs
+	cp -r rtl tb design.json designs $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch <$$patch || exit 1; \
 	done
-	$(PYTHON) scripts/eco_design.py --base $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $@
-	$(PYTHON) scripts/eco_design.py --base designs/emt_way.json --copy $(ECO_SRC) --out $(ECO_WAY_DESIGN)
+	$(PYTHON) scripts/eco_design.py --base $(ECO_SRC)/$(GRADE_SLICE_DESIGN) --copy $(ECO_SRC) --out $@
+	$(PYTHON) scripts/eco_design.py --base $(GRADE_WAY_DESIGN) --copy $(ECO_SRC) --out $(ECO_WAY_DESIGN)

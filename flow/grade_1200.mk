@@ -8,6 +8,10 @@ GRADE_PERIOD_NS := 0.833
 GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE= LAYOUT_SETTINGS_TCL=
 GRADE_SLICE_FLOW_VARS := LAYOUT_SETTINGS_TCL= ROOT_KEEPOUT_DENSITY=
 
+# Design descriptions of both levels
+GRADE_SLICE_DESIGN := design.json
+GRADE_WAY_DESIGN := designs/emt_way.json
+
 # Project checks: the flat setup kept for metal-only changes (ps) and the
 # register files' power in the top's drop check (mW)
 GRADE_FLAT_SETUP_FLOOR := 20

@@ -19,6 +19,10 @@ GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_A
 # trunk goes after placement.
 GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30 ROOT_KEEPOUT_DENSITY=50
 
+# Design descriptions of both levels
+GRADE_SLICE_DESIGN := designs/emt_slice-1300.json
+GRADE_WAY_DESIGN := designs/emt_way-1300.json
+
 # Project checks: the flat setup kept for metal-only changes (ps) and the
 # register files' power in the top's drop check, scaled with the clock (mW)
 GRADE_FLAT_SETUP_FLOOR := 10

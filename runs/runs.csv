@@ -101,3 +101,5 @@ power-4-slice,emt_slice,power,,,,,,3460.1,21946,1.3 GHz grade emt_slice-1300-rou
 cross-boundary-1300,emt_slice,flat,27.0,0,10.5,,,,,1.3 GHz grade at d4fd348 (DEFs f3272a39 and 3218cd7c) by partition copy from the grade's own flat files: no path across the boundary within 10 ps; worst setup into a copy 71.8 ps at SS (u_way2 input gate); worst hold into a copy 35.9 ps at FF (u_way1); boundary skew 29.1/27.8 ps; 20 ps arm leaves 14.9 ps; 4 hold cells at the copies' pins all on scan_in[0]; no boundary cell changed by the power recovery
 cross-boundary-1300-latency,emt_way,latency_table,,,,,,,,1.3 GHz grade's table against its flat timing by scripts/check_latency_table.py run directly since make latency-check would rebuild both levels: flat less table +0.3 to +1.0 ps at all eight copy corners within the 2.0 ps bound; a table shifted by 3 ps failed as it must
 hold-bank-1300,emt_slice,flat,,,29.1,,,,,scripts/hold_bank.tcl on the 1.3 GHz top at d4fd348 with GRADE=1300: worst hold at FF into the bank result registers 29.1 ps from the entries and 145.1 ps from the key stage; 1144 hold cells with 198 into data and hit; a wrong key stage name stopped the script
+eco-trial-1300-top,emt_slice,eco_signoff,38.6,0,9.1,,0,,,reg_irq inverted in metal on the 1.3 GHz grade's top (DEF 3218cd7c) at f2631e3 with spare_c02_inv0 on net148 in front of output148: 0 cells changed; 3 nets routed again; ten checks pass; reg_irq setup -33.7 ps at SS; worst setup and hold unchanged
+eco-trial-1300-way,emt_way,eco_signoff,32.0,0,12.7,,0,,,evt_corrected held two cycles in metal on emt_way-1300-route-4b (DEF f3272a39) at f2631e3 with spare_c28_flop0/inv0/oai0: 0 cells changed; 8 nets routed again; ten checks pass; changed path setup 72.9 ps at SS; the partition's bench was not patched
