@@ -1339,6 +1339,17 @@ Repair effort
    (``emt_way-1300-route-4``). The grade has no area goal, and the tool's
    settings are listed with the tools.
 
+Global route beside the clock root
+   The top's trunk, with its root buffer and delay line, goes to the hub's
+   centre after placement. In the grade's top the logic packed there left
+   one M2 and one M4 edge beside the root a track over their derated
+   capacity on the global route (``emt_slice-1300-route-3a``). A keep-out
+   of half density below the root cured the overflow but moved the trunk,
+   so that the tree missed its insertion limit and the register port's
+   inputs missed hold (``emt_slice-1300-route-3b``). The grade's top
+   therefore goes to detailed routing with up to three such edges, and its
+   routing is judged at sign-off.
+
 Setup kept for metal-only changes
    Each level keeps 10 ps at SS, and flat timing 10 ps, against 20 ps in
    the 1.2 GHz grade. The grade's 64 ps shorter period leaves no room for

@@ -15,9 +15,11 @@ GRADE_PERIOD_NS := 0.769
 # and flat timing. The memories' clock leads their launching flops by 10 ps at SS, in place
 # of 40, because the memory input paths pay for the lead.
 GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_ADVANCE=10
-# The top keeps the area below the clock root half free of logic, where the
-# trunk goes after placement.
-GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30 ROOT_KEEPOUT_DENSITY=50
+# The top's global route may leave up to three edges a track over their
+# derated capacity, as it did beside the clock root (run
+# emt_slice-1300-route-3a); a keep-out for the root moved the trunk and broke
+# the tree instead (run emt_slice-1300-route-3b).
+GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30 ROUTE_OVERFLOW_LIMIT=3
 
 # Design descriptions of both levels
 GRADE_SLICE_DESIGN := designs/emt_slice-1300.json

@@ -52,25 +52,3 @@ source [file join [file dirname [info script]] spares.tcl]
 
 # Save the floorplan with its grid
 write_def $::env(RESULTS_DIR)/2_floorplan.def
-
-# Keep room for the clock root, where a grade asks for it
-# The trunk's root buffer and delay line go to the hub's centre after
-# placement. In the 1.3 GHz grade's top, with the logic packed there, one
-# M2 edge beside the root overflowed by a track (run emt_slice-1300-route-3a),
-# so logic may fill the area only to the density given.
-if {[info exists ::env(ROOT_KEEPOUT_DENSITY)] && $::env(ROOT_KEEPOUT_DENSITY) ne ""} {
-  set ways [lsort -dictionary [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "emt_way"} continue
-    $inst getName
-  }]]
-  set hub_left [[[$block findInst [lindex $ways 0]] getBBox] xMax]
-  set hub_right [[[$block findInst [lindex $ways 1]] getBBox] xMin]
-  set hub_top [[[$block findInst [lindex $ways 3]] getBBox] yMin]
-  set root_x [expr {($hub_left + $hub_right) / 2}]
-  set root_y [expr {$hub_top / 2}]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set keepout [odb::dbBlockage_create $block [expr {$root_x - 10 * $dbu}] [expr {$root_y - 10 * $dbu}] \
-    [expr {$root_x + 10 * $dbu}] [expr {$root_y + 6 * $dbu}]]
-  $keepout setMaxDensity $::env(ROOT_KEEPOUT_DENSITY)
-  utl::info FLW 994 [format "Room kept for the clock root: %.1f x %.1f um at %s%% density." 20.0 16.0 $::env(ROOT_KEEPOUT_DENSITY)]
-}

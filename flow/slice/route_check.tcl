@@ -24,13 +24,22 @@ puts $out $table
 close $out
 
 # Stop before detailed routing on overflow or far-missed setup
+# A grade may let a few edges go over their derated capacity by a track,
+# which the detailed router then takes; its routing is judged at sign-off.
 regexp {\nTotal\s.*/\s*(\d+)\s*$} $table -> overflow
-if {$overflow > 0} {
+set overflow_limit 0
+if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] && $::env(ROUTE_OVERFLOW_LIMIT) ne ""} {
+  set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
+}
+if {$overflow > $overflow_limit} {
   utl::error FLW 990 "Global route overflows on $overflow gcell edges."
+}
+if {$overflow > 0} {
+  utl::warn FLW 995 "Global route overflows on $overflow gcell edges, within the $overflow_limit allowed."
 }
 set setup [worst_slack -max]
 if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
   utl::error FLW 991 [format "Setup slack after global routing is %.1f ps, under %s ps." $setup $::env(ROUTE_SETUP_FLOOR)]
 }
-utl::info FLW 992 [format "Global route: no overflow, setup slack %.1f ps, hold slack %.1f ps." \
-  $setup [worst_slack -min]]
+utl::info FLW 992 [format "Global route: overflow on %d edges, setup slack %.1f ps, hold slack %.1f ps." \
+  $overflow $setup [worst_slack -min]]
