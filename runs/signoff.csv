@@ -1,18 +1,32 @@
 name,figure,value
 emt_slice,bench_lookup_mpps,1191.1
-emt_slice,cell_area_um2,3405.55
+emt_slice,cell_area_um2,3369.76
 emt_slice,core_area_um2,81629.3
 emt_slice,die_area_um2,81629.3
 emt_slice,excepted_endpoints,216
 emt_slice,exceptions,26
-emt_slice,hold_slack_ns,0.007613
+emt_slice,hold_slack_ns,0.007046
 emt_slice,max_delays_ns,0.833
 emt_slice,period_ns,0.833
-emt_slice,power_mw,132.107
-emt_slice,setup_slack_ns,0.05241
-emt_slice,synth_cells,14312
-emt_slice,timed_endpoints,19210
-emt_slice,wire_length_um,258210
+emt_slice,power_mw,132.175
+emt_slice,setup_slack_ns,0.0485
+emt_slice,synth_cells,14280
+emt_slice,timed_endpoints,19218
+emt_slice,wire_length_um,259541
+emt_slice-1300,bench_lookup_mpps,1290.2
+emt_slice-1300,cell_area_um2,3475.29
+emt_slice-1300,core_area_um2,81629.3
+emt_slice-1300,die_area_um2,81629.3
+emt_slice-1300,excepted_endpoints,216
+emt_slice-1300,exceptions,26
+emt_slice-1300,hold_slack_ns,0.008156
+emt_slice-1300,max_delays_ns,0.769
+emt_slice-1300,period_ns,0.769
+emt_slice-1300,power_mw,143.659
+emt_slice-1300,setup_slack_ns,0.034397
+emt_slice-1300,synth_cells,14398
+emt_slice-1300,timed_endpoints,19218
+emt_slice-1300,wire_length_um,264925
 emt_slice-irq-drained,bench_lookup_mpps,1191.1
 emt_slice-irq-drained,cell_area_um2,3466.51
 emt_slice-irq-drained,core_area_um2,81629.3
@@ -41,3 +55,17 @@ emt_way,setup_slack_ns,0.048572
 emt_way,synth_cells,14017
 emt_way,timed_endpoints,15755
 emt_way,wire_length_um,152545
+emt_way-1300,bench_lookup_mpps,1290.2
+emt_way-1300,cell_area_um2,2610.55
+emt_way-1300,core_area_um2,10637.9
+emt_way-1300,die_area_um2,11088.1
+emt_way-1300,excepted_endpoints,8
+emt_way-1300,exceptions,5
+emt_way-1300,hold_slack_ns,0.012725
+emt_way-1300,max_delays_ns,10.769
+emt_way-1300,period_ns,0.769
+emt_way-1300,power_mw,33.0774
+emt_way-1300,setup_slack_ns,0.031987
+emt_way-1300,synth_cells,13643
+emt_way-1300,timed_endpoints,15755
+emt_way-1300,wire_length_um,160130
