@@ -97,11 +97,13 @@ the same shares of the period.
      - 2.0 ns, 4.0 ns, 32 ns
      - the same
 
-In flat timing of the 1.3 GHz grade (run ``emt_slice-1300-route-2``) the
-key and result registers are clocked 458.0 to 530.1 ps after the block's
-``core_clk`` pin at SS and 241.4 to 281.9 ps at FF, within 3.3 ps of the
-1.2 GHz grade's figures below, and every flop and memory clock pin within
-545.4 ps at SS. The grade's partitions clock their table memories with a
+In flat timing of release 1.5 (run ``release-1.5``) the key and result
+registers are clocked 476.7 to 552.2 ps after the block's ``core_clk`` pin
+at SS and 250.9 to 290.9 ps at FF in the 1.3 GHz grade (run
+``emt_slice-1300-route-3``), and 445.1 to 515.8 ps and 234.6 to 271.7 ps in
+the 1.2 GHz grade (run ``emt_slice-route-11``). Every flop and memory clock
+pin is reached within 566.5 and 532.8 ps at SS. The table below is release
+1.4's top. The 1.3 GHz grade's partitions clock their table memories with a
 lead of 10 ps over the launching flops in place of 40 ps, so the partition
 clock pin reaches its memory clock pins 241.2 to 285.6 ps later at SS
 (210.0 to 258.5 ps in the 1.2 GHz grade).

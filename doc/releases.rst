@@ -5,7 +5,8 @@ A release is a commit of ``main``. To rebuild one, you check its commit out
 into a folder of its own with ``git checkout COMMIT`` and run ``make signoff``
 and then ``make handoff`` there, with an empty build folder. Releases 1.0 to
 1.4 had one speed grade, the 1.2 GHz grade, so ``make signoff`` at their
-commits builds and judges that grade alone. The layouts repeat exactly from
+commits builds and judges that grade alone. From release 1.5 it builds and
+judges both grades. The layouts repeat exactly from
 the same commit, and ``make base-release RELEASE=COMMIT RELEASED=FOLDER``
 compares a rebuild with a released build. Each release is recorded by the run
 named after it (for example run ``release-1.4``), and a figure below comes
@@ -14,7 +15,41 @@ from that run unless it names another.
 Release 1.5
 -----------
 
-@NOTES15@
+Release 1.5 is commit ``27c31ba``, and its record is run ``release-1.5``,
+which built both grades from a clean checkout with a parallel ``make
+signoff``. It adds a 1.3 GHz speed grade of both levels beside the 1.2 GHz
+grade, with the same RTL, bench, outlines, floorplan and port names
+(specification, section Speed grades). All four configurations,
+``emt_way``, ``emt_slice``, ``emt_way-1300`` and ``emt_slice-1300``, gave
+SIGNOFF PASS with every check, and their verdicts under the release bars
+are given in run ``release-1.5``. To rebuild the release, you check out
+``27c31ba`` and run ``make signoff`` and ``make handoff``, which build and
+hand off both grades.
+
+The grade starts from release 1.4's layouts, which miss setup by 15.4 ps in
+the partition, 11.6 ps at the top and 23.6 ps flat at 769 ps (run
+``grade-1300-trial``). The partition closed with a memory clock lead of
+10 ps in place of 40, because the memory enables pay for the lead, and with
+the layout tool's high effort (runs ``emt_way-1300-route-1`` to ``-4``). The
+top closed on the grade's partition views (runs ``emt_slice-1300-route-1``
+to ``-3``). The grade's port budgets keep the shares of the period, its
+crossings follow its period in both modes, and its power is recorded
+against the 1.2 GHz grade in run ``power-4``.
+
+A review of the grade found that at 769 ps the register port cleared its
+read return in a core reset before the register side could see the reset,
+so a read acknowledged then could take the cleared data. The clear now
+comes at the eighteenth core edge in place of the sixteenth, in both
+grades, and ``make reset-clear-check`` shows it at both periods. The change
+adds two flops to the top, so both grades' tops were laid out again, and
+the 1.2 GHz grade's top is now run ``emt_slice-route-11``. The 1.2 GHz
+partition keeps release 1.4's routed DEF.
+
+The grade's cross-boundary and bank hold records (runs
+``cross-boundary-1300`` and ``hold-bank-1300``) are made on the release's
+top, and its trial metal-only ECO (run ``eco-trial-1300``) on the top of run
+``emt_slice-1300-route-2``. The README has become short again, and the
+release notes have moved to this page.
 
 Release 1.4
 -----------
