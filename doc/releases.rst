@@ -21,8 +21,8 @@ signoff``. It adds a 1.3 GHz speed grade of both levels beside the 1.2 GHz
 grade, with the same RTL, bench, outlines, floorplan and port names
 (specification, section Speed grades). All four configurations,
 ``emt_way``, ``emt_slice``, ``emt_way-1300`` and ``emt_slice-1300``, gave
-SIGNOFF PASS with every check, and their verdicts under the release bars
-are given in run ``release-1.5``. To rebuild the release, you check out
+SIGNOFF PASS with every check and passed the release bars, and no row was
+left open. To rebuild the release, you check out
 ``27c31ba`` and run ``make signoff`` and ``make handoff``, which build and
 hand off both grades.
 

@@ -27,21 +27,22 @@ an empty build folder:
      - SIGNOFF PASS, 30 passed
    * - ``emt_slice``
      - SIGNOFF PASS, 30 passed
-     - @R1@
+     - SIGNOFF PASS, 31 passed
    * - ``emt_way-1300``
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 29 passed
    * - ``emt_slice-1300``
      - SIGNOFF PASS, 29 passed
-     - @R2@
+     - SIGNOFF PASS, 30 passed
 
 Every project check of ``make signoff`` passed at both grades: the map gate
 and register checks, the partition's and the top's targets, the spares, the
 scan flushes, the latency table against flat timing, the gate-level bench
 runs, the top's drop and the four-state reset check. The read clear check
-(``make reset-clear-check``) and CI ran on their own, and CI passed on a
-clean checkout of commit ``474120a`` (29 steps, 1,288 s, with the release
-run on the machine).
+(``make reset-clear-check``) and CI ran on their own. CI passed on clean
+checkouts of commit ``474120a`` (29 steps, 1,288 s, beside the release run)
+and of commit ``47f5500``, which holds the release's flow (29 steps, 1,148 s,
+beside the release bars).
 
 Layouts
 -------

@@ -107,3 +107,4 @@ emt_slice-1300-route-3a,emt_slice,global_route,23.2,,10.1,3,,,,1.3 GHz top at 1f
 emt_slice-1300-route-3b,emt_slice,final,22.9,,-54.0,0,,3388.2,22467,1.3 GHz top at 0157daf with a half-density keep-out below the clock root: no overflow but the trunk moved; flat hold -54.0 SS and -34.4 FF at the register port's staging inputs; root insertion 599.5 ps; spare trunk clearance failed; keep-out taken out
 emt_slice-1300-route-3,emt_slice,final,19.4,0,11.2,3,0,3475.3,22157,1.3 GHz release top at 27c31ba (DEF 0fc747f3) with up to three global route edges allowed: SIGNOFF PASS; sign-off setup +34.4 hold +8.2; 143.66 mW; root insertion 566.5 ps
 emt_slice-route-11,emt_slice,final,37.5,0,7.1,0,0,3369.8,21135,1.2 GHz top with the read clear at the eighteenth edge (DEF eaa51727 in clean clones of 1f36911 and 27c31ba): SIGNOFF PASS; sign-off setup +48.5 hold +7.0; 132.17 mW
+release-1.5,both,signoff,,,,,,,,clean checkout of 27c31ba by make -j4 signoff --record in 75 min and make handoff; SIGNOFF PASS and release bars passed for emt_way emt_slice emt_way-1300 emt_slice-1300; DEFs 331737f8 eaa51727 f3272a39 0fc747f3
