@@ -127,7 +127,7 @@ $(WAY_RESULTS)/4_cts.odb: $(WAY_RESULTS)/3_place.odb $(WAY_CLOCK_SCRIPTS)
 # Global routing
 # The check at its end stops the flow before detailed routing if the route
 # overflows or setup is far from met.
-$(WAY_RESULTS)/5_1_grt.odb: $(WAY_RESULTS)/4_cts.odb flow/way/route_check.tcl flow/recover.tcl
+$(WAY_RESULTS)/5_1_grt.odb: $(WAY_RESULTS)/4_cts.odb flow/way/route_check.tcl flow/recover.tcl flow/route_overflow.tcl
 	@echo "routing emt_way globally"
 	$(MAKE) $(WAY_FLOW_ARGS) do-5_1_grt
 
@@ -615,4 +615,31 @@ map-gate-check-bad:
 	  echo "the map gate check passed a gate on the inverted clock"; exit 1; \
 	else \
 	  echo "the map gate check failed a gate on the inverted clock, as it must"; \
+	fi
+
+# Clock root area of the top
+# The case places four partition outlines where the top has them, reserves
+# the root's area and fixes the trunk cells in their slots, and the flow's
+# own check after the tree must pass it. The bad case leaves one delay
+# buffer placed but not fixed, which the legalizer could move.
+.PHONY: root-area-check root-area-check-bad
+ROOT_AREA_WORK = $(BUILD)/root_area_check
+root_area_run = mkdir -p $(ROOT_AREA_WORK) && \
+	$(call layout_script,tests/root_area/root_area_case.tcl,$(ROOT_AREA_WORK)/$(1).log, \
+	  ROOT_AREA_TCL=$(abspath flow/slice/root_area.tcl) ROOT_AREA_CASE_DIR=$(abspath tests/root_area) ROOT_AREA_FAULT=$(1))
+
+root-area-check: LAYOUT_THREADS = 1
+root-area-check:
+	@$(call root_area_run,none)
+	@grep -h 'FLW-10\|ROOT AREA' $(ROOT_AREA_WORK)/none.log
+
+root-area-check-bad: LAYOUT_THREADS = 1
+root-area-check-bad:
+	@if ( $(call root_area_run,placed) ) >/dev/null 2>&1; then \
+	  echo "the root area check passed a trunk cell that is not fixed"; exit 1; \
+	elif grep -q 'ERROR FLW-1023.*clock_delay_buffer_3 is PLACED' $(ROOT_AREA_WORK)/placed.log; then \
+	  grep -h 'FLW-1023' $(ROOT_AREA_WORK)/placed.log; \
+	  echo "the root area check failed a trunk cell that is not fixed, as it must"; \
+	else \
+	  tail -5 $(ROOT_AREA_WORK)/placed.log; echo "the root area case did not reach its check"; exit 1; \
 	fi

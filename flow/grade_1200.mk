@@ -6,7 +6,7 @@ GRADE_PERIOD_NS := 0.833
 
 # Keep the 1.3 GHz grade's settings empty, even if the shell has them
 GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE= LAYOUT_SETTINGS_TCL=
-GRADE_SLICE_FLOW_VARS := LAYOUT_SETTINGS_TCL= ROUTE_OVERFLOW_LIMIT=
+GRADE_SLICE_FLOW_VARS := LAYOUT_SETTINGS_TCL= CLOCK_ROOT_AREA=0
 
 # Design descriptions of both levels
 GRADE_SLICE_DESIGN := design.json

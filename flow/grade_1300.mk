@@ -15,11 +15,14 @@ GRADE_PERIOD_NS := 0.769
 # and flat timing. The memories' clock leads their launching flops by 10 ps at SS, in place
 # of 40, because the memory input paths pay for the lead.
 GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_ADVANCE=10
-# The top's global route may leave up to three edges a track over their
-# derated capacity, as it did beside the clock root (run
-# emt_slice-1300-route-3a); a keep-out for the root moved the trunk and broke
-# the tree instead (run emt_slice-1300-route-3b).
-GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30 ROUTE_OVERFLOW_LIMIT=3
+# The top fixes its trunk cells at the root in slots of an area kept clear
+# of other cells, because placement packed the hub's logic there and the
+# global route overflowed beside the root (run emt_slice-1300-route-3a).
+# The macro placer's soft blockages shrink from 10 um to the 2.16 um of the
+# rows' halo: at 10 um they kept the logic between the register files in a
+# band across the root, and with the root's area taken out of that band the
+# route overflowed at its side (runs emt_slice-1300-route-4 to -6).
+GRADE_SLICE_FLOW_VARS := RECOVER_SETUP_FLOOR=30 CLOCK_ROOT_AREA=1 SLICE_MACRO_HALO=2.16
 
 # Design descriptions of both levels
 GRADE_SLICE_DESIGN := designs/emt_slice-1300.json

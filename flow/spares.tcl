@@ -27,7 +27,7 @@ set ::spare_cluster {
 proc spare_master {name} {
   set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$::env(SPARE_VT)]
   if {$master eq "NULL"} {
-    utl::error FLW 990 "No spare master $name."
+    utl::error FLW 996 "No spare master $name."
   }
   return $master
 }
@@ -157,7 +157,7 @@ proc spare_insert {regions pitch keep_outs {move {}}} {
         if {[spare_overlaps $keep_outs $x $y [expr {$x + 1}] [expr {$y + 1}]]} continue
         set slot [spare_slot $x $y $width [expr {$pitch / 4}] $obstacles]
         if {$slot eq {}} {
-          utl::warn FLW 991 [format "No room for a spare cluster near (%.2f, %.2f)." \
+          utl::warn FLW 997 [format "No room for a spare cluster near (%.2f, %.2f)." \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
           incr missed
           continue
@@ -171,7 +171,7 @@ proc spare_insert {regions pitch keep_outs {move {}}} {
     }
   }
   if {$missed > 0} {
-    utl::error FLW 992 "$missed spare clusters found no room."
+    utl::error FLW 998 "$missed spare clusters found no room."
   }
 
   # Keep the spares out of every repair and resizing
@@ -191,6 +191,6 @@ proc spare_insert {regions pitch keep_outs {move {}}} {
     }
   }
   global_connect
-  utl::info FLW 993 [format "Placed %d spare clusters, %d cells, %.1f um2, %.2f um wide." \
+  utl::info FLW 999 [format "Placed %d spare clusters, %d cells, %.1f um2, %.2f um wide." \
     $index $count $area [expr {double($width) / $dbu}]]
 }

@@ -84,6 +84,11 @@ step_fails reset-check-bad make reset-check-bad
 step reset-clear make reset-clear-check
 step reset-clear-bad make reset-clear-check-bad
 
+# Check the clock root area's slots and fixed trunk cells, and see the
+# check fail on a trunk cell that is only placed
+step root-area make root-area-check
+step root-area-bad make root-area-check-bad
+
 # Place the partition and check it
 step place-way make place-way
 step floorplan-way make check-way

@@ -132,6 +132,9 @@ proc build_delay_line {length} {
       odb::dbNet_destroy $output
     }
   }
+  if {$length > 8} {
+    utl::error FLW 1027 "The delay line needs $length buffers, more than its eight slots."
+  }
   set branch [$block findInst $::clock_branch_name]
   lassign [$branch getLocation] x y
   set master [$::db findMaster BUFx12_ASAP7_75t_R]
@@ -148,10 +151,17 @@ proc build_delay_line {length} {
     set inst [odb::dbInst_create $block $master clock_delay_buffer_$k]
     $inst setLocation [expr {$x + round(2.0 * $::dbu) * ($k % 4 - 1)}] [expr {$y - (2 + $k / 4) * $row_height}]
     $inst setPlacementStatus PLACED
+    if {$::env(CLOCK_ROOT_AREA)} {
+      place_in_slot $block $inst delay_$k
+    }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $next
     set_dont_touch [get_cells clock_delay_buffer_$k]
     set net $next
+  }
+  if {$::env(CLOCK_ROOT_AREA)} {
+    root_area_blockage $block [concat {root head_0 head_1 head_2 head_3 branch} \
+      [lmap k [lsearch -all [lrepeat $length x] x] {string cat delay_ $k}]]
   }
   assign_trunk_rule
   global_connect
@@ -431,6 +441,11 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Check the trunk cells at the root
+if {$::env(CLOCK_ROOT_AREA)} {
+  check_root_area $block
+}
 
 # Report the tree and the timing after repair
 set report $::env(REPORTS_DIR)/4_slice_clock.rpt

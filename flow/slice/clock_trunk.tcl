@@ -109,11 +109,43 @@ set root_net [odb::dbNet_create $block clock_root]
 $root_net setSigType CLOCK
 set root [trunk_cell clock_root_buffer $root_buffer $port_net $root_net $root_x $root_y]
 
+# Fix the trunk cells at the root in their slots, where the grade reserves
+# an area for them
+set root_area $::env(CLOCK_ROOT_AREA)
+if {$root_area} {
+  source [file join [file dirname [info script]] root_area.tcl]
+  place_in_slot $block $root root
+}
+
 # Start each arm beside the root and end it next to its partition's pin
 # The end buffer sits 4 um outside the partition's clock pin, in the
 # channel or margin beneath it.
 set row_height [dbu 1.08]
 set arms {}
+
+# Give each arm the head slot on its partition's side of the root
+# The arms then leave the root without crossing over it. Where two
+# partitions lie on one side, the one further out across takes that side's
+# slot and the other the slot beside it.
+if {$root_area} {
+  set head_slots [dict create]
+  set taken {}
+  set order [lsort -real -decreasing -index 0 [lmap way_pin $way_pins {
+    lassign [$way_pin getAvgXY] found pin_x pin_y
+    list [expr {abs($pin_x - $root_x)}] [[$way_pin getInst] getName] $pin_x $pin_y
+  }]]
+  foreach entry $order {
+    lassign $entry across way pin_x pin_y
+    set row [expr {$pin_y > $root_y ? 0 : 2}]
+    set side [expr {$pin_x > $root_x ? 1 : 0}]
+    set slot head_[expr {$row + $side}]
+    if {$slot in $taken} {
+      set slot head_[expr {$row + 1 - $side}]
+    }
+    lappend taken $slot
+    dict set head_slots $way $slot
+  }
+}
 set index 0
 foreach way_pin $way_pins {
   set way [[$way_pin getInst] getName]
@@ -129,6 +161,9 @@ foreach way_pin $way_pins {
     $net setSigType CLOCK
   }
   set head [trunk_cell clock_arm_${way}_head_buffer $trunk_buffer $root_net $head_net $head_x $head_y]
+  if {$root_area} {
+    place_in_slot $block $head [dict get $head_slots $way]
+  }
   set middle [trunk_cell clock_arm_${way}_middle_buffer $trunk_buffer $head_net $middle_net \
     [expr {($head_x + $pin_x) / 2}] [expr {($head_y + $end_y) / 2}]]
   set end [trunk_cell clock_arm_${way}_end_buffer $trunk_buffer $middle_net $end_net $pin_x $end_y]
@@ -146,16 +181,29 @@ $branch_net setSigType CLOCK
 set branch [trunk_cell clock_branch_buffer $trunk_buffer $root_net $branch_net $root_x \
   [expr {$root_y - 4 * $row_height}]]
 set ::clock_branch_name [$branch getName]
+if {$root_area} {
+  place_in_slot $block $branch branch
+}
 foreach iterm $gate_pins {
   $iterm connect $branch_net
 }
 set net $branch_net
 set ::clock_delay_count [expr {max(1, $::env(CLOCK_DELAY_BUFFERS))}]
+if {$::clock_delay_count > 8} {
+  utl::error FLW 1025 "The delay line needs $::clock_delay_count buffers, more than its eight slots."
+}
 for {set k 0} {$k < $::clock_delay_count} {incr k} {
   set next [expr {$k + 1 == $::clock_delay_count ? $top_net : [odb::dbNet_create $block clock_delay_[expr {$k + 1}]]}]
-  trunk_cell clock_delay_buffer_$k $delay_buffer $net $next \
-    [expr {$root_x + [dbu 2.0] * ($k % 4 - 1.5)}] [expr {$root_y - (6 + $k / 4) * $row_height}]
+  set delay [trunk_cell clock_delay_buffer_$k $delay_buffer $net $next \
+    [expr {$root_x + [dbu 2.0] * ($k % 4 - 1.5)}] [expr {$root_y - (6 + $k / 4) * $row_height}]]
+  if {$root_area} {
+    place_in_slot $block $delay delay_$k
+  }
   set net $next
+}
+if {$root_area} {
+  root_area_blockage $block [concat {root head_0 head_1 head_2 head_3 branch} \
+    [lmap k [lsearch -all [lrepeat $::clock_delay_count x] x] {string cat delay_ $k}]]
 }
 global_connect
 

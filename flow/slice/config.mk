@@ -57,6 +57,11 @@ export CORE_AREA := $(shell awk -v s=$(SQUARE) \
 # The halo keeps eight rows and 40 sites clear around each macro.
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+# The macro placer's halo (um) becomes a soft blockage around every macro
+# that global placement keeps off, the platform's 10 um unless a grade sets
+# another.
+SLICE_MACRO_HALO ?= 10
+export MACRO_PLACE_HALO = $(SLICE_MACRO_HALO) $(SLICE_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 
 # Routing layers
@@ -115,6 +120,11 @@ export POST_CTS_TCL = $(SLICE_FLOW)/clock_finish.tcl
 export SLICE_CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_size 24 -max_skew 25
 export CLOCK_DELAY_BUFFERS = 8
+# A grade may fix the trunk cells at the root in slots of a reserved area,
+# blocked to placement from the floorplan on, with a margin of one global
+# route gcell (0.57 um) around the slots.
+export CLOCK_ROOT_AREA = 0
+export CLOCK_ROOT_MARGIN = 0.57
 export MEMORY_CLOCK_ADVANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -50,5 +50,11 @@ foreach name {VDD VSS} {
 # Place the spare cells before the logic
 source [file join [file dirname [info script]] spares.tcl]
 
+# Reserve the clock root's area, where the grade asks for it
+if {$::env(CLOCK_ROOT_AREA)} {
+  source [file join [file dirname [info script]] root_area.tcl]
+  root_area_blockage $block {}
+}
+
 # Save the floorplan with its grid
 write_def $::env(RESULTS_DIR)/2_floorplan.def

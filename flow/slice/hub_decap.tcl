@@ -29,4 +29,4 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
 global_connect
-utl::info FLW 993 [format "Hub decap: %d cells, %.1f um2." $kept $area]
+utl::info FLW 994 [format "Hub decap: %d cells, %.1f um2." $kept $area]

@@ -14,7 +14,7 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
 
-# Copy the router's last usage table into the report
+# Copy the router's usage table of its first route into the report
 set log [open $::env(LOG_DIR)/5_1_grt.tmp.log]
 set text [read $log]
 close $log
@@ -24,22 +24,15 @@ puts $out $table
 close $out
 
 # Stop before detailed routing on overflow or far-missed setup
-# A grade may let a few edges go over their derated capacity by a track,
-# which the detailed router then takes; its routing is judged at sign-off.
-regexp {\nTotal\s.*/\s*(\d+)\s*$} $table -> overflow
-set overflow_limit 0
-if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] && $::env(ROUTE_OVERFLOW_LIMIT) ne ""} {
-  set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
-}
-if {$overflow > $overflow_limit} {
-  utl::error FLW 990 "Global route overflows on $overflow gcell edges."
-}
+source [file join [file dirname $::env(RECOVER_TCL)] route_overflow.tcl]
+set overflowed [route_overflow]
+set overflow [llength $overflowed]
 if {$overflow > 0} {
-  utl::warn FLW 995 "Global route overflows on $overflow gcell edges, within the $overflow_limit allowed."
+  utl::error FLW 990 "Global route overflows in $overflow gcells: [join [lrange $overflowed 0 9] {, }]."
 }
 set setup [worst_slack -max]
 if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
   utl::error FLW 991 [format "Setup slack after global routing is %.1f ps, under %s ps." $setup $::env(ROUTE_SETUP_FLOOR)]
 }
-utl::info FLW 992 [format "Global route: overflow on %d edges, setup slack %.1f ps, hold slack %.1f ps." \
+utl::info FLW 992 [format "Global route: overflow in %d gcells, setup slack %.1f ps, hold slack %.1f ps." \
   $overflow $setup [worst_slack -min]]

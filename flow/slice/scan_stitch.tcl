@@ -99,7 +99,7 @@ proc stitch_chain {block index members} {
     }
   }
   if {[is_first_stage [lindex $members end]]} {
-    utl::error FLW 960 "Chain $index can only end on a synchronizer's first stage."
+    utl::error FLW 1010 "Chain $index can only end on a synchronizer's first stage."
   }
 
   # Find the net behind the scan input and its port buffer
@@ -123,7 +123,7 @@ proc stitch_chain {block index members} {
     [$buffer findITerm A] connect $source
     set source [odb::dbNet_create $block "scan_in_${index}_buffered"]
     [$buffer findITerm Y] connect $source
-    utl::info FLW 964 "Buffered scan_in\[$index\], which had no port buffer."
+    utl::info FLW 1014 "Buffered scan_in\[$index\], which had no port buffer."
   }
 
   # Link each flop's SI to the output before it
@@ -163,7 +163,7 @@ proc stitch_chain {block index members} {
     $tie_net rename "scan_tie_$index"
   }
 
-  utl::info FLW 961 "Scan chain $index: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]."
+  utl::info FLW 1011 "Scan chain $index: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]."
 }
 
 # Sort the scan flops by clock
@@ -177,10 +177,10 @@ foreach inst [$block getInsts] {
   switch -- $clock {
     core_clk { lappend core_flops $inst }
     reg_clk { lappend register_flops $inst }
-    default { utl::error FLW 962 "Scan flop [$inst getName] has no clock port behind it." }
+    default { utl::error FLW 1012 "Scan flop [$inst getName] has no clock port behind it." }
   }
 }
-utl::info FLW 963 "[llength $core_flops] core_clk and [llength $register_flops] reg_clk scan flops."
+utl::info FLW 1013 "[llength $core_flops] core_clk and [llength $register_flops] reg_clk scan flops."
 
 # Return the clock gate behind a flop's clock net, or none
 proc clock_gate_of {net} {
@@ -213,7 +213,7 @@ set groups [dict create]
 foreach inst [serpentine $core_flops $band] {
   dict lappend groups [clock_gate_of [[$inst findITerm CLK] getNet]] $inst
 }
-utl::info FLW 965 "[dict size $groups] clock groups in the core chains."
+utl::info FLW 1015 "[dict size $groups] clock groups in the core chains."
 
 set ordered [concat {*}[dict values $groups]]
 set ungated [dict get $groups none]

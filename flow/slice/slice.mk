@@ -126,7 +126,7 @@ floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WAY_STAMPS)/layout.sha256 $(SLICE_REGFILE_LEFS) $(SLICE_FLOW)/config.mk \
     $(SLICE_ROOT)/flow/way/scan_swap.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/finish_floorplan.tcl \
-    $(SLICE_FLOW)/spares.tcl $(SLICE_ROOT)/flow/spares.tcl
+    $(SLICE_FLOW)/spares.tcl $(SLICE_ROOT)/flow/spares.tcl $(SLICE_FLOW)/root_area.tcl $(SLICE_FLOW)/fastroute.tcl
 	@echo "floorplanning emt_slice"
 	$(SLICE_ORFS) do-floorplan
 
@@ -148,7 +148,8 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/re
 	@head -4 $(SLICE_REPORTS)/3_place_slice.rpt
 
 # Clock tree, timing repair and hold
-SLICE_CLOCK_SCRIPTS = $(SLICE_FLOW)/clock_trunk.tcl $(SLICE_FLOW)/clock_finish.tcl $(SLICE_FLOW)/wire_rc.tcl
+SLICE_CLOCK_SCRIPTS = $(SLICE_FLOW)/clock_trunk.tcl $(SLICE_FLOW)/clock_finish.tcl $(SLICE_FLOW)/wire_rc.tcl \
+    $(SLICE_FLOW)/root_area.tcl
 cts-slice: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CLOCK_SCRIPTS) $(SLICE_WAY_STAMPS)/clock.sha256
@@ -161,8 +162,8 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CLOCK_SCRIPTS) 
 # far-missed setup.
 global-route-slice: $(SLICE_RESULTS)/5_1_grt.odb
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/fastroute.tcl $(SLICE_FLOW)/route_check.tcl \
-    $(SLICE_ROOT)/flow/recover.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/route_check.tcl \
+    $(SLICE_ROOT)/flow/recover.tcl $(SLICE_ROOT)/flow/route_overflow.tcl
 	@echo "routing emt_slice globally"
 	$(SLICE_ORFS) do-5_1_grt
 

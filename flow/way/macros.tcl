@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
 }
 set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories]
 if {[llength $memories] != 4} {
-    utl::error FLW 902 "Expected four table memories, found [llength $memories]."
+    utl::error FLW 904 "Expected four table memories, found [llength $memories]."
 }
 set master [[lindex $memories 0] getMaster]
 set memory_width [$master getWidth]

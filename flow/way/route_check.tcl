@@ -11,7 +11,7 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
 
-# Copy the router's last usage table into the report
+# Copy the router's usage table of its first route into the report
 set log [open $::env(LOG_DIR)/5_1_grt.tmp.log]
 set text [read $log]
 close $log
@@ -21,13 +21,15 @@ puts $out $table
 close $out
 
 # Stop before detailed routing on overflow or unless setup is nearly met
-regexp {\nTotal\s.*/\s*(\d+)\s*$} $table -> overflow
+source [file join [file dirname $::env(RECOVER_TCL)] route_overflow.tcl]
+set overflowed [route_overflow]
+set overflow [llength $overflowed]
 if {$overflow > 0} {
-    utl::error FLW 942 "Global route overflows on $overflow gcell edges."
+    utl::error FLW 942 "Global route overflows in $overflow gcells: [join [lrange $overflowed 0 9] {, }]."
 }
 set setup [worst_slack -max]
 if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
-    utl::error FLW 940 [format "Setup slack after global routing is %.1f ps, under %s ps." $setup $::env(ROUTE_SETUP_FLOOR)]
+    utl::error FLW 943 [format "Setup slack after global routing is %.1f ps, under %s ps." $setup $::env(ROUTE_SETUP_FLOOR)]
 }
 utl::info FLW 941 [format "Global route: no overflow, setup slack %.1f ps, hold slack %.1f ps." \
     $setup [worst_slack -min]]
