@@ -50,7 +50,7 @@ $(SLICE_WAY_STAMPS)/gds.sha256: FORCE | $(SLICE_WAY_VIEWS)/emt_way.gds
 # grade's settings on its command line, so both are stamped by content and
 # every stage from synthesis on follows them.
 $(SLICE_BUILD)/grade.sha256: FORCE
-	$(call content_stamp,$(SLICE_ROOT)/$(GRADE_SETTINGS) $(addprefix $(SLICE_ROOT)/,$(LAYOUT_GRADE_FILES)) $(SLICE_ROOT)/tools/tools.mk,$(GRADE_SLICE_FLOW_VARS))
+	$(call content_stamp,$(GRADE_SETTINGS) $(LAYOUT_GRADE_FILES) tools/tools.mk,$(GRADE_SLICE_FLOW_VARS))
 
 # Sources
 # The partition's own file declares its ports, and it stays a black box.
