@@ -1288,6 +1288,9 @@ modes read the grade's period and port budgets from the grade's settings.
    * - Setup kept at each level and flat, at SS
      - 20 ps
      - 10 ps
+   * - Clock root area and macro halo at the top
+     - none, 10 um
+     - reserved, 2.16 um
 
 The 1.3 GHz budgets keep the 1.2 GHz grade's shares of the period, rounded
 up to the picosecond. The 1.2 GHz grade keeps its released values, so its
@@ -1339,16 +1342,65 @@ Repair effort
    (``emt_way-1300-route-4``). The grade has no area goal, and the tool's
    settings are listed with the tools.
 
-Global route beside the clock root
-   The top's trunk, with its root buffer and delay line, goes to the hub's
-   centre after placement. In the grade's top the logic packed there left
-   one M2 and one M4 edge beside the root a track over their derated
-   capacity on the global route (``emt_slice-1300-route-3a``). A keep-out
-   of half density below the root cured the overflow but moved the trunk,
-   so that the tree missed its insertion limit and the register port's
-   inputs missed hold (``emt_slice-1300-route-3b``). The grade's top
-   therefore goes to detailed routing with up to three such edges, and its
-   routing is judged at sign-off.
+Clock root area
+   The top's trunk goes in after placement, and in the grade's top the
+   logic that placement had packed at the hub's centre left one M2 and one
+   M4 edge beside the root a track over their derated capacity
+   (``emt_slice-1300-route-3a``). A keep-out of half density below the root
+   cured the overflow but let the legalizer move the trunk, so that the
+   tree missed its insertion limit and the register port's inputs missed
+   hold (``emt_slice-1300-route-3b``). The grade's top now reserves the
+   root's area from the floorplan on. The root buffer, the four arm heads,
+   the branch buffer and the eight slots of the delay line have fixed slots
+   on the site grid, in their rows' orientation and each as wide as a
+   BUFx16f, at these places from the root (174.96, 63.45 um), in microns
+   across and in rows of 0.27 um:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Slot
+        - Across
+        - Rows
+      * - Root buffer
+        - 0
+        - 0
+      * - Arm heads
+        - -3 and +3
+        - +8 and -8
+      * - Branch buffer
+        - 0
+        - -16
+      * - Delay line, buffers 0 to 3 and 4 to 7
+        - -3, -1, +1 and +3
+        - -24 and -28
+
+   A hard placement blockage covers the slots' union and one gcell (0.57 um)
+   on each side, 170.83 to 179.15 um by 55.32 to 66.45 um. It is made at
+   the floorplan, once the partitions are placed, from the same query of
+   their boxes that finds the root, and it is made again around the slots
+   in use whenever the trunk changes, because a fixed cell under a hard
+   blockage fails the placement check. Each trunk cell at the root is fixed
+   in its slot before any legalization, the rebuilt delay line too, and
+   each arm's head takes the slot on its partition's side of the root, so
+   that no arm leaves across the root. The flow stops if the delay line
+   needs more than its eight slots, and a check after the tree stops it
+   unless every trunk cell at the root is fixed inside the area (``make
+   root-area-check``, whose bad case leaves one buffer placed but not
+   fixed). The area lies about 14 um above the command FIFO's halo, and
+   the register port's front registers stay between its south edge pins
+   and that memory, at 7.8 to 24.6 um (``emt_slice-1300-route-7``).
+
+   The area took the centre out of the band of logic that runs across the
+   hub between the register files, and the route then overflowed at the
+   band's side (``emt_slice-1300-route-4`` to ``-6``). The band was the
+   macro placer's doing: its 10 um halo around each macro is a soft
+   blockage that placement keeps clear, so the hub's logic filled 29% of
+   the free rows and kept out of the space between the register files. The
+   grade narrows the halo to the rows' 2.16 um, and its top reaches the
+   global route with no overflow (``emt_slice-1300-route-7``). The 1.2 GHz
+   top routed with no overflow and keeps its layout, so it has neither
+   setting.
 
 Setup kept for metal-only changes
    Each level keeps 10 ps at SS, and flat timing 10 ps, against 20 ps in
