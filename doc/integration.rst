@@ -168,13 +168,16 @@ The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
 by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
-13.5 to 14.3 ps and 7.3 to 7.6 ps in flat timing of run ``emt_slice-route-10``)
-and no driving cell. The hand-off checks it against flat timing at every port
-register and memory clock pin of the four copies, and it agrees within 0.8 ps
-against a stated bound of 2 ps (run ``emt_slice-route-10``). The top's own
-branch is aimed from this table: its ungated registers arrive with the
-partitions' port registers, so the 80-bit buses across the boundary need no
-hold cells (see the run record ``cross-boundary-3``). From release 1.3 the
+13.4 to 13.9 ps and 7.2 to 7.4 ps in flat timing of the 1.2 GHz grade's top,
+run ``cross-boundary-4``) and no driving cell. The hand-off checks it against
+flat timing at every port register and memory clock pin of the four copies,
+and it agrees within 0.6 ps against a stated bound of 2 ps (run
+``cross-boundary-4``). On release 1.4's top the arms delivered 13.5 to
+14.3 ps and 7.3 to 7.6 ps, and the table agreed within 0.8 ps (run
+``emt_slice-route-10``). The top's own branch is aimed from this table: its
+ungated registers arrive with the partitions' port registers, so the 80-bit
+buses across the boundary need no hold cells (see the run record
+``cross-boundary-4``). From release 1.3 the
 partition's input and output registers sit behind clock gates; the table
 gives each at its own arrival.
 

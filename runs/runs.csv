@@ -108,3 +108,8 @@ emt_slice-1300-route-3b,emt_slice,final,22.9,,-54.0,0,,3388.2,22467,1.3 GHz top 
 emt_slice-1300-route-3,emt_slice,final,19.4,0,11.2,3,0,3475.3,22157,1.3 GHz release top at 27c31ba (DEF 0fc747f3) with up to three global route edges allowed: SIGNOFF PASS; sign-off setup +34.4 hold +8.2; 143.66 mW; root insertion 566.5 ps
 emt_slice-route-11,emt_slice,final,37.5,0,7.1,0,0,3369.8,21135,1.2 GHz top with the read clear at the eighteenth edge (DEF eaa51727 in clean clones of 1f36911 and 27c31ba): SIGNOFF PASS; sign-off setup +48.5 hold +7.0; 132.17 mW
 release-1.5,both,signoff,,,,,,,,clean checkout of 27c31ba by make -j4 signoff --record in 75 min and make handoff; SIGNOFF PASS and release bars passed for emt_way emt_slice emt_way-1300 emt_slice-1300; DEFs 331737f8 eaa51727 f3272a39 0fc747f3
+cross-boundary-4,emt_slice,flat,37.5,0,7.1,,,,,1.2 GHz shipped top emt_slice-route-11 (DEFs 331737f8 and eaa51727) by partition copy from flat timing run again in a copy of the release build: no path across the boundary within 10 ps; worst setup into a copy 50.6 ps at SS (u_way0 core reset); worst hold into a copy 43.6 ps at FF (u_way3 update bus); boundary skew 24.2/22.6 ps against 57.6/37.2 on route-10; 20 ps arm leaves 22.6 ps; 16 hold cells at the copies' pins all on scan_in; 3001 boundary cells none changed by the power recovery
+cross-boundary-4-latency,emt_way,latency_table,,,,,,,,table against the flat timing of emt_slice-route-11 by scripts/check_latency_table.py run directly: flat less table -0.1 to +0.6 ps at all eight copy corners within the 2.0 ps bound; a table shifted by 3 ps failed as it must
+hold-bank-4,emt_slice,flat,,,32.1,,,,,scripts/hold_bank.tcl on the 1.2 GHz shipped top emt_slice-route-11 (DEF eaa51727): worst hold at FF into the bank result registers 32.1 ps from the entries and 139.3 ps from the key stage; 992 hold cells with 208 into data and hit; one scan link from entry 1 into data[7] at 44.3 ps; a wrong key stage name stopped the script
+eco-trial-4-top,emt_slice,eco_signoff,48.5,0,7.0,,0,,,reg_irq inverted in metal on emt_slice-route-11 (DEF eaa51727) with spare_c02_inv0 on net7820 in front of output148: 0 cells changed; 3 nets routed again; ten checks pass; reg_irq setup -15.2 ps at SS; worst setup and hold unchanged; hub spares within 17.0 um
+eco-trial-4-way,emt_way,eco_signoff,48.6,0,13.1,,0,,,evt_corrected held two cycles in metal on emt_way-route-4 (DEF 331737f8) as in eco-trial-3 with spare_c27_flop0/inv0/oai0: 0 cells changed; 8 nets routed again; ten checks pass; every figure equal to eco-trial-3-way; spares within 8.4 um; the partition's bench was not patched
