@@ -899,94 +899,211 @@ covered inside the bench runs named, not by runs of their own.
 Weaknesses found by mutation
 ----------------------------
 
-The sign-off mutation test draws 50 mutants a level. On release 1.3's RTL
-with the locked bench, its own draw is caught 29 of 30 over all modules and
-18 of 20 in control logic at the partition, and 29 of 30 and 19 of 20 at the
-top (run ``release-1.3``). The proofs now model every register, so mutants
-that change nothing at the ports, such as a gate's enable stuck at one, are
-proved equivalent and redrawn; before the stage arrays were packed, the
-partition's control draw fell to 11 of 20 (run ``mutants-pack-1``, row 68).
-The survivors of release 1.3's draw are:
+The sign-off mutation test draws 30 mutants over all modules and 20 more in
+control logic at each level, and the bench must catch 26 and 14 of them. The
+proofs model every register, so mutants that change nothing at the ports,
+such as a gate's enable stuck at one, are proved equivalent and redrawn;
+before the stage arrays were packed, the partition's control draw fell to 11
+of 20 (run ``mutants-pack-1``, row 68). A survivor is listed below when no
+port of the slice shows it, or when the test that would show it does not fit
+in the bench's time.
 
-* the hit map bank clock gate on the inverted clock (partition), as below;
-* the reset of the partition's refused result, now a gated output register
-  (partition): every use at the top is qualified by the operation's tag;
-* a hit map bank's clock enable without its reset term (partition), as
-  below;
-* the lookup tag of ``u_way1`` stuck at one from E3 on (top): a key read
-  that is no lookup (``LOCATE``, or an insert's or delete's read) then sets
-  the hit bit of the entry that it finds. A port shows it only through
-  aging: a ``LOCATE`` of a cold entry in way 1, then a whole sweep pass with
-  no lookup of that key, must age it out (``AGE_COUNT``). No run of the
-  locked bench does this, so the item is a gap of the bench, which cannot
-  change in release 1.3;
-* the reset of ``u_way1``'s fenced tag inverted (top), as below.
+Runs ``mutants-6`` (default seed) and ``mutants-seed7-2`` (``--seed 7``)
+drew both levels on release 1.5's RTL with the bench of commit ``fac8698``
+and the two phases below, which were not yet committed when the draws were
+made::
 
-Release 1.4 changes no RTL, and its bench is the same locked bench. Its
-draws give the same figures (run ``release-1.4``), and these survivors
-stand. The lookup tag's survivor stays a gap of the bench: the test that
-would catch it issues a ``LOCATE`` of an entry in way 1 that no lookup has
-hit, runs one whole sweep pass with no lookup of that key, and checks that
-``AGE_COUNT`` counts the entry and that a later lookup misses.
+    signoff run signoff/emt_way.toml --only design,bench,coverage,mutants --out build/m-way
+    signoff run signoff/emt_way.toml --only design,bench,coverage,mutants --seed 7 --out build/m7-way
 
-The earlier draws' survivors, with the bench after release 1.2, were:
+and the same for ``emt_slice``, one draw at a time on four cores. The
+figures before the change come from run ``release-1.3`` (default seed, the
+same draw, since the RTL is unchanged) and from the same command with
+``--seed 7`` on the bench of ``fac8698`` in an export of that commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+
+   * - Run
+     - Level
+     - All modules
+     - Control logic
+     - Before the change
+     - Mutant check
+   * - ``mutants-6``
+     - ``emt_way``
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30, 18 of 20
+     - 593 s
+   * - ``mutants-6``
+     - ``emt_slice``
+     - 30 of 30
+     - 19 of 20
+     - 29 of 30, 19 of 20
+     - 823 s
+   * - ``mutants-seed7-2``
+     - ``emt_way``
+     - 27 of 30
+     - 17 of 20
+     - 27 of 30, 16 of 20
+     - 749 s
+   * - ``mutants-seed7-2``
+     - ``emt_slice``
+     - 28 of 30
+     - 17 of 20
+     - 28 of 30, 17 of 20
+     - 988 s
+
+Every bench run passed in these draws, at 1,191.1 Mpps, with 99.5% of lines
+and 98.2% of branches covered at the partition and 99.5% and 97.5% at the
+top. The same bench also passes the twelve runs of the 1.3 GHz
+configurations (1,290.2 Mpps), which were run for the bench alone and are not
+recorded as a run. The two phases add 20 us of simulated time to the
+``registers`` run and 4 us to the ``fence`` run, about 0.4 s of wall time
+each.
+
+New tests
+~~~~~~~~~
+
+Each phase was seen to fail with its mutant applied by hand to a copy of the
+RTL, and the draw that holds the mutant then counts it as caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Run
+     - Phase
+     - Mutant and failing line
+   * - ``registers``
+     - After the aging by halves, one bucket of each way is filled, with the
+       buckets of the lower ways full, and swept in one whole pass, which
+       ages nothing. One entry of each bucket is then looked up and the
+       others are located, and the next pass must age exactly the located
+       entries (``AGE_COUNT``, ``AGE_LAST``). Later lookups and ``LOCATE``
+       must miss them. The reference model keeps the hit bits and predicts
+       each whole pass.
+     - The lookup tag of ``u_way1`` stuck at one from E3 on (top, default
+       seed, a survivor since release 1.3):
+       ``ERROR read 03c: 00000007, expected 0000000a``. Caught by
+       ``registers`` in ``mutants-6``.
+   * - ``fence``
+     - With lookups in all but one cycle in 128, an insert and then a delete
+       are sent early in a frame, so that the read takes that frame's idle
+       slot and the write the next one. In between, a lookup of the key
+       meets a 2-bit read flip in slot 0 of the key's bucket in way 0 and
+       fences it. The write must be refused and the update parked, and the
+       bucket's repair replays it. The model is told the bucket before the
+       update is sent and parks the update.
+     - The partition's refused result stuck at zero (partition, seed 7, new
+       in this draw): ``ERROR LAST 0, allowed mask 0002``. Caught by
+       ``fence`` in ``mutants-seed7-2``.
+
+Before the ``fence`` phase no run refused a write, because a bucket that is
+clean at an update's read stays clean until its write unless a memory word
+changes on its own. The phase covers inserts and deletes. A refused
+age-out (row 15) is still not provoked.
+
+Survivors
+~~~~~~~~~
+
+The survivors of ``mutants-6`` and ``mutants-seed7-2`` are all listed below,
+with those of the earlier draws that these draws did not repeat. Only the
+output gate's enable is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
 
    * - Survivor
-     - Why the bench misses it
-   * - A partition copy's syndrome register or fenced tag with another
-       reset value (top, ``u_way3`` and ``u_way1``, both draws)
-     - No output changes. The syndrome register reloads from a read data
-       register that is reset, and every use is gated by the read tags.
-       Each stage of the fenced tag is reset and shifted with the read tag
-       of its stage, which is zero after a reset. The sign-off command
-       proved the same mutants equivalent at the partition; at the top its
-       proof does not finish.
-   * - The hit map bank clock gate on the inverted clock (partition, both
-       draws)
-     - The bank takes the same value half a cycle early. Only a hit that
-       lands in the cycle in which a visit reads the bit shows it, and the
-       interface specification, section Requests that meet, leaves that
-       order free within 8 cycles of the age-out write. The project's own
-       check of the maps' gates (row 52) catches it, but the command counts
-       only its own benches.
-   * - Resets of the partition's pipeline tags and of its refused result
-       (partition, both draws)
-     - The top's reset synchronizer holds the copies in reset for at least
-       two ``core_clk`` edges, and these registers load their reset values
-       from registers that the first edge clears. A wrong tag value reaches
-       no output, because every use is gated by a tag that is reset.
+     - Draws
+     - Why no port shows it
+   * - A hit map bank's clock gate on the inverted clock
+       (``emt_clock_gate.sv`` line 10, banks 15 and 14)
+     - partition, ``mutants-6`` and ``mutants-seed7-2``, every earlier draw
+     - The bank takes each change half a cycle early. Only a lookup's hit
+       that lands at the edge at which a sweep visit reads the bit, or at
+       which an age-out write is sent, shows it. The interface
+       specification, section Requests that meet, leaves the order free for
+       a hit within 8 cycles of the age-out write, and the aging rules name
+       no order for a hit that lands at the visit's own read. The maps' own
+       gate check (row 52) catches it, but the command counts only its own
+       benches.
    * - A hit map bank's clock enable without its reset term, or with it
-       inverted (partition, both draws)
+       inverted (``emt_way_hit_map.sv`` lines 28 and 30, banks 9, 11 and
+       12)
+     - partition, ``mutants-6`` and ``mutants-seed7-2``, earlier draws
      - The bank keeps its hit bits through a core reset, but table
        initialization scrubs every bucket, hit bits included, before any
-       read, and every later write sets its own hit bit.
+       read, and the sweeper waits for it.
+   * - The reset of the partition's refused result (``emt_way.sv`` line
+       542, ``core_rst_n`` stuck at 1)
+     - partition, ``mutants-6``, earlier draws
+     - The top's reset synchronizer holds the copies in reset for at least
+       two ``core_clk`` edges, and the output gate, open in reset, loads the
+       result from a tag that the first edge clears. Every use at the top is
+       qualified by the operation's tag.
+   * - A pipeline tag of a partition copy with another reset value: the
+       fenced tag of ``u_way1`` and of ``u_way3`` and the lookup tag of
+       ``u_way1`` (``emt_way.sv`` lines 297 and 299); earlier the syndrome
+       register of ``u_way3``
+     - top, ``mutants-6`` and ``mutants-seed7-2``, earlier draws
+     - Each stage is shifted in from a stage that is reset, and every use is
+       qualified by the read tags, which are zero for the first cycles after
+       a reset. The command proves the same mutants equivalent at the
+       partition; at the top its proof does not finish.
    * - A fence bit's clear select aliased to a bucket of another bank
-       (partition, seed 7)
-     - The extra clear lands only in a cycle in which both banks are
-       written. A test would have to fence a bucket in exactly the cycle of
-       each repair's clear, which is far beyond the bench's time (gap).
-   * - A lookup's hit set without its found term (partition, seed 7)
-     - The set then also lands for a match in a bucket that is fenced or
-       found uncorrectable by the same read. A fenced bucket is not read,
-       the sweeper passes over it, and its repair scrubs the hit bits
-       before the fence clears.
-   * - The found term of ``u_way0`` taken for sweep reads (top, seed 7)
+       (``emt_way_fence_map.sv`` line 46: bucket 180's select with
+       ``clear_bucket[7]`` stuck at 1, so that a clear of bucket 52 also
+       clears it)
+     - partition, ``mutants-seed7-2``, and the seed 7 draw with the bench
+       after release 1.2
+     - A port shows it, but only when a read fences a bucket of the aliased
+       bucket's bank at the very edge at which the repair clears the other
+       bucket, while the aliased bucket is fenced. One timed repair tests one
+       bucket against one bank, so a way needs 512 of them, about 0.8 ms of
+       simulated time, and a copy at the top four times that. This is far
+       beyond the 40 s of all runs together (gap).
+   * - A lookup's hit set without its found term (``emt_way.sv`` line 511)
+     - partition, ``mutants-seed7-2``, earlier seed 7 draw
+     - The set then also lands for a lookup of a bucket that is fenced or
+       found uncorrectable by the same read. The sweeper passes over a
+       fenced bucket, and its repair scrubs the hit bits before the fence
+       clears, so the bits that the set leaves are overwritten before a
+       visit reads them.
+   * - The partition's output gate enabled in every cycle (``emt_way.sv``
+       line 536, ``live_at[5]`` stuck at 1)
+     - partition, ``mutants-seed7-2`` (new)
+     - The answer registers then load in every cycle and fall to zero a
+       cycle after each answer instead of holding. The top reads them only
+       in the cycle after an edge that ends a lookup or an operation (*Way
+       partition interface*, section Ports), so no port of the slice shows
+       it. The proof sees it at the partition's own outputs.
+   * - The found term of ``u_way0`` taken for sweep reads (``emt_way.sv``
+       line 508, ``key_read_at[5]`` stuck at 1)
+     - top, ``mutants-seed7-2``, earlier seed 7 draw
      - A sweep answer can then carry a hit, but the top reads only its
        candidates and fence bits, and the result ports show lookups only.
-   * - The merge's lookup term stuck at one (top, seed 7)
-     - It changes the merged values only for a lookup presented during
-       table initialization, which is answered as a miss while the
-       partitions answer nothing and the bank is empty.
-   * - A finish state of the sequencer with a wrong bit (top, seed 7)
+   * - The merge's lookup term or operation term stuck at one
+       (``emt_merge.sv`` line 207)
+     - top, ``mutants-seed7-2``, earlier seed 7 draw
+     - Either makes every cycle asked, which changes the merged values only
+       for a lookup presented during table initialization. That lookup is
+       answered as a miss while the partitions answer nothing and the bank
+       is empty.
+   * - A finish state of the sequencer with a wrong bit
+       (``emt_sequencer.sv`` line 469, ``S_DONE`` with bit 0 inverted)
+     - top, ``mutants-seed7-2``, earlier seed 7 draw
      - The changed branch follows an age-out started by a command, and
-       age-outs come only from the sweeper or a replay.
-   * - The reset value of one overflow bank entry's key (top, seed 7)
+       age-outs come only from the sweeper or a replay. Applied by hand at
+       each of the four places that take the finish state, the change fails
+       the bench everywhere but in the age-out's wait state.
+   * - The reset value of one overflow bank entry's key
+     - top, seed 7 draw with the bench after release 1.2
      - A key reaches an output only while its entry is valid, and the valid
        bit is set at the edge that loads the key.
-   * - A hash bit of ``u_way3`` for another way's polynomial (top, seed 7)
+   * - A hash bit of ``u_way3`` for another way's polynomial
+     - top, seed 7 draw with the bench after release 1.2
      - Each copy selects its own hash by ``way_id``, which the top ties,
        and selects another only in reset, when the hash is unused.

@@ -1817,14 +1817,19 @@ top. Every run below passes on the RTL.
        bucket index is filled in two halves and swept in whole passes: no
        entry ages while it is written or hit, with hits in other banks in
        the cycles of the visits, and every entry ages after one pass without
-       a hit, with ``AGE_COUNT`` and ``AGE_LAST`` exact.
+       a hit, with ``AGE_COUNT`` and ``AGE_LAST`` exact. Last, one bucket of
+       each way is filled and swept once, one entry of each is looked up and
+       the others located, and the next pass must age exactly the located
+       entries, since ``LOCATE`` sets no hit bit.
    * - ``fence``
      - Injected 2-bit errors met first by a sweep visit, a lookup, an
        insert, a delete and a repair read, ``REPAIR`` of an unfenced bucket,
        fences in two ways at once and an overflowed event, a corrected 1-bit
-       error and its count, every codeword bit of every table memory, and a
-       repair in each bank of every way's fence map with the way's other
-       fences read before and after.
+       error and its count, an insert and a delete whose bucket is fenced
+       between their read and their write (by a read flip in the table
+       memory's model), which must park, every codeword bit of every table
+       memory, and a repair in each bank of every way's fence map with the
+       way's other fences read before and after.
    * - ``repair``
      - Keys moved to other ways while lookups run, the drop of a key held
        elsewhere, write-back with every other candidate bucket full, a key

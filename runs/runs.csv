@@ -113,3 +113,5 @@ cross-boundary-4-latency,emt_way,latency_table,,,,,,,,table against the flat tim
 hold-bank-4,emt_slice,flat,,,32.1,,,,,scripts/hold_bank.tcl on the 1.2 GHz shipped top emt_slice-route-11 (DEF eaa51727): worst hold at FF into the bank result registers 32.1 ps from the entries and 139.3 ps from the key stage; 992 hold cells with 208 into data and hit; one scan link from entry 1 into data[7] at 44.3 ps; a wrong key stage name stopped the script
 eco-trial-4-top,emt_slice,eco_signoff,48.5,0,7.0,,0,,,reg_irq inverted in metal on emt_slice-route-11 (DEF eaa51727) with spare_c02_inv0 on net7820 in front of output148: 0 cells changed; 3 nets routed again; ten checks pass; reg_irq setup -15.2 ps at SS; worst setup and hold unchanged; hub spares within 17.0 um
 eco-trial-4-way,emt_way,eco_signoff,48.6,0,13.1,,0,,,evt_corrected held two cycles in metal on emt_way-route-4 (DEF 331737f8) as in eco-trial-3 with spare_c27_flop0/inv0/oai0: 0 cells changed; 8 nets routed again; ten checks pass; every figure equal to eco-trial-3-way; spares within 8.4 um; the partition's bench was not patched
+mutants-6,both,mutants,,,,,,,,default draw at fac8698 with the uncommitted bench change (new registers and fence phases): partition 29/30 and 18/20 (96.7/90.0); top 30/30 and 19/20 (100/95.0); coverage 99.5/98.2 and 99.5/97.5; lookup tag of u_way1 caught by registers
+mutants-seed7-2,both,mutants,,,,,,,,second draw (--seed 7) at fac8698 with the uncommitted bench change: partition 27/30 and 17/20 (16/20 before); top 28/30 and 17/20 (unchanged); refused result stuck at zero caught by fence

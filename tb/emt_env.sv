@@ -767,6 +767,9 @@ class emt_env;
 
     // hit bits of entry writes and of LOCATE, bucket by bucket
     age_by_halves();
+
+    // hit bits of LOCATE in every way
+    age_every_way();
   endtask
 
   // Cycles from the return of the write that starts the sweeper to the call of the write that
@@ -808,6 +811,71 @@ class emt_env;
     wr(A_SWEEP_INTERVAL, 0);
     drain();
     wait_core(64);
+  endtask
+
+  // Run one whole pass that the model predicts.
+  task age_pass(int interval);
+    model.begin_pass(vif.cyc);
+    sweep_pass(interval);
+    model.end_pass(vif.cyc);
+  endtask
+
+  // Store entries in one bucket of every way, with the buckets of the lower ways full, and sweep
+  // once to clear the hit bits of the writes. Then look one entry of each bucket up and LOCATE
+  // the others. The next pass must age exactly the located entries, because only a lookup's hit
+  // sets a hit bit.
+  task age_every_way();
+    int interval = 32;
+    int spot[4];
+    bit [79:0] keys[$];
+    bit [79:0] kept[$];
+    bit [79:0] located[$];
+    start_up();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    $display("%t located entries in every way", $realtime);
+
+    // four bucket indices, the last two with the parity of the first
+    spot[0] = $urandom_range(255);
+    do spot[1] = $urandom_range(255); while (spot[1] == spot[0]);
+    do spot[2] = bucket_with_parity(parity(spot[0])); while (spot[2] inside {spot[0], spot[1]});
+    do spot[3] = bucket_with_parity(parity(spot[0])); while (spot[3] inside {spot[0], spot[1], spot[2]});
+
+    // fill the buckets of ways 0 to 2, then two entries in way 3
+    for (int w = 0; w < WAYS; w++)
+      for (int s = 0; s < (w < 3 ? SLOTS : 2); s++) begin
+        bit [79:0] key = key_below(w, spot[w], spot[0], spot[1], spot[2]);
+        ins(key, 32'h8A00_0000 | 32'(16 * w + s));
+        if (model.now_view().find(w, spot[w], key) != s)
+          fail($sformatf("key %020h not in slot %0d of way %0d", key, s, w));
+        keys.push_back(key);
+        if (s == 1) kept.push_back(key);
+        else located.push_back(key);
+      end
+
+    // the writes set every hit bit, so the first pass ages nothing
+    age_pass(interval);
+    rd_quiet(A_AGE_COUNT);
+    rd_quiet(A_AGE_LAST);
+
+    // hit one entry of each bucket, locate the others
+    foreach (kept[i]) forced.push_back(kept[i]);
+    drain();
+    foreach (located[i]) loc(located[i]);
+
+    // the second pass ages the located entries alone
+    age_pass(interval);
+    rd_quiet(A_AGE_COUNT);
+    rd_quiet(A_AGE_LAST);
+    foreach (located[i]) begin
+      shadow_drop(located[i]);
+      gone.push_back(located[i]);
+    end
+    foreach (keys[i]) forced.push_back(keys[i]);
+    drain();
+    audit();
+    $display("%t located entries in every way checked", $realtime);
   endtask
 
   // Fill one half of the bucket indices in way 0, split by the parity of the index's low four
@@ -1146,6 +1214,10 @@ class emt_env;
     end
     audit();
 
+    // fences raised between an update's read and its write
+    $display("%t writes refused by a fence raised after the read", $realtime);
+    refused_writes();
+
     // fences spread over the map
     $display("%t fences spread over the map", $realtime);
     fence_spread();
@@ -1153,6 +1225,76 @@ class emt_env;
     // every bit of the entry code, flipped where the memories are read
     $display("%t entry code", $realtime);
     code_sweep();
+  endtask
+
+  // Fence the way-0 bucket of an insert and of a delete after the update has read it and before
+  // it writes, through a read flip in slot 0 of the bucket. Each write must be refused and its
+  // update parked, and the repair of the bucket then replays it.
+  task refused_writes();
+    int marker = pick_empty(0);
+    int b = pick_empty(0, -1, marker);
+    int c;
+    bit [79:0] hot_key;
+    bit [79:0] kept = key_at(4'b0001, b);
+    bit [79:0] gone_key;
+    ins(key_at(4'b0001, marker), 32'h5B00_0000);
+    do c = pick_empty(0); while (c inside {marker, b});
+    gone_key = key_at(4'b0001, c);
+    ins(gone_key, 32'h5B00_0001);
+    do hot_key = random_key(); while (touches(hot_key, '{marker, b, c}));
+    hot = '{hot_key};
+    hot_pct = 100;
+    lkp_mode = 1;
+    rd_quiet(A_FENCE_EVENT0);
+
+    refused_write(OP_INSERT, kept, b, marker);
+    check_field(A_STATUS, 32'hFF00, 32'h0100, "insert refused");
+    rd_quiet(A_FENCE_EVENT0);
+    repair_bucket(0, b);
+    present(kept, 2);
+    loc(kept);
+
+    refused_write(OP_DELETE, gone_key, c, marker);
+    check_field(A_STATUS, 32'hFF00, 32'h0100, "delete refused");
+    rd_quiet(A_FENCE_EVENT0);
+    repair_bucket(0, c);
+    present(gone_key, 2);
+    loc(gone_key);
+    lkp_mode = 0;
+    hot_pct = 0;
+    hot.delete();
+    drain();
+  endtask
+
+  // Send the update at the start of a frame of sustained lookups, so that its read takes the idle
+  // slot at the end of that frame and its write the one at the end of the next. In between, a lookup
+  // of the key reads bucket b of way 0 with two bits of slot 0 flipped and fences it.
+  task refused_write(int op, bit [79:0] key, int b, int marker);
+    bit [31:0] value;
+    bit [31:0] result = 32'h5C00_0000 | 32'(b);
+    longint sent;
+    stage(key);
+    if (op == OP_INSERT) set_result(result);
+    fakeram_fault_pkg::mark_address = 8'(marker);
+    fakeram_fault_pkg::mark_word = encode(model.now_view().entry(0, marker, 0));
+    fakeram_fault_pkg::flip_address = 8'(b);
+    while (vif.cyc % 128 != 8) wait_core(1);
+    sent = vif.cyc;
+    model.late_fence(0, b);
+    wr(A_COMMAND, op);
+    $display("%t %s of bucket %02h acknowledged at frame cycle %0d", $realtime, op == OP_INSERT ? "insert" : "delete",
+             b, 8 + vif.cyc - sent);
+    if (vif.cyc - sent > 88) fail("update acknowledged too late in its frame");
+    while (vif.cyc % 128 != 127) wait_core(1);
+    while (vif.cyc % 128 != 32) wait_core(1);
+    fakeram_fault_pkg::flip_mask = 128'h3;
+    forced.push_back(key);
+    while (forced.size() > 0) wait_core(1);
+    wait_core(LATENCY + 1);
+    fakeram_fault_pkg::flip_mask = '0;
+    rd(A_LAST, value);
+    if (op == OP_INSERT) shadow_put(key, result);
+    else shadow_drop(key);
   endtask
 
   // Fence a spread of buckets over a way 0 that holds a key in every bucket, and check that exactly
@@ -3031,6 +3173,7 @@ class emt_env;
       results++;
       if (watch.exists(l.key)) begin
         watched.push_back('{l.cyc, l.key, vif.res_hit, vif.res_fence_hit, vif.res_data});
+        if (vif.res_hit) model.hit_loose = 1;
       end else if (!model.check_lookup(l.key, l.cyc, vif.res_hit, vif.res_fence_hit, vif.res_data, why)) begin
         fail($sformatf("lookup %020h of cycle %0d: hit %b fence %b data %08h, model%s", l.key, l.cyc,
                        vif.res_hit, vif.res_fence_hit, vif.res_data, why));

@@ -202,6 +202,7 @@ package emt_model_pkg;
     // dynamic arrays copy as a whole, indexed by at() and fence_at()
     bit [112:0] entries[];
     byte states[];
+    bit hits[];
     bit fences[];
     bit bank_valid[];
     bit [79:0] bank_key[];
@@ -220,6 +221,7 @@ package emt_model_pkg;
       if (!empty) return;
       entries = new[WAYS * BUCKETS * SLOTS];
       states = new[WAYS * BUCKETS * SLOTS];
+      hits = new[WAYS * BUCKETS * SLOTS];
       fences = new[WAYS * BUCKETS];
       bank_valid = new[BANK_MAX];
       bank_key = new[BANK_MAX];
@@ -232,6 +234,7 @@ package emt_model_pkg;
       emt_view v = new(0);
       v.entries = entries;
       v.states = states;
+      v.hits = hits;
       v.fences = fences;
       v.bank_valid = bank_valid;
       v.bank_key = bank_key;
@@ -251,6 +254,14 @@ package emt_model_pkg;
 
     function byte status(int w, int b, int s);
       return states[at(w, b, s)];
+    endfunction
+
+    function bit hit(int w, int b, int s);
+      return hits[at(w, b, s)];
+    endfunction
+
+    function void set_hit(int w, int b, int s, bit value);
+      hits[at(w, b, s)] = value;
     endfunction
 
     function bit fence(int w, int b);
@@ -340,6 +351,7 @@ package emt_model_pkg;
     int age_count;
     bit [31:0] age_last;
     bit age_loose;
+    bit age_last_free;
     int reject_count;
     bit [31:0] repair_result;
     bit [31:0] locate_result;
@@ -353,6 +365,16 @@ package emt_model_pkg;
     bit park_loose;
     bit drain_pass;
     bit busy_loose;
+
+    // hit bits set by lookups whose version was free, and the sweeper's next index (-1 once the
+    // sweeper ran outside a whole pass)
+    bit hit_loose;
+    int sweep_next;
+    bit pass_open;
+
+    // bucket fenced between an update's read and its write
+    int late_way;
+    int late_bucket;
 
     // pending update whose parking the slice may choose
     bit pending_valid;
@@ -386,6 +408,12 @@ package emt_model_pkg;
       age_count = 0;
       age_last = 0;
       age_loose = 0;
+      age_last_free = 0;
+      hit_loose = 0;
+      sweep_next = 0;
+      pass_open = 0;
+      late_way = -1;
+      late_bucket = 0;
       reject_count = 0;
       repair_result = 0;
       locate_result = 0;
@@ -464,18 +492,26 @@ package emt_model_pkg;
 
       // Apply read side effects only where the version seen is certain.
       if (seen == 1 && views[matched].settle <= presented) lookup_effects(key, bucket, matched);
+      else if (hit) hit_loose = 1;
       return 1;
     endfunction
 
     function void lookup_effects(bit [79:0] key, bit [7:0] bucket[4], int from);
       emt_view v = views[from];
       for (int w = 0; w < WAYS; w++) begin
+        int s;
         if (v.fence(w, bucket[w])) continue;
         if (v.corrupt(w, bucket[w])) begin
           raise_fence(w, bucket[w], from);
           continue;
         end
         count_corrected(v, w, bucket[w]);
+
+        // set the hit bit in every later version that still holds the entry there
+        s = v.find(w, bucket[w], key);
+        if (s < 0) continue;
+        for (int i = from; i < views.size(); i++)
+          if (views[i].find(w, bucket[w], key) == s) views[i].set_hit(w, bucket[w], s, 1);
       end
     endfunction
 
@@ -522,11 +558,13 @@ package emt_model_pkg;
       if (insert) inject = 0;
       decode(word, value, state);
       v.put(w, b, s, value, state);
+      v.set_hit(w, b, s, d[112]);
     endfunction
 
     function void clear_entry(int w, int b, int s);
       emt_view v = now_view();
       v.put(w, b, s, 0, ST_CLEAN);
+      v.set_hit(w, b, s, 0);
     endfunction
 
     function bit conflict_strict(bit [7:0] bucket[4]);
@@ -595,23 +633,53 @@ package emt_model_pkg;
       return L_NOT_FOUND;
     endfunction
 
+    // Name the bucket that a read will fence after the next update's read and before its write.
+    function void late_fence(int w, int b);
+      late_way = w;
+      late_bucket = b;
+    endfunction
+
+    // Way that an insert or delete writes, or -1 for none
+    function int target(int op, bit [79:0] key, bit [7:0] bucket[4]);
+      emt_view v = now_view();
+      for (int w = 0; w < WAYS; w++) if (v.find(w, bucket[w], key) >= 0) return w;
+      if (op != OP_INSERT) return -1;
+      for (int w = 0; w < WAYS; w++) if (v.free_slot(w, bucket[w]) >= 0) return w;
+      return -1;
+    endfunction
+
     // Returns 1 when the slice may either park or carry out the update.
     function bit update(int op, bit [79:0] key, bit [31:0] result, longint issued);
       bit [7:0] bucket[4];
       bit fenced;
+      int late = late_way;
+      int w;
+      late_way = -1;
       buckets(key, bucket);
       open_version(issued, op == OP_INSERT ? "insert" : "delete");
       fenced = read_buckets(key, bucket);
       if (fenced || conflict_strict(bucket)) begin
+        if (late >= 0) raise_fence(late, late_bucket);
         last_ok = 16'(1) << park_or_reject(op, key, result);
         return 0;
       end
       if (conflict_index(bucket)) begin
+        if (late >= 0) raise_fence(late, late_bucket);
         pending_valid = 1;
         pending_op = op;
         pending_key = key;
         pending_result = result;
         return 1;
+      end
+
+      // A fence raised after the read refuses a write into its bucket, and the update parks.
+      if (late >= 0) begin
+        w = target(op, key, bucket);
+        raise_fence(late, late_bucket);
+        if (w == late && bucket[w] == 8'(late_bucket)) begin
+          last_ok = 16'(1) << park_or_reject(op, key, result);
+          return 0;
+        end
       end
       last_ok = 16'(1) << execute(op, key, result, bucket);
       return 0;
@@ -678,6 +746,10 @@ package emt_model_pkg;
       v = now_view();
       last_ok = 16'(1) << L_DONE;
       busy_loose = 1;
+
+      // The first read is a sweep read, which clears the index's hit bits in every way not fenced.
+      for (int u = 0; u < WAYS; u++)
+        if (!v.fence(u, b)) for (int s = 0; s < SLOTS; s++) v.set_hit(u, b, s, 0);
       if (!v.fenced(w, b)) begin
         repair_result = 32'h0001_0000;
         irq_status[IRQ_REPAIR] = 1;
@@ -774,6 +846,45 @@ package emt_model_pkg;
       end
     endfunction
 
+    // Age every bucket index once, as a whole pass of the sweeper from its next index does.
+    function void begin_pass(longint issued);
+      emt_view v;
+      int start = sweep_next < 0 ? 0 : sweep_next;
+      open_version(issued, "sweep pass", 1);
+      v = now_view();
+      pass_open = 1;
+
+      // Hits of lookups whose version was free, and indices that the park map may hold, leave
+      // the age-outs unknown.
+      if (hit_loose || park.size() > 0 || park_loose) age_loose = 1;
+      if (sweep_next < 0) age_last_free = 1;
+      for (int i = 0; i < BUCKETS; i++) begin
+        int b = (start + i) % BUCKETS;
+        for (int w = 0; w < WAYS; w++) begin
+          bit [3:0] mask = 0;
+          if (v.fence(w, b)) continue;
+          for (int s = 0; s < SLOTS; s++) begin
+            if (v.used(w, b, s) && !v.hit(w, b, s)) mask[s] = 1;
+            v.set_hit(w, b, s, 0);
+          end
+          if (v.corrupt(w, b)) begin
+            raise_fence(w, b);
+            continue;
+          end
+          count_corrected(v, w, b);
+          if (mask == 0) continue;
+          for (int s = 0; s < SLOTS; s++) if (mask[s]) clear_entry(w, b, s);
+          age_count += $countones(mask);
+          age_last = {18'b0, 8'(b), 2'(w), mask};
+        end
+      end
+    endfunction
+
+    function void end_pass(longint when);
+      settle_all(when);
+      pass_open = 0;
+    endfunction
+
     // The pass that drained the queue may still run, so the drained bit is not yet known.
     function bit drain_loose();
       return park_loose && drain_pass;
@@ -792,7 +903,10 @@ package emt_model_pkg;
           irq_status = irq_status & ~data[5:0];
         end
         A_IRQ_ENABLE: irq_enable = data[5:0];
-        A_SWEEP_INTERVAL: sweep_interval = data;
+        A_SWEEP_INTERVAL: begin
+          sweep_interval = data;
+          if (data != 0 && !pass_open) sweep_next = -1;
+        end
         A_COMMAND: return command(data, issued);
         default: ;
       endcase
@@ -894,7 +1008,7 @@ package emt_model_pkg;
         end
         A_AGE_LAST: begin
           value = age_last;
-          if (age_loose) care = 0;
+          if (age_loose || age_last_free) care = 0;
         end
         A_REJECT_COUNT: value = saturate(reject_count);
         A_REPAIR_RESULT: value = repair_result;
@@ -923,7 +1037,10 @@ package emt_model_pkg;
         A_LAST: last_ok = 16'(1) << value[3:0];
         A_CORRECTED_COUNT: if (corrected_loose) corrected_count = int'(value[15:0]);
         A_AGE_COUNT: if (age_loose) age_count = int'(value[15:0]);
-        A_AGE_LAST: if (age_loose) age_last = value;
+        A_AGE_LAST: begin
+          if (age_loose || age_last_free) age_last = value;
+          age_last_free = 0;
+        end
         A_FENCE_EVENT0, A_FENCE_EVENT0 + 4, A_FENCE_EVENT0 + 8, A_FENCE_EVENT0 + 12:
           fence_event[(addr - A_FENCE_EVENT0) / 4] = 0;
         default: ;
