@@ -25,7 +25,7 @@ SIGNOFF_SLICE_CONFIG := signoff/emt_slice$(GRADE_CONFIG_SUFFIX).toml
 
 include tools/tools.mk
 
-.PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way \
+.PHONY: all synth-way place-way route-way views-way targets-way scan-way check-way equiv-way recover-check recover-check-bad \
 	picture-way route-picture-way signoff-way clean-way FORCE placed-check-way ci spares-way spares-way-case spare-pictures \
 	reset-check reset-check-bad handoff handoff-base signoff scan-slice scan-slice-bad gatesim-slice gatesim-slice-bad \
 	latency-check latency-check-bad latency-sensitivity latency-sweep-table merged-picture
@@ -305,6 +305,33 @@ placed-check-way: $(WAY_RESULTS)/3_place.odb
 		SDC_FILE=$(PLACED_SDC) REPORT_DIR=$(abspath $(WAY_BUILD)/placed_check) \
 		MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef MACRO_LIBS="$(WAY_MACRO_LIBS)" \
 		bash scripts/check_placed.sh
+
+# Power recovery on the placed partition
+# The recovery runs on a global route of the placed partition, which CI
+# builds. The failing case adds a faulty step after the recovery's own steps
+# and must stop with FLW-0966.
+RECOVER_CHECK_THREADS ?= 4
+RECOVER_CHECK_LOGS := $(WAY_FLOW)/logs/asap7/emt_way/base
+recover_check = $(MAKE) --no-print-directory $(WAY_FLOW_ARGS) NUM_CORES=$(RECOVER_CHECK_THREADS) \
+	RUN_SCRIPT=$(abspath scripts/recover_check.tcl) RUN_LOG_NAME_STEM=$(1) RECOVER_FAULT_TCL=$(2) run >/dev/null 2>&1
+
+recover-check: $(WAY_RESULTS)/3_place.odb
+	@echo "recover check: the recovery on the placed emt_way"
+	@$(call recover_check,recover_check,) || { tail -20 $(RECOVER_CHECK_LOGS)/recover_check.log; exit 1; }
+	@grep -h '^recover check\|FLW-096[0367]' $(RECOVER_CHECK_LOGS)/recover_check.log
+	@grep -q '^recover check: PASS' $(RECOVER_CHECK_LOGS)/recover_check.log
+
+recover-check-bad: $(WAY_RESULTS)/3_place.odb
+	@echo "recover check: the recovery on the placed emt_way with a faulty step"
+	@log=$(RECOVER_CHECK_LOGS)/recover_check_bad.log; \
+	if $(call recover_check,recover_check_bad,$(abspath tests/cases/recover_fault.tcl)); then \
+	  echo "the recovery passed a faulty step"; exit 1; \
+	elif grep -q '^recover fault:' $$log && grep -q 'ERROR FLW-0966' $$log; then \
+	  grep -h '^recover fault\|FLW-0966' $$log; \
+	  echo "the recovery stopped the faulty step with FLW-0966, as it must"; \
+	else \
+	  tail -20 $$log; echo "the recovery check did not run to its end"; exit 1; \
+	fi
 
 # Equivalence of the placed netlist with the RTL
 equiv-way: $(WAY_RESULTS)/3_place.odb

@@ -1194,11 +1194,26 @@ where that was more. That is half of the library's 320 ps limit, so that the
 routed wires and a later metal-only change keep it within the limit.
 
 The step works in four passes. It removes the placement and timing repair
-buffers that have slack on both sides, one a driver, and puts back each one
-whose driver then misses the floor or the transition bound or whose loads
-miss the flow's hold margin. It gives each cell the smallest size of its
-function that holds the floor, then the highest threshold, and removes
-repair buffers a second time. Hold is then repaired with the flow's margin.
+buffers that have slack on both sides, one a driver, and takes back each
+removal whose driver then misses the floor or the transition bound or whose
+loads miss the flow's hold margin. A removal is tried by moving the buffer's
+loads onto its driver's net, so that one taken back keeps its nets and their
+routes. The step then gives each cell the smallest size of its function that
+holds the floor, then the highest threshold, and removes repair buffers a
+second time. Hold is repaired with the flow's margin only where the passes
+took it under that margin, and the hold buffers keep the setup floor.
+
+No endpoint may end the step more than 1 ps under the floor or, where it
+started under the floor, under its own slack. After each pass the changed
+nets are routed again and every net's wires are estimated afresh, and the
+step undoes its own changes on each path that ended under its bound:
+thresholds first, then removals, then sizes. The 1 ps covers what no undo
+can take back, because the estimate loads each net and clock pin with the
+wires that the router lays beside it. The step stops with ``FLW-0966``,
+naming the worst endpoints, if any endpoint still ends under its bound, and
+``make recover-check`` and ``make recover-check-bad`` run it on the placed
+partition, the second with a faulty pass that it must stop.
+
 Placement repair may take a lower threshold to meet setup, because at the
 typical corner of the power goal the cells' leakage is under a tenth of
 their power, so a threshold is the cheaper way to buy speed and the

@@ -6,7 +6,18 @@ set ::setup_floor $setup_floor
 set hold_floor $::env(RECOVER_HOLD_FLOOR)
 set buffer_pattern $::env(RECOVER_BUFFERS)
 global_route -start_incremental
-estimate_parasitics -global_routing
+
+# Estimate the wires of every net afresh
+# The estimate from the global routes is redone only for the nets that
+# changed, and a net's figures depend on the estimate that came before, so
+# within a session they drift from those that a new session reads, by
+# several picoseconds on some paths. Starting from the placement estimate
+# gives every net the figures of a new session.
+proc estimate_routes {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+estimate_routes
 
 # Count cells and area by threshold class
 proc threshold_summary {stage} {
@@ -26,6 +37,29 @@ proc threshold_summary {stage} {
 }
 set ::block $block
 threshold_summary "Before recovery"
+
+# Record the bound of every endpoint
+# An endpoint may end at the floor or, if it starts under the floor, at its
+# own slack, but not more than 1 ps lower. The estimate loads each net with
+# the wires laid beside it, and the clock pins with those beside the tree, so
+# the routes of the recovery's own changes move paths and clock arrivals that
+# no step changed by up to about a picosecond, which no undo can take back.
+set ::tolerance 1.0
+
+# Return whether a figure is a number, since unconstrained ends read INF
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e30}
+}
+set ::bounds [dict create]
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_max]
+  if {[finite $slack]} {
+    dict set ::bounds [get_full_name $pin] [expr {min($slack, $setup_floor)}]
+  }
+}
+set ::swaps [dict create]
+set ::removals [dict create]
+set ::unplaced 0
 
 # Hold a cell as built for the recovery alone
 # Cells that an earlier step already holds keep that hold afterwards.
@@ -168,8 +202,8 @@ utl::info FLW 962 [format "Held for the recovery: %d clock cells, %d port cells,
 # A buffer is a candidate when every path through its driver keeps the
 # setup floor and the paths through it keep the hold floor. One buffer a
 # driver goes at a time, because the drivers' other loads share the drive.
-# Removed buffers whose driver misses the floor or the transition bound, or
-# whose loads miss the flow's hold margin, are put back where they stood.
+# Removals whose driver misses the floor or the transition bound, or whose
+# loads miss the flow's hold margin, are taken back.
 proc remove_slack_buffers {pattern} {
   set block $::block
   set candidates [dict create]
@@ -212,32 +246,191 @@ proc remove_slack_buffers {pattern} {
       dict unset candidates $key
     }
   }
-  set removed [lmap entry [dict values $candidates] {lindex $entry 1}]
+  # Try the removals without touching a route
+  # Each candidate's loads move onto its driver's net while the buffer and
+  # its nets stay in place, and a removal that fails moves them back. Nets
+  # whose pins come back keep the routes that they had, where a buffer put
+  # back anew would come on new nets that the router lays again, on other
+  # layers. The trial is judged again after each round of failures, since a
+  # failure can take another candidate's path with it.
+  set trials {}
+  foreach entry [dict values $candidates] {
+    lassign $entry setup name master x y driver loads
+    lappend trials [list $entry [get_pins $driver] [get_pins $loads]]
+    move_loads $entry A
+  }
+  set restored 0
+  while {1} {
+    estimate_routes
+    set kept {}
+    set failed {}
+    foreach trial $trials {
+      lassign $trial entry driver loads
+      set ok [expr {[get_property $driver slack_max] >= $::setup_floor
+        && [get_property $driver slew_max] <= [lindex $entry 7]}]
+      foreach pin $loads {
+        set hold [get_property $pin slack_min]
+        if {[finite $hold] && $hold < $::env(HOLD_SLACK_MARGIN)} { set ok 0 }
+      }
+      if {$ok} { lappend kept $trial } else { lappend failed $trial }
+    }
+    if {[llength $failed] == 0} break
+    foreach trial $failed {
+      move_loads [lindex $trial 0] Y
+      incr restored
+    }
+    set trials $kept
+  }
+  set removed [lmap trial $trials {lindex $trial 0 1}]
   if {[llength $removed] > 0} {
     remove_buffers {*}$removed
   }
-  estimate_parasitics -global_routing
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set restored 0
-  foreach entry [dict values $candidates] {
-    lassign $entry setup name master x y driver loads slew_bound
-    set hold [tcl::mathfunc::min {*}[lmap load $loads {get_property [get_pins $load] slack_min}]]
-    set driver_pin [get_pins $driver]
-    if {[get_property $driver_pin slack_max] >= $::setup_floor && [get_property $driver_pin slew_max] <= $slew_bound \
-        && $hold >= $::env(HOLD_SLACK_MARGIN)} continue
-    insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-    incr restored
+  foreach trial $trials {
+    set entry [lindex $trial 0]
+    dict lappend ::removals [lindex $entry 5] $entry
   }
-  estimate_parasitics -global_routing
   utl::info FLW 963 [format "Removed %d buffers of %d candidates named %s; %d put back." \
-    [expr {[llength $removed] - $restored}] [llength $removed] $pattern $restored]
+    [llength $removed] [expr {[llength $removed] + $restored}] $pattern $restored]
+}
+
+# Move a candidate's loads onto the net of one pin of its buffer
+proc move_loads {entry pin} {
+  lassign $entry setup name master x y driver loads
+  set net [[[$::block findInst $name] findITerm $pin] getNet]
+  foreach load $loads {
+    set iterm [$::block findITerm $load]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Put a removed buffer back where it stood
+proc put_back {entry} {
+  lassign $entry setup name master x y driver loads
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $master -load_pins [get_pins -quiet $loads] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# List the endpoints under their bound, the worst first
+proc late_endpoints {} {
+  set late {}
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {![dict exists $::bounds $name]} continue
+    set slack [get_property $pin slack_max]
+    if {[finite $slack] && $slack < [dict get $::bounds $name] - $::tolerance} {
+      lappend late [list $slack $pin $name]
+    }
+  }
+  lsort -real -index 0 $late
+}
+
+# Undo the recovery's own changes on an endpoint's worst path
+# The cells of the path come first, from the endpoint towards the start,
+# then the drivers of their other inputs, whose transitions reach the path.
+# Thresholds go back first, then the removals whose driver feeds a cell of
+# the path, then the sizes, which need legalizing. The check follows each
+# swap, and the undo stops once the endpoint meets its bound. A hold buffer,
+# a moved cell or a net routed again cannot be undone, so such a path is
+# restored through the changes around it.
+proc restore_path {pin bound} {
+  set end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$end eq ""} { return 0 }
+  set cells {}
+  foreach point [$end points] {
+    regsub {/[^/]+$} [get_full_name [$point pin]] {} cell
+    if {$cell ni $cells} { lappend cells $cell }
+  }
+  set beside {}
+  set drivers {}
+  foreach cell $cells {
+    set inst [$::block findInst $cell]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set name [[$other getInst] getName]
+        set driver $name/[[$other getMTerm] getName]
+        if {[dict exists $::removals $driver] && $driver ni $drivers} { lappend drivers $driver }
+        if {$name ni $cells && $name ni $beside} { lappend beside $name }
+      }
+    }
+  }
+  set restored 0
+  foreach full {0 1} {
+    if {$full} {
+      foreach driver $drivers {
+        foreach entry [dict get $::removals $driver] {
+          put_back $entry
+          incr restored
+        }
+        dict unset ::removals $driver
+      }
+      if {$restored > 0} { return $restored }
+    }
+    foreach cell [concat [lreverse $cells] $beside] {
+      if {![dict exists $::swaps $cell]} continue
+      lassign [dict get $::swaps $cell] original changed
+      set inst [$::block findInst $cell]
+      set current [[$inst getMaster] getName]
+      if {$current ne $changed} {
+        dict unset ::swaps $cell
+        continue
+      }
+      if {$full} {
+        set target $original
+        set ::unplaced 1
+        dict unset ::swaps $cell
+      } else {
+        regsub {_[A-Z]+$} $current [regsub {^.*(_[A-Z]+)$} $original {\1}] target
+        if {$target eq $current || [[ord::get_db] findMaster $target] eq "NULL"} continue
+        dict set ::swaps $cell [list $original $target]
+      }
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      incr restored
+      if {[get_property $pin slack_max] >= $bound} { return $restored }
+    }
+  }
+  return $restored
+}
+
+# Route the changed nets again and time them
+proc refresh_routes {} {
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_routes
+}
+
+# Restore the paths that a step took under their bound
+# Each pass routes the changed nets again before it looks, since the
+# estimates of a net whose pins moved lag until it is routed.
+proc keep_bounds {step {refresh refresh_routes}} {
+  $refresh
+  set restored 0
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set count 0
+    foreach entry [late_endpoints] {
+      lassign $entry slack pin name
+      set bound [dict get $::bounds $name]
+      if {[get_property $pin slack_max] >= $bound - $::tolerance} continue
+      incr count [restore_path $pin $bound]
+    }
+    if {$count == 0} break
+    incr restored $count
+    $refresh
+  }
+  utl::info FLW 967 [format "%s: %d changes undone, %d endpoints under their bound." \
+    $step $restored [llength [late_endpoints]]]
 }
 
 # Remove repair buffers ahead of resizing
 set ::hold_floor $hold_floor
 remove_slack_buffers $buffer_pattern
+keep_bounds "Buffer removal"
 threshold_summary "After buffer removal"
 
 # Return the worst setup slack through a cell's outputs
@@ -301,9 +494,13 @@ proc try_masters {inst masters} {
     $inst swapMaster $master
     set kept [expr {[cell_slack $name] >= $::setup_floor && [cell_slew $name] <= $slew_bound}]
     foreach {driver limit} $drivers {
-      if {[get_property $driver slack_max] < $limit - 0.05} { set kept 0 }
+      if {[get_property $driver slack_max] < $limit} { set kept 0 }
     }
-    if {$kept} { return 1 }
+    if {$kept} {
+      set first [expr {[dict exists $::swaps $name] ? [lindex [dict get $::swaps $name] 0] : [$original getName]}]
+      dict set ::swaps $name [list $first $master_name]
+      return 1
+    }
   }
   $inst swapMaster $original
   return 0
@@ -336,7 +533,7 @@ foreach entry [free_cells] {
   }
 }
 utl::info FLW 965 "Sized $sized cells down."
-estimate_parasitics -global_routing
+keep_bounds "Size recovery"
 threshold_summary "After size recovery"
 
 # Swap cells to higher thresholds down to the floor
@@ -350,20 +547,65 @@ foreach entry [free_cells] {
   incr swapped [try_masters $inst $masters]
 }
 utl::info FLW 964 "Swapped $swapped cells to a higher threshold."
+keep_bounds "Threshold recovery"
 threshold_summary "After threshold recovery"
-
 
 # Remove repair buffers that the smaller cells no longer need
 remove_slack_buffers $buffer_pattern
+keep_bounds "Second buffer removal"
 threshold_summary "After the second buffer removal"
 
-# Repair hold again with the flow's margin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+# Repair hold again with the flow's margin, if the recovery took it under
+# The hold buffers keep the setup floor, not the flow's setup margin, since
+# nothing after them in this stage gives setup back. Hold that still meets
+# the margin is left alone, because the tool pads such ends too, and the
+# padding's legalization and routes move the timing of paths around them.
+if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::setup_floor
+  set ::unplaced 1
+}
+
+# Legalize around the held cells and the registers
+# They stay where they stand, because a moved register or clock cell
+# reroutes the tree's leaves and shifts the clock arrivals of every path
+# through it, and a moved port or kept cell changes wires that the other
+# level was built against.
+proc legalize_and_route {} {
+  if {!$::unplaced} {
+    refresh_routes
+    return
+  }
+  set ::unplaced 0
+  set frozen {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ([$inst isDoNotTouch] || [is_boundary $inst])} {
+      $inst setPlacementStatus FIRM
+      lappend frozen $inst
+    }
+  }
+  detailed_placement
+  foreach inst $frozen {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  refresh_routes
+}
+keep_bounds "Hold repair and legalization" legalize_and_route
 foreach inst $::held {
   $inst setDoNotTouch 0
 }
-detailed_placement
 check_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_routes
 threshold_summary "After hold repair"
+
+# Stop if any endpoint ends under its bound
+set late [late_endpoints]
+if {[llength $late] > 0} {
+  set worst [lmap entry [lrange $late 0 4] {
+    lassign $entry slack pin name
+    format "%s %.2f ps (bound %.2f ps)" $name $slack [dict get $::bounds $name]
+  }]
+  utl::error FLW 966 [format "%d endpoints end under the setup floor or their slack before the recovery, worst: %s." \
+    [llength $late] [join $worst ", "]]
+}

@@ -101,6 +101,11 @@ step_fails placed-way-unconstrained make placed-check-way PLACED_SDC=tests/cases
 step floorplan-slice-bad make check-slice-case
 step equiv-way make equiv-way
 
+# Recover power on the placed partition, and see the recovery stop a faulty
+# step that takes paths under their bound
+step recover make recover-check
+step recover-bad make recover-check-bad
+
 # Hold each level's constraints to its limits
 step early-way signoff_step "$out/early-way.out" signoff/emt_way.toml \
     --early build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def --out "$out/early-way"
@@ -114,6 +119,7 @@ grade_build=build/grade_1300
 step place-way-1300 make GRADE=1300 place-way
 step floorplan-way-1300 make GRADE=1300 check-way
 step placed-way-1300 make GRADE=1300 placed-check-way
+step recover-1300 make GRADE=1300 recover-check
 step equiv-way-1300 make GRADE=1300 equiv-way
 step early-way-1300 signoff_step "$out/early-way-1300.out" signoff/emt_way-1300.toml \
     --early $grade_build/emt_way/flow/results/asap7/emt_way/base/3_3_place_gp.def --out "$out/early-way-1300"
