@@ -115,7 +115,7 @@ eco-trial-4-top,emt_slice,eco_signoff,48.5,0,7.0,,0,,,reg_irq inverted in metal 
 eco-trial-4-way,emt_way,eco_signoff,48.6,0,13.1,,0,,,evt_corrected held two cycles in metal on emt_way-route-4 (DEF 331737f8) as in eco-trial-3 with spare_c27_flop0/inv0/oai0: 0 cells changed; 8 nets routed again; ten checks pass; every figure equal to eco-trial-3-way; spares within 8.4 um; the partition's bench was not patched
 mutants-6,both,mutants,,,,,,,,default draw at fac8698 with the uncommitted bench change (new registers and fence phases): partition 29/30 and 18/20 (96.7/90.0); top 30/30 and 19/20 (100/95.0); coverage 99.5/98.2 and 99.5/97.5; lookup tag of u_way1 caught by registers
 mutants-seed7-2,both,mutants,,,,,,,,second draw (--seed 7) at fac8698 with the uncommitted bench change: partition 27/30 and 17/20 (16/20 before); top 28/30 and 17/20 (unchanged); refused result stuck at zero caught by fence
-emt_slice-1300-route-4,emt_slice,global_route,9.2,,9.1,,,,,root area reserved with the arm heads in the trunk script's order: first global route 6 edges over west of the area (M2 and M4); not routed in detail
-emt_slice-1300-route-5,emt_slice,global_route,18.8,,,,,,,route-4 with placement density 0.50: final global route 2 M6 gcells over beside the area where the arms crossed the root; not routed in detail
-emt_slice-1300-route-6,emt_slice,global_route,14.0,,11.4,,,,,arm heads on their partitions' sides with density 0.50: final global route 2 M2 gcells over; not routed in detail
-emt_slice-1300-route-7,emt_slice,route,35.0,,11.0,,,,,macro halo 2.16 um with the root area and side heads: no global route overflow; flat +16.3/+11.0 ps; insertion 557.4 ps; skew 50.0 ps; release 1.5's power recovery
+emt_slice-1300-route-4,emt_slice,global_route,9.2,,9.1,6,,,,root area reserved with the arm heads in the trunk script's order: first global route 6 edges over west of the area (M2 and M4); not routed in detail
+emt_slice-1300-route-5,emt_slice,global_route,18.8,,,2,,,,route-4 with placement density 0.50: final global route 2 M6 gcells over beside the area where the arms crossed the root; not routed in detail
+emt_slice-1300-route-6,emt_slice,global_route,14.0,,11.4,2,,,,arm heads on their partitions' sides with density 0.50: final global route 2 M2 gcells over; not routed in detail
+emt_slice-1300-route-7,emt_slice,route,35.0,,11.0,0,,,,macro halo 2.16 um with the root area and side heads: no global route overflow; flat +16.3/+11.0 ps; insertion 557.4 ps; skew 50.0 ps; release 1.5's power recovery
