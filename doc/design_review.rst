@@ -1005,6 +1005,27 @@ clean at an update's read stays clean until its write unless a memory word
 changes on its own. The phase covers inserts and deletes. A refused
 age-out (row 15) is still not provoked.
 
+A review of the change found that the ``fence`` phase at first hid the
+replay from its checks. The testbench added the inserted key to its shadow
+store before the repair, so the repair wrote the key into place, and it
+dropped the deleted key, so the scrub erased it. The phase also assumed that
+the update read its bucket in the first frame's idle slot. The shadow store
+now learns of each update only after its replay. After each repair,
+``STATUS`` must show no parked update, and a lookup must find the inserted
+key with its result and miss the deleted key, which the repair has meanwhile
+moved into another way. Until the fence is raised, slot 0 of the bucket is
+read with one bit flipped and no lookup reads that bucket, so
+``CORRECTED_COUNT`` must rise by exactly one from the update's own read, and
+the update must finish after the next frame's idle slot, in which its write
+is refused. A copy of the sequencer that replays a refused update without
+writing fails the phase with ``ERROR lookup 9831670880bea9e7bcc5 of cycle
+54168: hit 0 fence 0 data 00000000, model [replay: hit 1 fence 0 data
+5c00009f]``, and a copy whose reads wait a further frame fails it with
+``ERROR insert: 0 reads of bucket ac before the fence, expected the update's
+one``. The bench before the fix passes both copies. The model also sets the
+hit bit of an entry that a watched lookup finds, which the aging phases
+had left clear. The draws above were made before this fix.
+
 Survivors
 ~~~~~~~~~
 

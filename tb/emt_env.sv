@@ -1229,13 +1229,16 @@ class emt_env;
 
   // Fence the way-0 bucket of an insert and of a delete after the update has read it and before
   // it writes, through a read flip in slot 0 of the bucket. Each write must be refused and its
-  // update parked, and the repair of the bucket then replays it.
+  // update parked, and the repair of the bucket then replays it. The shadow store learns of each
+  // update only after its replay, so that the repair itself neither places the inserted key nor
+  // erases the deleted one.
   task refused_writes();
     int marker = pick_empty(0);
     int b = pick_empty(0, -1, marker);
     int c;
     bit [79:0] hot_key;
     bit [79:0] kept = key_at(4'b0001, b);
+    bit [31:0] kept_result = 32'h5C00_0000 | 32'(b);
     bit [79:0] gone_key;
     ins(key_at(4'b0001, marker), 32'h5B00_0000);
     do c = pick_empty(0); while (c inside {marker, b});
@@ -1247,19 +1250,21 @@ class emt_env;
     lkp_mode = 1;
     rd_quiet(A_FENCE_EVENT0);
 
-    refused_write(OP_INSERT, kept, b, marker);
+    // insert refused, then replayed into the scrubbed bucket
+    refused_write(OP_INSERT, kept, kept_result, b, marker);
     check_field(A_STATUS, 32'hFF00, 32'h0100, "insert refused");
     rd_quiet(A_FENCE_EVENT0);
     repair_bucket(0, b);
-    present(kept, 2);
-    loc(kept);
+    replayed(kept, 1, kept_result, "insert");
+    shadow_put(kept, kept_result);
 
-    refused_write(OP_DELETE, gone_key, c, marker);
+    // delete refused, the repair moves the key out, and the replay deletes it there
+    refused_write(OP_DELETE, gone_key, 0, c, marker);
     check_field(A_STATUS, 32'hFF00, 32'h0100, "delete refused");
     rd_quiet(A_FENCE_EVENT0);
     repair_bucket(0, c);
-    present(gone_key, 2);
-    loc(gone_key);
+    replayed(gone_key, 0, 0, "delete");
+    shadow_drop(gone_key);
     lkp_mode = 0;
     hot_pct = 0;
     hot.delete();
@@ -1269,32 +1274,65 @@ class emt_env;
   // Send the update at the start of a frame of sustained lookups, so that its read takes the idle
   // slot at the end of that frame and its write the one at the end of the next. In between, a lookup
   // of the key reads bucket b of way 0 with two bits of slot 0 flipped and fences it.
-  task refused_write(int op, bit [79:0] key, int b, int marker);
+  // Until the fence, one bit of that slot is flipped instead. No lookup reads the bucket then, so the
+  // single correction that CORRECTED_COUNT must gain shows that the update read it before the fence.
+  task refused_write(int op, bit [79:0] key, bit [31:0] result, int b, int marker);
     bit [31:0] value;
-    bit [31:0] result = 32'h5C00_0000 | 32'(b);
+    bit [31:0] corrected_start;
+    bit [31:0] corrected_end;
     longint sent;
+    longint frame;
+    string name = op == OP_INSERT ? "insert" : "delete";
     stage(key);
     if (op == OP_INSERT) set_result(result);
+    rd(A_CORRECTED_COUNT, corrected_start);
     fakeram_fault_pkg::mark_address = 8'(marker);
     fakeram_fault_pkg::mark_word = encode(model.now_view().entry(0, marker, 0));
     fakeram_fault_pkg::flip_address = 8'(b);
     while (vif.cyc % 128 != 8) wait_core(1);
     sent = vif.cyc;
+    frame = sent - 8;
+    fakeram_fault_pkg::flip_mask = 128'h1;
     model.late_fence(0, b);
     wr(A_COMMAND, op);
-    $display("%t %s of bucket %02h acknowledged at frame cycle %0d", $realtime, op == OP_INSERT ? "insert" : "delete",
-             b, 8 + vif.cyc - sent);
+    $display("%t %s of bucket %02h acknowledged at frame cycle %0d", $realtime, name, b, 8 + vif.cyc - sent);
     if (vif.cyc - sent > 88) fail("update acknowledged too late in its frame");
     while (vif.cyc % 128 != 127) wait_core(1);
     while (vif.cyc % 128 != 32) wait_core(1);
+
+    // fence the bucket with the update between its read and its write
     fakeram_fault_pkg::flip_mask = 128'h3;
     forced.push_back(key);
     while (forced.size() > 0) wait_core(1);
     wait_core(LATENCY + 1);
     fakeram_fault_pkg::flip_mask = '0;
+    if (!model.corrected_loose) begin
+      model.corrected_count++;
+      model.irq_status[IRQ_CORRECTED] = 1;
+    end
+
+    // read before the fence, write in the idle slot after it
     rd(A_LAST, value);
-    if (op == OP_INSERT) shadow_put(key, result);
-    else shadow_drop(key);
+    $display("%t %s finished at cycle %0d of its frames", $realtime, name, vif.cyc - frame);
+    if (vif.cyc - frame < 256) fail($sformatf("%s finished before the write slot after the fence", name));
+    rd(A_CORRECTED_COUNT, corrected_end);
+    if (corrected_end - corrected_start != 1)
+      fail($sformatf("%s: %0d reads of bucket %02h before the fence, expected the update's one", name,
+                     corrected_end - corrected_start, b));
+  endtask
+
+  // Check a replayed update by its own effect, with the park queue empty.
+  task replayed(bit [79:0] key, bit hit, bit [31:0] result, string name);
+    bit [7:0] bucket[4];
+    outcome_t o;
+    bit many;
+    check_field(A_STATUS, 32'hFF00, 32'h0000, {name, " replayed"});
+    model.buckets(key, bucket);
+    model.now_view().outcome(key, bucket, model.bank_entries, o, many);
+    if (o.hit != hit || (hit && o.data != result))
+      fail($sformatf("model: replayed %s of %020h gives hit %b data %08h", name, key, o.hit, o.data));
+    present(key, 2);
+    loc(key);
   endtask
 
   // Fence a spread of buckets over a way 0 that holds a key in every bucket, and check that exactly
@@ -2167,6 +2205,7 @@ class emt_env;
           if (!watched[i].hit) fail("parked age-out removed an entry hit after it was issued");
         watch.delete(candidate);
         if (slot >= 0) model.now_view().put(0, b, slot, make_entry(candidate, 32'h8200_0001), ST_CLEAN);
+        model.mark_hit(candidate);
         shadow_put(candidate, 32'h8200_0001);
         model.settle_all(vif.cyc);
       end else begin
@@ -3173,7 +3212,10 @@ class emt_env;
       results++;
       if (watch.exists(l.key)) begin
         watched.push_back('{l.cyc, l.key, vif.res_hit, vif.res_fence_hit, vif.res_data});
-        if (vif.res_hit) model.hit_loose = 1;
+        if (vif.res_hit) begin
+          model.hit_loose = 1;
+          model.mark_hit(l.key);
+        end
       end else if (!model.check_lookup(l.key, l.cyc, vif.res_hit, vif.res_fence_hit, vif.res_data, why)) begin
         fail($sformatf("lookup %020h of cycle %0d: hit %b fence %b data %08h, model%s", l.key, l.cyc,
                        vif.res_hit, vif.res_fence_hit, vif.res_data, why));

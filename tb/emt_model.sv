@@ -515,6 +515,18 @@ package emt_model_pkg;
       end
     endfunction
 
+    // Set the hit bit of a key that a watched lookup found, in every version that holds it. The
+    // lookup went unchecked, but the slice keeps the entry through the next sweep visit.
+    function void mark_hit(bit [79:0] key);
+      bit [7:0] bucket[4];
+      buckets(key, bucket);
+      foreach (views[i])
+        for (int w = 0; w < WAYS; w++) begin
+          int s = views[i].find(w, bucket[w], key);
+          if (s >= 0) views[i].set_hit(w, bucket[w], s, 1);
+        end
+    endfunction
+
     // Count one for the way, however many of its entries were corrected.
     function void count_corrected(emt_view v, int w, int b);
       for (int s = 0; s < SLOTS; s++)
