@@ -647,8 +647,9 @@ map-gate-check-bad:
 # Clock root area of the top
 # The case places four partition outlines where the top has them, reserves
 # the root's area and fixes the trunk cells in their slots, and the flow's
-# own check after the tree must pass it. The bad case leaves one delay
-# buffer placed but not fixed, which the legalizer could move.
+# own check after the tree must pass it. The bad cases leave one delay
+# buffer placed but not fixed, which the legalizer could move, move the
+# branch buffer out of the area, and put another buffer in the area.
 .PHONY: root-area-check root-area-check-bad
 ROOT_AREA_WORK = $(BUILD)/root_area_check
 root_area_run = mkdir -p $(ROOT_AREA_WORK) && \
@@ -659,14 +660,17 @@ root-area-check: LAYOUT_THREADS = 1
 root-area-check:
 	@$(call root_area_run,none)
 	@grep -h 'FLW-10\|ROOT AREA' $(ROOT_AREA_WORK)/none.log
+	@grep -q '^ROOT AREA CASE PASS' $(ROOT_AREA_WORK)/none.log
 
 root-area-check-bad: LAYOUT_THREADS = 1
 root-area-check-bad:
-	@if ( $(call root_area_run,placed) ) >/dev/null 2>&1; then \
-	  echo "the root area check passed a trunk cell that is not fixed"; exit 1; \
-	elif grep -q 'ERROR FLW-1023.*clock_delay_buffer_3 is PLACED' $(ROOT_AREA_WORK)/placed.log; then \
-	  grep -h 'FLW-1023' $(ROOT_AREA_WORK)/placed.log; \
-	  echo "the root area check failed a trunk cell that is not fixed, as it must"; \
-	else \
-	  tail -5 $(ROOT_AREA_WORK)/placed.log; echo "the root area case did not reach its check"; exit 1; \
-	fi
+	@for fault in placed outside intruder; do \
+	  if ( $(call root_area_run,$$fault) ) >/dev/null 2>&1; then \
+	    echo "the root area check passed the $$fault case"; exit 1; \
+	  elif grep -q 'ERROR FLW-1023' $(ROOT_AREA_WORK)/$$fault.log && grep -q "root area case: fault $$fault" $(ROOT_AREA_WORK)/$$fault.log; then \
+	    grep -h 'FLW-1023' $(ROOT_AREA_WORK)/$$fault.log; \
+	    echo "the root area check failed the $$fault case, as it must"; \
+	  else \
+	    tail -5 $(ROOT_AREA_WORK)/$$fault.log; echo "the $$fault case did not reach its check"; exit 1; \
+	  fi; \
+	done

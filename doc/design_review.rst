@@ -877,6 +877,191 @@ A gap is a case that no run reaches.
      - CI runs the grade's placed check, equivalence and bench beside the
        1.2 GHz grade's steps.
      - CI
+   * - 87
+     - C1. The trunk cells cannot be both legal and fixed in a hard blockage.
+       The trunk script placed them about a centre offset, off the site grid
+       and in R0, and left placed, the legalizer moved them out of a keep-out
+       (``emt_slice-1300-route-3b``, insertion 599.5 ps). The rebuilt delay
+       line was made of new placed buffers.
+     - high
+     - Every trunk cell at the root, the rebuilt line too, is fixed in a slot
+       on the site grid and a row, in the row's orientation, before any
+       legalization. A check after the tree fails unless every trunk cell at
+       the root is fixed inside the area.
+     - ``make root-area-check`` and ``-bad`` (a buffer left placed, one moved
+       out, another cell in the area); the grade's tree log (FLW-1024,
+       ``emt_slice-1300-route-8``)
+   * - 88
+     - C2. The blockage was sized from positions that the flow does not keep.
+       The rebuilt line's columns were offset from the branch, and the line's
+       search had no cap at eight.
+     - medium
+     - One slot set serves the trunk script and the line's rebuild, each slot
+       as wide as a BUFx16f, and the area is the slots' union and one gcell.
+       The flow stops past eight buffers.
+     - ``make root-area-check``; the grade's tree and global route logs
+   * - 89
+     - C3. Made live, the M4 region derating around the root takes a further
+       track beside the root, and read at the floorplan it puts the root at
+       (52.65, 0).
+     - high
+     - The region derating is removed. It never applied, because the
+       floorplan reads the settings before the root exists, and the 1.2 GHz
+       top rebuilt without it gave its release DEF ``eaa51727`` again.
+     - the 1.2 GHz top rebuilt at commit ``9a8017e``; the grade's global
+       route with no overflow (``emt_slice-1300-route-7`` and ``-8``)
+   * - 90
+     - C4. Laying the 1.2 GHz top out again risks its power goal, which
+       release 1.5 meets by 0.03 mW.
+     - medium
+     - The root area and the narrowed halo are settings of the 1.3 GHz grade.
+       The power recovery's fix (rows 100 and 106 to 108) moved every layout
+       of both grades, so the 1.2 GHz grade was laid out and signed off
+       again.
+     - the 1.2 GHz power figure of ``release-1.6``
+   * - 91
+     - C5. The register port's input hold was asked at FF only, while run
+       ``emt_slice-1300-route-3b`` missed it by 54.0 ps at SS and 34.4 ps at
+       FF.
+     - low
+     - Flat hold is judged at SS and FF, and the clock latency table gives
+       ``reg_clk``'s arrival at the port's registers against the port's mean.
+     - flat hold at SS and FF of the grade (``emt_slice-1300-route-8``); the
+       latency table check
+   * - 92
+     - R1. The M4 region derating is removed for both grades, and at a lower
+       M4 capacity the 1.2 GHz top could overflow.
+     - none
+     - Not a fault. The block never ran in either grade, since the floorplan
+       reads the file before the root exists and global route does not read
+       it again.
+     - the 1.2 GHz top rebuilt with the block removed gave ``eaa51727``
+   * - 93
+     - R2. The error past eight delay buffers applied to both grades, and the
+       line's search was not clamped, so registers 12.5 ps early with eight
+       buffers would stop the flow although the last buffer's size could
+       close it.
+     - high
+     - The search is clamped to one to eight buffers, and the flow stops only
+       when eight leave the registers early by more than a buffer's delay.
+       The 1.2 GHz grade's line of six is unchanged.
+     - the 1.2 GHz top rebuilt before and after the change (equal DEFs
+       ``c14cab41``)
+   * - 94
+     - R3. With three partition pins on one side of the root, the head slots'
+       fallback gave two arms one slot, and nothing checked it.
+     - medium
+     - The trunk script stops when no head slot is free (FLW-1029), and the
+       check after the tree fails on overlapping trunk cells. The head of
+       ``u_way3``, whose pin lies north-west but nearer, takes the north-east
+       slot, and its arm leaves north.
+     - the grade's tree log; the check's overlap test
+   * - 95
+     - R4. Each hole in the blockage was as wide as a BUFx16f, so a repair or
+       hold cell could fit beside a BUFx12 in the reserved area. An interim
+       grade top had an OR2x2 and a BUFx3 there.
+     - low
+     - Each hole is as wide as the cell standing in it, the blockage is made
+       again after the line's last buffer is sized, and the check after the
+       tree fails on any other cell in the area.
+     - ``make root-area-check-bad`` (intruder case); the grade's tree log
+   * - 96
+     - R5. A tap or spare inside the area would end under the hard blockage.
+     - medium
+     - None lies there: taps stand at 163.3 and 188.2 um, and the spares keep
+       10 um off the root. The check after the tree fails on any other cell
+       in the area.
+     - the grade's tree log (FLW-1024)
+   * - 97
+     - R6. The 0.57 um margin is on neither the site nor the row grid, so the
+       area cuts into the rows at 55.08 and 66.42 um.
+     - low
+     - Left as it is. The area loses part of two rows 8.3 um long.
+     - none
+   * - 98
+     - R7. The root area case calls the check's procedures directly, and no
+       target ran its second fault.
+     - medium
+     - The good case must print its pass line, and the bad target runs three
+       faults. The head assignment and the line's limit are exercised only by
+       the flow's own runs.
+     - ``make root-area-check`` and ``-bad``; gap for the flow's own code
+   * - 99
+     - R8. The overflow count reads the gcell grid, which was not shown to
+       hold the final route, and a grid never filled would pass.
+     - high
+     - The release 1.5 grade top's grid holds one gcell over, as its final
+       incremental route reported, where its first route had three edges
+       over, so the grid holds the final route. An empty grid stops the check
+       (FLW-1032).
+     - runs ``emt_slice-1300-route-5`` and ``-6``, which the count stopped
+       (FLW-0990)
+   * - 100
+     - R9. With a 1 ps tolerance an endpoint can end at 29 or 39 ps, under
+       the floors' derivation.
+     - medium
+     - The tolerance is stated in the specification, section Power recovery.
+       The setup kept for metal-only changes is judged on the routed layouts
+       by the targets check.
+     - the targets check of both grades
+   * - 101
+     - R10. A buffer put back after hold repair was not legalized.
+     - medium
+     - A put-back after hold repair calls for legalization, and the stage now
+       legalizes once at its end.
+     - the grades' global route logs
+   * - 102
+     - R11. The recovery's failing case adds its fault after every undo
+       round, so the undo paths run in no test.
+     - medium
+     - Left as a gap. The undo paths ran in the layouts (FLW-0967 counts in
+       the global route logs).
+     - gap
+   * - 103
+     - R12. The ``fence`` phase hid the replay: the testbench placed and
+       erased the keys itself, and the update's read slot was not observed.
+     - medium
+     - Fixed in the bench (section Weaknesses found by mutation, New tests).
+     - ``fence`` run; the discarding and slipped-read copies
+   * - 104
+     - R13. A watched lookup hit left the model's hit bit clear, risking a
+       false failure of the aging phases.
+     - low
+     - The model sets the hit bit of entries that watched lookups find.
+     - ``aging`` and ``registers`` runs
+   * - 105
+     - R14. The 1.2 GHz grade did not clear the macro halo setting, so a
+       shell setting could reach it.
+     - low
+     - The 1.2 GHz grade sets the halo to 10 um.
+     - the grade's settings stamp
+   * - 106
+     - The released recovery took paths under its floor: a put-back buffer
+       came back on new nets, estimates inside the incremental session
+       lagged, swaps compounded an allowance of 0.05 ps, transitions spread
+       through side inputs, and hold repair padded paths that met hold.
+     - high
+     - The recovery routes its edits before it judges them, tries removals
+       without destroying nets, keeps each driver at its bound, undoes its
+       own changes on late paths, and stops with FLW-0966.
+     - ``make recover-check`` and ``-bad``; the four global route logs of
+       ``release-1.6``
+   * - 107
+     - Sizing down by drive took wider cells for some functions, which
+       overlapped their neighbours in a stage that legalized only what it
+       changed.
+     - medium
+     - A size that takes more room is skipped.
+     - the grade's global route log
+   * - 108
+     - On the 1.2 GHz top, 13 endpoints that started under the floor ended up
+       to 2.5 ps under their own slack, with no change left on their worst
+       paths to undo.
+     - medium
+     - The cones of endpoints under the floor at the start are held as built,
+       so the recovery leaves their paths alone. Endpoints whose cones it
+       left as they were are listed (FLW-0968) and stop nothing.
+     - the 1.2 GHz global route log of ``release-1.6``
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
@@ -893,7 +1078,12 @@ change and worked from the requirements and the changed specification
 alone, and rows 66 to 70 from release 1.3's layouts. Rows 71 to 75 come
 from the review of the plan of the 1.3 GHz grade, and rows 76 to 86 from a
 review of the grade's change by a reviewer who had no part in it and worked
-from the requirements, the specification and the change alone. Rows 12 to 15 are
+from the requirements, the specification and the change alone. Rows 87 to 91
+are the review of the plan of the clock root area (C1 to C5), rows 92 to 105
+come from a review of release 1.6's change by a reviewer who had no part in
+it and worked from the requirements, the specification and the change alone
+(R1 to R14), and rows 106 to 108 from the trace and the layouts of the power
+recovery. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation

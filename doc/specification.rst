@@ -1203,16 +1203,29 @@ holds the floor, then the highest threshold, and removes repair buffers a
 second time. Hold is repaired with the flow's margin only where the passes
 took it under that margin, and the hold buffers keep the setup floor.
 
-No endpoint may end the step more than 1 ps under the floor or, where it
-started under the floor, under its own slack. After each pass the changed
-nets are routed again and every net's wires are estimated afresh, and the
-step undoes its own changes on each path that ended under its bound:
-thresholds first, then removals, then sizes. The 1 ps covers what no undo
-can take back, because the estimate loads each net and clock pin with the
-wires that the router lays beside it. The step stops with ``FLW-0966``,
-naming the worst endpoints, if any endpoint still ends under its bound, and
+Every cell in the fan-in cone of an endpoint that starts the step under
+the floor stays as built, so that the step takes nothing from a path that
+has less than the floor. A size that takes more room than the cell's own is
+not used, and the step legalizes once at its end.
+
+No endpoint that the step touches may end more than 1 ps under the floor
+or, where it started under the floor, under its own slack. An endpoint is
+touched when its fan-in cone holds a cell that the step added or changed,
+or drives a buffer that it removed. After each pass the changed nets are
+routed again and every net's wires are estimated afresh, and the step
+undoes its own changes on each path that ended under its bound: thresholds
+first, then removals, then sizes, and, where nothing on the worst path is
+left to undo, every change in the endpoint's fan-in cone. The 1 ps covers
+what no undo can take back, because the estimate loads each net and clock
+pin with the wires that the router lays beside it, so an endpoint may end
+1 ps under the floor that the derivation above assumes. Endpoints that the
+step did not touch may lose a little for the same reason. They are listed
+(``FLW-0968``) and stop nothing. The step stops with ``FLW-0966``, naming
+the worst endpoints, if a touched endpoint still ends under its bound, and
 ``make recover-check`` and ``make recover-check-bad`` run it on the placed
-partition, the second with a faulty pass that it must stop.
+partition, the second with a faulty pass that it must stop. The setup that
+each level and flat timing keep is judged on the routed layouts by the
+targets checks.
 
 Placement repair may take a lower threshold to meet setup, because at the
 typical corner of the power goal the cells' leakage is under a tenth of

@@ -16,6 +16,7 @@ proc route_overflow {} {
   set ys [$grid getGridY]
   set found {}
   set layers 0
+  set capacity 0
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set level [$layer getRoutingLevel]
@@ -24,6 +25,7 @@ proc route_overflow {} {
     incr layers
     for {set i 0} {$i < [llength $xs]} {incr i} {
       for {set j 0} {$j < [llength $ys]} {incr j} {
+        set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
         if {[$grid getUsage $layer $i $j] > [$grid getCapacity $layer $i $j]} {
           lappend found [format "%s (%.2f, %.2f)" [$layer getName] \
             [expr {double([lindex $xs $i]) / $dbu}] [expr {double([lindex $ys $j]) / $dbu}]]
@@ -33,6 +35,9 @@ proc route_overflow {} {
   }
   if {$layers == 0} {
     utl::error FLW 1031 "No routing layer between $::env(MIN_ROUTING_LAYER) and $::env(MAX_ROUTING_LAYER)."
+  }
+  if {$capacity == 0} {
+    utl::error FLW 1032 "The gcell grid holds no routing capacity, so it was never filled by a global route."
   }
   return $found
 }

@@ -132,9 +132,6 @@ proc build_delay_line {length} {
       odb::dbNet_destroy $output
     }
   }
-  if {$length > 8} {
-    utl::error FLW 1027 "The delay line needs $length buffers, more than its eight slots."
-  }
   set branch [$block findInst $::clock_branch_name]
   lassign [$branch getLocation] x y
   set master [$::db findMaster BUFx12_ASAP7_75t_R]
@@ -195,7 +192,8 @@ for {set round 0} {$round < 6} {incr round} {
     set high [lindex $lengths end]
     set per_buffer [expr {max(10.0, ([lindex [dict get $tried $high] 1] - [lindex [dict get $tried $low] 1]) / ($high - $low))}]
   }
-  set next [expr {max(1, $length + round(($slow_aim - $slow) / $per_buffer))}]
+  set wanted [expr {max(1, $length + round(($slow_aim - $slow) / $per_buffer))}]
+  set next [expr {min(8, $wanted)}]
   if {[dict exists $tried $next]} {
     break
   }
@@ -203,6 +201,14 @@ for {set round 0} {$round < 6} {incr round} {
   build_delay_line $length
 }
 set best [lindex [lsort -real -stride 2 -index {1 0} $tried] 0]
+
+# Stop where eight buffers leave the registers early by more than one
+# The line has eight slots at the root, and the last buffer's size moves the
+# registers by less than a buffer.
+if {$best == 8 && [lindex [dict get $tried 8] 1] < $slow_aim - $per_buffer} {
+  utl::error FLW 1027 [format "The delay line needs more than its eight slots: top registers at %.1f ps with eight, aim %.1f ps." \
+    [lindex [dict get $tried 8] 1] $slow_aim]
+}
 if {$best != $length} {
   set length $best
   build_delay_line $length
@@ -223,6 +229,10 @@ proc size_last_buffer {length sizes} {
   }
   $last swapMaster [$::db findMaster [lindex $best_size 1]]
   set_dont_touch [get_cells [$last getName]]
+  if {$::env(CLOCK_ROOT_AREA)} {
+    root_area_blockage $::block [concat {root head_0 head_1 head_2 head_3 branch} \
+      [lmap k [lsearch -all [lrepeat $length x] x] {string cat delay_ $k}]]
+  }
   estimate_parasitics -placement
   lassign [line_error] error slow fast
   utl::info FLW 985 [format "Delay line of %d ending in %s: top registers at %.1f and %.1f ps." \

@@ -142,6 +142,9 @@ if {$root_area} {
     if {$slot in $taken} {
       set slot head_[expr {$row + 1 - $side}]
     }
+    if {$slot in $taken} {
+      utl::error FLW 1029 "No free head slot for $way: three partition pins lie on one side of the clock root."
+    }
     lappend taken $slot
     dict set head_slots $way $slot
   }

@@ -88,7 +88,8 @@ proc root_area_box {block} {
 
 # Block the reserved area to placement, but for the slots in use
 # A fixed cell under a hard placement blockage fails the placement check,
-# so the blockage is made again around the used slots whenever they change.
+# so the blockage is made again around the cells in the slots whenever they
+# change. Each hole is as wide as its cell, so that no other cell fits in.
 # Each band of rows between slot edges gets its own pieces.
 proc root_area_blockage {block used} {
   set width [[[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] getWidth]
@@ -100,12 +101,20 @@ proc root_area_blockage {block used} {
       odb::dbBlockage_destroy $blockage
     }
   }
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      dict set standing $x,$y [[$inst getMaster] getWidth]
+    }
+  }
   set holes {}
   set edges [list $y0 $y1]
   set slots [root_slots $block]
   foreach name $used {
     lassign [dict get $slots $name] x y
-    lappend holes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    set hole [expr {[dict exists $standing $x,$y] ? [dict get $standing $x,$y] : $width}]
+    lappend holes [list $x $y [expr {$x + $hole}] [expr {$y + $height}]]
     lappend edges $y [expr {$y + $height}]
   }
   set edges [lsort -integer -unique $edges]
@@ -174,6 +183,24 @@ proc check_root_area {block} {
     }
     if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
       lappend faults "[$inst getName] at ([$box xMin] [$box yMin]) lies outside the area"
+    }
+  }
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach other $boxes {
+      lassign $other name x0b y0b x1b y1b
+      if {[$box xMin] < $x1b && [$box xMax] > $x0b && [$box yMin] < $y1b && [$box yMax] > $y0b} {
+        lappend faults "[$inst getName] overlaps $name"
+      }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {$inst in $cells || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend faults "[$inst getName] ([[$inst getMaster] getName]) lies in the area"
     }
   }
   set pieces 0

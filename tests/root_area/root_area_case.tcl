@@ -61,6 +61,12 @@ switch $::env(ROOT_AREA_FAULT) {
     $inst setLocation $x [expr {$y - 40 * 270}]
     $inst setPlacementStatus FIRM
   }
+  intruder {
+    set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] intruder_buffer]
+    lassign [[$block findInst clock_root_buffer] getLocation] x y
+    $inst setLocation [expr {$x - 540}] $y
+    $inst setPlacementStatus PLACED
+  }
   default {
     utl::error FLW 1028 "Unknown fault $::env(ROOT_AREA_FAULT)."
   }
