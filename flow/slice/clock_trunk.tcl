@@ -248,6 +248,39 @@ proc estimate_leaves {} {
 # latencies agree at the slow corner. Every added micron lengthens both
 # wires of the arm, by about 0.25 ps a micron in all.
 set_propagated_clock [all_clocks]
+# Keep a middle buffer 2 um clear of the spare clusters
+# The arms leave the root by the heads' sides, and an arm's middle, moved
+# off the straight path to match the arms, can land on a cluster that was
+# placed clear of the straight path alone.
+set ::spare_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} continue
+  set box [$inst getBBox]
+  if {[dict exists $::spare_boxes $cluster]} {
+    lassign [dict get $::spare_boxes $cluster] x0 y0 x1 y1
+    dict set ::spare_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set ::spare_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc clear_of_spares {x y} {
+  set clearance [dbu 2.0]
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach box [dict values $::spare_boxes] {
+      lassign $box x0 y0 x1 y1
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      if {hypot($dx, $dy) >= $clearance} continue
+      set x [expr {$x < ($x0 + $x1) / 2 ? $x0 - $clearance : $x1 + $clearance}]
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return $x
+}
+
 proc place_middle {arm} {
   set head_x [dict get $arm head_x]
   set head_y [dict get $arm head_y]
@@ -256,6 +289,9 @@ proc place_middle {arm} {
   set extra [dict get $arm extra]
   set x [expr {($head_x + $end_x) / 2}]
   set y [expr {$end_y < $head_y ? max($head_y, $end_y) + $extra / 2 : min($head_y, $end_y) - $extra / 2}]
+  if {$::env(CLOCK_ROOT_AREA)} {
+    set x [clear_of_spares $x $y]
+  }
   set inst [dict get $arm middle]
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {round($y)}]
 }
