@@ -1,14 +1,16 @@
-Slice top at 1.3 GHz, eighth route: the release 1.6 top
-=======================================================
+Slice top at 1.3 GHz, eighth route: the spares' clearance missed
+================================================================
 
-This is the grade's top of release 1.6. It keeps the root's area, the arm
+This top was built for release 1.6 and then superseded by
+``emt_slice-1300-route-9``, because the spares check failed on it (see
+the end of this record). It keeps the root's area, the arm
 heads on their partitions' sides and the 2.16 um macro halo of
 ``emt_slice-1300-route-7``, and takes the corrected power recovery, the
 narrower holes in the area's blockage and the delay line clamped to its
 eight slots (commit ``d3e130d``). The grade's partition was laid out again
 with the same recovery (``emt_way-1300-route-5``). The development build and
-the release's clean build (run ``release-1.6``) gave the same routed DEFs:
-top ``efdf7fa1``, partition ``dfc8bd03``.
+a first clean build of the release gave the same routed DEFs: top
+``efdf7fa1``, partition ``dfc8bd03``.
 
 Global route
 ------------
@@ -114,4 +116,13 @@ What moved, and why
 - The arm heads take the slots on their partitions' sides, which made the
   arms about 5 ps shorter than route-3's.
 
-Sign-off figures of this top are in the record ``release-1.6``.
+The spares check failed on this top::
+
+    spares: FAIL: 21 trunk buffers, the nearest cluster 0.1 um from clock_arm_u_way1_middle_buffer, at least 1.0 um
+
+With the arm head of ``u_way1`` on its partition's side, the arm's middle
+buffer, which the matching moves off the straight path, landed beside a
+spare cluster that the floorplan had placed clear of the straight path
+alone. The next run moves a middle buffer 2 um clear of every cluster
+before the arms are matched. The sign-off of this top was stopped, and it
+was not released.

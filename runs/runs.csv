@@ -122,4 +122,5 @@ emt_slice-1300-route-7,emt_slice,route,35.0,,11.0,0,,,,macro halo 2.16 um with t
 emt_way-route-5,emt_way,route,43.9,,13.5,0,,,,1.2 GHz partition with the corrected power recovery at d3e130d: DEF 1fcadfa2 (was 331737f8)
 emt_slice-route-12,emt_slice,route,40.2,,11.4,0,,,,1.2 GHz top with the corrected power recovery at d3e130d: DEF 0fc9af7b (was eaa51727); flat +40.1/+11.4 ps; insertion 554.3 ps; skew 38.1 ps
 emt_way-1300-route-5,emt_way,route,30.7,,12.5,0,,,,1.3 GHz partition with the corrected power recovery at d3e130d: DEF dfc8bd03 (was f3272a39)
-emt_slice-1300-route-8,emt_slice,route,22.9,,7.7,0,,,,1.3 GHz top of release 1.6 at d3e130d: DEF efdf7fa1; root area, side heads, halo 2.16 um; no global route overflow; flat +12.2/+8.3 ps; insertion 574.8 ps; skew 81.2 ps
+emt_slice-1300-route-8,emt_slice,route,22.9,,7.7,0,,,,superseded 1.3 GHz top at d3e130d (spares check failed: cluster 0.1 um from an arm middle buffer): DEF efdf7fa1; root area, side heads, halo 2.16 um; no global route overflow; flat +12.2/+8.3 ps; insertion 574.8 ps; skew 81.2 ps
+emt_slice-1300-route-9,emt_slice,route,31.1,,10.6,0,,,,1.3 GHz top of release 1.6 at 2810cd5: DEF 2215ab40; arm middles clear of spares; flat +22.6/+11.0 ps; insertion 564.0 ps; skew 72.7 ps
