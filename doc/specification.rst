@@ -1414,7 +1414,9 @@ Clock root area
    blockage fails the placement check. Each trunk cell at the root is fixed
    in its slot before any legalization, the rebuilt delay line too, and
    each arm's head takes the slot on its partition's side of the root, so
-   that no arm leaves across the root. The flow stops if the delay line
+   that no two arms cross at the root. Where two partitions lie on one side,
+   the one further out across takes that side's slot and the other the slot
+   beside it, so the arm to ``u_way3`` leaves from the north-east slot. The flow stops if the delay line
    needs more than its eight slots, and a check after the tree stops it
    unless every trunk cell at the root is fixed inside the area (``make
    root-area-check``, whose bad case leaves one buffer placed but not
@@ -1429,7 +1431,11 @@ Clock root area
    blockage that placement keeps clear, so the hub's logic filled 29% of
    the free rows and kept out of the space between the register files. The
    grade narrows the halo to the rows' 2.16 um, and its top reaches the
-   global route with no overflow (``emt_slice-1300-route-7``). The 1.2 GHz
+   global route with no overflow (``emt_slice-1300-route-7`` and, released,
+   ``-route-9``). Each arm's middle buffer, which the arms' matching moves
+   off the straight path, is kept 2 um clear of the spare clusters, which
+   the floorplan places clear of the straight paths alone
+   (``emt_slice-1300-route-8`` failed the spares check without it). The 1.2 GHz
    top routed with no overflow and keeps its layout, so it has neither
    setting.
 
