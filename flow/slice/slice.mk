@@ -170,7 +170,8 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/route_che
 # Hub decap, detailed routing and fill
 route-slice: $(SLICE_RESULTS)/5_route.odb
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/hub_decap.tcl $(SLICE_FLOW)/save_route.tcl
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/hub_decap.tcl $(SLICE_FLOW)/save_route.tcl \
+    $(SLICE_FLOW)/root_area.tcl
 	@echo "routing emt_slice in detail"
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
