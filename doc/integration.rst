@@ -98,11 +98,15 @@ the same shares of the period.
      - the same
 
 In flat timing of release 1.5 (run ``release-1.5``) the key and result
-registers are clocked 476.7 to 552.2 ps after the block's ``core_clk`` pin
-at SS and 250.9 to 290.9 ps at FF in the 1.3 GHz grade (run
-``emt_slice-1300-route-3``), and 445.1 to 515.8 ps and 234.6 to 271.7 ps in
-the 1.2 GHz grade (run ``emt_slice-route-11``). Every flop and memory clock
-pin is reached within 566.5 and 532.8 ps at SS. The table below is release
+registers of the 1.3 GHz grade are clocked 476.7 to 552.2 ps after the
+block's ``core_clk`` pin at SS and 250.9 to 290.9 ps at FF (run
+``emt_slice-1300-route-3``), and every flop and memory clock pin is reached
+within 566.5 ps at SS. On release 1.6's layouts of the 1.2 GHz grade they
+are clocked 451.2 to 524.5 ps and 237.3 to 278.0 ps after it, and every
+flop and memory clock pin is reached within 554.3 ps at SS, the latest
+being a register file's gated pin (run ``cross-boundary-5``). Release 1.5's
+1.2 GHz top (run ``emt_slice-route-11``) gave 445.1 to 515.8 ps, 234.6 to
+271.7 ps and 532.8 ps. The table below is release
 1.4's top. The 1.3 GHz grade's partitions clock their table memories with a
 lead of 10 ps over the launching flops in place of 40 ps, so the partition
 clock pin reaches its memory clock pins 241.2 to 285.6 ps later at SS
@@ -168,16 +172,16 @@ The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
 by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
-13.4 to 13.9 ps and 7.2 to 7.4 ps in flat timing of the 1.2 GHz grade's top,
-run ``cross-boundary-4``) and no driving cell. The hand-off checks it against
-flat timing at every port register and memory clock pin of the four copies,
-and it agrees within 0.6 ps against a stated bound of 2 ps (run
-``cross-boundary-4``). On release 1.4's top the arms delivered 13.5 to
-14.3 ps and 7.3 to 7.6 ps, and the table agreed within 0.8 ps (run
-``emt_slice-route-10``). The top's own branch is aimed from this table: its
+13.4 to 13.8 ps and 7.2 to 7.4 ps in flat timing of release 1.6's 1.2 GHz
+top, run ``cross-boundary-5``) and no driving cell. The hand-off checks it
+against flat timing at every port register and memory clock pin of the four
+copies, and it agrees within 0.5 ps against a stated bound of 2 ps (run
+``cross-boundary-5``). On release 1.5's top the arms delivered 13.4 to
+13.9 ps and 7.2 to 7.4 ps, and the table agreed within 0.6 ps (run
+``cross-boundary-4``). The top's own branch is aimed from this table: its
 ungated registers arrive with the partitions' port registers, so the 80-bit
 buses across the boundary need no hold cells (see the run record
-``cross-boundary-4``). From release 1.3 the
+``cross-boundary-5``). From release 1.3 the
 partition's input and output registers sit behind clock gates; the table
 gives each at its own arrival.
 

@@ -876,9 +876,10 @@ port registers and the write side of the command FIFO.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - 186 to 214 ps at SS, early to late, within 3.1 ps at SS
-       and 2.1 ps at FF (``cross-boundary-4``, flat), where release 1.4's
-       top had 177 to 202 ps within 1.0 and 1.1 ps
+     - 177 to 205 ps at SS, early to late, within 3.7 ps at SS
+       and 2.9 ps at FF (``cross-boundary-5``, flat, release 1.6), where
+       release 1.5's top had 186 to 214 ps within 3.1 and 2.1 ps
+       (``cross-boundary-4``)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
@@ -887,9 +888,9 @@ port registers and the write side of the command FIFO.
        included
      - about 450 ps
      - 595 ps
-     - 532.8 ps at SS, the register files' gated pins 418.9 to
-       527.1 ps (``cross-boundary-4``, flat), where release 1.4's top had
-       543.1 ps
+     - 554.3 ps at SS, at a register file's gated pin, the gated pins
+       451.7 to 554.3 ps (``cross-boundary-5``, flat, release 1.6), where
+       release 1.5's top had 532.8 ps (``cross-boundary-4``)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
@@ -904,8 +905,9 @@ port registers and the write side of the command FIFO.
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - 24.2 ps at SS and 22.6 ps at FF (``cross-boundary-4``, flat),
-       where release 1.4's top had 57.6 and 37.2 ps
+     - 38.1 ps at SS and 30.6 ps at FF (``cross-boundary-5``, flat,
+       release 1.6), where release 1.5's top had 24.2 and 22.6 ps
+       (``cross-boundary-4``)
    * - Hold buffers
      -
      - under 10% of cell area at each level
@@ -1622,12 +1624,12 @@ the base's routed DEF.
 For example, these lines put a spare inverter in front of the output buffer
 of ``reg_irq`` at the top (``tests/eco/trial-top.eco``)::
 
-    take spare_c02_inv0 "invert reg_irq"
+    take spare_c05_inv0 "invert reg_irq"
     net eco_irq_n
-    cut output148/A
-    join spare_c02_inv0/A net7820
-    join spare_c02_inv0/Y eco_irq_n
-    join output148/A eco_irq_n
+    cut output150/A
+    join spare_c05_inv0/A net150
+    join spare_c05_inv0/Y eco_irq_n
+    join output150/A eco_irq_n
 
 A spare flop's clock pin joins a ``clknet_leaf`` net or the output of a
 clock gate (see Spare cells).
@@ -1682,8 +1684,8 @@ anything, and refuses it when:
 The reach is 30 um, measured along the axes between pin centres, and the
 log gives this distance for every pin that a spare joins. It is twice the
 cluster pitch. The nearest cluster lies within a pitch of nearly every cell
-(17.0 um at most, in the hub of the 1.2 GHz grade's top, run
-``eco-trial-4``, and 16.9 um in run ``spares-1``), and when it has no free
+(17.0 um at most, in the hub of release 1.6's 1.2 GHz top, run
+``eco-trial-5``, as on release 1.5's top, and 16.9 um in run ``spares-1``), and when it has no free
 spare of the kind that a fix needs, the next one lies a pitch further. At the
 reach a net carries up to 60 um of new wire out and back, which a ``NAND2x1``
 at SS drives in about 95 ps, so a fix that goes that far needs a path with that
