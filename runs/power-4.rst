@@ -29,8 +29,15 @@ corrected power recovery moved at both levels of both grades:
      - ``dfc8bd03``
      - ``efdf7fa1``
 
+The 1.3 GHz top of this record is that of run ``emt_slice-1300-route-8``,
+which was superseded before the release by the top of
+``emt_slice-1300-route-9`` (``7b16ded7``), whose arm middle buffers keep
+clear of the spares and whose root area takes fill. The released top's
+power is given in the record ``release-1.6``; this record's split of the
+1.3 GHz top was not made again on it.
+
 They were read in a copy of the development build, whose routed DEFs equal
-those of release 1.6's clean build, prepared as run ``cross-boundary-5``
+those of a first clean build of the release, prepared as run ``cross-boundary-5``
 describes. No layout was built again. The copy's hand-off netlist and
 typical timing view of the partition, at both grades, were older than the
 partition's DEF, and the typical view is what the top's power reads for the
