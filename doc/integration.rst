@@ -97,17 +97,18 @@ the same shares of the period.
      - 2.0 ns, 4.0 ns, 32 ns
      - the same
 
-In flat timing of release 1.5 (run ``release-1.5``) the key and result
-registers of the 1.3 GHz grade are clocked 476.7 to 552.2 ps after the
-block's ``core_clk`` pin at SS and 250.9 to 290.9 ps at FF (run
-``emt_slice-1300-route-3``), and every flop and memory clock pin is reached
-within 566.5 ps at SS. On release 1.6's layouts of the 1.2 GHz grade they
+In flat timing of release 1.6's layouts the key and result registers of
+the 1.3 GHz grade are clocked 486.4 to 564.0 ps after the block's
+``core_clk`` pin at SS and 258.3 to 300.4 ps at FF, and every flop and
+memory clock pin is reached within 564.0 ps at SS (run
+``emt_slice-1300-route-9``). Release 1.5's grade top gave 476.7 to 552.2 ps,
+250.9 to 290.9 ps and 566.5 ps (run ``emt_slice-1300-route-3``). On release
+1.6's layouts of the 1.2 GHz grade they
 are clocked 451.2 to 524.5 ps and 237.3 to 278.0 ps after it, and every
 flop and memory clock pin is reached within 554.3 ps at SS, the latest
 being a register file's gated pin (run ``cross-boundary-5``). Release 1.5's
 1.2 GHz top (run ``emt_slice-route-11``) gave 445.1 to 515.8 ps, 234.6 to
-271.7 ps and 532.8 ps. The table below is release
-1.4's top. The 1.3 GHz grade's partitions clock their table memories with a
+271.7 ps and 532.8 ps. The 1.3 GHz grade's partitions clock their table memories with a
 lead of 10 ps over the launching flops in place of 40 ps, so the partition
 clock pin reaches its memory clock pins 241.2 to 285.6 ps later at SS
 (210.0 to 258.5 ps in the 1.2 GHz grade).
@@ -124,45 +125,74 @@ has its own small tree. The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 The figures below are from flat timing of both levels with extracted
-parasitics (run ``emt_slice-route-10``, release 1.4), in ps from the block's
-clock pin, as ``scripts/clock_summary.py`` reads them from the flat reports.
+parasitics on release 1.6's layouts, in ps from the block's clock pin.
 Each clock's sinks are given apart. The register files' clock pins sit
-behind their clock gates, which are hung ahead of the flops that drive the
-files: 23.5 to 45.1 ps ahead at SS and 14.6 to 24.5 ps at FF.
+behind their clock gates, which the tree step hangs ahead of the flops
+that drive the files, by its own estimates 14.5 to 48.8 ps ahead at SS in
+the 1.2 GHz grade and 24.0 to 52.0 ps in the 1.3 GHz grade. In flat timing
+of the 1.2 GHz top the park queue's read clocks arrive 25.3 to 33.6 ps after
+the queue's flops at SS, and setup and hold are met there (run
+``cross-boundary-5``).
 
-.. list-table::
+.. list-table:: Clock arrivals of release 1.6 (ps, min and max)
    :header-rows: 1
 
    * - Path
-     - Slow, min and max
-     - Fast, min and max
+     - 1.2 GHz, slow
+     - 1.2 GHz, fast
+     - 1.3 GHz, slow
+     - 1.3 GHz, fast
    * - ``core_clk`` pin to the key and result registers
-     - 461.0, 533.3
-     - 242.2, 280.8
+     - 451.2, 524.5
+     - 237.3, 278.0
+     - 486.4, 564.0
+     - 258.3, 300.4
    * - ``core_clk`` pin to each partition clock pin
-     - 176.9, 201.9
-     - 96.4, 110.6
+     - 176.9, 204.5
+     - 96.4, 112.4
+     - 177.9, 205.5
+     - 96.7, 112.5
    * - ``core_clk`` pin to any flop or memory clock pin
-     - 385.5, 543.1
-     - 205.4, 283.9
+     - 386.4, 554.3
+     - 208.1, 284.4
+     - 413.1, 564.0
+     - 214.5, 300.6
    * - ``core_clk`` pin to the register files' gated clock pins
-     - 432.2, 512.1
-     - 222.3, 266.1
+     - 451.7, 554.3
+     - 236.1, 284.4
+     - 459.8, 536.8
+     - 240.5, 278.3
    * - Partition clock pin to its flops
-     - 243.9, 307.6
-     - 132.5, 166.8
+     - 243.3, 307.8
+     - 132.4, 166.9
+     - 250.1, 315.4
+     - 137.0, 177.9
    * - Partition clock pin to its memory clock pins
-     - 210.0, 258.5
-     - 111.8, 135.1
+     - 209.6, 258.2
+     - 111.5, 135.2
+     - 240.5, 285.2
+     - 136.8, 163.1
    * - ``reg_clk`` pin to the register port registers
-     - 103.3, 278.0
-     - 52.5, 142.3
+     - 102.2, 254.1
+     - 51.7, 127.6
+     - 110.7, 273.3
+     - 56.9, 141.6
    * - ``reg_clk`` pin to any flop or memory clock pin
-     - 102.3, 278.0
-     - 52.4, 142.3
-   * - ``reg_clk`` pin to the command FIFO's gated write clock pins
-     - 147.9, 171.5
-     - 73.0, 84.6
+     - 102.2, 254.1
+     - 51.7, 127.6
+     - 109.1, 273.3
+     - 56.2, 141.6
+   * - ``reg_clk`` pin to the command FIFO's gated clock pins
+     - 157.0, 181.8
+     - 81.2, 93.6
+     - 133.3, 155.8
+     - 67.6, 78.9
+
+The 1.2 GHz columns come from run ``emt_slice-route-12`` and the 1.3 GHz
+columns from run ``emt_slice-1300-route-9``, both on flat timing of the
+functional mode read by ``scripts/clock_summary.py``. Release 1.4's top gave
+461.0 to 533.3 ps to the key and result registers and 543.1 ps to any pin
+at SS (run ``emt_slice-route-10``).
 
 The partition's clock pin drives only its root buffer, which stands beside
 the pin, so the pin's load is 1.2 fF in its Liberty views (run
