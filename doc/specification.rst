@@ -866,6 +866,9 @@ depend on where the tree builder balances the branches.
 ``reg_clk`` has its own small tree in the hub, which also clocks the register
 port registers and the write side of the command FIFO.
 
+The table gives the 1.2 GHz grade's figures. The 1.3 GHz grade's are in
+section Speed grades.
+
 .. list-table::
    :header-rows: 1
 
@@ -883,7 +886,8 @@ port registers and the write side of the command FIFO.
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
-     - 307.6 ps (``emt_way-route-4``)
+     - 307.8 ps (``emt_way-route-5``, release 1.6), where release 1.5 had
+       307.6 ps (``emt_way-route-4``)
    * - Root to any flop or memory clock pin, gated register file pins
        included
      - about 450 ps
@@ -894,14 +898,17 @@ port registers and the write side of the command FIFO.
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
-     - 61.7 ps at SS and 36.3 ps at FF, of which the flops 21.8 and
-       12.6 ps (``emt_way-route-4``)
+     - 62.5 ps at SS and 36.8 ps at FF, of which the flops 22.8 and
+       12.4 ps (``emt_way-route-5``, release 1.6)
    * - Memory clock early against its flops
      - 40 ps at SS
      - 0 to 70 ps at SS, 0 ps or more at FF
-     - 33.7 to 52.9 ps at SS and 22.4 to 30.6 ps at FF in the partition
-       (``emt_way-route-4``), 23.5 to 45.1 ps at SS and 14.6 to 24.5 ps
-       at FF at the top's register files (``emt_slice-route-10``)
+     - 33.8 to 53.1 ps at SS and 22.5 to 31.2 ps at FF in the partition
+       (``emt_way-route-5``, release 1.6). At the top's register files the
+       park queue's read clocks arrive 25.3 to 33.6 ps after the queue's
+       flops at SS, outside the window, with setup and hold met in flat
+       timing (``cross-boundary-5``), where release 1.4's top had them 23.5
+       to 45.1 ps early (``emt_slice-route-10``)
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
@@ -911,13 +918,13 @@ port registers and the write side of the command FIFO.
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 0.5% (``emt_way-route-4``), top 3.3%
-       (``emt_slice-route-10``)
+     - partition 0.4% (``emt_way-route-5``), top 3.3%
+       (``emt_slice-route-12``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 9.3% (``emt_way-route-4``), top 7.2%
-       (``emt_slice-route-10``)
+     - partition 10.7% (``emt_way-route-5``), top 4.1%
+       (``emt_slice-route-12``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -1440,6 +1447,46 @@ Clock root area
    (``emt_slice-1300-route-8`` failed the spares check without it). The 1.2 GHz
    top routed with no overflow and keeps its layout, so it has neither
    setting.
+
+Clock figures of the grade
+   On release 1.6's layouts (runs ``emt_way-1300-route-5`` and
+   ``emt_slice-1300-route-9``, flat timing at SS and FF):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Figure
+        - Limit
+        - Measured
+      * - Root to partition clock pin
+        - four pins within 15 ps
+        - 177.9 to 205.5 ps at SS, within 3.3 ps at SS and 2.4 ps at FF
+      * - Partition clock pin to flop or memory clock pin
+        - 350 ps
+        - 315.4 ps
+      * - Root to any flop or memory clock pin
+        - 595 ps
+        - 564.0 ps at SS
+      * - Skew inside a partition, memory clock included
+        - 80 ps
+        - 35.3 ps at SS and 19.6 ps at FF, the flops 24.4 and 18.9 ps
+      * - Memory clock early against its flops, partition
+        - 0 to 40 ps at SS, 0 ps or more at FF
+        - 13.9 to 23.7 ps at SS, 2.2 to 9.2 ps at FF
+      * - Skew between communicating flops across levels
+        - 100 ps
+        - 72.7 ps at SS and 28.2 ps at FF
+      * - Hold buffers
+        - under 10% of cell area
+        - partition 0.5%, top 3.6%
+      * - SLVT cells
+        - 28% of cells
+        - partition 13.6%, top 7.2%
+
+   The skew across levels is larger than the 1.2 GHz grade's because the
+   top's registers arrive 47 ps after their aim at SS: the delay line met
+   its aim before the clock gates were hung on it, and the gated trees on
+   its later stages slowed it (run ``emt_slice-1300-route-9``).
 
 Setup kept for metal-only changes
    Each level keeps 10 ps at SS, and flat timing 10 ps, against 20 ps in
