@@ -12,6 +12,41 @@ compares a rebuild with a released build. Each release is recorded by the run
 named after it (for example run ``release-1.4``), and a figure below comes
 from that run unless it names another.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``8c16fd6``, and its record is run ``release-1.6``,
+which built both grades from a clean checkout with a parallel ``make
+signoff`` and then ``make handoff``. To rebuild it, you check out
+``8c16fd6`` and run ``make signoff`` and ``make handoff``.
+
+The 1.3 GHz grade's top reserves the clock root's area. The trunk cells at
+the root are fixed in slots on the site grid from the floorplan on, a hard
+placement blockage keeps other cells out of the area until the hub's decap
+goes in, the arms leave the root on their partitions' sides, and the macro
+placer's soft halo is narrowed from 10 to 2.16 um, because it had held the
+hub's logic in a band across the root. The grade's top now reaches global
+route with no overflow and no allowance (runs ``emt_slice-1300-route-4``
+to ``-9``; specification, section Speed grades). The global route checks of
+both levels now judge the final route's overflow from the gcell grid.
+
+The power recovery took paths under its own setup floor at every level.
+It was traced and corrected, and it now stops when a path that it touched
+ends more than 1 ps under its bound (specification, section Power
+recovery). The correction moved every layout of both grades, so the
+1.2 GHz grade was laid out and signed off again (runs ``emt_way-route-5``
+and ``emt_slice-route-12``), and so was the 1.3 GHz partition
+(``emt_way-1300-route-5``).
+
+The bench gains a phase that catches the lookup tag survivor of ``u_way1``
+and a phase in which an update's write is refused and replayed (design
+review, section Weaknesses found by mutation). The design review gains rows
+87 to 108. The records of the shipped layouts were made again:
+``cross-boundary-5``, ``hold-bank-5`` and ``eco-trial-5`` for the 1.2 GHz
+grade, ``cross-boundary-1300-2``, ``hold-bank-1300-2`` and
+``eco-trial-1300-2`` for the 1.3 GHz grade, and ``power-4``. Every flow
+message id is now used once.
+
 Release 1.5
 -----------
 
