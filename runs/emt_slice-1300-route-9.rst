@@ -3,10 +3,18 @@ Slice top at 1.3 GHz, ninth route: the release 1.6 top
 
 This is the grade's top of release 1.6. It is the top of
 ``emt_slice-1300-route-8`` with each arm's middle buffer moved 2 um clear of
-the spare clusters before the arms are matched (commit ``2810cd5``). The
-partition is that of ``emt_way-1300-route-5`` (DEF ``dfc8bd03``). The
-development build gave the routed DEF ``2215ab40``, and the release's
-clean build (run ``release-1.6``) gave the same.
+the spare clusters before the arms are matched (commit ``2810cd5``), and
+with the root's area opened to decap and fill before detailed routing
+(commit ``8c16fd6``). The partition is that of ``emt_way-1300-route-5`` (DEF
+``dfc8bd03``). The first build at ``2810cd5`` (routed DEF ``2215ab40``)
+failed LVS: fill stays out of a hard placement blockage, so the wells of
+the 13 trunk cells in the area reached no tap. With the area opened, the
+development build gave the routed DEF ``7b16ded7``, which passes LVS,
+placement and routing, and the release's clean build (run
+``release-1.6``) gave the same. The global route and the figures below
+come from the build at ``2810cd5``; the fix changed only the detailed
+route and fill, and flat timing on ``7b16ded7`` gave the same setup and
+hold (run ``cross-boundary-1300-2``).
 
 The tree check passed, and the global route had no overflow in its first
 or its final route. The recovery held the cones of five endpoints under its
