@@ -124,7 +124,6 @@ emt_slice-route-12,emt_slice,route,40.2,,11.4,0,,,,1.2 GHz top with the correcte
 emt_way-1300-route-5,emt_way,route,30.7,,12.5,0,,,,1.3 GHz partition with the corrected power recovery at d3e130d: DEF dfc8bd03 (was f3272a39)
 emt_slice-1300-route-8,emt_slice,route,22.9,,7.7,0,,,,superseded 1.3 GHz top at d3e130d (spares check failed: cluster 0.1 um from an arm middle buffer): DEF efdf7fa1; root area, side heads, halo 2.16 um; no global route overflow; flat +12.2/+8.3 ps; insertion 574.8 ps; skew 81.2 ps
 emt_slice-1300-route-9,emt_slice,route,31.1,,10.6,0,,,,1.3 GHz top of release 1.6 at 8c16fd6: DEF 7b16ded7 (2215ab40 at 2810cd5 failed LVS, wells in the root area untapped); arm middles clear of spares; flat +22.6/+11.0 ps; insertion 564.0 ps; skew 72.7 ps
-<<<<<<< ours
 cross-boundary-5,emt_slice,flat,40.1,0,11.4,,,,,1.2 GHz release 1.6 layouts (DEFs 1fcadfa2 and 0fc9af7b) by partition copy from flat timing run again in a copy of the development build: no path across the boundary within 10 ps; worst setup into a copy 82.5 ps at SS (u_way2 core reset); worst hold into a copy 44.6 ps at FF (u_way3 update bus); boundary skew 38.1/30.6 ps against 24.2/22.6 on route-11 as the delay line of six landed the top registers 20.0 ps past their aim; insertion 554.3 ps at a park queue register file; 20 ps arm leaves 23.6 ps; 10 hold cells at the copies' pins all on scan_in; 2954 boundary cells none changed by the power recovery
 cross-boundary-5-latency,emt_way,latency_table,,,,,,,,table against the flat timing of release 1.6's 1.2 GHz top by scripts/check_latency_table.py run directly: flat less table -0.1 to +0.5 ps at all eight copy corners within the 2.0 ps bound; a table shifted by 3 ps failed as it must
 hold-bank-5,emt_slice,flat,,,38.9,,,,,scripts/hold_bank.tcl on release 1.6's 1.2 GHz top (DEF 0fc9af7b): worst hold at FF into the bank result registers 38.9 ps from the entries and 141.5 ps from the key stage; 1438 hold cells with 297 into data and hit (992 and 208 on route-11); no scan link into the result registers; a wrong key stage name stopped the script
@@ -132,10 +131,8 @@ power-4-way-1.6,emt_way,power,,,,,,,,power-4 made again on release 1.6: 1.3 GHz 
 power-4-slice-1.6,emt_slice,power,,,,,,,,power-4 made again on release 1.6: 1.3 GHz top (DEF efdf7fa1) against the 1.2 GHz top (DEF 0fc9af7b): top's own 11.12 against 10.37 mW by the power step run alone (it leaves the partitions out); slice as the sign-off counts it 143.45 against 132.30 mW; clock +6.47; memories +4.40; cells +0.29 and +0.83 on the same bench; the grade's top draws 0.10 mW less on the same bench; recovery bound 1.155 mW (1.288); hand-off typical views and netlists of the copied build written again from the DEFs first
 eco-trial-5-top,emt_slice,eco_signoff,50.0,0,11.3,,0,,,reg_irq inverted in metal on release 1.6's 1.2 GHz top (DEF 0fc9af7b) with edits rewritten for spare_c05_inv0 on net150 in front of output150: 0 cells changed; 3 nets routed again; ten checks pass; reg_irq setup -36.9 ps at SS; worst setup and hold unchanged; hub spares within 17.0 um
 eco-trial-5-way,emt_way,eco_signoff,50.3,0,13.2,,0,,,evt_corrected held two cycles in metal on release 1.6's 1.2 GHz partition (DEF 1fcadfa2) with the unchanged edits and spare_c27_flop0/inv0/oai0: 0 cells changed; 8 nets routed again; ten checks pass; changed path setup 144.4 ps at SS; spares within 8.4 um; the partition's bench was not patched
-=======
 cross-boundary-1300-2,emt_slice,flat,22.6,0,11.0,,,,,1.3 GHz grade's release 1.6 layouts (DEFs dfc8bd03 and 7b16ded7 of route-9 with the root area opened to fill) by partition copy from flat timing run again in a copy of the development build at 8c16fd6: no path across the boundary within 10 ps; worst setup into a copy 57.4 ps at SS (u_way0 core reset); worst hold into a copy 37.2 ps at FF (u_way0 update bus); boundary skew 72.8/28.2 ps against 51.5/35.3 on route-3 with the top's branch 45.9 ps past its aim; 20 ps arm leaves 16.2 ps; 5 hold cells at the copies' pins all on scan_in[0]; 3016 boundary cells none changed by the power recovery; flat setup at the res_data outputs and hold at a read_return scan input with the staging input key2[0] next (11.2 ps); first made on route-8 (efdf7fa1)
 cross-boundary-1300-2-latency,emt_way,latency_table,,,,,,,,1.3 GHz grade's table against the flat timing of the release 1.6 layouts (top 7b16ded7) by scripts/check_latency_table.py run directly: flat less table -0.2 to +0.4 ps at all eight copy corners within the 2.0 ps bound; a table shifted by 3 ps failed as it must
 hold-bank-1300-2,emt_slice,flat,,,30.9,,,,,scripts/hold_bank.tcl on the 1.3 GHz grade's release 1.6 top (DEF 7b16ded7) with GRADE=1300: worst hold at FF into the bank result registers 30.9 ps from the entries and 148.9 ps from the key stage; 1580 hold cells with 506 into data and hit (263 on route-3 by the same script); no scan link into the result registers; a wrong key stage name stopped the script; first made on route-8 (efdf7fa1)
 eco-trial-1300-2-top,emt_slice,eco_signoff,33.7,0,9.3,,0,,,reg_irq inverted in metal on the 1.3 GHz grade's release 1.6 top (route-9 with the root area opened to fill: DEF 7b16ded7) with spare_c03_inv0 on net148 in front of output148 (ECO file rewritten from spare_c02_inv0 which now lies 12.3 um away): 0 cells changed; 3 nets routed again; all ten checks pass with LVS; reg_irq setup -32.7 ps at SS; worst setup and hold unchanged; spares-slice passes with the trunk 2.1 um clear; first made on route-8 (efdf7fa1) where LVS failed on 13 n-wells
 eco-trial-1300-2-way,emt_way,eco_signoff,34.9,0,12.5,,,,,evt_corrected held two cycles in metal on the 1.3 GHz grade's release 1.6 partition (DEF dfc8bd03) with spare_c28_flop0/inv0/oai0 and the ECO file unchanged: 0 cells changed; 8 nets routed again; nine checks pass and DRC was not run again (passed in the first version on the same ECO DEF 2dae31bc); changed path setup 68.1 ps at SS; spares within 8.6 um; the partition's bench was not patched
->>>>>>> theirs
