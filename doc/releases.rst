@@ -17,8 +17,12 @@ Release 1.6
 
 Release 1.6 is commit ``8c16fd6``, and its record is run ``release-1.6``,
 which built both grades from a clean checkout with a parallel ``make
-signoff`` and then ``make handoff``. To rebuild it, you check out
-``8c16fd6`` and run ``make signoff`` and ``make handoff``.
+signoff``. ``emt_way``, ``emt_way-1300`` and ``emt_slice-1300`` gave SIGNOFF
+PASS, and the partitions passed the release bars. The 1.2 GHz slice misses
+its power goal, 132.30 mW against 132.2 mW, because the corrected power
+recovery takes back less power, so the release is not signed off in that
+configuration. To rebuild it, you check out ``8c16fd6`` and run ``make
+signoff`` and ``make handoff``.
 
 The 1.3 GHz grade's top reserves the clock root's area. The trunk cells at
 the root are fixed in slots on the site grid from the floorplan on, a hard
