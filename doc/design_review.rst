@@ -915,10 +915,11 @@ A gap is a case that no run reaches.
        release 1.5 meets by 0.03 mW.
      - medium
      - The root area and the narrowed halo are settings of the 1.3 GHz grade.
-       The power recovery's fix (rows 100 and 106 to 108) moved every layout
+       The power recovery's fix (rows 106 to 108) moved every layout
        of both grades, so the 1.2 GHz grade was laid out and signed off
-       again.
-     - the 1.2 GHz power figure of ``release-1.6``
+       again. Its slice then missed the power goal, 132.30 against 132.2 mW,
+       which stays open.
+     - the 1.2 GHz power figure of ``release-1.6`` (open)
    * - 91
      - C5. The register port's input hold was asked at FF only, while run
        ``emt_slice-1300-route-3b`` missed it by 54.0 ps at SS and 34.4 ps at
