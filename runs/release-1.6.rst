@@ -47,12 +47,12 @@ check and the renumbered messages, the grade gave ``eaa51727`` and
 Sign-off
 --------
 
-Three configurations pass. The 1.2 GHz slice fails its power goal, and no
-other item of its run failed by the time this record was written::
+Three configurations pass. The 1.2 GHz slice fails its power goal alone::
 
     SIGNOFF PASS emt_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS emt_way-1300: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS emt_slice-1300: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL emt_slice (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, record
     FAIL  goals        4 of 5 items passed, 0 s
             fail power_mw: 132.3 (at most 132.2)
 
@@ -61,8 +61,7 @@ The slice's goal of 132.2 mW, met by 0.03 mW in release 1.5, is missed by
 the endpoints that start under its floor (31 at the top and 18 in each
 partition), so it takes back less size and threshold there, and it no
 longer takes paths under the floor. The partition still meets its own goal
-(30.48 against 30.5 mW). The slice's faults check was still running when
-this record was written, and its verdict line is not given here.
+(30.48 against 30.5 mW).
 
 Release bars, on the partitions::
 

@@ -1,18 +1,18 @@
 name,figure,value
 emt_slice,bench_lookup_mpps,1191.1
-emt_slice,cell_area_um2,3369.76
+emt_slice,cell_area_um2,3412.93
 emt_slice,core_area_um2,81629.3
 emt_slice,die_area_um2,81629.3
 emt_slice,excepted_endpoints,216
 emt_slice,exceptions,26
-emt_slice,hold_slack_ns,0.007046
+emt_slice,hold_slack_ns,0.011304
 emt_slice,max_delays_ns,0.833
 emt_slice,period_ns,0.833
-emt_slice,power_mw,132.175
-emt_slice,setup_slack_ns,0.0485
-emt_slice,synth_cells,14280
+emt_slice,power_mw,132.295
+emt_slice,setup_slack_ns,0.049992
+emt_slice,synth_cells,14304
 emt_slice,timed_endpoints,19218
-emt_slice,wire_length_um,259541
+emt_slice,wire_length_um,255438
 emt_slice-1300,bench_lookup_mpps,1290.2
 emt_slice-1300,cell_area_um2,3399.53
 emt_slice-1300,core_area_um2,81629.3
