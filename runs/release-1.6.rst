@@ -63,14 +63,14 @@ partition), so it takes back less size and threshold there, and it no
 longer takes paths under the floor. The partition still meets its own goal
 (30.48 against 30.5 mW).
 
-Release bars, on the partitions::
+Release bars::
 
     SIGNOFF PASS emt_way: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS emt_way-1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS emt_slice-1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL emt_slice (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
 
-The release bars of both tops were started and had not ended when this
-record was written; those of the 1.2 GHz slice must fail on the power
-goal. ``make handoff`` was not run on this build.
+``make handoff`` was not run on this build.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -114,4 +114,7 @@ root insertion of 564.1 ps and a skew across levels of 72.7 ps. The
 1.2 GHz top's flat timing gave +40.1 ps and +11.4 ps, +596.3 ps in the
 shift mode, 554.3 ps and 38.1 ps.
 
-CI was not run on a clean checkout of this commit during the release.
+CI (``.ci/run``) on a clean clone of commit ``0585c42``, which differs from
+``8c16fd6`` only in records and documents, passed 34 steps with none
+failed, the root area and recovery checks and their failing cases among
+them.

@@ -136,4 +136,4 @@ cross-boundary-1300-2-latency,emt_way,latency_table,,,,,,,,1.3 GHz grade's table
 hold-bank-1300-2,emt_slice,flat,,,30.9,,,,,scripts/hold_bank.tcl on the 1.3 GHz grade's release 1.6 top (DEF 7b16ded7) with GRADE=1300: worst hold at FF into the bank result registers 30.9 ps from the entries and 148.9 ps from the key stage; 1580 hold cells with 506 into data and hit (263 on route-3 by the same script); no scan link into the result registers; a wrong key stage name stopped the script; first made on route-8 (efdf7fa1)
 eco-trial-1300-2-top,emt_slice,eco_signoff,33.7,0,9.3,,0,,,reg_irq inverted in metal on the 1.3 GHz grade's release 1.6 top (route-9 with the root area opened to fill: DEF 7b16ded7) with spare_c03_inv0 on net148 in front of output148 (ECO file rewritten from spare_c02_inv0 which now lies 12.3 um away): 0 cells changed; 3 nets routed again; all ten checks pass with LVS; reg_irq setup -32.7 ps at SS; worst setup and hold unchanged; spares-slice passes with the trunk 2.1 um clear; first made on route-8 (efdf7fa1) where LVS failed on 13 n-wells
 eco-trial-1300-2-way,emt_way,eco_signoff,34.9,0,12.5,,,,,evt_corrected held two cycles in metal on the 1.3 GHz grade's release 1.6 partition (DEF dfc8bd03) with spare_c28_flop0/inv0/oai0 and the ECO file unchanged: 0 cells changed; 8 nets routed again; nine checks pass and DRC was not run again (passed in the first version on the same ECO DEF 2dae31bc); changed path setup 68.1 ps at SS; spares within 8.6 um; the partition's bench was not patched
-release-1.6,both,signoff,,,,,,,,clean checkout of 8c16fd6 by make -j4 signoff --record: emt_way emt_way-1300 emt_slice-1300 SIGNOFF PASS; emt_slice fails its power goal (132.30 against 132.2 mW); partition release bars passed
+release-1.6,both,signoff,,,,,,,,clean checkout of 8c16fd6 by make -j4 signoff --record: emt_way emt_way-1300 emt_slice-1300 SIGNOFF PASS and release bars passed; emt_slice fails its power goal alone (132.30 against 132.2 mW) at sign-off and at the release bars
