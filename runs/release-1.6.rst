@@ -114,7 +114,7 @@ root insertion of 564.1 ps and a skew across levels of 72.7 ps. The
 1.2 GHz top's flat timing gave +40.1 ps and +11.4 ps, +596.3 ps in the
 shift mode, 554.3 ps and 38.1 ps.
 
-CI (``.ci/run``) on a clean clone of commit ``0585c42``, which differs from
+CI (``.ci/run``) on a clean clone of commit ``80e9fa7``, which differs from
 ``8c16fd6`` only in records and documents, passed 34 steps with none
 failed, the root area and recovery checks and their failing cases among
 them.
