@@ -19,6 +19,7 @@ module emt_cmd_fifo (
     output logic [11:0]  cmd_addr,
     output logic [31:0]  cmd_wdata,
     output logic [79:0]  cmd_key,
+    input  logic         cmd_take,
     input  logic         cmd_done,
     output logic         read_done
 );
@@ -38,6 +39,7 @@ module emt_cmd_fifo (
     logic         fetch;
     logic         read_pending;
     logic         head_valid;
+    logic         head_started;
     logic         head_orphan;
     logic [124:0] head;
     logic [127:0] read_data;
@@ -115,25 +117,31 @@ module emt_cmd_fifo (
     end
 
     // Head control
+    // A reg_clk reset drops a head that the sequencer has not started, so
+    // that it never runs. A started head is kept until done, and its pop is
+    // not counted, because the pointers start from zero again.
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
             read_pending <= 1'b0;
             head_valid   <= 1'b0;
+            head_started <= 1'b0;
             head_orphan  <= 1'b0;
         end else begin
             read_pending <= fetch;
 
             if (read_pending && !core_hold)
                 head_valid <= 1'b1;
-            else if (cmd_done)
+            else if (cmd_done || (core_hold && !head_started))
                 head_valid <= 1'b0;
 
-            // Keep a head that the engine may have started through a
-            // reg_clk reset, and forget it when done. Its pop is not
-            // counted, because the pointers start from zero again.
+            if (cmd_done)
+                head_started <= 1'b0;
+            else if (cmd_take)
+                head_started <= 1'b1;
+
             if (cmd_done)
                 head_orphan <= 1'b0;
-            else if (core_hold && head_valid)
+            else if (core_hold && head_started)
                 head_orphan <= 1'b1;
         end
     end
@@ -146,7 +154,8 @@ module emt_cmd_fifo (
             head <= read_data[124:0];
     end
 
-    assign cmd_valid = head_valid;
+    // Offer no head to start while either side is in reset
+    assign cmd_valid = head_valid & ~head_orphan & ~core_hold;
     assign cmd_write = head[124];
     assign cmd_addr  = head[123:112];
     assign cmd_wdata = head[111:80];

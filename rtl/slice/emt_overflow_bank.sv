@@ -11,6 +11,7 @@ module emt_overflow_bank #(
     input  logic [79:0]              key,
     output logic                     hit,
     output logic [31:0]              data,
+    output logic [ENTRIES-1:0]       match,
 
     // Command write and clear
     input  logic                     write_enable,
@@ -21,9 +22,10 @@ module emt_overflow_bank #(
     input  logic [1:0]               write_way,
     input  logic [7:0]               write_bucket,
 
-    // Repair retire
+    // Repair retire, and removal of every entry that matches the key
     input  logic                     retire_enable,
     input  logic [ENTRIES-1:0]       retire_mask,
+    input  logic                     purge_enable,
 
     // Contents
     output logic [ENTRIES-1:0]       entry_valid,
@@ -33,7 +35,6 @@ module emt_overflow_bank #(
     output logic [ENTRIES-1:0][7:0]  entry_bucket
 );
 
-    logic [ENTRIES-1:0] match;
     logic [ENTRIES-1:0] first;
     logic               hit_next;
     logic [31:0]        data_next;
@@ -74,13 +75,13 @@ module emt_overflow_bank #(
             end
         end
 
-        // Set on a write, clear on a clear or a retire
+        // Set on a write, clear on a clear, a retire or a purge
         always_ff @(posedge core_clk) begin
             if (!core_rst_n)
                 stored_valid <= 1'b0;
             else if (write_enable & selected)
                 stored_valid <= 1'b1;
-            else if ((clear_enable & selected) | (retire_enable & retire_mask[i]))
+            else if ((clear_enable & selected) | (retire_enable & retire_mask[i]) | (purge_enable & match[i]))
                 stored_valid <= 1'b0;
         end
 

@@ -23,6 +23,7 @@ module emt_reg_port (
     output logic [11:0] cmd_addr,
     output logic [31:0] cmd_wdata,
     output logic [79:0] cmd_key,
+    input  logic        cmd_take,
     input  logic        cmd_done,
     input  logic [31:0] cmd_rdata,
     input  logic        irq_level
@@ -127,6 +128,7 @@ module emt_reg_port (
         .cmd_addr     (cmd_addr),
         .cmd_wdata    (cmd_wdata),
         .cmd_key      (cmd_key),
+        .cmd_take     (cmd_take),
         .cmd_done     (cmd_done),
         .read_done    (read_done)
     );

@@ -36,6 +36,7 @@ module emt_repair #(
     input  logic [ENTRIES-1:0][31:0] entry_result,
     input  logic [ENTRIES-1:0][1:0]  entry_way,
     input  logic [ENTRIES-1:0][7:0]  entry_bucket,
+    input  logic [ENTRIES-1:0]       compare_match,
     output logic                     retire,
     output logic [ENTRIES-1:0]       retire_mask,
 
@@ -81,6 +82,8 @@ module emt_repair #(
     logic [3:0]          moved;
     logic [3:0]          dropped;
     logic [3:0]          left;
+    logic [ENTRIES-1:0]  kept;
+    logic                kept_copy;
 
     logic [ENTRIES-1:0]  matching;
     logic [3:0]          pending_first;
@@ -153,6 +156,8 @@ module emt_repair #(
             dropped     <= 4'd0;
             left        <= 4'd0;
             retire_mask <= '0;
+            kept        <= '0;
+            kept_copy   <= 1'b0;
             done        <= 1'b0;
             result      <= 17'd0;
         end else begin
@@ -169,6 +174,7 @@ module emt_repair #(
                         dropped     <= 4'd0;
                         left        <= 4'd0;
                         retire_mask <= '0;
+                        kept        <= '0;
                         state       <= R_CONFIRM;
                     end
                 end
@@ -199,13 +205,18 @@ module emt_repair #(
                         state <= R_SCRUB;
                     end
                 end
+                // The bank compares the key in the cycle that the read is
+                // sent, so note then whether an entry that this repair keeps
+                // for the bucket, or leaves in the bank, holds it already
                 R_READ: begin
-                    if (op_sent)
-                        state <= R_READ_WAIT;
+                    if (op_sent) begin
+                        kept_copy <= |(compare_match & kept);
+                        state     <= R_READ_WAIT;
+                    end
                 end
                 R_READ_WAIT: begin
                     if (ans_valid) begin
-                        if (held) begin
+                        if (held || kept_copy) begin
                             dropped              <= dropped + 4'(dropped != 4'hF);
                             retire_mask[current] <= 1'b1;
                             pending[current]     <= 1'b0;
@@ -218,10 +229,12 @@ module emt_repair #(
                             back_list[back_count[1:0]] <= current;
                             back_count                 <= back_count + 3'd1;
                             retire_mask[current]       <= 1'b1;
+                            kept[current]              <= 1'b1;
                             pending[current]           <= 1'b0;
                             state                      <= R_NEXT;
                         end else begin
                             left             <= left + 4'(left != 4'hF);
+                            kept[current]    <= 1'b1;
                             pending[current] <= 1'b0;
                             state            <= R_NEXT;
                         end
@@ -307,6 +320,7 @@ module emt_repair #(
         op_bucket = bucket;
         op_mask   = 4'd0;
         case (state)
+            // Read with an empty mask, which leaves the hit bits as they are
             R_CONFIRM: begin
                 op_req  = ~op_sent;
                 op_code = OP_SWEEP;

@@ -13,6 +13,7 @@ module emt_sequencer #(
     input  logic [11:0]     cmd_addr,
     input  logic [31:0]     cmd_wdata,
     input  logic [79:0]     cmd_key,
+    output logic            cmd_take,
     output logic            cmd_done,
     output logic [31:0]     cmd_rdata,
 
@@ -82,6 +83,7 @@ module emt_sequencer #(
     // Overflow bank commands
     output logic            bank_write,
     output logic            bank_clear,
+    output logic            bank_purge,
     output logic [3:0]      bank_index,
     output logic [1:0]      bank_way,
     output logic [7:0]      bank_bucket,
@@ -109,6 +111,7 @@ module emt_sequencer #(
     localparam logic [3:0] LAST_NOT_FOUND = 4'd4;
     localparam logic [3:0] LAST_BAD       = 4'd5;
 
+    localparam logic [2:0] OP_NONE     = 3'd0;
     localparam logic [2:0] OP_READ_KEY = 3'd1;
     localparam logic [2:0] OP_SWEEP    = 3'd2;
     localparam logic [2:0] OP_WRITE    = 3'd3;
@@ -124,7 +127,7 @@ module emt_sequencer #(
     localparam logic [1:0] SOURCE_REPLAY  = 2'd1;
     localparam logic [1:0] SOURCE_SWEEP   = 2'd2;
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         S_IDLE,
         S_COMMAND,
         S_DONE,
@@ -139,6 +142,8 @@ module emt_sequencer #(
         S_AGE_PICK,
         S_AGE,
         S_AGE_WAIT,
+        S_PURGE,
+        S_PURGE_WAIT,
         S_PARK
     } state_t;
 
@@ -156,6 +161,7 @@ module emt_sequencer #(
     logic [3:0][7:0]  job_buckets;
     logic [3:0][3:0]  age_masks;
     logic [3:0]       park_hit;
+    logic             bank_held;
     logic [1:0]       inject_armed;
 
     logic             head_access;
@@ -194,6 +200,7 @@ module emt_sequencer #(
     assign visit_go   = (state == S_IDLE) & ~replay_ready & ~(cmd_valid & ~command_blocked)
                       & visit_due & ~repair_busy & ~init_active;
 
+    assign cmd_take   = command_go;
     assign park_read  = replay_go;
     assign visit_take = visit_go;
 
@@ -281,6 +288,7 @@ module emt_sequencer #(
             job_buckets  <= '0;
             age_masks    <= '0;
             park_hit     <= 4'd0;
+            bank_held    <= 1'b0;
             inject_armed <= 2'd0;
             cmd_done     <= 1'b0;
             cmd_rdata    <= 32'd0;
@@ -362,6 +370,7 @@ module emt_sequencer #(
                 S_READ_WAIT: begin
                     if (ans_valid) begin
                         job_buckets <= ans_bucket;
+                        bank_held   <= ans_bank_hit;
                         for (int w = 0; w < 4; w++)
                             park_hit[w] <= park_map[ans_bucket[w]];
                         if (kind == KIND_LOCATE) begin
@@ -373,7 +382,8 @@ module emt_sequencer #(
                     end
                 end
 
-                // Park, write, or end with the table full or the key not found
+                // Park, write, remove the bank's copies of a deleted key, or
+                // end with the table full or the key not found
                 S_DECIDE: begin
                     if ((|ans_fence) || ((|park_hit) && source != SOURCE_REPLAY)) begin
                         state <= S_PARK;
@@ -387,6 +397,8 @@ module emt_sequencer #(
                         job_bucket <= ans_bucket[free_way];
                         job_mask   <= free_slot;
                         state      <= S_WRITE;
+                    end else if (kind == KIND_DELETE && bank_held) begin
+                        state <= S_PURGE;
                     end else begin
                         state <= finish_state(source, kind);
                         if (source == SOURCE_COMMAND)
@@ -406,10 +418,28 @@ module emt_sequencer #(
                         end else begin
                             if (kind == KIND_INSERT)
                                 inject_armed <= 2'b00;
-                            state <= finish_state(source, kind);
-                            if (source == SOURCE_COMMAND)
-                                cmd_done <= 1'b1;
+                            if (bank_held) begin
+                                state <= S_PURGE;
+                            end else begin
+                                state <= finish_state(source, kind);
+                                if (source == SOURCE_COMMAND)
+                                    cmd_done <= 1'b1;
+                            end
                         end
+                    end
+                end
+
+                // Remove every bank entry of the key, which the bank compares
+                // in the cycle that the empty operation is sent
+                S_PURGE: begin
+                    if (op_sent)
+                        state <= S_PURGE_WAIT;
+                end
+                S_PURGE_WAIT: begin
+                    if (ans_valid) begin
+                        state <= finish_state(source, kind);
+                        if (source == SOURCE_COMMAND)
+                            cmd_done <= 1'b1;
                     end
                 end
 
@@ -480,13 +510,16 @@ module emt_sequencer #(
         case (state)
             S_DECIDE: begin
                 if (!((|ans_fence) || ((|park_hit) && source != SOURCE_REPLAY)) && !(|ans_hit)
-                    && !(kind == KIND_INSERT && (|free_ways))) begin
+                    && !(kind == KIND_INSERT && (|free_ways)) && !(kind == KIND_DELETE && bank_held)) begin
                     finish      = 1'b1;
                     finish_code = (kind == KIND_INSERT) ? LAST_FULL : LAST_NOT_FOUND;
                 end
             end
             S_WRITE_WAIT: begin
-                finish = ans_valid & ~(|ans_refused);
+                finish = ans_valid & ~(|ans_refused) & ~bank_held;
+            end
+            S_PURGE_WAIT: begin
+                finish = ans_valid;
             end
             S_AGE_WAIT: begin
                 finish = ans_valid & ~(|ans_refused);
@@ -553,6 +586,7 @@ module emt_sequencer #(
     // Bank commands
     assign bank_write  = (state == S_COMMAND) & is_command & (opcode == CMD_BANK_WRITE) & entry_ok;
     assign bank_clear  = (state == S_COMMAND) & is_command & (opcode == CMD_BANK_CLEAR) & entry_ok;
+    assign bank_purge  = (state == S_PURGE) & op_sent;
     assign bank_index  = entry_index;
     assign bank_way    = job_wdata[5:4];
     assign bank_bucket = job_wdata[13:6];
@@ -585,10 +619,15 @@ module emt_sequencer #(
             S_SWEEP: begin
                 op_req  = ~op_sent;
                 op_code = OP_SWEEP;
+                op_mask = 4'hF;
             end
             S_AGE: begin
                 op_req  = ~op_sent;
                 op_code = OP_AGE;
+            end
+            S_PURGE: begin
+                op_req  = ~op_sent;
+                op_code = OP_NONE;
             end
             default: ;
         endcase

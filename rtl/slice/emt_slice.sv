@@ -41,6 +41,7 @@ module emt_slice #(
     logic [11:0]              cmd_addr;
     logic [31:0]              cmd_wdata;
     logic [79:0]              cmd_key;
+    logic                     cmd_take;
     logic                     cmd_done;
     logic [31:0]              cmd_rdata;
     logic                     irq_level;
@@ -108,6 +109,8 @@ module emt_slice #(
     logic [31:0]              bank_data;
     logic                     bank_write;
     logic                     bank_clear;
+    logic                     bank_purge;
+    logic [ENTRIES-1:0]       bank_match;
     logic [3:0]               bank_index;
     logic [1:0]               bank_way;
     logic [7:0]               bank_bucket;
@@ -204,6 +207,7 @@ module emt_slice #(
         .cmd_addr     (cmd_addr),
         .cmd_wdata    (cmd_wdata),
         .cmd_key      (cmd_key),
+        .cmd_take     (cmd_take),
         .cmd_done     (cmd_done),
         .cmd_rdata    (cmd_rdata),
         .irq_level    (irq_level)
@@ -272,6 +276,7 @@ module emt_slice #(
         .key           (compare_key),
         .hit           (bank_hit),
         .data          (bank_data),
+        .match         (bank_match),
         .write_enable  (bank_write),
         .clear_enable  (bank_clear),
         .index         (bank_index),
@@ -281,6 +286,7 @@ module emt_slice #(
         .write_bucket  (bank_bucket),
         .retire_enable (bank_retire),
         .retire_mask   (bank_retire_mask),
+        .purge_enable  (bank_purge),
         .entry_valid   (entry_valid),
         .entry_key     (entry_key),
         .entry_result  (entry_result),
@@ -454,6 +460,7 @@ module emt_slice #(
         .cmd_addr      (cmd_addr),
         .cmd_wdata     (cmd_wdata),
         .cmd_key       (cmd_key),
+        .cmd_take      (cmd_take),
         .cmd_done      (cmd_done),
         .cmd_rdata     (cmd_rdata),
         .init_active   (init_active),
@@ -509,6 +516,7 @@ module emt_slice #(
         .full_event    (full_event),
         .bank_write    (bank_write),
         .bank_clear    (bank_clear),
+        .bank_purge    (bank_purge),
         .bank_index    (bank_index),
         .bank_way      (bank_way),
         .bank_bucket   (bank_bucket),
@@ -541,35 +549,36 @@ module emt_slice #(
     emt_repair #(
         .ENTRIES (ENTRIES)
     ) u_repair (
-        .core_clk     (core_clk),
-        .core_rst_n   (core_reset_n),
-        .scan_en      (scan_en),
-        .start        (repair_start),
-        .start_way    (repair_way),
-        .start_bucket (repair_bucket),
-        .busy         (repair_busy),
-        .op_req       (repair_req),
-        .op_code      (repair_code),
-        .op_way       (repair_op_way),
-        .op_bucket    (repair_op_bucket),
-        .op_mask      (repair_mask),
-        .op_key       (repair_key),
-        .op_result    (repair_result),
-        .op_sent      (op_sent),
-        .ans_valid    (ans_valid),
-        .ans_hit      (ans_hit),
-        .ans_fence    (ans_fence),
-        .ans_refused  (ans_refused),
-        .ans_mask     (ans_mask),
-        .entry_valid  (entry_valid),
-        .entry_key    (entry_key),
-        .entry_result (entry_result),
-        .entry_way    (entry_way),
-        .entry_bucket (entry_bucket),
-        .retire       (bank_retire),
-        .retire_mask  (bank_retire_mask),
-        .done         (repair_done),
-        .result       (repair_outcome)
+        .core_clk      (core_clk),
+        .core_rst_n    (core_reset_n),
+        .scan_en       (scan_en),
+        .start         (repair_start),
+        .start_way     (repair_way),
+        .start_bucket  (repair_bucket),
+        .busy          (repair_busy),
+        .op_req        (repair_req),
+        .op_code       (repair_code),
+        .op_way        (repair_op_way),
+        .op_bucket     (repair_op_bucket),
+        .op_mask       (repair_mask),
+        .op_key        (repair_key),
+        .op_result     (repair_result),
+        .op_sent       (op_sent),
+        .ans_valid     (ans_valid),
+        .ans_hit       (ans_hit),
+        .ans_fence     (ans_fence),
+        .ans_refused   (ans_refused),
+        .ans_mask      (ans_mask),
+        .entry_valid   (entry_valid),
+        .entry_key     (entry_key),
+        .entry_result  (entry_result),
+        .entry_way     (entry_way),
+        .entry_bucket  (entry_bucket),
+        .compare_match (bank_match),
+        .retire        (bank_retire),
+        .retire_mask   (bank_retire_mask),
+        .done          (repair_done),
+        .result        (repair_outcome)
     );
 
     // Age sweeper

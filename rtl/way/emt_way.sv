@@ -191,14 +191,15 @@ module emt_way (
   );
 
   // Collect the hit bit writes of entry writes, scrubs and sweeps
+  // A sweep clears the slots in its mask. The sweeper's visit gives all four,
+  // and the repair engine's read of a bucket gives none, so that it leaves
+  // the hit bits to the next visit.
   assign hit_write = (own & (op_write | op_writeback | op_scrub)) | op_sweep;
   assign hit_write_value = (op_write | op_writeback) & valid_q;
 
   always_comb begin
     if (op_scrub)
       hit_write_slots = 4'hF;
-    else if (op_sweep)
-      hit_write_slots = {4{!fenced}};
     else
       hit_write_slots = mask_q & {4{op_writeback | !fenced}};
   end
