@@ -350,8 +350,8 @@ acknowledged and has no effect.
      - ``SWEEP_INTERVAL``
      - RW
      - 0
-     - Core cycles from one sweep visit to the next (see Aging), 0 stops the
-       sweeper
+     - One less than the core cycles from one sweep visit to the next (see
+       Aging), 32 bits, 0 stops the sweeper
    * - ``0x038``
      - ``CORRECTED_COUNT``
      - RO
@@ -480,7 +480,7 @@ every write of a valid entry. With ``SWEEP_INTERVAL`` non-zero, the sweeper
 visits bucket index 0, 1, ... 255, 0, ... in all four ways at once. A visit
 takes one idle slot for its read and one for each way with age-out candidates,
 and each of these waits for its answer. Visits therefore come every
-``SWEEP_INTERVAL`` cycles or, when that is shorter than a visit (about 10
+``SWEEP_INTERVAL`` + 1 cycles or, when that is shorter than a visit (about 10
 cycles plus the waits for idle slots), back to back. In each way, an entry that
 is valid with its hit bit clear is aged out (removed), and every other hit bit
 of the bucket is cleared. An entry therefore lives for one full sweep without a
