@@ -159,8 +159,10 @@ in the same order. The latency is the same for every lookup.
 
 When ``res_valid`` is low, ``res_hit``, ``res_fence_hit`` and ``res_data`` are
 zero. A lookup never reads a fenced bucket, so a key stored there is not found
-unless a copy is in the overflow bank or in another way. A hit in a lookup sets
-the entry's hit bit (see Aging).
+unless a copy is in the overflow bank or in another way. When more than one
+place holds the key, the lowest way that holds it gives the result, and
+otherwise the lowest bank entry that holds it. A hit in a lookup sets the
+entry's hit bit (see Aging).
 
 The table seen by a lookup is the table after every operation sent in an
 earlier cycle: a lookup in the cycle after an update's write slot finds the
@@ -249,7 +251,8 @@ the cycle of ``reg_ack``. ``reg_ack`` is high for one cycle for each transfer.
 In the cycle after it, present the next request or drop ``reg_req``.
 
 A write to a staging register (``KEY0`` to ``KEY2``) is acknowledged in the
-second cycle after ``reg_req`` rises. Every other write is a command: it is
+second cycle after the request is presented, also when ``reg_req`` stays high
+from the transfer before. Every other write is a command: it is
 acknowledged once it is in the 64-entry command FIFO, which holds the address,
 the write data and the staged key. Exactly 64 commands are accepted before
 ``reg_ack`` is withheld, and a write then waits for space. A read also enters
@@ -269,9 +272,10 @@ Resets).
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. A read of an address not
-listed returns zero, and a write to it, or to a read-only register, is
-acknowledged and has no effect.
+Addresses are byte addresses of 32-bit registers. Only the addresses listed
+select a register. Any other address (0x001, for example) reads zero, and a
+write to it, or to a read-only register, is acknowledged and has no effect.
+Bits that no field names read zero, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +332,15 @@ acknowledged and has no effect.
      - RO
      - 0
      - Bit 0 found in a way, bits 2 to 1 way, bits 4 to 3 slot, bit 5 found
-       in the overflow bank, bit 6 a bucket of the key fenced, bits 15 to 8
-       bucket in the way found
+       in the overflow bank, bit 6 a bucket of the key fenced, even by this
+       ``LOCATE``'s own read, bits 15 to 8 bucket in the way found. The way,
+       slot and bucket fields are zero when bit 0 is clear.
    * - ``0x028``
      - ``LOCATE_DATA``
      - RO
      - 0
-     - Result stored with the located key, zero if not found
+     - Result stored with the located key, the bank's result for a key
+       found only in the overflow bank, zero if not found
    * - ``0x02C``
      - ``IRQ_STATUS``
      - RW1C
@@ -357,7 +363,7 @@ acknowledged and has no effect.
      - RO
      - 0
      - Adds one for each way whose read reports a corrected entry (not one
-       for each entry), 16 bits, saturating
+       for each entry), lookups' reads included, 16 bits, saturating
    * - ``0x03C``
      - ``AGE_COUNT``
      - RO
@@ -381,7 +387,8 @@ acknowledged and has no effect.
      - 0
      - Last repair: bits 3 to 0 keys moved, bits 7 to 4 keys dropped as held
        elsewhere, bits 11 to 8 keys written back, bits 15 to 12 keys left in
-       the bank, bit 16 not fenced (nothing repaired)
+       the bank, bit 16 not fenced (nothing repaired). Each count saturates
+       at 15.
    * - ``0x050`` + 4w
      - ``FENCE_EVENT0`` to ``3``
      - RO, read clears
@@ -431,7 +438,8 @@ Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
      - Stores the key with ``RESULT``. If the key is in an unfenced way, its
        result is replaced in place. Otherwise it goes into the first free
        slot, in the lowest way whose bucket has one, lowest slot first.
-       ``LAST`` = 3 if no bucket has a free slot.
+       ``LAST`` = 3 if no bucket has a free slot, and ``IRQ_STATUS`` bit 2
+       is set.
    * - 2
      - ``DELETE``
      - Removes the key. ``LAST`` = 4 if it is in no way.
@@ -460,7 +468,8 @@ Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
      - Arms an error: the next accepted entry write of an insert, a replayed
        one included, stores its word with 1 bit (word bit 0) or 2 bits (word
        bits 0 and 1) inverted. Only such an accepted write disarms it, so a
-       refused write leaves it armed. ``LAST`` = 5 for another bit count.
+       refused write leaves it armed. A second ``INJECT`` while one is armed
+       replaces the armed bit count. ``LAST`` = 5 for another bit count.
    * - other
      -
      - ``LAST`` = 5, nothing else.
@@ -496,11 +505,11 @@ Fencing and repair
 Any read of a bucket that finds an uncorrectable entry (a lookup, an update's
 read, a sweep visit or a repair read) fences the bucket. Once its fence bit is
 set, lookups skip the bucket and report ``res_fence_hit`` for a key that they
-do not find elsewhere. The event is stored in ``FENCE_EVENT`` of the way,
-``IRQ_STATUS`` bit 0 is set, and ``reg_irq`` rises if enabled. If the way's
-event register is still valid, a new event for another bucket sets its
-overflow bit and is otherwise lost. An event for the bucket already held is
-merged.
+do not find elsewhere. The event is stored in ``FENCE_EVENT`` of the way. If
+the way's event register is still valid, a new event for another bucket sets
+its overflow bit and is otherwise lost, and an event for the bucket already
+held is merged. Every event, merged and lost ones included, sets
+``IRQ_STATUS`` bit 0, and ``reg_irq`` rises if enabled.
 
 To repair bucket (w, b):
 
@@ -510,7 +519,9 @@ To repair bucket (w, b):
    commands is still waiting for its outcome in ``LAST``.
 3. For each key of your shadow store whose bucket in way ``w`` is ``b``, run
    ``LOCATE``. A key that is found in a way is stored elsewhere and needs
-   nothing. Write each other key into the overflow bank with ``BANK_WRITE``
+   nothing. A key whose only pending update is a parked ``INSERT`` of a key
+   not stored before needs no bank entry either, because its replay stores
+   it. Write each other key into the overflow bank with ``BANK_WRITE``
    and tag (w, b). At most four keys can be in a bucket.
 4. Write ``COMMAND`` with ``REPAIR`` (w, b), and wait for ``IRQ_STATUS`` bit
    3 or ``STATUS`` bit 1 low.
@@ -541,24 +552,27 @@ a replay pass (see Parking and replay).
 Parking and replay
 ------------------
 
-An ``INSERT``, ``DELETE`` or age-out parks in the 128-entry park queue when
-any bucket that it can touch is fenced, or when an update parked since the
-queue was last empty could touch a bucket of the same index. The slice keeps
-these indices until the queue empties, also for updates that have already
-replayed, and the age sweeper passes over them. A parked update keeps no
-slot. A replay pass runs
-the queue from its head, in arrival order: the head update reads its buckets
-again and chooses afresh. If it meets a fence again, it stays at the head and
-waits for the next repair. A replayed insert that finds the table full is
-dropped and sets ``IRQ_STATUS`` bit 2. An update whose write is refused by a
-fence set after its read parks instead. A command that waits while a repair runs
-starts after the pass that the repair's end starts, and an update among them
-therefore parks only by the rules above, after the pass. On releases 1.1 and
-1.2 such an update could start ahead of the pass, park behind it and wait
-for the next repair. Every other update proceeds while
-updates are parked. With the queue full, a new update that would park is
-rejected: ``LAST`` = 2, ``REJECT_COUNT`` counts, and ``IRQ_STATUS`` bit 1 is
-set. A rejected update never blocks the command FIFO.
+An ``INSERT``, ``DELETE`` or age-out parks in the 128-entry park queue when any
+bucket that it can touch is fenced, even by its own read, or when an update
+parked since the queue was last empty could touch a bucket of the same index.
+The slice keeps these indices until the queue empties, also for updates that
+have already replayed, and the age sweeper passes over them. A parked update
+keeps no slot. A replay pass runs the queue from its head, in arrival order:
+the head update reads its buckets again and chooses afresh. If it meets a fence
+again, it stays at the head and waits for the next repair. A replayed insert
+that finds the table full is dropped and sets ``IRQ_STATUS`` bit 2. The bit
+does not name the insert, so run ``LOCATE`` on the keys of your replayed
+inserts to learn which were dropped, and remove those keys from your shadow
+store. A dropped key left there would be loaded by a later repair, and the
+table would then hold a key that no insert stored. An update whose write is
+refused by a fence set after its read parks instead. A command that waits while
+a repair runs starts after the pass that the repair's end starts, and an update
+among them therefore parks only by the rules above, after the pass. On releases
+1.1 and 1.2 such an update could start ahead of the pass, park behind it and
+wait for the next repair. Every other update proceeds while updates are parked.
+With the queue full, a new update that would park is rejected: ``LAST`` = 2,
+``REJECT_COUNT`` counts, and ``IRQ_STATUS`` bit 1 is set. A rejected update
+never blocks the command FIFO.
 
 ``IRQ_STATUS`` bit 5 (release 1.2) is set at the clock edge at which the
 number of parked updates (``STATUS`` bits 15 to 8) falls from one to zero,
@@ -589,7 +603,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer
-in their own domain. Keep both clocks running during a reset. Hold each reset
+in their own domain. Keep both clocks running during a reset. Outside a reset
+either clock may stop, and the work on its side waits for it. Hold each reset
 low for at least 32 ns, which covers eight cycles of ``reg_clk`` and more than
 eight of ``core_clk``, so that the other domain's synchronizer sees it.
 An acknowledge already under way when ``reg_rst_n`` falls can stay high
@@ -618,6 +633,10 @@ the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
        registers keep their contents, and an update in flight completes.
        ``IRQ_STATUS`` and ``IRQ_ENABLE`` are core registers, so ``reg_irq``
        rises again after the reset if an enabled status bit is still set.
+       A ``FENCE_EVENT`` read that the reset cuts off can lose its event,
+       because the core has already cleared it. If ``IRQ_STATUS`` bit 0 is
+       set after a register reset, repair as if every way's event had its
+       overflow bit set.
 
 The core domain leaves reset at the second rising edge of ``core_clk`` after
 the one at which it first samples ``core_rst_n`` high. A lookup presented in

@@ -677,8 +677,9 @@ domain. The port then behaves as follows.
    edges (12 ns), so both cleared pointers reach the far side within 27 ns.
    With the 32 ns minimum, both sides see an empty FIFO when the reset ends.
 4. The register side takes requests from the fourth ``reg_clk`` edge after it
-   sees both domains out of reset. The first ``reg_ack`` therefore comes at
-   the eighth ``reg_clk`` edge after the later release.
+   sees both domains out of reset. The first ``reg_ack`` therefore rises at
+   the eighth ``reg_clk`` edge after the later release, and the first transfer
+   takes place at the ninth.
 
 Scan and clock gating
 ---------------------
