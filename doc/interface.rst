@@ -438,11 +438,13 @@ Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
      - Stores the key with ``RESULT``. If the key is in an unfenced way, its
        result is replaced in place. Otherwise it goes into the first free
        slot, in the lowest way whose bucket has one, lowest slot first.
-       ``LAST`` = 3 if no bucket has a free slot, and ``IRQ_STATUS`` bit 2
-       is set.
+       Once stored, the key is removed from every overflow bank entry that
+       holds it. ``LAST`` = 3 if no bucket has a free slot, and
+       ``IRQ_STATUS`` bit 2 is set. The bank is then left as it is.
    * - 2
      - ``DELETE``
-     - Removes the key. ``LAST`` = 4 if it is in no way.
+     - Removes the key from its way and from every overflow bank entry that
+       holds it. ``LAST`` = 4 if it is in neither.
    * - 3
      - ``LOCATE``
      - Looks the key up and fills ``LOCATE_RESULT`` and ``LOCATE_DATA``.
@@ -531,19 +533,21 @@ To repair bucket (w, b):
 When a key ages out (see ``AGE_LAST``), remove it from your shadow store only
 if no update of that key is pending.
 
-The repair engine's first read is a sweep read of (w, b). It fences a latent
-uncorrectable entry there and, as a side effect, clears the hit bits of bucket
-index ``b`` in every unfenced way. If (w, b) is not fenced, the repair ends
-with ``REPAIR_RESULT`` bit 16 set and changes nothing else. Otherwise, for
-each valid bank entry tagged (w, b), in index order, it reads the key's
-buckets. If another way already holds the key, the entry is dropped.
-Otherwise the key is written into the first free slot of the lowest other
+The repair engine's first read is of (w, b), and it fences a latent
+uncorrectable entry there. If (w, b) is not fenced, the repair ends with
+``REPAIR_RESULT`` bit 16 set and changes nothing else. Otherwise, for each
+valid bank entry tagged (w, b), in index order, it reads the key's buckets.
+The entry is dropped if another way already holds the key, or if an earlier
+entry of this repair with the same key is written back or stays in the bank,
+so a repair stores each key at most once. Otherwise the key is written into the first free slot of the lowest other
 unfenced way, and if a new fence refuses that write, the key's buckets are
 read again. The engine then scrubs (w, b), writing all four entries invalid
 with a correct code, and writes each key that found no slot elsewhere back
 into (w, b), slot 0 first. Last, the fence bit clears and every bank entry
 that was moved, dropped or written back is invalidated at one edge. A key
-beyond four that found no slot stays in the bank. Repair moves never park,
+beyond four that found no slot stays in the bank, where lookups find it,
+until an ``INSERT`` or ``DELETE`` of the key removes it (see Commands).
+Repair moves never park,
 and sweep visits wait while a repair runs.
 
 Every repair end, "not fenced" included, sets ``IRQ_STATUS`` bit 3 and starts
@@ -558,7 +562,8 @@ parked since the queue was last empty could touch a bucket of the same index.
 The slice keeps these indices until the queue empties, also for updates that
 have already replayed, and the age sweeper passes over them. A parked update
 keeps no slot. A replay pass runs the queue from its head, in arrival order:
-the head update reads its buckets again and chooses afresh. If it meets a fence
+the head update reads its buckets again and chooses afresh, and it acts on the
+overflow bank as the command does (see Commands). If it meets a fence
 again, it stays at the head and waits for the next repair. A replayed insert
 that finds the table full is dropped and sets ``IRQ_STATUS`` bit 2. The bit
 does not name the insert, so run ``LOCATE`` on the keys of your replayed
@@ -629,6 +634,8 @@ the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
    * - ``reg_rst_n``
      - Clears the staging registers, both ends of the command FIFO and the
        read return, and holds ``reg_irq`` low only while it is asserted.
+       A command held at the FIFO head that has not started is dropped and
+       never runs, and no command starts while either domain is in reset.
        The core is not reset: the table, the bank, the park queue and the
        registers keep their contents, and an update in flight completes.
        ``IRQ_STATUS`` and ``IRQ_ENABLE`` are core registers, so ``reg_irq``

@@ -162,7 +162,8 @@ the way that ``upd_way`` names, and other ways answer with zeros.
      - ``SWEEP``
      - ``upd_bucket``
      - Reads the bucket unless it is fenced. Answer: candidates, the slots
-       valid with their hit bit clear. Clears the bucket's hit bits.
+       valid with their hit bit clear. Clears the hit bits of the slots in
+       ``upd_mask`` (all four for a sweep visit, none for a repair's read).
    * - 3
      - ``WRITE``
      - key

@@ -368,7 +368,11 @@ sequencer first.
 An insert reads the key's four buckets in one idle slot. From the answer the
 sequencer picks the entry to replace in place, or the first free slot in the
 lowest way, and writes it in a later idle slot. A delete reads in the same way
-and writes the entry invalid. The partition forms the write enable from its
+and writes the entry invalid. The read also compares the key with the
+overflow bank. If the bank holds it, the sequencer sends an empty operation
+after the write, or in place of the write for a delete of a key held in the
+bank alone, and the bank clears every entry that matches the key in that
+operation's slot. An insert that finds no slot leaves the bank as it is. The partition forms the write enable from its
 fence map in the write's own slot, so a write is refused in a bucket whose
 fence bit is set by then, and the update parks. The window before the bit is
 set is given in the interface specification, section Requests that meet.
@@ -380,7 +384,9 @@ Aging.
 The sweeper visits bucket index 0, 1, ... 255 and wraps, in all four ways at
 once, at the rate given in the interface specification, section Aging. A visit
 reads the bucket, clears its hit bits and ages out every entry that was valid
-with its hit bit clear. It passes over a fenced bucket, and over every bucket
+with its hit bit clear. Only a visit clears hit bits. The repair engine's
+read of a bucket is a sweep read with an empty slot mask, which leaves them
+as they are. It passes over a fenced bucket, and over every bucket
 index in the park map (see Parking and replay).
 
 Repair
@@ -398,12 +404,17 @@ cannot be read. It therefore runs ``LOCATE`` for every key of its shadow store
 that hashes to the bucket, and writes into the bank only the keys that are
 found in no unfenced way. The repair engine then handles the bank entries
 tagged with the bucket in index order. It reads each key's buckets, drops the
-entry if another unfenced way already holds the key, and otherwise writes the
-key into the first free slot of the lowest other unfenced way. It then scrubs
-the bucket and writes back into it, slot 0 first, each key that found no slot
+entry if another unfenced way already holds the key or an earlier entry of
+the same repair with the key is written back or left in the bank, and
+otherwise writes the key into the first free slot of the lowest other
+unfenced way. The bank compares the key in the read's slot, and the engine
+masks the matches with the entries that it keeps. It then scrubs the bucket
+and writes back into it, slot 0 first, each key that found no slot
 elsewhere. The fence bit clears and every handled bank entry retires at one
-edge, so the bank only holds keys of buckets under repair. Repair moves are
-never parked and never wait for a parked update.
+edge. A key beyond four that found no slot stays in the bank, where lookups
+find it, until an insert or delete of the key removes it, so a repair stores
+each key at most once. Repair moves are never parked and never wait for a
+parked update.
 
 A key that aged out earlier can still be in the shadow store. ``LOCATE`` does
 not find it, so software loads it and repair restores it. ``AGE_LAST`` and
@@ -657,7 +668,9 @@ domain. The port then behaves as follows.
 1. A side that sees a reset, its own or the far one, stops its transfers and
    ignores the far side's pointer. The core side sees a register reset within
    two core cycles (1.7 ns), and the register side sees a core reset within
-   three ``reg_clk`` cycles.
+   three ``reg_clk`` cycles. The core side then drops a FIFO head that the
+   sequencer has not started and offers it no head until the reset ends. A
+   head that has started runs to its end, and its pop is not counted.
 2. The register side clears its write pointer at the third ``reg_clk`` edge
    of the reset, no earlier than 8 ns, and the core side ignores it by then.
    The core side clears its pop pointer, the return toggle and the held read
