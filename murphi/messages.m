@@ -17,6 +17,9 @@ const
   KEEP_BANK_DUPLICATE: false;
   SKIP_LOCATE: false;
   NOT_FENCED_NO_PASS: false;
+  REPAIR_READ_CLEARS_HITS: false;
+  WRITE_BACK_DUPLICATE: false;
+  UPDATE_IGNORES_BANK: false;
 
 type
   KeyId: 0..KEY_COUNT - 1;
@@ -37,6 +40,9 @@ type
     key: KeyId;
     value: Value;
     hit: boolean;
+    -- hit or written since the last sweep visit, a copy of hit that only
+    -- the visit clears
+    recent: boolean;
   end;
 
   Bucket: record
@@ -274,12 +280,40 @@ begin
   end;
 end;
 
+procedure clear_bank_entry(var entry: BankEntry);
+begin
+  entry.valid := false;
+  undefine entry.key;
+  undefine entry.value;
+  undefine entry.way;
+  undefine entry.bucket;
+end;
+
+-- remove the bank copies of a key that an update has settled
+procedure drop_bank_copies(key: KeyId);
+begin
+  if !UPDATE_IGNORES_BANK then
+    for i: BankIndex do
+      if bank[i].valid & bank[i].key = key then
+        clear_bank_entry(bank[i]);
+      end;
+    end;
+  end;
+end;
+
 procedure clear_entry(var entry: Entry);
 begin
   entry.valid := false;
   entry.hit := false;
+  entry.recent := false;
   undefine entry.key;
   undefine entry.value;
+end;
+
+procedure set_hit(var entry: Entry);
+begin
+  entry.hit := true;
+  entry.recent := true;
 end;
 
 -- mark age-outs in flight or parked whose slot was hit or written
@@ -485,6 +519,19 @@ begin
   end;
 end;
 
+-- an earlier entry of this repair with the same key is queued for write-back
+function kept_earlier(index: BankIndex): boolean;
+begin
+  for i: BankIndex do
+    if i < index & !isundefined(fate[i]) then
+      if fate[i] = F_KEEP & bank[i].key = bank[index].key then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure next_writeback();
 var found: boolean;
 begin
@@ -597,11 +644,7 @@ begin
     undefine events[w].bucket;
   end;
   for i: BankIndex do
-    bank[i].valid := false;
-    undefine bank[i].key;
-    undefine bank[i].value;
-    undefine bank[i].way;
-    undefine bank[i].bucket;
+    clear_bank_entry(bank[i]);
   end;
   undefine queue;
   queued := 0;
@@ -683,7 +726,7 @@ ruleset k: KeyId do
             assert !found | value = table[w][b].slots[s].value "lookup finds two results";
             found := true;
             value := table[w][b].slots[s].value;
-            table[w][b].slots[s].hit := true;
+            set_hit(table[w][b].slots[s]);
             protect(w, b, s);
           end;
         end;
@@ -953,11 +996,7 @@ begin
     bank[command.index].bucket := command.bucket;
     send_reply(command.source, DONE);
   case CMD_BANK_CLEAR:
-    bank[command.index].valid := false;
-    undefine bank[command.index].key;
-    undefine bank[command.index].value;
-    undefine bank[command.index].way;
-    undefine bank[command.index].bucket;
+    clear_bank_entry(bank[command.index]);
     send_reply(command.source, DONE);
   case CMD_REPAIR:
     repair_way := command.way;
@@ -1071,6 +1110,7 @@ begin
         take_effect(false, true, 1);
         complete_update(TABLE_FULL);
       else
+        drop_bank_copies(current.key);
         take_effect(true, false, 1);
         complete_update(NOT_FOUND);
       end;
@@ -1078,6 +1118,7 @@ begin
   case S_KEY_WRITE:
     switch answer.kind
     case WRITTEN:
+      drop_bank_copies(current.key);
       if current.op = INSERT then
         take_effect(true, true, current.value);
       else
@@ -1158,7 +1199,8 @@ begin
       error "repair key read got an unexpected answer";
     end;
     index := repair_index;
-    if !KEEP_BANK_DUPLICATE & exists w: WayId do w != repair_way & answer.hit[w] end then
+    if (!KEEP_BANK_DUPLICATE & exists w: WayId do w != repair_way & answer.hit[w] end) |
+       (!WRITE_BACK_DUPLICATE & kept_earlier(index)) then
       fate[index] := F_DROPPED;
       next_bank_entry(index, false);
     else
@@ -1263,7 +1305,7 @@ begin
         table[request.way][b].slots[request.slot].valid := true;
         table[request.way][b].slots[request.slot].key := request.key;
         table[request.way][b].slots[request.slot].value := request.value;
-        table[request.way][b].slots[request.slot].hit := true;
+        set_hit(table[request.way][b].slots[request.slot]);
         protect(request.way, b, request.slot);
       else
         clear_entry(table[request.way][b].slots[request.slot]);
@@ -1281,7 +1323,9 @@ begin
         answer.free[w][s] := false;
         if !table[w][b].fenced then
           answer.free[w][s] := table[w][b].slots[s].valid & !table[w][b].slots[s].hit;
+          assert !(answer.free[w][s] & table[w][b].slots[s].recent) "sweep visit picks an entry hit or written since the last visit";
           table[w][b].slots[s].hit := false;
+          table[w][b].slots[s].recent := false;
         end;
         sweep_saved[w][s] := false;
       end;
@@ -1308,6 +1352,15 @@ begin
       raise_fence(request.way, b);
     end;
     answer.fenced[request.way] := table[request.way][b].fenced;
+    if REPAIR_READ_CLEARS_HITS then
+      for w: WayId do
+        if !table[w][b].fenced then
+          for s: SlotId do
+            table[w][b].slots[s].hit := false;
+          end;
+        end;
+      end;
+    end;
   case SCRUB:
     answer.kind := SCRUBBED;
     for s: SlotId do
@@ -1319,7 +1372,7 @@ begin
     table[request.way][request.bucket].slots[request.slot].valid := true;
     table[request.way][request.bucket].slots[request.slot].key := request.key;
     table[request.way][request.bucket].slots[request.slot].value := request.value;
-    table[request.way][request.bucket].slots[request.slot].hit := true;
+    set_hit(table[request.way][request.bucket].slots[request.slot]);
     protect(request.way, request.bucket, request.slot);
   case CLEAR_FENCE:
     -- fence clear and bank retire at one edge
@@ -1328,11 +1381,7 @@ begin
     for i: BankIndex do
       if !isundefined(fate[i]) then
         if fate[i] = F_MOVED | fate[i] = F_DROPPED | fate[i] = F_WRITTEN_BACK then
-          bank[i].valid := false;
-          undefine bank[i].key;
-          undefine bank[i].value;
-          undefine bank[i].way;
-          undefine bank[i].bucket;
+          clear_bank_entry(bank[i]);
         end;
       end;
     end;
