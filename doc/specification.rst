@@ -464,12 +464,20 @@ Its sequencer follows the job order of section Updates: a replay of the pass
 goes ahead of the command at the FIFO head, and that command ahead of a sweep
 visit. In the step in which a repair ends, every parked update counts as
 ready, and the pass runs from the queue's head to the mark set at that end.
+Its repair follows the rules of the next release. The repair's reads leave
+every hit bit as it is. A bank entry is dropped when another way holds its
+key or when an earlier entry of the same repair with the same key is kept for
+write-back. A delete that is not parked removes every bank entry of its key,
+and so does an insert after it writes the key into a way.
 The model checks ownership (at most one unfenced slot holds a key, and the
 bank agrees with it), data (a hit returns the applied value or one of a
 pending update), order (updates of one key take effect in the order sent),
 job order (a command that waited at the FIFO head during a repair starts only
-after that repair's pass has taken the queue's head), age-outs, the quiet
-state and progress.
+after that repair's pass has taken the queue's head), age-outs (a visit
+picks only entries neither hit nor written since the previous visit of their
+index, and an age-out keeps an entry hit or written after its visit), the
+quiet state and progress. For the first age-out rule each entry keeps a copy
+of its hit bit that only a sweep visit clears.
 
 The pipeline model steps one clock edge per rule, with lookups at most every
 other cycle and the sequencer in the idle slots between. It holds the ways
@@ -478,10 +486,14 @@ sequencer's operation in flight. It checks that a held key with no pending
 update is found in every cycle of a repair, that a write is refused when its
 fence bit is set at its slot, and that no two unfenced slots hold one key.
 Software sends no update there while one is parked, so the job order is
-checked in the message model only.
+checked in the message model only. Its repair has no bucket read and one bank
+entry, and its bank is empty whenever an update runs, so the repair and bank
+rules of the next release change nothing there.
 
-The figures below are from run model-3, ``make model`` in a fresh build
-folder with two threads, which took 109 s in all.
+The figures below are from run model-4, ``make model`` in a fresh build
+folder with two threads, which took 115 s in all. The models before the
+repair and bank rules of the next release gave the same states (run
+model-3), because at this size those rules add none.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +509,7 @@ folder with two threads, which took 109 s in all.
        queue of 2, bank of 2, at most 3 updates and 2 soft errors
      - 2,184,896
      - 8,830,086
-     - 80 s, and about 19 s to compile
+     - 83 s, and about 19 s to compile
      - No error
    * - Pipeline
      - 2 keys, 2 ways of one bucket, 2 slots, one bank entry, park queue of
@@ -511,7 +523,10 @@ With 2 buckets in way 1 and no bound on updates, the message model passed 4
 million states in 200 s without finishing, so it was cut to the size above.
 
 The models leave out a full table (so a replayed insert that finds no slot is
-not exercised), keys left in the bank beyond a bucket's slots, ``INJECT``,
+not exercised), keys left in the bank beyond a bucket's slots (so the drop of
+a second kept entry of a key and the bank removal by inserts and deletes
+never fire, and an age-out of a key that the bank also holds is unchecked),
+``INJECT``,
 resets, the register port (whose reads and writes at the FIFO head go ahead
 of a replay in the RTL), a FIFO deeper than one command, two buckets per way
 and two repair procedures at once. No repair reports not fenced at their size,
@@ -549,9 +564,9 @@ because an update taken ahead of the pass can park behind the mark and stay
 parked with no fence after the last repair. The testbench's ``park`` run
 checks the order of release 1.3 in its phase ``pass_order``.
 
-Every broken rule but two was seen to fail. The state counts come from one run
-of each on the models of run model-3. They are those explored up to the error
-and vary a little between runs, because two threads search at once.
+Every broken rule but four was seen to fail. The state counts come from one run
+of each on the models of run model-4. They are those explored up to the error
+and vary between runs, because two threads search at once.
 
 .. list-table::
    :header-rows: 1
@@ -563,14 +578,14 @@ and vary a little between runs, because two threads search at once.
      - Bench run
    * - ``REPLAY_AT_TAIL``
      - Order
-     - 306,640
+     - 306,150
      - An insert and a delete of one key park, and the insert meets a fence
        on replay and goes to the tail, so the delete takes effect first.
      - ``repair`` (an insert and a delete of one key parked, a second fence
        met on replay) and ``park`` (replay order)
    * - ``SWEEP_PARKED_INDEX``
      - Quiet state
-     - 2,008,679
+     - 1,965,403
      - A sweep visit ages out a key whose insert is parked, and software
        takes the key as absent, but the insert replays and writes it back.
      - ``aging`` covers the sweeper passing over a parked insert's index. A
@@ -578,7 +593,7 @@ and vary a little between runs, because two threads search at once.
        the bench could not provoke from the ports, so this is a gap.
    * - ``SKIP_LOCATE``
      - Ownership
-     - 35,565
+     - 16,631
      - A key loaded into the bank without ``LOCATE`` while an update of it
        is parked is found twice, with two results.
      - ``repair``, ``fence`` and ``mixed`` follow the procedure, and
@@ -590,15 +605,35 @@ and vary a little between runs, because two threads search at once.
        a duplicate never fires at this size. It only guards repairs of two
        overlapping buckets.
      - ``repair``, as above
+   * - ``REPAIR_READ_CLEARS_HITS``
+     - Age-out
+     - 311,016
+     - The repair of way 1 clears the hit bits in way 0, where the repair of
+       way 0 has just written its keys back, and the next visit picks one of
+       them. Without the copy of the hit bit no check fails, and no repair of
+       an unfenced bucket happens at this size.
+     - None
+   * - ``WRITE_BACK_DUPLICATE``
+     - None
+     - 2,184,896
+     - The drop of a second kept entry of a key needs a key left in the bank,
+       which 2 keys in 2 slots never give.
+     - None
+   * - ``UPDATE_IGNORES_BANK``
+     - None
+     - 2,184,896
+     - Inserts and deletes that act on the ways alone differ only for a key
+       left in the bank, as above.
+     - None
    * - ``RETIRE_AT_START``
      - Key not found during repair
-     - 149,838
+     - 148,628
      - A bank entry retired when the fence clear is sent, not when it lands,
        leaves one lookup that misses the key.
      - ``repair``, lookups of the moving keys in every cycle of the repair
    * - ``STRICT_FENCE_RACE``
      - Write lands after a read found its bucket bad
-     - 7,348
+     - 29,847
      - A lookup in the cycle before a repair move's write finds the target
        bucket uncorrectable, and the fence bit is set after the write has
        landed.
@@ -613,7 +648,7 @@ and vary a little between runs, because two threads search at once.
        head again, and one replays an update parked with no fence)
    * - Release 1.2's job order (``make model-bad``)
      - Job order
-     - 23,843
+     - 67,240
      - A command that waited at the FIFO head during a repair starts in the
        cycle in which the repair ends, ahead of the pass.
      - ``park``, phase ``pass_order`` (an update sent during a repair)
@@ -622,6 +657,14 @@ The models also found that a lookup can see a parked update's value early,
 that a fence event with the overflow bit names no bucket, and that ``REPAIR``
 of an unfenced bucket leaves its bank entries valid. The interface
 specification states the first and gives the recovery for the other two.
+
+A copy of the message model with one slot per bucket leaves a key in the bank
+and shows that the key can get a second bank entry with another result. K1
+stays in the bank after the repair of way 0 while an insert of K1 with a new
+result is parked. ``LOCATE`` reports K1 in no way, so for the repair of way 1
+software writes it into the bank again with the new result, and a lookup finds
+two results. The copy fails the ownership check with the rules of the next
+release, so it could not show whether the old drop and bank rules fail.
 
 Clock-domain crossings and resets
 ---------------------------------
