@@ -475,7 +475,7 @@ Its sequencer follows the job order of section Updates: a replay of the pass
 goes ahead of the command at the FIFO head, and that command ahead of a sweep
 visit. In the step in which a repair ends, every parked update counts as
 ready, and the pass runs from the queue's head to the mark set at that end.
-Its repair follows the rules of the next release. The repair's reads leave
+Its repair and bank rules are those of sections Updates and Repair. The repair's reads leave
 every hit bit as it is. A bank entry is dropped when another way holds its
 key or when an earlier entry of the same repair with the same key is kept for
 write-back. A delete that is not parked removes every bank entry of its key,
@@ -499,11 +499,11 @@ fence bit is set at its slot, and that no two unfenced slots hold one key.
 Software sends no update there while one is parked, so the job order is
 checked in the message model only. Its repair has no bucket read and one bank
 entry, and its bank is empty whenever an update runs, so the repair and bank
-rules of the next release change nothing there.
+rules of release 1.7 change nothing there.
 
 The figures below are from run model-4, ``make model`` in a fresh build
 folder with two threads, which took 115 s in all. The models before the
-repair and bank rules of the next release gave the same states (run
+repair and bank rules of release 1.7 gave the same states (run
 model-3), because at this size those rules add none.
 
 .. list-table::
