@@ -523,7 +523,10 @@ To repair bucket (w, b):
    ``LOCATE``. A key that is found in a way is stored elsewhere and needs
    nothing. A key whose only pending update is a parked ``INSERT`` of a key
    not stored before needs no bank entry either, because its replay stores
-   it. Write each other key into the overflow bank with ``BANK_WRITE``
+   it. A key that ``LOCATE`` finds only in the overflow bank (bit 5) is in
+   an entry that an earlier repair left there: write its current value into
+   that entry again, with the tag (w, b), so that the bank holds the key
+   once. Write each other key into the overflow bank with ``BANK_WRITE``
    and tag (w, b). At most four keys can be in a bucket.
 4. Write ``COMMAND`` with ``REPAIR`` (w, b), and wait for ``IRQ_STATUS`` bit
    3 or ``STATUS`` bit 1 low.
