@@ -3182,6 +3182,429 @@ class emt_env;
     audit();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Repair, bank and register reset rules
+
+  // Print the verdict of one directed check from the errors that it added.
+  function void verdict(string what, int errors_before);
+    if (errors == errors_before) $display("%t %s: PASS", $realtime, what);
+    else $display("%t %s: FAIL (%0d errors)", $realtime, what, errors - errors_before);
+  endfunction
+
+  // Look a key up and compare every result with the given outcome, apart from the model.
+  task expect_lookups(bit [79:0] key, bit hit, bit [31:0] data, string what, int times = 2);
+    int wrong = 0;
+    watched.delete();
+    watch[key] = 1;
+    present(key, times);
+    watch.delete(key);
+    foreach (watched[i])
+      if (watched[i].hit !== hit || watched[i].data !== (hit ? data : 32'b0)) begin
+        wrong++;
+        $display("%t %s: lookup of %020h gave hit %b data %08h", $realtime, what, key, watched[i].hit,
+                 watched[i].data);
+      end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d lookups of %020h did not give %s", what, wrong, watched.size(), key,
+                     hit ? $sformatf("a hit with %08h", data) : "a miss"));
+    else $display("%t %s: %0d lookups of %020h give %s", $realtime, what, watched.size(), key,
+                  hit ? $sformatf("a hit with %08h", data) : "a miss");
+  endtask
+
+  // Fill bucket f0 of way 0 and, behind it, buckets c1, d2 and e3 of ways 1 to 3.
+  task fill_behind(int f0, int c1, int d2, int e3, output bit [79:0] fillers[$]);
+    int target[4] = '{f0, c1, d2, e3};
+    fillers.delete();
+    for (int w = 0; w < WAYS; w++)
+      for (int s = 0; s < SLOTS; s++) begin
+        bit [79:0] key = key_at(4'((1 << (w + 1)) - 1), target[0], target[1], target[2], target[3]);
+        ins(key, 32'hF000_0000 | 32'(4 * w + s));
+        fillers.push_back(key);
+      end
+  endtask
+
+  // Pick bucket b of way 0 and full buckets of ways 1 to 3 for keys of b.
+  task full_elsewhere(output int b, output int target[4], output bit [79:0] fillers[$]);
+    int f0;
+    b = pick_empty(0);
+    do f0 = pick_empty(0, parity(b)); while (f0 == b);
+    target[0] = b;
+    target[1] = pick_empty(1);
+    target[2] = pick_empty(2, parity(b));
+    target[3] = pick_empty(3, parity(b));
+    fill_behind(f0, target[1], target[2], target[3], fillers);
+  endtask
+
+  // A REPAIR of a bucket that is not fenced, sent right after a hit of a hot key and about 12
+  // visits before the sweeper reaches the key's index, must leave the key's hit bit set for that
+  // visit. A cold key beside it ages out at the same visit, which shows that the visit came.
+  task test_repair_hits();
+    int interval = 40;
+    int errors_before = errors;
+    int b = 32 + $urandom_range(191);
+    bit [79:0] hot_key;
+    bit [79:0] cold_key;
+    longint start;
+    longint repair_at;
+    longint quiet_end;
+    longint next_lookup;
+    start_up();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    lkp_mode = 0;
+    $display("%t REPAIR beside a hot key of bucket %02h", $realtime, b);
+
+    // hot key in slot 0 and cold key in slot 1 of bucket b in way 0
+    hot_key = key_at(4'b0001, b);
+    cold_key = key_at(4'b0001, b);
+    ins(hot_key, 32'hF100_0001);
+    ins(cold_key, 32'hF100_0002);
+    if (model.now_view().find(0, b, hot_key) != 0 || model.now_view().find(0, b, cold_key) != 1)
+      fail("hot and cold keys not in slots 0 and 1 of way 0");
+
+    // sweep from index 0 and hit the hot key every 300 cycles into the second pass
+    wr(A_SWEEP_INTERVAL, interval);
+    start = vif.cyc;
+    repair_at = start + longint'(256 + b - 12) * (interval + 1);
+    next_lookup = vif.cyc;
+    while (vif.cyc < repair_at) begin
+      if (vif.cyc >= next_lookup) begin
+        forced.push_back(hot_key);
+        next_lookup += 300;
+      end
+      wait_core(1);
+    end
+
+    // last hit, then the REPAIR and 800 cycles without a lookup of the key
+    present(hot_key);
+    quiet_end = vif.cyc + 800;
+    $display("%t REPAIR of way 1 bucket %02h, %0d cycles into the sweep", $realtime, b, vif.cyc - start);
+    model.open_version(vif.cyc, "cold key aged out", 1);
+    model.clear_entry(0, b, 1);
+    model.age_count++;
+    model.age_last = {18'b0, 8'(b), 2'd0, 4'b0010};
+    shadow_drop(cold_key);
+    gone.push_back(cold_key);
+    command({18'b0, 8'(b), 2'd1, 4'(OP_REPAIR)});
+    check_field(A_REPAIR_RESULT, 32'hFFFF_FFFF, 32'h0001_0000, "REPAIR of a bucket not fenced");
+    while (vif.cyc < quiet_end) wait_core(1);
+    model.settle_all(vif.cyc);
+    model.busy_loose = 0;
+
+    // the visit of index b aged the cold key alone
+    check_field(A_AGE_COUNT, 32'hFFFF, 1, "age-outs after the visit of the hot key's index");
+    check_field(A_AGE_LAST, 32'hFFFF_FFFF, {18'b0, 8'(b), 2'd0, 4'b0010}, "age-out of the visit");
+    expect_lookups(hot_key, 1, 32'hF100_0001, "hot key after the visit");
+    wr(A_SWEEP_INTERVAL, 0);
+    wait_core(100);
+    audit();
+    verdict("REPAIR keeps the hit bits of a hot key", errors_before);
+  endtask
+
+  // Load one key twice into the bank for a fenced bucket whose keys find no slot in another way,
+  // and repair. The key must be written back once, so a DELETE removes it. With spare set, one
+  // slot of the keys' way-1 bucket is free and the first bank key moves into it.
+  task repair_twice(bit spare);
+    int errors_before = errors;
+    int b;
+    int target[4];
+    int last;
+    bit [79:0] fillers[$];
+    bit [79:0] first;
+    bit [79:0] second;
+    bit [79:0] bad;
+    bit [79:0] twice;
+    bit [31:0] expected = spare ? 32'h0000_0211 : 32'h0000_0310;
+    string what = spare ? "key loaded twice beside a moved key" : "key loaded twice";
+    start_up();
+    probe_bank();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    lkp_mode = 0;
+    full_elsewhere(b, target, fillers);
+    $display("%t %s, bucket %02h of way 0", $realtime, what, b);
+
+    // two keys and an entry stored with two bits flipped, fenced by a lookup
+    first = key_at(4'hF, target[0], target[1], target[2], target[3]);
+    second = key_at(4'hF, target[0], target[1], target[2], target[3]);
+    bad = key_at(4'hF, target[0], target[1], target[2], target[3]);
+    twice = key_at(4'hF, target[0], target[1], target[2], target[3]);
+    ins(first, 32'hF200_0001);
+    ins(second, 32'hF200_0002);
+    inject(2);
+    ins(bad, 32'hF200_0003);
+    present(bad);
+    rd_quiet(A_FENCE_EVENT0);
+    shadow_drop(bad);
+    gone.push_back(bad);
+    if (spare) del(fillers[SLOTS]);
+
+    // bank entries for both keys and two for the third, then the repair
+    shadow_put(twice, 32'hF200_0004);
+    plan = '{first, second, twice, twice};
+    plan_only = 1;
+    repair_bucket(0, b);
+    check_field(A_REPAIR_RESULT, 32'hFFFF_FFFF, expected, what);
+    expect_lookups(twice, 1, 32'hF200_0004, "key loaded twice, after the repair");
+
+    // one DELETE removes it
+    send_update(OP_DELETE, twice, 0, last);
+    $display("%t DELETE of the key loaded twice: LAST %0d", $realtime, last);
+    if (last != L_DONE) fail($sformatf("DELETE of the key loaded twice gave LAST %0d", last));
+    expect_lookups(twice, 0, 0, "key loaded twice, after its DELETE", 3);
+    gone.push_back(twice);
+    audit();
+    verdict(what, errors_before);
+  endtask
+
+  task test_repair_twice();
+    repair_twice(0);
+    repair_twice(1);
+  endtask
+
+  // A parked INSERT of a fifth key for a fenced bucket whose keys find no slot elsewhere. The
+  // repair writes four keys back and leaves the fifth in the bank, and its replay finds the table
+  // full. The key must then go with a DELETE, or with an INSERT into a freed slot, which takes
+  // the bank entry with it.
+  task bank_leftover(bit refill);
+    int errors_before = errors;
+    int b;
+    int target[4];
+    int last;
+    bit [79:0] fillers[$];
+    bit [79:0] keys[$];
+    bit [79:0] bad;
+    bit [79:0] left;
+    string what = refill ? "key left in the bank, stored again" : "key left in the bank, deleted";
+    start_up();
+    probe_bank();
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    lkp_mode = 0;
+    full_elsewhere(b, target, fillers);
+    $display("%t %s, bucket %02h of way 0", $realtime, what, b);
+
+    // three keys and a bad entry, fenced by a lookup, then the parked insert
+    for (int i = 0; i < 3; i++) begin
+      keys.push_back(key_at(4'hF, target[0], target[1], target[2], target[3]));
+      ins(keys[i], 32'hF300_0000 + 32'(i));
+    end
+    bad = key_at(4'hF, target[0], target[1], target[2], target[3]);
+    inject(2);
+    ins(bad, 32'hF300_0003);
+    present(bad);
+    rd_quiet(A_FENCE_EVENT0);
+    left = key_at(4'hF, target[0], target[1], target[2], target[3]);
+    insert(left, 32'hF300_0010, last);
+    if (last != L_PARKED) fail($sformatf("insert into a fenced bucket gave LAST %0d", last));
+    wr(A_IRQ_STATUS, 32'h3F);
+
+    // five bank entries, the parked key last
+    plan = '{keys[0], keys[1], keys[2], bad, left};
+    plan_only = 1;
+    repair_bucket(0, b);
+    check_field(A_REPAIR_RESULT, 32'hFFFF_FFFF, 32'h0000_1400, "repair of five keys into four slots");
+    check_field(A_IRQ_STATUS, 32'h04, 32'h04, "parked insert replayed into a full table");
+    check_field(A_STATUS, 32'hFF00, 0, "after the replay");
+    expect_lookups(left, 1, 32'hF300_0010, "key left in the bank");
+
+    // the key goes, with its bank entry
+    if (refill) begin
+      del(fillers[SLOTS]);
+      insert(left, 32'hF300_0020, last);
+      $display("%t INSERT of the key into a freed slot: LAST %0d", $realtime, last);
+      if (last != L_DONE) fail($sformatf("INSERT into a freed slot gave LAST %0d", last));
+      check_field(A_BANK_VALID, 32'hFFFF, 0, "bank after the INSERT");
+      expect_lookups(left, 1, 32'hF300_0020, "key after the INSERT");
+    end
+    send_update(OP_DELETE, left, 0, last);
+    $display("%t DELETE of the key: LAST %0d", $realtime, last);
+    if (last != L_DONE) fail($sformatf("DELETE of the key gave LAST %0d", last));
+    check_field(A_BANK_VALID, 32'hFFFF, 0, "bank after the DELETE");
+    expect_lookups(left, 0, 0, "key after its DELETE", 3);
+    gone.push_back(left);
+    audit();
+    verdict(what, errors_before);
+  endtask
+
+  task test_bank_delete();
+    bank_leftover(0);
+    bank_leftover(1);
+  endtask
+
+  // Pulse the register reset and read STATUS at once. The read must be the only entry of the
+  // command FIFO, so it is answered within a few cycles.
+  task read_after_reset(string what, output bit [31:0] status);
+    int cycles;
+    bit acked;
+    real released;
+    pulse_reset(0, 1, 32.0);
+    released = $realtime;
+    reg_access(0, A_STATUS, 0, status, cycles, acked);
+    $display("%t %s: STATUS read after the register reset gives %08h after %0d cycles", $realtime, what,
+             status, cycles);
+    if (!acked) fail($sformatf("%s: STATUS read after the register reset not acknowledged", what));
+    else if (cycles > 20)
+      fail($sformatf("%s: STATUS read after the register reset waited %0d cycles (%0.1f ns)", what, cycles,
+                     last_ack_time - released));
+  endtask
+
+  // Write a DELETE that the sequencer holds, without the model running it.
+  task held_delete(bit [79:0] key);
+    bit acked;
+    raw_stage(key);
+    raw_write(A_COMMAND, OP_DELETE, acked);
+    if (!acked) fail("held DELETE not acknowledged");
+    model.hold(A_COMMAND, OP_DELETE, vif.cyc);
+  endtask
+
+  // Check that stored keys survived the DELETEs that a register reset dropped.
+  task expect_kept(bit [79:0] keys[$], string what);
+    bit [31:0] where;
+    foreach (keys[i]) begin
+      locate(keys[i], where);
+      if (!where[0]) fail($sformatf("%s: held DELETE of %020h ran after the register reset", what, keys[i]));
+    end
+  endtask
+
+  // Three DELETEs wait behind a repair that moves a full bank of keys.
+  task held_behind_repair();
+    int errors_before = errors;
+    int b = pick_empty(0);
+    int cycles;
+    bit acked;
+    bit [31:0] status;
+    bit [79:0] stored[$];
+    bit [79:0] bad = key_at(4'b0001, b);
+    string what = "commands held behind a repair";
+    $display("%t %s", $realtime, what);
+    for (int i = 0; i < 3; i++) begin
+      stored.push_back(random_key());
+      ins(stored[i], 32'hF400_0000 + 32'(i));
+    end
+    inject(2);
+    ins(bad, 32'hF400_0010);
+    present(bad);
+    rd_quiet(A_FENCE_EVENT0);
+
+    // Fill the bank for the bucket, each key with a free slot in way 1. Keep the keys to 15,
+    // because REPAIR_RESULT counts the moved keys in four bits.
+    plan = '{bad};
+    for (int i = 1; i < model.bank_entries && i < 15; i++) begin
+      bit [79:0] key = key_at(4'b0001, b);
+      shadow_put(key, 32'hF400_0100 + 32'(i));
+      plan.push_back(key);
+    end
+    plan_only = 1;
+    lkp_mode = 1;
+    repair_bucket(0, b, 0);
+    reg_access(0, A_STATUS, 0, status, cycles, acked);
+    $display("%t repair of %0d keys started: STATUS %08h", $realtime, plan.size(), status);
+    if (!status[1]) fail($sformatf("%s: repair ended before the commands were sent", what));
+
+    // three DELETEs, then the register reset 150 ns later
+    foreach (stored[i]) held_delete(stored[i]);
+    #150.0;
+    read_after_reset(what, status);
+    if (!status[1]) fail($sformatf("%s: STATUS %08h after the register reset, repair no longer busy", what, status));
+    wait_repair();
+    model.run_held();
+    lkp_mode = 0;
+    expect_kept(stored, what);
+    if (errors == errors_before) audit();
+    verdict(what, errors_before);
+  endtask
+
+  // A DELETE waits behind the replay pass of 20 parked inserts.
+  task held_behind_pass();
+    int errors_before = errors;
+    int q = pick_empty(0);
+    int tries = 0;
+    int cycles;
+    int last;
+    bit acked;
+    bit [31:0] status;
+    bit [79:0] stored[$];
+    bit [79:0] bad = key_at(4'b0001, q);
+    string what = "command held behind a replay pass";
+    $display("%t %s", $realtime, what);
+    stored.push_back(random_key());
+    ins(stored[0], 32'hF500_0000);
+    inject(2);
+    ins(bad, 32'hF500_0001);
+    present(bad);
+    rd_quiet(A_FENCE_EVENT0);
+    for (int i = 0; i < 20; i++) begin
+      insert(key_at(4'b0001, q), 32'hF500_0100 + 32'(i), last);
+      if (last != L_PARKED) fail($sformatf("insert %0d behind the fence gave LAST %0d", i, last));
+    end
+
+    // repair, and wait for the pass to start
+    plan = '{bad};
+    plan_only = 1;
+    lkp_mode = 1;
+    repair_bucket(0, q, 0);
+    do begin
+      wait_reg(4);
+      reg_access(0, A_STATUS, 0, status, cycles, acked);
+      tries++;
+    end while (status[1] && tries < 400);
+    $display("%t repair done, pass under way: STATUS %08h", $realtime, status);
+    if (status[15:8] < 8) fail($sformatf("%s: %0d updates left in the pass", what, status[15:8]));
+
+    // one DELETE, then the register reset 150 ns later
+    held_delete(stored[0]);
+    #150.0;
+    read_after_reset(what, status);
+    if (status[15:8] == 0) fail($sformatf("%s: STATUS %08h after the register reset, pass over", what, status));
+    wait_repair();
+    model.run_held();
+    lkp_mode = 0;
+    expect_kept(stored, what);
+    if (errors == errors_before) audit();
+    verdict(what, errors_before);
+  endtask
+
+  // A COMMAND with a bad opcode waits for table initialization after a core reset.
+  task held_during_init();
+    int errors_before = errors;
+    bit acked;
+    bit [31:0] status;
+    bit [31:0] last;
+    real cycles;
+    string what = "command held during initialization";
+    $display("%t %s", $realtime, what);
+    pulse_reset(1, 0, 40.0);
+    raw_write(A_COMMAND, 32'h0000_000F, acked);
+    cycles = (last_ack_time - core_leave_time) / vif.period_ns;
+    $display("%t bad command acknowledged %0.0f core cycles after the core left reset", $realtime, cycles);
+    if (!acked || cycles > 150.0) fail($sformatf("%s: bad command not held by initialization", what));
+    model.hold(A_COMMAND, 32'h0000_000F, vif.cyc);
+    read_after_reset(what, status);
+    wait_init();
+    model.run_held();
+    rd(A_LAST, last);
+    $display("%t after initialization: LAST %0d", $realtime, last);
+    if (last != L_DONE) fail($sformatf("%s: LAST %0d after initialization, the held command ran", what, last));
+    verdict(what, errors_before);
+  endtask
+
+  task test_held_commands();
+    start_up();
+    probe_bank();
+
+    // random lookups only, since a dropped DELETE that ran would fail every lookup of its key
+    live_pct = 0;
+    bank_pct = 0;
+    hot_pct = 0;
+    held_behind_repair();
+    held_behind_pass();
+    held_during_init();
+  endtask
+
   // Check the result of this cycle and present the next key.
   function void core_cycle();
     bit expect_result;
@@ -3305,20 +3728,30 @@ class emt_env;
       "mixed": test_mixed();
       "code": code_sweep();
       "drained": test_drained();
+      "repair_hits": test_repair_hits();
+      "repair_twice": test_repair_twice();
+      "bank_delete": test_bank_delete();
+      "held_commands": test_held_commands();
       default: fail({"unknown test ", test});
     endcase
   endtask
 
-  // Run one test, and the one that +then names after it, and report
+  // Run one test, and those that +then lists after it, and report
   task run(string test);
-    string then;
+    string then = "";
     $display("%t test %s, core period %0.3f ns", $realtime, test, vif.period_ns);
     select(test);
-    if ($value$plusargs("then=%s", then)) begin
+    void'($value$plusargs("then=%s", then));
+    while (then != "") begin
+      int cut = 0;
+      string next;
+      while (cut < then.len() && then[cut] != ",") cut++;
+      next = then.substr(0, cut - 1);
+      then = cut < then.len() - 1 ? then.substr(cut + 1, then.len() - 1) : "";
       lkp_mode = 0;
       drain();
-      $display("%t test %s", $realtime, then);
-      select(then);
+      $display("%t test %s", $realtime, next);
+      select(next);
     end
     lkp_mode = 0;
     drain();

@@ -197,6 +197,14 @@ package emt_model_pkg;
     longint seq;
   } park_t;
 
+  typedef struct {
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [79:0] key;
+    bit [31:0] result;
+    longint issued;
+  } held_t;
+
   // Table contents as a lookup sees them
   class emt_view;
     // dynamic arrays copy as a whole, indexed by at() and fence_at()
@@ -382,6 +390,9 @@ package emt_model_pkg;
     bit [79:0] pending_key;
     bit [31:0] pending_result;
 
+    // commands that wait at the FIFO head while the sequencer is busy
+    held_t waiting[$];
+
     int errors;
     string note;
 
@@ -428,10 +439,38 @@ package emt_model_pkg;
       drain_pass = 0;
       busy_loose = 0;
       pending_valid = 0;
+      waiting.delete();
     endfunction
 
+    // A register reset also drops the commands that the sequencer has not started.
     function void reset_reg();
       staged = 0;
+      waiting.delete();
+    endfunction
+
+    // Keep a command that waits at the FIFO head, with the key and result in force.
+    function void hold(bit [11:0] addr, bit [31:0] data, longint issued);
+      held_t h;
+      h.addr = addr;
+      h.data = data;
+      h.key = staged;
+      h.result = result_reg;
+      h.issued = issued;
+      waiting.push_back(h);
+    endfunction
+
+    // Run the held commands once the sequencer is free, each with the key and result of its write.
+    function void run_held();
+      bit [79:0] key = staged;
+      bit [31:0] result = result_reg;
+      while (waiting.size() > 0) begin
+        held_t h = waiting.pop_front();
+        staged = h.key;
+        result_reg = h.result;
+        void'(write(h.addr, h.data, h.issued));
+      end
+      staged = key;
+      result_reg = result;
     endfunction
 
     function emt_view now_view();
@@ -613,7 +652,20 @@ package emt_model_pkg;
       return L_PARKED;
     endfunction
 
-    // Carry out an insert or delete on an unfenced set of buckets.
+    // Invalidate every bank entry that holds the key; returns 1 if there was one.
+    function bit bank_drop(bit [79:0] key);
+      emt_view v = now_view();
+      bit any = 0;
+      for (int i = 0; i < bank_entries; i++)
+        if (v.bank_valid[i] && v.bank_key[i] == key) begin
+          v.bank_valid[i] = 0;
+          any = 1;
+        end
+      return any;
+    endfunction
+
+    // Carry out an insert or delete on an unfenced set of buckets. Either one also clears the
+    // key's bank entries, an insert only once it has written the key into a way.
     function int execute(int op, bit [79:0] key, bit [31:0] result, bit [7:0] bucket[4]);
       emt_view v = now_view();
       int s;
@@ -622,6 +674,7 @@ package emt_model_pkg;
           s = v.find(w, bucket[w], key);
           if (s >= 0) begin
             write_entry(w, bucket[w], s, make_entry(key, result), 1);
+            void'(bank_drop(key));
             return L_DONE;
           end
         end
@@ -629,6 +682,7 @@ package emt_model_pkg;
           s = v.free_slot(w, bucket[w]);
           if (s >= 0) begin
             write_entry(w, bucket[w], s, make_entry(key, result), 1);
+            void'(bank_drop(key));
             return L_DONE;
           end
         end
@@ -639,10 +693,11 @@ package emt_model_pkg;
         s = v.find(w, bucket[w], key);
         if (s >= 0) begin
           clear_entry(w, bucket[w], s);
+          void'(bank_drop(key));
           return L_DONE;
         end
       end
-      return L_NOT_FOUND;
+      return bank_drop(key) ? L_DONE : L_NOT_FOUND;
     endfunction
 
     // Name the bucket that a read will fence after the next update's read and before its write.
@@ -759,9 +814,7 @@ package emt_model_pkg;
       last_ok = 16'(1) << L_DONE;
       busy_loose = 1;
 
-      // The first read is a sweep read, which clears the index's hit bits in every way not fenced.
-      for (int u = 0; u < WAYS; u++)
-        if (!v.fence(u, b)) for (int s = 0; s < SLOTS; s++) v.set_hit(u, b, s, 0);
+      // Leave the hit bits alone, since only a sweep visit clears them.
       if (!v.fenced(w, b)) begin
         repair_result = 32'h0001_0000;
         irq_status[IRQ_REPAIR] = 1;
@@ -778,6 +831,9 @@ package emt_model_pkg;
         bit placed = 0;
         if (!v.bank_valid[i] || v.bank_way[i] != 2'(w) || v.bank_bucket[i] != 8'(b)) continue;
         buckets(v.bank_key[i], bucket);
+
+        // a key already queued for write-back or left in the bank is stored once
+        foreach (back[j]) if (v.bank_key[back[j]] == v.bank_key[i]) held = 1;
         for (int u = 0; u < WAYS; u++) begin
           if (u == w) continue;
           if (v.fenced(u, bucket[u])) begin
