@@ -2015,6 +2015,19 @@ behind the pass with no fence until a ``REPAIR`` of a bucket that is not
 fenced replayed it (``ERROR LAST 1, allowed mask 0001``); release 1.3 fixes
 the order (see RTL changes after freeze).
 
+The ``repair`` run goes on with the phases ``repair_hits``, ``repair_twice``
+and ``bank_delete``, and the ``fifo`` run with ``held_commands``. They check
+that a ``REPAIR`` of a bucket that is not fenced, about 12 sweep visits ahead
+of a hot key's index, leaves the key's hit bit, so that the visit ages out a
+cold key of the bucket and keeps the hot one, that a key loaded twice for
+one repair is stored once and counted as dropped (``REPAIR_RESULT``
+``0x310``, and ``0x211`` with one slot free elsewhere) and is gone after one
+``DELETE``, that a key a repair left in the bank is removed by a ``DELETE``
+and by an ``INSERT`` that stores it in a way, and that a register reset
+drops a command held at the FIFO head behind a repair, behind a replay pass
+and during initialization, with the read after the reset answered ahead of
+them. Each fails on the RTL of release 1.6 (run ``faults-1.7``).
+
 The failing cases of the design review and the counterexamples of the models
 are covered inside these runs, as listed in *Design review* and in Models of
 the update rules above.
