@@ -1063,6 +1063,64 @@ A gap is a case that no run reaches.
        so the recovery leaves their paths alone. Endpoints whose cones it
        left as they were are listed (FLW-0968) and stop nothing.
      - the 1.2 GHz global route log of ``release-1.6``
+   * - 109
+     - A ``REPAIR``, of a fenced bucket or not, cleared the hit bits of its
+       bucket index in every unfenced way, because its first read was a
+       sweep read. The next visit then aged out live entries, and the
+       overflow procedure did so to the whole table.
+     - high
+     - A sweep clears only the slots in its mask. The sweeper's visit sends
+       all four, the repair's read none.
+     - ``repair``, phase ``repair_hits`` (run ``faults-1.7``); the message
+       model's age-out check with ``REPAIR_READ_CLEARS_HITS``
+   * - 110
+     - A key loaded twice for one repair was written back twice, and one
+       ``DELETE`` then left a copy.
+     - high
+     - The engine drops an entry whose key an entry that it already keeps
+       for write-back, or leaves in the bank, holds, from the bank's compare
+       in the read's slot.
+     - ``repair``, phase ``repair_twice``
+   * - 111
+     - A key that a repair left in the bank could not be deleted, and an
+       ``INSERT`` that stored it in a way left its old value in the bank.
+     - high
+     - An ``INSERT`` that stores the key, and every ``DELETE``, clear every
+       bank entry that matches the key, for commands and replays alike. A
+       ``DELETE`` of a key held in the bank alone gives ``LAST`` = 0.
+     - ``repair``, phase ``bank_delete``
+   * - 112
+     - A register reset left a command held at the FIFO head behind a
+       repair, a replay pass or initialization, and it ran after the reset.
+     - high
+     - The FIFO drops a head that the sequencer has not started when the
+       core side sees the reset, and offers no head while either side is in
+       reset.
+     - ``fifo``, phase ``held_commands``
+   * - 113
+     - A key that a repair left in the bank, loaded again by software for
+       the repair of another bucket, is held by two entries with two
+       results. The engine compares only with its own bucket's entries.
+     - medium
+     - The procedure of the interface specification rewrites the leftover
+       entry (``LOCATE_RESULT`` bit 5) in place of loading the key again.
+     - gap (the message model reaches it only at one slot a bucket)
+   * - 114
+     - ``scan_en`` was timed in no mode at the top: both modes held it by
+       case analysis and the layout left it unbounded.
+     - medium
+     - The shift mode gives it 4.0 ns against both clocks, the layout bounds
+       it by one core period from the pin, and the top's targets trace its
+       tree, with a failing case.
+     - sign-off's shift mode, ``make targets-slice``
+   * - 115
+     - Flat timing in the shift mode was written but never judged, and the
+       top's floorplan check never ran on a delivered layout.
+     - medium
+     - The top's targets judge the shift mode's flat setup and hold, with a
+       failing case, and ``make signoff`` runs the floorplan check on each
+       grade's top.
+     - ``make signoff`` (run ``release-1.7``)
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
@@ -1084,7 +1142,9 @@ are the review of the plan of the clock root area (C1 to C5), rows 92 to 105
 come from a review of release 1.6's change by a reviewer who had no part in
 it and worked from the requirements, the specification and the change alone
 (R1 to R14), and rows 106 to 108 from the trace and the layouts of the power
-recovery. Rows 12 to 15 are
+recovery. Rows 109 to 112 and 114 to 115 come from a reading of release 1.6
+against the specifications, and row 113 from the message model at one slot
+a bucket. Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation
