@@ -28,11 +28,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
-# Shift mode
-# Hold the scan enable high, so that every flop is timed on its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -53,6 +48,17 @@ set_input_delay {*}$core_outside -max 4000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max 4000 $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
+
+# Scan enable
+# scan_en is left free, as in the partition's shift mode, so that its paths to
+# the scan flops, the clock gates' test enables and the partitions' scan_en
+# pins are timed. It reaches registers of both clocks, so it takes the test
+# budget against each.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 4000 $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$reg_outside -max 4000 -add_delay $scan_enable
+set_input_delay {*}$reg_outside -min 0 -add_delay $scan_enable
 
 # Chain 20 and register port on reg_clk
 set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[20]}]

@@ -9,7 +9,8 @@ export PLATFORM        = asap7
 
 # Netlist and constraints
 # The layout is timed on the functional constraints with scan_en left free,
-# so that the shift paths get hold repair as well.
+# so that the shift paths get hold repair as well, and with scan_en bounded
+# from its pin (constraints/emt_slice.layout.sdc).
 export SYNTH_NETLIST_FILES ?= $(SLICE_ROOT)/build/emt_slice/synth/emt_slice.v
 export SLICE_FLOW_SDC ?= $(SLICE_ROOT)/build/emt_slice/constraints/emt_slice.flow.sdc
 export SDC_FILE = $(SLICE_FLOW_SDC)

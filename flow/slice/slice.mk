@@ -109,10 +109,15 @@ $(SLICE_SYNTH)/emt_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_BUILD)/grade.sha25
 	@grep -h 'FLOW-040' $(SLICE_SYNTH)/emt_slice.synth.log || true
 
 # Layout constraints with scan_en free
-$(SLICE_FLOW_SDC): $(SLICE_SDC) $(SLICE_BUILD)/grade.sha256
+# The functional constraints lose their scan_en case analysis and take the
+# layout's bound on scan_en in its place.
+SLICE_LAYOUT_SDC := $(SLICE_ROOT)/constraints/emt_slice.layout.sdc
+
+$(SLICE_FLOW_SDC): $(SLICE_SDC) $(SLICE_LAYOUT_SDC) $(SLICE_BUILD)/grade.sha256
 	@mkdir -p $(@D)
 	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< >$@
 	@test $$(($$(wc -l <$<) - $$(wc -l <$@))) -eq 1 || { echo "$@: scan_en case analysis not found"; rm $@; exit 1; }
+	{ echo; cat $(SLICE_LAYOUT_SDC); } >>$@
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_SYNTH)/emt_slice.v $(SLICE_FLOW_SDC) $(SLICE_REGFILE_LEFS) \
     $(SLICE_WAY_STAMPS)/layout.sha256
