@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import read_def
+from check_way_targets import SCAN_ENABLE_FANOUT
+
 
 EXCLUDED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
@@ -77,6 +80,61 @@ def read_summary(path):
     return values
 
 
+def scan_enables(design):
+    """Return the pins that scan_en must reach, by kind."""
+    enables = {}
+    for name, component in design["components"].items():
+        master = component["master"]
+        if name.startswith(SPARE_PREFIX):
+            continue
+        if master.startswith("SDF"):
+            enables[(name, "SE")] = "scan flop"
+        elif master.startswith("ICG"):
+            enables[(name, "SE")] = "clock gate"
+        elif master == "emt_way":
+            enables[(name, "scan_en")] = "partition"
+    return enables
+
+
+def trace_scan_enable(design):
+    """Walk the buffers and inverters from the scan_en pin.
+
+    Returns the enables reached with their depth and inversions, the widest
+    net and its loads, or None when no net carries the pin.
+    """
+    output_net = {}
+    for net, terminals in design["nets"].items():
+        for instance, pin in terminals:
+            if instance != "PIN" and pin == "Y":
+                output_net[instance] = net
+    root = next((net for net, terminals in design["nets"].items() if ("PIN", "scan_en") in terminals), None)
+    if root is None:
+        return None
+
+    reached = {}
+    widest = (0, root)
+    seen = {root}
+    level = [(root, 0)]
+    depth = 0
+    while level:
+        following = []
+        for net, inversions in level:
+            loads = [(instance, pin) for instance, pin in design["nets"][net]
+                     if instance != "PIN" and output_net.get(instance) != net]
+            widest = max(widest, (len(loads), net))
+            for instance, pin in loads:
+                master = design["components"].get(instance, {}).get("master", "")
+                reached.setdefault((instance, pin), (depth, inversions))
+                if master.startswith(("BUF", "INV", "HB")) and instance in output_net:
+                    after = output_net[instance]
+                    if after not in seen:
+                        seen.add(after)
+                        following.append((after, inversions + master.startswith("INV")))
+        level = following
+        depth += 1
+    return reached, widest
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-def", required=True)
@@ -115,6 +173,7 @@ def main():
                summary["hold_slack_ps"] >= 0)
         target(f"partition clock pins at {corner}", f"within {summary['partition_pin_spread_ps']:.1f} ps",
                "within 15 ps", summary["partition_pin_spread_ps"] <= 15.0)
+
     if latency:
         target("insertion delay, root to any flop or memory clock pin", f"{max(latency):.1f} ps", "<= 595 ps",
                max(latency) <= 595.0)
@@ -150,6 +209,28 @@ def main():
     slvt = sum(1 for c in cells if c[1].endswith("_SL"))
     slvt_share = 100.0 * slvt / len(cells) if cells else 100.0
     target("SLVT cells of the top", f"{slvt} of {len(cells)}, {slvt_share:.1f}%", "<= 28%", slvt_share <= 28.0)
+
+    # Scan enable tree of the top
+    print(f"tracing scan_en in {args.top_def}")
+    design = read_def(args.top_def)
+    enables = scan_enables(design)
+    traced = trace_scan_enable(design)
+    if traced is None:
+        target("scan_en tree", "no net carries the scan_en pin", "every enable reached", False)
+    else:
+        reached, (widest, widest_net) = traced
+        missed = [pin for pin in enables if pin not in reached]
+        inverted = [pin for pin in enables if pin in reached and reached[pin][1] % 2]
+        levels = max((reached[pin][0] for pin in enables if pin in reached), default=0)
+        kinds = ", ".join(f"{sum(1 for kind in enables.values() if kind == name)} {name}s"
+                          for name in ("scan flop", "clock gate", "partition"))
+        for instance, pin in (missed + inverted)[:5]:
+            print(f"scan_en {'misses' if (instance, pin) in missed else 'inverts at'} {instance}/{pin}")
+        target("scan_en tree",
+               f"{len(enables) - len(missed)} of {len(enables)} enables reached ({kinds}), {len(inverted)} inverted, "
+               f"{levels} levels, widest net {widest_net} with {widest} loads",
+               f"all reached, none inverted, at most {SCAN_ENABLE_FANOUT} loads a net",
+               bool(enables) and not missed and not inverted and widest <= SCAN_ENABLE_FANOUT)
 
     # Cells summed over levels, spares aside
     print(f"reading {args.way_def}")

@@ -46,3 +46,18 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+# Faults of the top's scan_en tree, on the grade's build
+[[fault]]
+name = "slice_scan_enable_unbuffered"
+build = "python3 tests/faults/scan_enable_unbuffered.py build/grade_1300/emt_slice/results/asap7/emt_slice/base/6_final.def"
+command = "make GRADE=1300 targets-slice -o flat-timing"
+says = "FAIL scan_en tree"
+needs = ["build/grade_1300/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/grade_1300/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
+
+[[fault]]
+name = "partition_scan_enable_open"
+build = "python3 tests/faults/partition_scan_enable_open.py build/grade_1300/emt_slice/results/asap7/emt_slice/base/6_final.def u_way2"
+command = "make GRADE=1300 targets-slice -o flat-timing"
+says = "scan_en misses u_way2/scan_en"
+needs = ["build/grade_1300/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/grade_1300/emt_way/flow/results/asap7/emt_way/base/6_final.def"]

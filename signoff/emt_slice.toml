@@ -117,6 +117,22 @@ command = "make gatesim-slice -o finish-slice -o route-way"
 says = "gate sim: FAIL"
 needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.v", "build/emt_way/flow/results/asap7/emt_way/base/6_final.v"]
 
+# Faults of the top's scan_en tree
+[[fault]]
+name = "slice_scan_enable_unbuffered"
+build = "python3 tests/faults/scan_enable_unbuffered.py build/emt_slice/results/asap7/emt_slice/base/6_final.def"
+command = "make targets-slice -o flat-timing"
+says = "FAIL scan_en tree"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
+
+[[fault]]
+name = "partition_scan_enable_open"
+build = "python3 tests/faults/partition_scan_enable_open.py build/emt_slice/results/asap7/emt_slice/base/6_final.def u_way2"
+command = "make targets-slice -o flat-timing"
+says = "scan_en misses u_way2/scan_en"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
+
+
 # The bench's code sweep flips every word bit of each table memory's read
 # data, so a correction that mistakes one syndrome in one slot must fail it.
 [[fault]]
