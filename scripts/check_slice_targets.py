@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--way-lef", required=True)
     parser.add_argument("--flat-dir", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--shift-dir", required=True, help="flat timing summaries of the shift mode")
     parser.add_argument("--flat-setup-floor", type=float, required=True,
                         help="flat setup at SS that the metal-only ECO stage keeps in hand (ps), the grade's")
     args = parser.parse_args()
@@ -173,6 +174,19 @@ def main():
                summary["hold_slack_ps"] >= 0)
         target(f"partition clock pins at {corner}", f"within {summary['partition_pin_spread_ps']:.1f} ps",
                "within 15 ps", summary["partition_pin_spread_ps"] <= 15.0)
+
+    # Flat timing of the shift mode
+    print("reading the shift mode's flat timing summaries")
+    for corner in ("slow", "fast"):
+        path = Path(args.shift_dir) / f"{corner}.summary"
+        if not path.exists():
+            target(f"flat shift timing at {corner}", "no summary", "a flat run", False)
+            continue
+        summary = read_summary(path)
+        for check in ("setup", "hold"):
+            slack = summary.get(f"{check}_slack_ps")
+            target(f"flat shift {check} slack at {corner}", "missing" if slack is None else f"{slack:.1f} ps",
+                   ">= 0 ps", slack is not None and slack >= 0)
 
     if latency:
         target("insertion delay, root to any flop or memory clock pin", f"{max(latency):.1f} ps", "<= 595 ps",

@@ -61,3 +61,11 @@ build = "python3 tests/faults/partition_scan_enable_open.py build/grade_1300/emt
 command = "make GRADE=1300 targets-slice -o flat-timing"
 says = "scan_en misses u_way2/scan_en"
 needs = ["build/grade_1300/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/grade_1300/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
+
+# The targets check judges the shift mode's flat summaries as well.
+[[fault]]
+name = "flat_shift_hold_short"
+build = "python3 tests/faults/flat_shift_hold_short.py build/grade_1300/flat/shift/fast.summary"
+command = "make GRADE=1300 targets-slice -o flat-timing"
+says = "FAIL flat shift hold slack at fast"
+needs = ["build/grade_1300/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/grade_1300/emt_way/flow/results/asap7/emt_way/base/6_final.def"]

@@ -132,6 +132,13 @@ command = "make targets-slice -o flat-timing"
 says = "scan_en misses u_way2/scan_en"
 needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
 
+# The targets check judges the shift mode's flat summaries as well.
+[[fault]]
+name = "flat_shift_hold_short"
+build = "python3 tests/faults/flat_shift_hold_short.py build/flat/shift/fast.summary"
+command = "make targets-slice -o flat-timing"
+says = "FAIL flat shift hold slack at fast"
+needs = ["build/emt_slice/results/asap7/emt_slice/base/6_final.def", "build/emt_way/flow/results/asap7/emt_way/base/6_final.def"]
 
 # The bench's code sweep flips every word bit of each table memory's read
 # data, so a correction that mistakes one syndrome in one slot must fail it.

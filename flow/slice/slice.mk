@@ -280,21 +280,30 @@ cross-boundary-outputs-case:
 	@$(call cross_cut_case,outputs,output,no output of u_way3 reaches a top register)
 
 # Targets of the slice
+# Both modes' flat summaries are judged, and the scan_en tree is traced in
+# the routed top.
 targets_run = $(PYTHON) $(SLICE_ROOT)/scripts/check_slice_targets.py --top-def $(1) --way-def $(2) \
-  --way-lef $(SLICE_WAY_LEF) --flat-dir $(3) --lef-dir $(SLICE_PLATFORM)/lef \
+  --way-lef $(SLICE_WAY_LEF) --flat-dir $(3) --shift-dir $(3)/shift --lef-dir $(SLICE_PLATFORM)/lef \
   --flat-setup-floor $(GRADE_FLAT_SETUP_FLOOR)
 
 targets-slice: flat-timing
 	$(call targets_run,$(SLICE_RESULTS)/6_final.def,$(WAY_FINAL)/6_final.def,$(FLAT_DIR))
 
 # Show that the target check fails on figures over their limits
+# The case's shift summaries miss setup at SS and hold at FF, and both
+# misses must be reported.
 TARGETS_BAD_CASE = $(SLICE_ROOT)/tests/cases/slice_targets_bad
 targets-slice-case:
-	@if $(call targets_run,$(TARGETS_BAD_CASE)/emt_slice.def,$(WAY_FINAL)/6_final.def,$(TARGETS_BAD_CASE)); then \
-	  echo "target check passed figures over their limits"; exit 1; \
-	else \
-	  echo "target check failed the bad case, as it must"; \
+	@mkdir -p $(SLICE_BUILD)/targets-case
+	@if $(call targets_run,$(TARGETS_BAD_CASE)/emt_slice.def,$(WAY_FINAL)/6_final.def,$(TARGETS_BAD_CASE)) \
+	    >$(SLICE_BUILD)/targets-case/check.log 2>&1; then \
+	  cat $(SLICE_BUILD)/targets-case/check.log; echo "target check passed figures over their limits"; exit 1; \
 	fi
+	@grep -h '^FAIL' $(SLICE_BUILD)/targets-case/check.log
+	@grep -q '^FAIL flat shift setup slack at slow' $(SLICE_BUILD)/targets-case/check.log \
+	  && grep -q '^FAIL flat shift hold slack at fast' $(SLICE_BUILD)/targets-case/check.log \
+	  || { echo "target check did not judge the shift mode's summaries"; exit 1; }
+	@echo "target check failed the bad case, as it must"
 
 # Spare cells of the top and their reach inside the hub
 # The cells in the channels and the pin margin, mostly repeaters, are
