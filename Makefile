@@ -524,7 +524,7 @@ SIGNOFF_FLAGS ?=
 signoff-grade: route-way views-way finish-slice
 	@status=0; \
 	signoff run $(SIGNOFF_WAY_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-way || status=1; \
-	for check in map-gate-check regs-check targets-way spares-way scan-way targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
+	for check in map-gate-check regs-check targets-way spares-way scan-way check-slice targets-slice spares-slice latency-check scan-slice gatesim-slice ir-slice reset-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_SLICE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice || status=1; \

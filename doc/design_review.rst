@@ -95,8 +95,10 @@ A gap is a case that no run reaches.
      - high
      - The master's pin corner is bottom-left. C and E are placed R0, A and D
        MY, and every corner faces the hub.
-     - floorplan check of orientations and pin sides on the top's
-       placement (``make check-slice``, in every CI run)
+     - floorplan check of orientations and pin sides on each grade's
+       placed top (``make check-slice``, in ``make signoff``). CI does not
+       place the top and runs only the failing case (``make
+       check-slice-case``).
    * - 8
      - At the fast corner a memory input must hold about 72 ps, and the
        launching flop gives 33 to 42 ps. A memory clock 30 ps early leaves

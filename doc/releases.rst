@@ -435,7 +435,8 @@ named ``*-case`` or ``*-bad``. Add ``GRADE=1300`` to work on the 1.3 GHz grade.
    * - ``targets-way``, ``targets-slice``, ``latency-check``, ``ir-slice``,
        ``ir-slice-report-case``
      - Check the targets that sign-off does not measure: the clock tree and
-       size targets, the latency table against flat timing, and the top's
+       size targets, each level's ``scan_en`` tree, the flat slack of the
+       shift mode, the latency table against flat timing, and the top's
        power and static drop from the gate-level workload. The last fails
        when the partition's sign-off report has no drop figure.
    * - ``spares-way``, ``spares-slice``, ``spare-pictures``

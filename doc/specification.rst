@@ -56,9 +56,11 @@ Levels, clocks and modes
      - Register port front end and the write side of the command FIFO
 
 In the functional mode (``func``) both clocks run at their own periods and
-``scan_en`` is low. In the shift mode (``shift``) both run at 10 ns and
-``scan_en`` is high. Timing is signed off at SS, 0.63 V, 100 C for setup and
-at SS and FF for hold, with 5% OCV, 25 ps setup and 10 ps hold uncertainty.
+``scan_en`` is low. In the shift mode (``shift``) both run at 10 ns, and
+``scan_en`` is an input of both clocks with the test budget, so that its
+paths to every scan flop, clock gate and partition are timed. Timing is
+signed off at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 5%
+OCV, 25 ps setup and 10 ps hold uncertainty.
 
 Normal operation
 ----------------
@@ -1974,14 +1976,21 @@ cover the rest:
   rises only with a rising edge of the clock, each gate takes its enable
   while the clock is low, and the banks follow the maps' rules
 - flat timing across both levels with each level's netlist and extracted
-  parasitics, setup and hold at both corners, and skew between communicating
-  flops
+  parasitics, setup and hold at both corners in both modes, and skew between
+  communicating flops
 - the clock latency table of the partition
 - the targets that the sign-off command does not measure (insertion delay,
   skew across levels, hold buffer share, SLVT share, utilization, channel
-  widths and placed cells)
-- a check in CI of the placed design and the flow's settings against the
-  floorplan and scan targets (utilization, keep-outs, pin sides, memory and
-  partition orientation, chains, routing layers)
+  widths, placed cells, and at least 0 ps of flat setup and hold in the shift
+  mode)
+- the ``scan_en`` tree of each level, traced through buffers and inverters to
+  every scan flop, every clock gate's test enable and, at the top, every
+  partition's ``scan_en`` pin, with no net over 64 loads
+- a check in CI of the placed partition and the flow's settings against the
+  floorplan and scan targets (utilization, keep-outs, pin sides, memory
+  orientation, chains, routing layers)
+- a check of each grade's placed top against its floorplan (pin sides,
+  partition orientation, channels, routing layers) in ``make signoff``. CI
+  does not place the top, so it runs only the check's failing case.
 
 Every figure on this page that is not marked as measured is a plan.
