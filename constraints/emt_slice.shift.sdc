@@ -52,13 +52,14 @@ set_output_delay {*}$core_outside -min 0 $core_out
 # Scan enable
 # scan_en is left free, as in the partition's shift mode, so that its paths to
 # the scan flops, the clock gates' test enables and the partitions' scan_en
-# pins are timed. It reaches registers of both clocks, so it takes the test
-# budget against each.
+# pins are timed. Its budget counts from core_clk, whose registers take most
+# of it. The reg_clk registers are timed against the same edge, since both
+# clocks shift on the tester's one period. A second delay against reg_clk
+# would let scan_en move some 300 ps before the core_clk tree delivers its
+# edge, a time that the tester never gives it.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max 4000 $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
-set_input_delay {*}$reg_outside -max 4000 -add_delay $scan_enable
-set_input_delay {*}$reg_outside -min 0 -add_delay $scan_enable
 
 # Chain 20 and register port on reg_clk
 set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[20]}]
