@@ -187,6 +187,10 @@ def main():
             slack = summary.get(f"{check}_slack_ps")
             target(f"flat shift {check} slack at {corner}", "missing" if slack is None else f"{slack:.1f} ps",
                    ">= 0 ps", slack is not None and slack >= 0)
+        for check in ("setup", "hold"):
+            slack = summary.get(f"scan_en_{check}_slack_ps")
+            target(f"flat shift scan_en {check} slack at {corner}", "no path" if slack is None else f"{slack:.1f} ps",
+                   ">= 0 ps", slack is not None and slack >= 0)
 
     if latency:
         target("insertion delay, root to any flop or memory clock pin", f"{max(latency):.1f} ps", "<= 595 ps",

@@ -208,10 +208,34 @@ if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
   puts "flat $mode $corner: paths into [llength $path_pins] pins in [file tail $prefix.paths]"
 }
 
+# Report the paths from scan_en in the shift mode
+# The shift mode leaves scan_en free, so a run without a path from it has
+# lost its timing.
+set enable_slacks {}
+if {$mode eq "shift"} {
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 3 -digits 1 > $prefix.scan_en.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 3 -digits 1 >> $prefix.scan_en.rpt
+  foreach {check delay} {setup max hold min} {
+    set enable_paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay]
+    if {[llength $enable_paths] == 0} {
+      lappend failures "no $check path from scan_en"
+      continue
+    }
+    set worst [lindex [lsort -real -index 0 [lmap path $enable_paths {list [get_property $path slack] $path}]] 0]
+    lassign $worst slack enable_path
+    dict set enable_slacks $check $slack
+    puts [format "flat $mode %s: scan_en %s slack %.1f ps to %s" $corner $check $slack \
+      [get_full_name [get_property $enable_path endpoint]]]
+  }
+}
+
 # Write the summary
 set summary [open $prefix.summary w]
 puts $summary [format "setup_slack_ps %.1f" $setup]
 puts $summary [format "hold_slack_ps %.1f" $hold]
+dict for {check slack} $enable_slacks {
+  puts $summary [format "scan_en_%s_slack_ps %.1f" $check $slack]
+}
 puts $summary [format "insertion_delay_ps %.1f %s" $longest $longest_pin]
 puts $summary [format "cross_skew_ps %.1f %s" [expr {abs($widest)}] $widest_path]
 puts $summary "cross_paths $paths"
