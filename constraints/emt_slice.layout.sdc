@@ -7,4 +7,10 @@
 # Bounded from the pin as the resets are, since an input delay on one clock would time it into the other clock's flops.
 set scan_enable [get_ports scan_en]
 set_max_delay -ignore_clock_latency $core_period -from $scan_enable
-set_false_path -hold -from $scan_enable
+
+# The shift mode holds scan_en from 0 ps after the mean core_clk arrival at
+# the port registers, and the latest scan flop, clock gate or partition pin is
+# clocked up to about 120 ps after that mean at SS. Every branch of the tree
+# must therefore take 150 ps or more, which covers that spread and the 10 ps
+# hold uncertainty.
+set_min_delay -ignore_clock_latency 150 -from $scan_enable
