@@ -54,7 +54,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export GPL_TIMING_DRIVEN = 1
+# Global placement is not timing driven. With the net weights of timing-driven
+# placement the partition's cells spread, up the side columns as well, and
+# took 32% more wire than placement by wire length alone; the repair after
+# placement then bought the speed back with buffers, and the partition used
+# 0.3 mW more on the workload (run emt_way-route-6).
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # The hash's XOR trees sit beside the pin column, and with the pipeline's
 # clock gates one M3 edge among them ran a track over at 0.62 (run
