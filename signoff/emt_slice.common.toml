@@ -44,6 +44,14 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into a reset synchronizer in its own domain and a level synchronizer in the other"
 
+# The shift mode times scan_en, so the synchronizers' data inputs are live
+# there as in the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the same reset pins in the shift mode, into the same synchronizers"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.u_cmd_fifo.write_gray", "u_reg_port.u_cmd_fifo.pop_gray"]
