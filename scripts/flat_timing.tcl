@@ -33,15 +33,6 @@ if {[llength $ways] != 4} {
   exit 1
 }
 
-# Read the constraints as built
-# The partition's memories have a typical view only, as the top's register
-# files do, so their cell delays take the same 10% each way.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-set_propagated_clock [all_clocks]
-
 # Read the top's wires and each partition copy's
 puts "reading [file tail $::env(TOP_SPEF)]"
 read_spef $::env(TOP_SPEF)
@@ -49,6 +40,19 @@ foreach way $ways {
   puts "reading [file tail $::env(WAY_SPEF)] into $way"
   read_spef -path $way $::env(WAY_SPEF)
 }
+
+# Read the constraints as built
+# The wires are read first, because the port budgets count from the register
+# whose clock arrives nearest the mean, and that register is chosen when the
+# constraints are read. Chosen without wires, it was clocked 123 ps before
+# the mean in one layout.
+# The partition's memories have a typical view only, as the top's register
+# files do, so their cell delays take the same 10% each way.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_propagated_clock [all_clocks]
 
 # Fail on driven nets without extracted wires
 # Outputs that drive nothing (unused sums and memory bits) have no net and
