@@ -60,10 +60,10 @@
    "+test=workload",
    "+test=registers",
    "+test=fence",
-   "+test=repair",
+   "+test=repair +then=repair_hits,repair_twice,bank_delete",
    "+test=park +then=pass_order",
    "+test=aging",
-   "+test=fifo",
+   "+test=fifo +then=held_commands",
    "+test=reset_core",
    "+test=reset_reg",
    "+test=reset_both",

@@ -12,6 +12,45 @@ compares a rebuild with a released build. Each release is recorded by the run
 named after it (for example run ``release-1.4``), and a figure below comes
 from that run unless it names another.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit ``83e4e1b``, and its record is run ``release-1.7``.
+Its layouts were built from a clean checkout of ``c447dc3`` with an empty
+build folder by a parallel ``make signoff``. The two commits after it change
+the flat timing script and the top's sign-off configuration alone, and
+``make signoff`` then ran again in the same build folder on the same
+layouts. VERDICT To rebuild it, you check out ``83e4e1b`` and run ``make
+signoff`` and ``make handoff``.
+
+Four faults of release 1.6 are mended in the RTL (run ``faults-1.7``,
+design review rows 109 to 112). A ``REPAIR`` no longer clears hit bits,
+because a sweep clears only the slots in its mask. A repair drops a second
+bank entry of a key that it already keeps, so it stores each key at most
+once. An ``INSERT`` that stores a key, and every ``DELETE``, remove the key
+from the overflow bank, commands and replays alike. A register reset drops a
+command held at the FIFO head that has not started. The bench has a phase
+for each, written from the specifications, and the Murphi message model
+follows the new repair and bank rules.
+
+Three checks were restored. ``scan_en`` is timed at the top in the shift
+mode, bounded in the layout, and traced by the top's targets check. The
+shift mode's flat timing is judged, and ``make signoff`` runs the top's
+floorplan check on each grade's top. The shift mode's reset crossings are
+listed, and flat timing reads the wires before the constraints, so that its
+port budgets count from the same register as sign-off's.
+
+The partition was laid out again at both grades. Its M3 and M5 take less
+derating in global routing, and it is placed by wire length without
+timing-driven net weights (runs ``emt_way-route-6`` and
+``emt_way-1300-route-6``). The tops were laid out again on the new RTL and
+constraints (runs ``emt_slice-route-13`` and ``emt_slice-1300-route-10``).
+
+The interface specification gives the sweep period as ``SWEEP_INTERVAL`` + 1
+cycles and closes twenty points that a reader had to guess at, and its repair
+procedure rewrites a key's leftover bank entry rather than loading the key
+twice.
+
 Release 1.6
 -----------
 

@@ -1,0 +1,37 @@
+1.3 GHz top, tenth route: the mended RTL and a timed scan enable
+================================================================
+
+The grade's top was laid out again for release 1.7 with the same changes as
+the 1.2 GHz top (run ``emt_slice-route-13``) and the partition views of run
+``emt_way-1300-route-6``. The release build (run ``release-1.7``) gave the
+routed DEF ``e74ab213`` in place of release 1.6's ``7b16ded7``. The clock
+root area and its fixed trunk cells are as in release 1.6::
+
+    [INFO FLW-1024] Clock root area: 14 trunk cells fixed inside it, 27 blockage pieces.
+    [INFO FLW-0992] Global route: overflow in 0 gcells, setup slack 24.0 ps, hold slack 5.3 ps.
+    [INFO FLW-1033] Opened the clock root area to fill: 27 blockage pieces removed.
+    [INFO FLW-0995] Final: setup slack 24.4 ps, hold slack 1.8 ps.
+
+.. image:: emt_slice-1300-route-10.png
+   :width: 420
+   :alt: Merged 1.3 GHz top of run emt_slice-1300-route-10 with its four partitions
+
+The final report's hold figure is the layout's 150 ps minimum on
+``scan_en`` into ``u_way3/scan_en``. The functional paths have +24.4 ps of
+setup (into the park map) and +7.6 ps of hold.
+
+Flat hold at the lookup pins
+----------------------------
+
+The release build's first flat timing read -9.7 ps of hold at SS and
+-8.3 ps at FF, on ``lkp_valid`` into ``u_key_stage.key_valid``. The input
+delay counted from a register clocked at 390.6 ps, while ``key_valid`` was
+clocked at 513.6 ps. Sign-off's constraint helper picks the register whose
+clock arrives nearest the mean when the constraints are read, and flat
+timing read them before the wires. It now reads the wires first, and the
+same layouts give +10.2 ps at SS.
+
+Result
+------
+
+RESULT_1300
