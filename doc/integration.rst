@@ -377,8 +377,8 @@ Known limits
   release 1.2, ``IRQ_STATUS`` bit 5 tells when the queue has drained.
 - Scan reaches every flop but the four stages of the two reset
   synchronizers, which take the kit's flop with an asynchronous reset, for
-  which ASAP7 has no scan twin. The 21 chains hold 15,752 flops: 2,902 in
-  each partition and 4,144 in the top (run ``release-1.4``, ``make
+  which ASAP7 has no scan twin. The 21 chains hold 15,774 flops: 2,902 in
+  each partition and 4,166 in the top (run ``release-1.7``, ``make
   scan-way`` and ``make scan-slice``). From release 1.3 the queue-drained
   bit's registers are ordinary scanned flops, so the 84 stuck-at faults that
   release 1.2's unscanned spare flops left untested are gone.

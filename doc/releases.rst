@@ -15,13 +15,19 @@ from that run unless it names another.
 Release 1.7
 -----------
 
-Release 1.7 is commit ``83e4e1b``, and its record is run ``release-1.7``.
+Release 1.7 is commit ``41051e8``, and its record is run ``release-1.7``.
 Its layouts were built from a clean checkout of ``c447dc3`` with an empty
-build folder by a parallel ``make signoff``. The two commits after it change
-the flat timing script and the top's sign-off configuration alone, and
-``make signoff`` then ran again in the same build folder on the same
-layouts. VERDICT To rebuild it, you check out ``83e4e1b`` and run ``make
-signoff`` and ``make handoff``.
+build folder by a parallel ``make signoff``. The three commits after it
+change the flat timing script, the top's sign-off configuration and the
+bench runs of three configurations' design files, none of them an input of
+a layout; ``make signoff`` ran again in the same build folder at
+``83e4e1b`` on the same layouts, and the release bars at ``41051e8``.
+``emt_way-1300`` and ``emt_slice-1300`` give SIGNOFF PASS. ``emt_way``
+fails on its power goal alone (30.506 mW against 30.5 mW), and
+``emt_slice`` on its power goal (132.27 mW against 132.2 mW) and on the
+partition's verdict, so the 1.2 GHz grade is not signed off. To rebuild the
+release, you check out ``41051e8`` and run ``make signoff`` and ``make
+handoff``.
 
 Four faults of release 1.6 are mended in the RTL (run ``faults-1.7``,
 design review rows 109 to 112). A ``REPAIR`` no longer clears hit bits,

@@ -34,4 +34,45 @@ same layouts give +10.2 ps at SS.
 Result
 ------
 
-RESULT_1300
+Figures are the release build's sign-off and ``make GRADE=1300
+targets-slice``, against release 1.6's record.
+
+.. list-table:: The 1.3 GHz top, release 1.6 against release 1.7
+   :header-rows: 1
+
+   * - Figure
+     - ``emt_slice-1300-route-9``
+     - ``emt_slice-1300-route-10``
+   * - Setup at SS, hold at FF (sign-off)
+     - +33.7 ps, +9.3 ps
+     - +39.1 ps, +7.2 ps
+   * - Flat setup at SS, hold at SS and FF
+     - +22.6 ps, hold +11.0 ps at FF
+     - +15.9 ps, +10.2 and +7.6 ps
+   * - Flat shift mode, setup at SS, hold at FF
+     - +569.2 ps, +11.0 ps
+     - +572.8 ps, +7.6 ps
+   * - ``scan_en`` in the flat shift mode, setup at SS, hold at FF
+     - not timed
+     - +4,941.4 ps, +100.8 ps
+   * - Root insertion, skew across levels at SS
+     - 564.1 ps, 72.7 ps
+     - 516.5 ps, 61.5 ps
+   * - Power on the workload
+     - 143.51 mW
+     - 142.85 mW
+   * - Top's cell area, placed cells
+     - 3,399.5 um2, 22,493
+     - 3,426.2 um2, 22,517
+   * - Static drop of the top
+     - 1.58%
+     - 1.57%
+   * - Hold cells, SLVT share of the top
+     - 3.6%, 7.2%
+     - 2.0%, 7.0%
+   * - ``scan_en`` tree
+     - not checked
+     - 4,207 enables, 22 levels, widest net 25 loads
+
+Every check of the sign-off command passes (run ``release-1.7``), and every
+target of ``make targets-slice``.

@@ -44,4 +44,46 @@ floor, most of them the bound's::
 Result
 ------
 
-RESULT_1200
+Figures are the release build's sign-off (``signoff-slice``) and its
+``make targets-slice``, against release 1.6's record.
+
+.. list-table:: The 1.2 GHz top, release 1.6 against release 1.7
+   :header-rows: 1
+
+   * - Figure
+     - ``emt_slice-route-12``
+     - ``emt_slice-route-13``
+   * - Setup at SS, hold at FF (top)
+     - +40.2 ps, +11.4 ps (final report)
+     - +34.2 ps, +4.4 ps (sign-off)
+   * - Flat setup at SS, hold at SS and FF
+     - +40.1 ps, hold +11.4 ps at FF
+     - +21.9 ps, +21.9 and +5.1 ps
+   * - Flat shift mode, setup at SS, hold at FF
+     - +596.3 ps, +11.4 ps
+     - +626.0 ps, +5.1 ps
+   * - ``scan_en`` in the flat shift mode, setup at SS, hold at FF
+     - not timed
+     - +4,777.5 ps, +101.3 ps
+   * - Root insertion, skew across levels at SS
+     - 554.3 ps, 38.1 ps
+     - 545.4 ps, 33.8 ps
+   * - Power on the workload, goal 132.2 mW
+     - 132.30 mW
+     - 132.27 mW
+   * - Top's cell area, placed cells
+     - not recorded
+     - 3,376.2 um2, 22,127
+   * - Static drop of the top (sign-off), with the partition's (project check)
+     - not recorded
+     - 1.45%, 1.59% on VSS with the partition's 0.83%
+   * - Hold cells, SLVT share of the top
+     - 3.3%, 4.1%
+     - 1.2%, 4.5%
+
+The slice uses 132.27 mW against its goal of 132.2 mW, and the partition's
+sign-off fails on its own power goal, so the top's sign-off fails on its
+goals and levels checks; every other check passes. Flat hold at FF fell
+from +11.4 to +5.1 ps, at the command FIFO register file's write data on
+reg_clk (+11.0 ps on core_clk), and stays above the 0 ps
+limit.

@@ -137,3 +137,10 @@ hold-bank-1300-2,emt_slice,flat,,,30.9,,,,,scripts/hold_bank.tcl on the 1.3 GHz 
 eco-trial-1300-2-top,emt_slice,eco_signoff,33.7,0,9.3,,0,,,reg_irq inverted in metal on the 1.3 GHz grade's release 1.6 top (route-9 with the root area opened to fill: DEF 7b16ded7) with spare_c03_inv0 on net148 in front of output148 (ECO file rewritten from spare_c02_inv0 which now lies 12.3 um away): 0 cells changed; 3 nets routed again; all ten checks pass with LVS; reg_irq setup -32.7 ps at SS; worst setup and hold unchanged; spares-slice passes with the trunk 2.1 um clear; first made on route-8 (efdf7fa1) where LVS failed on 13 n-wells
 eco-trial-1300-2-way,emt_way,eco_signoff,34.9,0,12.5,,,,,evt_corrected held two cycles in metal on the 1.3 GHz grade's release 1.6 partition (DEF dfc8bd03) with spare_c28_flop0/inv0/oai0 and the ECO file unchanged: 0 cells changed; 8 nets routed again; nine checks pass and DRC was not run again (passed in the first version on the same ECO DEF 2dae31bc); changed path setup 68.1 ps at SS; spares within 8.6 um; the partition's bench was not patched
 release-1.6,both,signoff,,,,,,,,clean checkout of 8c16fd6 by make -j4 signoff --record: emt_way emt_way-1300 emt_slice-1300 SIGNOFF PASS and release bars passed; emt_slice fails its power goal alone (132.30 against 132.2 mW) at sign-off and at the release bars
+emt_way-route-6a,emt_way,global_route,-4.3,,13.7,3,,,,mended RTL with M3 and M5 derated 0.10: FLW-0942 overflow of one track in 3 gcells at the top of the west pin column (M3 and M5 at y 41.61 um) and M6 (9.69 22.23); the 1.3 GHz grade in 8 gcells at y 43.9 to 45.0
+emt_way-route-6b,emt_way,signoff,31.9,0,13.8,0,0,2585.8,,M3 and M5 at 0.05 with timing-driven placement: 147.8k um HPWL after global placement (release 1.6's netlist 134.3k); placement repair 49 failing endpoints and 710 buffers; 30.815 mW against the 30.5 goal; 1,956 timing buffers
+emt_way-route-6e,emt_way,signoff,26.9,0,13.1,0,0,2578.4,17115,placed by wire length (GPL_TIMING_DRIVEN 0): 111.6k um HPWL; 30.506 mW; trials 6c 6d 6f 6g 6h 6i (recovery floor 30; density 0.65; hold margin 8) gave 30.504 to 30.968 mW and were not taken; release DEF f9e960c3
+emt_way-1300-route-6,emt_way,signoff,21.6,0,14.5,0,0,2645.5,17546,placed by wire length: 109.2k um HPWL (166.2k timing driven with 33.714 mW and insertion 375.9 ps); 32.941 mW; flop skew 36.7 ps at SS over the plan's 35 ps budget; release DEF 6778da8f
+emt_slice-route-13,emt_slice,signoff,34.2,0,4.4,0,0,3376.2,22127,mended RTL and scan_en bounded in the layout (833 ps max and 150 ps min from the pin); scan_en tree 4207 enables in 16 levels; 132.27 mW against the 132.2 goal; flat +21.9 ps setup and +5.1 ps hold at FF; drop 1.45%; release DEF f115f7fd
+emt_slice-1300-route-10,emt_slice,signoff,39.1,0,7.2,0,0,3426.2,22517,mended RTL and scan_en bounded in the layout; 142.85 mW; flat +15.9 ps and +10.2/+7.6 ps hold after the flat script reads the wires first (-9.7 ps before, at lkp_valid into key_valid); drop 1.57%; release DEF e74ab213
+faults-1.7,emt_slice,bench,,,,,,,,bench phases repair_hits repair_twice bank_delete held_commands: 14 of 16 bench items on release 1.6's RTL (both new runs fail) and 16 of 16 on release 1.7's
