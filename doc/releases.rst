@@ -25,7 +25,10 @@ a layout; ``make signoff`` ran again in the same build folder at
 ``emt_way-1300`` and ``emt_slice-1300`` give SIGNOFF PASS. ``emt_way``
 fails on its power goal alone (30.506 mW against 30.5 mW), and
 ``emt_slice`` on its power goal (132.27 mW against 132.2 mW) and on the
-partition's verdict, so the 1.2 GHz grade is not signed off. To rebuild the
+partition's verdict, so the 1.2 GHz grade is not signed off; the release
+bars give the same verdicts. The 1.3 GHz partition misses the plan's 35 ps
+budget of skew among its flops (36.7 ps), which ``make targets-way``
+judges. ``make handoff`` ran on the release build. To rebuild the
 release, you check out ``41051e8`` and run ``make signoff`` and ``make
 handoff``.
 

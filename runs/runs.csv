@@ -144,3 +144,4 @@ emt_way-1300-route-6,emt_way,signoff,21.6,0,14.5,0,0,2645.5,17546,placed by wire
 emt_slice-route-13,emt_slice,signoff,34.2,0,4.4,0,0,3376.2,22127,mended RTL and scan_en bounded in the layout (833 ps max and 150 ps min from the pin); scan_en tree 4207 enables in 16 levels; 132.27 mW against the 132.2 goal; flat +21.9 ps setup and +5.1 ps hold at FF; drop 1.45%; release DEF f115f7fd
 emt_slice-1300-route-10,emt_slice,signoff,39.1,0,7.2,0,0,3426.2,22517,mended RTL and scan_en bounded in the layout; 142.85 mW; flat +15.9 ps and +10.2/+7.6 ps hold after the flat script reads the wires first (-9.7 ps before, at lkp_valid into key_valid); drop 1.57%; release DEF e74ab213
 faults-1.7,emt_slice,bench,,,,,,,,bench phases repair_hits repair_twice bank_delete held_commands: 14 of 16 bench items on release 1.6's RTL (both new runs fail) and 16 of 16 on release 1.7's
+release-1.7,both,signoff,,,,,,,,layouts from a clean clone of c447dc3 by make -j4 signoff --record; make signoff again at 83e4e1b in the same build folder; release bars and make handoff at 41051e8: emt_way-1300 and emt_slice-1300 SIGNOFF PASS and release bars passed; emt_way fails its power goal alone (30.506 against 30.5 mW); emt_slice its power goal (132.27 against 132.2 mW) and levels; 1.3 GHz partition flop skew 36.7 ps over the 35 ps budget; CI on d691a33 34 passed
