@@ -26,7 +26,7 @@ Flat hold at the lookup pins
 The release build's first flat timing read -9.7 ps of hold at SS and
 -8.3 ps at FF, on ``lkp_valid`` into ``u_key_stage.key_valid``. The input
 delay counted from a register clocked at 390.6 ps, while ``key_valid`` was
-clocked at 513.6 ps. Sign-off's constraint helper picks the register whose
+clocked at 513.6 ps. Sign-off's constraint procedure (at_mean_arrival) picks the register whose
 clock arrives nearest the mean when the constraints are read, and flat
 timing read them before the wires. It now reads the wires first, and the
 same layouts give +10.2 ps at SS.
