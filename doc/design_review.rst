@@ -1104,14 +1104,17 @@ A gap is a case that no run reaches.
        the repair of another bucket, is held by two entries with two
        results. The engine compares only with its own bucket's entries.
      - medium
-     - The procedure of the interface specification rewrites the leftover
-       entry (``LOCATE_RESULT`` bit 5) in place of loading the key again.
+     - The procedure of the interface specification loads no entry for a
+       key that ``LOCATE`` finds only in the bank (``LOCATE_RESULT`` bit 5),
+       since lookups find it there, and clears only the entries that it
+       wrote.
      - gap (the message model reaches it only at one slot a bucket)
    * - 114
      - ``scan_en`` was timed in no mode at the top: both modes held it by
        case analysis and the layout left it unbounded.
      - medium
-     - The shift mode gives it 4.0 ns against both clocks, the layout bounds
+     - The shift mode gives it a 4.0 ns input delay on ``core_clk`` and
+       times its paths to the ``reg_clk`` flops from that edge, the layout bounds
        it by one core period from the pin, and the top's targets trace its
        tree, with a failing case.
      - sign-off's shift mode, ``make targets-slice``

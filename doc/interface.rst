@@ -478,10 +478,12 @@ Write ``COMMAND`` with these fields. The staged key (``KEY0`` to ``KEY2``) and
 
 Updates (``INSERT``, ``DELETE`` and the sweeper's age-outs) use only idle
 slots, cycles with ``lkp_valid`` low. A read of the key's four buckets takes
-one idle slot and a write takes another. One update is in flight at a time,
-and a command completes (done, parked, rejected, table full or not found)
-before the next one starts. Upstream guarantees one idle slot in every 128
-cycles, so an insert completes within about 300 cycles.
+one idle slot, a write takes another, and an update of a key that the
+overflow bank holds takes a third, in which the bank removes the key. One
+update is in flight at a time, and a command completes (done, parked,
+rejected, table full or not found) before the next one starts. Upstream
+guarantees one idle slot in every 128 cycles, so an insert completes within
+about 300 cycles, or about 430 for a key that the bank holds.
 
 Aging
 -----
@@ -521,17 +523,16 @@ To repair bucket (w, b):
    commands is still waiting for its outcome in ``LAST``.
 3. For each key of your shadow store whose bucket in way ``w`` is ``b``, run
    ``LOCATE``. A key that is found in a way is stored elsewhere and needs
-   nothing. A key whose only pending update is a parked ``INSERT`` of a key
-   not stored before needs no bank entry either, because its replay stores
-   it. A key that ``LOCATE`` finds only in the overflow bank (bit 5) is in
-   an entry that an earlier repair left there: write its current value into
-   that entry again, with the tag (w, b), so that the bank holds the key
-   once. Write each other key into the overflow bank with ``BANK_WRITE``
-   and tag (w, b). At most four keys can be in a bucket.
+   nothing. A key that was not stored before its first parked update needs
+   no bank entry either, because the replays store it. A key that
+   ``LOCATE`` finds only in the overflow bank (bit 5) needs nothing either,
+   because lookups find it there. Write each other key into the overflow
+   bank with ``BANK_WRITE`` and tag (w, b). At most four keys can be in a
+   bucket.
 4. Write ``COMMAND`` with ``REPAIR`` (w, b), and wait for ``IRQ_STATUS`` bit
    3 or ``STATUS`` bit 1 low.
 5. If ``REPAIR_RESULT`` reports not fenced (bit 16), clear with
-   ``BANK_CLEAR`` the bank entries that you wrote for (w, b).
+   ``BANK_CLEAR`` the bank entries that you wrote in step 3.
 
 When a key ages out (see ``AGE_LAST``), remove it from your shadow store only
 if no update of that key is pending.
@@ -571,7 +572,8 @@ again, it stays at the head and waits for the next repair. A replayed insert
 that finds the table full is dropped and sets ``IRQ_STATUS`` bit 2. The bit
 does not name the insert, so run ``LOCATE`` on the keys of your replayed
 inserts to learn which were dropped, and remove those keys from your shadow
-store. A dropped key left there would be loaded by a later repair, and the
+store. Keep a key that ``LOCATE`` finds in the overflow bank (bit 5), with
+``LOCATE_DATA`` as its result. A dropped key left there would be loaded by a later repair, and the
 table would then hold a key that no insert stored. An update whose write is
 refused by a fence set after its read parks instead. A command that waits while
 a repair runs starts after the pass that the repair's end starts, and an update

@@ -57,8 +57,9 @@ Levels, clocks and modes
 
 In the functional mode (``func``) both clocks run at their own periods and
 ``scan_en`` is low. In the shift mode (``shift``) both run at 10 ns, and
-``scan_en`` is an input of both clocks with the test budget, so that its
-paths to every scan flop, clock gate and partition are timed. Timing is
+``scan_en`` has the test budget as an input delay on ``core_clk`` alone, so
+that its paths to every scan flop, clock gate and partition are timed, those
+to the ``reg_clk`` flops from the ``core_clk`` edge. Timing is
 signed off at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 5%
 OCV, 25 ps setup and 10 ps hold uncertainty.
 
