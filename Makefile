@@ -63,7 +63,7 @@ WAY_SCRIPTS := $(filter-out $(WAY_LATE_SCRIPTS),$(sort $(wildcard flow/way/*.tcl
 WAY_HANDOFF := $(BUILD)/handoff/emt_way
 WAY_FLOW_SDC := $(WAY_BUILD)/constraints/emt_way.flow.sdc
 WAY_VIEWS_SDC := $(WAY_BUILD)/constraints/emt_way.views.sdc
-WAY_THREADS := 8
+WAY_THREADS := 4
 
 # The platform sets the barred cells itself, so the flop without a scan twin
 # is added on the command line. The stock flow runs a stage's steps as goals

@@ -13,8 +13,14 @@ GRADE_PERIOD_NS := 0.769
 # 30 ps of setup: the grade's 10 ps for metal-only changes, 12 ps from the
 # global route to the extracted wires and 8 ps between the partition alone
 # and flat timing. The memories' clock leads their launching flops by 10 ps at SS, in place
-# of 40, because the memory input paths pay for the lead.
-GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_ADVANCE=10
+# of 40, because the memory input paths pay for the lead. The clock tree keeps
+# BUFx12 alone: sized by load from four sizes, as at 1.2 GHz, the grade's tree
+# came out 55 ps later and its flops 55 ps apart. Its root stays where the
+# branches balance, behind a buffer at the clock pin: moved to the pin, it
+# left the flops 36.7 ps apart against the 35 ps budget (run
+# emt_way-1300-route-7).
+GRADE_WAY_FLOW_VARS := WAY_DIE_SIDE=105.30 RECOVER_SETUP_FLOOR=30 MEMORY_CLOCK_ADVANCE=10 \
+	WAY_CLOCK_BUFFERS=BUFx12_ASAP7_75t_R WAY_CLOCK_PIN_BUFFER=1
 # The top fixes its trunk cells at the root in slots of an area kept clear
 # of other cells, because placement packed the hub's logic there and the
 # global route overflowed beside the root (run emt_slice-1300-route-3a).

@@ -5,11 +5,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set advance $::env(MEMORY_CLOCK_ADVANCE)
 set advance_tolerance 5.0
 
-# Move the tree's root buffer beside the clock pin
+# Put the tree's root beside the clock pin, or a buffer in front of it
 # The tree builder puts the root where its branches balance, which left up
 # to 80 um of wire on the partition's clock pin. That wire is the pin's load
 # in the partition's views and slows the edge that the top's arm delivers,
-# against which the latency table is built.
+# against which the latency table is built. The root is therefore moved
+# beside the pin, or, with WAY_CLOCK_PIN_BUFFER set, stays where its
+# branches balance and is driven by a buffer beside the pin. Moved, the
+# 1.3 GHz grade's root drove its eight branches over 40 to 140 um of wire,
+# and the far branches' flops arrived up to 30 ps after the near ones at
+# the slow corner (run emt_way-1300-route-7).
 set clock_pin [$block findBTerm core_clk]
 set root_iterms [lmap iterm [[$clock_pin getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -21,13 +26,21 @@ if {[llength $root_iterms] != 1} {
 set root [[lindex $root_iterms 0] getInst]
 set core [$block getCoreArea]
 set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
-set root_width [[$root getMaster] getWidth]
-set root_height [[$root getMaster] getHeight]
-set root_x [expr {max([$core xMin], min([$core xMax] - $root_width, [$pin_box xMin]))}]
-set root_y [expr {max([$core yMin], min([$core yMax] - $root_height, [$pin_box yMin]))}]
-$root setLocation $root_x $root_y
-utl::info FLW 936 [format "Root buffer %s moved beside the clock pin, to (%.2f, %.2f)." [$root getName] \
-    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set root_master [$root getMaster]
+set pin_x [expr {max([$core xMin], min([$core xMax] - [$root_master getWidth], [$pin_box xMin]))}]
+set pin_y [expr {max([$core yMin], min([$core yMax] - [$root_master getHeight], [$pin_box yMin]))}]
+if {$::env(WAY_CLOCK_PIN_BUFFER)} {
+    set pin_buffer [insert_buffer -buffer_cell [$root_master getName] -load_pins [get_pins [$root getName]/A] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkbuf_pin_core_clk -net_name clknet_pin_core_clk]
+    set_dont_touch $pin_buffer
+    utl::info FLW 936 [format "Root buffer %s driven from %s beside the clock pin, at (%.2f, %.2f)." \
+        [$root getName] [get_full_name $pin_buffer] [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+} else {
+    $root setLocation $pin_x $pin_y
+    utl::info FLW 936 [format "Root buffer %s moved beside the clock pin, to (%.2f, %.2f)." [$root getName] \
+        [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+}
 detailed_placement
 
 set_propagated_clock [all_clocks]

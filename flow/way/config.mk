@@ -75,10 +75,20 @@ export POST_DETAIL_PLACE_TCL = $(WAY_FLOW_DIR)/save_place.tcl
 export LAYER_PARASITICS_FILE = $(WAY_FLOW_DIR)/wire_rc.tcl
 
 # Clock tree
-# One buffer size keeps the levels alike, so that skew stays small without
-# padding. The memories' clock pins are taken off before the tree and hung on
-# it afterwards, ahead of the flops that drive them.
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
+# The tree builder sizes its buffers by load from four sizes. With BUFx12
+# alone, most leaves drove 12 to 24 flops with a cell twice the size they
+# needed, and the 238 buffers used 1.15 mW of the 1.2 GHz partition's power
+# on the workload; sized by load, the partition used 0.29 mW less (run
+# emt_way-route-7). WAY_CLOCK_BUFFERS, if set, names the sizes instead, and
+# WAY_CLOCK_PIN_BUFFER = 1 leaves the root where its branches balance, driven
+# from a buffer beside the clock pin, in place of moving the root there. The
+# 1.3 GHz grade sets both (flow/grade_1300.mk). The memories' clock pins are
+# taken off before the tree and hung on it afterwards, ahead of the flops
+# that drive them.
+WAY_CLOCK_BUFFERS ?=
+WAY_CLOCK_SIZES := $(or $(WAY_CLOCK_BUFFERS),BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R)
+export WAY_CLOCK_PIN_BUFFER ?= 0
+export CTS_ARGS = -buf_list {$(WAY_CLOCK_SIZES)} -root_buf BUFx12_ASAP7_75t_R \
 	-sink_clustering_size 24 -max_skew 25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(WAY_FLOW_DIR)/clock_detach.tcl
