@@ -241,6 +241,10 @@ proc remove_slack_buffers {pattern} {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master]} continue
     set name [$inst getName]
+
+    # Leave a buffer that took the loads of an earlier removal, whose put-back
+    # looks for it as the driver
+    if {[dict exists $::removals $name/Y]} continue
     set input_net [get_nets -of_objects [get_pins $name/A]]
     set driver [get_pins -quiet -of_objects $input_net -filter "direction == output"]
     set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
