@@ -13,3 +13,6 @@ set result_output_budget 333
 # Partition: inputs 40% and outputs 60% of the period, as released
 set way_input_budget [expr {0.40 * $core_period}]
 set way_output_budget [expr {0.60 * $core_period}]
+
+# Top layout: extra hold kept on the lookup inputs, none at this grade
+set lookup_hold_margin 0

@@ -15,3 +15,7 @@ set result_output_budget [expr {ceil(0.40 * $core_period)}]
 # Partition: inputs 40% and outputs 60% of the period
 set way_input_budget [expr {ceil(0.40 * $core_period)}]
 set way_output_budget [expr {ceil(0.60 * $core_period)}]
+
+# Top layout: extra hold kept on the lookup inputs (the layout constraints
+# of the top give the reason)
+set lookup_hold_margin 10
