@@ -1126,6 +1126,37 @@ A gap is a case that no run reaches.
        failing case, and ``make signoff`` runs the floorplan check on each
        grade's top.
      - ``make signoff`` (run ``release-1.7``)
+   * - 116
+     - The 1.2 GHz partition used 30.506 mW against its 30.5 mW goal. Its
+       clock tree was BUFx12 alone, and most leaves drove 12 to 24 flops
+       with twice the cell that they needed (1.27 mW in the tree).
+     - high
+     - The tree builder sizes the partition's buffers by load from four
+       sizes at 1.2 GHz: 1.01 mW in the tree, 30.215 mW in all.
+     - sign-off's goals (run ``release-1.8``)
+   * - 117
+     - The 1.3 GHz partition's flops spread over 36.7 ps at SS against the
+       35 ps budget. The tree's root, moved beside the clock pin after the
+       tree was built, drove its branches over 40 to 140 um of wire.
+     - medium
+     - At 1.3 GHz the root stays where its branches balance, driven from a
+       buffer beside the pin: 20.0 ps.
+     - ``make GRADE=1300 targets-way``
+   * - 118
+     - The power recovery stopped on the 1.2 GHz top: its second buffer
+       removal took out a buffer that drove an earlier removal's loads, and
+       the undo of that removal found no driver.
+     - medium
+     - Such a buffer is no longer a removal candidate.
+     - the 1.2 GHz global route log of ``release-1.8``
+   * - 119
+     - On the 1.3 GHz top laid out on the new partition, flat timing at SS
+       read two lookup inputs into the key stage at -4.9 and -1.6 ps of
+       hold, 8.9 ps under what the layout's repair aimed at.
+     - medium
+     - The grade's layout holds the lookup inputs to a min input delay of
+       -10 ps: +28.8 ps at SS.
+     - ``make GRADE=1300 targets-slice``
 
 Rows 1 to 11 come from the review of the plan, rows 12 to 15 from the second
 review and rows 16 to 18 from the Murphi models, which are described in the
@@ -1149,7 +1180,8 @@ it and worked from the requirements, the specification and the change alone
 (R1 to R14), and rows 106 to 108 from the trace and the layouts of the power
 recovery. Rows 109 to 112 and 114 to 115 come from a reading of release 1.6
 against the specifications, and row 113 from the message model at one slot
-a bucket. Rows 12 to 15 are
+a bucket. Rows 116 to 119 come from the closure of release 1.8's layouts.
+Rows 12 to 15 are
 covered inside the bench runs named, not by runs of their own.
 
 Weaknesses found by mutation

@@ -145,3 +145,12 @@ emt_slice-route-13,emt_slice,signoff,34.2,0,4.4,0,0,3376.2,22127,mended RTL and 
 emt_slice-1300-route-10,emt_slice,signoff,39.1,0,7.2,0,0,3426.2,22517,mended RTL and scan_en bounded in the layout; 142.85 mW; flat +15.9 ps and +10.2/+7.6 ps hold after the flat script reads the wires first (-9.7 ps before, at lkp_valid into key_valid); drop 1.57%; release DEF e74ab213
 faults-1.7,emt_slice,bench,,,,,,,,bench phases repair_hits repair_twice bank_delete held_commands: 14 of 16 bench items on release 1.6's RTL (both new runs fail) and 16 of 16 on release 1.7's
 release-1.7,both,signoff,,,,,,,,layouts from a clean clone of c447dc3 by make -j4 signoff --record; make signoff again at 83e4e1b in the same build folder; release bars and make handoff at 41051e8: emt_way-1300 and emt_slice-1300 SIGNOFF PASS and release bars passed; emt_way fails its power goal alone (30.506 against 30.5 mW); emt_slice its power goal (132.27 against 132.2 mW) and levels; 1.3 GHz partition flop skew 36.7 ps over the 35 ps budget; CI on d691a33 34 passed
+hold-bank-6,emt_slice,flat,,,11.5,,,,,scripts/hold_bank.tcl on release 1.8's 1.2 GHz top (DEF c8356576 on partition 1b01bff0): worst hold at FF into the bank result registers 11.5 ps from the entries and 148.4 ps from the key stage (38.9 and 141.5 on release 1.6's top); 716 hold cells with 126 into data and hit (1438 and 297); 120 hold cells in the bank fan-in and none changed by the power recovery; 105 hold cells on the bounded scan_en tree; no scan link into the result registers from the entries or key stage; a wrong key stage name stopped the script
+hold-bank-1300-3,emt_slice,flat,,,13.4,,,,,scripts/hold_bank.tcl on release 1.8's 1.3 GHz top (DEF e2375b58 on partition af71d0d8) with GRADE=1300: worst hold at FF into the bank result registers 13.4 ps from the entries and 139.7 ps from the key stage (30.9 and 148.9 on release 1.6's top); 544 hold cells with 3 into data and hit (1580 and 506); bank fan-in unchanged by the power recovery; one scan link from entry 10 into data[18] at 19.5 ps at FF; a wrong key stage name stopped the script
+cross-boundary-6,emt_slice,flat,22.6,0,9.1,,,,,1.2 GHz release 1.8 layouts (DEFs 1b01bff0 and c8356576) by partition copy from flat timing run again in a copy of the release build at ab4deb8: no path across the boundary within 10 ps; flat setup at u_way0 slot 1 memory we_in; worst setup into a copy 53.8 ps at SS (u_way0 core reset); worst hold into a copy 38.7 ps at FF (u_way3 update bus); boundary skew 36.2/20.8 ps against 38.1/30.6 on route-12 with the top registers 16.7 ps past their aim; insertion 496.1 ps at an overflow bank register; park queue read clocks 34.1 to 44.4 ps ahead of the queue's flops at SS; 20 ps arm leaves 17.7 ps; 24 hold cells at the copies' pins (6 on scan_in and 18 on scan_en); 2835 boundary cells none changed by the power recovery; latency table -0.3 to +0.4 ps within 2.0 and a 3 ps shifted table failed as it must
+cross-boundary-1300-3,emt_slice,flat,13.0,0,8.0,,,,,1.3 GHz grade's release 1.8 layouts (DEFs af71d0d8 and e2375b58) by partition copy from flat timing run again in a copy of the release build at ab4deb8: no path across the boundary within 10 ps; flat setup at slot 3 memory ce_in of u_way3 and u_way0; worst setup into a copy 80.1 ps at SS (u_way1 core reset); worst hold into a copy 43.2 ps at FF (u_way0 update bus); boundary skew 46.2/19.5 ps against 72.8/28.2 on route-9 with the top's branch 35.4 ps past its aim; 20 ps arm leaves 22.2 ps; 32 hold cells at the copies' pins all on scan_en; 2787 boundary cells none changed by the power recovery; latency table -0.3 to +0.4 ps within 2.0 and a 3 ps shifted table failed as it must
+emt_way-route-7a,emt_way,signoff,35.0,0,13.6,0,,2489.1,,clock tree sized by load from BUFx4f BUFx6f BUFx8 BUFx12 on release 1.7's placement: 30.215 mW; clock buffers 1.005 mW against 1.269; insertion 278.3 ps; flop skew 29.3 ps at SS; trial 7b (BUFx12 trunk and BUFx6f leaves) 30.280 mW and 330.2 ps; trial 7d (root behind a pin buffer) flop skew 38.8 ps; figures of power and slack checks and make targets-way (targets' cell area)
+emt_way-route-7,emt_way,signoff,35.0,0,13.6,0,0,2555.6,17012,release build of 7a with the recovery's guard (same DEF 1b01bff0): SIGNOFF PASS; 30.215 mW against the 30.5 goal; flop skew 29.3 and 23.1 ps; drop 0.49%
+emt_way-1300-route-7,emt_way,signoff,22.0,0,14.1,0,0,2661.6,17407,BUFx12 tree with the root where its branches balance behind a BUFx12 at the clock pin: flop skew 20.0 ps at SS (36.7 before); insertion 309.8 ps; 146 hold buffers; 33.056 mW; trial 7c (sized tree) 355.2 ps insertion and 54.9 ps flop skew; trial 7h (balancing to the mean of all flops) 40.1 ps; release DEF af71d0d8 with the recovery's guard (7e gave 2969ad91 with the same figures); SIGNOFF PASS
+emt_slice-route-14,emt_slice,signoff,32.7,0,8.5,0,0,3390.4,22386,top on the partition of emt_way-route-7; first build stopped in the recovery at the second buffer removal (sta_to_db_inst TypeError on load_slew5447/Y); guard added; 131.09 mW against the 132.2 goal; flat +22.6 ps setup and +23.9/+9.1 ps hold; insertion 496.1 ps; skew across levels 36.2 ps; drop 1.44%; SIGNOFF PASS; release DEF c8356576
+emt_slice-1300-route-11,emt_slice,signoff,41.1,0,8.0,0,0,3338.1,21571,top on the partition of emt_way-1300-route-7; flat hold at SS -4.9 ps at lkp_key[77] into the key stage before the lookup inputs' 10 ps layout margin and +28.8 ps after; flat setup +13.0 ps; insertion 552.4 ps; skew across levels 46.2 ps; 143.28 mW; drop 1.57%; SIGNOFF PASS; release DEF e2375b58
