@@ -97,21 +97,17 @@ the same shares of the period.
      - 2.0 ns, 4.0 ns, 32 ns
      - the same
 
-In flat timing of release 1.6's layouts the key and result registers of
-the 1.3 GHz grade are clocked 486.4 to 564.0 ps after the block's
-``core_clk`` pin at SS and 258.3 to 300.4 ps at FF, and every flop and
-memory clock pin is reached within 564.0 ps at SS (run
-``emt_slice-1300-route-9``). Release 1.5's grade top gave 476.7 to 552.2 ps,
-250.9 to 290.9 ps and 566.5 ps (run ``emt_slice-1300-route-3``). On release
-1.6's layouts of the 1.2 GHz grade they
-are clocked 451.2 to 524.5 ps and 237.3 to 278.0 ps after it, and every
-flop and memory clock pin is reached within 554.3 ps at SS, the latest
-being a register file's gated pin (run ``cross-boundary-5``). Release 1.5's
-1.2 GHz top (run ``emt_slice-route-11``) gave 445.1 to 515.8 ps, 234.6 to
-271.7 ps and 532.8 ps. The 1.3 GHz grade's partitions clock their table memories with a
-lead of 10 ps over the launching flops in place of 40 ps, so the partition
-clock pin reaches its memory clock pins 241.2 to 285.6 ps later at SS
-(210.0 to 258.5 ps in the 1.2 GHz grade).
+In flat timing of release 1.8's layouts the key and result registers of
+the 1.3 GHz grade are clocked 466.1 to 540.2 ps after the block's
+``core_clk`` pin at SS and 244.5 to 285.6 ps at FF, and every flop and
+memory clock pin is reached within 552.4 ps at SS (run
+``cross-boundary-1300-3``). In the 1.2 GHz grade they are clocked 422.1 to
+489.7 ps and 223.1 to 260.4 ps after it, and every flop and memory clock
+pin is reached within 496.1 ps at SS (run ``cross-boundary-6``). The
+1.3 GHz grade's partitions clock their table memories with a lead of 10 ps
+over the launching flops in place of 40 ps, so the partition clock pin
+reaches its memory clock pins 235.8 to 283.0 ps later at SS (184.3 to
+230.8 ps in the 1.2 GHz grade).
 
 Clocks and the clock latency table
 ----------------------------------
@@ -125,16 +121,18 @@ has its own small tree. The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 The figures below are from flat timing of both levels with extracted
-parasitics on release 1.6's layouts, in ps from the block's clock pin.
+parasitics on release 1.8's layouts, in ps from the block's clock pin.
 Each clock's sinks are given apart. The register files' clock pins sit
 behind their clock gates, which the tree step hangs ahead of the flops
-that drive the files, by its own estimates 14.5 to 48.8 ps ahead at SS in
-the 1.2 GHz grade and 24.0 to 52.0 ps in the 1.3 GHz grade. In flat timing
-of the 1.2 GHz top the park queue's read clocks arrive 25.3 to 33.6 ps after
-the queue's flops at SS, and setup and hold are met there (run
-``cross-boundary-5``).
+that drive the files. By its own estimates they lead by 3.9 to 42.5 ps at
+SS in the 1.2 GHz grade (run ``emt_slice-route-14``) and by 20.5 to
+41.8 ps in the 1.3 GHz grade, except the command FIFO's write clocks,
+which stay on ``reg_clk``'s port net and come 9.5 to 9.6 ps after their
+launching flops (run ``emt_slice-1300-route-11``). In flat timing of the
+1.2 GHz top the park queue's read clocks arrive 34.1 to 44.4 ps ahead of
+the queue's flops at SS (run ``cross-boundary-6``).
 
-.. list-table:: Clock arrivals of release 1.6 (ps, min and max)
+.. list-table:: Clock arrivals of release 1.8 (ps, min and max)
    :header-rows: 1
 
    * - Path
@@ -143,83 +141,83 @@ the queue's flops at SS, and setup and hold are met there (run
      - 1.3 GHz, slow
      - 1.3 GHz, fast
    * - ``core_clk`` pin to the key and result registers
-     - 451.2, 524.5
-     - 237.3, 278.0
-     - 486.4, 564.0
-     - 258.3, 300.4
+     - 422.1, 489.7
+     - 223.1, 260.4
+     - 466.1, 540.2
+     - 244.5, 285.6
    * - ``core_clk`` pin to each partition clock pin
-     - 176.9, 204.5
-     - 96.4, 112.4
-     - 177.9, 205.5
-     - 96.7, 112.5
+     - 176.0, 202.9
+     - 96.2, 111.2
+     - 178.6, 204.6
+     - 97.2, 111.7
    * - ``core_clk`` pin to any flop or memory clock pin
-     - 386.4, 554.3
-     - 208.1, 284.4
-     - 413.1, 564.0
-     - 214.5, 300.6
+     - 360.1, 496.1
+     - 195.1, 268.7
+     - 414.2, 552.4
+     - 220.6, 286.4
    * - ``core_clk`` pin to the register files' gated clock pins
-     - 451.7, 554.3
-     - 236.1, 284.4
-     - 459.8, 536.8
-     - 240.5, 278.3
+     - 390.1, 451.9
+     - 203.4, 236.2
+     - 432.9, 514.7
+     - 224.7, 266.0
    * - Partition clock pin to its flops
-     - 243.3, 307.8
-     - 132.4, 166.9
-     - 250.1, 315.4
-     - 137.0, 177.9
+     - 209.4, 278.3
+     - 112.2, 157.3
+     - 247.7, 309.8
+     - 130.8, 166.7
    * - Partition clock pin to its memory clock pins
-     - 209.6, 258.2
-     - 111.5, 135.2
-     - 240.5, 285.2
-     - 136.8, 163.1
+     - 184.3, 230.8
+     - 104.7, 134.6
+     - 235.8, 283.0
+     - 126.7, 149.3
    * - ``reg_clk`` pin to the register port registers
-     - 102.2, 254.1
-     - 51.7, 127.6
-     - 110.7, 273.3
-     - 56.9, 141.6
+     - 91.2, 255.2
+     - 47.1, 132.7
+     - 85.2, 217.7
+     - 44.3, 111.5
    * - ``reg_clk`` pin to any flop or memory clock pin
-     - 102.2, 254.1
-     - 51.7, 127.6
-     - 109.1, 273.3
-     - 56.2, 141.6
+     - 90.3, 255.2
+     - 47.0, 132.7
+     - 84.8, 217.7
+     - 44.2, 111.5
    * - ``reg_clk`` pin to the command FIFO's gated clock pins
-     - 157.0, 181.8
-     - 81.2, 93.6
-     - 133.3, 155.8
-     - 67.6, 78.9
+     - 151.9, 176.5
+     - 78.7, 90.8
+     - 150.1, 175.0
+     - 78.3, 90.9
 
-The 1.2 GHz columns come from run ``emt_slice-route-12`` and the 1.3 GHz
-columns from run ``emt_slice-1300-route-9``, both on flat timing of the
-functional mode read by ``scripts/clock_summary.py``. Release 1.4's top gave
-461.0 to 533.3 ps to the key and result registers and 543.1 ps to any pin
-at SS (run ``emt_slice-route-10``).
+The 1.2 GHz columns come from run ``cross-boundary-6`` and the 1.3 GHz
+columns from run ``cross-boundary-1300-3``, both on flat timing of the
+functional mode read by ``scripts/clock_summary.py``.
 
-The partition's clock pin drives only its root buffer, which stands beside
-the pin, so the pin's load is 1.2 fF in its Liberty views (run
-``emt_way-route-4``).
+The partition's clock pin drives one buffer beside the pin, so the pin's
+load is 1.22 fF at SS in the 1.2 GHz grade's Liberty views and 1.23 fF in
+the 1.3 GHz grade's (runs ``emt_way-route-7`` and
+``emt_way-1300-route-7``). In the 1.2 GHz grade that buffer is the root of
+the partition's tree. In the 1.3 GHz grade it is a BUFx12 that drives the
+root, which stands where the tree's branches balance.
 
 The partition's clock latency table (``emt_way_clock_latency.csv``) gives the
 min and max arrival at every flop and memory clock pin of the partition,
 from its clock pin, at both corners. It is taken with the clock pin driven
 by the transition that the arms deliver there (14 ps at SS, 7 ps at FF, from
-13.4 to 13.8 ps and 7.2 to 7.4 ps in flat timing of release 1.6's 1.2 GHz
-top, run ``cross-boundary-5``) and no driving cell. The hand-off checks it
-against flat timing at every port register and memory clock pin of the four
-copies, and it agrees within 0.5 ps against a stated bound of 2 ps (run
-``cross-boundary-5``). On release 1.5's top the arms delivered 13.4 to
-13.9 ps and 7.2 to 7.4 ps, and the table agreed within 0.6 ps (run
-``cross-boundary-4``). The top's own branch is aimed from this table: its
-ungated registers arrive with the partitions' port registers, so the 80-bit
-buses across the boundary need no hold cells (see the run record
-``cross-boundary-5``). From release 1.3 the
+13.2 to 13.4 ps and 7.0 to 7.2 ps in flat timing of release 1.8's 1.2 GHz
+top and 13.2 to 13.5 ps and 7.0 to 7.2 ps in its 1.3 GHz top) and no
+driving cell. The hand-off checks it against flat timing at every port
+register and memory clock pin of the four copies, and in both grades it
+agrees within 0.4 ps against a stated bound of 2 ps (runs
+``cross-boundary-6`` and ``cross-boundary-1300-3``). The top's own branch
+is aimed from this table: its ungated registers arrive with the
+partitions' port registers, so the 80-bit buses across the boundary need
+no hold cells (see the same run records). From release 1.3 the
 partition's input and output registers sit behind clock gates; the table
 gives each at its own arrival.
 
 The latency behind the partition's clock pin grows with the transition at
-that pin, because the root buffer switches later on a slower edge. Every
-sink moves by the same amount to within 0.001 ps per ps, so the spread of
-the flops and the advance of the memory clocks stay as the table gives
-them. Where the transition at a partition's clock pin differs from the
+that pin, because the buffer at the pin switches later on a slower edge.
+Every sink moves by the same amount to within 0.001 ps per ps, so the
+spread of the flops and the advance of the memory clocks stay as the table
+gives them. Where the transition at a partition's clock pin differs from the
 assumption, shift the table by the difference times the figures below. They
 are the slope of the mean arrival from 5 ps below to 20 ps above the assumed
 transition (``make latency-sensitivity``, run ``handoff-latency-3``, on

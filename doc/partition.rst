@@ -22,8 +22,11 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - Core clock. It drives only the root buffer of the partition's tree,
-       beside the pin (1.2 fF in the Liberty views, run ``emt_way-route-2``).
+     - Core clock. It drives one buffer beside the pin, 1.2 fF at SS in the
+       Liberty views of both grades (runs ``emt_way-route-7`` and
+       ``emt_way-1300-route-7``). At 1.2 GHz that buffer is the root of the
+       partition's tree, and at 1.3 GHz a BUFx12 that drives the root where
+       the tree's branches balance.
    * - ``core_rst_n``
      - in
      - 1

@@ -918,16 +918,27 @@ worst hold slack into a memory was +26 ps at FF (``emt_way-route-1d``). The earl
 together with the flops' spread. The top's register-file clock pins are
 treated the same way.
 
-The partition's clock pin drives only the root buffer of its tree, which
-stands beside the pin, so that the pin's load stays at 1.2 fF
-(``emt_way-route-2``) and the edge that the top's arm delivers there does not
-depend on where the tree builder balances the branches.
+The partition's clock pin drives one buffer beside the pin, so that the
+pin's load stays small and the edge that the top's arm delivers there does
+not depend on where the tree builder balances the branches. The hand-off
+Liberty views give 1.22 fF at SS in the 1.2 GHz grade and 1.23 fF in the
+1.3 GHz grade (runs ``emt_way-route-7`` and ``emt_way-1300-route-7``). In
+the 1.2 GHz grade that buffer is the root of the tree. In the 1.3 GHz grade
+it is a BUFx12 that drives the root, which stays where the tree's branches
+balance, because the root moved beside the pin left the grade's flops
+36.7 ps apart against the 35 ps budget (run ``emt_way-1300-route-7``).
+
+The partition's tree is built from BUFx4f, BUFx6f, BUFx8 and BUFx12, sized
+by load, in the 1.2 GHz grade, and its buffers use 0.26 mW less on the
+workload than a tree of BUFx12 alone (run ``emt_way-route-7``). The 1.3 GHz
+grade builds it of BUFx12 alone, because its tree sized by load came out
+55 ps later.
 
 ``reg_clk`` has its own small tree in the hub, which also clocks the register
 port registers and the write side of the command FIFO.
 
-The table gives the 1.2 GHz grade's figures. The 1.3 GHz grade's are in
-section Speed grades.
+The table gives the 1.2 GHz grade's figures on release 1.8's layouts. The
+1.3 GHz grade's are in section Speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -939,52 +950,45 @@ section Speed grades.
    * - Root to partition clock pin
      - 150 to 200 ps, four pins within 15 ps
      -
-     - 177 to 205 ps at SS, early to late, within 3.7 ps at SS
-       and 2.9 ps at FF (``cross-boundary-5``, flat, release 1.6), where
-       release 1.5's top had 186 to 214 ps within 3.1 and 2.1 ps
-       (``cross-boundary-4``)
+     - 176 to 203 ps at SS, early to late, within 2.8 ps at SS and
+       1.8 ps at FF (``cross-boundary-6``, flat)
    * - Partition clock pin to flop or memory clock pin
      - about 250 ps
      - 350 ps
-     - 307.8 ps (``emt_way-route-5``, release 1.6), where release 1.5 had
-       307.6 ps (``emt_way-route-4``)
+     - 278.3 ps (``emt_way-route-7``)
    * - Root to any flop or memory clock pin, gated register file pins
        included
      - about 450 ps
      - 595 ps
-     - 554.3 ps at SS, at a register file's gated pin, the gated pins
-       451.7 to 554.3 ps (``cross-boundary-5``, flat, release 1.6), where
-       release 1.5's top had 532.8 ps (``cross-boundary-4``)
+     - 496.1 ps at SS, at a register of the overflow bank, the register
+       files' gated pins 390.1 to 451.9 ps (``cross-boundary-6``, flat)
    * - Skew inside a partition, memory clock included
      - 35 ps among flops, memory clock early by 45 ps at most
      - 80 ps
-     - 62.5 ps at SS and 36.8 ps at FF, of which the flops 22.8 and
-       12.4 ps (``emt_way-route-5``, release 1.6)
+     - 59.6 ps at SS and 32.6 ps at FF, of which the flops 29.3 and
+       23.1 ps (``emt_way-route-7``)
    * - Memory clock early against its flops
      - 40 ps at SS
      - 0 to 70 ps at SS, 0 ps or more at FF
-     - 33.8 to 53.1 ps at SS and 22.5 to 31.2 ps at FF in the partition
-       (``emt_way-route-5``, release 1.6). At the top's register files the
-       park queue's read clocks arrive 25.3 to 33.6 ps after the queue's
-       flops at SS, outside the window, with setup and hold met in flat
-       timing (``cross-boundary-5``), where release 1.4's top had them 23.5
-       to 45.1 ps early (``emt_slice-route-10``)
+     - 26.5 to 42.8 ps at SS and 8.2 to 20.5 ps at FF in the partition
+       (``emt_way-route-7``). At the top's register files the park queue's
+       read clocks arrive 34.1 to 44.4 ps ahead of the queue's flops at SS
+       (``cross-boundary-6``, flat), where release 1.6's top had them 25.3
+       to 33.6 ps after
    * - Skew between communicating flops across levels
      - 40 ps
      - 100 ps
-     - 38.1 ps at SS and 30.6 ps at FF (``cross-boundary-5``, flat,
-       release 1.6), where release 1.5's top had 24.2 and 22.6 ps
-       (``cross-boundary-4``)
+     - 36.2 ps at SS and 20.8 ps at FF (``cross-boundary-6``, flat)
    * - Hold buffers
      -
      - under 10% of cell area at each level
-     - partition 0.4% (``emt_way-route-5``), top 3.3%
-       (``emt_slice-route-12``)
+     - partition 1.5% (``emt_way-route-7``), top 1.7%
+       (``emt_slice-route-14``)
    * - SLVT cells
      -
      - 28% of cells at each level
-     - partition 10.7% (``emt_way-route-5``), top 4.1%
-       (``emt_slice-route-12``)
+     - partition 12.4% (``emt_way-route-7``), top 3.8%
+       (``emt_slice-route-14``)
 
 Port budgets count from the mean clock arrival at the port registers, which the
 slice's clock latency table publishes for the chip's tree. The key, result and
@@ -1269,8 +1273,10 @@ loads miss the flow's hold margin. A removal is tried by moving the buffer's
 loads onto its driver's net, so that one taken back keeps its nets and their
 routes. The step then gives each cell the smallest size of its function that
 holds the floor, then the highest threshold, and removes repair buffers a
-second time. Hold is repaired with the flow's margin only where the passes
-took it under that margin, and the hold buffers keep the setup floor.
+second time, leaving in place a buffer that took the loads of an earlier
+removal, so that the earlier removal can still be taken back. Hold is
+repaired with the flow's margin only where the passes took it under that
+margin, and the hold buffers keep the setup floor.
 
 Every cell in the fan-in cone of an endpoint that starts the step under
 the floor stays as built, so that the step takes nothing from a path that
@@ -1509,8 +1515,9 @@ Clock root area
    setting.
 
 Clock figures of the grade
-   On release 1.6's layouts (runs ``emt_way-1300-route-5`` and
-   ``emt_slice-1300-route-9``, flat timing at SS and FF):
+   On release 1.8's layouts (partition of run ``emt_way-1300-route-7``, flat
+   timing at SS and FF of run ``cross-boundary-1300-3`` and the top of run
+   ``emt_slice-1300-route-11``):
 
    .. list-table::
       :header-rows: 1
@@ -1520,33 +1527,37 @@ Clock figures of the grade
         - Measured
       * - Root to partition clock pin
         - four pins within 15 ps
-        - 177.9 to 205.5 ps at SS, within 3.3 ps at SS and 2.4 ps at FF
+        - 178.6 to 204.6 ps at SS, within 1.7 ps at SS and 1.1 ps at FF
       * - Partition clock pin to flop or memory clock pin
         - 350 ps
-        - 315.4 ps
+        - 309.8 ps
       * - Root to any flop or memory clock pin
         - 595 ps
-        - 564.0 ps at SS
+        - 552.4 ps at SS
       * - Skew inside a partition, memory clock included
         - 80 ps
-        - 35.3 ps at SS and 19.6 ps at FF, the flops 24.4 and 18.9 ps
+        - 34.8 ps at SS and 19.5 ps at FF, the flops 20.0 and 14.6 ps
       * - Memory clock early against its flops, partition
         - 0 to 40 ps at SS, 0 ps or more at FF
-        - 13.9 to 23.7 ps at SS, 2.2 to 9.2 ps at FF
+        - 10.4 to 21.9 ps at SS, 6.3 to 10.1 ps at FF
       * - Skew between communicating flops across levels
         - 100 ps
-        - 72.7 ps at SS and 28.2 ps at FF
+        - 46.2 ps at SS and 19.5 ps at FF
       * - Hold buffers
         - under 10% of cell area
-        - partition 0.5%, top 3.6%
+        - partition 0.4%, top 1.3%
       * - SLVT cells
         - 28% of cells
-        - partition 13.6%, top 7.2%
+        - partition 16.8%, top 9.0%
 
    The skew across levels is larger than the 1.2 GHz grade's because the
-   top's registers arrive 47 ps after their aim at SS: the delay line met
-   its aim before the clock gates were hung on it, and the gated trees on
-   its later stages slowed it (run ``emt_slice-1300-route-9``).
+   top's own branch still lands late. Its delay line of seven
+   stages meets the aim within 4.4 ps before the clock gates and leaves are
+   hung on it, and these slow it to 35.4 ps past the aim at SS (run
+   ``emt_slice-1300-route-11``). In flat timing the top's launching
+   registers then arrive 14.6 to 16.2 ps after the partitions' port
+   registers at SS, and the widest skew is from the core reset's
+   synchronizer into ``u_way1`` (run ``cross-boundary-1300-3``).
 
 Setup kept for metal-only changes
    Each level keeps 10 ps at SS, and flat timing 10 ps, against 20 ps in
