@@ -12,6 +12,46 @@ compares a rebuild with a released build. Each release is recorded by the run
 named after it (for example run ``release-1.4``), and a figure below comes
 from that run unless it names another.
 
+Release 1.8
+-----------
+
+Release 1.8 is the commit at which run ``release-1.8`` ran the release bars
+and ``make handoff``, and its record is that run. Its layouts were built
+from a clean checkout of ``ab4deb8`` with an empty build folder by a
+parallel ``make signoff SIGNOFF_FLAGS=--record``, and the commits after
+``ab4deb8`` add run records and documents only. All four configurations
+give SIGNOFF PASS, and every project check passes at both grades, so both
+grades are signed off. To rebuild the release, you check out its commit and
+run ``make signoff`` and ``make handoff``.
+
+The RTL, the bench, the goals and the budgets are release 1.7's. The
+1.2 GHz partition's clock tree is built from buffers sized by load, which
+takes it from 30.506 to 30.215 mW and under its goal (run
+``emt_way-route-7``). The 1.3 GHz partition leaves its tree's root where the
+branches balance, driven from a buffer beside the clock pin, which takes its
+flops' spread from 36.7 to 20.0 ps, inside the plan's 35 ps budget (run
+``emt_way-1300-route-7``). The partition's layout runs on four threads. The
+power recovery no longer removes a buffer that took an earlier removal's
+loads, which had stopped the 1.2 GHz top's global route, and the 1.3 GHz
+top's layout holds the lookup inputs 10 ps more, after flat timing read
+two of them under 0 ps of hold at SS (runs ``emt_slice-route-14`` and
+``emt_slice-1300-route-11``, design review rows 116 to 119).
+
+The records of the shipped layouts were made again: ``cross-boundary-6``
+and ``hold-bank-6`` for the 1.2 GHz grade, ``cross-boundary-1300-3`` and
+``hold-bank-1300-3`` for the 1.3 GHz grade, and ``power-5``. The metal-only
+ECO trials (``tests/eco/``, ``eco/``, runs ``eco-trial-5`` and
+``eco-trial-1300-2``) name cells and nets of release 1.6's layouts and were
+not made again; they run at commit ``8c16fd6``, which builds those
+layouts.
+
+The interface specification's repair procedure no longer rewrites a key
+that an earlier repair left in the overflow bank, since step 5 could then
+clear it; it gives the third idle slot of an update of a key that the bank
+holds, covers every parked update of a key not stored before, and the
+specification gives ``scan_en``'s shift-mode input delay on ``core_clk``
+alone.
+
 Release 1.7
 -----------
 
