@@ -220,9 +220,9 @@ spread of the flops and the advance of the memory clocks stay as the table
 gives them. Where the transition at a partition's clock pin differs from the
 assumption, shift the table by the difference times the figures below. They
 are the slope of the mean arrival from 5 ps below to 20 ps above the assumed
-transition (``make latency-sensitivity``, run ``handoff-latency-3``, on
-release 1.4's partition of run ``emt_way-route-4``). Release 1.3's partition,
-swept the same way, gives slopes within 0.002 ps per ps of these.
+transition (``make latency-sensitivity``, run ``handoff-latency-4``, on
+release 1.8's partitions of both grades, whose slopes agree to 0.005 ps per
+ps).
 
 .. list-table:: Change of latency per ps of transition at the partition's clock pin
    :header-rows: 1
@@ -245,10 +245,12 @@ that it is held to against flat timing.
 
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. When you balance the chip's tree, take the mean arrival at
-the block's key and result registers (497 ps at SS and 261 ps at FF from the
-``core_clk`` pin, run ``emt_slice-route-10``) as the insertion delay behind the
-pin, and likewise the register port registers for ``reg_clk`` (189 and 96 ps),
-as for any hard block with internal clock latency. The chip's registers that
+the block's key and result registers (456 ps at SS and 243 ps at FF from the
+``core_clk`` pin in the 1.2 GHz grade, 504 and 265 ps in the 1.3 GHz grade,
+runs ``cross-boundary-6`` and ``cross-boundary-1300-3``) as the insertion
+delay behind the pin, and likewise the register port registers for
+``reg_clk`` (175 and 90 ps, and 158 and 82 ps), as for any hard block with
+internal clock latency. The chip's registers that
 talk to the block then see their edge with the block's port registers, and the
 budgets apply as they stand. An input may then use 375 ps after that edge, and
 an output is valid 333 ps before the next one. The minimum external delay is

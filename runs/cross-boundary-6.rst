@@ -290,6 +290,9 @@ transition at SS and 7.0 to 7.2 ps at FF.
     partition clock pin to its flops: 209.4, 278.3; 112.2, 157.3
     partition clock pin to its memory clock pins: 184.3, 230.8; 104.7, 134.6
 
+The mean over the 121 register port registers in the top's clock latency
+table (midway between early and late) is 174.8 ps at SS and 89.7 ps at FF.
+
 Under the script's 20 ps arm growth, hold into ``u_way3`` at FF is still the
 first check to go, now with 17.7 ps left (23.6 ps on release 1.6). At SS
 setup into ``u_way0`` goes first, with 72.8 ps left.

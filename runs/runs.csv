@@ -154,3 +154,4 @@ emt_way-route-7,emt_way,signoff,35.0,0,13.6,0,0,2555.6,17012,release build of 7a
 emt_way-1300-route-7,emt_way,signoff,22.0,0,14.1,0,0,2661.6,17407,BUFx12 tree with the root where its branches balance behind a BUFx12 at the clock pin: flop skew 20.0 ps at SS (36.7 before); insertion 309.8 ps; 146 hold buffers; 33.056 mW; trial 7c (sized tree) 355.2 ps insertion and 54.9 ps flop skew; trial 7h (balancing to the mean of all flops) 40.1 ps; release DEF af71d0d8 with the recovery's guard (7e gave 2969ad91 with the same figures); SIGNOFF PASS
 emt_slice-route-14,emt_slice,signoff,32.7,0,8.5,0,0,3390.4,22386,top on the partition of emt_way-route-7; first build stopped in the recovery at the second buffer removal (sta_to_db_inst TypeError on load_slew5447/Y); guard added; 131.09 mW against the 132.2 goal; flat +22.6 ps setup and +23.9/+9.1 ps hold; insertion 496.1 ps; skew across levels 36.2 ps; drop 1.44%; SIGNOFF PASS; release DEF c8356576
 emt_slice-1300-route-11,emt_slice,signoff,41.1,0,8.0,0,0,3338.1,21571,top on the partition of emt_way-1300-route-7; flat hold at SS -4.9 ps at lkp_key[77] into the key stage before the lookup inputs' 10 ps layout margin and +28.8 ps after; flat setup +13.0 ps; insertion 552.4 ps; skew across levels 46.2 ps; 143.28 mW; drop 1.57%; SIGNOFF PASS; release DEF e2375b58
+handoff-latency-4,emt_way,latency,,,,,,,,make latency-sensitivity on release 1.8's partitions of both grades (DEFs 1b01bff0 and af71d0d8) in a copy of the release build: slopes 0.358/0.396 and 0.282/0.312 ps per ps at 1.2 GHz and 0.361/0.400 and 0.283/0.313 at 1.3 GHz; every sink within 0.001
