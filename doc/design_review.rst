@@ -920,8 +920,9 @@ A gap is a case that no run reaches.
        The power recovery's fix (rows 106 to 108) moved every layout
        of both grades, so the 1.2 GHz grade was laid out and signed off
        again. Its slice then missed the power goal, 132.30 against 132.2 mW,
-       which stays open.
-     - the 1.2 GHz power figure of ``release-1.6`` (open)
+       until release 1.8's partition clock tree (row 116) took it to
+       131.09 mW.
+     - the 1.2 GHz power figure of ``release-1.8``
    * - 91
      - C5. The register port's input hold was asked at FF only, while run
        ``emt_slice-1300-route-3b`` missed it by 54.0 ps at SS and 34.4 ps at

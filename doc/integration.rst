@@ -290,23 +290,25 @@ so every bump lands on one. The static drop from the bumps to any cell is
 held within 3% of the supply, 2% in the top and 1% inside a partition, and
 the package and the chip's own grid come on top of that.
 
-On the bench's workload the block takes 132.1 mW at the typical corner by
-the sign-off command's count (run ``release-1.4``): 30.46 mW in each
-partition, of which its four table memories take the kit model's clock
-energy and the specification's 3 mW each, and 10.3 mW in the top, of which
-the four register files take 4.7 mW. The command counts every copy at the
-activity of ``u_way0``, the only copy that takes the workload's updates.
-From each copy's own activity the copies take 30.56, 29.82, 29.82 and
-29.81 mW, and the block 130.3 mW (``make power-copies``, run ``power-3``).
+On the bench's workload the 1.2 GHz block takes 131.1 mW at the typical
+corner by the sign-off command's count (run ``release-1.8``): 30.21 mW in
+each partition, of which its four table memories take the kit model's clock
+energy and the specification's 3 mW each, and 10.2 mW in the top's own cells
+and register files. The 1.3 GHz block takes 143.3 mW. The command counts
+every copy at the activity of ``u_way0``, the only copy that takes the
+workload's updates. From each copy's own activity the 1.2 GHz copies take
+30.30, 29.56, 29.55 and 29.55 mW, and the block 129.2 mW (``make
+power-copies``, run ``power-5``).
 From release 1.3 the register files'
 clock pins sit behind clock gates and take their clock energy only in the
 cycles that access them, so each file counts at about its leakage and the
 specification's 1 mW (release 1.2 counted 7.59 mW for each of the park
 queue's files and 5.03 mW for each of the command FIFO's). The run record
 ``power-2`` splits the figures by group and clock gate, and ``power-3`` by
-threshold class and group. The static drop is 0.63% inside a partition and,
-by the project's own check, 0.61% on VDD and 0.76% on VSS in the top,
-1.39% in all at worst (run ``release-1.4``).
+threshold class and group, and ``power-5`` gives release 1.8's split of
+both grades. The static drop of the 1.2 GHz block is 0.49% inside a
+partition and, by the project's own check, 0.60% on VDD and 0.75% on VSS in
+the top, 1.24% in all at worst (run ``release-1.8``).
 
 Hand-off views
 --------------

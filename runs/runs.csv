@@ -155,3 +155,5 @@ emt_way-1300-route-7,emt_way,signoff,22.0,0,14.1,0,0,2661.6,17407,BUFx12 tree wi
 emt_slice-route-14,emt_slice,signoff,32.7,0,8.5,0,0,3390.4,22386,top on the partition of emt_way-route-7; first build stopped in the recovery at the second buffer removal (sta_to_db_inst TypeError on load_slew5447/Y); guard added; 131.09 mW against the 132.2 goal; flat +22.6 ps setup and +23.9/+9.1 ps hold; insertion 496.1 ps; skew across levels 36.2 ps; drop 1.44%; SIGNOFF PASS; release DEF c8356576
 emt_slice-1300-route-11,emt_slice,signoff,41.1,0,8.0,0,0,3338.1,21571,top on the partition of emt_way-1300-route-7; flat hold at SS -4.9 ps at lkp_key[77] into the key stage before the lookup inputs' 10 ps layout margin and +28.8 ps after; flat setup +13.0 ps; insertion 552.4 ps; skew across levels 46.2 ps; 143.28 mW; drop 1.57%; SIGNOFF PASS; release DEF e2375b58
 handoff-latency-4,emt_way,latency,,,,,,,,make latency-sensitivity on release 1.8's partitions of both grades (DEFs 1b01bff0 and af71d0d8) in a copy of the release build: slopes 0.358/0.396 and 0.282/0.312 ps per ps at 1.2 GHz and 0.361/0.400 and 0.283/0.313 at 1.3 GHz; every sink within 0.001
+power-5-way,emt_way,power,,,,,,,,power-4 repeated on release 1.8: 1.3 GHz partition (DEF af71d0d8) against the 1.2 GHz partition (DEF 1b01bff0) from the release run's own power steps by make power-bound-way power-copies power-grade: 33.06 against 30.21 mW; clock 1300/1200 +1.47; memories +1.00; cells +0.37 (tree +0.16 and logic +0.43) and +0.50 on the same bench; SLVT cells 2829 (2036); leakage 0.560 mW (0.546); recovery bound 0.282 mW (0.368)
+power-5-slice,emt_slice,power,,,,,,,,power-4 repeated on release 1.8: 1.3 GHz top (DEF e2375b58) against the 1.2 GHz top (DEF c8356576) from the release run's own power steps by make power-bound-slice power-copies power-top power-grade: slice 143.28 against 131.09 mW; top's own 11.06 against 10.24 mW; clock +6.36; memories +4.40; cells +1.43 and +1.99 on the same bench; the grade's top draws 0.01 mW less on the same bench; recovery bound 1.408 mW (1.098); copies by own activity 141.23 and 129.20 mW; power-grade-bad fails as it must
