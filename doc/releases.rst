@@ -15,14 +15,14 @@ from that run unless it names another.
 Release 1.8
 -----------
 
-Release 1.8 is the commit at which run ``release-1.8`` ran the release bars
-and ``make handoff``, and its record is that run. Its layouts were built
-from a clean checkout of ``ab4deb8`` with an empty build folder by a
-parallel ``make signoff SIGNOFF_FLAGS=--record``, and the commits after
+Release 1.8 is commit ``65c3c8e``, and its record is run ``release-1.8``.
+Its layouts were built from a clean checkout of ``ab4deb8`` with an empty
+build folder by a parallel ``make signoff SIGNOFF_FLAGS=--record``, and the commits after
 ``ab4deb8`` add run records and documents only. All four configurations
-give SIGNOFF PASS, and every project check passes at both grades, so both
-grades are signed off. To rebuild the release, you check out its commit and
-run ``make signoff`` and ``make handoff``.
+give SIGNOFF PASS in it and in the release bars at ``65c3c8e``, and every
+project check passes at both grades, so both grades are signed off.
+``make handoff`` ran on the release build. To rebuild the release, you
+check out ``65c3c8e`` and run ``make signoff`` and ``make handoff``.
 
 The RTL, the bench, the goals and the budgets are release 1.7's. The
 1.2 GHz partition's clock tree is built from buffers sized by load, which
@@ -39,7 +39,8 @@ two of them under 0 ps of hold at SS (runs ``emt_slice-route-14`` and
 
 The records of the shipped layouts were made again: ``cross-boundary-6``
 and ``hold-bank-6`` for the 1.2 GHz grade, ``cross-boundary-1300-3`` and
-``hold-bank-1300-3`` for the 1.3 GHz grade, and ``power-5``. The metal-only
+``hold-bank-1300-3`` for the 1.3 GHz grade, ``power-5`` and
+``handoff-latency-4``. The metal-only
 ECO trials (``tests/eco/``, ``eco/``, runs ``eco-trial-5`` and
 ``eco-trial-1300-2``) name cells and nets of release 1.6's layouts and were
 not made again; they run at commit ``8c16fd6``, which builds those

@@ -157,3 +157,4 @@ emt_slice-1300-route-11,emt_slice,signoff,41.1,0,8.0,0,0,3338.1,21571,top on the
 handoff-latency-4,emt_way,latency,,,,,,,,make latency-sensitivity on release 1.8's partitions of both grades (DEFs 1b01bff0 and af71d0d8) in a copy of the release build: slopes 0.358/0.396 and 0.282/0.312 ps per ps at 1.2 GHz and 0.361/0.400 and 0.283/0.313 at 1.3 GHz; every sink within 0.001
 power-5-way,emt_way,power,,,,,,,,power-4 repeated on release 1.8: 1.3 GHz partition (DEF af71d0d8) against the 1.2 GHz partition (DEF 1b01bff0) from the release run's own power steps by make power-bound-way power-copies power-grade: 33.06 against 30.21 mW; clock 1300/1200 +1.47; memories +1.00; cells +0.37 (tree +0.16 and logic +0.43) and +0.50 on the same bench; SLVT cells 2829 (2036); leakage 0.560 mW (0.546); recovery bound 0.282 mW (0.368)
 power-5-slice,emt_slice,power,,,,,,,,power-4 repeated on release 1.8: 1.3 GHz top (DEF e2375b58) against the 1.2 GHz top (DEF c8356576) from the release run's own power steps by make power-bound-slice power-copies power-top power-grade: slice 143.28 against 131.09 mW; top's own 11.06 against 10.24 mW; clock +6.36; memories +4.40; cells +1.43 and +1.99 on the same bench; the grade's top draws 0.01 mW less on the same bench; recovery bound 1.408 mW (1.098); copies by own activity 141.23 and 129.20 mW; power-grade-bad fails as it must
+release-1.8,both,signoff,,,,,,,,layouts from a clean clone of ab4deb8 by make -j4 signoff --record (a first clean build at 7af0de0 stopped in the 1.2 GHz top's power recovery); release bars and make handoff at 65c3c8e: SIGNOFF PASS for emt_way emt_way-1300 emt_slice emt_slice-1300 in both; every project check passed at both grades; CI on a clean clone of 65c3c8e 34 passed 0 failed
