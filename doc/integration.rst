@@ -389,6 +389,8 @@ Known limits
   any cycle without an access; no access comes in the first cycle after
   either reset.
 - Updates use only idle slots. With the guaranteed one idle slot in 128, an
-  insert takes up to about 300 cycles, and a register read waits behind
-  every earlier command. A full FIFO of 64 inserts can hold a read back for
-  about 19,000 core cycles (16 us).
+  insert takes up to about 300 cycles, or about 430 for a key that the
+  overflow bank holds, and a register read waits behind every earlier
+  command. A full FIFO of 64 inserts can hold a read back for about 19,000
+  core cycles (16 us), or about 27,500 (23 us) for inserts of keys that the
+  bank holds.

@@ -84,8 +84,8 @@ and a key that repair moves from the bank into a way is found by every lookup
 Inserts, deletes, age-outs and repair moves use only idle slots, cycles
 without ``lkp_valid``, of which upstream guarantees one in 128. A read of a
 key's four buckets takes one idle slot and a write takes another, so an insert
-takes two. Because updates take only idle slots, the lookup rate is one a
-cycle whatever the update load.
+takes two, or three for a key that the overflow bank holds. Because updates
+take only idle slots, the lookup rate is one a cycle whatever the update load.
 
 Lookup pipeline
 ---------------
